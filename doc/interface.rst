@@ -1,0 +1,534 @@
+MCTNR interface
+==============
+
+This document gives what is seen at the ports and registers of ``mctnr``,
+fully enough to verify the block from. The function behind it is in the
+block specification.
+
+Ports
+-----
+
+N is 0 to 3. Every port is a scalar or a packed vector.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - core_clk
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1.0 GHz
+   * - cfg_clk
+     - in
+     - 1
+     -
+     - south
+     - register clock, 500 MHz, synchronous to core_clk at 1:2
+   * - core_rst_n
+     - in
+     - 1
+     - asynchronous
+     - south
+     - core reset, active low; also ARESETn of the read port
+   * - cfg_rst_n
+     - in
+     - 1
+     - asynchronous
+     - south
+     - register file reset, active low
+   * - rx_clk_N
+     - in
+     - 1
+     -
+     - west
+     - forwarded clock of input lane N, 400 MHz
+   * - rx_data_N
+     - in
+     - 10
+     - rx_clk_N
+     - west
+     - input lane N data
+   * - rx_flag_N
+     - in
+     - 1
+     - rx_clk_N
+     - west
+     - input lane N flag (serial tile header)
+   * - tx_clk_N
+     - out
+     - 1
+     - forwarded
+     - east
+     - forwarded clock of output lane N, 500 MHz
+   * - tx_data_N
+     - out
+     - 10
+     - tx_clk_N
+     - east
+     - output lane N data
+   * - tx_flag_N
+     - out
+     - 1
+     - tx_clk_N
+     - east
+     - output lane N flag (serial tile header)
+   * - m_axi_araddr
+     - out
+     - 32
+     - core_clk
+     - north
+     - read address (bytes)
+   * - m_axi_arlen
+     - out
+     - 8
+     - core_clk
+     - north
+     - burst length minus one
+   * - m_axi_arvalid, m_axi_arready
+     - out, in
+     - 1, 1
+     - core_clk
+     - north
+     - read address handshake
+   * - m_axi_rdata
+     - in
+     - 256
+     - core_clk
+     - north
+     - read data
+   * - m_axi_rresp
+     - in
+     - 2
+     - core_clk
+     - north
+     - read response
+   * - m_axi_rlast
+     - in
+     - 1
+     - core_clk
+     - north
+     - last beat of a burst
+   * - m_axi_rvalid, m_axi_rready
+     - in, out
+     - 1, 1
+     - core_clk
+     - north
+     - read data handshake
+   * - s_axil_awaddr
+     - in
+     - 8
+     - cfg_clk
+     - south
+     - write address (bytes)
+   * - s_axil_awvalid, s_axil_awready
+     - in, out
+     - 1, 1
+     - cfg_clk
+     - south
+     - write address handshake
+   * - s_axil_wdata, s_axil_wstrb
+     - in
+     - 32, 4
+     - cfg_clk
+     - south
+     - write data and byte strobes
+   * - s_axil_wvalid, s_axil_wready
+     - in, out
+     - 1, 1
+     - cfg_clk
+     - south
+     - write data handshake
+   * - s_axil_bresp
+     - out
+     - 2
+     - cfg_clk
+     - south
+     - write response
+   * - s_axil_bvalid, s_axil_bready
+     - out, in
+     - 1, 1
+     - cfg_clk
+     - south
+     - write response handshake
+   * - s_axil_araddr
+     - in
+     - 8
+     - cfg_clk
+     - south
+     - read address (bytes)
+   * - s_axil_arvalid, s_axil_arready
+     - in, out
+     - 1, 1
+     - cfg_clk
+     - south
+     - read address handshake
+   * - s_axil_rdata, s_axil_rresp
+     - out
+     - 32, 2
+     - cfg_clk
+     - south
+     - read data and response
+   * - s_axil_rvalid, s_axil_rready
+     - out, in
+     - 1, 1
+     - cfg_clk
+     - south
+     - read data handshake
+   * - cfg_irq
+     - out
+     - 1
+     - cfg_clk
+     - south
+     - interrupt, active high, level
+   * - scan_clk
+     - in
+     - 1
+     -
+     - south
+     - scan shift clock, 100 MHz
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - south
+     - scan shift enable
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - south
+     - selects scan_clk at every clock root and holds resets inactive
+   * - scan_in, scan_out
+     - in, out
+     - 16, 16
+     - scan_clk
+     - south
+     - scan chain inputs and outputs
+
+The AXI4 read port issues INCR bursts of 32-byte beats (ARSIZE 5, ARBURST
+INCR, ARID 0, ARCACHE 0, ARPROT 0). These fixed fields and the write channels
+are left off the port, as the AXI default rules allow. scan_mode and scan_en
+must be 0 in functional operation.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget at the pins
+   * - input lanes
+     - data and flag change only between 300 ps and 1,125 ps after each
+       rising edge of rx_clk_N
+   * - output lanes
+     - every bit valid from 800 ps before to 800 ps after each rising edge of
+       tx_clk_N
+   * - AXI4 read
+     - 450 ps input delay, 400 ps output delay, from core_clk
+   * - AXI4-Lite and cfg_irq
+     - 1,000 ps input delay, 900 ps output delay, from cfg_clk
+   * - scan (shift mode)
+     - 4.0 ns input and output delay, from scan_clk
+
+Lanes
+-----
+
+A tile travels as four lane tiles of 32 words, one on each lane, sent
+together. Lane N carries the tile's rows 2N and 2N+1.
+
+.. list-table:: Word order of lane N
+   :header-rows: 1
+
+   * - Words
+     - Content
+   * - 0 to 7
+     - luma of row 2N, columns 0 to 7
+   * - 8 to 15
+     - luma of row 2N+1, columns 0 to 7
+   * - 16 to 23
+     - chroma of row 2N, Cb0 Cr0 Cb1 Cr1 Cb2 Cr2 Cb3 Cr3
+   * - 24 to 31
+     - chroma of row 2N+1, in the same order
+
+The flag of word k carries bit k of the lane tile's 32-bit header. Bit 0 is
+always 1 and marks the first word of a lane tile. Between lane tiles a lane
+sends idle words with flag 0 and data 0. A lane tile is never interrupted.
+
+.. list-table:: Tile header
+   :header-rows: 1
+
+   * - Bits
+     - Input lanes
+     - Output lanes
+   * - 0
+     - start mark, 1
+     - start mark, 1
+   * - 1
+     - frame start (column 0 of block row 0)
+     - frame start
+   * - 2
+     - row start (column 0)
+     - row start
+   * - 10:3
+     - tile column, 0 to 239
+     - tile column
+   * - 20:11
+     - block row, 0 to 539
+     - block row
+   * - 21
+     - frame parity, toggles every frame
+     - payload bit 11N
+   * - 31:22
+     - 0
+     - payload bits 11N+10 to 11N+1
+
+Bits 20:0 are the same on all four lanes of a tile. On the output lanes,
+lane N carries bits 11N+10 to 11N of a 44-bit payload in header bits 31:21.
+
+.. list-table:: Output payload
+   :header-rows: 1
+
+   * - Payload bits
+     - Field
+   * - 7:0
+     - dx of the tile's vector, two's complement, -72 to 72
+   * - 12:8
+     - dy of the tile's vector, two's complement, -12 to 12
+   * - 28:13
+     - SAD of the winning candidate (match cost without penalty; lower is
+       more confident); 0 while the history-valid bit is clear
+   * - 31:29
+     - index of the winning candidate
+   * - 32
+     - history-valid bit in use for this tile
+   * - 43:33
+     - 0
+
+An input lane needs 80 ns a tile at 400 MHz, and an output lane 64 ns at
+500 MHz. Output tiles leave in the order of their position. A dropped tile
+leaves a gap at its own position and shifts no other tile.
+
+Input contract
+~~~~~~~~~~~~~~
+
+- Tiles arrive in raster order, every position of a frame once, starting
+  with a frame start tile.
+- The four lane tiles of one tile start within two lane clock cycles of each
+  other.
+- Before every block row, the first of a frame included, the lanes are idle
+  for at least 1,024 core_clk cycles.
+- Inside a block row, tiles may arrive back to back.
+
+Receiver framing
+~~~~~~~~~~~~~~~~
+
+After core_rst_n is released, a receiver ignores its lane until it has seen
+32 consecutive words with flag 0. It then takes the next word with flag 1 as
+word 0 of a lane tile, stores 32 words and the header, and returns to idle.
+A run of 32 zero flags cannot end inside a lane tile, because bit 0 of every
+header is 1, so a receiver released in mid-traffic resynchronises at the next
+row gap.
+
+The assembler joins one lane tile from each lane. When the four headers
+disagree in bits 21:1, the lane tiles that are behind are discarded, and the
+sticky framing error bit is set. A lane tile is behind another when their
+frame parities are equal and its (block row, column) is smaller, or the
+parities differ and its (block row, column) is larger. A joined tile whose
+position is not the expected next position (or, while the core waits for a
+frame, is not a frame start) is discarded and sets the framing error bit.
+After such a discard the core waits for the next frame start tile.
+
+Input queue
+~~~~~~~~~~~
+
+The queue holds three tiles: one in use and two waiting. A tile that is
+joined while the queue is full is dropped and sets the sticky overflow bit.
+Its header passes on as an empty tile (see the block specification, Dropped
+tiles), so its own position stays empty on the output. While the block is
+disabled, tiles are discarded without setting any status bit.
+
+Reference memory format
+-----------------------
+
+The previous cleaned frame is read in strips 24 columns wide. Strip s holds
+columns 24s to 24s+23. With H lines a frame (H = 8 x FRAME_ROWS), the beat
+of line y of strip s lies at
+
+- luma: ``REF_BASE + s x 64H + 32y``
+- chroma: ``REF_BASE + s x 64H + 32H + 32y``
+
+A beat holds 24 samples of one component, sample k (column 24s+k) in bits
+10k+9:10k, with bits 255:240 0. Chroma samples are interleaved, Cb on even
+and Cr on odd columns. REF_BASE is 32-byte aligned.
+
+The previous frame's vectors lie at ``VEC_BASE + 4 x (240 r + c)`` for tile
+(c, r), eight to a beat. A vector word holds dx in bits 7:0 and dy in bits
+12:8, two's complement, and 0 in bits 31:13. The frame writer stores each
+output tile's vector there.
+
+A burst never crosses a 4 KB boundary. Lines above the frame's top or below
+its bottom are never read. The fetcher keeps at most four bursts
+outstanding. A response other than OKAY sets the sticky AXI error bit, and
+the beat is used as received.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte offsets on the AXI4-Lite port. Writes
+honour s_axil_wstrb. A read or write of an offset that is not listed
+returns SLVERR, reads as 0 and changes nothing. Every other access returns
+OKAY.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - CTRL
+     - RW
+     - 0x0000_0006
+     - 0 enable, 1 deblock enable, 2 blend enable
+   * - 0x04
+     - STATUS
+     - RO, W1C
+     - 0
+     - 0 overflow, 1 AXI error, 2 framing error, 3 frame done (sticky, write
+       1 to clear); 8 fetch idle, 9 history valid, 10 running (read only)
+   * - 0x08
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - 3:0 enable of STATUS bits 3:0 onto cfg_irq
+   * - 0x0C
+     - FRAME_ROWS
+     - RW
+     - 540
+     - 9:0 block rows a frame, 1 to 540
+   * - 0x10
+     - REF_BASE
+     - RW
+     - 0
+     - 31:5 reference frame base address, bits 4:0 read 0
+   * - 0x14
+     - VEC_BASE
+     - RW
+     - 0
+     - 31:5 vector store base address, bits 4:0 read 0
+   * - 0x18
+     - PENALTY
+     - RW
+     - 0x1008_0400
+     - 7:0 zero, 15:8 spatial, 23:16 temporal, 31:24 update
+   * - 0x1C
+     - BLEND
+     - RW
+     - 2
+     - 2:0 DIFF_SHIFT
+   * - 0x20
+     - CONF_TABLE_LOW
+     - RW
+     - 0x2468_ABCC
+     - entry k (0 to 7) in bits 4k+3:4k
+   * - 0x24
+     - CONF_TABLE_HIGH
+     - RW
+     - 0x0000_0001
+     - entry k (8 to 15) in bits 4(k-8)+3:4(k-8)
+   * - 0x28
+     - DEBLOCK
+     - RW
+     - 0x0010_0020
+     - 9:0 BETA, 25:16 GAMMA
+   * - 0x2C
+     - GRID
+     - RO
+     - 0
+     - 2:0 ph, 6:4 pv, the phases in use
+   * - 0x30
+     - FRAME_COUNT
+     - RO
+     - 0
+     - 15:0 frames completed since enable, wrapping
+
+The default confidence table is 12, 12, 11, 10, 8, 6, 4, 2 for entries 0 to
+7, then 1, 0, 0, 0, 0, 0, 0, 0.
+
+cfg_irq is high while any STATUS bit 3:0 and its IRQ_ENABLE bit are both set.
+STATUS bit 10 (running) is set while the block is enabled and has taken its
+first frame start. Fetch idle is set while no read burst is outstanding.
+
+Shadowed parameters
+~~~~~~~~~~~~~~~~~~~
+
+CTRL bits 2:1, FRAME_ROWS, REF_BASE, VEC_BASE, PENALTY, BLEND, CONF_TABLE_LOW,
+CONF_TABLE_HIGH and DEBLOCK take effect at the next frame boundary, when the
+block is enabled, or when core_rst_n is released while the enable bit is
+set. A write to one of them in mid-frame changes nothing in that frame.
+CTRL bit 0 acts at once: setting it clears the history-valid bit, takes the
+shadow copy and makes the core wait for a frame start tile. Clearing it lets
+the frame in progress finish, and the core then stops at the frame boundary
+and discards tiles.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - read and write of one register complete in the same cycle
+     - the read returns the value from before the write
+   * - AW and W arrive in different cycles
+     - the write completes when both have been accepted; each ready stays
+       low after its own handshake until the response is taken
+   * - write of 1 to a STATUS bit in the cycle its event recurs
+     - the bit stays set
+   * - shadowed parameter written in mid-frame
+     - used from the next frame boundary
+   * - tile joined while the queue is full
+     - dropped, overflow set, its position empty on the output
+   * - lane headers of one tile disagree
+     - the lane tiles behind are discarded, framing error set
+   * - refill beat and candidate read meet on a bank
+     - the read wins, the beat waits in the refill buffer, RREADY low when
+       the buffer is full
+   * - RRESP other than OKAY
+     - AXI error set, beat used as received
+
+Resets
+------
+
+core_rst_n is asserted asynchronously. At once, m_axi_arvalid and
+m_axi_rready go low and the lanes stop accepting words. While it is asserted
+the core, the tx domain and every rx lane are held in reset, the divider that
+makes tx_clk stops, so the forwarded clocks stay high and the output lanes
+send flag 0 and data 0, the history-valid
+bit is clear and the read port accepts no transfer. Bursts outstanding at
+reset are lost, so the interconnect must be reset together with core_rst_n,
+because beats of old bursts cannot be told from new ones. Software can wait
+for STATUS fetch idle before asserting it. After release, the core takes the
+shadow copy if CTRL enable is set, waits for a frame start tile, and every
+receiver resynchronises at the next row gap.
+
+cfg_rst_n is asserted asynchronously. At once s_axil_awready, s_axil_wready,
+s_axil_bvalid, s_axil_arready and s_axil_rvalid go low, and cfg_irq goes low.
+The registers return to their reset values, so CTRL enable is cleared and the
+core stops at the next frame boundary. The core keeps its shadow copy until
+that frame boundary. The register port accepts a transfer in the first
+cfg_clk cycle after release.
+
+The two resets are independent. Neither port accepts a transfer while the
+logic behind it is in reset.

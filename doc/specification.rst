@@ -1,0 +1,581 @@
+MCTNR block specification
+=========================
+
+The ``mctnr`` block is the motion-compensated temporal noise reducer of the
+8K TV SoC. One instance cleans a 1,920-pixel stripe of 8K60 video in 10-bit
+4:2:2. It receives 8x8 tiles, one block row at a time, on four
+source-synchronous input lanes, finds a motion vector for every tile against
+the previous cleaned frame, blends the motion-aligned history into every
+sample, filters across the coding grid, and sends the cleaned tile with its
+vector and match cost on four output lanes. The downstream frame writer stores
+the cleaned frame, which the block reads back over its AXI4 read port as the
+reference for the next frame.
+
+The block is one flat level named ``mctnr`` in ASAP7 at a core clock of
+1.0 GHz. It holds about 50,000 standard cells and ten SRAM macros. Ports,
+registers, lane and memory formats are given in the interface specification
+(``doc/interface.rst``). This document gives the function, exactly enough to
+write the reference model from, and the sizes, floorplan and clocking.
+
+Data flow
+---------
+
+A tile arrives split over the four input lanes, crosses into core_clk through
+the lane FIFOs, and is assembled and queued. The matcher scores eight
+candidate vectors against the search window and picks the winner. The
+blender reads the history block at the winning vector and mixes it into the
+tile. The deblocker filters across the detected coding grid and the tile
+serializer splits the result over the four output lanes. The reference
+fetcher keeps the search window filled from the previous cleaned frame and
+brings that frame's vectors for the temporal candidates.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - lane receiver (x4)
+     - ``lane_receiver``
+     - rx_clk_N
+     - capture flops at the pins, framing, FIFO write side
+   * - tile assembler and input queue
+     - ``tile_assembler``, ``tile_queue``
+     - core_clk
+     - FIFO read sides, lane alignment, position check, queue of three tiles
+   * - reference fetcher
+     - ``reference_fetcher``
+     - core_clk
+     - AXI4 read master, 4 KB split, refill buffer of eight beats, temporal
+       vector queue
+   * - window controller
+     - ``window_controller``
+     - core_clk
+     - slot sequencer, bank schedule, window addressing, refill writes
+   * - matcher
+     - ``matcher``
+     - core_clk
+     - candidate generator, vector RAM, row aligner, SAD array of 16
+       absolute differences, penalty and compare
+   * - blender
+     - ``blender``
+     - core_clk
+     - history and current tile registers, confidence table, two samples a
+       cycle
+   * - deblocker
+     - ``deblocker``
+     - core_clk
+     - grid phase detector, edge filters, row-above line banks, left columns
+   * - tile serializer and lane transmitters (x4)
+     - ``tile_serializer``, ``lane_transmitter``
+     - tx_clk
+     - output tile register, launch flops at the pins, forwarded clocks
+   * - register file
+     - ``register_file``
+     - cfg_clk
+     - AXI4-Lite slave, parameters, status, interrupt
+   * - core control
+     - ``core_control``
+     - core_clk
+     - enable, parameter shadow, history-valid bit, frame boundary
+
+Frame geometry
+--------------
+
+A stripe is 1,920 luma columns wide, so a block row holds 240 tiles
+(columns 0 to 239). The frame height is ``FRAME_ROWS`` block rows (1 to 540,
+540 for 8K), so a frame has H = 8 x FRAME_ROWS lines. Luma sample ``Y[y][x]``
+lies in line y and column x. Chroma is stored interleaved, ``C[y][x]`` for
+x = 0 to 1,919, where even x holds Cb and odd x holds Cr of the luma pair
+(x, x+1). Every sample is an unsigned 10-bit value.
+
+The tile in column c of block row r covers lines 8r to 8r+7 and columns 8c
+to 8c+7 in both components. Its 128 samples are ``cur.Y[j][i]`` and
+``cur.C[j][i]`` for row j and column i, 0 to 7.
+
+Tile slot
+---------
+
+The core processes one tile every 64 core_clk cycles, twice the stripe's
+active rate of one tile per 128 cycles (1,920 x 4,320 x 60 / 64 tiles a
+second over 240 tiles is 7.8 Mtiles/s, 128 ns a tile). A slot starts when the
+input queue holds a tile and the window holds every column that the tile can
+reach. Its 64 cycles share the four window banks as follows.
+
+.. list-table:: Bank schedule of one slot
+   :header-rows: 1
+
+   * - Slot cycles
+     - Bank use
+   * - 0 to 31
+     - candidate reads, eight candidates of four cycles
+   * - 32 to 39
+     - refill writes while the last SAD and the compare finish
+   * - 40 to 47
+     - history read of the winner, 8 luma and 8 chroma rows, two words each
+   * - 48 to 63
+     - refill writes
+
+A candidate reads two words from every bank in two cycles for four luma rows,
+so its 64 absolute differences take four cycles. Eight candidates take 32
+cycles. At most eight cycles pass from a candidate's last read to its
+compared cost, because the history read of the winner starts at cycle 40.
+The left and update-left candidates depend on the previous tile's winner,
+which is known by cycle 40 of the previous slot.
+
+The window can feed 16 absolute differences a cycle and no more, so
+MATCH_LANES is 16 and CANDIDATES is 8: 64 x 8 / 16 = 32 read cycles, 8 cycles
+to the compared cost and 8 cycles of history read fit 48 of the 64 cycles.
+Ten candidates would need 56 cycles and leave too few free bank cycles for
+the refill.
+
+Search window
+-------------
+
+The window holds 192 columns by 32 lines of the previous cleaned frame in
+both components. For block row r it holds lines 8r-12 to 8r+19, so window
+line ``w = y - 8r + 12`` runs from 0 to 31. Lines above the frame's top or
+below its bottom are never read from memory. The fetcher writes the nearest
+frame line in their place (line 0 above the top, line H-1 below the bottom),
+so the reference is ``R[y] = R[clamp(y, 0, H-1)]``.
+
+Columns are kept in a ring of 192. Column x lies in ring word
+``(x mod 192) div 12`` at sample ``(x mod 192) mod 12``. Columns are fetched in
+groups of 24 (two words): group g holds columns 24g to 24g+23, and the stripe
+has groups 0 to 79. Tiles 3t, 3t+1 and 3t+2 form triple t. While triple t is
+processed, the window holds groups t-3 to t+3 for reading, and group t+4 is
+written into the ring place of group t-4, which triple t-1 was the last to
+use. Groups outside 0 to 79 are neither fetched nor read.
+
+At the start of block row r the window is loaded with groups 0 to 3. During
+triple t the refill brings group t+4 if it exists. A tile of triple t starts
+only once group t+3 is complete.
+
+A bank word holds twelve samples of one component in bits 119:0 (sample k in
+bits 10k+9:10k) with bits 127:120 zero. Bank b holds the window lines w with
+w mod 4 = b. Its address is
+
+``address = (w div 4) * 32 + component * 16 + ring word``
+
+with component 0 for luma and 1 for chroma. The 32 words of a line (16 luma,
+16 chroma) by 8 lines fill the 256 words exactly.
+
+Refill
+------
+
+One refill group is 24 columns by 32 lines in both components: 64 AXI beats
+(one beat is one line of one component, 24 samples) and 128 bank words,
+spread over the three slots of a triple. Refill writes use every bank cycle
+that reads leave free, 24 a slot in each bank, so a slot can take 96 words
+and a group needs 43 words a slot on average. An eight-beat refill buffer
+takes beats that arrive during reads, and RREADY is low while it is full.
+No refill word is written to a bank in a cycle that a read of that bank uses.
+
+A block row start needs the window of groups 0 to 3 (256 beats). The load for
+block row 0 starts at the frame boundary (or when the block is enabled), and
+the load for any other row starts when the previous row's last history read
+ends. The input contract asks for a gap of at least 1,024 core_clk cycles
+before every block row. The load then has 256 beats, at one beat a cycle,
+plus the read latency (150 cycles in the capacity test) to finish before the
+row's first tile is due.
+
+The window advances 24 columns every three tiles and the group being
+refilled is out of reach, so the guaranteed vector range is +-72 columns.
+Tile 3t+k (k = 0, 1, 2) reaches columns 24t+8k-72 to 24t+8k+79, which lie in
+groups t-3 to t+3 for every k. Vertically the window gives +-12 lines.
+
+Temporal vectors are read from the previous frame's vector store, eight
+tiles a beat. Block row r needs row r+1 of the previous frame, 30 beats a
+row, fetched ahead of the tiles that use them. Average read traffic is about
+24 beats a slot, under 40% of the read channel.
+
+A burst never crosses a 4 KB boundary: the fetcher splits it there into two
+bursts, as AXI4 requires. While the history-valid bit is clear, the fetcher
+reads nothing.
+
+Candidates
+----------
+
+The matcher follows the 3-D recursive search block-matcher described in
+Flat Panel Display Signal Processing, chapter 6, section 6.4 (Basic
+implementation). Every tile gets eight candidate vectors (dx, dy) in whole
+luma samples and lines.
+
+.. list-table:: Candidates in index order
+   :header-rows: 1
+
+   * - Index
+     - Candidate
+     - Class
+     - Source
+   * - 0
+     - zero
+     - zero
+     - (0, 0)
+   * - 1
+     - above-left
+     - spatial
+     - vector of tile (c-1, r-1), this frame
+   * - 2
+     - above-right
+     - spatial
+     - vector of tile (c+1, r-1), this frame
+   * - 3
+     - temporal below
+     - temporal
+     - vector of tile (c, r+1), previous frame
+   * - 4
+     - temporal below-right
+     - temporal
+     - vector of tile (c+1, r+1), previous frame
+   * - 5
+     - update above-right
+     - update
+     - above-right plus ``U[s[5:3]]``
+   * - 6
+     - left
+     - spatial
+     - winner of tile (c-1, r), this frame
+   * - 7
+     - update left
+     - update
+     - left plus ``U[s[2:0]]``
+
+A source that does not exist reads as (0, 0): the left and above-left
+candidates in column 0, the above-right and below-right candidates in column
+239, the above candidates in block row 0, and the temporal candidates in the
+last block row. The vector of a tile that was dropped is (0, 0).
+
+The update table U holds eight small updates:
+
+.. list-table:: Update table
+   :header-rows: 1
+
+   * - Entry
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - (dx, dy)
+     - (1, 0)
+     - (-1, 0)
+     - (0, 1)
+     - (0, -1)
+     - (2, 0)
+     - (-2, 0)
+     - (0, 2)
+     - (0, -2)
+
+The index s is a 16-bit Fibonacci LFSR with the feedback bit
+``s[15] ^ s[13] ^ s[12] ^ s[10]`` shifted in at bit 0. It is loaded with
+``16'hACE1 ^ r`` at column 0 of block row r and steps once per column, so the
+value used by column c is the seed stepped c times.
+
+Every candidate is clamped before it is read: dy to -12 to 12, and dx to
+``max(-72, -8c)`` to ``min(72, 1912 - 8c)``, so the reference block stays in
+the frame horizontally and in the window.
+
+Cost and winner
+---------------
+
+For a clamped candidate (dx, dy) the luma SAD is
+
+``SAD = sum over j, i of |cur.Y[j][i] - R.Y[8r+j+dy][8c+i+dx]|``
+
+with R the previous cleaned frame. Its cost is ``SAD + 4 x PENALTY[class]``,
+where PENALTY holds an 8-bit value for each class. The winner is the
+candidate of the smallest cost, and of the smallest index among equal costs.
+Its vector, its SAD (16 bits) and its index go with the tile to the output
+header, and its vector to the vector RAM and the next tile's left candidate.
+
+While the history-valid bit is clear, every candidate is (0, 0), the winner is
+index 0 and its SAD is reported as 0.
+
+The vector RAM holds the vectors of the block row above, one entry a column.
+Tile c reads entry c-1 (above-left) and entry c+1 (above-right). Tile c-1's
+own vector is held in a register and written into entry c-1 only after tile c
+has read it, one tile late.
+
+Blend
+-----
+
+The history sample of each tile sample is read from the window at the
+winning vector:
+
+- luma: ``h = R.Y[8r+j+dy][8c+i+dx]``
+- chroma: ``h = R.C[8r+j+dy][8c+i+dxc]`` with ``dxc = dx`` rounded down to an
+  even number (``dx & ~1``), so Cb stays on Cb and Cr on Cr.
+
+For every sample, with its current value v:
+
+- ``d = |v - h|``
+- ``k = min(d >> DIFF_SHIFT, 15)``
+- ``w = CONF_TABLE[k]`` (0 to 15), or 0 while the history-valid bit is clear
+  or blending is disabled
+- ``out = (v x (16 - w) + h x w + 8) >> 4``
+
+A small difference gives a high weight to the history, and a large
+difference, likely motion that the vector missed, keeps the current sample.
+
+Deblock
+-------
+
+The deblocker filters the blended tile across the coding grid of the
+incoming video, whose phase (ph, pv), 0 to 7 each, was detected in the
+previous frame. It never changes a sample after it has been emitted. It
+reads the four emitted columns to the left from registers and the four
+emitted lines above from the line banks, and it modifies only samples of the
+tile in hand.
+
+Edge filter
+~~~~~~~~~~~
+
+An edge lies between samples p0 and q0. Along the line across the edge the
+samples are p3 p2 p1 p0 | q0 q1 q2 q3. With ``s = q0 - p0`` the edge is
+filtered when ``|s| < BETA``, ``|p3 - p0| < GAMMA`` and ``|q3 - q0| < GAMMA``.
+Then, for k = 0, 1, 2 with weights 3, 2, 1,
+
+- ``pk' = clip(pk + ((s x weight + 8) >> 4))``
+- ``qk' = clip(qk - ((s x weight + 8) >> 4))``
+
+where ``>>`` is an arithmetic shift (rounding towards minus infinity) and clip
+limits to 0 to 1,023. A sample of the filter's support that lies outside the
+tile in hand is read but never written.
+
+Vertical edges
+~~~~~~~~~~~~~~
+
+The first pass filters luma across the vertical edge at column
+``xe = 8c + ph``, between columns xe-1 and xe, in each of the tile's eight
+rows, from the blended tile. Samples right of column 8c+7 are replaced by
+column 8c+7. Samples left of column 8c come from the left registers. The edge
+is filtered only if ``ph >= 4`` or the left registers are valid (the tile to
+the left in the same block row was emitted). Chroma is not filtered across
+vertical edges, because a luma grid column at half chroma resolution has no
+unique chroma edge.
+
+Horizontal edges
+~~~~~~~~~~~~~~~~
+
+The second pass filters luma and chroma (every interleaved column) across the
+horizontal edge at line ``ye = 8r + pv``, between lines ye-1 and ye, in each
+of the tile's eight columns, from the result of the first pass. Lines below
+8r+7 are replaced by line 8r+7. Lines above 8r come from the line banks. The
+edge is filtered only if ``pv >= 4`` or the line banks hold valid lines for
+this column (block row r > 0 and the tile above was emitted).
+
+Grid phase detector
+~~~~~~~~~~~~~~~~~~~
+
+The detector sums luma steps of the blended tile, before filtering, for every
+emitted tile of a frame:
+
+- ``Hsum[p] += |Y[j][8c+p] - Y[j][8c+p-1]|`` for p = 1 to 7 and every row j,
+  and for p = 0 with column 8c-1 taken from the left registers if they are
+  valid
+- ``Vsum[p] += |Y[8r+p][i] - Y[8r+p-1][i]|`` for p = 1 to 7 and every column,
+  and for p = 0 with line 8r-1 taken from the line banks if they are valid
+
+The sums are 32 bits wide. At the frame boundary ph becomes the p of the
+largest Hsum and pv the p of the largest Vsum (the smallest p among equal
+sums), and the sums are cleared. After reset or enable both phases are 0.
+
+Line banks and left registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five line banks hold lines 8r+4 to 8r+7 of every emitted tile of the
+block row above, as emitted, luma and chroma, 12 samples a word, 384 columns a
+macro. Bank m holds columns 384m to 384m+383 at the address
+
+``address = line * 64 + component * 32 + ((x - 384m) div 12)``
+
+with line 0 to 3 for lines 8r+4 to 8r+7. A tile shares words with its
+neighbours, so the deblocker reads the lines above and writes its own bottom
+lines back in the same slot. A valid bit for each column marks lines that were
+written in the block row above. The left registers hold columns 8c-4 to 8c-1
+of luma as emitted, and the detector keeps column 8c-1 of the blended luma.
+
+Dropped tiles
+-------------
+
+A tile that arrives while the input queue is full is dropped and sets the
+sticky overflow bit. Its header still passes through the queue as an empty
+tile without pixel storage, so the window advance, the vector RAM write
+(0, 0), the row end and the frame boundary happen in order. An empty tile
+emits nothing, leaves a gap at its own position on the output, clears the
+line valid bit of its column and makes the next tile's left registers
+invalid. Its candidate vectors (as left, above or temporal source) read (0,
+0).
+
+Core control
+------------
+
+The history-valid bit is cleared by core_rst_n and by enabling the block, and
+set at the frame boundary that ends the first complete frame processed
+after that. While it is clear the fetcher reads nothing, every candidate is
+zero, the blend weight is zero and the temporal and above candidates read
+zero, so no unwritten memory word reaches an output.
+
+The frame boundary is the end of the last history read of the tile in
+column 239 of block row FRAME_ROWS-1 (dropped or not). At the frame boundary
+the core takes a shadow copy of the frame parameters from the register file,
+updates the grid phases, and starts the window load for block row 0. The
+shadow copy is also taken when the block is enabled, and when core_rst_n is
+released while the enable bit is set, before the first tile is accepted.
+
+Sizes
+-----
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Use
+   * - window banks
+     - fakeram_256x128
+     - 4
+     - 192 columns x 32 lines x 2 components = 12,288 samples = 1,024 words
+   * - line banks
+     - fakeram_256x128
+     - 5
+     - 1,920 columns x 4 lines x 2 components = 15,360 samples = 1,280 words
+   * - vector RAM
+     - fakeram7_256x32
+     - 1
+     - 240 vectors of the block row above
+
+Every macro sits behind a wrapper (``ram_window``, ``ram_line``,
+``ram_vector``), and the project has its own simulation models of both macro
+types.
+
+The tile registers dominate the flip-flops: 1,280 bits a tile in the input
+queue (three tiles), the blender (current and history), the deblocker and the
+output tile register. The first synthesis gives the cell count, which is
+recorded in the run table and replaces the planned 50,000 in this document if
+it is far from it.
+
+Floorplan
+---------
+
+The macros take 9 x 16.72 x 84.0 + 8.36 x 42.0 = 12,990 um2. With about
+9,000 um2 of standard cells including scan and the refill buffer, 53%
+starting utilization gives a core of about 41,500 um2, about 240 um wide by
+172 um tall at 1.4 to 1. The first synthesis sets the outline from its
+measured cell area.
+
+The nine 256x128 macros stand upright in one band along the north edge, with
+their pins on M4 on one long side. Pairs face each other across a logic
+channel of at most 12 um. The window banks and the vector RAM lie in the west
+half of the band and the line banks in the east half, with the fetcher
+between the two groups, under the AXI pins. The matcher lies under the window
+banks, the blender in the middle and the deblocker under the line banks, so
+data runs west to east along the south half. The rx lanes and their FIFOs
+are at the west edge, the transmitters and the divider at the east edge, and
+the register file and scan ports on the south edge.
+
+Signals route on M1 to M7. M8 and M9 carry only power. The grid has M1 rails,
+M2 followpins, M5 and M6 straps (M5 over the macros, which end at M4), M7
+straps joining M6 to M8, and an M8 and M9 mesh with the block's supply pins on
+M9. Static IR drop is at most 2.5% per rail with 3 mW for each 256x128 macro
+and 1 mW for the 256x32.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+   * - core_clk
+     - port core_clk
+     - 1.0 ns
+     - 30 / 10 ps
+   * - cfg_clk
+     - port cfg_clk, synchronous to core_clk at 1:2
+     - 2.0 ns
+     - 60 / 10 ps
+   * - rx_clk_0 to rx_clk_3
+     - ports, asynchronous to every other clock
+     - 2.5 ns
+     - 75 / 10 ps
+   * - tx_clk
+     - core_clk divided by two on the block
+     - 2.0 ns
+     - 60 / 10 ps
+   * - tx_clk_0 to tx_clk_3
+     - forwarded on the output ports of those names
+     - 2.0 ns
+     - 60 / 10 ps
+   * - scan_clk
+     - port scan_clk, shift mode only
+     - 10 ns
+     - 100 / 10 ps
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF. core_clk enters at
+the middle of the south edge and feeds a trunk to the centre, then a balanced
+tree to every flop and macro clock pin, with an insertion delay of at most
+350 ps at SS. The macros' clock pins hang on the register tree. cfg_clk is
+balanced to core_clk. The divider that makes tx_clk takes its clock from an
+early branch of the core_clk trunk, outside the balanced set, so that the
+tx leaves can be balanced to the core leaves while staying under 420 ps from
+the core_clk pin. Every domain has at most 80 ps of skew.
+
+Output data is launched on the rising edge of tx_clk, and each forwarded
+clock is tx_clk inverted, so its rising edge lies in the middle of the data
+eye. Each lane's clock reaches its capture or launch flops within 15 ps, its
+bits are within 40 ps of each other at the pins, and the output clock-to-data
+skew stays within +-200 ps, at SS and FF. The lane eye budgets are:
+
+- input: data changes 300 ps to 1,125 ps after the rising edge of rx_clk_N,
+  so it is stable for 1,675 ps around the next rising edge (2,500 ps later).
+  The capture flops see 1,375 ps of setup and 300 ps of hold margin before the
+  clock tree's insertion is subtracted.
+- output: data is valid from 800 ps before to 800 ps after the rising edge of
+  tx_clk_N. Launched at the rising edge of tx_clk and sampled against the
+  inverted forwarded clock 1,000 ps later, this leaves 200 ps of skew either
+  way.
+
+Clock gates, synchronizers and clock muxes are wrapper modules
+(``clock_gate``, ``synchronizer``, ``reset_synchronizer``, ``clock_mux``,
+``clock_divider``) that each hold named kit cells.
+
+Resets
+------
+
+core_rst_n and cfg_rst_n are asserted asynchronously at the ports. Each
+domain takes its reset through a reset synchronizer that both asserts and
+releases synchronously (two flops), and every flop of the domain resets
+synchronously from that output or has no reset, because no ASAP7 scan flop
+has an asynchronous reset. The raw port reset also gates every valid and
+ready output of its domain at once, so no handshake completes in the cycle
+after assertion. The lane FIFO's write pointer, its Gray copy and the framing
+state of each receiver reset asynchronously from core_rst_n, because an
+upstream source may stop rx_clk during reset. Those flops and every
+synchronizer are left off the scan chains.
+
+core_rst_n resets the core, the tx domain and every rx lane, so a FIFO is
+never reset on one side only. It is also the AXI4 read port's ARESETn.
+cfg_rst_n resets the register file alone, and the core keeps its shadow copy
+until the next frame boundary.
+
+Modes
+-----
+
+The modes are ``func`` and ``shift``. In shift mode scan_mode and scan_en are
+1, the clock muxes at every domain root select scan_clk, the divider is
+bypassed, resets are held inactive, and 16 chains shift at 100 MHz. Scan
+flops replace the plain flops after the floorplan and the chains are stitched
+by location after the first global placement. A chain stays within one clock
+tree where it can (the rx lanes get chains of their own) and crosses between
+trees only through a lockup latch. No chain ends on a synchronizer's first
+stage.
