@@ -374,6 +374,13 @@ The previous frame's vectors lie at ``VEC_BASE + 4 x (240 r + c)`` for tile
 12:8, two's complement, and 0 in bits 31:13. The frame writer stores each
 output tile's vector there.
 
+The reference frame must stay unchanged while the block reads it, so the
+frame writer keeps two frame buffers: it stores frame f+1 into the buffer
+that frame f is not read from, and software points REF_BASE and VEC_BASE at
+the buffer of the previous frame before each frame boundary (they are
+shadowed there). For a position that the block leaves empty, the frame
+writer stores a zero vector and leaves the pixels as they were.
+
 A burst never crosses a 4 KB boundary. Lines above the frame's top or below
 its bottom are never read. The fetcher keeps at most four bursts
 outstanding. A response other than OKAY sets the sticky AXI error bit, and
@@ -415,7 +422,7 @@ OKAY.
      - FRAME_ROWS
      - RW
      - 540
-     - 9:0 block rows a frame, 1 to 540
+     - 9:0 block rows a frame, 1 to 540 (other values are not supported)
    * - 0x10
      - REF_BASE
      - RW

@@ -276,9 +276,11 @@ The index s is a 16-bit Fibonacci LFSR with the feedback bit
 ``16'hACE1 ^ r`` at column 0 of block row r and steps once per column, so the
 value used by column c is the seed stepped c times.
 
-Every candidate is clamped before it is read: dy to -12 to 12, and dx to
-``max(-72, -8c)`` to ``min(72, 1912 - 8c)``, so the reference block stays in
-the frame horizontally and in the window.
+An update candidate adds its update to the unclamped source vector, which
+is (0, 0) where the source does not exist. Every candidate is then clamped
+before it is read: dy to -12 to 12, and dx to ``max(-72, -8c)`` to
+``min(72, 1912 - 8c)``, so the reference block stays in the frame
+horizontally and in the window.
 
 Cost and winner
 ---------------
@@ -376,14 +378,20 @@ The detector sums luma steps of the blended tile, before filtering, for every
 emitted tile of a frame:
 
 - ``Hsum[p] += |Y[j][8c+p] - Y[j][8c+p-1]|`` for p = 1 to 7 and every row j,
-  and for p = 0 with column 8c-1 taken from the left registers if they are
-  valid
+  and for p = 0 with column 8c-1 taken from the detector's own copy of the
+  left tile's blended column, when the left registers are valid
 - ``Vsum[p] += |Y[8r+p][i] - Y[8r+p-1][i]|`` for p = 1 to 7 and every column,
-  and for p = 0 with line 8r-1 taken from the line banks if they are valid
+  and for p = 0 with line 8r-1 taken from the line banks (emitted samples),
+  when they are valid
 
 The sums are 32 bits wide. At the frame boundary ph becomes the p of the
 largest Hsum and pv the p of the largest Vsum (the smallest p among equal
-sums), and the sums are cleared. After reset or enable both phases are 0.
+sums), and the sums are cleared. After reset or enable both phases are 0 and
+the sums are clear.
+
+When deblocking is disabled, both filter passes are skipped and the tile is
+emitted as blended. The detector, the left registers and the line banks
+work as usual, so they then hold unfiltered samples.
 
 Line banks and left registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

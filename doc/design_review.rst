@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before design work, by
+reviewers who had no part in it. Each finding came with a concrete failing
+case. The table gives the case, its severity, the fix that the plan and this
+specification took, and the test or run that covers it. Bench tests are
+``tb/mctnr_tb.sv`` runs named by their ``+test=`` argument. Layout runs are
+recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A refill burst of 32 lines of 32 bytes crosses a 4 KB boundary for
+       four block rows in sixteen, and row 0 addresses lines above the frame.
+     - serious
+     - Every burst is split at a 4 KB boundary. Lines outside the frame are
+       not read and are replaced by the nearest frame line.
+     - bench ``axi``: strip bases placed so that bursts cross 4 KB, a
+       responder that asserts the 4 KB rule and burst lengths, and a frame
+       whose first and last rows use the clamp.
+   * - DR-2
+     - The first schedule wrote 42.7 refill words a slot in 11 bank cycles,
+       more than the R channel and the banks could take.
+     - serious
+     - Refill writes use every free bank cycle (24 a slot), an eight-beat
+       refill buffer holds beats that arrive during reads, and RREADY is low
+       while it is full.
+     - bench ``capacity`` (150-cycle latency, bursty R channel, no drop,
+       slot figure), and an assertion in the window controller that no refill
+       word is written to a bank in a cycle that a read uses.
+   * - DR-3
+     - With 12 lanes and 10 candidates a slot needs 73 cycles, and
+       MATCH_LANES moves the cell count by about 2%.
+     - serious
+     - MATCH_LANES is 16, the most the window can feed, and CANDIDATES is 8.
+       The size is corrected from the measured count.
+     - cell count at the first synthesis and after hold repair in
+       ``runs/``, and the ``capacity`` figure at most 64.
+   * - DR-4
+     - A row start reloads the window. Tiles arriving back to back without a
+       gap overflow the three-tile queue.
+     - serious
+     - The input contract asks for a gap of at least 1,024 core_clk cycles
+       before every block row, and capacity_tile_cycles is measured inside
+       one block row.
+     - bench ``capacity`` with the gap, and bench ``overflow``, which breaks
+       the gap and checks the overflow bit and the empty positions.
+   * - DR-5
+     - Base addresses were shadowed only at the first tile, and after reset
+       unwritten memory words reached the outputs.
+     - serious
+     - Shadow at the frame boundary and start the row-0 load then. A
+       history-valid bit masks the fetcher, vectors, blend weight and above
+       candidates until a full frame has been emitted.
+     - bench ``workload`` and ``reset_core`` (first frame after enable and
+       after reset against the model), and the four-state simulation with no
+       unknown control output after reset.
+   * - DR-6
+     - With a synchronously reset write side, a lane whose clock stops
+       during core_rst_n keeps its old write pointer.
+     - serious
+     - The lane FIFO's write pointer, its Gray copy and the framing state
+       reset asynchronously and stay off the scan chains.
+     - bench ``reset_core`` with one lane's clock stopped during reset, and
+       the four-state simulation with lane clocks idle at power-up.
+   * - DR-7
+     - A divider on the balanced core tree puts tx_clk at about 500 ps
+       against a cap of 420 ps.
+     - serious
+     - The divider takes its clock from an early branch of the trunk, and
+       the tx leaves are balanced to the core leaves.
+     - clock insertion and skew script on the routed layout at SS and FF.
+   * - DR-8
+     - Chains stitched by location step from a shallow rx tree to a core
+       flop, about 170 ps of skew in shift mode.
+     - serious
+     - Chains stay within one clock tree where they can, rx lanes get their
+       own, and trees are joined only through lockup latches.
+     - shift-mode hold at FF in ``signoff run``, and the scan shift
+       simulation through all 16 chains.
+   * - DR-9
+     - The refilled 24 columns are out of reach for three tiles, so the
+       guaranteed range is +-72, not +-80.
+     - minor
+     - The range is +-72 and vectors are clamped to it.
+     - bench ``motion`` with motion of +-72 and beyond against the model.
+   * - DR-10
+     - With synchronous flop resets, a ready or valid output can stay high
+       one edge into reset and a transfer completes into logic in reset.
+     - minor
+     - Every valid and ready output is gated by its raw port reset.
+     - bench ``handshake_reset``, with assertions that no transfer completes
+       while a reset is asserted, and an access in the first cycle after
+       release.
+   * - DR-11
+     - The output header carried only start marks, so a dropped tile shifted
+       the rest of the row.
+     - minor
+     - The header carries the tile's column and block row.
+     - bench ``overflow`` checks the positions in the output headers.
+   * - DR-12
+     - Without M7 straps the mesh reaches M6 only through stacked vias where
+       an M8 strap lies over an M6 strap.
+     - minor
+     - M7 straps join M6 to M8.
+     - ``signoff run`` grid and ir checks, at most 2.5% drop.
+   * - DR-13
+     - A core reset with bursts outstanding leaves beats in the interconnect.
+     - minor
+     - core_rst_n is the read port's ARESETn, and a fetch-idle status bit
+       lets software quiesce the port first.
+     - bench ``reset_core``: reset with bursts outstanding, the responder
+       reset alongside, fetch idle clear while bursts are outstanding.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - After a core reset in mid-traffic each lane leaves reset on its own
+       clock. A lane released one word later misses a tile start, or takes a
+       header bit for one, and the lanes stay a tile apart.
+     - serious
+     - A receiver ignores its lane after reset until it has seen 32
+       consecutive zero flags. The assembler compares the four headers,
+       frame parity included, and discards the lane tiles that are behind.
+     - bench ``reset_core`` (reset with tiles back to back) and
+       ``framing`` (one lane a tile behind).
+   * - SR-2
+     - A dropped last tile of a block row has no history read, so the next
+       row's window load never starts and the block stops.
+     - serious
+     - A dropped tile's header passes through the queue as an empty tile,
+       so the window advance, the row end and the frame boundary still
+       occur.
+     - bench ``overflow``, with a drop of a row's last tile.
+   * - SR-3
+     - Position, marks, vector and confidence need more than the 32 bits of
+       one lane's header.
+     - serious
+     - Bits 20:0 (marks, column and block row) stand on every lane, and a
+       44-bit payload (vector, SAD, winner, history-valid) is spread over
+       bits 31:21 of the four lanes.
+     - every bench test checks the headers on all four lanes. Block rows
+       above 2 are not reached by the bench's short frames.
+   * - SR-4
+     - After core_rst_n alone or at the first enable, the shadow copy holds
+       reset values until a frame boundary that may never be found.
+     - serious
+     - The shadow copy is also taken at enable and at core reset release
+       with enable set, before the first tile is accepted.
+     - bench ``reset_core`` and ``workload``, which program non-default
+       parameters before enable and check the first frame.
+   * - SR-5
+     - Resets asserted asynchronously into synchronously reset flops leave a
+       mixed state for a cycle that the register file can sample.
+     - serious
+     - Each domain's reset synchronizer asserts and releases synchronously.
+       Only the port gates and the lane FIFO write side take the raw reset.
+       The tx domain, whose clock stops during reset, asserts at once.
+     - bench ``reset_core`` (no false status bit after reset) and
+       ``handshake_reset``.

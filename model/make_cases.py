@@ -1,0 +1,462 @@
+#!/usr/bin/env python3
+# MCTNR test case generator
+
+import argparse
+import pathlib
+import time
+
+import numpy as np
+
+import mctnr_model as model
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+COMMAND = "python3 model/make_cases.py"
+
+VECTOR_BASE = 0x0004_0000
+
+
+class Layer:
+    """A textured plane that moves by (dx, dy) columns and lines a frame.
+    A layer with a rectangle covers only that rectangle, which moves with
+    it; a layer without one covers the frame. Each band of the texture is
+    (count, horizontal periods, vertical periods, amplitude), and a ramp
+    adds (slope_x, slope_y) luma levels a column and a line."""
+
+    def __init__(self, motion, rectangle=None, bands=None, ramp=None, detail=0.05):
+        self.motion = motion
+        self.rectangle = rectangle
+        self.bands = FINE_BANDS if bands is None else bands
+        self.ramp = ramp
+        self.detail = detail
+
+
+FINE_BANDS = [(4, (150, 500), (75, 250), 0.45), (5, (16, 60), (8, 30), 0.12)]
+
+# A steep ramp with little texture gives a SAD that falls steadily over
+# tens of columns or lines towards the true motion, so that the update
+# candidates walk out to the range limits within two frames.
+FLAT_BANDS = [(3, (60, 200), (30, 100), 0.006)]
+
+
+CASES = {
+    "workload": dict(
+        frame_rows=2, frames=3, seed=101, grid=(3, 5),
+        layers=[Layer((3, 1)), Layer((-6, 2), rectangle=(700, -40, 260, 100))],
+        summary="Sustained traffic with the reset values of the processing registers: global motion (3, 1), "
+                "a local object moving (-6, 2), noise and block artifacts at grid phase (3, 5)."),
+    "capacity": dict(
+        frame_rows=2, frames=2, seed=102, grid=(3, 5),
+        layers=[Layer((-2, 0)), Layer((5, -1), rectangle=(1200, -40, 300, 100))],
+        summary="Two frames for the slot figure: global motion (-2, 0), a local object "
+                "moving (5, -1), noise and block artifacts at grid phase (3, 5)."),
+    "motion": dict(
+        frame_rows=2, frames=3, seed=103, grid=(6, 2), noise=1, artifact=2,
+        registers=[(model.PENALTY, 0x0404_0400)],
+        layers=[Layer((-76, 0), bands=FLAT_BANDS, ramp=(0.49, 0), detail=0.003),
+                Layer((0, 13), rectangle=(0, -60, 120, 200), bands=FLAT_BANDS, ramp=(0, 8), detail=0.003),
+                Layer((0, -13), rectangle=(120, -60, 240, 200), bands=FLAT_BANDS, ramp=(0, 8), detail=0.003)],
+        summary="Motions beyond the vector range: a background moving (-76, 0) and, at the left "
+                "edge, objects moving (0, 13) and (0, -13). Steep ramps, noise of sigma 1, block "
+                "offsets of +-2 and equal penalties for the spatial, temporal and update classes "
+                "let the update candidates walk out to the limits within two frames, so winners "
+                "reach dx = 72, dy = +-12 and the clamp at the right frame edge."),
+    "axi": dict(
+        frame_rows=3, frames=3, seed=104, grid=(3, 5),
+        reference_base=0x0001_0FA0, vector_base=0x0003_0C00,
+        layers=[Layer((1, -2)), Layer((4, 3), rectangle=(300, -40, 200, 100))],
+        summary="Reference and vector bases placed so that many refill and vector reads "
+                "cross a 4 KB boundary. Three block rows, so the first and last rows read "
+                "lines clamped at the top and bottom of the frame."),
+    "parameters": dict(
+        frame_rows=3, frames=3, seed=105, grid=(6, 2), update_frame=1,
+        layers=[Layer((-3, 1)), Layer((2, -2), rectangle=(900, -40, 240, 100))],
+        updates=[(model.PENALTY, 0x0C06_0302),
+                 (model.BLEND, 0x0000_0004),
+                 (model.CONF_TABLE_LOW, 0x89AB_CDEF),
+                 (model.CONF_TABLE_HIGH, 0x1123_4567),
+                 (model.DEBLOCK, 0x0018_0040),
+                 (model.FRAME_ROWS, 2)],
+        summary="PENALTY, BLEND, both CONF_TABLE words, DEBLOCK and FRAME_ROWS (3 to 2) "
+                "written during frame 1 and used from frame 2 on. Frame 2 reads the "
+                "reference with the new height, from memory that frame 1 wrote with the old one."),
+}
+
+
+# Scene
+
+def texture(rng, height, width, layer):
+    """Smooth random texture in about -1 to 1, with the coarse structure the
+    recursive search can follow and finer detail that gives a sharp match."""
+    y = np.arange(height)[:, None]
+    x = np.arange(width)[None, :]
+    image = np.zeros((height, width))
+    for count, periods_x, periods_y, amplitude in layer.bands:
+        for _ in range(count):
+            period_x = rng.uniform(*periods_x) * rng.choice([-1, 1])
+            period_y = rng.uniform(*periods_y) * rng.choice([-1, 1])
+            phase = rng.uniform(0, 2 * np.pi)
+            image += amplitude / count * 2 * np.sin(2 * np.pi * (x / period_x + y / period_y) + phase)
+    detail = rng.normal(0, 1, (height, width))
+    detail = (detail + np.roll(detail, 1, 0) + np.roll(detail, 1, 1) + np.roll(detail, (1, 1), (0, 1))) / 4
+    return image + layer.detail * detail
+
+
+def visible_centre(layer, frames, height, margin_x, margin_y):
+    """Plane coordinates of the middle of what the frames show of a layer."""
+    left, top, width, rect_height = layer.rectangle or (0, 0, model.FRAME_WIDTH, height)
+    dx, dy = layer.motion
+    columns = []
+    lines = []
+    for frame in range(frames):
+        first_x = max(left + dx * frame, 0)
+        last_x = min(left + dx * frame + width, model.FRAME_WIDTH)
+        first_y = max(top + dy * frame, 0)
+        last_y = min(top + dy * frame + rect_height, height)
+        columns += [first_x - dx * frame, last_x - dx * frame]
+        lines += [first_y - dy * frame, last_y - dy * frame]
+    return (min(columns) + max(columns)) / 2 + margin_x, (min(lines) + max(lines)) / 2 + margin_y
+
+
+def render(case, rng):
+    frames = case["frames"]
+    height = 8 * max(case["rows_of_frame"])
+    margin_x = 8 + max(abs(layer.motion[0]) for layer in case["layers"]) * frames
+    margin_y = 8 + max(abs(layer.motion[1]) for layer in case["layers"]) * frames
+
+    # draw each layer's planes with room for its motion
+    planes = []
+    for layer in case["layers"]:
+        size = (height + 2 * margin_y, model.FRAME_WIDTH + 2 * margin_x)
+        luma = 512 + 330 * texture(rng, *size, layer)
+        blue = 512 + 150 * texture(rng, *size, layer)
+        red = 512 + 150 * texture(rng, *size, layer)
+        if layer.ramp is not None:
+            centre_x, centre_y = visible_centre(layer, frames, height, margin_x, margin_y)
+            plane_y = np.arange(size[0])[:, None]
+            plane_x = np.arange(size[1])[None, :]
+            luma += layer.ramp[0] * (plane_x - centre_x) + layer.ramp[1] * (plane_y - centre_y)
+        planes.append((layer, luma, blue, red))
+
+    phase_x, phase_y = case["grid"]
+    artifact = case.get("artifact", 16)
+    noise = case.get("noise", 6)
+    y = np.arange(height)[:, None]
+    x = np.arange(model.FRAME_WIDTH)[None, :]
+    pair = x & ~1
+    video = []
+    for frame in range(frames):
+        luma = np.zeros((height, model.FRAME_WIDTH))
+        chroma = np.zeros((height, model.FRAME_WIDTH))
+        for layer, luma_plane, blue_plane, red_plane in planes:
+            dx, dy = layer.motion
+            source_y = y - dy * frame + margin_y
+            source_x = x - dx * frame + margin_x
+            source_pair = pair - dx * frame + margin_x
+            layer_luma = luma_plane[source_y, source_x]
+            layer_chroma = np.where(x % 2 == 0, blue_plane[source_y, source_pair], red_plane[source_y, source_pair])
+            if layer.rectangle is None:
+                inside = np.ones((height, model.FRAME_WIDTH), dtype=bool)
+            else:
+                left, top, width, rect_height = layer.rectangle
+                left += dx * frame
+                top += dy * frame
+                inside = (x >= left) & (x < left + width) & (y >= top) & (y < top + rect_height)
+            luma = np.where(inside, layer_luma, luma)
+            chroma = np.where(inside, layer_chroma, chroma)
+
+        # add block artifacts on the coding grid, then noise
+        blocks = (height // 8 + 2, model.FRAME_WIDTH // 8 + 2)
+        blocks_y = (y - phase_y) // 8 + 1
+        blocks_x = (x - phase_x) // 8 + 1
+        luma_offsets = rng.integers(-artifact, artifact + 1, blocks)
+        chroma_offsets = rng.integers(-(artifact // 2), artifact // 2 + 1, blocks)
+        luma = luma + luma_offsets[blocks_y, blocks_x] + rng.normal(0, noise, luma.shape)
+        chroma = chroma + chroma_offsets[blocks_y, blocks_x] + rng.normal(0, noise * 2 / 3, chroma.shape)
+
+        rows = case["rows_of_frame"][frame]
+        luma = np.clip(np.rint(luma), 0, model.SAMPLE_MAX).astype(int)[:8 * rows]
+        chroma = np.clip(np.rint(chroma), 0, model.SAMPLE_MAX).astype(int)[:8 * rows]
+        video.append((luma, chroma))
+    return video
+
+
+def tiles_of(video):
+    tiles = []
+    for frame, (luma, chroma) in enumerate(video):
+        for row in range(luma.shape[0] // 8):
+            for column in range(model.TILE_COLUMNS):
+                lines = slice(8 * row, 8 * row + 8)
+                columns = slice(8 * column, 8 * column + 8)
+                header = model.Position.of(column, row, parity=frame & 1).header()
+                tiles.append(model.InputTile(header, luma[lines, columns].tolist(),
+                                             chroma[lines, columns].tolist()))
+    return tiles
+
+
+# Files
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def register_line(address, data):
+    return f"{address & 0xFF:02x}{data & 0xFFFF_FFFF:08x}"
+
+
+def input_line(tile):
+    value = tile.header << 1280 | model.pack_pixels(tile.luma, tile.chroma)
+    return f"{value:0328x}"
+
+
+def expected_line(tile):
+    value = tile.payload << 1301 | tile.position << 1280 | model.pack_pixels(tile.luma, tile.chroma)
+    return f"{value:0337x}"
+
+
+# Figures for the case list
+
+def crossings(case):
+    """Count the reference and vector reads of one frame whose address
+    range crosses a 4 KB boundary, per frame with history."""
+    parameters_list = case["parameters_of_frame"]
+    counts = []
+    for frame in range(1, case["frames"]):
+        parameters = parameters_list[frame]
+        rows = parameters.frame_rows
+        height = parameters.height
+        pixel = 0
+        for row in range(rows):
+            first = max(8 * row - 12, 0)
+            last = min(8 * row + 19, height - 1)
+            for strip in range(model.STRIPS):
+                for component in (0, 1):
+                    start = model.beat_address(parameters, component, strip, first)
+                    end = model.beat_address(parameters, component, strip, last) + 31
+                    pixel += start // 4096 != end // 4096
+        vector = 0
+        for row in range(1, rows):
+            start = model.vector_address(parameters, 0, row)
+            end = model.vector_address(parameters, model.TILE_COLUMNS - 1, row) + 3
+            vector += start // 4096 != end // 4096
+        counts.append((pixel, vector))
+    return counts
+
+
+def range_winners(outputs):
+    dx_limit = sum(abs(tile.vector[0]) == model.RANGE_X for tile in outputs)
+    dy_limit = sum(abs(tile.vector[1]) == model.RANGE_Y for tile in outputs)
+    return dx_limit, dy_limit
+
+
+def statistics(case, outputs, core_phases):
+    lines = []
+    frame_rows = case["rows_of_frame"]
+    index = 0
+    for frame in range(case["frames"]):
+        count = frame_rows[frame] * model.TILE_COLUMNS
+        tiles = outputs[index:index + count]
+        index += count
+        vectors = [tile.vector for tile in tiles]
+        range_x = sum(abs(dx) == model.RANGE_X for dx, dy in vectors)
+        range_y = sum(abs(dy) == model.RANGE_Y for dx, dy in vectors)
+        winners = [0] * 8
+        for tile in tiles:
+            winners[(tile.payload >> 29) & 7] += 1
+        common = max(set(vectors), key=vectors.count)
+        lines.append(f"  frame {frame}: {count} tiles, history {(tiles[0].payload >> 32) & 1}, "
+                     f"commonest vector {common} x{vectors.count(common)}, "
+                     f"|dx|=72 x{range_x}, |dy|=12 x{range_y}, winners {winners}")
+    lines.append(f"  grid phases after the last frame: {core_phases}")
+    return lines
+
+
+def case_parameters(case):
+    case.setdefault("reference_base", 0)
+    case.setdefault("vector_base", VECTOR_BASE)
+    case.setdefault("updates", [])
+    case.setdefault("update_frame", 0)
+    config = [(model.FRAME_ROWS, case["frame_rows"]),
+              (model.REF_BASE, case["reference_base"]),
+              (model.VEC_BASE, case["vector_base"])] + case.get("registers", [])
+    case["config"] = config
+
+    # follow the shadow copy frame by frame
+    registers = model.Registers()
+    for address, data in config:
+        registers.write(address, data)
+    parameters = [model.Parameters.from_registers(registers)]
+    for frame in range(1, case["frames"]):
+        if case["updates"] and frame == case["update_frame"] + 1:
+            for address, data in case["updates"]:
+                registers.write(address, data)
+        parameters.append(model.Parameters.from_registers(registers))
+    case["parameters_of_frame"] = parameters
+    case["rows_of_frame"] = [p.frame_rows for p in parameters]
+
+
+def make_case(name, case, output_root):
+    start = time.time()
+    case_parameters(case)
+    rng = np.random.default_rng(case["seed"])
+    video = render(case, rng)
+    tiles = tiles_of(video)
+    print(f"{name}: {len(tiles)} input tiles in {case['frames']} frames, rows {case['rows_of_frame']}")
+
+    outputs, core = model.simulate(case["config"], tiles, case["updates"],
+                                   case["update_frame"] if case["updates"] else None)
+    if len(outputs) != len(tiles):
+        raise RuntimeError(f"{name}: {len(outputs)} output tiles for {len(tiles)} input tiles")
+
+    folder = output_root / name
+    folder.mkdir(parents=True, exist_ok=True)
+    header = [len(tiles), len(outputs), case["frames"], case["frame_rows"],
+              len(case["config"]), len(case["updates"]),
+              case["update_frame"] if case["updates"] else 0] + [0] * 9
+    write_lines(folder / "case.hex", [f"{value:08x}" for value in header])
+    write_lines(folder / "config.hex", [register_line(a, d) for a, d in case["config"]])
+    write_lines(folder / "update.hex", [register_line(a, d) for a, d in case["updates"]])
+    write_lines(folder / "input.hex", [input_line(tile) for tile in tiles])
+    write_lines(folder / "expected.hex", [expected_line(tile) for tile in outputs])
+
+    size = sum(path.stat().st_size for path in folder.iterdir())
+    case["size"] = size
+    case["crossings"] = crossings(case)
+    case["phases"] = core.phases_of_frame[:case["frames"]]
+    case["range"] = range_winners(outputs)
+    for line in statistics(case, outputs, core.phases):
+        print(line)
+    print(f"  4 KB crossings per frame (reference, vectors): {case['crossings']}")
+    print(f"  {size / 1e6:.2f} MB written to {folder} in {time.time() - start:.1f} s")
+
+
+def register_text(case):
+    names = model.REGISTER_NAMES
+    writes = [f"{names[address]} = 0x{data:08x}" for address, data in case["config"]]
+    if case["updates"]:
+        writes.append(f"then during frame {case['update_frame']}: "
+                      + ", ".join(f"{names[address]} = 0x{data:08x}" for address, data in case["updates"]))
+    return "; ".join(writes)
+
+
+def write_readme(output_root):
+    table = []
+    for name, case in CASES.items():
+        rows = ", ".join(str(r) for r in case["rows_of_frame"])
+        phases = ", ".join(f"({x}, {y})" for x, y in case["phases"])
+        crossing = ", ".join(f"{p} / {v}" for p, v in case["crossings"])
+        dx_limit, dy_limit = case["range"]
+        table += [f"   * - ``{name}``",
+                  f"     - {case['summary']}",
+                  f"     - {case['frames']} ({rows})",
+                  f"     - {register_text(case)}",
+                  f"     - {phases}",
+                  f"     - {crossing}",
+                  f"     - {dx_limit} / {dy_limit}",
+                  f"     - ``{COMMAND} --only {name}``"]
+    text = README_TEMPLATE.format(table="\n".join(table), command=COMMAND)
+    (output_root / "README.rst").write_text(text)
+
+
+README_TEMPLATE = """\
+Test cases
+==========
+
+Every case in this folder is made by the reference model's case generator
+(``model/make_cases.py``) and checked by the testbench against the model's
+output, tile for tile and bit for bit. All of them are made from the
+repository root with
+
+.. code-block:: sh
+
+   {command}
+
+which also writes this file, and one of them alone with ``--only NAME``. The
+video is synthetic 10-bit 4:2:2: a smooth random texture with fine detail,
+moving by a whole number of columns and lines a frame, local objects with
+motions of their own, Gaussian noise (sigma 6 in luma and 4 in chroma unless
+a case says otherwise) and a random offset on every 8x8 block of a coding
+grid at a known phase, so that the grid phase detector and the edge filters
+have work to do. A seed fixes each case.
+
+Cases
+-----
+
+The frames column gives the block rows of each frame in brackets. The
+register column lists the writes of ``config.hex`` and ``update.hex``. GRID
+gives the grid phases (ph, pv) in use in each frame, which the GRID register
+reads. The crossings column counts, for each frame that reads the previous
+one, the address ranges that cross a 4 KB boundary: reference reads (one
+strip, one component, the lines of one block row's window) and vector reads
+(one row of 240 words). The range column counts the output tiles whose
+winning vector has dx = +-72 and dy = +-12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Content
+     - Frames
+     - Registers
+     - GRID
+     - 4 KB crossings
+     - Range
+     - Command
+{table}
+
+Files
+-----
+
+The files follow the contract between the model and the testbench:
+``case.hex`` with the counts, ``config.hex`` and ``update.hex`` with register
+writes, ``input.hex`` with one input tile a line and ``expected.hex`` with one
+output tile a line. None of them carries a comment, because ``$readmemh``
+cannot take one safely in every simulator. A case without mid-run writes has
+an empty ``update.hex``.
+
+Running a case
+--------------
+
+The expected output holds only if the testbench does the following.
+
+- After the writes of ``config.hex`` it writes CTRL = 0x0000_0007 (enable,
+  with deblocking and blending on), then sends the tiles of ``input.hex`` in
+  order, with the row gap of the input contract before every block row.
+  Frame parity starts at 0.
+- It makes the writes of ``update.hex`` after the last output tile of frame
+  ``case.hex[6] - 1`` has been received and before the last input tile of
+  frame ``case.hex[6]`` is sent. The model uses them from frame
+  ``case.hex[6] + 1`` on.
+- It is the frame writer. It stores every output tile of frame f in the
+  reference memory format with the block rows, REF_BASE and VEC_BASE in use
+  in frame f, and serves every read of frame f+1 from what frame f stored.
+  Because frame f+1 starts reading before the last output tiles of frame f
+  arrive, and frame f+1's own output must not reach its reads, the testbench
+  keeps one memory image for each frame parity. Reads are served from the
+  image of frame f once the last input tile of frame f has been sent: by
+  then every read of frame f has completed, and frame f+1 reads nothing
+  before its frame boundary, which follows that tile.
+- No case reads memory that no frame has written, no case places the vector
+  store over the reference frame, and every address lies below 0x0008_0000.
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases of tests/cases.")
+    parser.add_argument("--only", nargs="*", choices=sorted(CASES), help="cases to make")
+    parser.add_argument("--output", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    arguments = parser.parse_args()
+
+    names = arguments.only or list(CASES)
+    for name in names:
+        make_case(name, CASES[name], arguments.output)
+
+    # list the cases only when all of them were made
+    if not arguments.only:
+        write_readme(arguments.output)
+        print(f"wrote {arguments.output / 'README.rst'}")
+    total = sum(path.stat().st_size for path in arguments.output.rglob("*.hex"))
+    print(f"all cases: {total / 1e6:.2f} MB")
+
+
+if __name__ == "__main__":
+    main()

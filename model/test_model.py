@@ -1,0 +1,231 @@
+#!/usr/bin/env python3
+# MCTNR reference model checks
+
+import mctnr_model as model
+
+
+def flat_tile(value):
+    return [[value] * 8 for _ in range(8)]
+
+
+def flat_frame_tiles(frames, frame_rows, value=512):
+    tiles = []
+    for frame in range(frames):
+        for row in range(frame_rows):
+            for column in range(model.TILE_COLUMNS):
+                header = model.Position.of(column, row, parity=frame & 1).header()
+                tiles.append(model.InputTile(header, flat_tile(value), flat_tile(value)))
+    return tiles
+
+
+def test_lfsr_first_values():
+    # worked by hand from 16'hACE1 with feedback s15 ^ s13 ^ s12 ^ s10
+    assert model.lfsr_step(0xACE1) == 0x59C3
+    assert model.lfsr_step(0x59C3) == 0xB387
+    assert model.lfsr_step(0xB387) == 0x670F
+    assert model.lfsr_value(0, 0) == 0xACE1
+    assert model.lfsr_value(0, 3) == 0x670F
+    assert model.lfsr_value(1, 0) == 0xACE0
+    assert model.lfsr_value(5, 1) == model.lfsr_step(0xACE1 ^ 5)
+
+
+def test_clamp_at_frame_edges():
+    assert model.clamp_vector((-10, 20), 0) == (0, 12)
+    assert model.clamp_vector((10, -20), 0) == (10, -12)
+    assert model.clamp_vector((10, -20), 239) == (0, -12)
+    assert model.clamp_vector((-5, 0), 239) == (-5, 0)
+    assert model.clamp_vector((-100, 3), 5) == (-40, 3)
+    assert model.clamp_vector((100, 0), 235) == (32, 0)
+    assert model.clamp_vector((100, 0), 100) == (72, 0)
+    assert model.clamp_vector((-100, 0), 100) == (-72, 0)
+
+
+def ramp_reference():
+    # every line holds Y = 2x, so a tile cut at x + 3 matches at dx = 3 on any line
+    line = [(2 * x) & 0x3FF for x in range(model.FRAME_WIDTH)]
+    return model.Reference([list(line) for _ in range(16)], [list(line) for _ in range(16)])
+
+
+def test_sad_and_winner():
+    reference = ramp_reference()
+    column, row = 10, 1
+    luma = [[2 * (8 * column + i + 3) for i in range(8)] for _ in range(8)]
+    above = [(0, 0)] * model.TILE_COLUMNS
+    above[9] = (1, 0)
+    above[11] = (5, 0)
+
+    # s[5:3] = 4 gives U = (2, 0), s[2:0] = 1 gives U = (-1, 0)
+    state = 0b100_001
+    sources = model.candidate_sources(column, row, 2, above, None, (2, 0), state)
+    assert sources == [(0, 0), (1, 0), (5, 0), (0, 0), (0, 0), (7, 0), (2, 0), (1, 0)]
+
+    # SAD is 64 x 2 x |dx - 3|
+    candidates = [model.clamp_vector(vector, column) for vector in sources]
+    sads = [model.luma_sad(luma, reference, column, row, vector) for vector in candidates]
+    assert sads == [384, 256, 256, 384, 384, 512, 128, 256]
+
+    # costs with the default penalties 0, 16, 32, 64: 384 272 272 416 416 576 144 320
+    penalty = (0x00, 0x04, 0x08, 0x10)
+    assert model.choose_winner(candidates, sads, penalty) == 6
+
+    # equal costs go to the smaller index
+    above[11] = (4, 0)
+    sources = model.candidate_sources(column, row, 2, above, None, (2, 0), state)
+    candidates = [model.clamp_vector(vector, column) for vector in sources]
+    sads = [model.luma_sad(luma, reference, column, row, vector) for vector in candidates]
+    assert sads[2] == sads[6] == 128
+    assert model.choose_winner(candidates, sads, penalty) == 2
+
+
+def test_unavailable_sources():
+    above = [(3, 1)] * model.TILE_COLUMNS
+    temporal = [(-2, 2)] * model.TILE_COLUMNS
+    state = 0
+
+    # column 0: no left or above-left, update left is U[0] alone
+    sources = model.candidate_sources(0, 1, 3, above, temporal, (9, 9), state)
+    assert sources == [(0, 0), (0, 0), (3, 1), (-2, 2), (-2, 2), (4, 1), (0, 0), (1, 0)]
+
+    # column 239 in the last row: no above-right and no temporal source
+    sources = model.candidate_sources(239, 2, 3, above, None, (5, 0), state)
+    assert sources == [(0, 0), (3, 1), (0, 0), (0, 0), (0, 0), (1, 0), (5, 0), (6, 0)]
+
+
+def test_blend_sample():
+    table = model.Parameters.from_registers(model.Registers()).confidence_table
+    assert table == (12, 12, 11, 10, 8, 6, 4, 2, 1, 0, 0, 0, 0, 0, 0, 0)
+    # d = 4, k = 1, w = 12: (100 x 4 + 104 x 12 + 8) >> 4 = 1656 >> 4
+    assert model.blend_sample(100, 104, 2, table, True) == 103
+    assert model.blend_sample(100, 104, 2, table, False) == 100
+    assert model.blend_sample(1000, 0, 2, table, True) == 1000
+
+
+def test_edge_filter():
+    assert model.filter_edge([100] * 4, [110] * 4, 32, 16) == ([102, 101, 101, 100], [108, 109, 109, 110])
+    assert model.filter_edge([110] * 4, [100] * 4, 32, 16) == ([108, 109, 109, 110], [102, 101, 101, 100])
+
+    # the shift rounds towards minus infinity: (-24 + 8) >> 4 = -1, (-8 + 8) >> 4 = 0
+    assert model.filter_edge([200] * 4, [192] * 4, 32, 16) == ([199, 199, 200, 200], [193, 193, 192, 192])
+
+    # step and flatness limits are strict
+    assert model.filter_edge([100] * 4, [132] * 4, 32, 16) == ([100] * 4, [132] * 4)
+    assert model.filter_edge([100, 100, 100, 116], [110] * 4, 32, 16) == ([100, 100, 100, 116], [110] * 4)
+
+
+def test_edge_inside_tile_with_replication():
+    # phase 6: p0 to p3 are columns 5 to 2, q0 to q3 columns 6, 7, 7, 7
+    row = [100, 100, 100, 100, 100, 100, 110, 112]
+    assert model.filter_across(row, None, 6, 32, 16) == [100, 100, 100, 101, 101, 102, 108, 111]
+
+
+def test_edge_at_left_registers():
+    row = [50, 50, 60, 60, 60, 60, 60, 60]
+    assert model.filter_across(row, None, 2, 32, 16) == row
+    left = [50, 50, 50, 50]
+    assert model.filter_across(row, left, 2, 32, 16) == [51, 52, 58, 59, 59, 60, 60, 60]
+
+
+def test_grid_phase_detector():
+    detector = model.GridDetector()
+    assert detector.phases() == (0, 0)
+    luma = [[100 + 20 * (i >= 3) + 30 * (j >= 5) for i in range(8)] for j in range(8)]
+    detector.accumulate(luma, None, None)
+    assert detector.horizontal == [0, 0, 0, 160, 0, 0, 0, 0]
+    assert detector.vertical == [0, 0, 0, 0, 0, 240, 0, 0]
+    assert detector.phases() == (3, 5)
+
+    # the step to the left column and the line above counts at phase 0
+    detector.clear()
+    detector.accumulate(flat_tile(100), [60] * 8, [90] * 8)
+    assert detector.horizontal[0] == 320 and detector.vertical[0] == 80
+    assert detector.phases() == (0, 0)
+
+
+def test_history_valid_and_shadowing():
+    tiles = flat_frame_tiles(3, 1)
+    config = [(model.FRAME_ROWS, 1), (model.VEC_BASE, 0x4_0000)]
+    updates = [(model.PENALTY, 0x0000_0005)]
+    outputs, core = model.simulate(config, tiles, updates, update_frame=1)
+    assert len(outputs) == 3 * model.TILE_COLUMNS
+
+    # history is off for frame 0 and on from frame 1
+    assert all((tile.payload >> 32) & 1 == 0 for tile in outputs[:240])
+    assert all((tile.payload >> 32) & 1 == 1 for tile in outputs[240:])
+
+    # frame 1 still has zero penalty 0, so the zero candidate wins a flat scene
+    assert all((tile.payload >> 29) & 7 == 0 for tile in outputs[240:480])
+
+    # from frame 2 the zero candidate costs 20, so the above-left candidate
+    # wins, although it reads (0, 0) in block row 0 as well
+    assert all((tile.payload >> 29) & 7 == 1 for tile in outputs[480:])
+    assert core.parameters.penalty == (5, 0, 0, 0)
+
+
+def test_dropped_tile():
+    tiles = flat_frame_tiles(1, 2)
+    config = [(model.FRAME_ROWS, 2), (model.VEC_BASE, 0x4_0000)]
+    store = model.FrameStore(strict=False)
+    outputs, core = model.simulate(config, tiles, dropped={(0, 5, 0)}, store=store)
+
+    # the gap stays at its own position
+    assert len(outputs) == 2 * model.TILE_COLUMNS - 1
+    columns = [tile.column for tile in outputs[:239]]
+    assert 5 not in columns and columns[5] == 6
+    assert store.words[model.vector_address(core.parameters, 5, 0)] == 0
+
+    # the next tile has no left registers and the tile below no line above
+    core_probe = model.Core(model.FrameStore(strict=False))
+    core_probe.write_register(model.FRAME_ROWS, 2)
+    core_probe.write_register(model.VEC_BASE, 0x4_0000)
+    core_probe.write_register(model.CTRL, 0x7)
+    seen = []
+    original = model.GridDetector.accumulate
+
+    def record(detector, luma, left_column, line_above):
+        seen.append((left_column is not None, line_above is not None))
+        original(detector, luma, left_column, line_above)
+
+    model.GridDetector.accumulate = record
+    try:
+        for index, tile in enumerate(tiles):
+            core_probe.process_tile(tile.header, tile.luma, tile.chroma, dropped=index == 5)
+    finally:
+        model.GridDetector.accumulate = original
+    assert seen[5] == (False, False)
+    assert seen[4] == (True, False)
+    assert seen[239 + 5] == (True, False)
+    assert seen[239 + 6] == (True, True)
+
+
+def test_overlapping_stores_refused():
+    # REF_BASE and VEC_BASE both at their reset value 0
+    tiles = flat_frame_tiles(1, 1)
+    try:
+        model.simulate([(model.FRAME_ROWS, 1)], tiles)
+    except ValueError as error:
+        assert "overlap" in str(error)
+    else:
+        raise AssertionError("overlapping stores were accepted")
+
+
+def test_pixel_packing():
+    luma = [[(8 * j + i) * 7 for i in range(8)] for j in range(8)]
+    chroma = [[1023 - (8 * j + i) for i in range(8)] for j in range(8)]
+    value = model.pack_pixels(luma, chroma)
+    assert value & 0x3FF == 0
+    assert (value >> 10) & 0x3FF == 7
+    assert (value >> 640) & 0x3FF == 1023
+    assert model.unpack_pixels(value) == (luma, chroma)
+    assert model.pack_payload((-72, -12), 0xFFFF, 7, True) == (0xB8 | 0x14 << 8 | 0xFFFF << 13 | 7 << 29 | 1 << 32)
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
+    for name, function in tests:
+        function()
+        print(f"{name}: pass")
+    print(f"{len(tests)} checks passed")
+
+
+if __name__ == "__main__":
+    main()
