@@ -320,7 +320,9 @@ Input contract
 ~~~~~~~~~~~~~~
 
 - Tiles arrive in raster order, every position of a frame once, starting
-  with a frame start tile.
+  with a frame start tile. A frame of fewer than FRAME_ROWS block rows breaks
+  the contract: the block does not stop, but its output is undefined until
+  the next frame boundary.
 - The four lane tiles of one tile start within two lane clock cycles of each
   other.
 - Before every block row, the first of a frame included, the lanes are idle
@@ -473,8 +475,9 @@ The default confidence table is 12, 12, 11, 10, 8, 6, 4, 2 for entries 0 to
 7, then 1, 0, 0, 0, 0, 0, 0, 0.
 
 cfg_irq is high while any STATUS bit 3:0 and its IRQ_ENABLE bit are both set.
-STATUS bit 10 (running) is set while the block is enabled and has taken its
-first frame start. Fetch idle is set while no read burst is outstanding.
+STATUS bit 10 (running) is set while the core accepts tiles, from the
+enable until the frame boundary after the enable is cleared. Software must
+wait for it to clear before setting CTRL enable again. Fetch idle is set while no read burst is outstanding.
 
 Shadowed parameters
 ~~~~~~~~~~~~~~~~~~~
@@ -520,9 +523,11 @@ Resets
 
 core_rst_n is asserted asynchronously. At once, m_axi_arvalid and
 m_axi_rready go low and the lanes stop accepting words. While it is asserted
-the core, the tx domain and every rx lane are held in reset, the divider that
-makes tx_clk stops, so the forwarded clocks stay high and the output lanes
-send flag 0 and data 0, the history-valid
+the core, the tx domain and every rx lane are held in reset, and the divider
+that makes tx_clk stops, so the forwarded clocks stay high and the
+downstream receiver samples nothing. The output lanes keep their last word
+(unknown after power-up) and send idle words from the first forwarded clock
+edge after release. The history-valid
 bit is clear and the read port accepts no transfer. Bursts outstanding at
 reset are lost, so the interconnect must be reset together with core_rst_n,
 because beats of old bursts cannot be told from new ones. Software can wait

@@ -386,8 +386,8 @@ emitted tile of a frame:
 
 The sums are 32 bits wide. At the frame boundary ph becomes the p of the
 largest Hsum and pv the p of the largest Vsum (the smallest p among equal
-sums), and the sums are cleared. After reset or enable both phases are 0 and
-the sums are clear.
+sums), and the sums are cleared. After core reset both phases are 0 and the
+sums are clear.
 
 When deblocking is disabled, both filter passes are skipped and the tile is
 emitted as blended. The detector, the left registers and the line banks

@@ -118,9 +118,19 @@ module mctnr
     .clock_out  (rx_clock[3])
   );
 
+  // release the divider on the core_clk branch that clocks it
+  logic divider_reset_n;
+
+  reset_release_synchronizer u_divider_reset_sync (
+    .clock       (core_clk),
+    .reset_in_n  (core_rst_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (divider_reset_n)
+  );
+
   clock_divider u_tx_divider (
     .clock_in   (core_clk),
-    .reset_n    (core_rst_n),
+    .reset_n    (divider_reset_n),
     .clock_scan (scan_clk),
     .scan_mode  (scan_mode),
     .clock_out  (tx_clock)

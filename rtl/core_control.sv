@@ -1,0 +1,151 @@
+// Core enable, shadow and row sequencing
+
+module core_control
+  import mctnr_pkg::*;
+(
+  input  logic        clock,
+  input  logic        reset_n,
+
+  input  logic        config_enable,
+  input  parameters_t config_parameters,
+  output parameters_t parameters,
+
+  output logic        history_valid,
+  output logic        running,
+  output logic        restart,
+
+  input  logic        row_done,
+  input  logic [9:0]  row_done_row,
+  output logic        row_begin,
+  output logic [9:0]  row_begin_row,
+  output logic        frame_boundary,
+
+  input  logic        overflow_event,
+  input  logic        framing_error_event,
+  input  logic        axi_error_event,
+  output logic [3:0]  status_events,
+  output logic [15:0] frame_count
+);
+
+  // Detect the enable edge. The edge register clears in reset, so a release
+  // with the enable bit set starts the core like a fresh enable.
+  logic enable_seen;
+  logic start;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      enable_seen <= 1'b0;
+    end else begin
+      enable_seen <= config_enable;
+    end
+  end
+
+  assign start = config_enable && !enable_seen;
+
+  // register the row end from the search unit
+  logic       row_ended;
+  logic [9:0] ended_row;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      row_ended <= 1'b0;
+    end else begin
+      row_ended <= row_done;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (row_done) begin
+      ended_row <= row_done_row;
+    end
+  end
+
+  // find the frame boundary
+  logic [9:0] final_row;
+  logic [9:0] next_row;
+  logic [9:0] expected_row;
+  logic       in_order;
+  logic       boundary;
+
+  assign next_row = ended_row + 10'd1;
+  assign in_order = ended_row == expected_row;
+  assign boundary = row_ended && ended_row == final_row && !start;
+
+  // sequence the rows
+  logic frame_complete;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      running        <= 1'b0;
+      restart        <= 1'b0;
+      history_valid  <= 1'b0;
+      row_begin      <= 1'b0;
+      row_begin_row  <= 10'd0;
+      frame_boundary <= 1'b0;
+      frame_count    <= 16'd0;
+      expected_row   <= 10'd0;
+      frame_complete <= 1'b0;
+    end else begin
+      restart        <= start;
+      row_begin      <= 1'b0;
+      frame_boundary <= 1'b0;
+      if (start) begin
+        running        <= 1'b1;
+        history_valid  <= 1'b0;
+        row_begin      <= 1'b1;
+        row_begin_row  <= 10'd0;
+        frame_count    <= 16'd0;
+        expected_row   <= 10'd0;
+        frame_complete <= 1'b1;
+      end else if (boundary) begin
+        frame_boundary <= 1'b1;
+        frame_count    <= frame_count + 16'd1;
+        expected_row   <= 10'd0;
+        frame_complete <= 1'b1;
+        if (frame_complete && in_order) begin
+          history_valid <= 1'b1;
+        end
+        if (config_enable) begin
+          row_begin     <= 1'b1;
+          row_begin_row <= 10'd0;
+        end else begin
+          running <= 1'b0;
+        end
+      end else if (row_ended) begin
+        row_begin      <= 1'b1;
+        row_begin_row  <= next_row;
+        expected_row   <= next_row;
+        frame_complete <= frame_complete && in_order;
+      end
+    end
+  end
+
+  // Load the shadow during reset as well, so that it never holds unknown
+  // values. The core is idle then, and a start loads it again.
+  always_ff @(posedge clock) begin
+    if (!reset_n || start || boundary) begin
+      parameters <= config_parameters;
+      final_row  <= config_parameters.frame_rows - 10'd1;
+    end
+  end
+
+  // stretch events to two cycles, so that a register clock edge sees each one
+  logic [3:0] events;
+  logic [3:0] events_first;
+  logic [3:0] events_second;
+
+  assign events = {frame_boundary, framing_error_event, axi_error_event, overflow_event};
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      events_first  <= 4'h0;
+      events_second <= 4'h0;
+    end else begin
+      events_first  <= events;
+      events_second <= events_first;
+    end
+  end
+
+  assign status_events = events_first | events_second;
+
+endmodule

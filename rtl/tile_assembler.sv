@@ -1,0 +1,295 @@
+// Tile assembler
+
+module tile_assembler
+  import mctnr_pkg::*;
+(
+  input  logic                 clock,
+  input  logic                 reset_n,
+
+  input  logic [3:0]           word_valid,
+  input  logic [3:0][9:0]      word_data,
+  input  logic [3:0]           word_flag,
+  input  logic [3:0]           word_first,
+  output logic [3:0]           word_ready,
+
+  input  logic                 running,
+  input  logic                 restart,
+
+  output logic                 queue_valid,
+  output header_t              queue_header,
+  output logic [TILE_BITS-1:0] queue_pixels,
+  input  logic                 queue_pop,
+
+  output logic                 overflow_event,
+  output logic                 framing_error_event
+);
+
+  // take every word, so the lane FIFOs never fill
+  assign word_ready = '1;
+
+  // register the FIFO heads
+  logic [3:0]      in_valid;
+  logic [3:0][9:0] in_data;
+  logic [3:0]      in_flag;
+  logic [3:0]      in_first;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      in_valid <= '0;
+    end else begin
+      in_valid <= word_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    in_data  <= word_data;
+    in_flag  <= word_flag;
+    in_first <= word_first;
+  end
+
+  // queue
+  logic [3:0]      write_enable;
+  logic [3:0][1:0] write_slot;
+  logic [3:0][4:0] write_word;
+  logic [1:0]      tail_slot;
+  logic            tail_free;
+  logic            allocate;
+  logic            header_room;
+  logic            header_push;
+  header_t         pending_header;
+
+  tile_queue u_queue (
+    .clock        (clock),
+    .reset_n      (reset_n),
+    .write_enable (write_enable),
+    .write_slot   (write_slot),
+    .write_word   (write_word),
+    .write_data   (in_data),
+    .tail_slot    (tail_slot),
+    .tail_free    (tail_free),
+    .allocate     (allocate),
+    .header_room  (header_room),
+    .header_push  (header_push),
+    .header_in    (pending_header),
+    .queue_valid  (queue_valid),
+    .queue_header (queue_header),
+    .queue_pixels (queue_pixels),
+    .queue_pop    (queue_pop)
+  );
+
+  // lane state
+  logic [3:0][4:0]  word_count;
+  logic [3:0]       known;
+  logic [3:0]       store;
+  logic [3:0][1:0]  slot;
+  position_t [3:0]  position;
+  logic [3:0]       start;
+  logic [3:0]       last_word;
+  logic [3:0]       lone;
+  logic             decide;
+  logic [3:0]       discard_q;
+
+  // A lane tile writes its words into the slot that was the tail at its
+  // first word, and only if that slot was free then.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      start[lane]        = in_valid[lane] && in_first[lane];
+      write_word[lane]   = in_first[lane] ? 5'd0 : word_count[lane];
+      write_slot[lane]   = in_first[lane] ? tail_slot : slot[lane];
+      write_enable[lane] = in_valid[lane] && (in_first[lane] ? tail_free : store[lane]);
+      last_word[lane]    = in_valid[lane] && write_word[lane] == 5'd31;
+    end
+  end
+
+  // The lanes of one tile start within two lane clocks, so a joined tile is
+  // decided at word 21 of its last lane, ten words before any lane can start
+  // its next lane tile. A lane that starts a new lane tile while the previous
+  // one still waits therefore carried a tile that no other lane carried, and
+  // that tile is behind and is discarded.
+  assign lone = start & known;
+
+  // count words and mark the position complete at word 21
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      word_count <= '0;
+      known      <= '0;
+      store      <= '0;
+      slot       <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (in_valid[lane]) begin
+          word_count[lane] <= write_word[lane] + 5'd1;
+        end
+        if (start[lane]) begin
+          known[lane] <= 1'b0;
+          store[lane] <= tail_free;
+          slot[lane]  <= tail_slot;
+        end else if (in_valid[lane] && word_count[lane] == 5'd21) begin
+          known[lane] <= 1'b1;
+        end else if (decide && discard_q[lane]) begin
+          known[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // collect header bits 21:1 from the flags of words 1 to 21
+  always_ff @(posedge clock) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (in_valid[lane] && !in_first[lane] && !known[lane]) begin
+        position[lane] <= {in_flag[lane], position[lane][20:1]};
+      end
+    end
+  end
+
+  // expected next position
+  logic [7:0] expected_column;
+  logic [9:0] expected_row;
+  logic [9:0] expected_next_row;
+  logic       expected_parity;
+  logic       row_end;
+  logic       waiting;
+
+  // Lane tile a is behind lane tile b when their parities are equal and a
+  // lies earlier in the frame, or when the parities differ and a lies later.
+  function automatic logic is_behind(input logic a_parity, input logic [17:0] a_place,
+                                     input logic b_parity, input logic [17:0] b_place);
+    return (a_parity == b_parity) ? a_place < b_place : a_place > b_place;
+  endfunction
+
+  // compare the lanes
+  logic [3:0] behind;
+  logic       all_known_q;
+  logic       match_q;
+  logic       successor_q;
+  logic       next_row_q;
+  logic       frame_start_q;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      all_known_q <= 1'b0;
+    end else begin
+      all_known_q <= &known;
+    end
+  end
+
+  // Discard the lanes that are behind. When no lane is behind, as after a
+  // match or when only the marks or the parity differ, discard every lane.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      behind[lane] = 1'b0;
+      for (int other = 0; other < LANES; other++) begin
+        if (other != lane && is_behind(position[lane].parity, {position[lane].row, position[lane].column},
+                                       position[other].parity, {position[other].row, position[other].column})) begin
+          behind[lane] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    match_q       <= position[0] == position[1] && position[0] == position[2] && position[0] == position[3];
+    discard_q     <= (|behind) ? behind : '1;
+    successor_q   <= position[0].row == expected_row
+                     && position[0].column == expected_column
+                     && position[0].parity == expected_parity;
+    next_row_q    <= row_end
+                     && position[0].row == expected_next_row
+                     && position[0].column == 8'd0
+                     && position[0].row_start
+                     && position[0].parity == expected_parity;
+    frame_start_q <= position[0].frame_start
+                     && position[0].row == 10'd0
+                     && position[0].column == 8'd0;
+  end
+
+  // decide one joined tile
+  logic       joined;
+  logic       in_order;
+  logic       accept;
+  logic       stored;
+  logic       pending_valid;
+  logic [3:0] filling;
+
+  // A lane whose next lane tile starts in this cycle is left to the lone rule,
+  // so no first word is written into a slot that is being allocated.
+  assign decide = all_known_q && (&known) && !(|start);
+  assign joined = match_q;
+
+  // The frame height is not known here, so a frame start is taken after the
+  // last column of any block row as well as while waiting for a frame.
+  assign in_order = (frame_start_q && (waiting || row_end)) || (!waiting && (successor_q || next_row_q));
+
+  // A tile that started arriving while every slot was taken passes as an empty
+  // tile. A full header ring loses the tile, which counts as an overflow too.
+  assign accept   = decide && joined && running && in_order;
+  assign stored   = &store;
+  assign allocate = accept && stored && header_room;
+
+  // note the next position in raster order
+  always_ff @(posedge clock) begin
+    if (accept) begin
+      expected_column   <= position[0].column + 8'd1;
+      expected_row      <= position[0].row;
+      expected_next_row <= position[0].row + 10'd1;
+      expected_parity   <= position[0].parity;
+      row_end           <= position[0].column == 8'd239;
+    end
+  end
+
+  // wait for a frame start after a restart or a tile out of order
+  always_ff @(posedge clock) begin
+    if (!reset_n || restart) begin
+      waiting <= 1'b1;
+    end else if (accept) begin
+      waiting <= 1'b0;
+    end else if (decide && joined && running) begin
+      waiting <= 1'b1;
+    end
+  end
+
+  // queue the header once every lane has written its last word
+  assign header_push = pending_valid && filling == '0;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      pending_valid <= 1'b0;
+      filling       <= '0;
+    end else begin
+      if (accept && header_room) begin
+        pending_valid <= 1'b1;
+      end else if (header_push) begin
+        pending_valid <= 1'b0;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (accept) begin
+          filling[lane] <= word_count[lane] != 5'd0 && !last_word[lane];
+        end else if (last_word[lane] || start[lane]) begin
+          filling[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (accept) begin
+      pending_header.position <= position[0];
+      pending_header.empty    <= !stored;
+    end
+  end
+
+  // status events
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      overflow_event      <= 1'b0;
+      framing_error_event <= 1'b0;
+    end else begin
+      overflow_event      <= accept && !allocate;
+      framing_error_event <= running && ((decide && !(joined && in_order)) || |lone);
+    end
+  end
+
+  // a new tile is decided only after the previous one is queued
+  assert property (@(posedge clock) disable iff (!reset_n) !(decide && pending_valid));
+
+endmodule
