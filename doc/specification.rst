@@ -167,10 +167,15 @@ Refill
 One refill group is 24 columns by 32 lines in both components: 64 AXI beats
 (one beat is one line of one component, 24 samples) and 128 bank words,
 spread over the three slots of a triple. Refill writes use every bank cycle
-that reads leave free, 24 a slot in each bank, so a slot can take 96 words
-and a group needs 43 words a slot on average. An eight-beat refill buffer
-takes beats that arrive during reads, and RREADY is low while it is full.
-No refill word is written to a bank in a cycle that a read of that bank uses.
+that reads leave free (24 a slot). A beat is two words for one bank, and the
+refill path takes one beat a cycle with its two words written to its bank in
+two cycles, so a slot can take 24 beats in its free cycles, against the 21.3
+beats a slot that a group needs on average. An eight-beat refill buffer takes
+beats that arrive during reads, and RREADY is low while it is full. No refill
+word is written to a bank in a cycle that a read of that bank uses. The
+fetcher requests a group one group ahead of the group that may be written, so
+the read latency is hidden, and holds its beats until the window controller
+takes them.
 
 A block row start needs the window of groups 0 to 3 (256 beats). The load for
 block row 0 starts at the frame boundary (or when the block is enabled), and
