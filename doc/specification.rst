@@ -391,8 +391,8 @@ emitted tile of a frame:
 
 The sums are 32 bits wide. At the frame boundary ph becomes the p of the
 largest Hsum and pv the p of the largest Vsum (the smallest p among equal
-sums), and the sums are cleared. After core reset both phases are 0 and the
-sums are clear.
+sums), and the sums are cleared. When the first frame after core reset or
+enable begins, both phases are 0 and the sums are clear.
 
 When deblocking is disabled, both filter passes are skipped and the tile is
 emitted as blended. The detector, the left registers and the line banks
@@ -469,7 +469,9 @@ Every macro sits behind a wrapper (``ram_window``, ``ram_line``,
 types.
 
 The tile registers dominate the flip-flops: 1,280 bits a tile in the input
-queue (three tiles), the blender (current and history), the deblocker and the
+queue (three tiles), the blender (the current tile and two history stores
+that alternate, because the next tile's history arrives while a tile is
+still being blended), the deblocker, the refill buffer (eight beats) and the
 output tile register. The first synthesis gives the cell count, which is
 recorded in the run table and replaces the planned 50,000 in this document if
 it is far from it.
