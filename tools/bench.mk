@@ -1,0 +1,63 @@
+# Top-level testbench in Verilator and Poppy
+
+BENCH_TESTS := workload capacity motion axi parameters reset_core reset_cfg \
+               handshake_reset overflow framing
+BENCH_DIR ?= build/bench
+BENCH_PERIOD_NS ?= 1.0
+BENCH_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+BENCH_SOURCES := $(shell sed 's|\$${FLOW_HOME}|$(FLOW_HOME)|' tb/bench.f)
+BENCH_LIST := $(BENCH_DIR)/bench.f
+BENCH_BINARY := $(BENCH_DIR)/verilator/mctnr_tb
+
+.PHONY: bench bench-build poppy $(addprefix bench-,$(BENCH_TESTS)) $(addprefix poppy-,$(BENCH_TESTS))
+
+# file list with the kit path filled in
+$(BENCH_LIST): tb/bench.f
+	mkdir -p $(BENCH_DIR)
+	sed 's|\$${FLOW_HOME}|$(FLOW_HOME)|' tb/bench.f > $@
+
+# build once in Verilator, as sign-off does
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_LIST) $(BENCH_SOURCES)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
+	  --top-module mctnr_tb -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/verilator -o mctnr_tb \
+	  -f $(BENCH_LIST) > $(BENCH_DIR)/verilator_build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/verilator_build.log; exit 1)
+
+# one run per test, timed, failing unless its last line is BENCH PASS
+$(addprefix bench-,$(BENCH_TESTS)): bench-%: $(BENCH_BINARY)
+	@/usr/bin/time -f "$* %e s" -o $(BENCH_DIR)/$*.time \
+	  $(BENCH_BINARY) +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1 || true; \
+	  cat $(BENCH_DIR)/$*.time; tail -1 $(BENCH_DIR)/$*.log | grep -qx "BENCH PASS" \
+	  || (grep -m 10 "ERROR" $(BENCH_DIR)/$*.log; tail -3 $(BENCH_DIR)/$*.log; exit 1)
+
+# every test in turn, with the total run time
+bench: $(BENCH_BINARY)
+	@failed=0; start=$$(date +%s.%N); \
+	for test in $(BENCH_TESTS); do \
+	  $(MAKE) --no-print-directory -f tools/bench.mk bench-$$test || failed=$$((failed + 1)); \
+	done; \
+	echo "all runs: $$(echo "$$(date +%s.%N) - $$start" | bc) s, $$failed failed"; \
+	test $$failed -eq 0
+
+# Poppy compiles and runs in one step, in four states
+$(addprefix poppy-,$(BENCH_TESTS)): poppy-%: $(BENCH_LIST)
+	@mkdir -p $(BENCH_DIR)/poppy
+	@/usr/bin/time -f "$* %e s" -o $(BENCH_DIR)/poppy/$*.time \
+	  poppy sim -f $(BENCH_LIST) --top mctnr_tb --seed 1 --cache $(BENCH_DIR)/poppy/cache \
+	  --build-threads $(BENCH_THREADS) +test=$* +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(BENCH_DIR)/poppy/$*.log 2>&1 || true; \
+	  cat $(BENCH_DIR)/poppy/$*.time; tail -1 $(BENCH_DIR)/poppy/$*.log | grep -qx "BENCH PASS" \
+	  || (grep -m 10 "ERROR" $(BENCH_DIR)/poppy/$*.log; tail -3 $(BENCH_DIR)/poppy/$*.log; exit 1)
+
+# every test in turn in Poppy
+poppy: $(BENCH_LIST)
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  $(MAKE) --no-print-directory -f tools/bench.mk poppy-$$test || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed failed"; \
+	test $$failed -eq 0
