@@ -1,0 +1,52 @@
+# mctnr flow settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR ?= $(PROJECT_DIR)/build
+
+# Design
+export DESIGN_NAME = mctnr
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/mctnr.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# Time the shift paths beside the functional ones
+export SCAN_PATHS_TIMED = 1
+
+# Libraries
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Bar DFFHQx4, which has no scan twin, and RVT, which only the wrappers' kit cells use. The platform sets
+# this list, so only an override keeps the additions.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+
+# Floorplan
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.714
+export CORE_MARGIN = 2.16
+# Channels between facing macros take 222 sites, the most under 12 um.
+export MACRO_CHANNEL = 11.988
+export MACRO_PLACE_HALO = 1 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.65
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_checks.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Machine
+export NUM_CORES = 8
