@@ -10,16 +10,24 @@ module lane_transmitter (
   output logic       tx_flag
 );
 
-  // launch flops drive the pins directly
+  // launch flops
+  // They hold the complement, because the kit's flops have only an inverting output, and that output
+  // then drives the pin with no gate between.
+  logic [9:0] launch_data_n;
+  logic       launch_flag_n;
+
   always_ff @(posedge tx_clock) begin
     if (!tx_reset_n) begin
-      tx_data <= '0;
-      tx_flag <= 1'b0;
+      launch_data_n <= '1;
+      launch_flag_n <= 1'b1;
     end else begin
-      tx_data <= data_in;
-      tx_flag <= flag_in;
+      launch_data_n <= ~data_in;
+      launch_flag_n <= ~flag_in;
     end
   end
+
+  assign tx_data = ~launch_data_n;
+  assign tx_flag = ~launch_flag_n;
 
   // forward the clock inverted, so its rising edge lies in the middle of the data eye
   (* keep, dont_touch = "true" *)
