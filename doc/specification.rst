@@ -472,18 +472,21 @@ The tile registers dominate the flip-flops: 1,280 bits a tile in the input
 queue (three tiles), the blender (the current tile and two history stores
 that alternate, because the next tile's history arrives while a tile is
 still being blended), the deblocker, the refill buffer (eight beats) and the
-output tile register. The first synthesis gives the cell count, which is
-recorded in the run table and replaces the planned 50,000 in this document if
-it is far from it.
+output tile register. ASAP7 has no flip-flop with an enable, so every
+enabled bit also gets a hold multiplexer.
+
+The plan estimated about 50,000 cells. The first synthesis (run 001 in
+``runs/``) gave 84,928 cells, 21,957 of them flip-flops, and 12,615 um2 of
+standard cells before scan, so the planned size is 85,000 cells.
 
 Floorplan
 ---------
 
-The macros take 9 x 16.72 x 84.0 + 8.36 x 42.0 = 12,990 um2. With about
-9,000 um2 of standard cells including scan and the refill buffer, 53%
-starting utilization gives a core of about 41,500 um2, about 240 um wide by
-172 um tall at 1.4 to 1. The first synthesis sets the outline from its
-measured cell area.
+The macros take 9 x 16.72 x 84.0 + 8.36 x 42.0 = 12,990 um2. The first
+synthesis gave 12,615 um2 of standard cells, about 14,000 um2 with the scan
+flops, so 53% starting utilization gives a core of 268.1 um by 191.4 um
+(51,300 um2) at 1.4 to 1, and a die of 272.4 um by 195.8 um. The floorplan
+script computes the outline from the synthesized area in the same way.
 
 The nine 256x128 macros stand upright in one band along the north edge, with
 their pins on M4 on one long side. Pairs face each other across a logic
