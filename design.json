@@ -89,8 +89,8 @@
   "bench": {
     "top": "mctnr_tb",
     "files": [
-      "tb/models/fakeram7_256x32.sv",
       "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeram7_256x32.sv",
       "tb/lane_driver.sv",
       "tb/lane_monitor.sv",
       "tb/reference_memory.sv",
@@ -99,31 +99,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/workload/case.hex",
-      "tests/cases/workload/config.hex",
-      "tests/cases/workload/update.hex",
-      "tests/cases/workload/input.hex",
-      "tests/cases/workload/expected.hex",
-      "tests/cases/capacity/case.hex",
-      "tests/cases/capacity/config.hex",
-      "tests/cases/capacity/update.hex",
-      "tests/cases/capacity/input.hex",
-      "tests/cases/capacity/expected.hex",
-      "tests/cases/motion/case.hex",
-      "tests/cases/motion/config.hex",
-      "tests/cases/motion/update.hex",
-      "tests/cases/motion/input.hex",
-      "tests/cases/motion/expected.hex",
-      "tests/cases/axi/case.hex",
-      "tests/cases/axi/config.hex",
-      "tests/cases/axi/update.hex",
-      "tests/cases/axi/input.hex",
-      "tests/cases/axi/expected.hex",
-      "tests/cases/parameters/case.hex",
-      "tests/cases/parameters/config.hex",
-      "tests/cases/parameters/update.hex",
-      "tests/cases/parameters/input.hex",
-      "tests/cases/parameters/expected.hex"
+      "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

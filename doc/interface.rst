@@ -539,8 +539,9 @@ cfg_rst_n is asserted asynchronously. At once s_axil_awready, s_axil_wready,
 s_axil_bvalid, s_axil_arready and s_axil_rvalid go low, and cfg_irq goes low.
 The registers return to their reset values, so CTRL enable is cleared and the
 core stops at the next frame boundary. The core keeps its shadow copy until
-that frame boundary. The register port accepts a transfer in the first
-cfg_clk cycle after release.
+that frame boundary. A transfer may start in the first cfg_clk cycle after release. The port holds
+its ready signals low until its logic has left reset, and accepts the
+transfer by the third rising edge of cfg_clk after release.
 
 The two resets are independent. Neither port accepts a transfer while the
 logic behind it is in reset.

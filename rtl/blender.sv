@@ -249,15 +249,15 @@ module blender
   endfunction
 
   // a new tile's current pixels must not arrive while the last one is still read
-  assert property (@(posedge clock) disable iff (!reset_n) !accept_tile || !reading || read_count == 6'd63);
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !accept_tile || !reading || read_count == 6'd63);
 
   // a tile is only started while its entry is free
-  assert property (@(posedge clock) disable iff (!reset_n) !result_valid || !entry_used[input_select]);
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !result_valid || !entry_used[input_select]);
 
   // history rows come in pairs
-  assert property (@(posedge clock) disable iff (!reset_n) !history_write || !history_row[0]);
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !history_write || !history_row[0]);
 
   // history rows never land in the entry being blended
-  assert property (@(posedge clock) disable iff (!reset_n) !history_write || !shift_store[input_select]);
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !history_write || !shift_store[input_select]);
 
 endmodule

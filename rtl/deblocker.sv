@@ -498,9 +498,9 @@ module deblocker
   end
 
   // no tile is taken while the port still works on the last one
-  assert property (@(posedge clock) disable iff (!reset_n) !accept_tile || (bank_enable == '0 && !data_early && !data_merge));
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !accept_tile || (bank_enable == '0 && !data_early && !data_merge));
 
   // the filter pipeline is empty when a tile completes
-  assert property (@(posedge clock) disable iff (!reset_n) !busy || step != 6'(LAST_STEP) || tag_valid == '0);
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !busy || step != 6'(LAST_STEP) || tag_valid == '0);
 
 endmodule

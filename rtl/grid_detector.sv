@@ -214,6 +214,6 @@ module grid_detector
   endfunction
 
   // a search starts only after the last row has been summed
-  assert property (@(posedge clock) disable iff (!reset_n) !update || (!busy && !row_valid && !step_valid && !tree1_valid && !tree2_valid && !tree3_valid && h_carry == '0 && !v_carry));
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !update || (!busy && !row_valid && !step_valid && !tree1_valid && !tree2_valid && !tree3_valid && h_carry == '0 && !v_carry));
 
 endmodule

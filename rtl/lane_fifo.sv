@@ -96,7 +96,7 @@ module lane_fifo #(
     return {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
   endfunction
 
-  assert property (@(posedge read_clock) disable iff (!read_reset_n || !write_reset_n)
+  assert property (@(posedge read_clock) disable iff (read_reset_n !== 1'b1 || write_reset_n !== 1'b1)
     4'(gray_to_binary(write_gray_synchronized) - read_pointer) <= 4'd8);
 
 endmodule

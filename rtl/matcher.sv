@@ -352,12 +352,12 @@ module matcher
   // check the compare bound
   // The read tag reaches the aligner two cycles after the bank read, so six cycles here are eight
   // from the read.
-  compare_after_last_read: assert property (@(posedge clock) disable iff (!reset_n)
+  compare_after_last_read: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     !$past(reset_n, 6) || !$past(window_valid && !window_history && window_lower && window_second, 6)
     || (cost_valid && cost_candidate == $past(window_candidate, 6)));
 
   // check the winner before the history read
-  winner_by_history_read: assert property (@(posedge clock) disable iff (!reset_n)
+  winner_by_history_read: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     !(slot_cycle == CYCLE_LAST_COMPARE && tile_reads) || (cost_valid && cost_candidate == 3'd7));
 
 endmodule

@@ -290,6 +290,6 @@ module tile_assembler
   end
 
   // a new tile is decided only after the previous one is queued
-  assert property (@(posedge clock) disable iff (!reset_n) !(decide && pending_valid));
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !(decide && pending_valid));
 
 endmodule

@@ -121,8 +121,8 @@ module tile_queue
   end
 
   // check the handshakes
-  assert property (@(posedge clock) disable iff (!reset_n) !queue_pop || queue_valid);
-  assert property (@(posedge clock) disable iff (!reset_n) !allocate || tail_free);
-  assert property (@(posedge clock) disable iff (!reset_n) !header_push || header_room);
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !queue_pop || queue_valid);
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !allocate || tail_free);
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !header_push || header_room);
 
 endmodule

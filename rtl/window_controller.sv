@@ -444,23 +444,23 @@ module window_controller
 
   assign read_cycle = tile_reads && (slot_cycle[6:5] == 2'b00 || slot_cycle[6:3] == 4'b0101);
 
-  reads_in_schedule: assert property (@(posedge clock) disable iff (!reset_n)
+  reads_in_schedule: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     read_enable == read_cycle);
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_check
-    refill_in_read_cycle: assert property (@(posedge clock) disable iff (!reset_n)
+    refill_in_read_cycle: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
       !(bank_enable[bank] && bank_write[bank] && read_cycle));
   end
 
   // check that beats come only for writable ring places
-  refill_writable: assert property (@(posedge clock) disable iff (!reset_n)
+  refill_writable: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     !refill_valid || refill_group <= writable_group);
 
   // check the tile's row and triple
-  tile_in_open_row: assert property (@(posedge clock) disable iff (!reset_n)
+  tile_in_open_row: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     !start || queue_header.position.row == open_row);
 
-  tile_in_triple: assert property (@(posedge clock) disable iff (!reset_n)
+  tile_in_triple: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     !start || 9'(queue_header.position.column) == 9'(3 * head_triple + 7'(head_phase)));
 
 endmodule

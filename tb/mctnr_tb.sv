@@ -1,0 +1,1715 @@
+// MCTNR top-level testbench
+
+module mctnr_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int MAX_TILES = 4096;
+  localparam int MAX_WRITES = 64;
+
+  // register offsets
+  localparam logic [7:0] CTRL = 8'h00;
+  localparam logic [7:0] STATUS = 8'h04;
+  localparam logic [7:0] IRQ_ENABLE = 8'h08;
+  localparam logic [7:0] FRAME_ROWS = 8'h0C;
+  localparam logic [7:0] REF_BASE = 8'h10;
+  localparam logic [7:0] VEC_BASE = 8'h14;
+  localparam logic [7:0] PENALTY = 8'h18;
+  localparam logic [7:0] BLEND = 8'h1C;
+  localparam logic [7:0] CONF_TABLE_LOW = 8'h20;
+  localparam logic [7:0] CONF_TABLE_HIGH = 8'h24;
+  localparam logic [7:0] DEBLOCK = 8'h28;
+  localparam logic [7:0] GRID = 8'h2C;
+  localparam logic [7:0] FRAME_COUNT = 8'h30;
+
+  // clocks and resets
+  realtime core_period = 1.0;
+  bit      clocks_on = 0;
+  logic    core_clk = 0;
+  logic    cfg_clk = 0;
+  logic    core_rst_n = 0;
+  logic    cfg_rst_n = 0;
+  logic    memory_reset_n = 0;
+
+  // ports
+  logic         rx_clk_0, rx_clk_1, rx_clk_2, rx_clk_3;
+  logic [9:0]   rx_data_0, rx_data_1, rx_data_2, rx_data_3;
+  logic         rx_flag_0, rx_flag_1, rx_flag_2, rx_flag_3;
+  logic         tx_clk_0, tx_clk_1, tx_clk_2, tx_clk_3;
+  logic [9:0]   tx_data_0, tx_data_1, tx_data_2, tx_data_3;
+  logic         tx_flag_0, tx_flag_1, tx_flag_2, tx_flag_3;
+  logic [31:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [7:0]   s_axil_awaddr;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [7:0]   s_axil_araddr;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic         cfg_irq;
+  logic         scan_clk = 0;
+  logic         scan_en = 0;
+  logic         scan_mode = 0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  mctnr dut (
+    .core_clk       (core_clk),
+    .cfg_clk        (cfg_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .rx_clk_0       (rx_clk_0),
+    .rx_data_0      (rx_data_0),
+    .rx_flag_0      (rx_flag_0),
+    .rx_clk_1       (rx_clk_1),
+    .rx_data_1      (rx_data_1),
+    .rx_flag_1      (rx_flag_1),
+    .rx_clk_2       (rx_clk_2),
+    .rx_data_2      (rx_data_2),
+    .rx_flag_2      (rx_flag_2),
+    .rx_clk_3       (rx_clk_3),
+    .rx_data_3      (rx_data_3),
+    .rx_flag_3      (rx_flag_3),
+    .tx_clk_0       (tx_clk_0),
+    .tx_data_0      (tx_data_0),
+    .tx_flag_0      (tx_flag_0),
+    .tx_clk_1       (tx_clk_1),
+    .tx_data_1      (tx_data_1),
+    .tx_flag_1      (tx_flag_1),
+    .tx_clk_2       (tx_clk_2),
+    .tx_data_2      (tx_data_2),
+    .tx_flag_2      (tx_flag_2),
+    .tx_clk_3       (tx_clk_3),
+    .tx_data_3      (tx_data_3),
+    .tx_flag_3      (tx_flag_3),
+    .m_axi_araddr   (m_axi_araddr),
+    .m_axi_arlen    (m_axi_arlen),
+    .m_axi_arvalid  (m_axi_arvalid),
+    .m_axi_arready  (m_axi_arready),
+    .m_axi_rdata    (m_axi_rdata),
+    .m_axi_rresp    (m_axi_rresp),
+    .m_axi_rlast    (m_axi_rlast),
+    .m_axi_rvalid   (m_axi_rvalid),
+    .m_axi_rready   (m_axi_rready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .cfg_irq        (cfg_irq),
+    .scan_clk       (scan_clk),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // upstream frame reader, one source per lane
+  lane_driver u_source_0 (.rx_clk(rx_clk_0), .rx_data(rx_data_0), .rx_flag(rx_flag_0));
+  lane_driver u_source_1 (.rx_clk(rx_clk_1), .rx_data(rx_data_1), .rx_flag(rx_flag_1));
+  lane_driver u_source_2 (.rx_clk(rx_clk_2), .rx_data(rx_data_2), .rx_flag(rx_flag_2));
+  lane_driver u_source_3 (.rx_clk(rx_clk_3), .rx_data(rx_data_3), .rx_flag(rx_flag_3));
+
+  // output lanes at the pins
+  lane_monitor #(.LANE(0)) u_sink_0 (.core_clk(core_clk), .core_rst_n(core_rst_n),
+                                     .tx_clk(tx_clk_0), .tx_data(tx_data_0), .tx_flag(tx_flag_0));
+  lane_monitor #(.LANE(1)) u_sink_1 (.core_clk(core_clk), .core_rst_n(core_rst_n),
+                                     .tx_clk(tx_clk_1), .tx_data(tx_data_1), .tx_flag(tx_flag_1));
+  lane_monitor #(.LANE(2)) u_sink_2 (.core_clk(core_clk), .core_rst_n(core_rst_n),
+                                     .tx_clk(tx_clk_2), .tx_data(tx_data_2), .tx_flag(tx_flag_2));
+  lane_monitor #(.LANE(3)) u_sink_3 (.core_clk(core_clk), .core_rst_n(core_rst_n),
+                                     .tx_clk(tx_clk_3), .tx_data(tx_data_3), .tx_flag(tx_flag_3));
+
+  // previous cleaned frame behind the read port
+  reference_memory u_memory (
+    .core_clk     (core_clk),
+    .reset_n      (memory_reset_n),
+    .port_reset_n (core_rst_n),
+    .araddr       (m_axi_araddr),
+    .arlen        (m_axi_arlen),
+    .arvalid      (m_axi_arvalid),
+    .arready      (m_axi_arready),
+    .rdata        (m_axi_rdata),
+    .rresp        (m_axi_rresp),
+    .rlast        (m_axi_rlast),
+    .rvalid       (m_axi_rvalid),
+    .rready       (m_axi_rready)
+  );
+
+  // software side of the register port
+  register_master u_registers (
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .awaddr    (s_axil_awaddr),
+    .awvalid   (s_axil_awvalid),
+    .awready   (s_axil_awready),
+    .wdata     (s_axil_wdata),
+    .wstrb     (s_axil_wstrb),
+    .wvalid    (s_axil_wvalid),
+    .wready    (s_axil_wready),
+    .bresp     (s_axil_bresp),
+    .bvalid    (s_axil_bvalid),
+    .bready    (s_axil_bready),
+    .araddr    (s_axil_araddr),
+    .arvalid   (s_axil_arvalid),
+    .arready   (s_axil_arready),
+    .rdata     (s_axil_rdata),
+    .rresp     (s_axil_rresp),
+    .rvalid    (s_axil_rvalid),
+    .rready    (s_axil_rready),
+    .cfg_irq   (cfg_irq)
+  );
+
+  // Waits in this testbench poll with delays, because Verilator evaluates
+  // the condition of every wait statement at every step of the simulation.
+
+  // run the core clock, with cfg_clk rising on every other core_clk rise
+  initial begin
+    while (!clocks_on)
+      #(1.0);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = 1;
+      cfg_clk = ~cfg_clk;
+      #(core_period / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Results and messages
+
+  string   test_name = "";
+  int      errors = 0;
+  realtime deadline = 1.0e6;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR %0.1f ns: %s", $realtime, message);
+  endtask
+
+  task automatic note(input string message);
+    $display("%0.1f us: %s", $realtime / 1000.0, message);
+  endtask
+
+  function automatic int total_errors();
+    return errors + u_memory.errors + u_registers.errors + u_sink_0.errors + u_sink_1.errors
+           + u_sink_2.errors + u_sink_3.errors;
+  endfunction
+
+  task automatic finish_test();
+    int total;
+    total = total_errors();
+    note($sformatf("%0d output tiles, %0d missing, %0d AXI bursts, %0d beats, at most %0d outstanding",
+                   outputs_seen, missing_seen, u_memory.bursts, u_memory.beats,
+                   u_memory.most_outstanding));
+    if (total == 0) begin
+      $display("test %s passed", test_name);
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("test %s failed with %0d errors", test_name, total);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // stop a run that hangs
+  initial begin
+    while (!clocks_on)
+      #(1.0);
+    while ($realtime < deadline)
+      #(1000.0 * core_period);
+    fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, $realtime / 1000.0));
+    finish_test();
+  end
+
+  // allow a number of core_clk cycles from now
+  task automatic set_watchdog(input real cycles);
+    deadline = $realtime + cycles * core_period;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test case files
+
+  logic [31:0]   case_info [0:15];
+  logic [39:0]   config_writes [0:MAX_WRITES-1];
+  logic [39:0]   update_writes [0:MAX_WRITES-1];
+  logic [1311:0] input_tiles [0:MAX_TILES-1];
+  logic [1347:0] expected_tiles [0:MAX_TILES-1];
+
+  int  tile_count = 0;
+  int  expected_count = 0;
+  int  case_frames = 0;
+  int  case_rows = 0;
+  int  config_count = 0;
+  int  update_count = 0;
+  int  update_frame = 0;
+  string case_folder = "tests/cases";
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {case_folder, "/", name, "/"};
+    foreach (case_info[k])
+      case_info[k] = '0;
+    if (!file_exists({folder, "case.hex"}) || !file_exists({folder, "input.hex"})
+        || !file_exists({folder, "expected.hex"}) || !file_exists({folder, "config.hex"})) begin
+      fail($sformatf("case %s is missing from %s", name, case_folder));
+      finish_test();
+    end
+    $readmemh({folder, "case.hex"}, case_info);
+    tile_count = case_info[0];
+    expected_count = case_info[1];
+    case_frames = case_info[2];
+    case_rows = case_info[3];
+    config_count = case_info[4];
+    update_count = case_info[5];
+    update_frame = case_info[6];
+    if (tile_count <= 0 || tile_count > MAX_TILES || expected_count != tile_count
+        || config_count > MAX_WRITES || update_count > MAX_WRITES) begin
+      fail($sformatf("case %s: %0d input and %0d expected tiles do not fit the bench",
+                     name, tile_count, expected_count));
+      finish_test();
+    end
+    if (config_count > 0)
+      $readmemh({folder, "config.hex"}, config_writes, 0, config_count - 1);
+    if (update_count > 0) begin
+      if (!file_exists({folder, "update.hex"})) begin
+        fail($sformatf("case %s has no update.hex", name));
+        finish_test();
+      end
+      $readmemh({folder, "update.hex"}, update_writes, 0, update_count - 1);
+    end
+
+    // A short file leaves the last entry as it was: an input header has its
+    // start mark set and an expected line has its top three bits clear.
+    input_tiles[tile_count - 1] = '0;
+    expected_tiles[expected_count - 1] = '1;
+    $readmemh({folder, "input.hex"}, input_tiles, 0, tile_count - 1);
+    $readmemh({folder, "expected.hex"}, expected_tiles, 0, expected_count - 1);
+    if (input_tiles[tile_count - 1][1280] !== 1'b1 || expected_tiles[expected_count - 1][1347:1345] !== 3'b000) begin
+      fail($sformatf("case %s: input.hex or expected.hex is short", name));
+      finish_test();
+    end
+    note($sformatf("case %s: %0d tiles in %0d frames of %0d rows, %0d register writes, %0d updates",
+                   name, tile_count, case_frames, case_rows, config_count, update_count));
+  endtask
+
+  // Synthetic frames for the tests that check order and positions. With
+  // blending and deblocking off every output sample equals its input sample.
+  function automatic logic [9:0] synthetic_sample(input int frame, input int row, input int column,
+                                                  input int k);
+    logic [31:0] value;
+    value = 32'(frame * 7919 + row * 104729 + column * 1299709 + k * 15485863 + 12345);
+    value = value ^ (value >> 13);
+    value = value * 32'h2545_F491;
+    value = value ^ (value >> 16);
+    return value[9:0];
+  endfunction
+
+  task automatic make_synthetic(input int frames, input int rows);
+    logic [31:0]   header;
+    logic [1279:0] pixels;
+    int            index;
+    index = 0;
+    for (int frame = 0; frame < frames; frame++)
+      for (int row = 0; row < rows; row++)
+        for (int column = 0; column < 240; column++) begin
+          header = '0;
+          header[0] = 1'b1;
+          header[1] = (row == 0 && column == 0);
+          header[2] = (column == 0);
+          header[10:3] = 8'(column);
+          header[20:11] = 10'(row);
+          header[21] = frame[0];
+          for (int k = 0; k < 128; k++)
+            pixels[10 * k +: 10] = synthetic_sample(frame, row, column, k);
+          input_tiles[index] = {header, pixels};
+          index++;
+        end
+    tile_count = index;
+    expected_count = 0;
+    case_frames = frames;
+    case_rows = rows;
+    config_count = 0;
+    update_count = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Registers
+
+  logic [31:0] register_written [0:15];
+
+  function automatic logic [31:0] register_default(input logic [7:0] address);
+    case (address)
+      CTRL: return 32'h0000_0006;
+      FRAME_ROWS: return 32'd540;
+      PENALTY: return 32'h1008_0400;
+      BLEND: return 32'h0000_0002;
+      CONF_TABLE_LOW: return 32'h2468_ABCC;
+      CONF_TABLE_HIGH: return 32'h0000_0001;
+      DEBLOCK: return 32'h0010_0020;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_mask(input logic [7:0] address);
+    case (address)
+      CTRL: return 32'h0000_0007;
+      IRQ_ENABLE: return 32'h0000_000F;
+      FRAME_ROWS: return 32'h0000_03FF;
+      REF_BASE, VEC_BASE: return 32'hFFFF_FFE0;
+      PENALTY, CONF_TABLE_LOW, CONF_TABLE_HIGH: return 32'hFFFF_FFFF;
+      BLEND: return 32'h0000_0007;
+      DEBLOCK: return 32'h03FF_03FF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] data);
+    u_registers.write(address, data);
+    if (address[7:6] == 0)
+      register_written[address[5:2]] = data;
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] data);
+    u_registers.read(address, data);
+  endtask
+
+  task automatic reset_written();
+    for (int k = 0; k < 16; k++)
+      register_written[k] = register_default(8'(4 * k));
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] mask,
+                                 input logic [31:0] value, input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h",
+                     what, address, data, value, mask));
+  endtask
+
+  // every register at its reset value
+  task automatic check_defaults(input bit core_too, input string what);
+    logic [7:0] addresses [11] = '{CTRL, IRQ_ENABLE, FRAME_ROWS, REF_BASE, VEC_BASE, PENALTY,
+                                   BLEND, CONF_TABLE_LOW, CONF_TABLE_HIGH, DEBLOCK, STATUS};
+    foreach (addresses[k])
+      if (addresses[k] == STATUS)
+        expect_register(STATUS, 32'h0000_000F, 32'h0, what);
+      else
+        expect_register(addresses[k], 32'hFFFF_FFFF, register_default(addresses[k]), what);
+    if (core_too) begin
+      expect_register(STATUS, 32'hFFFF_FFFF, 32'h0000_0100, what);
+      expect_register(GRID, 32'hFFFF_FFFF, 32'h0, what);
+      expect_register(FRAME_COUNT, 32'hFFFF_FFFF, 32'h0, what);
+    end
+  endtask
+
+  // access rules of the register port, before the block is enabled
+  task automatic check_register_port();
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          write_edge;
+    int          read_edge;
+
+    // unlisted offsets answer SLVERR, read 0 and change nothing
+    u_registers.read_now(8'h34, 0, data, response);
+    if (response != 2'b10 || data != 0)
+      fail($sformatf("read of unlisted offset 34 gave %h with response %b", data, response));
+    u_registers.write_offset(8'h38, 32'hFFFF_FFFF, 4'hF, 0, 0, response);
+    if (response != 2'b10)
+      fail($sformatf("write of unlisted offset 38 gave response %b", response));
+    u_registers.write_offset(GRID, 32'h77, 4'hF, 0, 0, response);
+    if (response != 2'b00)
+      fail($sformatf("write to read-only GRID gave response %b", response));
+    expect_register(GRID, 32'hFFFF_FFFF, 32'h0, "write to read-only GRID");
+
+    // byte strobes
+    u_registers.write_offset(PENALTY, 32'hAABB_CCDD, 4'b0100, 0, 0, response);
+    expect_register(PENALTY, 32'hFFFF_FFFF, 32'h10BB_0400, "write with one byte strobe");
+    u_registers.write_offset(PENALTY, 32'hAABB_CCDD, 4'b0000, 0, 0, response);
+    expect_register(PENALTY, 32'hFFFF_FFFF, 32'h10BB_0400, "write with no byte strobe");
+    write_register(PENALTY, register_default(PENALTY));
+
+    // address and data in different cycles, either first
+    u_registers.write_offset(IRQ_ENABLE, 32'h5, 4'hF, 3, 0, response);
+    if (response != 2'b00 || u_registers.data_edges <= u_registers.address_edges)
+      fail($sformatf("write with the data three cycles after the address: handshakes at edges %0d and %0d, response %b",
+                     u_registers.address_edges, u_registers.data_edges, response));
+    expect_register(IRQ_ENABLE, 32'hFFFF_FFFF, 32'h5, "write with the data late");
+    u_registers.write_offset(IRQ_ENABLE, 32'hA, 4'hF, -2, 0, response);
+    if (response != 2'b00 || u_registers.address_edges <= u_registers.data_edges)
+      fail($sformatf("write with the address two cycles after the data: handshakes at edges %0d and %0d, response %b",
+                     u_registers.address_edges, u_registers.data_edges, response));
+    expect_register(IRQ_ENABLE, 32'hFFFF_FFFF, 32'hA, "write with the address late");
+
+    // a read that completes with or before a write returns the old value
+    u_registers.write_and_read(IRQ_ENABLE, 32'h3, data, write_edge, read_edge);
+    if (read_edge <= write_edge && data != 32'hA)
+      fail($sformatf("read with a write at edge %0d/%0d returned %h, not the old value A",
+                     read_edge, write_edge, data));
+    if (read_edge > write_edge && data != 32'h3)
+      fail($sformatf("read after a write at edge %0d/%0d returned %h, not the new value 3",
+                     read_edge, write_edge, data));
+    expect_register(IRQ_ENABLE, 32'hFFFF_FFFF, 32'h3, "write and read together");
+    write_register(IRQ_ENABLE, 32'h0);
+    note($sformatf("register port rules checked (read edge %0d, write edge %0d together)",
+                   read_edge, write_edge));
+  endtask
+
+  // interrupt level against STATUS and IRQ_ENABLE, on a quiet block
+  task automatic check_interrupt(input string what);
+    logic [31:0] status;
+    logic [31:0] enable;
+    read_register(IRQ_ENABLE, enable);
+    read_register(STATUS, status);
+    repeat (4) @(posedge cfg_clk);
+    if (cfg_irq !== |(status[3:0] & enable[3:0]))
+      fail($sformatf("%s: cfg_irq is %b with STATUS %h and IRQ_ENABLE %h", what, cfg_irq, status, enable));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets and lane clocks
+
+  task automatic setup_lanes(input realtime lane_period);
+    u_source_0.period = lane_period;
+    u_source_1.period = lane_period;
+    u_source_2.period = lane_period;
+    u_source_3.period = lane_period;
+    u_source_0.phase = 0.13 * lane_period;
+    u_source_1.phase = 0.41 * lane_period;
+    u_source_2.phase = 0.67 * lane_period;
+    u_source_3.phase = 0.89 * lane_period;
+
+    // data changes 0.3 to 1.125 ns after each rising edge
+    u_source_0.launch = 0.30 * core_period;
+    u_source_1.launch = 0.55 * core_period;
+    u_source_2.launch = 0.85 * core_period;
+    u_source_3.launch = 1.10 * core_period;
+    u_source_0.enabled = 1;
+    u_source_1.enabled = 1;
+    u_source_2.enabled = 1;
+    u_source_3.enabled = 1;
+    lane_period_used = lane_period;
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    memory_reset_n = 0;
+    clocks_on = 1;
+    repeat (20) @(posedge core_clk);
+    #(0.3 * core_period);
+    core_rst_n = 1;
+    memory_reset_n = 1;
+    #(0.4 * core_period);
+    cfg_rst_n = 1;
+    mark_lanes_idle();
+    repeat (10) @(posedge core_clk);
+    reset_written();
+    note("resets released");
+  endtask
+
+  // assert a reset between clock edges
+  task automatic assert_core_reset();
+    @(posedge core_clk);
+    #(0.35 * core_period);
+    core_rst_n = 0;
+    discard_pending();
+    clear_sinks();
+  endtask
+
+  task automatic clear_sinks();
+    u_sink_0.clear();
+    u_sink_1.clear();
+    u_sink_2.clear();
+    u_sink_3.clear();
+  endtask
+
+  // count the idle gap before the next row from now
+  task automatic mark_lanes_idle();
+    u_source_0.last_end = $realtime;
+    u_source_1.last_end = $realtime;
+    u_source_2.last_end = $realtime;
+    u_source_3.last_end = $realtime;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Input tiles
+
+  realtime lane_period_used = 2.5;
+  realtime tile_spacing = 128.0;
+  int      row_gap_cycles = 1024;
+  int      pushed [4] = '{0, 0, 0, 0};
+  int      next_serial = 0;
+  int      serial = -1;
+  int      restart_serial = 0;
+  bit      compare_expected = 0;
+
+  // deliberate faults in the input
+  int          gapless_tile = -1;
+  int          shift_lane = -1;
+  int          shift_tile = -1;
+  int          corrupt_lane = -1;
+  int          corrupt_tile = -1;
+  logic [31:0] corrupt_xor = '0;
+  int          optional_first = -1;
+  int          optional_last = -1;
+  int          absent_first = -1;
+  int          absent_last = -1;
+
+  // tiles sent, in order, matched against the output
+  logic [20:0] sent_position [$];
+  int          sent_serial [$];
+  int          sent_frame [$];
+  int          sent_input [$];
+  int          sent_rule [$];
+  bit          sent_compare [$];
+  bit          sent_seen [$];
+  int          match_index = 0;
+
+  localparam int MUST_APPEAR = 0;
+  localparam int MAY_MISS = 1;
+  localparam int MUST_MISS = 2;
+
+  function automatic logic [319:0] lane_words(input logic [1279:0] pixels, input int lane);
+    logic [319:0] words;
+    int           row;
+    int           k;
+    for (int word = 0; word < 32; word++) begin
+      row = 2 * lane + (word / 8) % 2;
+      k = 64 * (word / 16) + 8 * row + word % 8;
+      words[10 * word +: 10] = pixels[10 * k +: 10];
+    end
+    return words;
+  endfunction
+
+  task automatic push_lane(input int lane, input logic [31:0] header, input logic [319:0] words,
+                           input realtime start);
+    case (lane)
+      0: u_source_0.push(header, words, start);
+      1: u_source_1.push(header, words, start);
+      2: u_source_2.push(header, words, start);
+      default: u_source_3.push(header, words, start);
+    endcase
+    pushed[lane]++;
+  endtask
+
+  function automatic realtime lanes_end();
+    realtime latest;
+    latest = u_source_0.last_end;
+    if (u_source_1.last_end > latest) latest = u_source_1.last_end;
+    if (u_source_2.last_end > latest) latest = u_source_2.last_end;
+    if (u_source_3.last_end > latest) latest = u_source_3.last_end;
+    return latest;
+  endfunction
+
+  task automatic wait_lanes_idle();
+    while (!(u_source_0.sent == pushed[0] && u_source_1.sent == pushed[1]
+             && u_source_2.sent == pushed[2] && u_source_3.sent == pushed[3]))
+      #(4.0 * core_period);
+  endtask
+
+  // wait until lane 0 has sent a number of lane tiles
+  task automatic wait_sent(input int count);
+    while (u_source_0.sent < count)
+      #(4.0 * core_period);
+  endtask
+
+  task automatic flush_lanes();
+    u_source_0.flush_now();
+    u_source_1.flush_now();
+    u_source_2.flush_now();
+    u_source_3.flush_now();
+    pushed[0] = u_source_0.sent;
+    pushed[1] = u_source_1.sent;
+    pushed[2] = u_source_2.sent;
+    pushed[3] = u_source_3.sent;
+  endtask
+
+  // the frame being processed changes once the last tile of a frame is in
+  task automatic frame_finished(input int new_serial);
+    // the counts are taken when the fork starts, not when its process runs
+    fork
+      automatic int next = new_serial;
+      automatic int target_0 = pushed[0];
+      automatic int target_1 = pushed[1];
+      automatic int target_2 = pushed[2];
+      automatic int target_3 = pushed[3];
+      begin
+        while (!(u_source_0.sent >= target_0 && u_source_1.sent >= target_1
+                 && u_source_2.sent >= target_2 && u_source_3.sent >= target_3))
+          #(4.0 * core_period);
+        if (u_memory.read_serial < next)
+          u_memory.read_serial = next;
+      end
+    join_none
+  endtask
+
+  // start a run of frames after enable or reset
+  task automatic restart_frames();
+    restart_serial = next_serial;
+    u_memory.restart_serial = next_serial;
+    u_memory.read_serial = next_serial;
+    u_memory.add_epoch(next_serial, register_written[REF_BASE[5:2]], register_written[VEC_BASE[5:2]],
+                       register_written[FRAME_ROWS[5:2]] & 32'h3FF);
+  endtask
+
+  // send input tiles first to last; a spacing of 0 sends them back to back
+  task automatic send_tiles(input int first, input int last);
+    logic [31:0]   header;
+    logic [1279:0] pixels;
+    logic [31:0]   lane_header;
+    logic [1279:0] lane_pixels;
+    realtime       row_start;
+    realtime       spacing;
+    int            in_row;
+    int            rule;
+    spacing = (tile_spacing > 0.0) ? tile_spacing : 32.0 * lane_period_used;
+    row_start = $realtime;
+    in_row = 0;
+    for (int index = first; index <= last; index++) begin
+      header = input_tiles[index][1311:1280];
+      pixels = input_tiles[index][1279:0];
+
+      // new frame
+      if (header[1]) begin
+        serial = next_serial;
+        next_serial++;
+      end
+
+      // row start after the idle gap, unless this test omits it
+      if (header[2] && index != gapless_tile) begin
+        wait_lanes_idle();
+        row_start = lanes_end() + row_gap_cycles * core_period;
+        if (row_start < $realtime)
+          row_start = $realtime;
+        in_row = 0;
+        if (header[10:3] == 0 && header[20:11] == 0)
+          note($sformatf("frame %0d starts (input tile %0d)", serial - restart_serial, index));
+      end
+
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_header = header;
+        lane_pixels = pixels;
+        if (lane == corrupt_lane && index == corrupt_tile)
+          lane_header = header ^ corrupt_xor;
+        if (lane == shift_lane && index >= shift_tile) begin
+          if (index + 1 <= last && !input_tiles[index + 1][1282]) begin
+            lane_header = input_tiles[index + 1][1311:1280];
+            lane_pixels = input_tiles[index + 1][1279:0];
+          end
+          else
+            continue;
+        end
+        push_lane(lane, lane_header, lane_words(lane_pixels, lane), row_start + in_row * spacing);
+      end
+      if (shift_lane >= 0 && index >= shift_tile && header[10:3] == 239)
+        shift_lane = -1;
+
+      rule = MUST_APPEAR;
+      if (index >= optional_first && index <= optional_last)
+        rule = MAY_MISS;
+      if (index >= absent_first && index <= absent_last)
+        rule = MUST_MISS;
+      sent_position.push_back(header[20:0]);
+      sent_serial.push_back(serial);
+      sent_frame.push_back(serial - restart_serial);
+      sent_input.push_back(index);
+      sent_rule.push_back(rule);
+      sent_compare.push_back(compare_expected);
+      sent_seen.push_back(0);
+      in_row++;
+      if (index + 1 >= tile_count || input_tiles[index + 1][1281])
+        frame_finished(serial + 1);
+    end
+  endtask
+
+  // tiles in flight when the core is reset never come out
+  task automatic discard_pending();
+    for (int k = match_index; k < sent_rule.size(); k++)
+      sent_rule[k] = MAY_MISS;
+    match_index = sent_rule.size();
+  endtask
+
+  // index of the first tile of a frame and block row in the loaded tiles
+  function automatic int tile_index(input int frame, input int row, input int column);
+    int frames_seen;
+    frames_seen = -1;
+    for (int index = 0; index < tile_count; index++) begin
+      if (input_tiles[index][1281])
+        frames_seen++;
+      if (frames_seen == frame && input_tiles[index][1300:1291] == row
+          && input_tiles[index][1290:1283] == column)
+        return index;
+    end
+    return -1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Output tiles
+
+  int      outputs_seen = 0;
+  int      missing_seen = 0;
+  int      compared = 0;
+  int      mismatches = 0;
+  bit      check_history = 1;
+
+  realtime row_first [int];
+  realtime row_last [int];
+  int      row_count [int];
+
+  task automatic report_mismatch(input int index, input int frame, input logic [20:0] position,
+                                 input logic [43:0] payload, input logic [1279:0] pixels,
+                                 input logic [43:0] expected_payload,
+                                 input logic [1279:0] expected_pixels, input string source);
+    int     wrong;
+    int     first;
+    string  where;
+    wrong = 0;
+    first = -1;
+    for (int k = 0; k < 128; k++)
+      if (pixels[10 * k +: 10] !== expected_pixels[10 * k +: 10]) begin
+        wrong++;
+        if (first < 0)
+          first = k;
+      end
+    mismatches++;
+    if (mismatches > 8)
+      return;
+    where = $sformatf("tile %0d (column %0d, row %0d, frame %0d)", index, position[10:3],
+                      position[20:11], frame);
+    if (payload !== expected_payload)
+      fail($sformatf("%s: payload dx %0d dy %0d SAD %0d winner %0d history %b, %s dx %0d dy %0d SAD %0d winner %0d history %b",
+                     where, $signed(payload[7:0]), $signed(payload[12:8]), payload[28:13],
+                     payload[31:29], payload[32], source, $signed(expected_payload[7:0]),
+                     $signed(expected_payload[12:8]), expected_payload[28:13],
+                     expected_payload[31:29], expected_payload[32]));
+    if (wrong > 0)
+      fail($sformatf("%s: %0d samples differ, first %s row %0d column %0d is %0d, %s %0d",
+                     where, wrong, (first < 64) ? "luma" : "chroma", (first % 64) / 8, first % 8,
+                     pixels[10 * first +: 10], source, expected_pixels[10 * first +: 10]));
+  endtask
+
+  // match one output tile to the tiles sent, check it and store it
+  task automatic take_output(input logic [20:0] position, input logic [43:0] payload,
+                             input logic [1279:0] pixels, input realtime start);
+    int            found;
+    int            serial_number;
+    int            input_index;
+    int            row;
+    int            column;
+    int            key;
+    logic [1347:0] expected;
+    outputs_seen++;
+    row = position[20:11];
+    column = position[10:3];
+
+    // find the tile in the sent order; the ones passed over are missing
+    found = -1;
+    for (int k = match_index; k < sent_position.size() && k < match_index + 2000; k++)
+      if (sent_position[k] == position && sent_rule[k] != MUST_MISS) begin
+        found = k;
+        break;
+      end
+    if (found < 0)
+      for (int k = match_index; k < sent_position.size() && k < match_index + 2000; k++)
+        if (sent_position[k] == position) begin
+          found = k;
+          break;
+        end
+    if (found < 0) begin
+      fail($sformatf("output tile at column %0d row %0d (header %h) is not the next tile sent",
+                     column, row, position));
+      return;
+    end
+    for (int k = match_index; k < found; k++) begin
+      missing_seen++;
+      if (sent_rule[k] == MUST_APPEAR)
+        fail($sformatf("tile at column %0d row %0d of frame %0d is missing from the output",
+                       sent_position[k][10:3], sent_position[k][20:11], sent_frame[k]));
+      u_memory.store_tile(sent_serial[k], sent_position[k][20:11], sent_position[k][10:3], '0, '0, 1);
+    end
+    match_index = found + 1;
+    sent_seen[found] = 1;
+    serial_number = sent_serial[found];
+    input_index = sent_input[found];
+    if (sent_rule[found] == MUST_MISS)
+      fail($sformatf("tile at column %0d row %0d of frame %0d should have been discarded",
+                     column, row, sent_frame[found]));
+
+    // payload bits 43:33 are zero and the vector lies in range
+    if (payload[43:33] != 0)
+      fail($sformatf("payload bits 43:33 of tile column %0d row %0d are %h", column, row, payload[43:33]));
+    if ($signed(payload[7:0]) < -72 || $signed(payload[7:0]) > 72
+        || $signed(payload[12:8]) < -12 || $signed(payload[12:8]) > 12)
+      fail($sformatf("vector (%0d, %0d) of tile column %0d row %0d is out of range",
+                     $signed(payload[7:0]), $signed(payload[12:8]), column, row));
+
+    // content
+    if (sent_compare[found]) begin
+      expected = expected_tiles[input_index];
+      compared++;
+      if (expected[1300:1280] !== position)
+        fail($sformatf("output %0d at header %h where the expected tile has %h", input_index,
+                       position, expected[1300:1280]));
+      else if (expected[1344:1301] !== payload || expected[1279:0] !== pixels)
+        report_mismatch(input_index, sent_frame[found], position, payload, pixels, expected[1344:1301],
+                        expected[1279:0], "expected");
+    end
+    else begin
+      if (pixels !== input_tiles[input_index][1279:0])
+        report_mismatch(input_index, sent_frame[found], position, payload, pixels, payload,
+                        input_tiles[input_index][1279:0], "input");
+      if (check_history && payload[32] !== (sent_frame[found] > 0))
+        fail($sformatf("history bit %b for tile column %0d row %0d of frame %0d", payload[32],
+                       column, row, sent_frame[found]));
+      if (sent_frame[found] == 0 && payload[31:0] !== 0)
+        fail($sformatf("tile column %0d row %0d of the first frame has payload %h, not zero",
+                       column, row, payload));
+    end
+
+    // frame writer
+    u_memory.store_tile(serial_number, row, column, pixels, payload[12:0], 0);
+    u_memory.output_serial = serial_number;
+    u_memory.output_row = row;
+    u_memory.output_column = column;
+
+    // output rate per block row
+    key = 1024 * serial_number + row;
+    if (!row_count.exists(key)) begin
+      row_first[key] = start;
+      row_count[key] = 0;
+    end
+    row_last[key] = start;
+    row_count[key]++;
+  endtask
+
+  // join the four lane tiles of each output tile
+  initial begin
+    logic [31:0]   headers [4];
+    logic [319:0]  words [4];
+    realtime       starts [4];
+    logic [43:0]   payload;
+    logic [1279:0] pixels;
+    int            row;
+    int            k;
+    forever begin
+      while (u_sink_0.queued == 0 && u_sink_1.queued == 0 && u_sink_2.queued == 0
+             && u_sink_3.queued == 0)
+        #(8.0 * core_period);
+      if (u_sink_0.queued == 0 || u_sink_1.queued == 0 || u_sink_2.queued == 0 || u_sink_3.queued == 0)
+        #(6.0 * core_period);
+      if (u_sink_0.queued == 0 || u_sink_1.queued == 0 || u_sink_2.queued == 0 || u_sink_3.queued == 0) begin
+        if (u_sink_0.queued + u_sink_1.queued + u_sink_2.queued + u_sink_3.queued > 0)
+          fail($sformatf("output lanes out of step (%0d, %0d, %0d, %0d lane tiles)",
+                         u_sink_0.queued, u_sink_1.queued, u_sink_2.queued, u_sink_3.queued));
+        clear_sinks();
+        continue;
+      end
+      u_sink_0.pop(headers[0], words[0], starts[0]);
+      u_sink_1.pop(headers[1], words[1], starts[1]);
+      u_sink_2.pop(headers[2], words[2], starts[2]);
+      u_sink_3.pop(headers[3], words[3], starts[3]);
+
+      // the four lane tiles leave together with equal positions
+      for (int lane = 1; lane < 4; lane++) begin
+        if (starts[lane] != starts[0])
+          fail($sformatf("lane %0d tile started at %0.3f ns, lane 0 at %0.3f ns", lane,
+                         starts[lane], starts[0]));
+        if (headers[lane][20:0] !== headers[0][20:0])
+          fail($sformatf("lane %0d header bits 20:0 are %h, lane 0 has %h", lane,
+                         headers[lane][20:0], headers[0][20:0]));
+      end
+      if (headers[0][0] !== 1'b1)
+        fail("output header without start mark");
+
+      // payload and pixels from the word order of each lane
+      for (int lane = 0; lane < 4; lane++) begin
+        payload[11 * lane +: 11] = headers[lane][31:21];
+        for (int word = 0; word < 32; word++) begin
+          row = 2 * lane + (word / 8) % 2;
+          k = 64 * (word / 16) + 8 * row + word % 8;
+          pixels[10 * k +: 10] = words[lane][10 * word +: 10];
+        end
+      end
+      take_output(headers[0][20:0], payload, pixels, starts[0]);
+    end
+  end
+
+  // wait until every tile that must appear has come out and the output is quiet
+  task automatic drain(input realtime limit);
+    realtime limit_time;
+    int      seen;
+    int      k;
+    wait_lanes_idle();
+    limit_time = $realtime + limit;
+    while ($realtime < limit_time) begin
+      k = sent_rule.size() - 1;
+      while (k >= match_index && sent_rule[k] != MUST_APPEAR)
+        k--;
+      if (k < match_index)
+        break;
+      #(100.0 * core_period);
+    end
+    seen = -1;
+    while (seen != outputs_seen && $realtime < limit_time) begin
+      seen = outputs_seen;
+      #(1000.0 * core_period);
+    end
+    for (k = match_index; k < sent_rule.size(); k++)
+      if (sent_rule[k] == MUST_APPEAR) begin
+        fail($sformatf("tile at column %0d row %0d of frame %0d never came out (%0d tiles outstanding)",
+                       sent_position[k][10:3], sent_position[k][20:11], sent_frame[k],
+                       sent_rule.size() - k));
+        break;
+      end
+  endtask
+
+  // worst mean distance between output tiles over complete block rows
+  function automatic real worst_row_cycles(input int from_serial);
+    real worst;
+    real mean;
+    worst = 0.0;
+    foreach (row_count[key])
+      if (key / 1024 >= from_serial && row_count[key] == 240) begin
+        mean = (row_last[key] - row_first[key]) / (239.0 * core_period);
+        if (mean > worst)
+          worst = mean;
+      end
+    return worst;
+  endfunction
+
+  function automatic int complete_rows(input int from_serial);
+    int rows;
+    rows = 0;
+    foreach (row_count[key])
+      if (key / 1024 >= from_serial && row_count[key] == 240)
+        rows++;
+    return rows;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Common steps of the tests
+
+  // write a case's registers, the interrupt enables, then CTRL with enable
+  task automatic configure(input logic [3:0] interrupts);
+    logic [7:0]  address;
+    logic [31:0] data;
+    for (int k = 0; k < config_count; k++) begin
+      address = config_writes[k][39:32];
+      data = config_writes[k][31:0];
+      if (address != CTRL)
+        write_register(address, data);
+      else
+        register_written[0] = data;
+    end
+    write_register(IRQ_ENABLE, {28'h0, interrupts});
+    restart_frames();
+    write_register(CTRL, register_written[0] | 32'h1);
+    note($sformatf("block enabled, CTRL %h", register_written[0] | 32'h1));
+  endtask
+
+  // write update.hex while a frame is being received
+  task automatic write_updates();
+    int          first;
+    logic [7:0]  address;
+    logic [31:0] data;
+    first = tile_index(update_frame, 0, 0);
+    if (first < 0) begin
+      fail("update frame not in the case");
+      return;
+    end
+    wait_sent(first + 8);
+    for (int k = 0; k < update_count; k++) begin
+      address = update_writes[k][39:32];
+      data = update_writes[k][31:0];
+      write_register(address, data);
+    end
+    for (int k = 0; k < update_count; k++) begin
+      address = update_writes[k][39:32];
+      data = update_writes[k][31:0];
+      expect_register(address, register_mask(address), data, "update read back");
+    end
+    u_memory.add_epoch(restart_serial + update_frame + 1, register_written[REF_BASE[5:2]],
+                       register_written[VEC_BASE[5:2]], register_written[FRAME_ROWS[5:2]] & 32'h3FF);
+    note($sformatf("%0d register updates written during frame %0d", update_count, update_frame));
+  endtask
+
+  // status after a clean run of a case; a frame count below 0 is not checked
+  task automatic check_case_end(input int frames, input int counted);
+    logic [31:0] status;
+    repeat (1500) @(posedge core_clk);
+    read_register(STATUS, status);
+    if (status[0] !== 1'b0)
+      fail("STATUS overflow set in a run without overflow");
+    if (status[1] !== 1'b0)
+      fail("STATUS AXI error set");
+    if (status[2] !== 1'b0)
+      fail("STATUS framing error set in a run without framing faults");
+    if (status[3] !== 1'b1)
+      fail("STATUS frame done not set");
+    if (status[8] !== 1'b1)
+      fail("STATUS fetch idle clear with no burst outstanding");
+    if (status[9] !== (frames > 0))
+      fail($sformatf("STATUS history valid is %b after %0d frames", status[9], frames));
+    if (status[10] !== 1'b1)
+      fail("STATUS running clear while enabled");
+    if (counted >= 0)
+      expect_register(FRAME_COUNT, 32'h0000_FFFF, counted, "frames completed since enable");
+
+    // frame done raises the interrupt until it is cleared
+    check_interrupt("frame done");
+    write_register(STATUS, 32'h0000_0008);
+    expect_register(STATUS, 32'h0000_0008, 32'h0, "frame done after write 1 to clear");
+    check_interrupt("frame done cleared");
+  endtask
+
+  task automatic print_summary();
+    note($sformatf("%0d tiles compared with the model, %0d mismatches, %0d unwritten reads, %0d beats held for the frame writer",
+                   compared, mismatches, u_memory.unwritten_reads, u_memory.late_beats));
+  endtask
+
+  // tiles sent from one input index to another that never came out
+  function automatic int count_missing(input int first, input int last);
+    int count;
+    count = 0;
+    for (int k = 0; k < sent_input.size(); k++)
+      if (sent_input[k] >= first && sent_input[k] <= last && sent_rule[k] != MUST_MISS && !sent_seen[k])
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit was_missing(input int index);
+    for (int k = sent_input.size() - 1; k >= 0; k--)
+      if (sent_input[k] == index)
+        return !sent_seen[k];
+    return 0;
+  endfunction
+
+  // registers of the synthetic tests: one block row a frame, blending and deblocking off
+  task automatic configure_synthetic(input logic [3:0] interrupts);
+    write_register(FRAME_ROWS, 32'd1);
+    write_register(VEC_BASE, 32'h0010_0000);
+    register_written[0] = 32'h0;
+    configure(interrupts);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  // sustained traffic at the rated lane clocks
+  task automatic test_workload();
+    real figure;
+    load_case("workload");
+    set_watchdog(tile_count * 140.0 + 60000.0);
+    configure(4'b1000);
+    compare_expected = 1;
+    send_tiles(0, tile_count - 1);
+    drain(20000.0 * core_period);
+    print_summary();
+    check_case_end(case_frames, case_frames);
+    figure = worst_row_cycles(restart_serial);
+    if (complete_rows(restart_serial) == 0)
+      fail("no complete block row for the figure");
+    $display("FIGURE tile_cycles %0.1f", figure);
+    if (figure > 128.05)
+      fail($sformatf("%0.1f core_clk cycles between output tiles, more than 128", figure));
+  endtask
+
+  // full input rate with long read latency
+  task automatic test_capacity();
+    real figure;
+    load_case("capacity");
+    set_watchdog(tile_count * 80.0 + 60000.0);
+    u_memory.latency = 150;
+    u_memory.burst_on = 16;
+    u_memory.burst_off = 8;
+    configure(4'b0001);
+    compare_expected = 1;
+    send_tiles(0, tile_count - 1);
+    drain(20000.0 * core_period);
+    print_summary();
+    check_case_end(case_frames, case_frames);
+    figure = worst_row_cycles(restart_serial);
+    if (complete_rows(restart_serial) == 0)
+      fail("no complete block row for the figure");
+    $display("FIGURE capacity_tile_cycles %0.1f", figure);
+    if (figure > 64.05)
+      fail($sformatf("%0.1f core_clk cycles between output tiles, more than 64", figure));
+  endtask
+
+  // motion at and beyond the vector range
+  task automatic test_motion();
+    load_case("motion");
+    set_watchdog(tile_count * 80.0 + 60000.0);
+    u_memory.latency = 40;
+    u_memory.latency_spread = 20;
+    configure(4'b0000);
+    compare_expected = 1;
+    send_tiles(0, tile_count - 1);
+    drain(20000.0 * core_period);
+    print_summary();
+    check_case_end(case_frames, case_frames);
+  endtask
+
+  // AXI rules, memory format, 4 KB splits, clamps and an error response
+  task automatic test_axi();
+    load_case("axi");
+    set_watchdog(tile_count * 80.0 + 60000.0);
+    u_memory.latency = 12;
+    u_memory.latency_spread = 60;
+    u_memory.ready_percent = 60;
+    u_memory.gap_percent = 20;
+    u_memory.error_beat = 700;
+    configure(4'b0010);
+    compare_expected = 1;
+    fork
+      send_tiles(0, tile_count - 1);
+      begin
+        while (u_memory.beats < 600)
+          #(10.0 * core_period);
+        expect_register(STATUS, 32'h0000_0002, 32'h0, "AXI error before the error response");
+        while (u_memory.beats < 720)
+          #(10.0 * core_period);
+        expect_register(STATUS, 32'h0000_0002, 32'h2, "AXI error after the error response");
+        repeat (4) @(posedge cfg_clk);
+        if (cfg_irq !== 1'b1)
+          fail("cfg_irq low with the AXI error enabled and set");
+        write_register(STATUS, 32'h0000_0002);
+        expect_register(STATUS, 32'h0000_0002, 32'h0, "AXI error after write 1 to clear");
+        note("error response seen in STATUS and cleared");
+      end
+    join
+    drain(20000.0 * core_period);
+    print_summary();
+    note($sformatf("%0d bursts, %0d split at 4 KB, %0d from line 0, %0d to the last line, %0d for vectors",
+                   u_memory.bursts, u_memory.split_bursts, u_memory.top_bursts, u_memory.bottom_bursts,
+                   u_memory.vector_bursts));
+    if (u_memory.error_beats_sent != 1)
+      fail("the error response was not sent");
+    if (u_memory.split_bursts == 0)
+      fail("no burst was split at a 4 KB boundary");
+    if (u_memory.top_bursts == 0 || u_memory.bottom_bursts == 0)
+      fail("no burst read the top or bottom frame line");
+    check_case_end(case_frames, case_frames);
+  endtask
+
+  // mid-frame register writes take effect at the next frame boundary
+  task automatic test_parameters();
+    load_case("parameters");
+    set_watchdog(tile_count * 80.0 + 60000.0);
+    u_memory.latency = 30;
+    configure(4'b0000);
+    compare_expected = 1;
+    fork
+      send_tiles(0, tile_count - 1);
+      if (update_count > 0)
+        write_updates();
+    join
+    drain(20000.0 * core_period);
+    print_summary();
+    check_case_end(case_frames, case_frames);
+  endtask
+
+  // core reset alone in mid-traffic, with a lane clock stopped and bursts outstanding
+  task automatic test_reset_core();
+    int          stop_tile;
+    logic [31:0] status;
+    logic [1:0]  response;
+    load_case("workload");
+    set_watchdog(tile_count * 150.0 + 80000.0);
+    u_memory.latency = 60;
+    configure(4'b0000);
+    compare_expected = 1;
+
+    // frame 0 and the start of frame 1, then hold the read data so that bursts wait;
+    // tiles of frame 1 may be dropped while the data is held
+    stop_tile = tile_index(1, 0, 60);
+    optional_first = tile_index(1, 0, 0);
+    optional_last = stop_tile;
+    fork
+      send_tiles(0, stop_tile);
+      begin
+        wait_sent(stop_tile - 40);
+        u_memory.stall = 1;
+        for (int cycle = 0; cycle < 20000 && u_memory.outstanding == 0; cycle++)
+          @(posedge core_clk);
+        repeat (10) @(posedge core_clk);
+        read_register(STATUS, status);
+        if (u_memory.outstanding == 0)
+          fail("no burst outstanding for the fetch idle check");
+        if (status[8] !== 1'b0)
+          fail($sformatf("STATUS fetch idle set with %0d bursts outstanding", u_memory.outstanding));
+        note($sformatf("fetch idle clear with %0d bursts outstanding", u_memory.outstanding));
+      end
+    join
+
+    // stop lane 2's clock, then reset the core and the interconnect together
+    u_source_2.running = 0;
+    repeat (4) @(posedge core_clk);
+    begin
+      logic level;
+      level = rx_clk_2;
+      repeat (8) begin
+        @(posedge core_clk);
+        if (rx_clk_2 !== level)
+          fail("lane 2's clock still runs");
+      end
+    end
+    assert_core_reset();
+    memory_reset_n = 0;
+    note("core reset asserted in mid-traffic with lane 2's clock stopped");
+    repeat (40) @(posedge core_clk);
+    u_memory.stall = 0;
+    memory_reset_n = 1;
+
+    // release, then a register access and a lane tile in the first cycle
+    flush_lanes();
+    @(posedge cfg_clk);
+    #(0.5 * core_period);
+    core_rst_n = 1;
+    for (int lane = 0; lane < 4; lane++)
+      push_lane(lane, input_tiles[stop_tile + 1][1311:1280],
+                lane_words(input_tiles[stop_tile + 1][1279:0], lane), $realtime);
+    sent_position.push_back(input_tiles[stop_tile + 1][1300:1280]);
+    sent_serial.push_back(serial);
+    sent_frame.push_back(-1);
+    sent_input.push_back(stop_tile + 1);
+    sent_rule.push_back(MUST_MISS);
+    sent_compare.push_back(0);
+    sent_seen.push_back(0);
+    u_registers.read_now(STATUS, 1, status, response);
+    if (response != 2'b00 || u_registers.address_edges != 1)
+      fail($sformatf("register read right after the core reset took %0d edges, response %b",
+                     u_registers.address_edges, response));
+    if (status[9] !== 1'b0)
+      fail("STATUS history valid still set after the core reset");
+    repeat (20) @(posedge core_clk);
+    u_source_2.running = 1;
+    note("core reset released, lane 2's clock restarted");
+
+    // clear what the stall left in STATUS, then run the case's first two frames again
+    optional_first = -1;
+    optional_last = -1;
+    write_register(STATUS, 32'h0000_000F);
+    wait_lanes_idle();
+    restart_frames();
+    send_tiles(0, tile_index(2, 0, 0) - 1);
+    drain(20000.0 * core_period);
+    print_summary();
+    check_case_end(2, -1);
+  endtask
+
+  // register file reset alone in mid-traffic
+  task automatic test_reset_cfg();
+    int          stop_tile;
+    int          frame_end;
+    logic [31:0] data;
+    logic [1:0]  response;
+    load_case("workload");
+    set_watchdog(tile_count * 150.0 + 80000.0);
+    u_memory.latency = 60;
+    configure(4'b1111);
+    compare_expected = 1;
+
+    // the first frame in part, then reset the register file
+    stop_tile = tile_index(0, 1, 60);
+    frame_end = tile_index(1, 0, 0) - 1;
+    fork
+      send_tiles(0, frame_end);
+      begin
+        wait_sent(stop_tile);
+        @(posedge cfg_clk);
+        #(0.4 * core_period);
+        cfg_rst_n = 0;
+        note("register file reset asserted in mid-frame");
+        repeat (6) @(posedge cfg_clk);
+        #(0.5 * core_period);
+        cfg_rst_n = 1;
+        u_registers.read_now(CTRL, 1, data, response);
+        if (response != 2'b00 || u_registers.address_edges > 3)
+          fail($sformatf("register read right after the register reset took %0d edges, response %b",
+                         u_registers.address_edges, response));
+        if (data !== register_default(CTRL))
+          fail($sformatf("CTRL reads %h after the register reset", data));
+        check_defaults(0, "after the register reset");
+        if (cfg_irq !== 1'b0)
+          fail("cfg_irq high after the register reset");
+        reset_written();
+
+        // the core takes the default registers at the frame boundary
+        u_memory.add_epoch(serial + 1, 32'h0, 32'h0, 540);
+        note("register file reset released, defaults read back");
+      end
+    join
+
+    // the frame in progress finishes, then the core stops and discards tiles
+    drain(20000.0 * core_period);
+    absent_first = frame_end + 1;
+    absent_last = frame_end + 48;
+    send_tiles(frame_end + 1, absent_last);
+    wait_lanes_idle();
+    repeat (2000) @(posedge core_clk);
+    expect_register(STATUS, 32'h0000_0405, 32'h0, "stopped after the register reset");
+    absent_first = -1;
+    absent_last = -1;
+    note("core stopped at the frame boundary and discarded the next tiles");
+
+    // enable again and run the case's first frame
+    configure(4'b0000);
+    send_tiles(0, frame_end);
+    drain(20000.0 * core_period);
+    print_summary();
+    expect_register(STATUS, 32'h0000_0405, 32'h0000_0400, "running again after the second enable");
+  endtask
+
+  // each reset asserted during a handshake of its port
+  task automatic test_handshake_reset();
+    logic [31:0] data;
+    logic [1:0]  response;
+    make_synthetic(4, 1);
+    set_watchdog(tile_count * 80.0 + 80000.0);
+    u_memory.latency = 30;
+    configure_synthetic(4'b1000);
+
+    // core reset with an address waiting for ARREADY
+    u_memory.hold_arready = 1;
+    send_tiles(0, 239);
+    while (m_axi_arvalid !== 1'b1)
+      @(posedge core_clk);
+    repeat (3) @(posedge core_clk);
+    #(0.3 * core_period);
+    core_rst_n = 0;
+    u_memory.hold_arready = 0;
+    discard_pending();
+    clear_sinks();
+    note("core reset asserted while ARVALID waits for ARREADY");
+    repeat (4) @(posedge core_clk);
+    memory_reset_n = 0;
+    repeat (10) @(posedge core_clk);
+    memory_reset_n = 1;
+    #(0.4 * core_period);
+    core_rst_n = 1;
+    flush_lanes();
+    for (int lane = 0; lane < 4; lane++)
+      push_lane(lane, input_tiles[5][1311:1280], lane_words(input_tiles[5][1279:0], lane), $realtime);
+    u_registers.read_now(STATUS, 1, data, response);
+    if (response != 2'b00)
+      fail("register read in the first cycle after the core reset");
+
+    // core reset with read data moving
+    wait_lanes_idle();
+    restart_frames();
+    send_tiles(240, 479);
+    while (!(m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1))
+      @(posedge core_clk);
+    @(posedge core_clk);
+    #(0.3 * core_period);
+    core_rst_n = 0;
+    discard_pending();
+    clear_sinks();
+    note("core reset asserted while read data moves");
+    repeat (4) @(posedge core_clk);
+    memory_reset_n = 0;
+    repeat (10) @(posedge core_clk);
+    memory_reset_n = 1;
+    #(0.4 * core_period);
+    core_rst_n = 1;
+    flush_lanes();
+    mark_lanes_idle();
+
+    // the block comes back
+    restart_frames();
+    send_tiles(480, 959);
+    drain(20000.0 * core_period);
+    note("block back after both core resets");
+
+    // register file reset during each handshake of the register port
+    repeat (10) @(posedge cfg_clk);
+    if (cfg_irq !== 1'b1)
+      fail("cfg_irq low with frame done enabled and set");
+    cfg_reset_during("write address and data", 0);
+    cfg_reset_during("write response", 1);
+    cfg_reset_during("read address", 2);
+    cfg_reset_during("read data", 3);
+  endtask
+
+  // drive one register handshake, reset the register file in mid-cycle, then access it at once
+  task automatic cfg_reset_during(input string what, input int channel);
+    logic [1:0] response;
+    @(posedge cfg_clk);
+    #(0.6 * core_period);
+    case (channel)
+      0: begin
+        u_registers.awaddr = IRQ_ENABLE;
+        u_registers.wdata = 32'h1;
+        u_registers.wstrb = 4'hF;
+        u_registers.awvalid = 1;
+        u_registers.wvalid = 1;
+        u_registers.bready = 1;
+        #(0.2 * core_period);
+      end
+      1: begin
+        u_registers.awaddr = IRQ_ENABLE;
+        u_registers.wdata = 32'h1;
+        u_registers.wstrb = 4'hF;
+        u_registers.awvalid = 1;
+        u_registers.wvalid = 1;
+        u_registers.bready = 0;
+        while (s_axil_bvalid !== 1'b1)
+          @(posedge cfg_clk);
+        #(0.2 * core_period);
+        u_registers.awvalid = 0;
+        u_registers.wvalid = 0;
+        @(posedge cfg_clk);
+        #(0.6 * core_period);
+        u_registers.bready = 1;
+      end
+      2: begin
+        u_registers.araddr = IRQ_ENABLE;
+        u_registers.arvalid = 1;
+        u_registers.rready = 1;
+        #(0.2 * core_period);
+      end
+      default: begin
+        u_registers.araddr = IRQ_ENABLE;
+        u_registers.arvalid = 1;
+        u_registers.rready = 0;
+        while (s_axil_rvalid !== 1'b1)
+          @(posedge cfg_clk);
+        #(0.2 * core_period);
+        u_registers.arvalid = 0;
+        @(posedge cfg_clk);
+        #(0.6 * core_period);
+        u_registers.rready = 1;
+      end
+    endcase
+    cfg_rst_n = 0;
+    repeat (3) @(posedge cfg_clk);
+    #(0.2 * core_period);
+    u_registers.awvalid = 0;
+    u_registers.wvalid = 0;
+    u_registers.arvalid = 0;
+    u_registers.bready = 0;
+    u_registers.rready = 0;
+    repeat (2) @(posedge cfg_clk);
+    #(0.5 * core_period);
+    cfg_rst_n = 1;
+    u_registers.write_offset(IRQ_ENABLE, 32'h4, 4'hF, 0, 1, response);
+    if (response != 2'b00 || u_registers.address_edges > 3 || u_registers.data_edges > 3)
+      fail($sformatf("%s: write in the first cycle after reset took %0d/%0d edges, response %b",
+                     what, u_registers.address_edges, u_registers.data_edges, response));
+    expect_register(IRQ_ENABLE, 32'hFFFF_FFFF, 32'h4, {what, ": first write after reset"});
+    reset_written();
+    note($sformatf("register file reset during %s", what));
+  endtask
+
+  // overflow by a missing row gap and by a stalled read channel
+  task automatic test_overflow();
+    logic [31:0] status;
+    int          dropped;
+    make_synthetic(4, 1);
+    set_watchdog(tile_count * 80.0 + 80000.0);
+    u_memory.latency = 40;
+    configure_synthetic(4'b0001);
+
+    // frame 1 follows frame 0 with no gap, so its window load is late
+    gapless_tile = 240;
+    optional_first = 240;
+    optional_last = 479;
+    send_tiles(0, 479);
+    drain(20000.0 * core_period);
+    read_register(STATUS, status);
+    if (status[0] !== 1'b1)
+      fail("STATUS overflow clear after a row without its gap");
+    check_interrupt("overflow");
+    write_register(STATUS, 32'h0000_0001);
+    check_interrupt("overflow cleared");
+    dropped = count_missing(240, 479);
+    note($sformatf("%0d tiles dropped without the row gap", dropped));
+    if (dropped == 0)
+      fail("no tile dropped without the row gap");
+
+    // frame 2 with the read data stalled over the end of the row
+    gapless_tile = -1;
+    optional_first = 480 + 200;
+    optional_last = 719;
+    fork
+      send_tiles(480, 719);
+      begin
+        wait_sent(480 + 200);
+        u_memory.stall = 1;
+        wait_sent(720);
+        repeat (100) @(posedge core_clk);
+        u_memory.stall = 0;
+      end
+    join
+    drain(20000.0 * core_period);
+    repeat (2000) @(posedge core_clk);
+    read_register(STATUS, status);
+    if (status[0] !== 1'b1)
+      fail("STATUS overflow clear after the read channel stalled");
+    write_register(STATUS, 32'h0000_0001);
+
+    // frame 3 as the input contract asks: nothing more is lost
+    optional_first = -1;
+    optional_last = -1;
+    send_tiles(720, 959);
+    drain(20000.0 * core_period);
+    dropped = count_missing(480, 719);
+    note($sformatf("%0d tiles dropped with the read channel stalled", dropped));
+    if (dropped == 0)
+      fail("no tile dropped with the read channel stalled");
+    if (!was_missing(719))
+      fail("the last tile of the stalled row was not dropped");
+    expect_register(STATUS, 32'h0000_0001, 32'h0, "overflow after the block recovered");
+    check_interrupt("after recovery");
+  endtask
+
+  // a header mismatch, then a lane one tile ahead; the frame after each recovers
+  task automatic test_framing();
+    logic [31:0] status;
+    make_synthetic(4, 1);
+    set_watchdog(tile_count * 80.0 + 80000.0);
+    u_memory.latency = 40;
+    configure_synthetic(4'b0100);
+    check_history = 0;
+
+    // lane 1 carries the next column in one header
+    corrupt_lane = 1;
+    corrupt_tile = 60;
+    corrupt_xor = 32'(60 ^ 61) << 3;
+    absent_first = 60;
+    absent_last = 239;
+    send_tiles(0, 239);
+    drain(20000.0 * core_period);
+    read_register(STATUS, status);
+    if (status[2] !== 1'b1)
+      fail("STATUS framing error clear after a header mismatch");
+    check_interrupt("framing error");
+    write_register(STATUS, 32'h0000_0004);
+    note("header mismatch in column 60 discarded the rest of the frame");
+
+    // clean frame
+    corrupt_lane = -1;
+    absent_first = -1;
+    absent_last = -1;
+    send_tiles(240, 479);
+    drain(20000.0 * core_period);
+    expect_register(STATUS, 32'h0000_0004, 32'h0, "framing error after recovery");
+
+    // lane 2 one tile ahead from column 120
+    shift_lane = 2;
+    shift_tile = 480 + 120;
+    absent_first = 480 + 120;
+    absent_last = 719;
+    send_tiles(480, 719);
+    drain(20000.0 * core_period);
+    read_register(STATUS, status);
+    if (status[2] !== 1'b1)
+      fail("STATUS framing error clear after a misaligned lane");
+    write_register(STATUS, 32'h0000_0004);
+    note("lane 2 one tile ahead from column 120 discarded the rest of the frame");
+
+    // clean frame again
+    shift_lane = -1;
+    absent_first = -1;
+    absent_last = -1;
+    send_tiles(720, 959);
+    drain(20000.0 * core_period);
+    expect_register(STATUS, 32'h0000_0004, 32'h0, "framing error after the second recovery");
+    if (count_missing(240, 479) + count_missing(720, 959) != 0)
+      fail("tiles lost in a frame after recovery");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test selection
+
+  initial begin
+    real period;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("cases=%s", case_folder));
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    u_memory.core_period = core_period;
+    u_registers.core_period = core_period;
+    u_sink_0.core_period = core_period;
+    u_sink_1.core_period = core_period;
+    u_sink_2.core_period = core_period;
+    u_sink_3.core_period = core_period;
+    $display("test %s, core_clk period %0.3f ns", test_name, core_period);
+
+    // lanes at 400 MHz and the active tile rate for the workload, full rate elsewhere
+    if (test_name == "workload") begin
+      setup_lanes(2.5 * core_period);
+      tile_spacing = 128.0 * core_period;
+    end
+    else begin
+      setup_lanes(2.0 * core_period);
+      tile_spacing = 0.0;
+    end
+    power_on();
+    check_defaults(1, "after power-on reset");
+    check_register_port();
+
+    case (test_name)
+      "workload": test_workload();
+      "capacity": test_capacity();
+      "motion": test_motion();
+      "axi": test_axi();
+      "parameters": test_parameters();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "handshake_reset": test_handshake_reset();
+      "overflow": test_overflow();
+      "framing": test_framing();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule
