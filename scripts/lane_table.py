@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+# Per-lane table of clock spread, bit spread and clock-to-data skew at SS and FF
+
+import argparse
+import csv
+import pathlib
+import sys
+
+from timing_runs import CORNERS, CheckError, add_arguments, fields, number, read_result, rst_table, run_session
+
+TAG = "lane_table"
+SCRIPT = pathlib.Path(__file__).with_name("lane_table.tcl")
+LANES = [f"{side}_{lane}" for lane in range(4) for side in ("rx", "tx")]
+
+# Limits of the specification, in ps
+CLOCK_SPREAD = 15
+BIT_SPREAD = 40
+CLOCK_TO_DATA = 200
+
+
+def measure(args, corner):
+    out = pathlib.Path(args.out)
+    result = out / f"{corner}.txt"
+    run_session(args, TAG, str(SCRIPT), corner, {"RESULT_FILE": result, "BIT_FILE": out / f"{corner}_bits.csv"})
+    lanes = {}
+    for words in read_result(result):
+        record = fields(words, result)
+        if record["kind"] == "corner" and record["name"] == corner:
+            continue
+        if record["kind"] != "lane":
+            raise CheckError(f"unparsed line in {result}: {' '.join(words)}")
+        keys = ["bits", "clock_spread", "bit_spread"]
+        if record["name"].startswith("tx_"):
+            keys += ["skew_min", "skew_max"]
+        for key in keys:
+            record[key] = number(record, key, result)
+        lanes[record["name"]] = record
+    missing = [lane for lane in LANES if lane not in lanes]
+    if missing:
+        raise CheckError(f"{result} lacks lanes {', '.join(missing)}")
+    return lanes
+
+
+def judge(corner, lanes):
+    rows = []
+    faults = []
+    for name in LANES:
+        lane = lanes[name]
+        problems = []
+        if lane["clock_spread"] > CLOCK_SPREAD:
+            problems.append(f"clock spread {lane['clock_spread']:.1f} ps is over {CLOCK_SPREAD} ps")
+        if lane["bit_spread"] > BIT_SPREAD:
+            problems.append(f"bit spread {lane['bit_spread']:.1f} ps is over {BIT_SPREAD} ps")
+        skew = ""
+        if name.startswith("tx_"):
+            skew = f"{lane['skew_min']:+.1f} to {lane['skew_max']:+.1f}"
+            if lane["skew_min"] < -CLOCK_TO_DATA or lane["skew_max"] > CLOCK_TO_DATA:
+                problems.append(f"clock-to-data skew {skew} ps leaves +-{CLOCK_TO_DATA} ps")
+        faults += [f"{corner} {name}: {problem}" for problem in problems]
+        rows.append([name, corner, f"{lane['clock_spread']:.1f}", f"{lane['bit_spread']:.1f}", skew,
+                     "FAIL" if problems else "pass"])
+    return rows, faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Per-lane clock spread, bit spread and output clock-to-data skew.")
+    add_arguments(parser, TAG)
+    args = parser.parse_args()
+    header = ["Lane", "Corner", f"Clock spread (ps, <= {CLOCK_SPREAD})", f"Bit spread (ps, <= {BIT_SPREAD})",
+              f"Clock to data (ps, +-{CLOCK_TO_DATA})", "Result"]
+    rows = []
+    faults = []
+    try:
+        for corner in CORNERS:
+            corner_rows, corner_faults = judge(corner, measure(args, corner))
+            rows += corner_rows
+            faults += corner_faults
+    except CheckError as error:
+        print(f"{TAG}: {error}")
+        print("LANE TABLE FAIL: the check could not run")
+        return 1
+
+    # Write the table
+    out = pathlib.Path(args.out)
+    parasitics = "estimated from the placement" if args.estimate else f"from {args.parasitics}"
+    table = rst_table("Lane balance", header, rows)
+    table += (f"\nClock spread is taken at each lane's capture (rx) or launch (tx) registers, bit spread over the "
+              f"data paths from the pins (rx) or the data arrivals at the pins (tx), and clock to data from each "
+              f"output bit to the forwarded clock's rising edge, 1 ns after the launch edge, early against early "
+              f"and late against late arrivals. Func constraints, parasitics {parasitics}.\n")
+    (out / "lane_table.rst").write_text(table)
+    with open(out / "lane_table.csv", "w", newline="") as handle:
+        csv.writer(handle).writerows([header] + rows)
+    print(table)
+    for fault in faults:
+        print(f"{TAG}: {fault}")
+    if faults:
+        print(f"LANE TABLE FAIL: {len(faults)} of the lane budgets missed")
+        return 1
+    print("LANE TABLE PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

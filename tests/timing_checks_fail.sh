@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Clock and lane checks on bad inputs
+
+set -u
+cd "$(dirname "$0")/.."
+layout=${1:-build/final/mctnr.def}
+work=${WORK_DIR:-build/tests/timing_checks}
+case_dir=tests/cases/lane_clock_detour
+failed=0
+mkdir -p "$work"
+
+# Expect exit status 1 and every given pattern in the check's output
+expect() {
+  local what=$1 log=$2 status=$3
+  shift 3
+  for pattern in "$@"; do
+    if ! grep -q -- "$pattern" "$log"; then
+      echo "timing_checks_fail: FAIL, $what: '$pattern' is not in $log"
+      failed=1
+    fi
+  done
+  if [ "$status" -ne 1 ]; then
+    echo "timing_checks_fail: FAIL, $what ended with $status, not 1"
+    failed=1
+  fi
+}
+
+# Run both checks without parasitics
+for check in clock_report lane_table; do
+  echo "timing_checks_fail: $check without parasitics"
+  ${PYTHON:-python3} scripts/$check.py --layout "$layout" --parasitics "$work/none" --out "$work/$check.none" \
+    > "$work/$check.none.log" 2>&1
+  status=$?
+  tail -3 "$work/$check.none.log"
+  expect "$check without parasitics" "$work/$check.none.log" "$status" \
+    "missing parasitics $work/none/SS.spef" "FAIL: the check could not run"
+done
+
+# Make the bad layout: ten buffers in the clock of one rx_0 capture register
+echo "timing_checks_fail: delaying one rx_0 clock pin of $layout"
+if ! FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} TIMING_CORNER=SS LAYOUT_FILE="$layout" SDC_FILE=constraints/func.sdc \
+    PARASITICS=placement DETOUR_DEF="$work/detour.def" \
+    openroad -no_init -threads 1 -exit "$case_dir/detour.tcl" > "$work/detour.log" 2>&1; then
+  tail -5 "$work/detour.log"
+  echo "timing_checks_fail: FAIL, the bad layout could not be made"
+  exit 1
+fi
+grep "^detour:" "$work/detour.log"
+
+# Run both checks on it
+echo "timing_checks_fail: lane_table on the bad layout"
+${PYTHON:-python3} scripts/lane_table.py --layout "$work/detour.def" --estimate --out "$work/lane_table" \
+  > "$work/lane_table.log" 2>&1
+status=$?
+grep "rx_0\|LANE TABLE" "$work/lane_table.log"
+expect "lane_table on the bad layout" "$work/lane_table.log" "$status" \
+  "^lane_table: SS rx_0: clock spread [0-9.]* ps is over 15 ps" "^LANE TABLE FAIL: "
+
+echo "timing_checks_fail: clock_report on the bad layout"
+${PYTHON:-python3} scripts/clock_report.py --layout "$work/detour.def" --estimate --out "$work/clock_report" \
+  > "$work/clock_report.log" 2>&1
+status=$?
+grep "rx_clk_0\|CLOCK REPORT" "$work/clock_report.log"
+expect "clock_report on the bad layout" "$work/clock_report.log" "$status" \
+  "^clock_report: SS rx_clk_0: skew [0-9.]* ps between .* is over 80 ps" "^CLOCK REPORT FAIL: "
+
+if [ "$failed" -ne 0 ]; then
+  exit 1
+fi
+echo "timing_checks_fail: PASS, both checks reject the missing parasitics and the delayed clock pin"
