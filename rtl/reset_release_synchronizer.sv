@@ -10,25 +10,16 @@ module reset_release_synchronizer (
   logic stage1_n;
   logic synchronized_n;
 
-  // clear the first stage at once
-  (* keep, dont_touch = "true" *)
-  DFFASRHQNx1_ASAP7_75t_R u_stage1 (
-    .CLK    (clock),
-    .D      (1'b1),
-    .RESETN (reset_in_n),
-    .SETN   (1'b1),
-    .QN     (stage1_n)
-  );
-
-  // set the second stage at once; its QN output is then low
-  (* keep, dont_touch = "true" *)
-  DFFASRHQNx1_ASAP7_75t_R u_stage2 (
-    .CLK    (clock),
-    .D      (stage1_n),
-    .RESETN (1'b1),
-    .SETN   (reset_in_n),
-    .QN     (synchronized_n)
-  );
+  // assert at once, release on the second edge
+  always_ff @(posedge clock or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      stage1_n <= 1'b0;
+      synchronized_n <= 1'b0;
+    end else begin
+      stage1_n <= 1'b1;
+      synchronized_n <= stage1_n;
+    end
+  end
 
   // hold reset inactive in shift mode
   (* keep, dont_touch = "true" *)

@@ -286,8 +286,11 @@ module reference_memory (
     last_end = finish;
   endtask
 
+  bit beat_taken;
+
   // reset: drop every burst at once
   task automatic clear();
+    beat_taken = 0;
     burst_address.delete();
     burst_beats.delete();
     burst_due.delete();
@@ -330,6 +333,7 @@ module reference_memory (
 
   // responder: sample at the edge, drive a little after it
   initial begin
+    beat_taken = 0;
     arready = 0;
     rvalid = 0;
     rlast = 0;
@@ -366,7 +370,7 @@ module reference_memory (
       if (rvalid && rready === 1) begin
         beats++;
         beat++;
-        rvalid <= 0;
+        beat_taken = 1;
         if (beat == burst_beats[0]) begin
           void'(burst_address.pop_front());
           void'(burst_beats.pop_front());
@@ -377,7 +381,11 @@ module reference_memory (
         end
       end
 
+      // drive only after the edge, because the block's clock passes through gates after core_clk
       #(0.2 * core_period);
+      if (beat_taken)
+        rvalid = 0;
+      beat_taken = 0;
       if (!reset_n)
         continue;
 
