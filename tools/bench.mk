@@ -27,12 +27,17 @@ $(BENCH_BINARY): $(BENCH_LIST) $(BENCH_SOURCES)
 	  -f $(BENCH_LIST) > $(BENCH_DIR)/verilator_build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/verilator_build.log; exit 1)
 
-# one run per test, timed, failing unless its last line is BENCH PASS
+# A run passes when the last line that the testbench prints is BENCH PASS.
+# Verilator prints its run report after it, on lines that start with "- ".
+BENCH_OWN_LINES = grep -v '^- ' $(1)
+BENCH_PASSED = $(BENCH_OWN_LINES) | tail -1 | grep -qx "BENCH PASS"
+
+# one run per test, timed
 $(addprefix bench-,$(BENCH_TESTS)): bench-%: $(BENCH_BINARY)
 	@/usr/bin/time -f "$* %e s" -o $(BENCH_DIR)/$*.time \
 	  $(BENCH_BINARY) +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1 || true; \
-	  cat $(BENCH_DIR)/$*.time; tail -1 $(BENCH_DIR)/$*.log | grep -qx "BENCH PASS" \
-	  || (grep -m 10 "ERROR" $(BENCH_DIR)/$*.log; tail -3 $(BENCH_DIR)/$*.log; exit 1)
+	  cat $(BENCH_DIR)/$*.time; $(call BENCH_PASSED,$(BENCH_DIR)/$*.log) \
+	  || (grep -m 10 "ERROR" $(BENCH_DIR)/$*.log; $(call BENCH_OWN_LINES,$(BENCH_DIR)/$*.log) | tail -3; exit 1)
 
 # every test in turn, with the total run time
 bench: $(BENCH_BINARY)
@@ -50,8 +55,8 @@ $(addprefix poppy-,$(BENCH_TESTS)): poppy-%: $(BENCH_LIST)
 	  poppy sim -f $(BENCH_LIST) --top mctnr_tb --seed 1 --cache $(BENCH_DIR)/poppy/cache \
 	  --build-threads $(BENCH_THREADS) +test=$* +period_ns=$(BENCH_PERIOD_NS) \
 	  > $(BENCH_DIR)/poppy/$*.log 2>&1 || true; \
-	  cat $(BENCH_DIR)/poppy/$*.time; tail -1 $(BENCH_DIR)/poppy/$*.log | grep -qx "BENCH PASS" \
-	  || (grep -m 10 "ERROR" $(BENCH_DIR)/poppy/$*.log; tail -3 $(BENCH_DIR)/poppy/$*.log; exit 1)
+	  cat $(BENCH_DIR)/poppy/$*.time; $(call BENCH_PASSED,$(BENCH_DIR)/poppy/$*.log) \
+	  || (grep -m 10 "ERROR" $(BENCH_DIR)/poppy/$*.log; $(call BENCH_OWN_LINES,$(BENCH_DIR)/poppy/$*.log) | tail -3; exit 1)
 
 # every test in turn in Poppy
 poppy: $(BENCH_LIST)
