@@ -525,9 +525,12 @@ core_rst_n is asserted asynchronously. At once, m_axi_arvalid and
 m_axi_rready go low and the lanes stop accepting words. While it is asserted
 the core, the tx domain and every rx lane are held in reset, and the divider
 that makes tx_clk stops, so the forwarded clocks stay high and the
-downstream receiver samples nothing. The output lanes keep their last word
-(unknown after power-up) and send idle words from the first forwarded clock
-edge after release. The history-valid
+downstream receiver samples nothing. If core_rst_n is asserted while tx_clk
+is high, the divider clears at once and each forwarded clock rises early,
+once. The word sampled at that edge is not valid, and the receiver must drop
+a lane tile in progress. The output lanes keep their last word (unknown
+after power-up) and send idle words from the first forwarded clock edge
+after release. The history-valid
 bit is clear and the read port accepts no transfer. Bursts outstanding at
 reset are lost, so the interconnect must be reset together with core_rst_n,
 because beats of old bursts cannot be told from new ones. Software can wait

@@ -90,7 +90,7 @@ module lane_monitor #(
         checking = 1;
     end
 
-    if (core_rst_n && rises_since_reset > 1) begin
+    if (core_rst_n) begin
       if ($isunknown({tx_flag, tx_data}))
         fail($sformatf("unknown flag or data (%b, %h)", tx_flag, tx_data));
       if (word < 0) begin

@@ -28,9 +28,13 @@ module mctnr_tb;
   bit      clocks_on = 0;
   logic    core_clk = 0;
   logic    cfg_clk = 0;
-  logic    core_rst_n = 0;
-  logic    cfg_rst_n = 0;
   logic    memory_reset_n = 0;
+
+  // Start the resets inactive, so that power_on asserts them with a falling
+  // edge. The tx reset synchronizer gets no clock in reset, and in simulation
+  // its asynchronous clear acts only on that edge.
+  logic    core_rst_n = 1;
+  logic    cfg_rst_n = 1;
 
   // ports
   logic         rx_clk_0, rx_clk_1, rx_clk_2, rx_clk_3;
