@@ -24,17 +24,27 @@ NETLIST := $(BUILD)/synth/mctnr.v
 FLOORPLAN_DEF := $(BUILD)/floorplan/mctnr.def
 PLACE_DEF := $(BUILD)/place/mctnr.def
 PICTURE := $(BUILD)/place/mctnr.png
+CTS_DEF := $(BUILD)/cts/mctnr.def
+ROUTE_DEF := $(BUILD)/route/mctnr.def
+FINAL_DEF := $(BUILD)/final/mctnr.def
+FINAL_GDS := $(BUILD)/final/mctnr.gds
+FINAL_PICTURE := $(BUILD)/final/mctnr.png
+ECO_DEF := $(BUILD)/eco/mctnr.def
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   BUILD_DIR=$(abspath $(BUILD)) WORK_HOME=$(abspath $(BUILD))/flow NUM_CORES=$(THREADS)
 FLOW_RESULTS := $(BUILD)/flow/results/asap7/mctnr/base
 FLOW_LOGS := $(BUILD)/flow/logs/asap7/mctnr/base
 
-.PHONY: synth floorplan place picture check check-test clean FORCE
+.PHONY: synth floorplan place picture cts route final eco check check-test clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DEF)
 place: $(PLACE_DEF)
 picture: $(PICTURE)
+cts: $(CTS_DEF)
+route: $(ROUTE_DEF)
+final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_PICTURE)
+eco: $(ECO_DEF)
 
 # Input stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage is redone
@@ -58,6 +68,22 @@ $(BUILD)/stamps/place.sha256: $(FLOORPLAN_DEF) flow/config.mk flow/scan_stitch.t
 
 $(BUILD)/stamps/picture.sha256: $(PLACE_DEF) flow/picture.tcl FORCE
 	$(stamp)
+
+$(BUILD)/stamps/cts.sha256: $(PLACE_DEF) constraints/func.sdc flow/config.mk flow/clock_tree.tcl \
+  flow/lane_clusters.tcl flow/scan_enable_tree.tcl flow/clock_repair.tcl tools/tools.mk FORCE
+	$(call stamp,$(FLOW_RESULTS)/3_place.odb)
+
+$(BUILD)/stamps/route.sha256: $(CTS_DEF) flow/config.mk flow/global_route.tcl tools/tools.mk FORCE
+	$(call stamp,$(FLOW_RESULTS)/4_cts.odb)
+
+$(BUILD)/stamps/final.sha256: $(ROUTE_DEF) flow/config.mk flow/final_rc.tcl flow/final_timing.tcl tools/tools.mk FORCE
+	$(call stamp,$(FLOW_RESULTS)/5_route.odb)
+
+$(BUILD)/stamps/final_picture.sha256: $(FINAL_DEF) flow/picture.tcl FORCE
+	$(stamp)
+
+$(BUILD)/stamps/eco.sha256: $(FINAL_DEF) constraints/func.sdc flow/config.mk flow/eco.tcl tools/tools.mk FORCE
+	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(wildcard $(BUILD)/signoff/mctnr/parasitics/*.spef))
 
 # Synthesis
 $(NETLIST): $(BUILD)/stamps/synth.sha256
@@ -83,6 +109,56 @@ $(PLACE_DEF): $(BUILD)/stamps/place.sha256
 	$(FLOW) do-place 2>&1 | tee $(@D)/place.log
 	DB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$@ $(LAYOUT) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
 
+# Clock trees and timing repair
+$(CTS_DEF): $(BUILD)/stamps/cts.sha256
+	@mkdir -p $(@D)
+	@test -s $(FLOW_RESULTS)/3_place.odb || { echo "cts: no placed database, run make place"; exit 1; }
+	$(FLOW) do-cts 2>&1 | tee $(@D)/cts.log
+	DB_FILE=$(FLOW_RESULTS)/4_cts.odb DEF_FILE=$@ $(LAYOUT) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
+
+# Global and detailed routing with fill cells
+# Stop when global routing overflows, before the detailed router spends its time on it.
+$(ROUTE_DEF): $(BUILD)/stamps/route.sha256
+	@mkdir -p $(@D)
+	@test -s $(FLOW_RESULTS)/4_cts.odb || { echo "route: no clock tree database, run make cts"; exit 1; }
+	$(FLOW) do-grt 2>&1 | tee $(@D)/global_route.log
+	! grep -E 'GRT-0(116|118)' $(FLOW_LOGS)/5_1_grt.log
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc 2>&1 | tee $(@D)/route.log
+	DB_FILE=$(FLOW_RESULTS)/5_route.odb DEF_FILE=$@ $(LAYOUT) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
+
+# Final report, GDS merge and the sign-off DEF
+$(FINAL_DEF) $(FINAL_GDS) &: $(BUILD)/stamps/final.sha256
+	@mkdir -p $(@D)
+	@test -s $(FLOW_RESULTS)/5_route.odb || { echo "final: no routed database, run make route"; exit 1; }
+	rm -f $(FLOW_RESULTS)/6_*.gds
+	$(FLOW) do-final do-gds 2>&1 | tee $(@D)/final.log
+	test -s $(FLOW_RESULTS)/6_final.gds
+	DB_FILE=$(FLOW_RESULTS)/6_final.odb DEF_FILE=$(FINAL_DEF) $(LAYOUT) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+
+# Picture of the routed layout
+$(FINAL_PICTURE): $(BUILD)/stamps/final_picture.sha256
+	rm -f $@
+	DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen $(VIEWER) -exit flow/picture.tcl \
+	  2>&1 | tee $(@D)/picture.log
+	@test -s $@
+
+# ECO round on the routed database
+# The round writes its database as the fill stage of the flow variant eco, whose final report and GDS
+# merge the flow then runs as for the main layout.
+ECO_RESULTS := $(BUILD)/flow/results/asap7/mctnr/eco
+ECO_PARASITICS ?= $(BUILD)/signoff/mctnr/parasitics
+$(ECO_DEF): $(BUILD)/stamps/eco.sha256
+	@mkdir -p $(@D) $(ECO_RESULTS)
+	@test -s $(FLOW_RESULTS)/6_final.odb || { echo "eco: no final database, run make final"; exit 1; }
+	rm -f $(ECO_RESULTS)/6_*
+	ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco 2>&1 | tee $(@D)/eco.log
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=eco do-6_report do-gds 2>&1 | tee $(@D)/final.log
+	DB_FILE=$(ECO_RESULTS)/6_final.odb DEF_FILE=$@ $(LAYOUT) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
+	cp $(ECO_RESULTS)/6_final.gds $(@D)/mctnr.gds
+
 # Picture of the placed layout
 $(PICTURE): $(BUILD)/stamps/picture.sha256
 	rm -f $@
@@ -98,4 +174,79 @@ check-test:
 	tests/check_floorplan_fails.sh
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/flow $(BUILD)/stamps
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final \
+	  $(BUILD)/eco $(BUILD)/flow $(BUILD)/stamps
+
+# Continuous integration
+# Each step writes a log under $(CI_LOGS) and prints a line as it starts and ends. Steps that only read the
+# placed design run side by side, while those that call make on the layout follow one another, because
+# they rewrite the same input stamps.
+include tools/equivalence.mk
+
+CI_LOGS = $(BUILD)/ci
+CI_JOBS ?= 4
+CI_SIGNOFF_CORES ?= 4
+CI_SIGNOFF = signoff run signoff/mctnr.toml -j $(CI_SIGNOFF_CORES)
+CI_BENCH_CHECKS ?= lock,design,bench
+CI_TEST_STEPS := $(patsubst tests/%.sh,ci-test-%,$(filter-out tests/check_floorplan_fails.sh,$(wildcard tests/*.sh)))
+CI_STEPS := ci-model ci-cases ci-bench ci-place ci-check $(CI_TEST_STEPS) ci-equivalence ci-early
+
+.PHONY: ci $(CI_STEPS)
+
+# Run one step with its output in its log
+define ci_step
+	@mkdir -p $(CI_LOGS)
+	@echo "ci: $(1): started"
+	@start=$$(date +%s); status=0; ( $(2) ) > $(CI_LOGS)/$(1).log 2>&1 < /dev/null || status=$$?; \
+	  elapsed=$$(( $$(date +%s) - start )); \
+	  if [ $$status -ne 0 ]; then \
+	    tail -n 25 $(CI_LOGS)/$(1).log | sed 's/^/ci: $(1): /'; \
+	    echo "ci: $(1): FAILED with status $$status in $$elapsed s, log in $(CI_LOGS)/$(1).log"; exit 1; \
+	  fi; \
+	  echo "ci: $(1): passed in $$elapsed s: $$(tail -n 1 $(CI_LOGS)/$(1).log)"
+endef
+
+# Pass a sign-off run only when its last line is SIGNOFF PARTIAL or SIGNOFF OPEN
+ci_verdict = tail -n 1 $(CI_LOGS)/$(1).log | grep -Eq '^SIGNOFF (PARTIAL|OPEN) '
+
+# Make the cases again and compare every file with the committed ones
+CI_CASES = rm -rf $(CI_LOGS)/cases && $(PYTHON) model/make_cases.py --output $(CI_LOGS)/cases && failed=0 \
+  && for entry in $(CI_LOGS)/cases/*; do diff -rq $$entry tests/cases/$$(basename $$entry) || failed=1; done \
+  && test $$failed -eq 0 && echo "cases: $$(ls $(CI_LOGS)/cases | wc -l) entries equal to tests/cases"
+
+# Run every step, and go on past a failure to report the others
+ci:
+	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) at a time, logs in $(CI_LOGS)"
+	@start=$$(date +%s); status=0; $(MAKE) --no-print-directory -k -j $(CI_JOBS) $(CI_STEPS) || status=$$?; \
+	  elapsed=$$(( $$(date +%s) - start )); \
+	  if [ $$status -ne 0 ]; then echo "ci: FAILED in $$elapsed s"; exit 1; fi; \
+	  echo "ci: PASS in $$elapsed s"
+
+ci-model:
+	$(call ci_step,model,$(PYTHON) model/test_model.py)
+
+ci-cases:
+	$(call ci_step,cases,$(CI_CASES))
+
+ci-bench:
+	$(call ci_step,bench,$(CI_SIGNOFF) --only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff_ci_bench \
+	  && $(call ci_verdict,bench))
+
+ci-place:
+	$(call ci_step,place,$(MAKE) --no-print-directory place)
+
+ci-check: ci-place
+	$(call ci_step,check,$(MAKE) --no-print-directory check check-test)
+
+$(CI_TEST_STEPS): ci-test-%: ci-place
+	$(call ci_step,test-$*,WORK_DIR=$(BUILD)/tests/$* tests/$*.sh $(PLACE_DEF))
+
+# The failing equivalence test reuses the inputs of the check
+$(filter ci-test-equivalence%,$(CI_TEST_STEPS)): ci-equivalence
+
+ci-equivalence: ci-check
+	$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
+
+ci-early: ci-place
+	$(call ci_step,early,$(CI_SIGNOFF) --early $(PLACE_DEF) --out $(BUILD)/signoff_ci_early \
+	  && $(call ci_verdict,early))

@@ -44,9 +44,29 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_checks.tcl
 
-# Routing layers
+# Clock trees
+# The plan's trunks and lane leaves are built ahead of the tree builder, which then grows a tree under each
+# root. The constraints are read again once the trees stand, so that the port budgets follow them, and
+# timing is repaired after that.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 20
+# Aim hold repair 5 ps past zero for what detailed routing changes. A scan link from one flop to the next
+# has about 15 ps to spare at FF, so each larger margin buys a buffer on nearly every link.
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+# Signals route on M2 to M7 and clocks on M4 to M7, with M1 for pin access. M8 and M9 carry power.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_timing.tcl
 
 # Machine
 export NUM_CORES = 8

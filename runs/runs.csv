@@ -1,2 +1,5 @@
 run,commit,stage,wns_ss_ps,tns_ss_ps,hold_worst_ps,overflow,drc,cells,std_cell_area_um2,core_um,record
 001,e123f82,placement,30.3,0,-,-,-,84928,12615,268.1x191.4,001_first_placement.rst
+002,4209fce,final,65.8,0,0.45,0,0,99874,15494,268.1x191.4,002_first_route.rst
+003,6c4b57e,final,64.9,0,2.2,0,0,106225,15930,268.1x191.4,003_clock_balance.rst
+004,c3b8f17,final,64.8,0,2.3,0,0,96044,15174,268.1x191.4,004_hold_margin.rst
