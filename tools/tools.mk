@@ -7,6 +7,10 @@ SYNTHESIZE = /usr/local/bin/gatesyn tools/synth.tcl
 LAYOUT = /usr/local/bin/laypnr
 export OPENROAD_EXE = $(LAYOUT)
 
+# Tree builder options of the layout tool's own, added to the flow's
+# It spends skew on timing unless a limit bounds it.
+export CTS_TOOL_ARGS = -max_skew 40 -max_slew 60
+
 # Pictures
 VIEWER = /usr/local/bin/openroad
 
