@@ -1,10 +1,14 @@
 include = "signoff/mctnr.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/final"
+netlist = "build/synth"
+
 [files]
-synth = "build/synth/mctnr.v"
-def = "build/final/mctnr.def"
-gds = "build/final/mctnr.gds"
+synth = "$netlist/mctnr.v"
+def = "$layout/mctnr.def"
+gds = "$layout/mctnr.gds"
 
 [[mode]]
 name = "func"
