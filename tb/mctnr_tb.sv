@@ -340,11 +340,27 @@ module mctnr_tb;
                    name, tile_count, case_frames, case_rows, config_count, update_count));
   endtask
 
+  // texture of the synthetic frames that move, one hash a sample and component
+  function automatic logic [9:0] texture(input int component, input int line, input int x);
+    logic [31:0] value;
+    value = 32'(component * 15485863 + line * 104729 + x * 1299709 + 67890);
+    value = value ^ (value >> 13);
+    value = value * 32'h2545_F491;
+    value = value ^ (value >> 16);
+    return value[9:0];
+  endfunction
+
   // Synthetic frames for the tests that check order and positions. With
   // blending and deblocking off every output sample equals its input sample.
+  // With motion_columns set, frame f shows the texture moved left by f times
+  // that many columns, so the vector (motion_columns, 0) matches exactly.
+  int motion_columns = 0;
+
   function automatic logic [9:0] synthetic_sample(input int frame, input int row, input int column,
                                                   input int k);
     logic [31:0] value;
+    if (motion_columns != 0)
+      return texture(k / 64, 8 * row + (k % 64) / 8, 8 * column + k % 8 + motion_columns * frame);
     value = 32'(frame * 7919 + row * 104729 + column * 1299709 + k * 15485863 + 12345);
     value = value ^ (value >> 13);
     value = value * 32'h2545_F491;
@@ -378,6 +394,55 @@ module mctnr_tb;
     case_rows = rows;
     config_count = 0;
     update_count = 0;
+  endtask
+
+  // Two frames of three block rows after the synthetic ones. Chroma stays
+  // within 32 codes, so a history sample from the wrong place still gets a
+  // blend weight. In the second frame block row 0 shows the first frame moved
+  // by the prepared vector of its column, which the frame writer stores as the
+  // first frame's vectors of block row 1, so every tile of that row matches
+  // its temporal candidate exactly and blends to its own value.
+  int refill_first = -1;
+  int prepared_serial = -1;
+  int prepared_checked = 0;
+
+  function automatic int prepared_dx(input int column);
+    return (1912 - 8 * column < 72) ? 1912 - 8 * column : 72;
+  endfunction
+
+  function automatic logic [12:0] prepared_vector(input int column);
+    return {5'd12, 8'(prepared_dx(column))};
+  endfunction
+
+  task automatic make_refill_frames();
+    logic [31:0]   header;
+    logic [1279:0] pixels;
+    logic [9:0]    value;
+    int            index;
+    int            dx;
+    int            dy;
+    index = tile_count;
+    refill_first = tile_count;
+    for (int frame = 0; frame < 2; frame++)
+      for (int row = 0; row < 3; row++)
+        for (int column = 0; column < 240; column++) begin
+          header = '0;
+          header[0] = 1'b1;
+          header[1] = (row == 0 && column == 0);
+          header[2] = (column == 0);
+          header[10:3] = 8'(column);
+          header[20:11] = 10'(row);
+          header[21] = frame[0];
+          dx = (frame == 1 && row == 0) ? prepared_dx(column) : 0;
+          dy = (frame == 1 && row == 0) ? 12 : 0;
+          for (int k = 0; k < 128; k++) begin
+            value = texture(k / 64, 8 * row + (k % 64) / 8 + dy, 8 * column + k % 8 + dx);
+            pixels[10 * k +: 10] = (k < 64) ? value : 10'(480 + value[4:0]);
+          end
+          input_tiles[index] = {header, pixels};
+          index++;
+        end
+    tile_count = index;
   endtask
 
   // ------------------------------------------------------------------
@@ -425,6 +490,12 @@ module mctnr_tb;
     for (int k = 0; k < 16; k++)
       register_written[k] = register_default(8'(4 * k));
   endtask
+
+  // address of one beat of a strip of the reference frame
+  function automatic logic [31:0] beat_address(input int rows, input int strip, input int component,
+                                               input int line);
+    return register_written[REF_BASE[5:2]] + 32'(64 * 8 * rows * strip + 32 * 8 * rows * component + 32 * line);
+  endfunction
 
   task automatic expect_register(input logic [7:0] address, input logic [31:0] mask,
                                  input logic [31:0] value, input string what);
@@ -797,6 +868,7 @@ module mctnr_tb;
 
   int      outputs_seen = 0;
   int      missing_seen = 0;
+  int      after_drop_checked = 0;
   int      compared = 0;
   int      mismatches = 0;
   bit      check_history = 1;
@@ -847,6 +919,8 @@ module mctnr_tb;
     int            column;
     int            key;
     logic [1347:0] expected;
+    logic [31:0]   penalty;
+    logic [12:0]   vector;
     outputs_seen++;
     row = position[20:11];
     column = position[10:3];
@@ -868,6 +942,17 @@ module mctnr_tb;
       fail($sformatf("output tile at column %0d row %0d (header %h) is not the next tile sent",
                      column, row, position));
       return;
+    end
+    // A dropped tile's vector is (0, 0), so the next tile's left candidate
+    // repeats the zero candidate at a penalty no lower, and can never win.
+    penalty = register_written[PENALTY[5:2]];
+    if (found > match_index && sent_serial[found - 1] == sent_serial[found]
+        && sent_position[found - 1][20:11] == row && sent_position[found - 1][10:3] == column - 1
+        && payload[32] === 1'b1 && penalty[15:8] >= penalty[7:0]) begin
+      after_drop_checked++;
+      if (payload[31:29] == 3'd6)
+        fail($sformatf("tile at column %0d row %0d won with its left candidate (%0d, %0d) after a dropped tile",
+                       column, row, $signed(payload[7:0]), $signed(payload[12:8])));
     end
     for (int k = match_index; k < found; k++) begin
       missing_seen++;
@@ -915,8 +1000,20 @@ module mctnr_tb;
                        column, row, payload));
     end
 
-    // frame writer
-    u_memory.store_tile(serial_number, row, column, pixels, payload[12:0], 0);
+    // block row 0 after the prepared vectors matches them exactly
+    if (prepared_serial >= 0 && serial_number == prepared_serial + 1 && row == 0) begin
+      prepared_checked++;
+      if (payload[12:0] !== prepared_vector(column) || payload[28:13] !== 16'd0)
+        fail($sformatf("tile at column %0d row 0 has vector (%0d, %0d) and SAD %0d, not the prepared (%0d, 12) and 0",
+                       column, $signed(payload[7:0]), $signed(payload[12:8]), payload[28:13],
+                       prepared_dx(column)));
+    end
+
+    // frame writer, with prepared vectors for one block row
+    vector = payload[12:0];
+    if (serial_number == prepared_serial && row == 1)
+      vector = prepared_vector(column);
+    u_memory.store_tile(serial_number, row, column, pixels, vector, 0);
     u_memory.output_serial = serial_number;
     u_memory.output_row = row;
     u_memory.output_column = column;
@@ -1555,7 +1652,9 @@ module mctnr_tb;
   task automatic test_overflow();
     logic [31:0] status;
     int          dropped;
+    motion_columns = 2;
     make_synthetic(4, 1);
+    make_refill_frames();
     set_watchdog(tile_count * 80.0 + 80000.0);
     u_memory.latency = 40;
     configure_synthetic(4'b0001);
@@ -1598,10 +1697,16 @@ module mctnr_tb;
       fail("STATUS overflow clear after the read channel stalled");
     write_register(STATUS, 32'h0000_0001);
 
-    // frame 3 as the input contract asks: nothing more is lost
+    // frame 3 as the input contract asks: nothing more is lost, and the block stops after it
     optional_first = -1;
     optional_last = -1;
-    send_tiles(720, 959);
+    fork
+      send_tiles(720, 959);
+      begin
+        wait_sent(760);
+        write_register(CTRL, 32'h0);
+      end
+    join
     drain(20000.0 * core_period);
     dropped = count_missing(480, 719);
     note($sformatf("%0d tiles dropped with the read channel stalled", dropped));
@@ -1611,12 +1716,117 @@ module mctnr_tb;
       fail("the last tile of the stalled row was not dropped");
     expect_register(STATUS, 32'h0000_0001, 32'h0, "overflow after the block recovered");
     check_interrupt("after recovery");
+    note($sformatf("%0d tiles after a dropped tile checked for the left candidate", after_drop_checked));
+    if (after_drop_checked == 0)
+      fail("no tile came out after a dropped tile in its row");
+    wait_stopped();
+
+    late_refill();
+  endtask
+
+  // wait until the core has stopped at a frame boundary
+  task automatic wait_stopped();
+    logic [31:0] status;
+    for (int k = 0; k < 40; k++) begin
+      read_register(STATUS, status);
+      if (status[10] === 1'b0)
+        return;
+      repeat (500) @(posedge core_clk);
+    end
+    fail("STATUS running still set long after the enable was cleared");
+  endtask
+
+  // Refill beats held back by the memory, after a new enable with three block
+  // rows and blending on. The first frame has no history and leaves the
+  // reference. In block row 0 of the second frame, the beats of chroma lines
+  // 18 and 19 of strip 8 are held while tile 15 waits for them, and its
+  // history read of those lines must see them. In block row 1, the read of
+  // strip 78 is held so that the row's last tiles are dropped, then strip 79
+  // is held until the row has ended. Its beats belong to no row after that,
+  // and block row 2 must load its window past them.
+  task automatic late_refill();
+    logic [31:0] status;
+    int          second;
+    int          dropped;
+    write_register(FRAME_ROWS, 32'd3);
+    register_written[0] = 32'h4;
+    configure(4'b0001);
+    prepared_serial = next_serial;
+    send_tiles(refill_first, refill_first + 719);
+
+    // block row 0, spaced so that the held tile delays no other
+    second = refill_first + 720;
+    tile_spacing = 192.0 * core_period;
+    u_memory.hold_address = beat_address(3, 8, 1, 18);
+    u_memory.hold_reached = 0;
+    u_memory.hold_on = 1;
+    fork
+      send_tiles(second, second + 29);
+      begin
+        wait_sent(second + 16);
+        for (int cycle = 0; cycle < 2000 && !u_memory.hold_reached; cycle++)
+          @(posedge core_clk);
+        repeat (150) @(posedge core_clk);
+        if (!u_memory.hold_reached)
+          fail("chroma line 18 of strip 8 was never read");
+        u_memory.hold_on = 0;
+        note("chroma lines 18 and 19 of strip 8 held until tile 15 had arrived");
+      end
+    join
+    tile_spacing = 0.0;
+    send_tiles(second + 30, second + 239);
+
+    // block row 1, its end dropped, then strip 79 held over the row end
+    optional_first = second + 240 + 200;
+    optional_last = second + 479;
+    fork
+      send_tiles(second + 240, second + 479);
+      begin
+        wait_sent(second + 340);
+        u_memory.hold_address = beat_address(3, 78, 0, 0);
+        u_memory.hold_reached = 0;
+        u_memory.hold_on = 1;
+        wait_sent(second + 480);
+        repeat (100) @(posedge core_clk);
+        if (!u_memory.hold_reached)
+          fail("the read of strip 78 for block row 1 was not held");
+        u_memory.hold_address = beat_address(3, 79, 0, 0);
+        u_memory.hold_reached = 0;
+        repeat (4000) @(posedge core_clk);
+        if (!u_memory.hold_reached)
+          fail("strip 79 was not read before block row 1 ended");
+        u_memory.hold_on = 0;
+        note("strip 79 held until block row 1 had ended");
+      end
+    join
+    optional_first = -1;
+    optional_last = -1;
+
+    // block row 2, with its row gap counted from the release, because the load waited for it
+    mark_lanes_idle();
+    send_tiles(second + 480, second + 719);
+    drain(20000.0 * core_period);
+    print_summary();
+    dropped = count_missing(second + 240, second + 479);
+    note($sformatf("%0d tiles of block row 0 matched their prepared vectors, %0d dropped in block row 1",
+                   prepared_checked, dropped));
+    if (prepared_checked != 240)
+      fail($sformatf("%0d tiles of block row 0 checked against the prepared vectors, not 240",
+                     prepared_checked));
+    if (dropped == 0 || !was_missing(second + 479))
+      fail("the end of block row 1 was not dropped");
+    read_register(STATUS, status);
+    if (status[0] !== 1'b1)
+      fail("STATUS overflow clear after the end of block row 1 was dropped");
+    write_register(STATUS, 32'h0000_0001);
+    check_case_end(2, 2);
   endtask
 
   // a header mismatch, then a lane one tile ahead; the frame after each recovers
   task automatic test_framing();
-    logic [31:0] status;
-    make_synthetic(4, 1);
+    logic [31:0]   status;
+    logic [31:0]   header;
+    make_synthetic(5, 1);
     set_watchdog(tile_count * 80.0 + 80000.0);
     u_memory.latency = 40;
     configure_synthetic(4'b0100);
@@ -1658,15 +1868,57 @@ module mctnr_tb;
     write_register(STATUS, 32'h0000_0004);
     note("lane 2 one tile ahead from column 120 discarded the rest of the frame");
 
-    // clean frame again
+    // clean frame again, with the enable cleared during it
     shift_lane = -1;
     absent_first = -1;
     absent_last = -1;
-    send_tiles(720, 959);
+    fork
+      send_tiles(720, 959);
+      begin
+        wait_sent(740);
+        write_register(CTRL, 32'h0);
+      end
+    join
     drain(20000.0 * core_period);
     expect_register(STATUS, 32'h0000_0004, 32'h0, "framing error after the second recovery");
     if (count_missing(240, 479) + count_missing(720, 959) != 0)
       fail("tiles lost in a frame after recovery");
+    wait_stopped();
+
+    // After a new enable the core waits for a frame start. A tile that would
+    // follow the last one taken (row start of block row 1, same parity) is
+    // discarded and sets the framing error.
+    configure(4'b0100);
+    header = input_tiles[959][1311:1280];
+    header[1] = 1'b0;
+    header[2] = 1'b1;
+    header[10:3] = 8'd0;
+    header[20:11] = 10'd1;
+    input_tiles[1200] = {header, input_tiles[960][1279:0]};
+    tile_count = 1201;
+    absent_first = 1200;
+    absent_last = 1200;
+    send_tiles(1200, 1200);
+
+    // drop the extra tile from the list, so that frame 4 ends it again
+    tile_count = 1200;
+    wait_lanes_idle();
+    repeat (500) @(posedge core_clk);
+    read_register(STATUS, status);
+    if (status[2] !== 1'b1)
+      fail("STATUS framing error clear after a tile that is not a frame start followed the enable");
+    check_interrupt("framing error after the enable");
+    write_register(STATUS, 32'h0000_0004);
+    note("tile of the next block row after the enable discarded");
+
+    // the next frame start begins a complete frame
+    absent_first = -1;
+    absent_last = -1;
+    send_tiles(960, 1199);
+    drain(20000.0 * core_period);
+    expect_register(STATUS, 32'h0000_0004, 32'h0, "framing error after the frame start");
+    if (count_missing(960, 1199) != 0)
+      fail("tiles lost in the first frame after the enable");
   endtask
 
   // ------------------------------------------------------------------

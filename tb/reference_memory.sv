@@ -33,6 +33,11 @@ module reference_memory (
   int wait_limit = 4000;
   bit log_bursts = 0;
 
+  // one beat held back, with the beats behind it, while hold_on is set
+  bit          hold_on = 0;
+  logic [31:0] hold_address = '0;
+  bit          hold_reached = 0;
+
   // frame being processed and frame last seen on the output
   int read_serial = 0;
   int restart_serial = 0;
@@ -400,7 +405,10 @@ module reference_memory (
         logic [255:0] value;
         bit           found;
         address = burst_address[0] + 32 * beat;
-        if (beat_ready(address, burst_serial[0]) || waiting >= wait_limit) begin
+        if (hold_on && address == hold_address) begin
+          hold_reached = 1;
+        end
+        else if (beat_ready(address, burst_serial[0]) || waiting >= wait_limit) begin
           if (waiting >= wait_limit)
             late_beats++;
           waiting = 0;
