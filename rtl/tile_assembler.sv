@@ -221,7 +221,8 @@ module tile_assembler
   assign in_order = (frame_start_q && (waiting || row_end)) || (!waiting && (successor_q || next_row_q));
 
   // A tile that started arriving while every slot was taken passes as an empty
-  // tile. A full header ring loses the tile, which counts as an overflow too.
+  // tile. A full header ring would lose the tile, which counts as an overflow
+  // too, but the runs of dropped tiles keep the ring from filling.
   assign accept   = decide && joined && running && in_order;
   assign stored   = &store;
   assign allocate = accept && stored && header_room;
@@ -291,5 +292,8 @@ module tile_assembler
 
   // a new tile is decided only after the previous one is queued
   assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !(decide && pending_valid));
+
+  // no header is lost to a full ring
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !accept || header_room);
 
 endmodule

@@ -25,9 +25,8 @@ module tile_queue
   input  logic                 queue_pop
 );
 
-  // Sixteen headers hold the backlog of a block row that arrives without its
-  // gap (about 11 tiles behind the window load), so its tiles pass as empty
-  // tiles and none is lost.
+  // A run of dropped tiles in one block row takes a single entry, so sixteen
+  // entries hold the backlog of several block rows.
   localparam int HEADERS      = 16;
   localparam int POINTER_BITS = 4;
 
@@ -84,19 +83,67 @@ module tile_queue
     endcase
   end
 
-  // header ring
+  // header ring, each entry with the number of tiles it still holds
   header_t [HEADERS-1:0]   headers;
+  logic [HEADERS-1:0][7:0] runs;
   logic [POINTER_BITS-1:0] header_read;
   logic [POINTER_BITS-1:0] header_write;
+  logic [POINTER_BITS-1:0] header_tail;
   logic [POINTER_BITS:0]   header_count;
+  logic [7:0]              head_run;
+  logic                    head_done;
+  logic                    advance;
+  logic                    join_run;
+  logic                    new_entry;
+  header_t                 next_header;
 
+  // open run at the tail
+  logic       tail_open;
+  logic [9:0] tail_row;
+  logic       tail_parity;
+  logic [7:0] tail_next_column;
+  logic [7:0] tail_run;
+
+  assign header_tail  = header_write - 1'b1;
   assign header_room  = header_count != (POINTER_BITS + 1)'(HEADERS);
   assign queue_valid  = header_count != '0;
   assign queue_header = headers[header_read];
+  assign head_run     = runs[header_read];
+
+  // A dropped tile joins the run at the tail only while another entry is
+  // ahead of it, so the tail is never the head that is being advanced.
+  assign join_run = header_push
+                    && header_in.empty
+                    && tail_open
+                    && header_count > (POINTER_BITS + 1)'(1)
+                    && header_in.position.parity == tail_parity
+                    && header_in.position.row == tail_row
+                    && header_in.position.column == tail_next_column;
+  assign new_entry = header_push && !join_run;
+
+  // pop one tile of the head run, or the whole entry on its last tile
+  assign head_done = queue_pop && head_run == 8'd1;
+  assign advance   = queue_pop && head_run != 8'd1;
+
+  // the next tile of a run is never at column 0, so its marks are clear
+  always_comb begin
+    next_header                      = queue_header;
+    next_header.position.column      = queue_header.position.column + 8'd1;
+    next_header.position.row_start   = 1'b0;
+    next_header.position.frame_start = 1'b0;
+  end
 
   always_ff @(posedge clock) begin
-    if (header_push) begin
-      headers[header_write] <= header_in;
+    for (int entry = 0; entry < HEADERS; entry++) begin
+      if (new_entry && header_write == POINTER_BITS'(entry)) begin
+        headers[entry] <= header_in;
+        runs[entry]    <= 8'd1;
+      end else if (join_run && header_tail == POINTER_BITS'(entry)) begin
+        runs[entry] <= tail_run + 8'd1;
+      end else if (advance && header_read == POINTER_BITS'(entry)) begin
+        headers[entry] <= next_header;
+        runs[entry]    <= head_run - 8'd1;
+      end
     end
   end
 
@@ -105,24 +152,42 @@ module tile_queue
       header_read  <= '0;
       header_write <= '0;
       header_count <= '0;
+      tail_open    <= 1'b0;
     end else begin
-      if (header_push) begin
+      if (new_entry) begin
         header_write <= header_write + 1'b1;
       end
-      if (queue_pop) begin
+      if (head_done) begin
         header_read <= header_read + 1'b1;
       end
-      if (header_push && !queue_pop) begin
+      if (new_entry && !head_done) begin
         header_count <= header_count + 1'b1;
-      end else if (queue_pop && !header_push) begin
+      end else if (head_done && !new_entry) begin
         header_count <= header_count - 1'b1;
       end
+      if (header_push) begin
+        tail_open <= header_in.empty;
+      end
+    end
+  end
+
+  // note where the tail run continues
+  always_ff @(posedge clock) begin
+    if (header_push) begin
+      tail_row         <= header_in.position.row;
+      tail_parity      <= header_in.position.parity;
+      tail_next_column <= header_in.position.column + 8'd1;
+      tail_run         <= join_run ? tail_run + 8'd1 : 8'd1;
     end
   end
 
   // check the handshakes
   assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !queue_pop || queue_valid);
   assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !allocate || tail_free);
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !header_push || header_room);
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !queue_pop || head_run != 8'd0);
+
+  // the ring never overflows, and a run never outgrows its block row
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !new_entry || header_room);
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !join_run || tail_run < 8'(TILE_COLUMNS));
 
 endmodule

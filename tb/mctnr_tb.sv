@@ -1683,11 +1683,25 @@ module mctnr_tb;
     fork
       send_tiles(480, 719);
       begin
+        int          stalled_serial;
+        logic [31:0] frames;
         wait_sent(480 + 200);
+        stalled_serial = u_memory.read_serial;
         u_memory.stall = 1;
         wait_sent(720);
         repeat (100) @(posedge core_clk);
+
+        // The block still loads frame 2's window for the dropped end of its row
+        // after the last tile is in, so the memory answers as frame 2 until the
+        // frame has ended.
+        u_memory.read_serial = stalled_serial;
         u_memory.stall = 0;
+        frames = 0;
+        for (int poll = 0; poll < 40 && frames[15:0] < 16'd3; poll++) begin
+          repeat (250) @(posedge core_clk);
+          read_register(FRAME_COUNT, frames);
+        end
+        u_memory.read_serial = stalled_serial + 1;
       end
     join
     drain(20000.0 * core_period);
@@ -1696,6 +1710,7 @@ module mctnr_tb;
     if (status[0] !== 1'b1)
       fail("STATUS overflow clear after the read channel stalled");
     write_register(STATUS, 32'h0000_0001);
+    expect_register(FRAME_COUNT, 32'h0000_FFFF, 32'd3, "frames completed after the stalled row");
 
     // frame 3 as the input contract asks: nothing more is lost, and the block stops after it
     optional_first = -1;
