@@ -3,3 +3,5 @@ run,commit,stage,wns_ss_ps,tns_ss_ps,hold_worst_ps,overflow,drc,cells,std_cell_a
 002,4209fce,final,65.8,0,0.45,0,0,99874,15494,268.1x191.4,002_first_route.rst
 003,6c4b57e,final,64.9,0,2.2,0,0,106225,15930,268.1x191.4,003_clock_balance.rst
 004,c3b8f17,final,64.8,0,2.3,0,0,96044,15174,268.1x191.4,004_hold_margin.rst
+005,c3b8f17,final,64.8,0,2.2,0,0,95807,15162,268.1x191.4,005_scan_clock.rst
+006,6c4b57e,signoff,81.4,0,2.3,0,0,95797,15162,268.1x191.4,006_first_signoff.rst

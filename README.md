@@ -7,52 +7,75 @@ recursive-search block matcher against the previous cleaned frame (read over
 a 256-bit AXI4 port), blends the motion-aligned history into every sample,
 filters across the detected coding grid, and sends the cleaned tiles with
 their vectors on four output lanes. It is one flat block in ASAP7 at a
-1.0 GHz core clock, with ten SRAM macros.
+1.0 GHz core clock, with ten SRAM macros and about 96,000 cells after layout.
 
-![Placed layout](doc/images/mctnr_placed.png)
+![Routed layout](doc/images/mctnr_routed.png)
 
-The picture is the placed block of run 001 (commit e123f82), drawn by
-`make picture` and scaled to 640 pixels: the nine
-256x128 macros stand in a band along the north edge, window banks west and
-line banks east, with the fetcher under the AXI pins between them.
+The picture is the routed block of run 005, drawn by `make final` and scaled
+to 640 pixels. The nine 256x128 macros stand in a band along the north edge,
+window banks west and line banks east, with the reference fetcher under the
+AXI pins between them. The input lanes enter on the west edge and the output
+lanes leave on the east edge.
+
+## Status
+
+The block is **not signed off**. The routed layout of run 005 (built from the
+RTL of commit 6c4b57e) went through one whole `signoff run` (run 006), which
+passed 26 checks, timing, layout, decks and function among them, and ended
+SIGNOFF FAIL on `structure`, `crossings` and `record`. The first two needed
+entries in the configuration (fixed AXI bits, crossing schemes), which a run
+of those two checks on the same layout then passed. `record` needs a whole
+run with `--record` and stands in `signoff/pending`. After run 006 the RTL
+changed once (commit e94ce77: runs of dropped tiles share one queue entry,
+after a test found headers lost in a long read stall), so the layout is one
+RTL change behind until it is rebuilt and signed off again. Details are in
+`runs/006_first_signoff.rst`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `runs/` holds their
-records. Nothing is signed off yet: the block has been placed, not routed.
+Timing, IR and layout figures are sign-off's own in run 006 unless another
+run is named. Clock and lane figures come from the project's own scripts
+(`scripts/clock_report.py`, `scripts/lane_table.py`) on the flow's extracted
+parasitics, recorded in `runs/005_scan_clock.rst`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS | slack >= 0 at 1.0 GHz | +30 ps after placement, ideal clocks | 001 |
-| hold at SS and FF | slack >= 0 | open: needs the clock tree | |
+| setup, every mode and corner | slack >= 0 at 1.0 GHz | +81.4 ps (worst: a tx lane output at SS) | run 006 |
+| hold, every mode and corner | slack >= 0 | +2.3 ps (FF, a write-pointer synchronizer) | run 006 |
+| core_clk insertion to every flop and macro | <= 350 ps at SS | 293 ps at most | run 005 |
+| tx_clk insertion through the divider | <= 420 ps | 300 ps at most | run 005 |
+| skew per domain | <= 80 ps | core 37, tx 13, cfg 4, rx 2.3 ps at SS | run 005 |
+| lane clock arrival spread | <= 15 ps | 1.1 ps at most (SS and FF) | run 005 |
+| lane bit spread at the pins | <= 40 ps | 3.1 ps at most | run 005 |
+| output clock-to-data skew | within +-200 ps | +43 to +53 ps SS, +25 to +30 ps FF | run 005 |
+| input lane and AXI port budgets | as the specification | met | run 006 |
+| SLVT share | <= 35% of cells | 1.3% | run 005 |
+| starting utilization, aspect | 53%, about 1.4 to 1 | 53.0%, core 268.1 x 191.4 um | run 001 |
+| signal layers | M1 to M7, M8 and M9 power only | met, no router or DRC violation | run 006 |
+| static IR drop | <= 2.5% per rail | 0.97% (estimate: typical-only SRAM views) | run 006 |
 | output tiles, sustained workload | <= 128 cycles a tile | 128.0 | bench `workload` |
 | output tiles, capacity | <= 64 cycles a tile, no drop | 64.0, no drop | bench `capacity` |
-| input lane budget | data changes 300 to 1,125 ps after rx_clk_N | constrained; open until routed | |
-| output lane budget | valid -800 to +800 ps around tx_clk_N | constrained; open until routed | |
-| per-lane clock spread / bit spread / clock-to-data skew | 15 ps / 40 ps / +-200 ps | open: needs the clock tree | |
-| core_clk insertion | <= 350 ps | open: needs the clock tree | |
-| tx_clk insertion through the divider | <= 420 ps | open: needs the clock tree | |
-| skew per domain | <= 80 ps | open: needs the clock tree | |
-| SLVT share | <= 35% of cells | 2.6% after placement | 001 |
-| starting utilization, aspect | 53%, about 1.4 to 1 | 53.0%, 268.1 x 191.4 um core | 001 |
-| static IR drop | <= 2.5% per rail | open: needs the routed grid | |
-| cells | about 50,000 planned | 84,928 at first synthesis | 001 |
+| cells | about 50,000 planned | 84,928 at synthesis, 95,807 after layout | runs 001, 005 |
+
+The per-lane table at both corners is in `runs/005_scan_clock.rst` with the
+figures above.
 
 ## Using the repository
 
 You need the machine's installed tools: OpenROAD-flow-scripts in
-`$FLOW_HOME`, the ASAP7 platform, Verilator 5, Python 3.11, and the team's
-synthesis, layout, simulation and equivalence tools described in
-`tools/README.rst`. Sign-off is the installed `signoff` command, configured in
-`signoff/mctnr.toml` with the locked limits in `signoff/mctnr.limits.toml`;
-only SIGNOFF PASS counts as signed off.
+`$FLOW_HOME` with its ASAP7 platform, Verilator 5, Python 3.11, and the
+team's synthesis, layout, simulation and equivalence tools, described with
+their versions in `tools/README.rst`. Sign-off is the installed `signoff`
+command, configured in `signoff/mctnr.toml` with the locked limits in
+`signoff/mctnr.limits.toml`. Only SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, case reproduction, the bench through sign-off, the flow through placement with its checks, equivalence and the early sign-off |
-| `make cases` | regenerates `tests/cases/` from the reference model |
-| `make synth floorplan place picture check` | the flow stages through placement, and the floorplan and scan check |
-| `make -f tools/bench.mk bench` | every bench test in Verilator |
+| `make ci` | the test command: model self-checks, case reproduction, the bench, coverage and mutants through sign-off, the flow through placement with its checks, equivalence and the early sign-off |
+| `make synth floorplan place cts route final` | the flow, stage by stage, each saved under `build/` and redone when its inputs' content changes |
+| `make eco` | the ECO stage on the routed database |
+| `signoff run signoff/mctnr.toml` | the whole sign-off of `build/final` |
+| `make -f tools/bench.mk bench` | every bench test in Verilator (`poppy` for the four-state simulator) |
 
 `.ci/run` installs what CI needs and runs `make ci`.
 
@@ -63,4 +86,6 @@ only SIGNOFF PASS counts as signed off.
 - `doc/interface.rst`: ports, lanes, registers, memory format, resets and
   the outcome wherever requests meet.
 - `doc/design_review.rst`: the review findings and what covers each.
-- `runs/`: the run table and a record of each run that decided something.
+- `tb/README.rst`: the bench tests.
+- `runs/`: the run table (`runs.csv`) and a record of each run that decided
+  something.
