@@ -477,7 +477,12 @@ enabled bit also gets a hold multiplexer.
 
 The plan estimated about 50,000 cells. The first synthesis (run 001 in
 ``runs/``) gave 84,928 cells, 21,957 of them flip-flops, and 12,615 um2 of
-standard cells before scan, so the planned size is 85,000 cells.
+standard cells before scan, so the planned size is 85,000 cells. After the
+clock trees and timing and hold repair the routed block holds 95,807 cells
+(run 005).
+
+The RTL is frozen at commit e94ce77. A later change needs a reason from a
+report, a review or a failing test, named in its commit message.
 
 Floorplan
 ---------
@@ -485,7 +490,8 @@ Floorplan
 The macros take 9 x 16.72 x 84.0 + 8.36 x 42.0 = 12,990 um2. The first
 synthesis gave 12,615 um2 of standard cells, about 14,000 um2 with the scan
 flops, so 53% starting utilization gives a core of 268.1 um by 191.4 um
-(51,300 um2) at 1.4 to 1, and a die of 272.4 um by 195.8 um. The floorplan
+(51,300 um2) at 1.4 to 1, and a die of 272.4 um by 195.8 um (53,300 um2).
+This outline is the one frozen with the RTL. The floorplan
 script computes the outline from the synthesized area in the same way.
 
 The nine 256x128 macros stand upright in one band along the north edge, with

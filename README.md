@@ -31,6 +31,9 @@ after a test found headers lost in a long read stall), so the layout is one
 RTL change behind until it is rebuilt and signed off again. Details are in
 `runs/006_first_signoff.rst`.
 
+The RTL is frozen at commit e94ce77, with a die of 272.4 x 195.8 um (core
+268.1 x 191.4 um) that 53% starting utilization at 1.4 to 1 gives.
+
 ## Targets and results
 
 Timing, IR and layout figures are sign-off's own in run 006 unless another
