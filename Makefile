@@ -180,14 +180,15 @@ clean:
 # Continuous integration
 # Each step writes a log under $(CI_LOGS) and prints a line as it starts and ends. Steps that only read the
 # placed design run side by side, while those that call make on the layout follow one another, because
-# they rewrite the same input stamps.
+# they rewrite the same input stamps. Those calls run one job at a time, since the flow's stages must not
+# overlap.
 include tools/equivalence.mk
 
 CI_LOGS = $(BUILD)/ci
 CI_JOBS ?= 4
 CI_SIGNOFF_CORES ?= 4
 CI_SIGNOFF = signoff run signoff/mctnr.toml -j $(CI_SIGNOFF_CORES)
-CI_BENCH_CHECKS ?= lock,design,bench
+CI_BENCH_CHECKS ?= lock,design,bench,mutants
 CI_TEST_STEPS := $(patsubst tests/%.sh,ci-test-%,$(filter-out tests/check_floorplan_fails.sh,$(wildcard tests/*.sh)))
 CI_STEPS := ci-model ci-cases ci-bench ci-place ci-check $(CI_TEST_STEPS) ci-equivalence ci-early
 
@@ -233,19 +234,19 @@ ci-bench:
 	  && $(call ci_verdict,bench))
 
 ci-place:
-	$(call ci_step,place,$(MAKE) --no-print-directory place)
+	$(call ci_step,place,$(MAKE) -j1 --no-print-directory place)
 
 ci-check: ci-place
-	$(call ci_step,check,$(MAKE) --no-print-directory check check-test)
+	$(call ci_step,check,$(MAKE) -j1 --no-print-directory check check-test)
 
 $(CI_TEST_STEPS): ci-test-%: ci-place
-	$(call ci_step,test-$*,WORK_DIR=$(BUILD)/tests/$* tests/$*.sh $(PLACE_DEF))
+	$(call ci_step,test-$*,MAKEFLAGS= WORK_DIR=$(BUILD)/tests/$* tests/$*.sh $(PLACE_DEF))
 
 # The failing equivalence test reuses the inputs of the check
 $(filter ci-test-equivalence%,$(CI_TEST_STEPS)): ci-equivalence
 
 ci-equivalence: ci-check
-	$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
+	$(call ci_step,equivalence,$(MAKE) -j1 --no-print-directory equivalence)
 
 ci-early: ci-place
 	$(call ci_step,early,$(CI_SIGNOFF) --early $(PLACE_DEF) --out $(BUILD)/signoff_ci_early \
