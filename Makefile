@@ -188,7 +188,7 @@ CI_LOGS = $(BUILD)/ci
 CI_JOBS ?= 4
 CI_SIGNOFF_CORES ?= 4
 CI_SIGNOFF = signoff run signoff/mctnr.toml -j $(CI_SIGNOFF_CORES)
-CI_BENCH_CHECKS ?= lock,design,bench,mutants
+CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 CI_TEST_STEPS := $(patsubst tests/%.sh,ci-test-%,$(filter-out tests/check_floorplan_fails.sh,$(wildcard tests/*.sh)))
 CI_STEPS := ci-model ci-cases ci-bench ci-place ci-check $(CI_TEST_STEPS) ci-equivalence ci-early
 
@@ -251,3 +251,32 @@ ci-equivalence: ci-check
 ci-early: ci-place
 	$(call ci_step,early,$(CI_SIGNOFF) --early $(PLACE_DEF) --out $(BUILD)/signoff_ci_early \
 	  && $(call ci_verdict,early))
+
+# Sign-off
+# The whole sign-off of the final layout, then the project's own checks of the targets that sign-off does not
+# measure, on sign-off's own parasitics. Every check runs, and the target fails if any of them fails.
+SIGNOFF_OUT = $(BUILD)/signoff/mctnr
+SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
+
+.PHONY: signoff signoff-run signoff-scripts
+
+signoff: signoff-run
+	$(MAKE) --no-print-directory -k signoff-scripts
+
+signoff-run: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run signoff/mctnr.toml -D layout=$(BUILD)/final -D netlist=$(BUILD)/synth --out $(SIGNOFF_OUT) \
+	  | tee $(BUILD)/signoff.log
+	tail -n 1 $(BUILD)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN) '
+
+signoff-scripts:
+	$(PYTHON) scripts/clock_report.py --layout $(FINAL_DEF) --parasitics $(SIGNOFF_SPEF) --out $(BUILD)/clock_report
+	$(PYTHON) scripts/lane_table.py --layout $(FINAL_DEF) --parasitics $(SIGNOFF_SPEF) --out $(BUILD)/lane_table
+	$(PYTHON) scripts/cell_mix.py --def $(FINAL_DEF)
+	$(MAKE) --no-print-directory -f tools/fourstate.mk fourstate fourstate-fails
+	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift SCAN_DEF=$(FINAL_DEF) \
+	  SCAN_PARASITICS=$(SIGNOFF_SPEF)/SS.spef SCAN_CORNER=SS SCAN_DIR=$(BUILD)/scan_ss
+	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift SCAN_DEF=$(FINAL_DEF) \
+	  SCAN_PARASITICS=$(SIGNOFF_SPEF)/FF.spef SCAN_CORNER=FF SCAN_DIR=$(BUILD)/scan_ff
+	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-fails SCAN_DIR=$(BUILD)/scan_fails
+	tests/timing_checks_fail.sh $(FINAL_DEF)
+	tests/cell_mix_fails.sh
