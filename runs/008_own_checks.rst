@@ -1,4 +1,4 @@
-Run 007: the project's own checks on sign-off's parasitics
+Run 008: the project's own checks on sign-off's parasitics
 ==========================================================
 
 The project's own checks of the targets that sign-off does not measure, run

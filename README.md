@@ -39,20 +39,20 @@ The RTL is frozen at commit e94ce77, with a die of 272.4 x 195.8 um (core
 Timing, IR and layout figures are sign-off's own in run 006. Clock, lane and
 cell-mix figures come from the project's own scripts (`scripts/clock_report.py`,
 `scripts/lane_table.py`, `scripts/cell_mix.py`) on the parasitics that
-sign-off extracted in that run, recorded as run 007.
+sign-off extracted in that run, recorded as run 008.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | setup, every mode and corner | slack >= 0 at 1.0 GHz | +81.4 ps (worst: a tx lane output at SS) | run 006 |
 | hold, every mode and corner | slack >= 0 | +2.3 ps (FF, a write-pointer synchronizer) | run 006 |
-| core_clk insertion to every flop and macro | <= 350 ps at SS | 295.0 ps at most | run 007 |
-| tx_clk insertion through the divider | <= 420 ps | 298.6 ps at most | run 007 |
-| skew per domain | <= 80 ps | core 31.6, tx 11.5, cfg 3.0, rx 2.2 ps at SS; 18.2 ps at most at FF | run 007 |
-| lane clock arrival spread | <= 15 ps | 1.1 ps at most (SS and FF) | run 007 |
-| lane bit spread at the pins | <= 40 ps | 3.0 ps at most | run 007 |
-| output clock-to-data skew | within +-200 ps | +43.0 to +51.8 ps SS, +24.6 to +29.8 ps FF | run 007 |
+| core_clk insertion to every flop and macro | <= 350 ps at SS | 295.0 ps at most | run 008 |
+| tx_clk insertion through the divider | <= 420 ps | 298.6 ps at most | run 008 |
+| skew per domain | <= 80 ps | core 31.6, tx 11.5, cfg 3.0, rx 2.2 ps at SS; 18.2 ps at most at FF | run 008 |
+| lane clock arrival spread | <= 15 ps | 1.1 ps at most (SS and FF) | run 008 |
+| lane bit spread at the pins | <= 40 ps | 3.0 ps at most | run 008 |
+| output clock-to-data skew | within +-200 ps | +43.0 to +51.8 ps SS, +24.6 to +29.8 ps FF | run 008 |
 | input lane and AXI port budgets | as the specification | met | run 006 |
-| SLVT share | <= 35% of cells | 1.3% | run 007 |
+| SLVT share | <= 35% of cells | 1.3% | run 008 |
 | starting utilization, aspect | 53%, about 1.4 to 1 | 53.0%, core 268.1 x 191.4 um | run 001 |
 | signal layers | M1 to M7, M8 and M9 power only | met, no router or DRC violation | run 006 |
 | static IR drop | <= 2.5% per rail | 0.97% (estimate: typical-only SRAM views) | run 006 |
@@ -61,7 +61,7 @@ sign-off extracted in that run, recorded as run 007.
 | cells | about 50,000 planned | 84,928 at synthesis, 95,807 after layout | runs 001, 005 |
 
 The per-lane table at both corners, the project's measured deliverable, is
-in `runs/007_own_checks.rst` with the clock table. Every lane is within its
+in `runs/008_own_checks.rst` with the clock table. Every lane is within its
 budgets at SS and FF.
 
 ## Using the repository
