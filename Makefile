@@ -73,7 +73,8 @@ $(BUILD)/stamps/cts.sha256: $(PLACE_DEF) constraints/func.sdc flow/config.mk flo
   flow/lane_clusters.tcl flow/scan_enable_tree.tcl flow/clock_repair.tcl tools/tools.mk FORCE
 	$(call stamp,$(FLOW_RESULTS)/3_place.odb)
 
-$(BUILD)/stamps/route.sha256: $(CTS_DEF) flow/config.mk flow/global_route.tcl tools/tools.mk FORCE
+$(BUILD)/stamps/route.sha256: $(CTS_DEF) flow/config.mk flow/global_route.tcl flow/detail_route.tcl \
+  flow/routed_repair.tcl tools/tools.mk FORCE
 	$(call stamp,$(FLOW_RESULTS)/4_cts.odb)
 
 $(BUILD)/stamps/final.sha256: $(ROUTE_DEF) flow/config.mk flow/final_rc.tcl flow/final_timing.tcl tools/tools.mk FORCE
@@ -82,7 +83,8 @@ $(BUILD)/stamps/final.sha256: $(ROUTE_DEF) flow/config.mk flow/final_rc.tcl flow
 $(BUILD)/stamps/final_picture.sha256: $(FINAL_DEF) flow/picture.tcl FORCE
 	$(stamp)
 
-$(BUILD)/stamps/eco.sha256: $(FINAL_DEF) constraints/func.sdc flow/config.mk flow/eco.tcl tools/tools.mk FORCE
+$(BUILD)/stamps/eco.sha256: $(FINAL_DEF) constraints/func.sdc flow/config.mk flow/eco.tcl flow/routed_repair.tcl \
+  tools/tools.mk FORCE
 	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(wildcard $(BUILD)/signoff/mctnr/parasitics/*.spef))
 
 # Synthesis

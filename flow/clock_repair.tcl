@@ -29,12 +29,14 @@ proc rise_arrival {pins clock corner} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Add delay buffers until a measured arrival comes within half a buffer of the target
-proc pad {name measure insert target} {
+# Add delay buffers until a measured arrival comes within a share of a buffer's delay of the target
+# The share is half a buffer unless given. The first step counts as 20 ps, about a BUFx2 at SS, so that
+# an arrival already near its target gets no buffer.
+proc pad {name measure insert target {share 0.5}} {
   set added 0
-  set step 0.0
+  set step 20.0
   set arrival [{*}$measure]
-  while {$target - $arrival > $step / 2.0} {
+  while {$target - $arrival > $step * $share} {
     {*}$insert
     incr added
     estimate_parasitics -placement
@@ -62,6 +64,23 @@ proc delay_before {pins place} {
     -buffer_name clock_delay_buffer -net_name clock_delay
 }
 set ::clock_delay_cell BUFx2_ASAP7_75t_L
+
+# Clock each synchronizer's two stages from one leaf
+# Where the tree gave them different leaves, the second stage joins the first one's.
+set joined 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*\.)u_stage2$} [$inst getName] -> prefix]} continue
+  set first [$block findInst ${prefix}u_stage1]
+  if {$first eq "NULL"} continue
+  set leaf [[$first findITerm CLK] getNet]
+  set pin [$inst findITerm CLK]
+  if {[$pin getNet] ne $leaf} {
+    $pin disconnect
+    $pin connect $leaf
+    incr joined
+  }
+}
+puts "Clock repair: $joined synchronizer second stages moved to their first stage's leaf"
 
 # Read the constraints again
 # The port budgets count from the mean clock arrival at the registers, which exists only now.
@@ -128,9 +147,10 @@ foreach {pin leaf} $leaves {
 # of the divider.
 set cfg_mux [$block findInst u_cfg_clock_mux.u_cell]
 pad cfg_clk [list mean_clock_arrival cfg_clk $corner] [list delay_after $cfg_mux $cfg_mux] $core_mean
+# core_clk was padded to meet tx_clk, so tx_clk gets a buffer only when it is a whole buffer behind.
 set toggle [$block findInst u_tx_divider.u_toggle]
 pad tx_clk [list mean_clock_arrival tx_clk $corner] [list delay_after [$block findInst $::clock_tx_branch] $toggle] \
-  $core_mean
+  $core_mean 1.0
 
 # Balance scan_clk into the tx and rx trees
 # In shift mode these trees take scan_clk without the divider or the core trunk ahead of them and come

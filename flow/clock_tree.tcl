@@ -187,6 +187,21 @@ set ::clock_tx_branch [get_full_name $branch]
 set tap_net [output_net [find_inst $::clock_core_tap]]
 puts [format "Clock tree: core_clk tap at (%.1f, %.1f) drives %d pins" $center_x $center_y [llength [$tap_net getITerms]]]
 
+# Put each synchronizer's second stage beside its first
+# Nothing may stand between the two stages, so their hold rests on the clock alone. Side by side they
+# fall into one cluster of the tree.
+set pairs 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(.*\.)u_stage2$} $name -> prefix]} continue
+  set first [$block findInst ${prefix}u_stage1]
+  if {$first eq "NULL"} continue
+  lassign [$first getLocation] x y
+  move_to $inst [microns [expr {$x + [[$first getMaster] getWidth]}]] [microns $y]
+  incr pairs
+}
+puts "Clock tree: $pairs synchronizer pairs put side by side"
+
 # Build the scan enable tree and legalize the moved and new cells
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
 detailed_placement

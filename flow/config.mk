@@ -63,6 +63,7 @@ export HOLD_SLACK_MARGIN = 5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_rc.tcl

@@ -49,9 +49,9 @@ proc capture_path {port} {
 }
 
 # Rebuild the path from a launch flop to its output port
-# Repair may have put buffers and inverter pairs between them, with the scan chain on one of their nets.
-# Those cells go, the flop drives one port buffer, and every other load of the flop hangs on a buffer of
-# its own, so that the port path stays as built.
+# Repair may have put buffers and inverter pairs between them, with the scan chain or other logic on their
+# nets. Those cells go, the flop drives one port buffer, and every other load of the flop hangs on a buffer
+# or an inverter of its own, as its polarity asks, so that the port path stays as built.
 proc launch_path {port} {
   set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
   set cells {}
@@ -72,17 +72,17 @@ proc launch_path {port} {
   set flop_net [lindex $nets end]
   set port_net [lindex $nets 0]
 
-  # Take the side loads back to the flop's net, where an even count of inverters lies between
-  set side {}
+  # Sort the side loads by the count of inverters between them and the flop
+  set side {0 {} 1 {}}
   for {set index 0} {$index < [llength $nets]} {incr index} {
     set net [lindex $nets $index]
-    set inverters [llength [lsearch -all -regexp [lmap cell [lrange $cells $index end] { [$cell getMaster] getName }] {^INV}]]
+    set inverted [expr {[llength [lsearch -all -regexp [lmap cell [lrange $cells $index end] { [$cell getMaster] getName }] {^INV}]] % 2}]
+    if {$index == 0 && $inverted} {
+      error "lane clusters: $port takes an inverted copy of its flop"
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT" || [$iterm getInst] in $cells} continue
-      if {$inverters % 2} {
-        error "lane clusters: [[$iterm getInst] getName] takes an inverted copy of $port"
-      }
-      lappend side $iterm
+      dict lappend side $inverted $iterm
     }
   }
   foreach cell $cells {
@@ -91,32 +91,33 @@ proc launch_path {port} {
   foreach net [lrange $nets 1 end-1] {
     odb::dbNet_destroy $net
   }
-  foreach iterm $side {
-    $iterm disconnect
-  }
 
-  # Drive the port from one buffer
+  # Drive the port from one buffer, and the side loads from a buffer or an inverter beside the flop
+  # Timing repair may not move the side driver away, because the flop's net can take no buffer.
   set name [safe_name $port]
   set buffer [new_cell BUFx4f_ASAP7_75t_L lane_port_buffer_$name]
   [$buffer findITerm A] connect $flop_net
   [$buffer findITerm Y] connect $port_net
-  if {[llength $side]} {
-    set side_buffer [new_cell BUFx2_ASAP7_75t_L lane_side_buffer_$name]
-    set side_net [odb::dbNet_create [ord::get_db_block] lane_side_$name]
-    [$side_buffer findITerm A] connect $flop_net
-    [$side_buffer findITerm Y] connect $side_net
-    foreach iterm $side {
-      $iterm connect $side_net
+  set sides {}
+  foreach {inverted master kind} {0 BUFx2_ASAP7_75t_L buffer 1 INVx2_ASAP7_75t_L inverter} {
+    set loads [dict get $side $inverted]
+    if {![llength $loads]} continue
+    set driver [new_cell $master lane_side_${kind}_$name]
+    set net [odb::dbNet_create [ord::get_db_block] lane_side_${kind}_net_$name]
+    [$driver findITerm A] connect $flop_net
+    [$driver findITerm Y] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
     }
-    lassign [$flop getLocation] x y
-    $side_buffer setLocation $x $y
-    $side_buffer setPlacementStatus PLACED
+    $driver setDoNotTouch 1
+    lappend sides $driver
   }
   foreach kept [list $flop_net $port_net] {
     $kept setDoNotTouch 1
   }
   $buffer setDoNotTouch 1
-  return [list $flop $buffer]
+  return [list $flop $buffer $sides]
 }
 
 # Stack cells in two columns about a point, the first column at x and the second one step further
@@ -163,10 +164,14 @@ foreach lane {0 1 2 3} {
   lassign [port_location tx_clk_$lane] port_x port_y
   set flops {}
   set buffers {}
+  set sides {}
   foreach port [concat [lane_ports "tx_data_$lane\\\[*"] [lane_ports tx_flag_$lane]] {
-    lassign [launch_path $port] flop buffer
+    lassign [launch_path $port] flop buffer side
     lappend flops $flop
     lappend buffers $buffer
+    foreach driver $side {
+      lappend sides $driver $flop
+    }
   }
   if {[llength $flops] != 11} {
     error "lane clusters: output lane $lane has [llength $flops] launch flops, not 11"
@@ -181,6 +186,11 @@ foreach lane {0 1 2 3} {
   set forward [$forward_inverter findITerm A]
   place_columns $buffers [expr {$core_right - 1.0}] $port_y 0.0
   place_columns $flops [expr {$core_right - 4.0}] $port_y -2.0
+  foreach {driver flop} $sides {
+    lassign [$flop getLocation] x y
+    $driver setLocation [expr {$x - [[$driver getMaster] getWidth]}] $y
+    $driver setPlacementStatus PLACED
+  }
   move_to $forward_inverter [expr {$core_right - 1.0}] [expr {$port_y + 6 * $row_height}]
   set pins [lmap flop $flops { pin_name [clock_pin $flop] }]
   lappend pins [pin_name $forward]
