@@ -491,7 +491,9 @@ The macros take 9 x 16.72 x 84.0 + 8.36 x 42.0 = 12,990 um2. The first
 synthesis gave 12,615 um2 of standard cells, about 14,000 um2 with the scan
 flops, so 53% starting utilization gives a core of 268.1 um by 191.4 um
 (51,300 um2) at 1.4 to 1, and a die of 272.4 um by 195.8 um (53,300 um2).
-This outline is the one frozen with the RTL. The floorplan
+The frozen RTL synthesizes slightly larger, and the same rule gives it a core
+of 268.8 um by 192.0 um and a die of 273.1 um by 196.3 um (53,600 um2, run
+007 in ``runs/``), the outline frozen with the RTL. The floorplan
 script computes the outline from the synthesized area in the same way.
 
 The nine 256x128 macros stand upright in one band along the north edge, with

@@ -27,12 +27,16 @@ entries in the configuration (fixed AXI bits, crossing schemes), which a run
 of those two checks on the same layout then passed. `record` needs a whole
 run with `--record` and stands in `signoff/pending`. After run 006 the RTL
 changed once (commit e94ce77: runs of dropped tiles share one queue entry,
-after a test found headers lost in a long read stall), so the layout is one
-RTL change behind until it is rebuilt and signed off again. Details are in
-`runs/006_first_signoff.rst`.
+after a test found headers lost in a long read stall). Run 007 rebuilt the
+layout from that frozen RTL with the flow's mends (+64.9 ps setup at SS and
++7.2 ps hold at FF on the flow's extraction, no overflow, no router
+violation, every clock and lane figure within its target), but it has not
+yet been through a whole sign-off. That run, with `--record`, is the next
+step. Details are in `runs/006_first_signoff.rst` and
+`runs/007_routed_repair.rst`.
 
-The RTL is frozen at commit e94ce77, with a die of 272.4 x 195.8 um (core
-268.1 x 191.4 um) that 53% starting utilization at 1.4 to 1 gives.
+The RTL is frozen at commit e94ce77, with a die of 273.1 x 196.3 um (core
+268.8 x 192.0 um) that 53% starting utilization at 1.4 to 1 gives.
 
 ## Targets and results
 
