@@ -44,3 +44,19 @@ placed target.
 
 Not checked in this run: the clock tree, routing and every sign-off check
 after placement.
+
+Placed timing of the frozen RTL
+-------------------------------
+
+The same flow on the frozen RTL (commit e94ce77, ``make place
+BUILD=build/rel``) gave these lines of the placed report at SS
+(``3_detailed_place.rpt``, ideal clocks, in ps)::
+
+  detailed place report_tns
+  tns max 0.00
+  detailed place report_wns
+  wns max 0.00
+  detailed place report_worst_slack
+  worst slack max 42.37
+
+The picture of the placed block of this run is ``doc/images/mctnr_placed.png``.
