@@ -7,3 +7,4 @@ run,commit,stage,wns_ss_ps,tns_ss_ps,hold_worst_ps,overflow,drc,cells,std_cell_a
 006,6c4b57e,signoff,81.4,0,2.3,0,0,95797,15162,268.1x191.4,006_first_signoff.rst
 007,e94ce77,final,64.9,0,7.2,0,0,96485,15347,268.8x192.0,007_routed_repair.rst
 008,6c4b57e,own checks,81.4,0,2.3,0,0,95797,15162,268.1x191.4,008_own_checks.rst
+009,6c4b57e,scan and reset,81.4,0,2.3,0,0,95797,15162,268.1x191.4,009_scan_and_reset.rst
