@@ -62,6 +62,8 @@ sign-off extracted in that run, recorded as run 008.
 | static IR drop | <= 2.5% per rail | 0.97% (estimate: typical-only SRAM views) | run 006 |
 | output tiles, sustained workload | <= 128 cycles a tile | 128.0 | bench `workload` |
 | output tiles, capacity | <= 64 cycles a tile, no drop | 64.0, no drop | bench `capacity` |
+| scan shift through 16 chains | every chain shifts | pass at SS and FF with routed delays | run 009 |
+| control outputs after reset | none unknown | none unknown (four-state, lane clocks idle at power-up) | run 009 |
 | cells | about 50,000 planned | 84,928 at synthesis, 95,807 after layout | runs 001, 005 |
 
 The per-lane table at both corners, the project's measured deliverable, is
@@ -85,7 +87,8 @@ command, configured in `signoff/mctnr.toml` with the locked limits in
 | `signoff run signoff/mctnr.toml` | the whole sign-off of `build/final` |
 | `make -f tools/bench.mk bench` | every bench test in Verilator (`poppy` for the four-state simulator) |
 
-`.ci/run` installs what CI needs and runs `make ci`.
+`.ci/run` installs what CI needs and runs `make ci`, which took 32 minutes in
+a fresh clone of commit 470bc83, the mutants being the longest step.
 
 ## Documents
 
