@@ -110,3 +110,21 @@ parasitics, late arrivals in ps:
      - 0.8 to 0.9 / 0.9 to 1.0 ps
      - 1.1 to 4.2 / 0.8 to 2.4 ps
      - 42.6 to 53.2 / 24.7 to 30.8 ps
+
+Sign-off's slack, electrical and clock checks, run alone on this layout with
+its own extraction, passed (42, 13 and 28 items; the clock check took 45
+minutes)::
+
+  figures: period_ns=1 setup_slack_ns=0.081157 hold_slack_ns=0.006908
+  output_setup/func/SS 0.081157 ns (at least 0), u_tx_lane_1.launch_flag_n$_DFF_P_/QN to tx_flag_1
+  setup/func/SS 0.16194 ns (at least 0), u_deblock.unit_phase[1]$_DFF_P_/QN to u_deblock.u_edge_filter.stage1_step[10]$_DFF_P_/D
+  hold/func/FF 0.006908 ns (at least 0), u_blend.store[2012]$_DFFE_PP_/QN to u_blend.store[2552]$_DFFE_PP_/SI
+  output_hold/shift/FF 0.021863 ns (at least 0), u_tx_lane_1.launch_data_n[4]$_DFF_P_/QN to tx_data_1[4]
+  slew/func/TT 26.626 ps (at most 60), u_deblock.tile_luma[393]$_DFFE_PP_/CLK; 0 of 22114 pins over
+
+Its mean clock arrivals at SS were 267 ps for core_clk, 264 ps for tx_clk and
+280 ps for cfg_clk, and at FF 172, 164 and 163 ps.
+
+Not checked here: the rest of sign-off on this layout, the scan shift
+simulation on the routed netlist, and the project's clock report and lane
+table on sign-off's parasitics.
