@@ -66,7 +66,7 @@ $(BUILD)/stamps/floorplan.sha256: $(NETLIST) constraints/func.sdc flow/config.mk
 $(BUILD)/stamps/place.sha256: $(FLOORPLAN_DEF) flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl FORCE
 	$(call stamp,$(FLOW_RESULTS)/2_floorplan.odb)
 
-$(BUILD)/stamps/picture.sha256: $(PLACE_DEF) flow/picture.tcl FORCE
+$(BUILD)/stamps/picture.sha256: $(PLACE_DEF) scripts/layout_picture.py FORCE
 	$(stamp)
 
 $(BUILD)/stamps/cts.sha256: $(PLACE_DEF) constraints/func.sdc flow/config.mk flow/clock_tree.tcl \
@@ -80,7 +80,7 @@ $(BUILD)/stamps/route.sha256: $(CTS_DEF) flow/config.mk flow/global_route.tcl fl
 $(BUILD)/stamps/final.sha256: $(ROUTE_DEF) flow/config.mk flow/final_rc.tcl flow/final_timing.tcl tools/tools.mk FORCE
 	$(call stamp,$(FLOW_RESULTS)/5_route.odb)
 
-$(BUILD)/stamps/final_picture.sha256: $(FINAL_DEF) flow/picture.tcl FORCE
+$(BUILD)/stamps/final_picture.sha256: $(FINAL_DEF) scripts/layout_picture.py FORCE
 	$(stamp)
 
 $(BUILD)/stamps/eco.sha256: $(FINAL_DEF) constraints/func.sdc flow/config.mk flow/eco.tcl flow/routed_repair.tcl \
@@ -138,11 +138,14 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(BUILD)/stamps/final.sha256
 	DB_FILE=$(FLOW_RESULTS)/6_final.odb DEF_FILE=$(FINAL_DEF) $(LAYOUT) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
 	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
 
-# Picture of the routed layout
+# Pictures of the floorplan, with cells coloured by unit and no wires
+PICTURE_LEFS = $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+DRAW_PICTURE = $(PYTHON) scripts/layout_picture.py $(addprefix --lef ,$(PICTURE_LEFS))
+
 $(FINAL_PICTURE): $(BUILD)/stamps/final_picture.sha256
 	rm -f $@
-	DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen $(VIEWER) -exit flow/picture.tcl \
-	  2>&1 | tee $(@D)/picture.log
+	$(DRAW_PICTURE) --def $(FINAL_DEF) --out $@ 2>&1 | tee $(@D)/picture.log
 	@test -s $@
 
 # ECO round on the routed database
@@ -161,11 +164,9 @@ $(ECO_DEF): $(BUILD)/stamps/eco.sha256
 	DB_FILE=$(ECO_RESULTS)/6_final.odb DEF_FILE=$@ $(LAYOUT) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
 	cp $(ECO_RESULTS)/6_final.gds $(@D)/mctnr.gds
 
-# Picture of the placed layout
 $(PICTURE): $(BUILD)/stamps/picture.sha256
 	rm -f $@
-	DEF_FILE=$(PLACE_DEF) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) -exit flow/picture.tcl \
-	  2>&1 | tee $(@D)/picture.log
+	$(DRAW_PICTURE) --def $(PLACE_DEF) --out $@ 2>&1 | tee $(@D)/picture.log
 	@test -s $@
 
 # Floorplan and scan targets
