@@ -23,25 +23,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the starting utilization
+# Report the starting utilization of the frozen outline
+# The outline is fixed with the RTL (DIE_AREA and CORE_AREA), and the flow has laid it out already.
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_width [expr {round(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-set margin $::env(CORE_MARGIN)
-set core_left $margin
-set core_bottom $margin
-set core_right [expr {$margin + $core_width}]
-set core_top [expr {$margin + $core_height}]
-set die_right [expr {$core_right + $margin}]
-set die_top [expr {$core_top + $margin}]
-puts [format "Floorplan: cells %.1f um2 with scan, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
-initialize_floorplan -die_area [list 0 0 $die_right $die_top] \
-  -core_area [list $core_left $core_bottom $core_right $core_top] -site [$site getName]
-source $::env(MAKE_TRACKS)
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set die_right [microns [[$block getDieArea] xMax]]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+puts [format "Floorplan: cells %.1f um2 with scan, macros %.1f um2, core %.3f x %.3f um, starting utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Find the macros and group them by unit
 set units [dict create]

@@ -35,11 +35,19 @@ def read_config(path):
             match = re.match(r"^\s*(?:override\s+)?export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
             if match:
                 values[match.group(1)] = match.group(2)
-    needed = ["CORE_UTILIZATION", "CORE_ASPECT_RATIO", "CORE_MARGIN", "MACRO_CHANNEL", "MACRO_PLACE_HALO",
+    needed = ["DIE_AREA", "CORE_AREA", "MACRO_CHANNEL", "MACRO_PLACE_HALO",
               "SCAN_CHAINS", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"]
     missing = [name for name in needed if name not in values]
     if missing:
         raise Unreadable(f"{path} lacks {', '.join(missing)}")
+    for name in ("DIE_AREA", "CORE_AREA"):
+        try:
+            box = [float(value) for value in values[name].split()]
+        except ValueError:
+            raise Unreadable(f"{path}: {name} is not four numbers: {values[name]}")
+        if len(box) != 4 or box[2] <= box[0] or box[3] <= box[1]:
+            raise Unreadable(f"{path}: {name} is not a box: {values[name]}")
+        values[name] = box
     return values
 
 
@@ -183,10 +191,14 @@ class Checker:
 # Flow settings against the targets
 def check_settings(checker, config):
     faults = []
-    if float(config["CORE_UTILIZATION"]) != UTILIZATION:
-        faults.append(f"CORE_UTILIZATION is {config['CORE_UTILIZATION']}, target {UTILIZATION:.0f}")
-    if abs(1.0 / float(config["CORE_ASPECT_RATIO"]) / ASPECT - 1.0) > 0.01:
-        faults.append(f"CORE_ASPECT_RATIO {config['CORE_ASPECT_RATIO']} is not 1 over {ASPECT}")
+    if "CORE_UTILIZATION" in config:
+        faults.append("CORE_UTILIZATION sizes the core, but the outline is frozen in DIE_AREA and CORE_AREA")
+    die, core = config["DIE_AREA"], config["CORE_AREA"]
+    if core[0] < die[0] or core[1] < die[1] or core[2] > die[2] or core[3] > die[3]:
+        faults.append(f"CORE_AREA {core} leaves DIE_AREA {die}")
+    width, height = core[2] - core[0], core[3] - core[1]
+    if abs(width / height / ASPECT - 1.0) > 0.02:
+        faults.append(f"CORE_AREA is {width:.2f} x {height:.2f} um, {width / height:.3f} wide to 1 tall, target {ASPECT}")
     if float(config["MACRO_CHANNEL"]) > CHANNEL:
         faults.append(f"MACRO_CHANNEL {config['MACRO_CHANNEL']} um is over {CHANNEL} um")
     halo = [float(value) for value in config["MACRO_PLACE_HALO"].split()]
@@ -198,15 +210,14 @@ def check_settings(checker, config):
         faults.append(f"MAX_ROUTING_LAYER is {config['MAX_ROUTING_LAYER']}, not {SIGNAL_LAYERS[-1]}")
     if config["MIN_ROUTING_LAYER"] not in SIGNAL_LAYERS:
         faults.append(f"MIN_ROUTING_LAYER {config['MIN_ROUTING_LAYER']} is no signal layer")
-    checker.report("settings", faults, f"{UTILIZATION:.0f}% utilization, {ASPECT} to 1, channels of at most "
+    checker.report("settings", faults, f"frozen core {width:.2f} x {height:.2f} um, {ASPECT} to 1, channels of at most "
                    f"{CHANNEL} um, {CHAINS} chains, signals up to {SIGNAL_LAYERS[-1]}")
 
 
 # Utilization and shape at the floorplan
 def check_outline(checker, layout, masters, config):
-    margin = float(config["CORE_MARGIN"])
     die = layout["die"]
-    left, bottom, right, top = die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin
+    left, bottom, right, top = config["CORE_AREA"]
     width, height = right - left, top - bottom
     area = 0.0
     for component in layout["components"].values():
@@ -218,15 +229,16 @@ def check_outline(checker, layout, masters, config):
         area += master["width"] * master["height"]
     utilization = 100.0 * area / (width * height)
     faults = []
+    if any(abs(a - b) > 1e-3 for a, b in zip(die, config["DIE_AREA"])):
+        faults.append(f"die {die} is not DIE_AREA {config['DIE_AREA']}")
     if abs(utilization - UTILIZATION) > 1.0:
-        faults.append(f"utilization {utilization:.1f}%, target {UTILIZATION:.0f}%")
-    if abs(width / height / ASPECT - 1.0) > 0.02:
-        faults.append(f"core {width:.1f} x {height:.1f} um, {width / height:.3f} wide to 1 tall, target {ASPECT}")
+        faults.append(f"starting utilization {utilization:.1f}% of the frozen core, target {UTILIZATION:.0f}%")
     outside = [row for row in layout["rows"] if row[0] < left - 1e-6 or row[1] < bottom - 1e-6
                or row[2] > right + 1e-6 or row[3] > top + 1e-6]
     if outside:
-        faults.append(f"{len(outside)} rows leave the core inside the {margin} um margin")
-    checker.report("outline", faults, f"core {width:.2f} x {height:.2f} um, utilization {utilization:.1f}%")
+        faults.append(f"{len(outside)} rows leave CORE_AREA")
+    checker.report("outline", faults, f"frozen core {width:.2f} x {height:.2f} um, starting utilization "
+                   f"{utilization:.1f}% against {UTILIZATION:.0f}%")
     return left, bottom, right, top
 
 
