@@ -5,6 +5,7 @@
     "rtl/blender.sv",
     "rtl/candidate_generator.sv",
     "rtl/clock_divider.sv",
+    "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/confidence_lookup.sv",
     "rtl/core_control.sv",

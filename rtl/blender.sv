@@ -5,6 +5,7 @@ module blender
 (
   input  logic                 clock,
   input  logic                 reset_n,
+  input  logic                 scan_enable,
   // the bundle holds every unit's parameters, this unit reads the blend fields
   /* verilator lint_off UNUSEDSIGNAL */
   input  parameters_t          parameters,
@@ -75,6 +76,7 @@ module blender
   logic [1:0][3:0]                    weight;
   logic [PAIR_BITS-1:0]               blended_pair;
   logic [1:0]                         shift_store;
+  tile_pairs_t [1:0]                  store_shifted;
 
   assign ready = !entry_used[input_select];
   assign out_valid = entry_used[output_select] && entry_done[output_select];
@@ -89,12 +91,19 @@ module blender
   assign tile_diff_shift = result.header.position.frame_start ? parameters.diff_shift : frame_diff_shift;
   assign tile_table = result.header.position.frame_start ? parameters.confidence_table : frame_table;
 
-  always_ff @(posedge clock) begin
-    if (result_valid && result.header.position.frame_start) begin
-      frame_blend_enable <= parameters.blend_enable;
-      frame_diff_shift <= parameters.diff_shift;
-      frame_table <= parameters.confidence_table;
-    end
+  logic frame_clock;
+
+  clock_gate u_gate_frame (
+    .clock       (clock),
+    .enable      (result_valid && result.header.position.frame_start),
+    .test_enable (scan_enable),
+    .gated_clock (frame_clock)
+  );
+
+  always_ff @(posedge frame_clock) begin
+    frame_blend_enable <= parameters.blend_enable;
+    frame_diff_shift <= parameters.diff_shift;
+    frame_table <= parameters.confidence_table;
   end
 
   // track the entries
@@ -121,12 +130,21 @@ module blender
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (result_valid) begin
-      entry_result[input_select] <= result;
-      entry_use_history[input_select] <= result.history_valid && tile_blend_enable;
-      entry_diff_shift[input_select] <= tile_diff_shift;
-      entry_table[input_select] <= tile_table;
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate_entry (
+      .clock       (clock),
+      .enable      (result_valid && input_select == 1'(k)),
+      .test_enable (scan_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_result[k] <= result;
+      entry_use_history[k] <= result.history_valid && tile_blend_enable;
+      entry_diff_shift[k] <= tile_diff_shift;
+      entry_table[k] <= tile_table;
     end
   end
 
@@ -151,12 +169,17 @@ module blender
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (accept_tile) begin
-      current <= current_pixels;
-    end else if (reading) begin
-      current <= {PAIR_BITS'(0), current[PAIRS-1:1]};
-    end
+  logic current_clock;
+
+  clock_gate u_gate_current (
+    .clock       (clock),
+    .enable      (accept_tile || reading),
+    .test_enable (scan_enable),
+    .gated_clock (current_clock)
+  );
+
+  always_ff @(posedge current_clock) begin
+    current <= accept_tile ? current_pixels : {PAIR_BITS'(0), current[PAIRS-1:1]};
   end
 
   assign current_head = current[0];
@@ -169,19 +192,27 @@ module blender
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       shift_store[k] = (reading && read_select == 1'(k)) || (stage2_valid && stage2_select == 1'(k));
+      store_shifted[k] = {blended_pair, store[k][PAIRS-1:1]};
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int k = 0; k < 2; k++) begin
-      if (shift_store[k]) begin
-        store[k] <= {blended_pair, store[k][PAIRS-1:1]};
-      end else if (history_write && input_select == 1'(k)) begin
-        for (int chunk = 0; chunk < 8; chunk++) begin
-          if (history_row[3:1] == 3'(chunk)) begin
-            store[k][8 * chunk +: 8] <= history_samples;
-          end
-        end
+  // Each store has a gate for every eight pairs, which two history rows fill.
+  for (genvar k = 0; k < 2; k++) begin : g_store
+    for (genvar chunk = 0; chunk < 8; chunk++) begin : g_chunk
+      logic chunk_clock;
+      logic chunk_write;
+
+      assign chunk_write = history_write && input_select == 1'(k) && history_row[3:1] == 3'(chunk);
+
+      clock_gate u_gate_store (
+        .clock       (clock),
+        .enable      (shift_store[k] || chunk_write),
+        .test_enable (scan_enable),
+        .gated_clock (chunk_clock)
+      );
+
+      always_ff @(posedge chunk_clock) begin
+        store[k][8 * chunk +: 8] <= shift_store[k] ? store_shifted[k][8 * chunk +: 8] : history_samples;
       end
     end
   end

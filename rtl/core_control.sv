@@ -5,6 +5,7 @@ module core_control
 (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_enable,
 
   input  logic        config_enable,
   input  parameters_t config_parameters,
@@ -122,11 +123,18 @@ module core_control
 
   // Load the shadow during reset as well, so that it never holds unknown
   // values. The core is idle then, and a start loads it again.
-  always_ff @(posedge clock) begin
-    if (!reset_n || start || boundary) begin
-      parameters <= config_parameters;
-      final_row  <= config_parameters.frame_rows - 10'd1;
-    end
+  logic shadow_clock;
+
+  clock_gate u_gate_shadow (
+    .clock       (clock),
+    .enable      (!reset_n || start || boundary),
+    .test_enable (scan_enable),
+    .gated_clock (shadow_clock)
+  );
+
+  always_ff @(posedge shadow_clock) begin
+    parameters <= config_parameters;
+    final_row  <= config_parameters.frame_rows - 10'd1;
   end
 
   // stretch events to two cycles, so that a register clock edge sees each one

@@ -5,6 +5,7 @@ module deblocker
 (
   input  logic                 clock,
   input  logic                 reset_n,
+  input  logic                 scan_enable,
   // the bundle holds every unit's parameters, this unit reads the deblock fields
   /* verilator lint_off UNUSEDSIGNAL */
   input  parameters_t          parameters,
@@ -204,44 +205,79 @@ module deblocker
       frame_beta <= parameters.beta;
       frame_gamma <= parameters.gamma;
     end
-    if (accept_tile) begin
-      tile_result <= in_result;
-      tile_column <= in_column;
-      tile_bank_select <= 5'(5'b1 << in_triple[6:4]);
-      tile_word <= {in_triple[3:0], in_class == 2'd2};
-      tile_class <= in_class;
-      tile_left_use <= left_valid && in_column != 8'd0;
-      tile_above_use <= line_valid[in_column] && in_result.header.position.row != 10'd0;
-      tile_last <= in_last;
-    end
-    if (busy && step == 6'(LAST_STEP)) begin
-      for (int y = 0; y < 8; y++) begin
-        left_luma[y] <= tile_luma[y][7:4];
-      end
+  end
+
+  // gate the tile header and the left columns
+  logic header_clock;
+  logic left_clock;
+
+  clock_gate u_gate_header (
+    .clock       (clock),
+    .enable      (accept_tile),
+    .test_enable (scan_enable),
+    .gated_clock (header_clock)
+  );
+
+  always_ff @(posedge header_clock) begin
+    tile_result <= in_result;
+    tile_column <= in_column;
+    tile_bank_select <= 5'(5'b1 << in_triple[6:4]);
+    tile_word <= {in_triple[3:0], in_class == 2'd2};
+    tile_class <= in_class;
+    tile_left_use <= left_valid && in_column != 8'd0;
+    tile_above_use <= line_valid[in_column] && in_result.header.position.row != 10'd0;
+    tile_last <= in_last;
+  end
+
+  clock_gate u_gate_left (
+    .clock       (clock),
+    .enable      (busy && step == 6'(LAST_STEP)),
+    .test_enable (scan_enable),
+    .gated_clock (left_clock)
+  );
+
+  always_ff @(posedge left_clock) begin
+    for (int y = 0; y < 8; y++) begin
+      left_luma[y] <= tile_luma[y][7:4];
     end
   end
 
   // Filtering from the blended tile is done in place: rows for the vertical
-  // edge, then chroma and luma columns for the horizontal edge.
-  always_ff @(posedge clock) begin
-    if (accept_tile) begin
-      tile_luma <= in_pixels[TILE_BITS/2-1:0];
-      tile_chroma <= in_pixels[TILE_BITS-1:TILE_BITS/2];
-    end else if (tag_valid[3]) begin
-      for (int y = 0; y < 8; y++) begin
-        for (int x = 0; x < 8; x++) begin
-          if (tag_kind[3] == KIND_VERTICAL && tag_index[3] == 3'(y) && edge_modified[x]) begin
-            tile_luma[y][x] <= edge_result[x];
-          end
-          if (tag_kind[3] == KIND_LUMA && tag_index[3] == 3'(x) && edge_modified[y]) begin
-            tile_luma[y][x] <= edge_result[y];
-          end
-          if (tag_kind[3] == KIND_CHROMA && tag_index[3] == 3'(x) && edge_modified[y]) begin
-            tile_chroma[y][x] <= edge_result[y];
-          end
+  // edge, then chroma and luma columns for the horizontal edge. The gate
+  // opens for a new tile and for every filter result, and the samples that a
+  // result leaves alone keep their select.
+  logic   tile_clock;
+  plane_t filtered_luma;
+  plane_t filtered_chroma;
+
+  always_comb begin
+    filtered_luma = tile_luma;
+    filtered_chroma = tile_chroma;
+    for (int y = 0; y < 8; y++) begin
+      for (int x = 0; x < 8; x++) begin
+        if (tag_kind[3] == KIND_VERTICAL && tag_index[3] == 3'(y) && edge_modified[x]) begin
+          filtered_luma[y][x] = edge_result[x];
+        end
+        if (tag_kind[3] == KIND_LUMA && tag_index[3] == 3'(x) && edge_modified[y]) begin
+          filtered_luma[y][x] = edge_result[y];
+        end
+        if (tag_kind[3] == KIND_CHROMA && tag_index[3] == 3'(x) && edge_modified[y]) begin
+          filtered_chroma[y][x] = edge_result[y];
         end
       end
     end
+  end
+
+  clock_gate u_gate_tile (
+    .clock       (clock),
+    .enable      (accept_tile || tag_valid[3]),
+    .test_enable (scan_enable),
+    .gated_clock (tile_clock)
+  );
+
+  always_ff @(posedge tile_clock) begin
+    tile_luma <= accept_tile ? in_pixels[TILE_BITS/2-1:0] : filtered_luma;
+    tile_chroma <= accept_tile ? in_pixels[TILE_BITS-1:TILE_BITS/2] : filtered_chroma;
   end
 
   // choose the line for the filter
@@ -316,19 +352,20 @@ module deblocker
   // sum the grid steps of the blended rows as they pass the filter
 
   grid_detector u_detector (
-    .clock     (clock),
-    .reset_n   (reset_n),
-    .row_valid (tag_valid[0] && tag_kind[0] == KIND_VERTICAL),
-    .row_index (tag_index[0]),
-    .row       (unit_line[11:4]),
-    .left_use  (tile_left_use),
-    .above_row (above_luma[3]),
-    .above_use (tile_above_use),
-    .restart   (detector_restart),
-    .update    (detector_update),
-    .busy      (detector_busy),
-    .phase_h   (phase_h),
-    .phase_v   (phase_v)
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .scan_enable (scan_enable),
+    .row_valid   (tag_valid[0] && tag_kind[0] == KIND_VERTICAL),
+    .row_index   (tag_index[0]),
+    .row         (unit_line[11:4]),
+    .left_use    (tile_left_use),
+    .above_row   (above_luma[3]),
+    .above_use   (tile_above_use),
+    .restart     (detector_restart),
+    .update      (detector_update),
+    .busy        (detector_busy),
+    .phase_h     (phase_h),
+    .phase_v     (phase_v)
   );
 
   // sequence the line bank port one step ahead
@@ -481,10 +518,20 @@ module deblocker
     end
   end
 
+  logic merge_clock;
+
+  clock_gate u_gate_merge (
+    .clock       (clock),
+    .enable      (data_merge),
+    .test_enable (scan_enable),
+    .gated_clock (merge_clock)
+  );
+
+  always_ff @(posedge merge_clock) begin
+    write_word <= merged_word;
+  end
+
   always_ff @(posedge clock) begin
-    if (data_merge) begin
-      write_word <= merged_word;
-    end
     if (data_early) begin
       for (int i = 0; i < 8; i++) begin
         if (extract_take[i] && data_chroma) begin

@@ -5,6 +5,7 @@ module grid_detector
 (
   input  logic                        clock,
   input  logic                        reset_n,
+  input  logic                        scan_enable,
   input  logic                        row_valid,
   input  logic [2:0]                  row_index,
   input  logic [7:0][SAMPLE_BITS-1:0] row,
@@ -70,22 +71,29 @@ module grid_detector
   logic [2:0]                   v_next_index;
 
   // take the steps of a row
-  always_ff @(posedge clock) begin
-    if (row_valid) begin
-      left_column <= {row[7], left_column[7:1]};
-      previous_row <= row;
-      for (int p = 1; p < 8; p++) begin
-        h_step[p] <= absolute_difference(row[p], row[p - 1]);
-      end
-      h_step[0] <= left_use ? absolute_difference(row[0], left_column[0]) : '0;
-      for (int i = 0; i < 8; i++) begin
-        if (row_index != 3'd0) begin
-          v_step[i] <= absolute_difference(row[i], previous_row[i]);
-        end else if (above_use) begin
-          v_step[i] <= absolute_difference(row[i], above_row[i]);
-        end else begin
-          v_step[i] <= '0;
-        end
+  logic row_clock;
+
+  clock_gate u_gate_row (
+    .clock       (clock),
+    .enable      (row_valid),
+    .test_enable (scan_enable),
+    .gated_clock (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    left_column <= {row[7], left_column[7:1]};
+    previous_row <= row;
+    for (int p = 1; p < 8; p++) begin
+      h_step[p] <= absolute_difference(row[p], row[p - 1]);
+    end
+    h_step[0] <= left_use ? absolute_difference(row[0], left_column[0]) : '0;
+    for (int i = 0; i < 8; i++) begin
+      if (row_index != 3'd0) begin
+        v_step[i] <= absolute_difference(row[i], previous_row[i]);
+      end else if (above_use) begin
+        v_step[i] <= absolute_difference(row[i], above_row[i]);
+      end else begin
+        v_step[i] <= '0;
       end
     end
   end

@@ -223,6 +223,7 @@ module mctnr
   core_control u_control (
     .clock               (core_clock),
     .reset_n             (core_reset_n),
+    .scan_enable         (scan_en),
     .config_enable       (config_enable),
     .config_parameters   (config_parameters),
     .parameters          (parameters),
@@ -313,6 +314,7 @@ module mctnr
   tile_assembler u_assembler (
     .clock               (core_clock),
     .reset_n             (core_reset_n),
+    .scan_enable         (scan_en),
     .word_valid          (lane_word_valid),
     .word_data           (lane_word_data),
     .word_flag           (lane_word_flag),
@@ -422,6 +424,7 @@ module mctnr
   blender u_blend (
     .clock           (core_clock),
     .reset_n         (core_reset_n),
+    .scan_enable     (scan_en),
     .parameters      (parameters),
     .history_write   (history_write),
     .history_row     (history_row),
@@ -445,6 +448,7 @@ module mctnr
   deblocker u_deblock (
     .clock          (core_clock),
     .reset_n        (core_reset_n),
+    .scan_enable    (scan_en),
     .parameters     (parameters),
     .frame_boundary (frame_boundary),
     .in_valid       (blended_valid),

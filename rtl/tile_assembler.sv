@@ -5,6 +5,7 @@ module tile_assembler
 (
   input  logic                 clock,
   input  logic                 reset_n,
+  input  logic                 scan_enable,
 
   input  logic [3:0]           word_valid,
   input  logic [3:0][9:0]      word_data,
@@ -61,9 +62,9 @@ module tile_assembler
   tile_queue u_queue (
     .clock        (clock),
     .reset_n      (reset_n),
+    .scan_enable  (scan_enable),
     .write_enable (write_enable),
     .write_slot   (write_slot),
-    .write_word   (write_word),
     .write_data   (in_data),
     .tail_slot    (tail_slot),
     .tail_free    (tail_free),

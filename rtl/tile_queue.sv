@@ -5,10 +5,10 @@ module tile_queue
 (
   input  logic                 clock,
   input  logic                 reset_n,
+  input  logic                 scan_enable,
 
   input  logic [3:0]           write_enable,
   input  logic [3:0][1:0]      write_slot,
-  input  logic [3:0][4:0]      write_word,
   input  logic [3:0][9:0]      write_data,
 
   output logic [1:0]           tail_slot,
@@ -33,16 +33,28 @@ module tile_queue
   // pixel slots
   logic [2:0][TILE_BITS-1:0] slots;
 
-  // Word k of lane N is sample 16N+k for k < 16 and sample 64+16N+k-16 for
-  // k >= 16, so each lane owns one run of 16 luma and one of 16 chroma samples.
-  always_ff @(posedge clock) begin
-    for (int slot = 0; slot < 3; slot++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int word = 0; word < LANE_WORDS; word++) begin
-          if (write_enable[lane] && write_slot[lane] == 2'(slot) && write_word[lane] == 5'(word)) begin
-            slots[slot][SAMPLE_BITS * ((word / 16) * 64 + 16 * lane + word % 16) +: SAMPLE_BITS] <= write_data[lane];
-          end
-        end
+  // A lane writes its 32 words in order, from word 0 at its first word, so
+  // each slot keeps one shift chain a lane behind its own clock gate. Word k
+  // of lane N is sample 16N+k for k < 16 and sample 64+16N+k-16 for k >= 16,
+  // so each lane owns one run of 16 luma and one of 16 chroma samples.
+  for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic                                  write_clock;
+      logic [LANE_WORDS-1:0][SAMPLE_BITS-1:0] words;
+
+      clock_gate u_gate_slot (
+        .clock       (clock),
+        .enable      (write_enable[lane] && write_slot[lane] == 2'(slot)),
+        .test_enable (scan_enable),
+        .gated_clock (write_clock)
+      );
+
+      always_ff @(posedge write_clock) begin
+        words <= {write_data[lane], words[LANE_WORDS-1:1]};
+      end
+
+      for (genvar word = 0; word < LANE_WORDS; word++) begin : g_word
+        assign slots[slot][SAMPLE_BITS * ((word / 16) * 64 + 16 * lane + word % 16) +: SAMPLE_BITS] = words[word];
       end
     end
   end

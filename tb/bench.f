@@ -2,6 +2,7 @@ rtl/mctnr_pkg.sv
 rtl/blender.sv
 rtl/candidate_generator.sv
 rtl/clock_divider.sv
+rtl/clock_gate.sv
 rtl/clock_mux.sv
 rtl/confidence_lookup.sv
 rtl/core_control.sv
