@@ -198,7 +198,7 @@ N is 0 to 3. Every port is a scalar or a packed vector.
      - 1
      - scan_clk
      - south
-     - scan shift enable
+     - scan shift enable, also the test enable of every clock gate
    * - scan_mode
      - in
      - 1

@@ -472,8 +472,9 @@ The tile registers dominate the flip-flops: 1,280 bits a tile in the input
 queue (three tiles), the blender (the current tile and two history stores
 that alternate, because the next tile's history arrives while a tile is
 still being blended), the deblocker, the refill buffer (eight beats) and the
-output tile register. ASAP7 has no flip-flop with an enable, so every
-enabled bit also gets a hold multiplexer.
+output tile register. ASAP7 has no flip-flop with an enable, so an enabled
+bit gets a hold multiplexer unless its group sits behind a clock gate (see
+Clock gating).
 
 The plan estimated about 50,000 cells. The first synthesis (run 001 in
 ``runs/``) gave 84,928 cells, 21,957 of them flip-flops, and 12,615 um2 of
@@ -574,6 +575,113 @@ skew stays within +-200 ps, at SS and FF. The lane eye budgets are:
 Clock gates, synchronizers and clock muxes are wrapper modules
 (``clock_gate``, ``synchronizer``, ``reset_synchronizer``, ``clock_mux``,
 ``clock_divider``) that each hold named kit cells.
+
+Clock gating
+------------
+
+A register group of 64 or more flip-flops that share one load enable is
+clocked through its own ``clock_gate`` (the kit's ICGx1_ASAP7_75t_R, instance
+``u_cell``). A gated register loads on every edge of its gated clock, so it
+needs no hold multiplexer. Each gate instance is named ``u_gate_<group>``.
+The test enable of every gate is the scan_en port, so in shift mode every
+gate is open and every chain shifts. Every gate is on core_clk.
+
+The cell latches its enable while the clock is low, and its clock pin lies
+ahead of the flops in the tree, so the enable has less time than a data
+input. Every enable below is a register output or a shallow term of register
+outputs and handshakes.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+
+   * - Module
+     - Gate
+     - Registers
+     - Flip-flops
+     - Enable
+   * - ``tile_queue``
+     - ``g_slot[s].g_lane[n].u_gate_slot`` (12)
+     - the 32 words of lane n in slot s
+     - 320 each
+     - lane n writes a word into slot s
+   * - ``blender``
+     - ``u_gate_current``
+     - ``current``
+     - 1,280
+     - a tile is accepted or its pairs are read
+   * - ``blender``
+     - ``g_store[k].g_chunk[c].u_gate_store`` (16)
+     - pairs 8c to 8c+7 of ``store[k]``
+     - 160 each
+     - store k shifts, or history rows 2c and 2c+1 are written into it
+   * - ``blender``
+     - ``g_entry[k].u_gate_entry`` (2)
+     - result, history use, shift and table of entry k
+     - 123 each
+     - a tile enters entry k
+   * - ``blender``
+     - ``u_gate_frame``
+     - frame blend parameters
+     - 68
+     - the first tile of a frame enters
+   * - ``deblocker``
+     - ``u_gate_tile``
+     - ``tile_luma``, ``tile_chroma``
+     - 1,280
+     - a tile is accepted or a filter result returns
+   * - ``deblocker``
+     - ``u_gate_header``
+     - tile result, column and bank port fields
+     - 78
+     - a tile is accepted
+   * - ``deblocker``
+     - ``u_gate_left``
+     - ``left_luma``
+     - 320
+     - the last step of a tile
+   * - ``deblocker``
+     - ``u_gate_merge``
+     - ``write_word``
+     - 120
+     - a merged line bank word is ready
+   * - ``grid_detector``
+     - ``u_gate_row``
+     - left column, previous row, row steps
+     - 320
+     - a row passes the vertical filter
+   * - ``core_control``
+     - ``u_gate_shadow``
+     - ``parameters``, ``final_row``
+     - 195
+     - core reset, enable or frame boundary
+
+The input queue keeps the words of each lane in a slot as a shift chain of
+32 words. A lane always writes its 32 words in order from word 0, so the
+chain ends with every word in place and no word decode is needed. The
+deblocker's tile keeps a select on each sample, because a filter result
+changes only the samples that its edge modifies. The parameter shadow also loads during core reset, as it
+did before gating, because its enable includes the reset.
+
+The following registers keep the plain clock, with enable multiplexers where
+they have an enable:
+
+- groups under 64 flip-flops, and registers whose bits have separate
+  enables (the header ring of the input queue, the deblocker's lines above
+  and line valid bits, the candidate vectors, the lane FIFO entries, the
+  register file and the output header);
+- the matcher's window path (read words, first words, row groups, current
+  rows, differences and reduced sums), which loads in most cycles of the
+  candidate reads. Gates there lengthened the window controller's read paths
+  in synthesis;
+- the refill buffer and the temporal vector queue, whose entries meet the
+  rule, because the reference fetcher has no test enable input;
+- the output tile register on tx_clk, which loads or shifts on every edge
+  and so has no hold multiplexer. Its flops sample the core registers
+  directly, and in a zero-delay simulation a tx_clk edge sees their new
+  values while a gate's latch still holds the old enable, so a gate there
+  lost whole tiles in the simulator;
+- the free-running pipeline registers of the blender, the edge filter and the
+  lanes.
 
 Resets
 ------
