@@ -192,8 +192,14 @@ groups t-3 to t+3 for every k. Vertically the window gives +-12 lines.
 
 Temporal vectors are read from the previous frame's vector store, eight
 tiles a beat. Block row r needs row r+1 of the previous frame, 30 beats a
-row, fetched ahead of the tiles that use them. Average read traffic is about
-24 beats a slot, under 40% of the read channel.
+row, fetched ahead of the tiles that use them. A vector burst goes ahead of
+the window bursts only when fewer than three vector beats are left, and
+otherwise waits until at most two bursts are outstanding. Its beats arrive
+after the held beats of the group requested ahead, so an earlier vector
+burst would keep its entry past the next group change, where a group split
+at a 4 KB boundary and the first burst of the following group need the other
+three entries. Average read traffic is about 24 beats a slot, under 40% of
+the read channel.
 
 A burst never crosses a 4 KB boundary: the fetcher splits it there into two
 bursts, as AXI4 requires. While the history-valid bit is clear, the fetcher

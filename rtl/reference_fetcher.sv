@@ -159,9 +159,16 @@ module reference_fetcher
   logic vector_first;
   logic vector_take;
   logic window_take;
+  logic vector_room;
+
+  // A vector burst that is not urgent waits until two entries are free. Its beats queue behind the
+  // held beats of the early group, so it keeps its entry past the next group change, when a group
+  // split at a 4 KB boundary and the first burst of the following group need all the others.
+  assign vector_room = burst_count <= 3'(BURSTS - 2);
 
   assign address_free = !address_valid && burst_count != 3'(BURSTS);
-  assign vector_first = vector_request_valid && (vector_request_urgent || !window_request_valid);
+  assign vector_first = vector_request_valid
+                        && (vector_request_urgent || (!window_request_valid && vector_room));
   assign vector_take = address_free && vector_first;
   assign window_take = address_free && !vector_first && window_request_valid;
   assign vector_accept = vector_take && !flush;
