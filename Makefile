@@ -282,3 +282,6 @@ signoff-scripts:
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-fails SCAN_DIR=$(BUILD)/scan_fails
 	tests/timing_checks_fail.sh $(FINAL_DEF)
 	tests/cell_mix_fails.sh
+
+# Hand-off views
+include flow/views.mk

@@ -1,0 +1,128 @@
+# Hand-off views of the routed block
+
+# The views are written from the routed database, which the final stage leaves in the flow's results, and
+# from the final GDS. Neither is a prerequisite here, so that make never starts the flow for the views.
+VIEWS_DIR = $(BUILD)/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/mctnr.odb) $(FLOW_RESULTS)/6_final.odb)
+VIEWS_GDS ?= $(FINAL_GDS)
+VIEWS_RUN ?=
+VIEWS_COMMIT ?= $(shell git rev-parse --short HEAD)
+VIEWS_JOBS ?= 4
+STA ?= sta
+VIEWS_PLATFORM = $(FLOW_HOME)/platforms/asap7
+VIEWS_MACRO_LEFS = $(VIEWS_PLATFORM)/lef/fakeram_256x128.lef $(VIEWS_PLATFORM)/lef/fakeram7_256x32.lef
+VIEWS_CORNERS = SS FF
+VIEWS_MODES = func shift
+VIEWS_SESSION = scripts/views/session.sh
+VIEWS_SOURCE = --run "$(VIEWS_RUN)" --commit $(VIEWS_COMMIT)
+
+VIEWS_FILES = $(VIEWS_DIR)/mctnr.gds $(VIEWS_DIR)/mctnr.lef $(VIEWS_DIR)/mctnr.v $(VIEWS_DIR)/mctnr_lvs.v \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mctnr_$(corner).lib $(VIEWS_DIR)/mctnr_$(corner).spef \
+    $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/mctnr_$(mode)_$(corner).sdc))
+VIEWS_READ_BACK = $(addprefix $(VIEWS_WORK)/,lef.pass gds.pass lvs_netlist.pass \
+  $(foreach corner,$(VIEWS_CORNERS),model_$(corner).pass $(foreach mode,$(VIEWS_MODES),netlist_$(mode)_$(corner).pass)))
+
+.PHONY: views views-files views-read-back
+
+# Build every view, then read each one back
+views:
+	@test -s "$(VIEWS_LAYOUT)" || { echo "views: no routed database $(VIEWS_LAYOUT)"; exit 1; }
+	@test -s "$(VIEWS_GDS)" || { echo "views: no final GDS $(VIEWS_GDS)"; exit 1; }
+	@echo "views: from $(VIEWS_LAYOUT) and $(VIEWS_GDS) into $(VIEWS_DIR), $(VIEWS_JOBS) sessions at a time"
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-read-back; \
+	  echo "views: every view built and read back in $$(( $$(date +%s) - start )) s"
+
+views-files: $(VIEWS_FILES)
+views-read-back: $(VIEWS_READ_BACK)
+
+# Layout views
+# One session writes the abstract, both netlists and the parasitics. The platform's extraction rules hold one
+# process model, so the SS and FF files carry the same resistance and capacitance.
+$(VIEWS_DIR)/mctnr.lef $(VIEWS_DIR)/mctnr.v $(VIEWS_DIR)/mctnr_lvs.v $(VIEWS_DIR)/mctnr_SS.spef \
+  $(VIEWS_DIR)/mctnr_FF.spef &: $(VIEWS_LAYOUT) scripts/views/layout_views.tcl
+	LAYOUT_FILE=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS="lef verilog spef" \
+	  $(VIEWS_SESSION) layout_views $(VIEWS_WORK)/layout_views.log -- \
+	  $(LAYOUT) -threads 1 -exit scripts/views/layout_views.tcl
+
+# GDS with the macros
+$(VIEWS_DIR)/mctnr.gds: $(VIEWS_LAYOUT) scripts/views/merge_gds.py
+	$(VIEWS_SESSION) merge_gds $(VIEWS_WORK)/merge_gds.log -- \
+	  $(PYTHON) scripts/views/merge_gds.py --gds $(VIEWS_GDS) --tech $(VIEWS_PLATFORM)/KLayout/asap7.lyt \
+	  --tech-lef $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef --macro-lef $(VIEWS_MACRO_LEFS) --out $@
+	@grep "^merge_gds: " $(VIEWS_WORK)/merge_gds.log
+
+# Mean clock arrivals and the standalone constraints of each mode and corner
+define views_mode_corner
+$(VIEWS_WORK)/arrivals_$(1)_$(2).txt: $(VIEWS_LAYOUT) $(VIEWS_DIR)/mctnr_$(2).spef constraints/$(1).sdc \
+  scripts/views/arrivals.tcl scripts/views/libraries.tcl
+	TIMING_CORNER=$(2) LAYOUT_FILE=$(VIEWS_LAYOUT) SDC_FILE=constraints/$(1).sdc \
+	  PARASITICS=$(VIEWS_DIR)/mctnr_$(2).spef ARRIVALS_FILE=$$@ \
+	  $(VIEWS_SESSION) arrivals_$(1)_$(2) $(VIEWS_WORK)/arrivals_$(1)_$(2).log -- \
+	  $(LAYOUT) -threads 1 -exit scripts/views/arrivals.tcl
+	@grep "^arrivals: " $(VIEWS_WORK)/arrivals_$(1)_$(2).log
+
+$(VIEWS_DIR)/mctnr_$(1)_$(2).sdc: $(VIEWS_WORK)/arrivals_$(1)_$(2).txt constraints/$(1).sdc \
+  scripts/views/standalone_sdc.py
+	$(PYTHON) scripts/views/standalone_sdc.py --sdc constraints/$(1).sdc --mode $(1) --corner $(2) \
+	  --arrivals $$< $(VIEWS_SOURCE) --out $$@
+
+$(VIEWS_WORK)/netlist_$(1)_$(2).pass: $(VIEWS_DIR)/mctnr.v $(VIEWS_DIR)/mctnr_$(1)_$(2).sdc \
+  $(VIEWS_DIR)/mctnr_$(2).spef scripts/views/check_netlist.tcl
+	rm -f $$@
+	TIMING_CORNER=$(2) NETLIST=$(VIEWS_DIR)/mctnr.v SDC_FILE=$(VIEWS_DIR)/mctnr_$(1)_$(2).sdc \
+	  PARASITICS=$(VIEWS_DIR)/mctnr_$(2).spef \
+	  $(VIEWS_SESSION) check_netlist $(VIEWS_WORK)/netlist_$(1)_$(2).log --check "check_netlist: libraries read" "" -- \
+	  $(STA) -no_init -no_splash -exit scripts/views/check_netlist.tcl
+	touch $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_mode_corner,$(mode),$(corner)))))
+
+# Timing models, one session a corner
+# The model's constraints leave out the driving cell, which would add its delay to every arc.
+define views_corner
+$(VIEWS_WORK)/model_$(1).sdc: $(VIEWS_WORK)/arrivals_func_$(1).txt constraints/func.sdc \
+  scripts/views/standalone_sdc.py
+	$(PYTHON) scripts/views/standalone_sdc.py --sdc constraints/func.sdc --mode func --corner $(1) \
+	  --arrivals $$< $(VIEWS_SOURCE) --without-driving-cell --out $$@
+
+$(VIEWS_DIR)/mctnr_$(1).lib: $(VIEWS_LAYOUT) $(VIEWS_WORK)/model_$(1).sdc $(VIEWS_DIR)/mctnr_$(1).spef \
+  scripts/views/timing_model.tcl scripts/views/libraries.tcl
+	TIMING_CORNER=$(1) LAYOUT_FILE=$(VIEWS_LAYOUT) SDC_FILE=$(VIEWS_WORK)/model_$(1).sdc \
+	  PARASITICS=$(VIEWS_DIR)/mctnr_$(1).spef MODEL_FILE=$$@ \
+	  $(VIEWS_SESSION) timing_model_$(1) $(VIEWS_WORK)/timing_model_$(1).log -- \
+	  $(LAYOUT) -threads 1 -exit scripts/views/timing_model.tcl
+
+$(VIEWS_WORK)/model_$(1).pass: $(VIEWS_DIR)/mctnr_$(1).lib $(VIEWS_WORK)/model_top.v scripts/views/check_model.tcl
+	rm -f $$@
+	MODEL_FILE=$(VIEWS_DIR)/mctnr_$(1).lib WRAPPER=$(VIEWS_WORK)/model_top.v \
+	  $(VIEWS_SESSION) check_model $(VIEWS_WORK)/model_$(1).log --check "check_model: reading" "" -- \
+	  $(STA) -no_init -no_splash -exit scripts/views/check_model.tcl
+	touch $$@
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(corner))))
+
+$(VIEWS_WORK)/model_top.v: $(VIEWS_DIR)/mctnr.v scripts/views/model_wrapper.py
+	$(PYTHON) scripts/views/model_wrapper.py --netlist $< --out $@
+
+# Read-backs of the layout views
+# The LVS netlist is read with the cells' abstracts alone, which have no timing views.
+$(VIEWS_WORK)/lef.pass: $(VIEWS_DIR)/mctnr.lef $(VIEWS_LAYOUT) scripts/views/check_lef.tcl
+	rm -f $@
+	LEF_FILE=$(VIEWS_DIR)/mctnr.lef LAYOUT_FILE=$(VIEWS_LAYOUT) \
+	  $(VIEWS_SESSION) check_lef $(VIEWS_WORK)/lef.log --check "check_lef: database read" "" -- \
+	  $(LAYOUT) -threads 1 -exit scripts/views/check_lef.tcl
+	touch $@
+
+$(VIEWS_WORK)/gds.pass: $(VIEWS_DIR)/mctnr.gds $(VIEWS_DIR)/mctnr.lef scripts/views/check_gds.py
+	rm -f $@
+	$(VIEWS_SESSION) check_gds $(VIEWS_WORK)/gds.log --check "check_gds: reading" "" -- \
+	  $(PYTHON) scripts/views/check_gds.py --gds $(VIEWS_DIR)/mctnr.gds --lef $(VIEWS_DIR)/mctnr.lef
+	touch $@
+
+$(VIEWS_WORK)/lvs_netlist.pass: $(VIEWS_DIR)/mctnr_lvs.v scripts/views/check_lvs_netlist.tcl
+	rm -f $@
+	NETLIST=$(VIEWS_DIR)/mctnr_lvs.v \
+	  $(VIEWS_SESSION) check_lvs_netlist $(VIEWS_WORK)/lvs_netlist.log --check "check_lvs_netlist: abstracts read" \
+	  "ORD-2011" -- $(LAYOUT) -threads 1 -exit scripts/views/check_lvs_netlist.tcl
+	touch $@
