@@ -40,7 +40,7 @@ views-read-back: $(VIEWS_READ_BACK)
 # One session writes the abstract, both netlists and the parasitics. The platform's extraction rules hold one
 # process model, so the SS and FF files carry the same resistance and capacitance.
 $(VIEWS_DIR)/mctnr.lef $(VIEWS_DIR)/mctnr.v $(VIEWS_DIR)/mctnr_lvs.v $(VIEWS_DIR)/mctnr_SS.spef \
-  $(VIEWS_DIR)/mctnr_FF.spef &: $(VIEWS_LAYOUT) scripts/views/layout_views.tcl
+  $(VIEWS_DIR)/mctnr_FF.spef &: $(VIEWS_LAYOUT) scripts/views/layout_views.tcl scripts/views/common.tcl
 	LAYOUT_FILE=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS="lef verilog spef" \
 	  $(VIEWS_SESSION) layout_views $(VIEWS_WORK)/layout_views.log -- \
 	  $(LAYOUT) -threads 1 -exit scripts/views/layout_views.tcl
@@ -55,7 +55,7 @@ $(VIEWS_DIR)/mctnr.gds: $(VIEWS_LAYOUT) scripts/views/merge_gds.py
 # Mean clock arrivals and the standalone constraints of each mode and corner
 define views_mode_corner
 $(VIEWS_WORK)/arrivals_$(1)_$(2).txt: $(VIEWS_LAYOUT) $(VIEWS_DIR)/mctnr_$(2).spef constraints/$(1).sdc \
-  scripts/views/arrivals.tcl scripts/views/libraries.tcl
+  scripts/views/arrivals.tcl scripts/views/common.tcl
 	TIMING_CORNER=$(2) LAYOUT_FILE=$(VIEWS_LAYOUT) SDC_FILE=constraints/$(1).sdc \
 	  PARASITICS=$(VIEWS_DIR)/mctnr_$(2).spef ARRIVALS_FILE=$$@ \
 	  $(VIEWS_SESSION) arrivals_$(1)_$(2) $(VIEWS_WORK)/arrivals_$(1)_$(2).log -- \
@@ -68,7 +68,7 @@ $(VIEWS_DIR)/mctnr_$(1)_$(2).sdc: $(VIEWS_WORK)/arrivals_$(1)_$(2).txt constrain
 	  --arrivals $$< $(VIEWS_SOURCE) --out $$@
 
 $(VIEWS_WORK)/netlist_$(1)_$(2).pass: $(VIEWS_DIR)/mctnr.v $(VIEWS_DIR)/mctnr_$(1)_$(2).sdc \
-  $(VIEWS_DIR)/mctnr_$(2).spef scripts/views/check_netlist.tcl
+  $(VIEWS_DIR)/mctnr_$(2).spef scripts/views/check_netlist.tcl scripts/views/common.tcl
 	rm -f $$@
 	TIMING_CORNER=$(2) NETLIST=$(VIEWS_DIR)/mctnr.v SDC_FILE=$(VIEWS_DIR)/mctnr_$(1)_$(2).sdc \
 	  PARASITICS=$(VIEWS_DIR)/mctnr_$(2).spef \
@@ -87,13 +87,14 @@ $(VIEWS_WORK)/model_$(1).sdc: $(VIEWS_WORK)/arrivals_func_$(1).txt constraints/f
 	  --arrivals $$< $(VIEWS_SOURCE) --without-driving-cell --out $$@
 
 $(VIEWS_DIR)/mctnr_$(1).lib: $(VIEWS_LAYOUT) $(VIEWS_WORK)/model_$(1).sdc $(VIEWS_DIR)/mctnr_$(1).spef \
-  scripts/views/timing_model.tcl scripts/views/libraries.tcl
+  scripts/views/timing_model.tcl scripts/views/common.tcl
 	TIMING_CORNER=$(1) LAYOUT_FILE=$(VIEWS_LAYOUT) SDC_FILE=$(VIEWS_WORK)/model_$(1).sdc \
 	  PARASITICS=$(VIEWS_DIR)/mctnr_$(1).spef MODEL_FILE=$$@ \
 	  $(VIEWS_SESSION) timing_model_$(1) $(VIEWS_WORK)/timing_model_$(1).log -- \
 	  $(LAYOUT) -threads 1 -exit scripts/views/timing_model.tcl
 
-$(VIEWS_WORK)/model_$(1).pass: $(VIEWS_DIR)/mctnr_$(1).lib $(VIEWS_WORK)/model_top.v scripts/views/check_model.tcl
+$(VIEWS_WORK)/model_$(1).pass: $(VIEWS_DIR)/mctnr_$(1).lib $(VIEWS_WORK)/model_top.v scripts/views/check_model.tcl \
+  scripts/views/common.tcl
 	rm -f $$@
 	MODEL_FILE=$(VIEWS_DIR)/mctnr_$(1).lib WRAPPER=$(VIEWS_WORK)/model_top.v \
 	  $(VIEWS_SESSION) check_model $(VIEWS_WORK)/model_$(1).log --check "check_model: reading" "" -- \
@@ -107,7 +108,7 @@ $(VIEWS_WORK)/model_top.v: $(VIEWS_DIR)/mctnr.v scripts/views/model_wrapper.py
 
 # Read-backs of the layout views
 # The LVS netlist is read with the cells' abstracts alone, which have no timing views.
-$(VIEWS_WORK)/lef.pass: $(VIEWS_DIR)/mctnr.lef $(VIEWS_LAYOUT) scripts/views/check_lef.tcl
+$(VIEWS_WORK)/lef.pass: $(VIEWS_DIR)/mctnr.lef $(VIEWS_LAYOUT) scripts/views/check_lef.tcl scripts/views/common.tcl
 	rm -f $@
 	LEF_FILE=$(VIEWS_DIR)/mctnr.lef LAYOUT_FILE=$(VIEWS_LAYOUT) \
 	  $(VIEWS_SESSION) check_lef $(VIEWS_WORK)/lef.log --check "check_lef: database read" "" -- \
@@ -120,7 +121,7 @@ $(VIEWS_WORK)/gds.pass: $(VIEWS_DIR)/mctnr.gds $(VIEWS_DIR)/mctnr.lef scripts/vi
 	  $(PYTHON) scripts/views/check_gds.py --gds $(VIEWS_DIR)/mctnr.gds --lef $(VIEWS_DIR)/mctnr.lef
 	touch $@
 
-$(VIEWS_WORK)/lvs_netlist.pass: $(VIEWS_DIR)/mctnr_lvs.v scripts/views/check_lvs_netlist.tcl
+$(VIEWS_WORK)/lvs_netlist.pass: $(VIEWS_DIR)/mctnr_lvs.v scripts/views/check_lvs_netlist.tcl scripts/views/common.tcl
 	rm -f $@
 	NETLIST=$(VIEWS_DIR)/mctnr_lvs.v \
 	  $(VIEWS_SESSION) check_lvs_netlist $(VIEWS_WORK)/lvs_netlist.log --check "check_lvs_netlist: abstracts read" \

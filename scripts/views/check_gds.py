@@ -48,7 +48,8 @@ def main():
         return 1
     top = layout.cell(args.top)
     box = top.dbbox()
-    if abs(box.left) > 0.001 or abs(box.bottom) > 0.001 or abs(box.right - width) > 0.001 or abs(box.top - height) > 0.001:
+    corners = [(box.left, 0.0), (box.bottom, 0.0), (box.right, width), (box.top, height)]
+    if any(abs(found - expected) > 0.001 for found, expected in corners):
         faults.append(f"outline {box} differs from the LEF's {width} x {height} um")
 
     # Check that no cell under the top is empty

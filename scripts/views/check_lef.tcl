@@ -1,16 +1,10 @@
 # LEF abstract read back against the routed database
 
-proc require_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "environment variable $name is not set"
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] common.tcl]
 
 set lef_file [require_env LEF_FILE]
-read_db [require_env LAYOUT_FILE]
+set block [read_layout [require_env LAYOUT_FILE] [require_env FLOW_HOME]/platforms/asap7]
 set db [ord::get_db]
-set block [ord::get_db_block]
 # The lines below this mark are held to have no warning.
 puts "check_lef: database read"
 

@@ -1,11 +1,6 @@
 # LVS netlist read back with the cells' abstracts
 
-proc require_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "environment variable $name is not set"
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] common.tcl]
 
 set netlist [require_env NETLIST]
 set platform [require_env FLOW_HOME]/platforms/asap7

@@ -1,11 +1,6 @@
 # Timing model read back in the timer
 
-proc require_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "environment variable $name is not set"
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] common.tcl]
 
 set model_file [require_env MODEL_FILE]
 set wrapper [require_env WRAPPER]

@@ -1,13 +1,6 @@
 # Netlist, constraints and parasitics read back in the timer
 
-source [file join [file dirname [info script]] libraries.tcl]
-
-proc require_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "environment variable $name is not set"
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] common.tcl]
 
 set corner [require_env TIMING_CORNER]
 set netlist [require_env NETLIST]
@@ -45,11 +38,16 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) ne ""} {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+    set ends 0
+    if {$net ne ""} {
+      set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+    }
+    if {$ends < 2} {
       incr unloaded
       continue
     }

@@ -1,15 +1,10 @@
 # Layout views of the routed block
 
+source [file join [file dirname [info script]] common.tcl]
+
 set start [clock seconds]
 proc progress {message} {
   puts [format "layout_views: %s (%d s)" $message [expr {[clock seconds] - $::start}]]
-}
-
-proc require_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "environment variable $name is not set"
-  }
-  return $::env($name)
 }
 
 set layout_file [require_env LAYOUT_FILE]
@@ -19,22 +14,7 @@ set platform [require_env FLOW_HOME]/platforms/asap7
 file mkdir $views_dir
 
 # Read the layout
-if {[file extension $layout_file] eq ".odb"} {
-  read_db $layout_file
-} else {
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach flavor {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-  }
-  foreach macro {fakeram_256x128 fakeram7_256x32} {
-    read_lef $platform/lef/$macro.lef
-  }
-  read_def $layout_file
-}
-set block [ord::get_db_block]
-if {$block eq "NULL" || [$block getName] ne "mctnr"} {
-  error "$layout_file holds no block named mctnr"
-}
+set block [read_layout $layout_file $platform]
 progress "read $layout_file, [llength [$block getInsts]] instances"
 
 # Write the LEF abstract

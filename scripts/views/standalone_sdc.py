@@ -94,9 +94,9 @@ def write_budgets(lines, arrivals, corner):
             if clock not in arrivals:
                 raise SdcError(f"no {corner} arrival of {clock}")
             references[name] = clock
-            note = (f"Count these budgets from the mean arrival of {clock} at its registers, {arrivals[clock]:.1f} ps at "
-                    f"{corner}. Each input delay is the budget plus that arrival, and each output delay the budget "
-                    f"less it.")
+            note = (f"Count these budgets from the mean arrival of {clock} at its registers, "
+                    f"{arrivals[clock]:.1f} ps at {corner}. Each input delay is the budget plus that arrival, "
+                    f"and each output delay the budget less it.")
             out += ["# " + text for text in textwrap.wrap(note, 108)]
             continue
         match = re.match(r"^(set_(input|output)_delay) \{\*\}\$(\w+) (-max|-min) ([-0-9.]+) (.*)$", line)

@@ -1,13 +1,6 @@
 # Liberty timing model of one corner
 
-source [file join [file dirname [info script]] libraries.tcl]
-
-proc require_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "environment variable $name is not set"
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] common.tcl]
 
 set corner [require_env TIMING_CORNER]
 set model_file [require_env MODEL_FILE]
