@@ -1,0 +1,407 @@
+MCTNR integration guide
+=======================
+
+``mctnr`` is the motion-compensated temporal noise reducer of the 8K TV SoC.
+One instance cleans a 1,920-pixel stripe of 8K60 video in 10-bit 4:2:2, and
+the chip carries four of them. Tiles arrive from the upstream frame reader on
+four source-synchronous input lanes at the west edge, the cleaned tiles leave
+for the downstream frame writer on four output lanes at the east edge, the
+previous cleaned frame is read over a 256-bit AXI4 read port at the north edge,
+and software reaches the registers over AXI4-Lite at the south edge. The block
+is one flat ASAP7 layout of 273.078 um by 196.29 um with ten SRAM macros, run at
+a 1.0 GHz core clock. Its function, ports and registers are specified in the
+block specification and the interface specification. This guide tells you
+what you need to place, clock, power and test it at the top.
+
+The block is not signed off yet. The figures below come from the runs they
+name and will be refreshed from the signed-off run.
+
+Views
+-----
+
+``make views`` writes every hand-off view from the routed database into
+``build/views`` and then reads each one back with the tool that consumes it.
+It never starts the layout flow. It takes the database that ``make final``
+leaves (``build/final/mctnr.odb`` where that exists) and the final GDS. Give it
+``VIEWS_RUN`` and ``VIEWS_COMMIT`` so that the generated files name their
+source, for example ``make views VIEWS_RUN=010 VIEWS_COMMIT=8b7153c``. The views
+are build outputs and are never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Read back by
+   * - ``mctnr.gds``
+     - the final GDS, with the SRAM cells filled from their LEF
+     - KLayout: one top cell, outline equal to the LEF's, no empty cell, a
+       label for every pin
+   * - ``mctnr.lef``
+     - abstract: outline, every pin on its layer at its edge, M1 to M8
+       blocked over the block, VDD and VSS on M9
+     - the layout tool, pin by pin against the database
+   * - ``mctnr_SS.lib``, ``mctnr_FF.lib``
+     - timing model of the functional mode, one corner each
+     - OpenSTA, linked as one cell under a top with the netlist's ports, with a
+       setup and a hold path at each lane, AXI4 and AXI4-Lite port
+   * - ``mctnr.v``
+     - netlist for simulation, without taps, fill and decaps
+     - OpenSTA, with each corner's constraints and parasitics
+   * - ``mctnr_lvs.v``
+     - netlist for LVS, every cell with its VDD and VSS pins
+     - the layout tool with the cells' abstracts, every supply pin on its net
+   * - ``mctnr_SS.spef``, ``mctnr_FF.spef``
+     - parasitics of the routed block
+     - OpenSTA, every driver with a load annotated
+   * - ``mctnr_func_SS.sdc``, ``mctnr_func_FF.sdc``,
+       ``mctnr_shift_SS.sdc``, ``mctnr_shift_FF.sdc``
+     - constraints of each mode that read alone, with the port budgets as
+       numbers for that corner
+     - OpenSTA, with the netlist and parasitics
+
+A read-back fails on any warning or error after its inputs are read, an
+object that is not found among them, so the views always match each other.
+``tests/views_fails.sh`` shows each read-back rejecting a bad view.
+
+Note the following about the views.
+
+- The kit ships no layout of the SRAM macros. The GDS therefore holds their
+  outline and their pin metal on M4 with labels, taken from their LEF, and
+  their obstructions are left out. Replace these cells with the memory
+  vendor's layout at the top.
+- The kit's extraction rules hold one process model, so the SS and FF SPEF
+  files are the same extraction. Sign-off extracts its own at each corner.
+- Each Liberty model is written in a session with its corner alone, because a
+  session with both corners gives the fast model the slow clock-to-output.
+  Its constraints leave out ``set_driving_cell``, which would add the driving
+  cell's delay to every arc.
+- The models carry no arc from core_clk to the forwarded clocks tx_clk_0 to
+  tx_clk_3. Time the output lanes with the clock figures and the lane table
+  below until they do.
+
+Pins
+----
+
+Each input lane is a group of twelve M4 pins on the west edge with its clock in
+the middle, and each output lane the same on the east edge, lane 0 nearest the
+SRAM band in the north. The AXI4 read port lies on the north edge over the
+reference fetcher, between the window banks and the line banks. The register
+port, clocks, resets and scan pins lie on the south edge, with core_clk at the
+middle. Positions are in um from the block's lower left corner, to the pin's
+centre.
+
+.. include:: pin_table.rst
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - What you provide
+   * - core_clk
+     - 1.0 ns
+     - the chip video clock, balanced at the top against the scaler and the
+       frame writer
+   * - cfg_clk
+     - 2.0 ns
+     - core_clk divided by two at its source, rising with every other rising
+       edge of core_clk at the block's pins
+   * - rx_clk_0 to rx_clk_3
+     - 2.5 ns
+     - the upstream reader's forwarded lane clocks, asynchronous to each
+       other and to core_clk
+   * - scan_clk
+     - 10 ns
+     - the tester's shift clock, used only while scan_mode is 1
+
+The block balances its own trees. core_clk reaches every flop and SRAM clock
+pin through one tree, and cfg_clk is balanced to the same insertion. When you
+balance core_clk against the scaler and the frame writer, count the block's
+insertion from the core_clk pin, as given in the clock figures. The Liberty
+models carry it as the clock tree path of the core_clk pin.
+
+cfg_clk and core_clk are timed as one synchronous pair, with cfg_clk declared
+on the source edges of core_clk (waveform 0 to 1.0 ns in a 2.0 ns period). You
+must deliver the two clocks to their pins in that phase. Their skew at the
+pins adds directly to the paths between the register file and the core, and
+the block's constraints assume none.
+
+Each rx_clk_N only has to keep its own lane's timing. The block crosses every
+lane into core_clk through its own FIFO, so no relation between the lane
+clocks and core_clk is needed.
+
+The forwarded clocks tx_clk_0 to tx_clk_3 are made on the block. A divider near
+the middle of the east edge divides core_clk by two into tx_clk. The output
+data is launched on the rising edge of tx_clk, and each tx_clk_N is tx_clk
+inverted, so its rising edge falls in the middle of the data eye. The
+functional constraints define them as follows, and your constraints for the
+downstream receiver should use the same definitions:
+
+.. code-block:: tcl
+
+   create_generated_clock -name tx_clk -source [get_ports core_clk] -divide_by 2 \
+     [get_pins u_tx_divider.u_gate/Y]
+   create_generated_clock -name tx_clk_0 -source [get_pins u_tx_divider.u_gate/Y] \
+     -master_clock tx_clk -divide_by 1 -invert [get_ports tx_clk_0]
+
+In shift mode every clock multiplexer selects scan_clk, the divider is
+bypassed, and each tx_clk_N forwards scan_clk inverted.
+
+Port budgets
+------------
+
+The budgets of the synchronous ports count from the mean arrival of their
+clock at the block's registers, not from the clock pin. The lane budgets count
+from the lane clock at the pins, because the lanes are source-synchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget at the pins
+     - Counted from
+   * - rx_data_N, rx_flag_N
+     - data changes only between 300 ps and 1,125 ps after each rising edge
+     - rx_clk_N at its pin
+   * - tx_data_N, tx_flag_N
+     - every bit valid from 800 ps before to 800 ps after each rising edge
+     - tx_clk_N at its pin
+   * - AXI4 read inputs
+     - 450 ps input delay, 0 ps hold
+     - mean core_clk arrival at the registers
+   * - AXI4 read outputs
+     - 400 ps output delay, 0 ps hold
+     - mean core_clk arrival at the registers
+   * - AXI4-Lite inputs
+     - 1,000 ps input delay, 0 ps hold
+     - mean cfg_clk arrival at the registers
+   * - AXI4-Lite outputs and cfg_irq
+     - 900 ps output delay, 0 ps hold
+     - mean cfg_clk arrival at the registers
+   * - scan_in, scan_en, scan_out (shift mode)
+     - 4.0 ns input and output delay
+     - mean scan_clk arrival at the registers
+
+The committed constraints find the mean arrival in the timing session itself,
+which needs the sign-off tool's helper. The standalone constraints among the
+views write it as a number for one corner instead. Each input delay there is
+the budget plus the mean arrival, and each output delay the budget less it, so
+the SS file reads ``set_input_delay -clock core_clk -max 715.4`` for the AXI4
+read inputs. Use the SS file with the SS model and parasitics, and the FF file
+with the FF ones. The arrivals behind them are in the clock figures.
+
+The asynchronous resets have no budget. Each is bounded to one period of its
+own domain from the pin to its synchronizers and to the valid and ready gates
+of its port.
+
+Resets
+------
+
+core_rst_n and cfg_rst_n are active low and independent. Each is asserted
+asynchronously at its pin and released through a two-stage synchronizer in
+each domain that it resets.
+
+- core_rst_n resets the core, the tx domain and all four rx lanes. It is also
+  ARESETn of the AXI4 read port, so you must reset the interconnect with it,
+  because beats of bursts that were outstanding at the reset cannot be told
+  from new ones. Wait for STATUS fetch idle before you assert it, to avoid
+  losing bursts.
+- cfg_rst_n resets the register file alone. The core keeps its copy of the
+  parameters until the next frame boundary.
+
+As soon as a reset is asserted its port stops handshaking, and the output
+lanes hold their last word with the forwarded clocks high. Hold each reset low
+for at least three cycles of each clock of its domains with those clocks
+running, so that the synchronizers pass the assertion to every flop. The lane
+FIFOs' write sides reset without rx_clk, so the upstream reader may stop its
+lane clocks during reset.
+
+Bring-up
+--------
+
+Bring the block up in this order:
+
+1. Run core_clk and cfg_clk, and hold scan_mode and scan_en at 0.
+2. Assert core_rst_n and cfg_rst_n together, and reset the AXI interconnect
+   with core_rst_n.
+3. Release cfg_rst_n. The register port accepts a transfer by the third rising
+   edge of cfg_clk after the release.
+4. Write the frame parameters: FRAME_ROWS (540 block rows for 8K, the reset
+   value), REF_BASE and VEC_BASE (the previous frame's buffer), PENALTY, BLEND,
+   CONF_TABLE_LOW and CONF_TABLE_HIGH, DEBLOCK and IRQ_ENABLE. REF_BASE and
+   VEC_BASE reset to 0, and the others to the values of the register map in the
+   interface specification.
+5. Release core_rst_n.
+6. Set CTRL bit 0 (enable). The core takes its copy of the parameters, waits
+   for a frame start tile, and every receiver locks on at the next gap of 32
+   idle words.
+
+The upstream reader must send idle words for at least 1,024 core_clk cycles
+before every block row, the first of a frame included. The first frame after
+the enable is cleaned without history, because the history-valid bit is set
+only once a whole frame has been emitted. Before each frame boundary, point
+REF_BASE and VEC_BASE at the buffer that the frame writer has just filled. To
+stop, clear CTRL enable and wait for STATUS running to clear before you enable
+the block again.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, with its pins on M9. The grid has M1
+rails and M2 followpins over the rows, M5 and M6 straps at a 5.4 um pitch (M5
+over the SRAMs, whose own pins end at M4), M7 straps at 10.8 um joining M6 to
+M8, and an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch.
+
+Your grid meets the block at its M9 straps, thirteen for VDD and thirteen for
+VSS, listed in the pin table. M9 is the top metal of the kit, so your own M9
+straps over the block must lie exactly on the block's, or your supply must
+reach them through bumps or pads above M9. Leave no other shape on M9 over the
+block.
+
+The static IR drop limit of 2.5% a rail is shared out between the levels, and
+the block's drop adds to the top's. The block's own drop is given in the power
+figures against its share. The power on the workload and the drop rest on the
+SRAMs' typical-only views, so both are estimates.
+
+Routing layers and keep-outs
+----------------------------
+
+Signals route on M2 to M7 inside the block, with M1 for pin access and clocks
+on M4 to M7. M8 and M9 carry power only. The abstract blocks M1 to M8 over the
+whole block, so your router can cross it only on M9, where you should route
+nothing but the supply. The abstract gives no halo. The lane pins sit at the
+west and east edges on M4 at a 0.192 um step, and the north and south pins on
+M5 and M7, so leave your routing room to reach them on those layers.
+
+Scan
+----
+
+The block has 16 scan chains that shift at 100 MHz. Put scan_mode at 1 and
+scan_en at 1 to shift, and apply scan_in[15:0] and read scan_out[15:0] against
+scan_clk with 4.0 ns input and output delay. In functional operation both
+must be 0. In shift mode scan_mode also holds the resets inactive and
+bypasses the divider.
+
+Scan flops replace the plain flops after the floorplan, and the chains are
+stitched by location after the first global placement. A chain stays within
+one clock tree where it can, and the rx lanes have chains of their own. Where a
+chain passes from one clock tree to another it goes through a lockup latch.
+No chain ends on the first stage of a synchronizer, and the synchronizers and
+the lane FIFOs' asynchronously reset flops are left off the chains. Within its
+tree each chain runs in a serpentine over 10 um bands of the core, and the
+chains are paired with the scan ports from west to east. The exact order of
+a layout is traced from its netlist by ``scripts/scan_chains.py``, which
+``make -f tools/scan.mk scan-shift`` runs before the shift simulation.
+
+Figures
+-------
+
+.. list-table:: Clock figures, ps
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Source
+   * - core_clk mean arrival at its registers
+     - 265.4
+     - 170.3
+     - run 010 database, commit 8b7153c, views
+   * - cfg_clk mean arrival at its registers
+     - 280.8
+     - 163.2
+     - run 010 database, commit 8b7153c, views
+   * - scan_clk mean arrival at its registers, shift mode
+     - 296.8
+     - 185.4
+     - run 010 database, commit 8b7153c, views
+   * - core_clk insertion to flops and SRAMs, earliest to latest
+     - 263.4 to 295.0
+     - 172.7 to 190.9
+     - run 008
+   * - tx_clk insertion through the divider, earliest to latest
+     - 287.1 to 298.6
+     - 177.4 to 185.4
+     - run 008
+   * - cfg_clk insertion, earliest to latest
+     - 290.2 to 293.2
+     - 164.5 to 169.1
+     - run 008
+   * - rx_clk_N insertion, mean of each lane
+     - 99.5 to 106.8
+     - 59.0 to 63.7
+     - run 008
+
+.. list-table:: Lane figures, ps
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+     - Source
+   * - clock spread at a lane's registers
+     - 1.0 at most
+     - 1.1 at most
+     - 15
+     - run 008
+   * - bit spread at the pins
+     - 3.0 at most
+     - 1.6 at most
+     - 40
+     - run 008
+   * - output clock to data
+     - +43.0 to +51.8
+     - +24.6 to +29.8
+     - +-200
+     - run 008
+
+.. list-table:: Timing and power figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - worst setup slack, func, SS / FF
+     - +80.8 / +105.5 ps
+     - run 010 database, commit 8b7153c, views read back
+   * - worst hold slack, func, SS / FF
+     - +20.6 / +7.2 ps
+     - run 010 database, commit 8b7153c, views read back
+   * - worst hold slack, shift, SS / FF
+     - +27.6 / +7.2 ps
+     - run 010 database, commit 8b7153c, views read back
+   * - sign-off setup and hold slack, every mode and corner
+     - +81.4 ps, +2.3 ps
+     - run 006
+   * - power on the workload, of it SRAMs (estimate)
+     - 96.7 mW, 56.2 mW
+     - run 006
+   * - static IR drop, against the block's share of 2.5%
+     - 0.97% (6.8 mV, estimate)
+     - run 006
+   * - cells in the simulation netlist, with taps and fill
+     - 96,495, 243,193
+     - run 010 database, commit 8b7153c, views
+   * - scan chains, lengths, scan flops
+     - 16, 107 to 1,977 flops, 21,856
+     - run 009
+
+What is open
+------------
+
+- The block is not signed off. Run 006 was the last whole sign-off, on the
+  layout of run 005. Every figure above will be refreshed from the signed-off
+  run.
+- The clock and lane figures of the run 010 database on sign-off's
+  parasitics are not yet measured. ``make doc-tables`` writes them as
+  ``doc/clock_report.rst`` and ``doc/lane_table.rst`` once sign-off has run.
+- The timing models have no arc to the forwarded clocks tx_clk_0 to tx_clk_3.
+- The SRAM cells of the GDS are their LEF abstracts, and their timing and
+  power rest on typical-only views, derated by 10% in the constraints.
+- The skew that the block tolerates between core_clk and cfg_clk at its pins
+  is not yet measured.
