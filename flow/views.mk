@@ -127,3 +127,18 @@ $(VIEWS_WORK)/lvs_netlist.pass: $(VIEWS_DIR)/mctnr_lvs.v scripts/views/check_lvs
 	  $(VIEWS_SESSION) check_lvs_netlist $(VIEWS_WORK)/lvs_netlist.log --check "check_lvs_netlist: abstracts read" \
 	  "ORD-2011" -- $(LAYOUT) -threads 1 -exit scripts/views/check_lvs_netlist.tcl
 	touch $@
+
+# Tables of the documents
+# The pin table comes from the abstract, and the clock and lane tables from sign-off's parasitics, so run
+# this after make views and the sign-off of the same database.
+DOC_TABLES_PARASITICS ?= $(SIGNOFF_SPEF)
+
+.PHONY: doc-tables
+doc-tables:
+	@test -n "$(VIEWS_RUN)" || { echo "doc-tables: name the run, as VIEWS_RUN=NNN"; exit 1; }
+	$(PYTHON) scripts/views/pin_table.py --lef $(VIEWS_DIR)/mctnr.lef --run $(VIEWS_RUN) --commit $(VIEWS_COMMIT) \
+	  --out doc/pin_table.rst
+	$(PYTHON) scripts/clock_report.py --layout $(FINAL_DEF) --parasitics $(DOC_TABLES_PARASITICS) \
+	  --out $(BUILD)/clock_report --rst doc/clock_report.rst --run $(VIEWS_RUN) --commit $(VIEWS_COMMIT)
+	$(PYTHON) scripts/lane_table.py --layout $(FINAL_DEF) --parasitics $(DOC_TABLES_PARASITICS) \
+	  --out $(BUILD)/lane_table --rst doc/lane_table.rst --run $(VIEWS_RUN) --commit $(VIEWS_COMMIT)

@@ -6,7 +6,8 @@ import csv
 import pathlib
 import sys
 
-from timing_runs import CORNERS, CheckError, add_arguments, fields, number, read_result, rst_table, run_session
+from timing_runs import (CORNERS, CheckError, add_arguments, check_document_arguments, fields, number,
+                         read_result, rst_table, run_session, write_document)
 
 TAG = "clock_report"
 SCRIPT = pathlib.Path(__file__).with_name("clock_report.tcl")
@@ -75,6 +76,7 @@ def main():
     parser = argparse.ArgumentParser(description="Clock insertion delay and skew of every domain at SS and FF.")
     add_arguments(parser, TAG)
     args = parser.parse_args()
+    check_document_arguments(parser, args)
     header = ["Domain", "Corner", "Sinks", "Macros", "Earliest (ps)", "Mean (ps)", "Latest (ps)",
               "Insertion limit (ps)", "Skew (ps)", "Skew limit (ps)", "Result"]
     rows = []
@@ -94,14 +96,16 @@ def main():
     out = pathlib.Path(args.out)
     parasitics = "estimated from the placement" if args.estimate else f"from {args.parasitics}"
     table = rst_table("Clock insertion and skew", header, rows)
-    table += (f"\nLate arrivals at the registers' and macros' clock pins after the rising edge at the clock's source, "
-              f"func constraints, parasitics {parasitics}. core_clk counts the sinks behind the core clock mux, "
-              f"core_clk_early the divider's branch ahead of it, and tx_clk counts from the core_clk pin through "
-              f"the divider.\n")
-    (out / "clock_report.rst").write_text(table)
+    note = (f"Late arrivals at the registers' and macros' clock pins after the rising edge at the clock's source, "
+            f"func constraints, parasitics {parasitics}. core_clk counts the sinks behind the core clock mux, "
+            f"core_clk_early the divider's branch ahead of it, and tx_clk counts from the core_clk pin through "
+            f"the divider.")
+    (out / "clock_report.rst").write_text(f"{table}\n{note}\n")
     with open(out / "clock_report.csv", "w", newline="") as handle:
         csv.writer(handle).writerows([header] + rows)
-    print(table)
+    print(f"{table}\n{note}")
+    if args.rst:
+        write_document(args, "clock_report.py", table, note)
     for fault in faults:
         print(f"{TAG}: {fault}")
     if faults:

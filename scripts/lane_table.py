@@ -6,7 +6,8 @@ import csv
 import pathlib
 import sys
 
-from timing_runs import CORNERS, CheckError, add_arguments, fields, number, read_result, rst_table, run_session
+from timing_runs import (CORNERS, CheckError, add_arguments, check_document_arguments, fields, number,
+                         read_result, rst_table, run_session, write_document)
 
 TAG = "lane_table"
 SCRIPT = pathlib.Path(__file__).with_name("lane_table.tcl")
@@ -66,6 +67,7 @@ def main():
     parser = argparse.ArgumentParser(description="Per-lane clock spread, bit spread and output clock-to-data skew.")
     add_arguments(parser, TAG)
     args = parser.parse_args()
+    check_document_arguments(parser, args)
     header = ["Lane", "Corner", f"Clock spread (ps, <= {CLOCK_SPREAD})", f"Bit spread (ps, <= {BIT_SPREAD})",
               f"Clock to data (ps, +-{CLOCK_TO_DATA})", "Result"]
     rows = []
@@ -84,14 +86,16 @@ def main():
     out = pathlib.Path(args.out)
     parasitics = "estimated from the placement" if args.estimate else f"from {args.parasitics}"
     table = rst_table("Lane balance", header, rows)
-    table += (f"\nClock spread is taken at each lane's capture (rx) or launch (tx) registers, bit spread over the "
-              f"data paths from the pins (rx) or the data arrivals at the pins (tx), and clock to data from each "
-              f"output bit to the forwarded clock's rising edge, 1 ns after the launch edge, early against early "
-              f"and late against late arrivals. Func constraints, parasitics {parasitics}.\n")
-    (out / "lane_table.rst").write_text(table)
+    note = (f"Clock spread is taken at each lane's capture (rx) or launch (tx) registers, bit spread over the "
+            f"data paths from the pins (rx) or the data arrivals at the pins (tx), and clock to data from each "
+            f"output bit to the forwarded clock's rising edge, 1 ns after the launch edge, early against early "
+            f"and late against late arrivals. Func constraints, parasitics {parasitics}.")
+    (out / "lane_table.rst").write_text(f"{table}\n{note}\n")
     with open(out / "lane_table.csv", "w", newline="") as handle:
         csv.writer(handle).writerows([header] + rows)
-    print(table)
+    print(f"{table}\n{note}")
+    if args.rst:
+        write_document(args, "lane_table.py", table, note)
     for fault in faults:
         print(f"{TAG}: {fault}")
     if faults:

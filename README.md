@@ -84,6 +84,8 @@ command, configured in `signoff/mctnr.toml` with the locked limits in
 | `make ci` | the test command: model self-checks, case reproduction, the bench, coverage and mutants through sign-off, the flow through placement with its checks, equivalence and the early sign-off |
 | `make synth floorplan place cts route final` | the flow, stage by stage, each saved under `build/` and redone when its inputs' content changes |
 | `make eco` | the ECO stage on the routed database |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) from the routed database into `build/views`, each read back by the tool that consumes it |
+| `make doc-tables` | the pin, clock and lane tables in `doc/` from the views and sign-off's parasitics |
 | `signoff run signoff/mctnr.toml` | the whole sign-off of `build/final` |
 | `make -f tools/bench.mk bench` | every bench test in Verilator (`poppy` for the four-state simulator) |
 
@@ -97,6 +99,10 @@ a fresh clone of commit 470bc83, the mutants being the longest step.
 - `doc/interface.rst`: ports, lanes, registers, memory format, resets and
   the outcome wherever requests meet.
 - `doc/design_review.rst`: the review findings and what covers each.
+- `doc/integration.rst`: the integration guide, with the views, pins, clocks,
+  budgets, resets, bring-up, power and scan. Its pin table is
+  `doc/pin_table.rst`, and `make doc-tables` adds the clock and lane tables
+  of the signed-off run as `doc/clock_report.rst` and `doc/lane_table.rst`.
 - `tb/README.rst`: the bench tests.
 - `runs/`: the run table (`runs.csv`) and a record of each run that decided
   something.
