@@ -77,9 +77,13 @@ expect "LVS netlist with one ground pin open" "$work/lvs_netlist.log" "supply pi
   "$layout_tool" -threads 1 -exit scripts/views/check_lvs_netlist.tcl
 
 # Misspell one port in the standalone constraints
-printf 'core_clk 250.0\ncfg_clk 250.0\n' > "$work/arrivals.txt"
-$python scripts/views/standalone_sdc.py --sdc constraints/func.sdc --mode func --corner SS \
-  --arrivals "$work/arrivals.txt" --commit test --out "$work/func.sdc" > /dev/null
+printf 'core_clk 250.0 230.0 270.0 core/CLK\ncfg_clk 250.0 230.0 270.0 register/CLK\n' > "$work/arrivals.txt"
+if ! $python scripts/views/standalone_sdc.py --sdc constraints/func.sdc --mode func --corner SS \
+    --arrivals "$work/arrivals.txt" --commit test --out "$work/func.sdc" > "$work/standalone_sdc.log"; then
+  cat "$work/standalone_sdc.log"
+  echo "views_fails: FAIL, the standalone constraints could not be written"
+  exit 1
+fi
 sed 's/\[get_ports core_rst_n\]$/[get_ports core_reset_n]/' "$work/func.sdc" > "$work/misspelt.sdc"
 expect "constraints that name a port core_reset_n" "$work/netlist.log" "core_reset_n" \
   env TIMING_CORNER=SS NETLIST="$work/good/mctnr.v" SDC_FILE="$work/misspelt.sdc" \

@@ -30,14 +30,26 @@ close $handle
 if {![llength $clocks]} {
   error "$sdc_file counts no port budget from a clock of this mode"
 }
+# Take the register nearest the mean, which the budgets count from, with its early and late arrival
+# The timer counts a budget from that register's late arrival on a setup check and its early arrival on a
+# hold check, so the constraints need both to time as sign-off does.
 set lines {}
 foreach clock $clocks {
   set mean [mean_clock_arrival $clock]
   if {$mean == 0.0} {
     error "$clock has no propagated arrival at any register"
   }
-  lappend lines [format "%s %.1f" $clock $mean]
-  puts [format "arrivals: %s %s mean arrival %.1f ps" $corner $clock $mean]
+  set reference [lindex [at_mean_arrival $clock] end]
+  set name [get_full_name $reference]
+  with_output_to_variable text [list report_arrival -digits 3 $reference]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no rising arrival of $clock at $name in:\n$text"
+  }
+  lappend lines [format "%s %.1f %.1f %.1f %s" $clock $mean $early $late $name]
+  puts [format "arrivals: %s %s mean arrival %.1f ps, at %s %.1f ps early and %.1f ps late" $corner $clock \
+    $mean $name $early $late]
 }
 set handle [open $arrivals_file w]
 puts $handle [join $lines "\n"]

@@ -30,6 +30,8 @@ set_input_delay 0 -clock cfg_clk [get_ports {s_axil_awaddr* s_axil_awvalid s_axi
   s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
 set_output_delay 0 -clock cfg_clk [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid
   s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid cfg_irq}]
+# Propagate the clocks, because the model's arcs count from the end of its own clock tree paths
+set_propagated_clock [all_clocks]
 
 # Find a setup and a hold path at one bit of every interface
 set interfaces {
@@ -54,14 +56,19 @@ foreach {interface port side} $interfaces {
   }
   puts "check_model: $interface at $port: slack [join $slacks {, }] ps"
 }
+
+# Find the forwarded clocks' arcs from core_clk
+foreach lane {0 1 2 3} {
+  set paths [find_timing_paths -to [get_ports tx_clk_$lane] -unconstrained -path_delay max]
+  if {![llength $paths]} {
+    puts "check_model: forwarded clock $lane: no arc from core_clk to tx_clk_$lane"
+    incr missing
+    continue
+  }
+  puts [format "check_model: forwarded clock %d: tx_clk_%d at %.1f ps after core_clk" $lane $lane \
+    [sta::time_sta_ui [[lindex $paths 0] data_arrival_time]]]
+}
 if {$missing} {
   error "$missing interface paths are missing from the model"
-}
-
-# Note the forwarded clocks, which are outputs without an arc in this model
-foreach lane {0 1 2 3} {
-  if {![llength [find_timing_paths -to [get_ports tx_clk_$lane] -unconstrained]]} {
-    puts "check_model: note: tx_clk_$lane has no arc from core_clk"
-  }
 }
 puts "check_model: PASS"

@@ -16,12 +16,14 @@ class SdcError(Exception):
 
 
 def read_arrivals(path):
+    """Each clock's mean arrival and the early and late arrival of the register nearest it, in ps."""
     arrivals = {}
     for line in pathlib.Path(path).read_text().splitlines():
         words = line.split()
-        if len(words) != 2:
+        if len(words) != 5:
             raise SdcError(f"unparsed line in {path}: {line}")
-        arrivals[words[0]] = float(words[1])
+        clock, mean, early, late, register = words
+        arrivals[clock] = {"mean": float(mean), "early": float(early), "late": float(late), "register": register}
     if not arrivals:
         raise SdcError(f"{path} holds no arrival")
     return arrivals
@@ -94,9 +96,12 @@ def write_budgets(lines, arrivals, corner):
             if clock not in arrivals:
                 raise SdcError(f"no {corner} arrival of {clock}")
             references[name] = clock
-            note = (f"Count these budgets from the mean arrival of {clock} at its registers, "
-                    f"{arrivals[clock]:.1f} ps at {corner}. Each input delay is the budget plus that arrival, "
-                    f"and each output delay the budget less it.")
+            arrival = arrivals[clock]
+            note = (f"Count these budgets from the mean arrival of {clock} at its registers, {arrival['mean']:.1f} ps "
+                    f"at {corner}, as sign-off does: from the register nearest that mean, {arrival['register']}, "
+                    f"reached {arrival['early']:.1f} ps early and {arrival['late']:.1f} ps late. Each -max delay adds "
+                    f"the late arrival to an input budget or takes it from an output budget, and each -min delay "
+                    f"does the same with the early arrival.")
             out += ["# " + text for text in textwrap.wrap(note, 108)]
             continue
         match = re.match(r"^(set_(input|output)_delay) \{\*\}\$(\w+) (-max|-min) ([-0-9.]+) (.*)$", line)
@@ -106,7 +111,8 @@ def write_budgets(lines, arrivals, corner):
                 raise SdcError(f"{name} is used before its clock is named: {line}")
             clock = references[name]
             used.add(clock)
-            shift = arrivals[clock] if direction == "input" else -arrivals[clock]
+            arrival = arrivals[clock]["late" if side == "-max" else "early"]
+            shift = arrival if direction == "input" else -arrival
             out.append(f"{command} -clock {clock} {side} {float(budget) + shift:.1f} {rest}")
             continue
         out.append(line)
@@ -132,8 +138,8 @@ def main():
     try:
         lines = pathlib.Path(args.sdc).read_text().splitlines()
         arrivals = read_arrivals(args.arrivals)
-        print(f"standalone_sdc: {args.mode} {args.corner}: arrivals "
-              + ", ".join(f"{clock} {value:.1f} ps" for clock, value in arrivals.items()))
+        print(f"standalone_sdc: {args.mode} {args.corner}: mean arrivals "
+              + ", ".join(f"{clock} {value['mean']:.1f} ps" for clock, value in arrivals.items()))
 
         # Drop the title and the helper
         body = [line for line in lines[1:] if not line.startswith("source /opt/signoff/")]
