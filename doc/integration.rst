@@ -21,7 +21,8 @@ Views
 
 ``make views`` writes every hand-off view from the routed database into
 ``build/views`` and then reads each one back with the tool that consumes it.
-It never starts the layout flow. It takes the database that ``make final``
+It never starts the layout flow, and it took under three minutes with four
+sessions at a time (``VIEWS_JOBS``) on the run 010 database. It takes the database that ``make final``
 leaves (``build/final/mctnr.odb`` where that exists) and the final GDS. Give it
 ``VIEWS_RUN`` and ``VIEWS_COMMIT`` so that the generated files name their
 source, for example ``make views VIEWS_RUN=010 VIEWS_COMMIT=8b7153c``. The views
@@ -44,7 +45,8 @@ are build outputs and are never committed.
    * - ``mctnr_SS.lib``, ``mctnr_FF.lib``
      - timing model of the functional mode, one corner each
      - OpenSTA, linked as one cell under a top with the netlist's ports, with a
-       setup and a hold path at each lane, AXI4 and AXI4-Lite port
+       setup and a hold path at each lane, AXI4 and AXI4-Lite port and an arc
+       to each forwarded clock
    * - ``mctnr.v``
      - netlist for simulation, without taps, fill and decaps
      - OpenSTA, with each corner's constraints and parasitics
@@ -60,9 +62,10 @@ are build outputs and are never committed.
        numbers for that corner
      - OpenSTA, with the netlist and parasitics
 
-A read-back fails on any warning or error after its inputs are read, an
-object that is not found among them, so the views always match each other.
-``tests/views_fails.sh`` shows each read-back rejecting a bad view.
+A read-back fails when its tool cannot read the view, and on any warning or
+error once the inputs are read, such as an object that is not found. The
+views therefore match each other name for name. ``tests/views_fails.sh``
+shows each read-back rejecting a bad view.
 
 Note the following about the views.
 
@@ -71,14 +74,21 @@ Note the following about the views.
   their obstructions are left out. Replace these cells with the memory
   vendor's layout at the top.
 - The kit's extraction rules hold one process model, so the SS and FF SPEF
-  files are the same extraction. Sign-off extracts its own at each corner.
+  files are the same extraction. Sign-off extracts its own parasitics.
 - Each Liberty model is written in a session with its corner alone, because a
   session with both corners gives the fast model the slow clock-to-output.
   Its constraints leave out ``set_driving_cell``, which would add the driving
   cell's delay to every arc.
-- The models carry no arc from core_clk to the forwarded clocks tx_clk_0 to
-  tx_clk_3. Time the output lanes with the clock figures and the lane table
-  below until they do.
+- The model writer gives the forwarded clocks tx_clk_0 to tx_clk_3 no arc.
+  The same session measures each one's early and late delay from core_clk at
+  its pin and adds them as edge arcs, so the models carry them.
+- The arcs of the models count from the end of their own clock tree paths, so
+  time them with propagated clocks. The output lane data and the forwarded
+  clocks are both related to core_clk in the models, while the block launches
+  the data on every other rising edge of core_clk through the divider. A hold
+  check at the top between the two therefore needs the lane's generated
+  clocks and exceptions of your own, and the lane table below gives the
+  block's own measure of the lane budgets.
 
 Pins
 ----
@@ -188,11 +198,21 @@ from the lane clock at the pins, because the lanes are source-synchronous.
 
 The committed constraints find the mean arrival in the timing session itself,
 which needs the sign-off tool's helper. The standalone constraints among the
-views write it as a number for one corner instead. Each input delay there is
-the budget plus the mean arrival, and each output delay the budget less it, so
-the SS file reads ``set_input_delay -clock core_clk -max 715.4`` for the AXI4
-read inputs. Use the SS file with the SS model and parasitics, and the FF file
-with the FF ones. The arrivals behind them are in the clock figures.
+views write it as numbers for one corner instead. The timer counts a budget
+from the register nearest the mean, at its late arrival on a setup check and
+its early arrival on a hold check. Each ``-max`` input delay there is
+therefore the budget plus the late arrival, each ``-min`` input delay the
+budget plus the early arrival, and output delays take the same arrivals off
+their budgets. The SS file reads ``set_input_delay -clock core_clk -max 736.8``
+for the AXI4 read inputs, 450 ps after a late arrival of 286.8 ps. Use the SS
+file with the SS model and parasitics, and the FF file with the FF ones. The
+arrivals behind them are in the clock figures. In OpenSTA the standalone files
+time the paths between the ports and the registers within 5 ps of the
+committed constraints. The reset paths to the AXI4 outputs differ, because
+their ``set_max_delay -ignore_clock_latency`` bound leaves out the reference
+register's arrival that the committed constraints add, while the standalone
+numbers already hold it. The standalone files therefore give those paths up
+to the late arrival (286.8 ps at SS) more slack.
 
 The asynchronous resets have no budget. Each is bounded to one period of its
 own domain from the pin to its synchronizers and to the valid and ready gates
@@ -225,7 +245,7 @@ Bring-up
 
 Bring the block up in this order:
 
-1. Run core_clk and cfg_clk, and hold scan_mode and scan_en at 0.
+1. Run core_clk and cfg_clk, and hold scan_mode, scan_en and scan_clk at 0.
 2. Assert core_rst_n and cfg_rst_n together, and reset the AXI interconnect
    with core_rst_n.
 3. Release cfg_rst_n. The register port accepts a transfer by the third rising
@@ -307,17 +327,25 @@ Figures
      - SS
      - FF
      - Source
-   * - core_clk mean arrival at its registers
-     - 265.4
-     - 170.3
+   * - core_clk mean arrival at its registers (early and late arrival of the
+       register nearest it)
+     - 265.4 (244.1, 286.8)
+     - 170.3 (157.4, 183.1)
      - run 010 database, commit 8b7153c, views
-   * - cfg_clk mean arrival at its registers
-     - 280.8
-     - 163.2
+   * - cfg_clk mean arrival at its registers (early and late arrival of the
+       register nearest it)
+     - 280.8 (261.0, 300.6)
+     - 163.2 (152.4, 174.0)
      - run 010 database, commit 8b7153c, views
-   * - scan_clk mean arrival at its registers, shift mode
-     - 296.8
-     - 185.4
+   * - scan_clk mean arrival at its registers, shift mode (early and late
+       arrival of the register nearest it)
+     - 296.8 (274.3, 319.4)
+     - 185.4 (171.9, 198.9)
+     - run 010 database, commit 8b7153c, views
+   * - forwarded clocks tx_clk_0 to tx_clk_3 at their pins after core_clk,
+       rising edge, earliest to latest
+     - 255.5 to 297.0
+     - 159.3 to 185.1
      - run 010 database, commit 8b7153c, views
    * - core_clk insertion to flops and SRAMs, earliest to latest
      - 263.4 to 295.0
@@ -400,7 +428,8 @@ What is open
 - The clock and lane figures of the run 010 database on sign-off's
   parasitics are not yet measured. ``make doc-tables`` writes them as
   ``doc/clock_report.rst`` and ``doc/lane_table.rst`` once sign-off has run.
-- The timing models have no arc to the forwarded clocks tx_clk_0 to tx_clk_3.
+- The output lanes have not yet been timed at a top from the models, with
+  the forwarded clocks as generated clocks on their pins.
 - The SRAM cells of the GDS are their LEF abstracts, and their timing and
   power rest on typical-only views, derated by 10% in the constraints.
 - The skew that the block tolerates between core_clk and cfg_clk at its pins
