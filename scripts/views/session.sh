@@ -1,9 +1,6 @@
 #!/usr/bin/env bash
 # One tool session of the views, with its log
 
-# Usage: session.sh NAME LOG [--check MARK ALLOWED] -- COMMAND...
-# With --check, the session must print "NAME: PASS", and no line after the one that holds MARK may be a
-# warning or an error, or name an object that was not found, unless it matches the regular expression ALLOWED.
 set -u
 name=$1
 log=$2
@@ -39,6 +36,8 @@ if [ -z "$mark" ]; then
 fi
 
 # Hold the log to the check
+# The session must print "NAME: PASS", and no line after the one that holds MARK may be a warning or an error,
+# or name an object that was not found, unless it matches the regular expression ALLOWED.
 if ! grep -q -- "$mark" "$log"; then
   echo "$name: FAIL, the log never reaches '$mark'"
   exit 1
