@@ -68,6 +68,25 @@ proc centroid {iterms} {
   return [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]]
 }
 
+# Split a list of {x y item} by the longer side until every part holds at most size items
+proc split_points {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_points [lrange $sorted 0 $half-1] $size] [split_points [lrange $sorted $half end] $size]]
+}
+
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+}
+
 # Detach the SRAM clock pins
 # The tree builder would give the macros a tree of their own, clocked well apart from the registers. They
 # get a branch of the core_clk tree once it is built.
@@ -86,7 +105,8 @@ puts "Clock tree: [llength $::clock_macro_pins] SRAM clock pins detached"
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {(^|\.)u_(core|cfg|rx|tx)_clock_mux(_\d)?\.u_cell$|^u_tx_divider\.u_(toggle|gate)$} $name]} continue
+  set clock_gate [string match ICG* [[$inst getMaster] getName]]
+  if {!$clock_gate && ![regexp {(^|\.)u_(core|cfg|rx|tx)_clock_mux(_\d)?\.u_cell$|^u_tx_divider\.u_(toggle|gate)$} $name]} continue
   set master_name [regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] _ASAP7_75t_SL]
   set master [$db findMaster $master_name]
   set kept [$inst isDoNotTouch]
@@ -97,7 +117,55 @@ foreach inst [$block getInsts] {
   $inst setDoNotTouch $kept
   incr swapped
 }
-puts "Clock tree: $swapped clock-path kit cells taken to SLVT"
+puts "Clock tree: $swapped clock-path kit cells and clock gates taken to SLVT"
+
+# Copy each clock gate for every cluster of its registers
+# The gates take the place of the tree's leaf buffers: each copy drives one cluster of nearby registers
+# and hangs on the tap's tree beside the plain clusters, so that gated and plain registers are clocked
+# alike. One gate in front of a whole group would add a tree of 60 to 110 ps behind it, which the tree
+# builder does not balance against the plain registers. The copies share the gate's inputs.
+set gate_master [$db findMaster ICGx3_ASAP7_75t_SL]
+set gates 0
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  if {$gated_net ne "NULL"} {
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend sinks [pin_point $iterm]
+      }
+    }
+  }
+  if {![llength $sinks]} {
+    error "clock tree: clock gate [$inst getName] drives no register"
+  }
+  $inst setDoNotTouch 0
+  $inst swapMaster $gate_master
+  set clusters [split_points $sinks $::env(CTS_CLUSTER_SIZE)]
+  move_to $inst {*}[centroid [lmap point [lindex $clusters 0] { lindex $point 2 }]]
+  set index 0
+  foreach cluster [lrange $clusters 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block $gate_master "[$inst getName]_copy_$index"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated_net getName]_copy_$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set iterms [lmap point $cluster { lindex $point 2 }]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    move_to $copy {*}[centroid $iterms]
+    incr copies
+  }
+  incr gates
+}
+puts "Clock tree: $gates clock gates with $copies copies, one for each cluster of at most $::env(CTS_CLUSTER_SIZE) registers"
 
 # Put the clock multiplexers at their ports
 set core_left [microns [$core xMin]]
@@ -185,6 +253,7 @@ foreach driver [list $trunk $branch_port] {
 set ::clock_core_tap [get_full_name $tap]
 set ::clock_tx_branch [get_full_name $branch]
 set tap_net [output_net [find_inst $::clock_core_tap]]
+
 puts [format "Clock tree: core_clk tap at (%.1f, %.1f) drives %d pins" $center_x $center_y [llength [$tap_net getITerms]]]
 
 # Put each synchronizer's second stage beside its first
@@ -209,9 +278,11 @@ detailed_placement
 # Hand the tree builder its root nets
 # Every other clock net above these roots is the plan's own and stays as it is.
 set roots [list [$tap_net getName] [[output_net [find_inst u_cfg_clock_mux.u_cell]] getName] [$tx_net getName]]
+
 foreach lane {0 1 2 3} {
   lappend roots [[output_net [find_inst u_rx_clock_mux_$lane.u_cell]] getName]
 }
+
 set ::env(CTS_ARGS) [list -clk_nets $roots \
   -buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
@@ -219,4 +290,4 @@ set ::env(CTS_ARGS) [list -clk_nets $roots \
 if {[info exists ::env(CTS_TOOL_ARGS)]} {
   lappend ::env(CTS_ARGS) {*}$::env(CTS_TOOL_ARGS)
 }
-puts "Clock tree: roots $roots"
+puts "Clock tree: [llength $roots] root nets: $roots"

@@ -49,25 +49,6 @@ set removed [llength $cells]
 set pins [lmap iterm [$root getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
 puts "Scan enable tree: $removed placement buffers and inverters removed, [llength $pins] pins"
 
-# Split a list of {x y item} by the longer side until every part holds at most size items
-proc split_points {points size} {
-  if {[llength $points] <= $size} {
-    return [list $points]
-  }
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_points [lrange $sorted 0 $half-1] $size] [split_points [lrange $sorted $half end] $size]]
-}
-
-proc pin_point {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-}
-
 # Build the tree from the pins up
 # Each level groups the inputs below it by place and puts one buffer at each group's centre.
 set levels {{24 BUFx4f_ASAP7_75t_L} {12 BUFx8_ASAP7_75t_L} {12 BUFx12f_ASAP7_75t_L} {12 BUFx12f_ASAP7_75t_L}}
