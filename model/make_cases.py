@@ -44,11 +44,19 @@ CASES = {
         layers=[Layer((3, 1)), Layer((-6, 2), rectangle=(700, -40, 260, 100))],
         summary="Sustained traffic with the reset values of the processing registers: global motion (3, 1), "
                 "a local object moving (-6, 2), noise and block artifacts at grid phase (3, 5)."),
+    # Twelve block rows is the shortest frame whose strip and component strides are
+    # those of 540 rows modulo 4 KB, so with page-aligned bases every block row splits
+    # its refill bursts where the same row of a full frame does. Rows 4 and 5 then
+    # split the chroma run of every even strip after 12 and 4 lines, which costs the
+    # fetch the most.
     "capacity": dict(
-        frame_rows=2, frames=2, seed=102, grid=(3, 5),
+        frame_rows=12, frames=2, seed=102, grid=(3, 5),
+        reference_base=0x0000_4000, vector_base=0x0000_0000,
         layers=[Layer((-2, 0)), Layer((5, -1), rectangle=(1200, -40, 300, 100))],
-        summary="Two frames for the slot figure: global motion (-2, 0), a local object "
-                "moving (5, -1), noise and block artifacts at grid phase (3, 5)."),
+        summary="Two frames of twelve block rows for the slot figure, with the 4 KB splits of a "
+                "full frame: rows 4 and 5 split the chroma run of every even strip after 12 and 4 "
+                "lines, as rows 4 and 5 of a 540-row frame do. Global motion (-2, 0), a local "
+                "object moving (5, -1), noise and block artifacts at grid phase (3, 5)."),
     "motion": dict(
         frame_rows=2, frames=3, seed=103, grid=(6, 2), noise=1, artifact=2,
         registers=[(model.PENALTY, 0x0404_0400)],
@@ -79,6 +87,17 @@ CASES = {
         summary="PENALTY, BLEND, both CONF_TABLE words, DEBLOCK and FRAME_ROWS (3 to 2) "
                 "written during frame 1 and used from frame 2 on. Frame 2 reads the "
                 "reference with the new height, from memory that frame 1 wrote with the old one."),
+}
+
+
+# Cases too large to commit, made into the build folder by their make target
+LONG_CASES = {
+    "fullframe": dict(
+        frame_rows=540, frames=2, seed=106, grid=(3, 5),
+        reference_base=0x0010_0000, vector_base=VECTOR_BASE,
+        layers=[Layer((-2, 0)), Layer((5, -1), rectangle=(1200, 2000, 300, 100))],
+        summary="Two full 8K frames at the capacity rates: global motion (-2, 0), a local "
+                "object moving (5, -1), noise and block artifacts at grid phase (3, 5)."),
 }
 
 
@@ -442,13 +461,13 @@ The expected output holds only if the testbench does the following.
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of tests/cases.")
-    parser.add_argument("--only", nargs="*", choices=sorted(CASES), help="cases to make")
+    parser.add_argument("--only", nargs="*", choices=sorted(CASES) + sorted(LONG_CASES), help="cases to make")
     parser.add_argument("--output", type=pathlib.Path, default=ROOT / "tests" / "cases")
     arguments = parser.parse_args()
 
     names = arguments.only or list(CASES)
     for name in names:
-        make_case(name, CASES[name], arguments.output)
+        make_case(name, CASES.get(name) or LONG_CASES[name], arguments.output)
 
     # list the cases only when all of them were made
     if not arguments.only:
