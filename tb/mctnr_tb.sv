@@ -5,7 +5,7 @@ module mctnr_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_TILES = 4096;
+  localparam int MAX_TILES = 2 * 540 * 240;
   localparam int MAX_WRITES = 64;
 
   // register offsets
@@ -804,6 +804,9 @@ module mctnr_tb;
         in_row = 0;
         if (header[10:3] == 0 && header[20:11] == 0)
           note($sformatf("frame %0d starts (input tile %0d)", serial - restart_serial, index));
+        else if (header[10:3] == 0 && header[20:11] % 60 == 0)
+          note($sformatf("frame %0d block row %0d starts (input tile %0d)", serial - restart_serial,
+                         header[20:11], index));
       end
 
       for (int lane = 0; lane < 4; lane++) begin
@@ -1123,6 +1126,28 @@ module mctnr_tb;
     return worst;
   endfunction
 
+  // print the mean distance between output tiles of every complete block row
+  task automatic report_rows(input int from_serial);
+    real mean;
+    real worst;
+    int  worst_key;
+    worst = 0.0;
+    worst_key = -1;
+    foreach (row_count[key])
+      if (key / 1024 >= from_serial && row_count[key] == 240) begin
+        mean = (row_last[key] - row_first[key]) / (239.0 * core_period);
+        $display("ROW frame %0d block row %0d: %0.3f core_clk cycles a tile", key / 1024 - from_serial,
+                 key % 1024, mean);
+        if (mean > worst) begin
+          worst = mean;
+          worst_key = key;
+        end
+      end
+    if (worst_key >= 0)
+      note($sformatf("worst block row: frame %0d block row %0d, %0.3f core_clk cycles a tile",
+                     worst_key / 1024 - from_serial, worst_key % 1024, worst));
+  endtask
+
   function automatic int complete_rows(input int from_serial);
     int rows;
     rows = 0;
@@ -1261,9 +1286,9 @@ module mctnr_tb;
   endtask
 
   // full input rate with long read latency
-  task automatic test_capacity();
+  task automatic test_capacity(input string name);
     real figure;
-    load_case("capacity");
+    load_case(name);
     set_watchdog(tile_count * 80.0 + 60000.0);
     u_memory.latency = 150;
     u_memory.burst_on = 16;
@@ -1274,12 +1299,15 @@ module mctnr_tb;
     drain(20000.0 * core_period);
     print_summary();
     check_case_end(case_frames, case_frames);
+    report_rows(restart_serial);
     figure = worst_row_cycles(restart_serial);
     if (complete_rows(restart_serial) == 0)
       fail("no complete block row for the figure");
-    $display("FIGURE capacity_tile_cycles %0.1f", figure);
-    if (figure > 64.05)
-      fail($sformatf("%0.1f core_clk cycles between output tiles, more than 64", figure));
+    $display("FIGURE %s_tile_cycles %0.3f", name, figure);
+
+    // Output tiles start on tx_clk edges, so a row that loses one edge pair reads 64.008.
+    if (figure > 64.001)
+      fail($sformatf("%0.3f core_clk cycles between output tiles, more than 64", figure));
   endtask
 
   // motion at and beyond the vector range
@@ -1969,7 +1997,8 @@ module mctnr_tb;
 
     case (test_name)
       "workload": test_workload();
-      "capacity": test_capacity();
+      "capacity": test_capacity("capacity");
+      "fullframe": test_capacity("fullframe");
       "motion": test_motion();
       "axi": test_axi();
       "parameters": test_parameters();
