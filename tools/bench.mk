@@ -66,3 +66,21 @@ poppy: $(BENCH_LIST)
 	done; \
 	echo "$$failed failed"; \
 	test $$failed -eq 0
+
+# Two frames of 540 block rows at the capacity rates, every tile against the model, outside CI.
+# The case is too large to commit, so it is made in the build folder.
+FULLFRAME_DIR ?= $(BENCH_DIR)/fullframe
+FULLFRAME_CASE := $(FULLFRAME_DIR)/cases/fullframe/expected.hex
+
+.PHONY: fullframe
+
+$(FULLFRAME_CASE): model/make_cases.py model/mctnr_model.py
+	python3 model/make_cases.py --only fullframe --output $(FULLFRAME_DIR)/cases
+
+# Row lines go to the log only; the run ends with the worst row and the figure.
+fullframe: $(BENCH_BINARY) $(FULLFRAME_CASE)
+	@echo "fullframe: log in $(FULLFRAME_DIR)/fullframe.log"
+	@/usr/bin/time -f "fullframe %e s" -o $(FULLFRAME_DIR)/fullframe.time \
+	  stdbuf -oL $(BENCH_BINARY) +test=fullframe +cases=$(FULLFRAME_DIR)/cases +period_ns=$(BENCH_PERIOD_NS) 2>&1 \
+	  | tee $(FULLFRAME_DIR)/fullframe.log | grep --line-buffered -v '^ROW ' || true; \
+	  cat $(FULLFRAME_DIR)/fullframe.time; $(call BENCH_PASSED,$(FULLFRAME_DIR)/fullframe.log)
