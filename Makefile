@@ -174,6 +174,7 @@ check: $(FLOORPLAN_DEF) $(PLACE_DEF)
 
 check-test:
 	tests/check_floorplan_fails.sh
+fullframe: ; @$(MAKE) --no-print-directory -f tools/bench.mk fullframe
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final \
