@@ -45,18 +45,20 @@ CASES = {
         summary="Sustained traffic with the reset values of the processing registers: global motion (3, 1), "
                 "a local object moving (-6, 2), noise and block artifacts at grid phase (3, 5)."),
     # Twelve block rows is the shortest frame whose strip and component strides are
-    # those of 540 rows modulo 4 KB, so with page-aligned bases every block row splits
-    # its refill bursts where the same row of a full frame does. Rows 4 and 5 then
-    # split the chroma run of every even strip after 12 and 4 lines, which costs the
-    # fetch the most.
+    # those of 540 rows modulo 4 KB, so every block row splits its refill bursts where
+    # the same row of a full frame with the same bases modulo 4 KB does. These bases
+    # were the slowest of a scan: row 7 splits the luma run of every odd strip after
+    # 28 lines, and its row of vectors, which starts on an odd beat, is cut one beat
+    # into a burst at a 4 KB boundary and takes nine bursts instead of eight.
     "capacity": dict(
         frame_rows=12, frames=2, seed=102, grid=(3, 5),
-        reference_base=0x0000_4000, vector_base=0x0000_0000,
+        reference_base=0x0000_4F00, vector_base=0x0000_0060,
         layers=[Layer((-2, 0)), Layer((5, -1), rectangle=(1200, -40, 300, 100))],
-        summary="Two frames of twelve block rows for the slot figure, with the 4 KB splits of a "
-                "full frame: rows 4 and 5 split the chroma run of every even strip after 12 and 4 "
-                "lines, as rows 4 and 5 of a 540-row frame do. Global motion (-2, 0), a local "
-                "object moving (5, -1), noise and block artifacts at grid phase (3, 5)."),
+        summary="Two frames of twelve block rows for the slot figure, with the 4 KB splits of "
+                "a full frame with the same bases modulo 4 KB. In row 7 the luma run of every "
+                "odd strip splits after 28 lines and the row of vectors needs nine bursts. "
+                "Global motion (-2, 0), a local object moving (5, -1), noise and block "
+                "artifacts at grid phase (3, 5)."),
     "motion": dict(
         frame_rows=2, frames=3, seed=103, grid=(6, 2), noise=1, artifact=2,
         registers=[(model.PENALTY, 0x0404_0400)],
