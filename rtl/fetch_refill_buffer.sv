@@ -3,6 +3,7 @@
 module fetch_refill_buffer (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         scan_enable,
   input  logic         flush,
   input  logic [6:0]   writable_group,
 
@@ -64,14 +65,23 @@ module fetch_refill_buffer (
     end
   end
 
-  // write entries
-  always_ff @(posedge clock) begin
-    if (write) begin
-      samples[write_pointer] <= write_samples;
-      group[write_pointer] <= write_group;
-      component[write_pointer] <= write_component;
-      first_line[write_pointer] <= write_first_line;
-      last_line[write_pointer] <= write_last_line;
+  // write entries, each behind its own gate
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate_entry (
+      .clock       (clock),
+      .enable      (write && write_pointer == 3'(entry)),
+      .test_enable (scan_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      samples[entry] <= write_samples;
+      group[entry] <= write_group;
+      component[entry] <= write_component;
+      first_line[entry] <= write_first_line;
+      last_line[entry] <= write_last_line;
     end
   end
 

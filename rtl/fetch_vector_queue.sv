@@ -5,6 +5,7 @@ module fetch_vector_queue
 (
   input  logic          clock,
   input  logic          reset_n,
+  input  logic          scan_enable,
   input  logic          flush,
   input  logic          start,
   input  logic [9:0]    row,
@@ -205,11 +206,24 @@ module fetch_vector_queue
     end
   end
 
-  // store beats and load the output pair
-  always_ff @(posedge clock) begin
-    if (beat_valid) begin
-      queue[write_pointer] <= beat_vectors;
+  // store beats, each entry behind its own gate
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate_entry (
+      .clock       (clock),
+      .enable      (beat_valid && write_pointer == 3'(entry)),
+      .test_enable (scan_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      queue[entry] <= beat_vectors;
     end
+  end
+
+  // load the output pair
+  always_ff @(posedge clock) begin
     if (pair_ready) begin
       below <= head[position];
       if (!beat_end) begin

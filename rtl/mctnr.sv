@@ -347,6 +347,7 @@ module mctnr
     .clock              (core_clock),
     .reset_n            (core_reset_n),
     .port_reset_n       (core_rst_n),
+    .scan_enable        (scan_en),
     .m_axi_araddr       (m_axi_araddr),
     .m_axi_arlen        (m_axi_arlen),
     .m_axi_arvalid      (m_axi_arvalid),

@@ -6,6 +6,7 @@ module reference_fetcher
   input  logic         clock,
   input  logic         reset_n,
   input  logic         port_reset_n,
+  input  logic         scan_enable,
 
   output logic [31:0]  m_axi_araddr,
   output logic [7:0]   m_axi_arlen,
@@ -292,6 +293,7 @@ module reference_fetcher
   fetch_refill_buffer u_refill_buffer (
     .clock            (clock),
     .reset_n          (reset_n),
+    .scan_enable      (scan_enable),
     .flush            (flush),
     .writable_group   (writable_group),
     .write            (window_beat),
@@ -321,6 +323,7 @@ module reference_fetcher
   fetch_vector_queue u_vector_queue (
     .clock              (clock),
     .reset_n            (reset_n),
+    .scan_enable        (scan_enable),
     .flush              (flush),
     .start              (start),
     .row                (row_number),
