@@ -590,7 +590,8 @@ clocked through its own ``clock_gate`` (the kit's ICGx1_ASAP7_75t_R, instance
 ``u_cell``). A gated register loads on every edge of its gated clock, so it
 needs no hold multiplexer. Each gate instance is named ``u_gate_<group>``.
 The test enable of every gate is the scan_en port, so in shift mode every
-gate is open and every chain shifts. Every gate is on core_clk.
+gate is open and every chain shifts. Every gate is on core_clk. The block
+contains 54 gates, in the groups below.
 
 The cell latches its enable while the clock is low, and its clock pin lies
 ahead of the flops in the tree, so the enable has less time than a data
@@ -610,6 +611,16 @@ outputs and handshakes.
      - the 32 words of lane n in slot s
      - 320 each
      - lane n writes a word into slot s
+   * - ``fetch_refill_buffer``
+     - ``g_entry[k].u_gate_entry`` (8)
+     - samples, group, component and line range of entry k
+     - 258 each
+     - a window beat is written into entry k
+   * - ``fetch_vector_queue``
+     - ``g_entry[k].u_gate_entry`` (8)
+     - the eight vectors of entry k
+     - 104 each
+     - a vector beat is written into entry k
    * - ``blender``
      - ``u_gate_current``
      - ``current``
@@ -679,8 +690,6 @@ they have an enable:
   rows, differences and reduced sums), which loads in most cycles of the
   candidate reads. Gates there lengthened the window controller's read paths
   in synthesis;
-- the refill buffer and the temporal vector queue, whose entries meet the
-  rule, because the reference fetcher has no test enable input;
 - the output tile register on tx_clk, which loads or shifts on every edge
   and so has no hold multiplexer. Its flops sample the core registers
   directly, and in a zero-delay simulation a tx_clk edge sees their new
