@@ -267,8 +267,11 @@ SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
 signoff: signoff-run
 	$(MAKE) --no-print-directory -k signoff-scripts
 
+# The whole run records its main figures in runs/signoff.csv, which is committed with the layout's figures.
+SIGNOFF_ARGS ?= --record
+
 signoff-run: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run signoff/mctnr.toml -D layout=$(BUILD)/final -D netlist=$(BUILD)/synth --out $(SIGNOFF_OUT) \
+	signoff run signoff/mctnr.toml -D layout=$(BUILD)/final -D netlist=$(BUILD)/synth --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	  | tee $(BUILD)/signoff.log
 	tail -n 1 $(BUILD)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN) '
 

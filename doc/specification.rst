@@ -484,24 +484,28 @@ Clock gating).
 
 The plan estimated about 50,000 cells. The first synthesis (run 001 in
 ``runs/``) gave 84,928 cells, 21,957 of them flip-flops, and 12,615 um2 of
-standard cells before scan, so the planned size is 85,000 cells. After the
-clock trees and timing and hold repair the routed block holds 95,807 cells
-(run 005).
+standard cells before scan. With the clock gates (see Clock gating) the
+frozen RTL synthesizes to 67,594 cells, 22,114 of them flip-flops, and
+11,135 um2 of standard cells before scan, so the planned size is 68,000
+cells. The clock trees, the gate copies and timing and hold repair add to
+that in layout (run 011 in ``runs/``).
 
-The RTL is frozen at commit e94ce77. A later change needs a reason from a
-report, a review or a failing test, named in its commit message.
+The RTL is frozen again with the outline below, after the clock gates
+(finding C-1 in ``doc/design_review.rst``) and the change to the vector
+burst order (finding C-2). A later change needs a reason from a report, a review or a failing
+test, named in its commit message.
 
 Floorplan
 ---------
 
-The macros take 9 x 16.72 x 84.0 + 8.36 x 42.0 = 12,990 um2. The first
-synthesis gave 12,615 um2 of standard cells, about 14,000 um2 with the scan
-flops, so 53% starting utilization gives a core of 268.1 um by 191.4 um
-(51,300 um2) at 1.4 to 1, and a die of 272.4 um by 195.8 um (53,300 um2).
-The frozen RTL synthesizes slightly larger, and the same rule gives it a core
-of 268.8 um by 192.0 um and a die of 273.1 um by 196.3 um (53,600 um2, run
-007 in ``runs/``), the outline frozen with the RTL. The floorplan
-script computes the outline from the synthesized area in the same way.
+The macros take 9 x 16.72 x 84.0 + 8.36 x 42.0 = 12,990 um2. The frozen RTL
+synthesizes to 11,135 um2 of standard cells, 12,742 um2 with the scan flops,
+so 53% starting utilization at 1.4 to 1 gives a core of 260.7 um by 186.3 um
+(48,570 um2), in whole sites and rows. With margins of 2.16 um the die is
+265.0 um by 190.6 um (50,520 um2). The flow takes this outline as fixed
+values (``DIE_AREA`` and ``CORE_AREA``), and the floorplan check reports the
+starting utilization against it. Before the clock gates the same rule gave a
+die of 273.1 um by 196.3 um.
 
 The nine 256x128 macros stand upright in one band along the north edge, with
 their pins on M4 on one long side. Pairs face each other across a logic

@@ -28,8 +28,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 # Floorplan
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 # The outline is frozen with the RTL: see the specification's floorplan section for its derivation.
-export DIE_AREA = 0 0 273.078 196.290
-export CORE_AREA = 2.160 2.160 270.918 194.130
+export DIE_AREA = 0 0 265.032 190.620
+export CORE_AREA = 2.160 2.160 262.872 188.460
 # Channels between facing macros take 222 sites, the most under 12 um.
 export MACRO_CHANNEL = 11.988
 export MACRO_PLACE_HALO = 1 2
