@@ -68,18 +68,22 @@ proc centroid {iterms} {
   return [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]]
 }
 
-# Split a list of {x y item} by the longer side until every part holds at most size items
-proc split_points {points size} {
-  if {[llength $points] <= $size} {
+# Split a list of {x y item} by the longer side until every part holds at most size items and, where a
+# span is given, is no wider or taller than the span
+proc split_points {points size {span 0}} {
+  if {[llength $points] <= 1} {
     return [list $points]
   }
   set xs [lmap point $points { lindex $point 0 }]
   set ys [lmap point $points { lindex $point 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $size && ($span <= 0 || max($width, $height) <= $span)} {
+    return [list $points]
+  }
   set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_points [lrange $sorted 0 $half-1] $size] [split_points [lrange $sorted $half end] $size]]
+  return [concat [split_points [lrange $sorted 0 $half-1] $size $span] [split_points [lrange $sorted $half end] $size $span]]
 }
 
 proc pin_point {iterm} {
@@ -124,7 +128,7 @@ puts "Clock tree: $swapped clock-path kit cells and clock gates taken to SLVT"
 # and hangs on the tap's tree beside the plain clusters, so that gated and plain registers are clocked
 # alike. One gate in front of a whole group would add a tree of 60 to 110 ps behind it, which the tree
 # builder does not balance against the plain registers. The copies share the gate's inputs.
-set gate_master [$db findMaster ICGx3_ASAP7_75t_SL]
+set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
 set gates 0
 set copies 0
 foreach inst [$block getInsts] {
@@ -143,7 +147,7 @@ foreach inst [$block getInsts] {
   }
   $inst setDoNotTouch 0
   $inst swapMaster $gate_master
-  set clusters [split_points $sinks $::env(CTS_CLUSTER_SIZE)]
+  set clusters [split_points $sinks $::env(CTS_CLUSTER_SIZE) [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]]
   move_to $inst {*}[centroid [lmap point [lindex $clusters 0] { lindex $point 2 }]]
   set index 0
   foreach cluster [lrange $clusters 1 end] {
@@ -165,7 +169,7 @@ foreach inst [$block getInsts] {
   }
   incr gates
 }
-puts "Clock tree: $gates clock gates with $copies copies, one for each cluster of at most $::env(CTS_CLUSTER_SIZE) registers"
+puts "Clock tree: $gates clock gates with $copies copies, one for each cluster of at most $::env(CTS_CLUSTER_SIZE) registers within $::env(CTS_CLUSTER_DIAMETER) um"
 
 # Put the clock multiplexers at their ports
 set core_left [microns [$core xMin]]
