@@ -25,18 +25,18 @@ module fetch_refill_buffer (
 
   localparam int DEPTH = 8;
 
-  logic [239:0] samples [DEPTH];
-  logic [6:0]   group [DEPTH];
-  logic         component [DEPTH];
-  logic [4:0]   first_line [DEPTH];
-  logic [4:0]   last_line [DEPTH];
-  logic [2:0]   write_pointer;
-  logic [2:0]   read_pointer;
-  logic [2:0]   next_pointer;
-  logic [4:0]   head_last_line;
-  logic         taken;
-  logic         pop;
-  logic         head_from_write;
+  logic [DEPTH-1:0][239:0] samples;
+  logic [DEPTH-1:0][6:0]   group;
+  logic [DEPTH-1:0]        component;
+  logic [DEPTH-1:0][4:0]   first_line;
+  logic [DEPTH-1:0][4:0]   last_line;
+  logic [2:0]              write_pointer;
+  logic [2:0]              read_pointer;
+  logic [2:0]              next_pointer;
+  logic [4:0]              head_last_line;
+  logic                    taken;
+  logic                    pop;
+  logic                    head_from_write;
 
   // present the head entry once its group may be written
   assign refill_valid = count != 4'd0 && refill_group <= writable_group;

@@ -54,7 +54,7 @@ module fetch_vector_queue
   logic        stage;
   logic        advance;
 
-  vector_t [7:0] queue [DEPTH];
+  vector_t [DEPTH-1:0][7:0] queue;
   logic [2:0]    write_pointer;
   logic [2:0]    read_pointer;
   logic [3:0]    count;
