@@ -70,7 +70,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -113,7 +113,8 @@
       "+test=reset_cfg",
       "+test=handshake_reset",
       "+test=overflow",
-      "+test=framing"
+      "+test=framing",
+      "+test=drop_run"
     ]
   },
   "spec": "doc/specification.rst",

@@ -58,6 +58,17 @@ module lane_monitor #(
     return (value > target - 0.002) && (value < target + 0.002);
   endfunction
 
+  // A paused lane runs on scan_clk and is neither checked nor sampled. Its
+  // checks start again as after a reset.
+  bit paused = 0;
+
+  task automatic pause(input bit on);
+    paused = on;
+    checking = 0;
+    rises_since_reset = 0;
+    word = -1;
+  endtask
+
   // hold checks off from reset until the clock has run two cycles
   always @(negedge core_rst_n) begin
     checking = 0;
@@ -84,13 +95,13 @@ module lane_monitor #(
     if (checking && !near($realtime - last_fall, core_period))
       fail($sformatf("clock low for %.3f ns", $realtime - last_fall));
     last_rise = $realtime;
-    if (core_rst_n) begin
+    if (core_rst_n && !paused) begin
       rises_since_reset++;
       if (rises_since_reset > 2)
         checking = 1;
     end
 
-    if (core_rst_n) begin
+    if (core_rst_n && !paused) begin
       if ($isunknown({tx_flag, tx_data}))
         fail($sformatf("unknown flag or data (%b, %h)", tx_flag, tx_data));
       if (word < 0) begin

@@ -1442,6 +1442,7 @@ module mctnr_tb;
     drain(20000.0 * core_period);
     print_summary();
     check_case_end(2, -1);
+    scan_reset_hold();
   endtask
 
   // register file reset alone in mid-traffic
@@ -1937,6 +1938,144 @@ module mctnr_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Resets with scan_mode set
+
+  // Switch the clock roots only while core_clk and cfg_clk are low, so that
+  // the core and the register file see no extra rising edge.
+  task automatic wait_clocks_low();
+    @(posedge core_clk);
+    #(0.6 * core_period);
+    if (cfg_clk !== 1'b0)
+      #(core_period);
+  endtask
+
+  task automatic pause_sinks(input bit on);
+    u_sink_0.pause(on);
+    u_sink_1.pause(on);
+    u_sink_2.pause(on);
+    u_sink_3.pause(on);
+  endtask
+
+  // Pulse both resets while scan_mode selects scan_clk at every root. The
+  // block holds its resets inactive then, so the registers and the core's
+  // frame count, history valid and running bits must read as before.
+  // scan_en stays 0, because nothing is shifted.
+  task automatic scan_reset_hold();
+    logic [7:0]  addresses [13] = '{CTRL, STATUS, IRQ_ENABLE, FRAME_ROWS, REF_BASE, VEC_BASE, PENALTY,
+                                    BLEND, CONF_TABLE_LOW, CONF_TABLE_HIGH, DEBLOCK, GRID, FRAME_COUNT};
+    logic [31:0] first [13];
+    logic [31:0] second;
+    foreach (addresses[k])
+      read_register(addresses[k], first[k]);
+    if (first[12][15:0] == 16'd0 || first[1][10:9] !== 2'b11)
+      fail($sformatf("scan mode reset check needs a running core with history (STATUS %h, FRAME_COUNT %h)",
+                     first[1], first[12]));
+
+    // The pulse spans the second rising edge of scan_clk, and ends before the
+    // lane monitors expect the forwarded clocks to stop.
+    pause_sinks(1);
+    wait_clocks_low();
+    scan_mode = 1;
+    fork
+      repeat (8) begin
+        #(5.0 * core_period);
+        scan_clk = 1;
+        #(5.0 * core_period);
+        scan_clk = 0;
+      end
+      begin
+        #(13.0 * core_period);
+        core_rst_n = 0;
+        cfg_rst_n = 0;
+        #(4.0 * core_period);
+        core_rst_n = 1;
+        cfg_rst_n = 1;
+      end
+    join
+    wait_clocks_low();
+    scan_mode = 0;
+    pause_sinks(0);
+    note("core_rst_n and cfg_rst_n pulsed with scan_mode set");
+
+    // compare every register with its first reading
+    repeat (20) @(posedge core_clk);
+    foreach (addresses[k]) begin
+      read_register(addresses[k], second);
+      if (second !== first[k])
+        fail($sformatf("register %h reads %h after resets in scan mode, %h before", addresses[k], second,
+                       first[k]));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run of dropped tiles in header ring entry 1
+
+  // The header ring starts at entry 0 after reset, and a frame of one block
+  // row without drops takes 240 entries, so frame 1 starts at entry 0 again.
+  // With strip 13 held, triple 10 cannot start: tiles 30 to 32 fill the
+  // queue, and tile 33 starts a run of 207 dropped tiles in entry 1.
+  task automatic test_drop_run();
+    logic [31:0] status;
+    logic [31:0] frames;
+    int          held_serial;
+    int          dropped;
+    make_synthetic(3, 1);
+    set_watchdog(tile_count * 80.0 + 80000.0);
+    u_memory.latency = 40;
+    configure_synthetic(4'b0001);
+
+    // frame 0 without history
+    send_tiles(0, 239);
+    drain(20000.0 * core_period);
+
+    // frame 1 with strip 13 held until the frame is sent
+    optional_first = 240 + 33;
+    optional_last = 479;
+    u_memory.hold_address = beat_address(1, 13, 0, 0);
+    u_memory.hold_reached = 0;
+    u_memory.hold_on = 1;
+    fork
+      send_tiles(240, 479);
+      begin
+        wait_sent(240 + 40);
+        held_serial = u_memory.read_serial;
+        wait_sent(480);
+        repeat (100) @(posedge core_clk);
+        if (!u_memory.hold_reached)
+          fail("strip 13 was never read in frame 1");
+
+        // frame 1 still reads frame 0 while it works off its run
+        u_memory.read_serial = held_serial;
+        u_memory.hold_on = 0;
+        frames = 0;
+        for (int poll = 0; poll < 40 && frames[15:0] < 16'd2; poll++) begin
+          repeat (500) @(posedge core_clk);
+          read_register(FRAME_COUNT, frames);
+        end
+        u_memory.read_serial = held_serial + 1;
+        if (frames[15:0] != 16'd2)
+          fail($sformatf("FRAME_COUNT %0d after frame 1 and its run of dropped tiles, not 2", frames[15:0]));
+      end
+    join
+    drain(20000.0 * core_period);
+    dropped = count_missing(240, 479);
+    note($sformatf("%0d tiles of frame 1 dropped", dropped));
+    if (!was_missing(240 + 33) || dropped != 207)
+      fail($sformatf("frame 1 dropped %0d tiles, not tiles 33 to 239", dropped));
+    read_register(STATUS, status);
+    if (status[0] !== 1'b1)
+      fail("STATUS overflow clear after the dropped run");
+    write_register(STATUS, 32'h0000_0001);
+
+    // frame 2 complete
+    optional_first = -1;
+    optional_last = -1;
+    send_tiles(480, 719);
+    drain(20000.0 * core_period);
+    check_case_end(3, 3);
+  endtask
+
+  // ------------------------------------------------------------------
   // Test selection
 
   initial begin
@@ -1978,6 +2117,7 @@ module mctnr_tb;
       "handshake_reset": test_handshake_reset();
       "overflow": test_overflow();
       "framing": test_framing();
+      "drop_run": test_drop_run();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
