@@ -1,7 +1,7 @@
 # Top-level testbench in Verilator and Poppy
 
 BENCH_TESTS := workload capacity motion axi parameters reset_core reset_cfg \
-               handshake_reset overflow framing
+               handshake_reset overflow framing drop_run
 BENCH_DIR ?= build/bench
 BENCH_PERIOD_NS ?= 1.0
 BENCH_THREADS ?= 4
