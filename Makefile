@@ -190,8 +190,12 @@ include tools/equivalence.mk
 
 CI_LOGS = $(BUILD)/ci
 CI_JOBS ?= 4
-CI_SIGNOFF_CORES ?= 4
+# The bench step (bench, coverage and mutants) is the longest, so it takes every core but the four that the
+# layout steps beside it mostly use.
+CI_LAYOUT_THREADS ?= 4
+CI_SIGNOFF_CORES ?= $(shell cores=$$(nproc); echo $$(( cores > 8 ? cores - $(CI_LAYOUT_THREADS) : 4 )))
 CI_SIGNOFF = signoff run signoff/mctnr.toml -j $(CI_SIGNOFF_CORES)
+CI_EARLY = signoff run signoff/mctnr.toml -j $(CI_LAYOUT_THREADS)
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 CI_TEST_STEPS := $(patsubst tests/%.sh,ci-test-%,$(filter-out tests/check_floorplan_fails.sh,$(wildcard tests/*.sh)))
 CI_STEPS := ci-model ci-cases ci-bench ci-place ci-check $(CI_TEST_STEPS) ci-equivalence ci-early
@@ -238,7 +242,7 @@ ci-bench:
 	  && $(call ci_verdict,bench))
 
 ci-place:
-	$(call ci_step,place,$(MAKE) -j1 --no-print-directory place)
+	$(call ci_step,place,$(MAKE) -j1 --no-print-directory place THREADS=$(CI_LAYOUT_THREADS))
 
 ci-check: ci-place
 	$(call ci_step,check,$(MAKE) -j1 --no-print-directory check check-test)
@@ -253,7 +257,7 @@ ci-equivalence: ci-check
 	$(call ci_step,equivalence,$(MAKE) -j1 --no-print-directory equivalence)
 
 ci-early: ci-place
-	$(call ci_step,early,$(CI_SIGNOFF) --early $(PLACE_DEF) --out $(BUILD)/signoff_ci_early \
+	$(call ci_step,early,$(CI_EARLY) --early $(PLACE_DEF) --out $(BUILD)/signoff_ci_early \
 	  && $(call ci_verdict,early))
 
 # Sign-off
