@@ -84,6 +84,10 @@ scan-trace: $(SCAN_DIR)/chains.txt
 $(SCAN_DIR)/scan_shift.f: $(SCAN_MODELS) $(SCAN_BENCH) $(SCAN_DIR)/mctnr.v
 	@printf '%s\n' $^ > $@
 
+# The bench's verdict is its last line; the simulator's own reports, such as its summary of timing checks,
+# start with a bracket and may follow it.
+SCAN_VERDICT = grep -av '^\[' $(1) | tail -1
+
 # Shift through every chain, passing only on the bench's own verdict
 scan-shift: $(SCAN_DIR)/scan_shift.f $(SCAN_DIR)/chains.txt $(SCAN_SDF)
 	@echo "scan-shift: simulating $(SCAN_DIR)/mctnr.v with $(if $(SCAN_SDF),$(SCAN_SDF),zero delay)"
@@ -92,8 +96,8 @@ scan-shift: $(SCAN_DIR)/scan_shift.f $(SCAN_DIR)/chains.txt $(SCAN_SDF)
 	  $(SCAN_SIM) --cache $(SCAN_DIR)/cache -f $(SCAN_DIR)/scan_shift.f +chains=$(SCAN_DIR)/chains.txt \
 	  > $(SCAN_DIR)/scan_shift.log 2>&1 || status=$$?; \
 	  { grep -ai "^scan_shift:\|error" $(SCAN_DIR)/scan_shift.log || true; } | head -60; cat $(SCAN_DIR)/scan_shift.time; \
-	  tail -1 $(SCAN_DIR)/scan_shift.log | grep -q "^SCAN SHIFT PASS" && test $$status -eq 0 \
-	  && tail -1 $(SCAN_DIR)/scan_shift.log \
+	  $(call SCAN_VERDICT,$(SCAN_DIR)/scan_shift.log) | grep -q "^SCAN SHIFT PASS" && test $$status -eq 0 \
+	  && $(call SCAN_VERDICT,$(SCAN_DIR)/scan_shift.log) \
 	  || { echo "SCAN SHIFT FAIL: the simulator ended with $$status, see $(SCAN_DIR)/scan_shift.log"; exit 1; }
 
 # Bad netlists
@@ -131,7 +135,7 @@ scan-shift-fails: $(SCAN_SWAPPED)/scan_shift.f $(SCAN_SWAPPED_TREES)/mctnr.v $(S
 	  > $(SCAN_SWAPPED)/scan_shift.log 2>&1 || status=$$?; \
 	  { grep -ai "^scan_shift: chain\|error\|SCAN SHIFT" $(SCAN_SWAPPED)/scan_shift.log || true; } | head -60; \
 	  picked=$$(cat $(SCAN_SWAPPED)/picked.txt); \
-	  if [ $$status -ne 0 ] && tail -1 $(SCAN_SWAPPED)/scan_shift.log \
+	  if [ $$status -ne 0 ] && $(call SCAN_VERDICT,$(SCAN_SWAPPED)/scan_shift.log) \
 	    | grep -qx "SCAN SHIFT FAIL: flush errors on chains none, pattern errors on chains $$picked"; then \
 	    echo "scan-shift-fails: PASS, the bench rejects the swapped chains $$picked on their patterns alone"; \
 	  else \
