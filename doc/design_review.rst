@@ -160,8 +160,9 @@ Second review
      - Bits 20:0 (marks, column and block row) stand on every lane, and a
        44-bit payload (vector, SAD, winner, history-valid) is spread over
        bits 31:21 of the four lanes.
-     - every bench test checks the headers on all four lanes. Block rows
-       above 2 are not reached by the bench's short frames.
+     - every bench test checks the headers on all four lanes, and the
+       full-frame run (``make fullframe``) checks every block row of two 8K
+       frames (run 010).
    * - SR-4
      - After core_rst_n alone or at the first enable, the shadow copy holds
        reset values until a frame boundary that may never be found.
@@ -179,3 +180,68 @@ Second review
        The tx domain, whose clock stops during reset, asserts at once.
      - bench ``reset_core`` (no false status bit after reset) and
        ``handshake_reset``.
+
+Closure review
+--------------
+
+The landed design was reviewed again after its first sign-off. These
+findings changed the RTL after its freeze, and each change names its
+finding in its commit message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - Registers that load once a tile held their value through 15,050 AO32
+       multiplexers, with their clock pins switching in every cycle.
+     - serious
+     - 54 clock gates behind the ``clock_gate`` wrapper, with scan_en as
+       test enable; the layout copies each gate for every cluster of its
+       registers.
+     - bench, mutants, equivalence, the four-state reset bench and the scan
+       shift simulation; runs 011 and 012 (cells, power, insertion, skew).
+   * - C-2
+     - Rows whose refill runs split at a 4 KB boundary gave 64.025 to 64.092
+       cycles a tile.
+     - serious
+     - A vector burst that is not urgent waits until at most two bursts are
+       outstanding.
+     - bench ``capacity`` (12 rows with the worst split pattern found, every
+       row reported) and the full-frame run; run 010.
+   * - C-3
+     - Block rows 3 to 539, FRAME_ROWS = 540 and the end of a full frame were
+       never compared with the model.
+     - serious
+     - ``make fullframe``: two 8K frames at the capacity rates against the
+       model, with the capacity of every row.
+     - run 010.
+   * - C-4
+     - Surviving mutants had no test and no written reason.
+     - minor
+     - New checks in ``reset_core`` and the ``drop_run`` test; the rest are
+       explained in ``tb/README.rst``.
+     - sign-off's mutants check.
+   * - C-5
+     - The ECO stage read sign-off's parasitics of an earlier run.
+     - minor
+     - The released database is ``build/final``; the ECO stage is not part of
+       the released build.
+     - the README.
+   * - C-6
+     - CI took 32 minutes against an aim of 20.
+     - minor
+     - The bench step's sign-off takes the cores that the layout steps leave.
+     - the CI run time in the README.
+   * - C-7
+     - The README named a tool, gave no port budget figures, and its picture
+       hid the floorplan.
+     - minor
+     - Tool names moved to ``tools/README.rst``, worst slack of each interface
+       from sign-off's tables, a picture of the units and macros.
+     - the README.
