@@ -205,6 +205,14 @@ A burst never crosses a 4 KB boundary: the fetcher splits it there into two
 bursts, as AXI4 requires. While the history-valid bit is clear, the fetcher
 reads nothing.
 
+The fetcher issues the run of a group that stays inside one page first, and
+the longer piece of a split run before the shorter one, so the last burst of a
+split group has at most 16 beats. That burst can wait for an entry until the
+writable group's beats and a vector burst behind them have drained, about 170
+cycles after the group change. Its beats are the last ones that the group
+needs, so they still arrive in time. The refill path places every beat by its
+line and component, and the order of the bursts within a group is free.
+
 Candidates
 ----------
 

@@ -29,9 +29,10 @@ module fetch_window_requests (
     GEOMETRY,
     ADDRESS,
     CARRY,
+    ORDER,
     GROUP_WAIT,
-    LUMA,
-    CHROMA
+    FIRST_RUN,
+    SECOND_RUN
   } state_t;
 
   state_t      state;
@@ -45,6 +46,9 @@ module fetch_window_requests (
   logic        address_carry;
   logic [26:0] next_luma_address;
   logic [26:0] chroma_address;
+  logic        chroma_first;
+  logic        run_component;
+  logic        upper_taken;
   logic [6:0]  group;
   logic [26:0] piece_address;
   logic [5:0]  piece_remaining;
@@ -67,12 +71,27 @@ module fetch_window_requests (
   // cut the piece at the next 4 KB boundary
   logic [7:0] boundary_room;
   logic       split;
+  logic [5:0] upper_beats;
+  logic       upper_first;
+  logic       in_run;
 
   assign boundary_room = 8'd128 - {1'b0, piece_address[6:0]};
   assign split = {2'b00, piece_remaining} > boundary_room;
+  assign upper_beats = piece_remaining - boundary_room[5:0];
+  assign upper_first = split && upper_beats > boundary_room[5:0];
 
-  assign stage = (state == LUMA || state == CHROMA) && !request_valid && piece_remaining != 6'd0;
-  assign next_run = (state == LUMA || state == CHROMA) && !request_valid && piece_remaining == 6'd0;
+  assign in_run = state == FIRST_RUN || state == SECOND_RUN;
+  assign stage = in_run && !request_valid && piece_remaining != 6'd0;
+  assign next_run = in_run && !request_valid && piece_remaining == 6'd0;
+
+  // find the runs of the next group that cross a 4 KB boundary
+  logic [6:0] chroma_offset;
+  logic       luma_crosses;
+  logic       chroma_crosses;
+
+  assign chroma_offset = luma_address[6:0] + frame_height[6:0];
+  assign luma_crosses = {1'b0, luma_address[6:0]} + {2'b00, run_beats} > 8'd128;
+  assign chroma_crosses = {1'b0, chroma_offset} + {2'b00, run_beats} > 8'd128;
 
   // Once a tile of the row has started, the group after the writable one is requested early, so
   // that the read latency passes while the window still reads that ring place. The refill buffer
@@ -104,23 +123,26 @@ module fetch_window_requests (
           state <= CARRY;
         end
         CARRY: begin
+          state <= ORDER;
+        end
+        ORDER: begin
           state <= GROUP_WAIT;
         end
         GROUP_WAIT: begin
           if (group == GROUPS) begin
             state <= IDLE;
           end else if ({1'b0, group} <= {1'b0, writable_group} + {7'd0, look_ahead}) begin
-            state <= LUMA;
+            state <= FIRST_RUN;
           end
         end
-        LUMA: begin
+        FIRST_RUN: begin
           if (next_run) begin
-            state <= CHROMA;
+            state <= SECOND_RUN;
           end
         end
-        CHROMA: begin
+        SECOND_RUN: begin
           if (next_run) begin
-            state <= GROUP_WAIT;
+            state <= ORDER;
           end
         end
         default: begin
@@ -165,41 +187,65 @@ module fetch_window_requests (
       luma_address[26:13] <= reference_base[31:18] + 14'(address_carry);
     end
 
-    // start the luma run of a group
-    if (state == GROUP_WAIT) begin
+    // Issue the run that stays in one page first and the shorter piece of a split run last. The
+    // last burst of a group can wait for an entry until the beats of the writable group and a
+    // vector burst behind them have drained, and only a short last burst still arrives in time.
+    if (state == ORDER) begin
       chroma_address <= luma_address + 27'(frame_height);
       next_luma_address <= luma_address + 27'(strip_beats);
-      piece_address <= luma_address;
+      chroma_first <= luma_crosses && !chroma_crosses;
+    end
+
+    // start the first run of a group
+    if (state == GROUP_WAIT) begin
+      piece_address <= chroma_first ? chroma_address : luma_address;
+      run_component <= chroma_first;
       piece_remaining <= run_beats;
       piece_line <= window_top;
       piece_top <= window_top != 5'd0;
+      upper_taken <= 1'b0;
     end
 
-    // take one piece of the run
-    if (stage) begin
+    // take the piece above the boundary first when it is the longer one
+    if (stage && upper_first) begin
+      request_address <= {piece_address[26:7] + 20'd1, 7'd0};
+      request_beats <= upper_beats;
+      request_line <= piece_line + boundary_room[4:0];
+      request_top <= 1'b0;
+      request_bottom <= window_bottom != 5'd31;
+      request_group <= group;
+      request_component <= run_component;
+      piece_remaining <= boundary_room[5:0];
+      upper_taken <= 1'b1;
+    end
+
+    // take one piece of the run from its start
+    if (stage && !upper_first) begin
       request_address <= piece_address;
       request_beats <= split ? boundary_room[5:0] : piece_remaining;
       request_line <= piece_line;
       request_top <= piece_top;
-      request_bottom <= window_bottom != 5'd31 && !split;
+      request_bottom <= window_bottom != 5'd31 && !split && !upper_taken;
       request_group <= group;
-      request_component <= state == CHROMA;
+      request_component <= run_component;
       piece_address <= {piece_address[26:7] + 20'd1, 7'd0};
-      piece_remaining <= split ? piece_remaining - boundary_room[5:0] : 6'd0;
+      piece_remaining <= split ? upper_beats : 6'd0;
       piece_line <= piece_line + boundary_room[4:0];
       piece_top <= 1'b0;
     end
 
-    // follow luma with chroma, then move to the next strip
-    if (next_run && state == LUMA) begin
-      piece_address <= chroma_address;
+    // follow one component with the other, then move to the next strip
+    if (next_run && state == FIRST_RUN) begin
+      piece_address <= run_component ? luma_address : chroma_address;
+      run_component <= !run_component;
       piece_remaining <= run_beats;
       piece_line <= window_top;
       piece_top <= window_top != 5'd0;
-      luma_address <= next_luma_address;
+      upper_taken <= 1'b0;
     end
-    if (next_run && state == CHROMA) begin
+    if (next_run && state == SECOND_RUN) begin
       group <= group + 7'd1;
+      luma_address <= next_luma_address;
     end
   end
 
