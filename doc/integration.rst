@@ -8,25 +8,26 @@ four source-synchronous input lanes at the west edge, the cleaned tiles leave
 for the downstream frame writer on four output lanes at the east edge, the
 previous cleaned frame is read over a 256-bit AXI4 read port at the north edge,
 and software reaches the registers over AXI4-Lite at the south edge. The block
-is one flat ASAP7 layout of 273.078 um by 196.29 um with ten SRAM macros, run at
+is one flat ASAP7 layout of 265.032 um by 190.62 um with ten SRAM macros, run at
 a 1.0 GHz core clock. Its function, ports and registers are specified in the
 block specification and the interface specification. This guide tells you
 what you need to place, clock, power and test it at the top.
 
-The block is not signed off yet. The figures below come from the runs they
-name and will be refreshed from the signed-off run.
+The block is signed off on run 013, whose layout was built from commit
+8680e0f, and the figures below come from that run.
 
 Views
 -----
 
 ``make views`` writes every hand-off view from the routed database into
 ``build/views`` and then reads each one back with the tool that consumes it.
-It never starts the layout flow, and it took under three minutes with four
-sessions at a time (``VIEWS_JOBS``) on the run 010 database. It takes the database that ``make final``
-leaves (``build/final/mctnr.odb`` where that exists) and the final GDS. Give it
-``VIEWS_RUN`` and ``VIEWS_COMMIT`` so that the generated files name their
-source, for example ``make views VIEWS_RUN=010 VIEWS_COMMIT=8b7153c``. The views
-are build outputs and are never committed.
+It never starts the layout flow, and it took 105 s with four sessions at a
+time (``VIEWS_JOBS``) on the run 013 database. It takes the database that
+``make final`` leaves (``build/final/mctnr.odb`` where that exists) and the
+final GDS. Give it ``VIEWS_RUN`` and ``VIEWS_COMMIT`` so that the generated
+files name their source, for example
+``make views VIEWS_RUN=013 VIEWS_COMMIT=8680e0f``. The views are build outputs
+and are never committed.
 
 .. list-table::
    :header-rows: 1
@@ -134,6 +135,11 @@ balance core_clk against the scaler and the frame writer, count the block's
 insertion from the core_clk pin, as given in the clock figures. The Liberty
 models carry it as the clock tree path of the core_clk pin.
 
+Part of the core_clk tree passes through the block's 54 clock gates (ICG).
+The layout copies each gate once for every cluster of at most 24 registers
+within 20 um (1,047 copies in run 013), and the insertion figures include the
+delay of the copies. The test enable of every gate is scan_en.
+
 cfg_clk and core_clk are timed as one synchronous pair, with cfg_clk declared
 on the source edges of core_clk (waveform 0 to 1.0 ns in a 2.0 ns period). You
 must deliver the two clocks to their pins in that phase. Their skew at the
@@ -203,16 +209,17 @@ from the register nearest the mean, at its late arrival on a setup check and
 its early arrival on a hold check. Each ``-max`` input delay there is
 therefore the budget plus the late arrival, each ``-min`` input delay the
 budget plus the early arrival, and output delays take the same arrivals off
-their budgets. The SS file reads ``set_input_delay -clock core_clk -max 736.8``
-for the AXI4 read inputs, 450 ps after a late arrival of 286.8 ps. Use the SS
+their budgets. The SS file reads ``set_input_delay -clock core_clk -max 755.0``
+for the AXI4 read inputs, 450 ps after a late arrival of 305.0 ps. Use the SS
 file with the SS model and parasitics, and the FF file with the FF ones. The
-arrivals behind them are in the clock figures. In OpenSTA the standalone files
-time the paths between the ports and the registers within 5 ps of the
-committed constraints. The reset paths to the AXI4 outputs differ, because
+arrivals behind them are in the clock figures. On the run 010 database the
+standalone files timed the paths between the ports and the registers in
+OpenSTA within 5 ps of the committed constraints, and this comparison has not
+been repeated on run 013. The reset paths to the AXI4 outputs differ, because
 their ``set_max_delay -ignore_clock_latency`` bound leaves out the reference
 register's arrival that the committed constraints add, while the standalone
 numbers already hold it. The standalone files therefore give those paths up
-to the late arrival (286.8 ps at SS) more slack.
+to the late arrival (305.0 ps at SS) more slack.
 
 The asynchronous resets have no budget. Each is bounded to one period of its
 own domain from the pin to its synchronizers and to the valid and ready gates
@@ -304,7 +311,10 @@ The block has 16 scan chains that shift at 100 MHz. Put scan_mode at 1 and
 scan_en at 1 to shift, and apply scan_in[15:0] and read scan_out[15:0] against
 scan_clk with 4.0 ns input and output delay. In functional operation both
 must be 0. In shift mode scan_mode also holds the resets inactive and
-bypasses the divider.
+bypasses the divider. scan_en opens every clock gate, so every chain shifts
+whatever the gates' enables hold. A gated register loads on every edge of its
+clock while its gate is open, so scan_en at 1 in functional operation corrupts
+the registers behind the gates.
 
 Scan flops replace the plain flops after the floorplan, and the chains are
 stitched by location after the first global placement. A chain stays within
@@ -329,40 +339,40 @@ Figures
      - Source
    * - core_clk mean arrival at its registers (early and late arrival of the
        register nearest it)
-     - 265.4 (244.1, 286.8)
-     - 170.3 (157.4, 183.1)
-     - run 010 database, commit 8b7153c, views
+     - 281.1 (257.2, 305.0)
+     - 179.2 (165.1, 193.2)
+     - run 013, views
    * - cfg_clk mean arrival at its registers (early and late arrival of the
        register nearest it)
-     - 280.8 (261.0, 300.6)
-     - 163.2 (152.4, 174.0)
-     - run 010 database, commit 8b7153c, views
+     - 293.4 (272.3, 314.6)
+     - 169.6 (158.3, 181.0)
+     - run 013, views
    * - scan_clk mean arrival at its registers, shift mode (early and late
        arrival of the register nearest it)
-     - 296.8 (274.3, 319.4)
-     - 185.4 (171.9, 198.9)
-     - run 010 database, commit 8b7153c, views
+     - 311.0 (286.1, 335.9)
+     - 193.8 (179.5, 208.1)
+     - run 013, views
    * - forwarded clocks tx_clk_0 to tx_clk_3 at their pins after core_clk,
        rising edge, earliest to latest
-     - 255.5 to 297.0
-     - 159.3 to 185.1
-     - run 010 database, commit 8b7153c, views
+     - 260.2 to 304.9
+     - 157.7 to 186.1
+     - run 013, views
    * - core_clk insertion to flops and SRAMs, earliest to latest
-     - 263.4 to 295.0
-     - 172.7 to 190.9
-     - run 008
+     - 280.8 to 321.1
+     - 180.2 to 205.4
+     - run 013, sign-off parasitics
    * - tx_clk insertion through the divider, earliest to latest
-     - 287.1 to 298.6
-     - 177.4 to 185.4
-     - run 008
+     - 292.8 to 305.1
+     - 176.1 to 189.7
+     - run 013, sign-off parasitics
    * - cfg_clk insertion, earliest to latest
-     - 290.2 to 293.2
-     - 164.5 to 169.1
-     - run 008
+     - 311.6 to 314.1
+     - 178.6 to 181.7
+     - run 013, sign-off parasitics
    * - rx_clk_N insertion, mean of each lane
-     - 99.5 to 106.8
-     - 59.0 to 63.7
-     - run 008
+     - 97.5 to 111.7
+     - 58.2 to 67.3
+     - run 013, sign-off parasitics
 
 .. list-table:: Lane figures, ps
    :header-rows: 1
@@ -376,17 +386,17 @@ Figures
      - 1.0 at most
      - 1.1 at most
      - 15
-     - run 008
+     - run 013, sign-off parasitics
    * - bit spread at the pins
-     - 3.0 at most
-     - 1.6 at most
+     - 3.8 at most
+     - 2.5 at most
      - 40
-     - run 008
+     - run 013, sign-off parasitics
    * - output clock to data
-     - +43.0 to +51.8
-     - +24.6 to +29.8
+     - +45.0 to +54.6
+     - +25.1 to +30.8
      - +-200
-     - run 008
+     - run 013, sign-off parasitics
 
 .. list-table:: Timing and power figures
    :header-rows: 1
@@ -395,42 +405,62 @@ Figures
      - Value
      - Source
    * - worst setup slack, func, SS / FF
-     - +80.8 / +105.5 ps
-     - run 010 database, commit 8b7153c, views read back
+     - +78.6 / +105.2 ps
+     - run 013, sign-off
    * - worst hold slack, func, SS / FF
-     - +20.6 / +7.2 ps
-     - run 010 database, commit 8b7153c, views read back
+     - +19.4 / +6.8 ps
+     - run 013, sign-off
+   * - worst setup slack, shift, SS / FF
+     - +5,573.5 / +5,730.0 ps
+     - run 013, sign-off
    * - worst hold slack, shift, SS / FF
-     - +27.6 / +7.2 ps
-     - run 010 database, commit 8b7153c, views read back
-   * - sign-off setup and hold slack, every mode and corner
-     - +81.4 ps, +2.3 ps
-     - run 006
-   * - power on the workload, of it SRAMs (estimate)
-     - 96.7 mW, 56.2 mW
-     - run 006
+     - +23.4 / +6.9 ps
+     - run 013, sign-off
+   * - worst setup slack, func, SS / FF, views read back
+     - +78.1 / +105.0 ps
+     - run 013, views
+   * - worst hold slack, func, SS / FF, views read back
+     - +19.7 / +7.0 ps
+     - run 013, views
+   * - worst hold slack, shift, SS / FF, views read back
+     - +23.0 / +7.7 ps
+     - run 013, views
+   * - power on the workload, of it SRAMs, of it clock (estimate)
+     - 81.6 mW, 56.3 mW, 9.3 mW
+     - run 013, sign-off
    * - static IR drop, against the block's share of 2.5%
-     - 0.97% (6.8 mV, estimate)
-     - run 006
+     - 0.81% (5.6 mV, estimate)
+     - run 013, sign-off
+   * - cells after synthesis, of them registers
+     - 68,073, 22,117
+     - run 013, sign-off
+   * - placed cells
+     - 85,114
+     - run 013, sign-off
    * - cells in the simulation netlist, with taps and fill
-     - 96,495, 243,193
-     - run 010 database, commit 8b7153c, views
+     - 85,124, 213,600
+     - run 013, views
+   * - clock gates, their copies in layout
+     - 54, 1,047
+     - run 013
    * - scan chains, lengths, scan flops
-     - 16, 107 to 1,977 flops, 21,856
-     - run 009
+     - 16, 107 to 1,993 flops, 22,016
+     - run 013, own scan chain trace
+   * - scan shift simulation at 100 MHz with SDF delays, SS / FF
+     - pass / pass, 4,058 shifts, 0 errors on every chain
+     - run 013, sign-off parasitics
 
 What is open
 ------------
 
-- The block is not signed off. Run 006 was the last whole sign-off, on the
-  layout of run 005. Every figure above will be refreshed from the signed-off
-  run.
-- The clock and lane figures of the run 010 database on sign-off's
-  parasitics are not yet measured. ``make doc-tables`` writes them as
-  ``doc/clock_report.rst`` and ``doc/lane_table.rst`` once sign-off has run.
 - The output lanes have not yet been timed at a top from the models, with
   the forwarded clocks as generated clocks on their pins.
-- The SRAM cells of the GDS are their LEF abstracts, and their timing and
-  power rest on typical-only views, derated by 10% in the constraints.
 - The skew that the block tolerates between core_clk and cfg_clk at its pins
   is not yet measured.
+- The SRAM cells of the GDS are their LEF abstracts, and their timing and
+  power rest on typical-only views, derated by 10% in the constraints. The
+  power and IR drop figures are therefore estimates.
+- In shift mode scan_clk spreads 81.4 ps over its registers at SS (254.5 to
+  335.9 ps), against 80 ps a domain. Sign-off lists it as pending. The rx
+  lane trees take scan_clk earliest, because the flow pads their scan inputs
+  on the placement's estimate of the long scan_clk wire.
