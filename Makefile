@@ -288,7 +288,8 @@ signoff-scripts:
 	  SCAN_PARASITICS=$(SIGNOFF_SPEF)/SS.spef SCAN_CORNER=SS SCAN_DIR=$(BUILD)/scan_ss
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift SCAN_DEF=$(FINAL_DEF) \
 	  SCAN_PARASITICS=$(SIGNOFF_SPEF)/FF.spef SCAN_CORNER=FF SCAN_DIR=$(BUILD)/scan_ff
-	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-fails SCAN_DIR=$(BUILD)/scan_fails
+	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-fails SCAN_DEF=$(FINAL_DEF) \
+	  SCAN_PARASITICS=$(SIGNOFF_SPEF)/SS.spef SCAN_CORNER=SS SCAN_DIR=$(BUILD)/scan_fails
 	tests/timing_checks_fail.sh $(FINAL_DEF)
 	tests/cell_mix_fails.sh
 
