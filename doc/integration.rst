@@ -212,8 +212,8 @@ budget plus the early arrival, and output delays take the same arrivals off
 their budgets. The SS file reads ``set_input_delay -clock core_clk -max 755.0``
 for the AXI4 read inputs, 450 ps after a late arrival of 305.0 ps. Use the SS
 file with the SS model and parasitics, and the FF file with the FF ones. The
-arrivals behind them are in the clock figures. On the run 010 database the
-standalone files timed the paths between the ports and the registers in
+arrivals behind them are in the clock figures. On the layout before the
+clock gates (the rebuild of run 007) the standalone files timed the paths between the ports and the registers in
 OpenSTA within 5 ps of the committed constraints, and this comparison has not
 been repeated on run 013. The reset paths to the AXI4 outputs differ, because
 their ``set_max_delay -ignore_clock_latency`` bound leaves out the reference
@@ -461,6 +461,7 @@ What is open
   power rest on typical-only views, derated by 10% in the constraints. The
   power and IR drop figures are therefore estimates.
 - In shift mode scan_clk spreads 81.4 ps over its registers at SS (254.5 to
-  335.9 ps), against 80 ps a domain. Sign-off lists it as pending. The rx
-  lane trees take scan_clk earliest, because the flow pads their scan inputs
-  on the placement's estimate of the long scan_clk wire.
+  335.9 ps), against 80 ps a domain. It stands in ``signoff/pending``, the
+  list of open items. The rx lane trees take scan_clk earliest, because the
+  flow pads their scan inputs on the placement's estimate of the long
+  scan_clk wire.

@@ -8,3 +8,7 @@ run,commit,stage,wns_ss_ps,tns_ss_ps,hold_worst_ps,overflow,drc,cells,std_cell_a
 007,e94ce77,final,64.9,0,7.2,0,0,96485,15347,268.8x192.0,007_routed_repair.rst
 008,6c4b57e,own checks,81.4,0,2.3,0,0,95797,15162,268.1x191.4,008_own_checks.rst
 009,6c4b57e,scan and reset,81.4,0,2.3,0,0,95797,15162,268.1x191.4,009_scan_and_reset.rst
+010,0e5fed6,full-frame bench,-,-,-,-,-,-,-,-,010_capacity.rst
+011,0e5fed6,signoff (FAIL clocks rtl),80.6,0,6.7,0,0,84460,14258,260.7x186.3,011_clock_gating.rst
+012,0479bae,signoff (PASS),80.8,0,7.0,0,0,84477,14349,260.7x186.3,012_signoff_pass.rst
+013,8680e0f,signoff (PASS) and own checks,78.6,0,6.8,0,0,85114,14376,260.7x186.3,013_frozen_signoff.rst
