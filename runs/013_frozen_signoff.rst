@@ -89,5 +89,14 @@ prints its summary of timing checks (``0 violation(s)``) after the bench's
 verdict, and the check read the last line. It now reads the bench's last own
 line (commit 482867e).
 
+The failing scan test (chains swapped within a tree must fail on their
+patterns, and across trees in the trace) first ran on the placed netlist
+without delays, where the gated registers sit one cell deeper than the plain
+ones: the trace refused it for 932 hops that race without delays. It now
+runs on the routed netlist with sign-off's SS delays (commit a09a305) and
+passes: the trace rejects the chains swapped across the rx_3 and rx_2 trees
+(no lockup latch), and the simulation fails with pattern errors on exactly
+the swapped chains 4 and 5.
+
 The hand-off views (``make views``) were built from this database and read
 back in 105 s.
