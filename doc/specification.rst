@@ -493,27 +493,29 @@ Clock gating).
 The plan estimated about 50,000 cells. The first synthesis (run 001 in
 ``runs/``) gave 84,928 cells, 21,957 of them flip-flops, and 12,615 um2 of
 standard cells before scan. With the clock gates (see Clock gating) the
-frozen RTL synthesizes to 67,594 cells, 22,114 of them flip-flops, and
-11,135 um2 of standard cells before scan, so the planned size is 68,000
-cells. The clock trees, the gate copies and timing and hold repair add to
-that in layout (run 011 in ``runs/``).
+frozen RTL synthesizes to 68,073 cells, 22,117 of them flip-flops, and
+11,146 um2 of standard cells before scan, so the planned size is 68,000
+cells. The clock trees, the gate copies and timing and hold repair bring the
+routed block to 85,114 cells (run 013 in ``runs/``).
 
 The RTL is frozen again with the outline below, after the clock gates
-(finding C-1 in ``doc/design_review.rst``) and the change to the vector
-burst order (finding C-2). A later change needs a reason from a report, a review or a failing
-test, named in its commit message.
+(finding C-1 in ``doc/design_review.rst``) and the two changes of the
+refill burst order (finding C-2), at commit 8680e0f. A later change needs a
+reason from a report, a review or a failing test, named in its commit
+message.
 
 Floorplan
 ---------
 
-The macros take 9 x 16.72 x 84.0 + 8.36 x 42.0 = 12,990 um2. The frozen RTL
-synthesizes to 11,135 um2 of standard cells, 12,742 um2 with the scan flops,
+The macros take 9 x 16.72 x 84.0 + 8.36 x 42.0 = 12,990 um2. The gated RTL
+synthesized to 11,135 um2 of standard cells, 12,742 um2 with the scan flops,
 so 53% starting utilization at 1.4 to 1 gives a core of 260.7 um by 186.3 um
 (48,570 um2), in whole sites and rows. With margins of 2.16 um the die is
 265.0 um by 190.6 um (50,520 um2). The flow takes this outline as fixed
 values (``DIE_AREA`` and ``CORE_AREA``), and the floorplan check reports the
-starting utilization against it. Before the clock gates the same rule gave a
-die of 273.1 um by 196.3 um.
+starting utilization against it (53.0% for the frozen RTL, whose second
+burst-order change added three flip-flops). Before the clock gates the same
+rule gave a die of 273.1 um by 196.3 um.
 
 The nine 256x128 macros stand upright in one band along the north edge, with
 their pins on M4 on one long side. Pairs face each other across a logic
@@ -709,6 +711,15 @@ they have an enable:
   lost whole tiles in the simulator;
 - the free-running pipeline registers of the blender, the edge filter and the
   lanes.
+
+In layout each gate is copied once for every cluster of at most 24 of its
+registers within 20 um, and every copy, an ICGx5 in SLVT, drives its cluster
+directly from a leaf of the core_clk tree. A gate ahead of a whole group
+would put a tree of 60 to 110 ps behind it, which the tree builder does not
+balance against the plain registers. The copies share the gate's enable and
+test enable, and run 013 has 1,047 of them. A gated register then arrives
+about 35 ps, the gate's own delay, after a plain register on a neighbouring
+leaf.
 
 Resets
 ------
