@@ -13,8 +13,9 @@ a 1.0 GHz core clock. Its function, ports and registers are specified in the
 block specification and the interface specification. This guide tells you
 what you need to place, clock, power and test it at the top.
 
-The block is signed off on run 013, whose layout was built from commit
-8680e0f, and the figures below come from that run.
+Sign-off passed on run 013, whose layout was built from commit 8680e0f, and
+the figures below come from that run. One target stays open (scan_clk's
+spread in shift mode, see What is open).
 
 Views
 -----
@@ -213,9 +214,9 @@ their budgets. The SS file reads ``set_input_delay -clock core_clk -max 755.0``
 for the AXI4 read inputs, 450 ps after a late arrival of 305.0 ps. Use the SS
 file with the SS model and parasitics, and the FF file with the FF ones. The
 arrivals behind them are in the clock figures. On the layout before the
-clock gates (the rebuild of run 007) the standalone files timed the paths between the ports and the registers in
-OpenSTA within 5 ps of the committed constraints, and this comparison has not
-been repeated on run 013. The reset paths to the AXI4 outputs differ, because
+clock gates (the rebuild of run 007) the standalone files timed the paths
+between the ports and the registers in OpenSTA within 5 ps of the committed
+constraints, and this comparison has not been repeated on run 013. The reset paths to the AXI4 outputs differ, because
 their ``set_max_delay -ignore_clock_latency`` bound leaves out the reference
 register's arrival that the committed constraints add, while the standalone
 numbers already hold it. The standalone files therefore give those paths up
