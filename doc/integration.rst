@@ -22,10 +22,10 @@ Views
 
 ``make views`` writes every hand-off view from the routed database into
 ``build/views`` and then reads each one back with the tool that consumes it.
-It never starts the layout flow, and it took 105 s with four sessions at a
-time (``VIEWS_JOBS``) on the run 013 database. It takes the database that
-``make final`` leaves (``build/final/mctnr.odb`` where that exists) and the
-final GDS. Give it ``VIEWS_RUN`` and ``VIEWS_COMMIT`` so that the generated
+It asks for ``make final`` first, which builds the layout in a clean
+checkout and leaves an up-to-date one as it is, and it took 105 s with four
+sessions at a time (``VIEWS_JOBS``) on the run 013 database. It takes the
+database that ``make final`` leaves and the final GDS. Give it ``VIEWS_RUN`` and ``VIEWS_COMMIT`` so that the generated
 files name their source, for example
 ``make views VIEWS_RUN=013 VIEWS_COMMIT=8680e0f``. The views are build outputs
 and are never committed.

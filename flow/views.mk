@@ -1,7 +1,8 @@
 # Hand-off views of the routed block
 
 # The views are written from the routed database, which the final stage leaves in the flow's results, and
-# from the final GDS. Neither is a prerequisite here, so that make never starts the flow for the views.
+# from the final GDS. The target asks for the final stage first, so a clean checkout gets its layout built, and
+# an up-to-date layout is left as it is.
 VIEWS_DIR = $(BUILD)/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/mctnr.odb) $(FLOW_RESULTS)/6_final.odb)
@@ -26,7 +27,7 @@ VIEWS_READ_BACK = $(addprefix $(VIEWS_WORK)/,lef.pass gds.pass lvs_netlist.pass 
 .PHONY: views views-files views-read-back
 
 # Build every view, then read each one back
-views:
+views: $(FINAL_DEF) $(FINAL_GDS)
 	@test -s "$(VIEWS_LAYOUT)" || { echo "views: no routed database $(VIEWS_LAYOUT)"; exit 1; }
 	@test -s "$(VIEWS_GDS)" || { echo "views: no final GDS $(VIEWS_GDS)"; exit 1; }
 	@echo "views: from $(VIEWS_LAYOUT) and $(VIEWS_GDS) into $(VIEWS_DIR), $(VIEWS_JOBS) sessions at a time"
