@@ -100,3 +100,20 @@ the swapped chains 4 and 5.
 
 The hand-off views (``make views``) were built from this database and read
 back in 105 s.
+
+Release run
+-----------
+
+``signoff run signoff/mctnr.toml --release`` on the same layout, from the
+checkout of commit 6b3d58c (the RTL, constraints, flow and bench of 8680e0f),
+took 41 minutes and passed, its figures within the bars of the recorded
+ones:
+
+::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS mctnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Sign-off's release bars do not read the project's own rows of
+``signoff/pending``. The shift-mode spread of scan_clk (81.4 ps at SS
+against 80 ps) stays open there, so release 1.0 is not declared.

@@ -23,15 +23,19 @@ east edge.
 
 ## Status
 
-The block is **signed off**: the whole `signoff run` of run 013, on the
-layout that `make final` built from commit 8680e0f, ended SIGNOFF PASS (28
-checks passed, none failed), and its figures are recorded in
-`runs/signoff.csv`. The RTL, constraints, flow and bench of this checkout are
-those of commit 8680e0f; later commits changed documents, records and the
-project's own check scripts. The project's own checks on that
-run's parasitics pass: the clock report, the per-lane table, the cell mix,
-the four-state reset bench, and the scan shift simulation through all 16
-chains at SS and FF (run 013).
+The whole `signoff run` of run 013, on the layout that `make final` built
+from commit 8680e0f, ended **SIGNOFF PASS** (28 checks passed, none failed),
+and its figures are recorded in `runs/signoff.csv`. The project's own checks
+on that run's parasitics pass: the clock report, the per-lane table, the cell
+mix, the four-state reset bench, and the scan shift simulation through all
+16 chains at SS and FF. The RTL, constraints, flow and bench of this checkout
+are those of commit 8680e0f; later commits changed documents, records and
+the project's own check scripts.
+
+One target is still missed, one that neither sign-off nor the project's
+clock report judges: the spread of scan_clk in shift mode, read from
+sign-off's own table of clock arrivals. It stands in `signoff/pending`, so
+release 1.0 is not declared (see below).
 
 Open, with their figures:
 
@@ -40,10 +44,10 @@ Open, with their figures:
   ps, against a mean of 312.2 ps, because the flow pads their scan inputs on
   the placement's estimate of the long scan_clk wire. Shift-mode setup and
   hold pass with margin. Listed in `signoff/pending` (run 013).
-- Capacity in frames that no 8K picture gives: with FRAME_ROWS a multiple of
-  8 and REF_BASE 0x100, 0x400 or 0xC00, every refill group splits at 4 KB, and two
-  rows of a scratch 8-row case lose 10 cycles (64.042 cycles a tile, no
-  drop). Every 8K row, with the bases tried, gives 64.000 (run 010).
+- Capacity in frames that no 8K picture gives: in scratch cases of 8 block
+  rows with REF_BASE 0x100, 0x400 or 0xC00 every refill group splits at 4 KB,
+  and two rows lose up to 10 cycles (64.042 cycles a tile, no drop). Every
+  8K row, with the bases tried, gives 64.000 (run 010).
 - Three mutants survive with no test that can kill them (numbers of the
   signed-off run's draw in `tb/README.rst`, with the reason for each).
 - Power and IR drop rest on the SRAMs' typical-only views and are estimates.
@@ -57,6 +61,20 @@ changes of the burst order for 4 KB splits (C-2), with a die of 265.0 x
 190.6 um (core 260.7 x 186.3 um) that 53% starting utilization at 1.4 to 1
 gives. `doc/design_review.rst` lists the findings of the closure review
 (C-1 to C-7) with the run or test that covers each.
+
+## Release 1.0
+
+Release 1.0 is **not declared**. `signoff run signoff/mctnr.toml --release`
+on the layout of run 013, from commit 6b3d58c, passed (SIGNOFF PASS, 29
+checks, the recorded figures within their bars; run 014 in `runs/runs.csv`,
+recorded in `runs/013_frozen_signoff.rst`). Its bars do not read the
+project's own rows of `signoff/pending`, and one target of the specification
+stays open there: scan_clk spreads 81.4 ps over its registers in shift mode
+at SS, against 80 ps a domain (cause above). The hand-off views
+(`make views`: GDS, LEF, Liberty at SS and FF, netlists, SPEF, standalone
+SDC for func and shift) and the integration guide are handed over from the
+signed-off database of run 013 (commit 8680e0f), whose views were built and
+read back in 105 s.
 
 ## Targets and results
 
