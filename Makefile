@@ -292,6 +292,8 @@ signoff-scripts:
 	  SCAN_PARASITICS=$(SIGNOFF_SPEF)/SS.spef SCAN_CORNER=SS SCAN_DIR=$(BUILD)/scan_fails
 	tests/timing_checks_fail.sh $(FINAL_DEF)
 	tests/cell_mix_fails.sh
+	$(PYTHON) scripts/port_slack.py --signoff $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory check
 
 # Hand-off views
 include flow/views.mk

@@ -152,11 +152,24 @@ set toggle [$block findInst u_tx_divider.u_toggle]
 pad tx_clk [list mean_clock_arrival tx_clk $corner] [list delay_after [$block findInst $::clock_tx_branch] $toggle] \
   $core_mean 1.0
 
+# Delay the divider's reset synchronizer to the core tree
+# Its branch leaves the core_clk pin beside the divider's, about 200 ps ahead of the registers' mean.
+set reset_sync [$block findInst $::clock_reset_sync]
+set reset_sync_pins {}
+foreach iterm [[output_net $reset_sync] getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    lappend reset_sync_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+pad "divider reset synchronizer" [list rise_arrival $reset_sync_pins core_clk $corner] \
+  [list delay_before [list $::clock_reset_sync/A] $reset_sync] $core_mean
+
 # Balance scan_clk into the tx and rx trees
 # In shift mode these trees take scan_clk without the divider or the core trunk ahead of them and come
 # early, and the tx launch flops then break the scan hold budget at the lane ports. Delay buffers go ahead
 # of each multiplexer's scan input until its registers see scan_clk at the mean of all registers. The
-# functional clocks do not pass them.
+# functional clocks do not pass them. The placement's estimate reads these branches slow, so the routing
+# step adds the rest on extracted wires.
 set scan_mean [mean_clock_arrival scan_clk $corner]
 foreach {clock mux_name} {tx_clk u_tx_divider.u_tx_clock_mux.u_cell rx_clk_0 u_rx_clock_mux_0.u_cell
     rx_clk_1 u_rx_clock_mux_1.u_cell rx_clk_2 u_rx_clock_mux_2.u_cell rx_clk_3 u_rx_clock_mux_3.u_cell} {

@@ -193,7 +193,7 @@ insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [[[$block findBTerm scan_clk
 source [file join [file dirname [info script]] lane_clusters.tcl]
 
 # Put the divider at the middle of the tx leaves
-# Its clock and its reset synchronizer hang on an early branch of core_clk, taken at the port.
+# Its toggle register is a point of the tx_clk tree and hangs on an early branch of core_clk, taken at the port.
 set tx_net [output_net [find_inst u_tx_divider.u_tx_clock_mux.u_cell]]
 set tx_sinks {}
 foreach iterm [$tx_net getITerms] {
@@ -202,29 +202,40 @@ foreach iterm [$tx_net getITerms] {
   }
 }
 lassign [centroid $tx_sinks] divider_x divider_y
-set divider_insts {}
-foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
-  set inst [$iterm getInst]
-  if {[$inst getName] ne "u_core_clock_mux.u_cell"} {
-    lappend divider_insts $inst
-  }
-}
-set branch_pins [lmap inst $divider_insts { pin_name [clock_pin $inst] }]
-foreach inst $divider_insts {
-  move_to $inst $divider_x $divider_y
-}
+set toggle [find_inst u_tx_divider.u_toggle]
+move_to $toggle $divider_x $divider_y
 foreach name {u_tx_divider.u_gate u_tx_divider.u_tx_clock_mux.u_cell u_tx_divider.u_tx_clock_mux.u_select_inverter} {
   move_to [find_inst $name] [expr {$divider_x + 1.0}] $divider_y
 }
 puts [format "Clock tree: divider at (%.1f, %.1f) with %d tx sinks" $divider_x $divider_y [llength $tx_sinks]]
-set branch [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $branch_pins \
+
+# Give the divider's reset synchronizer a branch of its own at the core_clk pin
+# It takes core_clk ahead of the core clock mux, because it must run in shift mode too, so it cannot join the
+# core tree. The repair step delays the branch to the core tree's mean arrival.
+set reset_sync_iterms {}
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$inst getName] in {u_core_clock_mux.u_cell u_tx_divider.u_toggle}} continue
+  if {![string match u_divider_reset_sync.* [$inst getName]]} {
+    error "clock tree: [$inst getName] takes the core_clk pin"
+  }
+  lappend reset_sync_iterms $iterm
+}
+if {[llength $reset_sync_iterms] != 2} {
+  error "clock tree: the divider's reset synchronizer has [llength $reset_sync_iterms] registers on the core_clk pin"
+}
+set branch [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [list [pin_name [clock_pin $toggle]]] \
   -location [list $divider_x $divider_y] -buffer_name clock_tx_branch_buffer -net_name clock_tx_branch]
-set branch_port [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [list [get_full_name $branch]/A] \
+set reset_sync [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL \
+  -load_pins [lmap iterm $reset_sync_iterms { pin_name $iterm }] -location [centroid $reset_sync_iterms] \
+  -buffer_name clock_reset_sync_buffer -net_name clock_reset_sync]
+set branch_port [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL \
+  -load_pins [list [get_full_name $branch]/A [get_full_name $reset_sync]/A] \
   -location [list [expr {$core_port_x + 3.0}] $core_bottom] -buffer_name clock_tx_port_buffer -net_name clock_tx_port]
 
 # Repeat scan_clk toward the lane multiplexers
 # One repeater beside the four rx multiplexers at the west edge and one beside the divider keep the long
-# scan_clk wires on strong drivers, so that the shift-mode balance below can be judged on placement.
+# scan_clk wires on strong drivers.
 set west_pins {}
 set west_y 0.0
 foreach lane {0 1 2 3} {
@@ -256,6 +267,7 @@ foreach driver [list $trunk $branch_port] {
 
 set ::clock_core_tap [get_full_name $tap]
 set ::clock_tx_branch [get_full_name $branch]
+set ::clock_reset_sync [get_full_name $reset_sync]
 set tap_net [output_net [find_inst $::clock_core_tap]]
 
 puts [format "Clock tree: core_clk tap at (%.1f, %.1f) drives %d pins" $center_x $center_y [llength [$tap_net getITerms]]]

@@ -25,8 +25,9 @@ proc report_routed {label} {
 
 # Repair slew, capacitance, setup and hold on final wires, then route what changed
 # The margins are small, because the wires no longer move. Every net whose cells are new, moved or
-# resized loses its wires and is routed again. Returns the count of such nets.
-proc repair_routed {hold_margin congestion_report drc_report} {
+# resized loses its wires and is routed again. A command given as edits runs ahead of the repair. Returns
+# the count of such nets.
+proc repair_routed {hold_margin congestion_report drc_report {edits {}}} {
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
@@ -36,6 +37,9 @@ proc repair_routed {hold_margin congestion_report drc_report} {
   set ::env(HOLD_SLACK_MARGIN) $hold_margin
   set ::env(SETUP_SLACK_MARGIN) 0
   global_route -start_incremental
+  if {[llength $edits]} {
+    {*}$edits
+  }
   repair_design_helper
   repair_timing_helper
   detailed_placement
