@@ -12,7 +12,8 @@ the cleaned frame, which the block reads back over its AXI4 read port as the
 reference for the next frame.
 
 The block is one flat level named ``mctnr`` in ASAP7 at a core clock of
-1.0 GHz. It holds about 50,000 standard cells and ten SRAM macros. Ports,
+1.0 GHz. It holds ten SRAM macros and the standard cells counted under
+Sizes. Ports,
 registers, lane and memory formats are given in the interface specification
 (``doc/interface.rst``). This document gives the function, exactly enough to
 write the reference model from, and the sizes, floorplan and clocking.
@@ -102,6 +103,17 @@ active rate of one tile per 128 cycles (1,920 x 4,320 x 60 / 64 tiles a
 second over 240 tiles is 7.8 Mtiles/s, 128 ns a tile). A slot starts when the
 input queue holds a tile and the window holds every column that the tile can
 reach. Its 64 cycles share the four window banks as follows.
+
+The 64-cycle slot holds in the 8K frame of 540 block rows, with 150 cycles
+of read latency, for every pair of REF_BASE and VEC_BASE that was simulated:
+the slowest of about 300 pairs with the 8K strides (REF_BASE 0x4F00, VEC_BASE
+0x60), and two frames of 540 rows each at REF_BASE 0x0010_0000 and again at
+REF_BASE 0x0010_0F00 with VEC_BASE 0x0004_0060. An 8K strip of the reference is 276,480 bytes, 2,048
+modulo 4 KB, so at most one refill group in two splits at a 4 KB boundary
+(see Refill). A frame whose strip stride (64H bytes) is a multiple of 4 KB
+can split every group. Test frames of 8 block rows of that kind, with
+REF_BASE 0x100, 0x400 or 0xC00, reach 64.042 cycles a tile in two block rows,
+and no tile is dropped.
 
 .. list-table:: Bank schedule of one slot
    :header-rows: 1
