@@ -197,7 +197,9 @@ CI_SIGNOFF_CORES ?= $(shell cores=$$(nproc); echo $$(( cores > 8 ? cores - $(CI_
 CI_SIGNOFF = signoff run signoff/mctnr.toml -j $(CI_SIGNOFF_CORES)
 CI_EARLY = signoff run signoff/mctnr.toml -j $(CI_LAYOUT_THREADS)
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
-CI_TEST_STEPS := $(patsubst tests/%.sh,ci-test-%,$(filter-out tests/check_floorplan_fails.sh,$(wildcard tests/*.sh)))
+# The view checks need a routed layout, its views and a sign-off run, so make views-checks-fails runs them.
+CI_TEST_STEPS := $(patsubst tests/%.sh,ci-test-%,$(filter-out tests/check_floorplan_fails.sh tests/views_checks_fails.sh,\
+  $(wildcard tests/*.sh)))
 CI_STEPS := ci-model ci-cases ci-bench ci-place ci-check $(CI_TEST_STEPS) ci-equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)

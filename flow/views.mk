@@ -143,3 +143,102 @@ doc-tables:
 	  --out $(BUILD)/clock_report --rst doc/clock_report.rst --run $(VIEWS_RUN) --commit $(VIEWS_COMMIT)
 	$(PYTHON) scripts/lane_table.py --layout $(FINAL_DEF) --parasitics $(DOC_TABLES_PARASITICS) \
 	  --out $(BUILD)/lane_table --rst doc/lane_table.rst --run $(VIEWS_RUN) --commit $(VIEWS_COMMIT)
+
+# Checks of the views
+# They read the views and a sign-off run of the same layout, and write nothing but their own work folder, so
+# they run again on whatever views and sign-off output they are given (VIEWS_CHECK_VIEWS, VIEWS_CHECK_SIGNOFF).
+VIEWS_CHECK_VIEWS ?= $(VIEWS_DIR)
+VIEWS_CHECK_SIGNOFF ?= $(SIGNOFF_OUT)
+VIEWS_CHECK_WORK ?= $(BUILD)/views_checks
+VIEWS_CHECK_SDC ?= constraints
+# A model may give up to 5 ps more slack than flat timing, the spread seen between flat timing and a block
+# timed alone, and far below the 25 ps of a driving cell counted into every arc.
+TOP_TOLERANCE ?= 5
+# The standalone constraints were within 5 ps of the committed ones on the layout before the clock gates.
+SDC_TOLERANCE ?= 5
+VIEWS_CHECK_INPUTS = $(VIEWS_CHECK_VIEWS)/mctnr.v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_VIEWS)/mctnr_$(corner).lib \
+  $(VIEWS_CHECK_VIEWS)/mctnr_$(corner).spef $(VIEWS_CHECK_SIGNOFF)/parasitics/$(corner).spef \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_CHECK_VIEWS)/mctnr_$(mode)_$(corner).sdc \
+    $(VIEWS_CHECK_SIGNOFF)/timing/$(mode)/$(corner)/sta.tsv))
+
+.PHONY: views-checks views-top views-clock-window views-sdc views-sdc-tables views-checks-fails
+
+views-checks: views-top views-clock-window views-sdc
+
+# Ask for every input, and make none of them here
+define views_check_inputs
+	@missing=0; for file in $(VIEWS_CHECK_INPUTS); do \
+	  test -s $$file || { echo "$(1): missing $$file"; missing=1; }; done; test $$missing -eq 0
+endef
+
+# Time the models at a top against flat sign-off timing
+views-top:
+	$(call views_check_inputs,views-top)
+	@mkdir -p $(VIEWS_CHECK_WORK)/top
+	$(PYTHON) scripts/views/model_wrapper.py --netlist $(VIEWS_CHECK_VIEWS)/mctnr.v --out $(VIEWS_CHECK_WORK)/top/top.v
+	@set -e; for corner in $(VIEWS_CORNERS); do \
+	  $(PYTHON) scripts/views/top_sdc.py --sdc $(VIEWS_CHECK_VIEWS)/mctnr_func_$$corner.sdc \
+	    --out $(VIEWS_CHECK_WORK)/top/top_$$corner.sdc; \
+	  TIMING_CORNER=$$corner MODEL_FILE=$(VIEWS_CHECK_VIEWS)/mctnr_$$corner.lib WRAPPER=$(VIEWS_CHECK_WORK)/top/top.v \
+	    SDC_FILE=$(VIEWS_CHECK_WORK)/top/top_$$corner.sdc TABLE_FILE=$(VIEWS_CHECK_WORK)/top/top_$$corner.tsv \
+	    $(VIEWS_SESSION) top_timing $(VIEWS_CHECK_WORK)/top/top_$$corner.log --check "top_timing: libraries read" "" -- \
+	    $(STA) -no_init -no_splash -exit scripts/views/top_timing.tcl; \
+	done
+	$(PYTHON) scripts/views/top_check.py --signoff $(VIEWS_CHECK_SIGNOFF) --top-ss $(VIEWS_CHECK_WORK)/top/top_SS.tsv \
+	  --top-ff $(VIEWS_CHECK_WORK)/top/top_FF.tsv --tolerance $(TOP_TOLERANCE)
+
+# Measure the skew window of cfg_clk against core_clk, flat with sign-off's parasitics
+VIEWS_CLOCK_PAIRS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_WORK)/clock_window/$(corner).tsv)
+
+views-clock-window:
+	$(call views_check_inputs,views-clock-window)
+	rm -rf $(VIEWS_CHECK_WORK)/clock_window
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(VIEWS_CLOCK_PAIRS)
+	$(PYTHON) scripts/views/clock_window.py $(VIEWS_CLOCK_PAIRS)
+
+$(VIEWS_CHECK_WORK)/clock_window/%.tsv:
+	TIMING_CORNER=$* NETLIST=$(VIEWS_CHECK_VIEWS)/mctnr.v SDC_FILE=$(VIEWS_CHECK_SDC)/func.sdc \
+	  PARASITICS=$(VIEWS_CHECK_SIGNOFF)/parasitics/$*.spef PAIR_FILE=$@ \
+	  $(VIEWS_SESSION) clock_pair $(@:.tsv=.log) --check "clock_pair: libraries read" "" -- \
+	  $(STA) -no_init -no_splash -exit scripts/views/clock_pair.tcl
+
+# Time every port under the committed and under the standalone constraints, then compare
+VIEWS_SDC_TABLES = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(foreach kind,committed standalone,\
+  $(VIEWS_CHECK_WORK)/sdc/$(mode)_$(corner)_$(kind).tsv)))
+
+views-sdc:
+	$(call views_check_inputs,views-sdc)
+	rm -rf $(VIEWS_CHECK_WORK)/sdc
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-sdc-tables || exit 1; \
+	  echo "views-sdc: $(words $(VIEWS_SDC_TABLES)) sessions in $$(( $$(date +%s) - start )) s"
+	$(PYTHON) scripts/views/sdc_compare.py --tables $(VIEWS_CHECK_WORK)/sdc --modes $(VIEWS_MODES) \
+	  --corners $(VIEWS_CORNERS) --tolerance $(SDC_TOLERANCE)
+
+views-sdc-tables: $(VIEWS_SDC_TABLES)
+
+# Copy the kit's sequential libraries without the clock gates' arc condition, which stops the gated clocks
+# in shift mode
+VIEWS_CHECK_LIBRARIES = $(VIEWS_CHECK_WORK)/liberty
+VIEWS_SEQUENTIAL = $(foreach corner,$(VIEWS_CORNERS),$(foreach flavor,LVT SLVT RVT,\
+  $(VIEWS_CHECK_LIBRARIES)/asap7sc7p5t_SEQ_$(flavor)_$(corner)_nldm_220123.lib))
+
+$(VIEWS_CHECK_LIBRARIES)/%.lib: $(VIEWS_PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $< > $@
+	@test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -gt 0 || { echo "views-sdc: no arc condition removed from $<"; exit 1; }
+
+define views_sdc_table
+$(VIEWS_CHECK_WORK)/sdc/$(1)_$(2)_$(3).tsv: $(VIEWS_SEQUENTIAL)
+	TIMING_CORNER=$(2) NETLIST=$(VIEWS_CHECK_VIEWS)/mctnr.v PARASITICS=$(VIEWS_CHECK_VIEWS)/mctnr_$(2).spef \
+	  SEQUENTIAL_LIBRARIES=$(VIEWS_CHECK_LIBRARIES) \
+	  SDC_FILE=$(if $(filter committed,$(3)),$(VIEWS_CHECK_SDC)/$(1).sdc,$(VIEWS_CHECK_VIEWS)/mctnr_$(1)_$(2).sdc) \
+	  TABLE_FILE=$$@ $(VIEWS_SESSION) port_budgets $$(@:.tsv=.log) --check "port_budgets: libraries read" "" -- \
+	  $(STA) -no_init -no_splash -exit scripts/views/port_budgets.tcl
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(foreach kind,committed standalone,\
+  $(eval $(call views_sdc_table,$(mode),$(corner),$(kind))))))
+
+# Each check above rejects a bad input
+views-checks-fails:
+	VIEWS_CHECK_VIEWS=$(VIEWS_CHECK_VIEWS) VIEWS_CHECK_SIGNOFF=$(VIEWS_CHECK_SIGNOFF) WORK_DIR=$(BUILD)/tests/views_checks_fails \
+	  tests/views_checks_fails.sh

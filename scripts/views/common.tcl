@@ -30,8 +30,9 @@ proc read_layout {layout_file platform} {
 }
 
 # Read every threshold flavor of the kit's cells at the corner, then the macros' own views
-# The macros have one typical view, which serves every corner under the SDC's macro derate.
-proc read_corner_libraries {platform corner} {
+# The macros have one typical view, which serves every corner under the SDC's macro derate. A folder given as
+# sequential_dir holds copies of the sequential libraries that take their place.
+proc read_corner_libraries {platform corner {sequential_dir ""}} {
   if {$corner ni {SS FF}} {
     error "corner $corner is neither SS nor FF"
   }
@@ -39,7 +40,12 @@ proc read_corner_libraries {platform corner} {
   foreach flavor {LVT SLVT RVT} {
     foreach {group date suffix} {AO 211120 lib.gz INVBUF 220122 lib.gz OA 211120 lib.gz SEQ 220123 lib
         SIMPLE 211120 lib.gz} {
-      read_liberty $library_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_$date.$suffix
+      set file asap7sc7p5t_${group}_${flavor}_${corner}_nldm_$date.$suffix
+      if {$group eq "SEQ" && $sequential_dir ne ""} {
+        read_liberty $sequential_dir/$file
+      } else {
+        read_liberty $library_dir/$file
+      }
     }
   }
   foreach macro {fakeram_256x128 fakeram7_256x32} {
