@@ -87,10 +87,10 @@ Note the following about the views.
 - The arcs of the models count from the end of their own clock tree paths, so
   time them with propagated clocks. The output lane data and the forwarded
   clocks are both related to core_clk in the models, while the block launches
-  the data on every other rising edge of core_clk through the divider. A hold
-  check at the top between the two therefore needs the lane's generated
-  clocks and exceptions of your own, and the lane table below gives the
-  block's own measure of the lane budgets.
+  the data on every other rising edge of core_clk through the divider. At the
+  top, define each forwarded clock on its port from core_clk with
+  ``-edges {3 5 7}``, and move the hold check's launch one core_clk period
+  later, as the top constraints under Timing at a top do.
 
 Pins
 ----
@@ -146,6 +146,50 @@ on the source edges of core_clk (waveform 0 to 1.0 ns in a 2.0 ns period). You
 must deliver the two clocks to their pins in that phase. Their skew at the
 pins adds directly to the paths between the register file and the core, and
 the block's constraints assume none.
+
+``make views-clock-window`` measures how far you may skew them. It times the
+routed netlist flat with sign-off's parasitics and the committed functional
+constraints, one corner a session, and takes the worst setup and hold slack
+of the paths each way between cfg_clk and core_clk (tx_clk counts with
+core_clk, from which the block divides it). When cfg_clk reaches its pin d ps
+after core_clk, the setup slack from cfg_clk to core_clk and the hold slack
+from core_clk to cfg_clk each lose d, and the other two gain d. On run 013
+every such path keeps positive slack at both corners for d from -24.2 ps to
++25.2 ps, so you must deliver cfg_clk within that window of core_clk at the
+block's pins. Both bounds are hold paths at FF between the register file and
+the frame control. The same sessions read sign-off's worst slack of the run
+(setup +78.6 ps and hold +19.4 ps at SS, +105.2 ps and +6.8 ps at FF).
+
+.. list-table:: Worst slack between cfg_clk and core_clk, ps (run 013)
+   :header-rows: 1
+
+   * - Paths
+     - Check
+     - SS
+     - FF
+     - Bounds
+   * - core_clk to cfg_clk
+     - setup
+     - +575.9
+     - +729.2
+     - an early cfg_clk, -575.9
+   * - core_clk to cfg_clk (``u_control.events_second[0]`` to
+       ``u_registers.status_sticky[0]``)
+     - hold
+     - +35.9
+     - +25.2
+     - a late cfg_clk, +25.2
+   * - cfg_clk to core_clk
+     - setup
+     - +383.6
+     - +682.3
+     - a late cfg_clk, +383.6
+   * - cfg_clk to core_clk (``u_registers.control[0]`` to
+       ``u_control.running``)
+     - hold
+     - +85.8
+     - +24.2
+     - an early cfg_clk, -24.2
 
 Each rx_clk_N only has to keep its own lane's timing. The block crosses every
 lane into core_clk through its own FIFO, so no relation between the lane
@@ -213,18 +257,122 @@ budget plus the early arrival, and output delays take the same arrivals off
 their budgets. The SS file reads ``set_input_delay -clock core_clk -max 755.0``
 for the AXI4 read inputs, 450 ps after a late arrival of 305.0 ps. Use the SS
 file with the SS model and parasitics, and the FF file with the FF ones. The
-arrivals behind them are in the clock figures. On the layout before the
-clock gates (the rebuild of run 007) the standalone files timed the paths
-between the ports and the registers in OpenSTA within 5 ps of the committed
-constraints, and this comparison has not been repeated on run 013. The reset paths to the AXI4 outputs differ, because
-their ``set_max_delay -ignore_clock_latency`` bound leaves out the reference
-register's arrival that the committed constraints add, while the standalone
-numbers already hold it. The standalone files therefore give those paths up
-to the late arrival (305.0 ps at SS) more slack.
+arrivals behind them are in the clock figures.
+
+``make views-sdc`` holds the standalone files to the committed constraints.
+It times the views' netlist with the views' parasitics in OpenSTA twice for
+each mode and corner, once with the committed constraints and once with the
+standalone file, and compares every port's worst setup and hold slack. It
+fails on a difference over 5 ps or a port that only one of them times. On
+run 013 the largest difference was 0.7 ps (shift mode at FF, setup at
+m_axi_araddr[16]), over 966 port checks a session in the functional mode
+and 304 in shift mode. The reset paths differ by more, and the check lists
+them apart. Their ``set_max_delay -ignore_clock_latency`` bound leaves out the
+reference register's arrival that the committed constraints add, while the
+standalone numbers already hold it. The standalone files therefore give
+those paths up to that late arrival more slack. On run 013 cfg_rst_n gained
+314.6 ps at SS and 181.0 ps at FF, and core_rst_n and m_axi_rready, which
+the reset gates, 59.3 to 193.2 ps.
+
+Note that in shift mode scan_en holds the test enable of every clock gate at
+1, and the kit's clock gate then passes no rising edge in OpenSTA, so the
+registers behind the gates go untimed. The check therefore reads copies of
+the kit's sequential libraries without that arc condition, as sign-off does.
+Do the same when you time the block's netlist in shift mode.
 
 The asynchronous resets have no budget. Each is bounded to one period of its
 own domain from the pin to its synchronizers and to the valid and ready gates
 of its port.
+
+Timing at a top
+---------------
+
+``make views-top`` places the block as one cell of its Liberty model in a
+top whose ports are wired straight to the block's, and times it in OpenSTA
+with ``mctnr_SS.lib`` at SS and ``mctnr_FF.lib`` at FF, one corner a session.
+The top's constraints are the standalone functional file of the corner, with
+its clocks on the same ports and the same budgets, drivers and loads, and
+with these changes:
+
+- The derates are left out, because the model's arcs already hold them.
+- The divided clock inside the block is left out, and each forwarded clock
+  tx_clk_N is defined on its port from core_clk with ``-edges {3 5 7}``.
+- A ``set_multicycle_path -hold -start 1`` from core_clk to each tx_clk_N
+  moves the hold check of the output lanes to the launch that really follows
+  the capturing edge.
+
+The check compares each interface's worst setup slack at SS and hold slack
+at FF with sign-off's flat figures of the same run, taken from its timing
+tables as ``scripts/port_slack.py`` reads them, leaving out the paths that a
+reset starts. It fails when an interface has no path at the top, or when a
+model gives more than 5 ps more slack than flat timing. That tolerance covers
+the spread between a block timed alone and flat (hold inside a block read 4
+to 6 ps worse flat on ASAP7), and catches a driving cell counted into every
+arc (25 ps).
+
+.. list-table:: Worst slack of the models at a top against flat sign-off timing, ps (run 013)
+   :header-rows: 1
+
+   * - Interface
+     - Setup at SS, model
+     - flat
+     - difference
+     - Hold at FF, model
+     - flat
+     - difference
+   * - rx lanes
+     - +1317.8
+     - +1316.3
+     - +1.5
+     - +238.5
+     - +237.9
+     - +0.6
+   * - tx lanes
+     - +50.7
+     - +78.6
+     - -27.9
+     - +205.1
+     - +211.1
+     - -6.0
+   * - AXI4 read
+     - +282.4
+     - +283.6
+     - -1.3
+     - +11.5
+     - +10.3
+     - +1.2
+   * - AXI4-Lite
+     - +405.8
+     - +424.6
+     - -18.7
+     - +9.7
+     - +8.7
+     - +1.0
+
+The models give at most 1.5 ps more slack than flat timing. They give the
+output lanes 27.9 ps less setup slack at SS, because the lane data and its
+forwarded clock share the path through the divider, whose derate flat timing
+removes as common path pessimism and the model cannot. They are pessimistic
+on AXI4-Lite setup too (18.7 ps at SS), which costs you margin but hides no
+miss.
+
+Two cases are left out of the comparison. The paths from the resets through
+the AXI4 valid and ready gates have no budget, and the top's standalone
+numbers give them the reference register's late arrival more slack (core_rst_n
+to m_axi_rready +569.3 ps at the top against +253.4 ps flat, cfg_rst_n to
+s_axil_bvalid +1,212.6 against +892.1). The models hold the functional mode
+alone, so the scan ports in shift mode have only their flat figures (setup
++5,573.5 ps at SS, hold +13.8 ps at FF).
+
+Run all three checks of the views with ``make views-checks``. They read
+``build/views`` and the sign-off run in ``build/signoff/mctnr`` unless you
+name others (``VIEWS_CHECK_VIEWS``, ``VIEWS_CHECK_SIGNOFF``), and write only
+to ``build/views_checks``. On run 013 the top took under a second, the clock
+window about 2 minutes and the constraints about 4 with four sessions at a
+time, 5 to 6 minutes in all. ``make views-checks-fails`` (2 minutes) shows
+each check rejecting a bad input: a fast model with the AXI4 read hold arcs 20 ps short, a slow
+model without the input lanes' setup arcs, cfg_clk 40 ps late at its pin,
+and a standalone file with the AXI4-Lite input hold budget 10 ps longer.
 
 Resets
 ------
@@ -454,10 +602,6 @@ Figures
 What is open
 ------------
 
-- The output lanes have not yet been timed at a top from the models, with
-  the forwarded clocks as generated clocks on their pins.
-- The skew that the block tolerates between core_clk and cfg_clk at its pins
-  is not yet measured.
 - The SRAM cells of the GDS are their LEF abstracts, and their timing and
   power rest on typical-only views, derated by 10% in the constraints. The
   power and IR drop figures are therefore estimates.

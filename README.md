@@ -51,9 +51,6 @@ Open, with their figures:
 - Three mutants survive with no test that can kill them (numbers of the
   signed-off run's draw in `tb/README.rst`, with the reason for each).
 - Power and IR drop rest on the SRAMs' typical-only views and are estimates.
-- The output lanes have not been timed at a top from the Liberty models, and
-  the skew that the block tolerates between core_clk and cfg_clk at its pins
-  is not measured.
 - Cells: 68,073 at synthesis against the plan's estimate of about 50,000.
 
 The RTL was frozen again after the clock gates (finding C-1) and the two
@@ -75,6 +72,11 @@ at SS, against 80 ps a domain (cause above). The hand-off views
 SDC for func and shift) and the integration guide are handed over from the
 signed-off database of run 013 (commit 8680e0f), whose views were built and
 read back in 105 s.
+`make views-checks` on those views and the sign-off run found that the
+Liberty models at a top give no interface more than 1.5 ps more slack than
+flat timing, a skew window of -24.2 to +25.2 ps for cfg_clk against core_clk at the pins,
+and the standalone SDC within 0.7 ps of the committed constraints at every
+port but the resets (see the integration guide).
 
 ## Targets and results
 
@@ -141,6 +143,7 @@ Only SIGNOFF PASS counts as signed off.
 | `make signoff` | the whole sign-off of `build/final`, recorded in `runs/signoff.csv`, then the project's own checks on sign-off's parasitics |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) from the routed database into `build/views`, each read back by the tool that consumes it |
 | `make doc-tables` | the pin, clock and lane tables in `doc/` from the views and sign-off's parasitics |
+| `make views-checks` | the views timed against sign-off: the Liberty models at a top against flat timing, the skew window of cfg_clk against core_clk, and the standalone SDC against the committed constraints |
 | `make fullframe` | two full 8K frames through the bench against the model, outside CI (about 15 minutes) |
 | `make -f tools/bench.mk bench` | every bench test alone, outside sign-off |
 | `make eco` | an ECO round on the routed database, not part of the released build |
