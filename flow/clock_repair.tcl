@@ -189,6 +189,18 @@ foreach clock {core_clk cfg_clk tx_clk} {
   puts [format "Clock repair: %s mean arrival %.1f ps at %s" $clock [mean_clock_arrival $clock $corner] $corner]
 }
 
+# Keep every input pin on its one buffer
+# The repair would otherwise move loads of the reset's port buffer onto the pin's own net, where they meet
+# the pin without a buffer.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  $net setDoNotTouch 1
+  incr kept
+}
+puts "Clock repair: $kept input pin nets kept as they are"
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement
