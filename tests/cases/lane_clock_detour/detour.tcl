@@ -24,7 +24,28 @@ for {set stage 0} {$stage < 10} {incr stage} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $clock_pin] -buffer_name detour_$stage \
     -net_name detour_net_$stage
 }
+
+# Legalize the buffers alone
+# Remove the fillers, which take every free site of a routed layout. Two rx_3 FIFO flops of run 013's layout
+# do not legalize again in this session, so every other cell is held where the layout put it.
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    odb::dbInst_destroy $inst
+    incr fillers
+  }
+}
+progress "removed $fillers fillers"
+set held {}
+foreach inst [$block getInsts] {
+  if {[string match detour_* [$inst getName]] || [$inst isFixed]} continue
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 write_def $detour_def
 progress "wrote $detour_def"
