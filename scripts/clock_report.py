@@ -16,41 +16,67 @@ SCRIPT = pathlib.Path(__file__).with_name("clock_report.tcl")
 CORE_INSERTION = 350
 TX_INSERTION = 420
 DOMAIN_SKEW = 80
-DOMAINS = ["core_clk", "cfg_clk", "rx_clk_0", "rx_clk_1", "rx_clk_2", "rx_clk_3", "tx_clk"]
+DOMAINS = {
+    "func": ["core_clk", "core_clk_early", "cfg_clk", "rx_clk_0", "rx_clk_1", "rx_clk_2", "rx_clk_3", "tx_clk"],
+    "shift": ["scan_clk"],
+}
 
 
-def measure(args, corner):
+def measure(args, corner, mode):
     out = pathlib.Path(args.out)
-    result = out / f"{corner}.txt"
-    run_session(args, TAG, str(SCRIPT), corner, {"RESULT_FILE": result, "SINK_FILE": out / f"{corner}_sinks.csv"})
-    macros = None
+    result = out / f"{corner}_{mode}.txt"
+    sdc = args.sdc if mode == "func" else args.shift_sdc
+    outputs = {"RESULT_FILE": result, "SINK_FILE": out / f"{corner}_{mode}_sinks.csv"}
+    run_session(args, TAG, str(SCRIPT), corner, outputs, {"SDC_FILE": sdc, "CLOCK_MODE": mode}, f"{corner}_{mode}")
+    counts = {}
     domains = {}
     for words in read_result(result):
         record = fields(words, result)
-        if record["kind"] == "corner" and record["name"] == corner:
+        if (record["kind"], record["name"]) in (("corner", corner), ("mode", mode)):
             continue
-        if record["kind"] == "macros":
-            macros = int(record["name"])
+        if record["kind"] in ("macros", "gates", "still") and record["name"].isdigit():
+            counts[record["kind"]] = int(record["name"])
         elif record["kind"] == "domain":
-            for key in ("sinks", "macros", "min", "mean", "max", "spread"):
+            for key in ("sinks", "gates", "macros", "min", "mean", "max", "spread"):
                 record[key] = number(record, key, result)
+            for key in ("earliest", "latest"):
+                if key not in record:
+                    raise CheckError(f"{result}: domain {record['name']} names no {key} sink")
             domains[record["name"]] = record
         else:
             raise CheckError(f"unparsed line in {result}: {' '.join(words)}")
-    if macros is None:
-        raise CheckError(f"{result} gives no macro count")
-    return macros, domains
+    for kind in ("macros", "gates", "still"):
+        if kind not in counts:
+            raise CheckError(f"{result} gives no count of {kind}")
+    return counts, domains
 
 
-def judge(corner, macros, domains):
-    """Rows of the table and the faults found at one corner."""
+def join_corner(out, corner):
+    """Gather both modes of one corner into the corner's result and sink files."""
+    results = [(out / f"{corner}_{mode}.txt") for mode in DOMAINS]
+    sinks = [(out / f"{corner}_{mode}_sinks.csv").read_text().splitlines(keepends=True) for mode in DOMAINS]
+    (out / f"{corner}.txt").write_text("".join(path.read_text() for path in results))
+    (out / f"{corner}_sinks.csv").write_text("".join(sinks[0] + [line for lines in sinks[1:] for line in lines[1:]]))
+    for mode in DOMAINS:
+        (out / f"{corner}_{mode}.txt").unlink()
+        (out / f"{corner}_{mode}_sinks.csv").unlink()
+
+
+def judge(corner, mode, counts, domains):
+    """Rows of the table and the faults found at one corner in one mode."""
     rows = []
     faults = []
-    for name in DOMAINS:
+    for name in DOMAINS[mode]:
         if name not in domains:
-            faults.append(f"{corner} {name}: no register clocked by it was found")
-    if "core_clk" in domains and (macros == 0 or domains["core_clk"]["macros"] != macros):
-        faults.append(f"{corner} core_clk: {domains['core_clk']['macros']:.0f} of {macros} macro clock pins are on the balanced tree")
+            faults.append(f"{corner} {mode} {name}: no sink clocked by it was found")
+    macro_clock = "core_clk" if mode == "func" else "scan_clk"
+    if macro_clock in domains and (counts["macros"] == 0 or domains[macro_clock]["macros"] != counts["macros"]):
+        faults.append(f"{corner} {mode} {macro_clock}: {domains[macro_clock]['macros']:.0f} of {counts['macros']} "
+                      f"macro clock pins are clocked by it")
+    if mode == "shift" and "scan_clk" in domains and (counts["gates"] == 0
+                                                       or domains["scan_clk"]["gates"] != counts["gates"]):
+        faults.append(f"{corner} shift scan_clk: {domains['scan_clk']['gates']:.0f} of {counts['gates']} "
+                      f"clock gates are clocked by it")
     for name, domain in sorted(domains.items()):
         insertion_limit = None
         if corner == "SS" and name in ("core_clk", "core_clk_early"):
@@ -60,52 +86,69 @@ def judge(corner, macros, domains):
         verdict = "pass"
         if insertion_limit is not None and domain["max"] > insertion_limit:
             verdict = "FAIL"
-            faults.append(f"{corner} {name}: insertion {domain['max']:.1f} ps at {domain['latest']} is over {insertion_limit} ps")
+            faults.append(f"{corner} {mode} {name}: insertion {domain['max']:.1f} ps at {domain['latest']} is over "
+                          f"{insertion_limit} ps")
         if domain["spread"] > DOMAIN_SKEW:
             verdict = "FAIL"
-            faults.append(f"{corner} {name}: skew {domain['spread']:.1f} ps between {domain['earliest']} and "
-                          f"{domain['latest']} is over {DOMAIN_SKEW} ps")
-        rows.append([name, corner, f"{domain['sinks']:.0f}", f"{domain['macros']:.0f}", f"{domain['min']:.1f}",
-                     f"{domain['mean']:.1f}", f"{domain['max']:.1f}",
-                     "" if insertion_limit is None else str(insertion_limit), f"{domain['spread']:.1f}",
-                     str(DOMAIN_SKEW), verdict])
+            faults.append(f"{corner} {mode} {name}: skew {domain['spread']:.1f} ps between {domain['earliest']} "
+                          f"and {domain['latest']} is over {DOMAIN_SKEW} ps")
+        rows.append([name, mode, corner, f"{domain['sinks']:.0f}", f"{domain['gates']:.0f}",
+                     f"{domain['macros']:.0f}", f"{domain['min']:.1f}", f"{domain['mean']:.1f}",
+                     f"{domain['max']:.1f}", "" if insertion_limit is None else str(insertion_limit),
+                     f"{domain['spread']:.1f}", str(DOMAIN_SKEW), verdict, domain["earliest"], domain["latest"]])
     return rows, faults
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Clock insertion delay and skew of every domain at SS and FF.")
+    parser = argparse.ArgumentParser(description="Clock insertion delay and skew of every domain at SS and FF, "
+                                                 "in func and shift mode.")
     add_arguments(parser, TAG)
+    parser.add_argument("--shift-sdc", default="constraints/shift.sdc",
+                        help="scan shift constraints (default: %(default)s)")
     args = parser.parse_args()
     check_document_arguments(parser, args)
-    header = ["Domain", "Corner", "Sinks", "Macros", "Earliest (ps)", "Mean (ps)", "Latest (ps)",
-              "Insertion limit (ps)", "Skew (ps)", "Skew limit (ps)", "Result"]
+    header = ["Domain", "Mode", "Corner", "Sinks", "Gates", "Macros", "Earliest (ps)", "Mean (ps)", "Latest (ps)",
+              "Insertion limit (ps)", "Skew (ps)", "Skew limit (ps)", "Result", "Earliest sink", "Latest sink"]
     rows = []
     faults = []
+    out = pathlib.Path(args.out)
     try:
+        for path in (args.sdc, args.shift_sdc):
+            if not pathlib.Path(path).is_file():
+                raise CheckError(f"missing constraints {path}")
         for corner in CORNERS:
-            macros, domains = measure(args, corner)
-            corner_rows, corner_faults = judge(corner, macros, domains)
-            rows += corner_rows
-            faults += corner_faults
+            for mode in DOMAINS:
+                counts, domains = measure(args, corner, mode)
+                mode_rows, mode_faults = judge(corner, mode, counts, domains)
+                rows += mode_rows
+                faults += mode_faults
+            join_corner(out, corner)
     except CheckError as error:
         print(f"{TAG}: {error}")
         print("CLOCK REPORT FAIL: the check could not run")
         return 1
 
-    # Write the table
-    out = pathlib.Path(args.out)
+    # Write the tables
     parasitics = "estimated from the placement" if args.estimate else f"from {args.parasitics}"
-    table = rst_table("Clock insertion and skew", header, rows)
-    note = (f"Late arrivals at the registers' and macros' clock pins after the rising edge at the clock's source, "
-            f"func constraints, parasitics {parasitics}. core_clk counts the sinks behind the core clock mux, "
-            f"core_clk_early the divider's branch ahead of it, and tx_clk counts from the core_clk pin through "
-            f"the divider.")
-    (out / "clock_report.rst").write_text(f"{table}\n{note}\n")
+    table = rst_table("Clock insertion and skew", header[:13], [row[:13] for row in rows])
+    sink_table = rst_table("Earliest and latest sinks", header[:3] + header[13:], [row[:3] + row[13:] for row in rows])
+    note = (f"Late arrivals at the clock pins after the rising edge at the clock's source, parasitics {parasitics}. "
+            f"The func rows time the functional constraints over every register and macro clock pin. "
+            f"core_clk_early holds the divider's toggle flop alone, which takes core_clk ahead of the core clock "
+            f"mux, and core_clk counts every other core_clk register, whichever branch feeds it. tx_clk counts from "
+            f"the core_clk pin through the divider. The shift rows time the scan shift constraints over every "
+            f"register that scan_clk reaches (the scan flops and the other registers behind the clock muxes), the "
+            f"clock pin of every clock gate and gate copy, and the macros. The macros count because the "
+            f"specification bounds the skew of a domain over its flop and macro clock pins, and in shift mode "
+            f"scan_clk reaches the macros through the core clock mux. The divider and its reset synchronizer stay "
+            f"on the held core_clk in shift mode and are not counted there. scan_en is left free in the shift "
+            f"timing, because the timer drops the rising arc of a clock gate whose test enable is held at 1.")
+    (out / "clock_report.rst").write_text(f"{table}\n{sink_table}\n{note}\n")
     with open(out / "clock_report.csv", "w", newline="") as handle:
         csv.writer(handle).writerows([header] + rows)
     print(f"{table}\n{note}")
     if args.rst:
-        write_document(args, "clock_report.py", table, note)
+        write_document(args, "clock_report.py", f"{table}\n{sink_table}", note)
     for fault in faults:
         print(f"{TAG}: {fault}")
     if faults:

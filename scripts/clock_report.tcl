@@ -4,9 +4,23 @@ set check clock_report
 source [file join [file dirname [info script]] timing_session.tcl]
 set result_file [require_env RESULT_FILE]
 set sink_file [require_env SINK_FILE]
+set mode [require_env CLOCK_MODE]
+if {$mode ni {func shift}} {
+  error "mode $mode is neither func nor shift"
+}
+progress "mode $mode"
+
+# Release scan_en in shift mode
+# The timer drops the clock gate's unconditional rising arc once a conditional arc of the same pins is
+# constant true, and scan_en at 1 makes the test enable's condition true. Release scan_en, which feeds no clock
+# path but the gates' test enables, so that the gated registers see the rising edge of scan_clk.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 
 # Find the tree's sinks
-# Clock gates pass the clock on, so they are parts of the tree and not its sinks.
+# Clock gates pass the clock on, so in func mode they count as parts of the tree. In shift mode the clock
+# pin of every gate and gate copy counts as a sink too, because each hangs on a leaf of the tree like a register.
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   set inst [$pin instance]
@@ -18,6 +32,20 @@ foreach pin [all_registers -clock_pins] {
   }
   if {!$passes_clock} {
     dict set sinks [get_full_name $pin] register
+  }
+}
+set gate_count 0
+foreach gate [get_cells -quiet -hierarchical -filter "is_clock_gate == 1"] {
+  incr gate_count
+  set clock_pins [lmap pin [get_pins -quiet -of_objects $gate -filter "direction == input"] {
+    if {![sta::is_clock $pin]} continue
+    get_full_name $pin
+  }]
+  if {[llength $clock_pins] != 1} {
+    error "clock gate [get_full_name $gate] has [llength $clock_pins] clock pins in the clock network"
+  }
+  if {$mode eq "shift"} {
+    dict set sinks [lindex $clock_pins 0] gate
   }
 }
 set macro_count 0
@@ -39,84 +67,79 @@ foreach inst [$block getInsts] {
     error "macro [$inst getName] has $clock_pins clock pins in the clock network"
   }
 }
-progress "[dict size $sinks] sinks, $macro_count of them macros"
+progress "[dict size $sinks] sinks, $macro_count of them macros, $gate_count clock gates in the layout"
 
-# Trace the balanced core_clk tree
-# The divider and its reset synchronizer hang on an early branch ahead of the core clock mux, outside
-# the balanced set, so they form a domain of their own (core_clk_early).
-set root [get_pins -quiet u_core_clock_mux.u_cell/Y]
-if {[llength $root] != 1} {
-  error "no core clock mux output u_core_clock_mux.u_cell/Y"
+# Find the divider's toggle flop
+# It alone takes core_clk from the early branch ahead of the core clock mux. Every other core_clk register
+# counts in core_clk, whichever branch feeds it.
+set early_sink u_tx_divider.u_toggle/CLK
+if {$mode eq "func" && ![dict exists $sinks $early_sink]} {
+  error "no divider toggle flop $early_sink among the sinks"
 }
-set balanced {}
-set pending [list $root]
-set visited {}
-while {[llength $pending]} {
-  set pending [lassign $pending driver]
-  foreach net [get_nets -quiet -of_objects $driver] {
-    if {$net eq "NULL" || [dict exists $visited [get_full_name $net]]} continue
-    dict set visited [get_full_name $net] 1
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set name [get_full_name $load]
-      if {[dict exists $sinks $name]} {
-        dict set balanced $name 1
-        continue
-      }
-      foreach next [get_pins -quiet -of_objects [$load instance] -filter "direction == output"] {
-        if {[sta::is_clock $next]} {
-          lappend pending $next
-        }
-      }
-    }
-  }
-}
-progress "[dict size $balanced] sinks behind u_core_clock_mux.u_cell"
 
 # Measure every sink
 set domains {}
 set sink_channel [open $sink_file w]
-puts $sink_channel "corner,domain,kind,pin,early_ps,late_ps"
+puts $sink_channel "corner,mode,domain,kind,pin,early_ps,late_ps"
+set still {}
 dict for {name kind} $sinks {
-  set found [rising_arrivals [pin_of $name]]
+  set pin [pin_of $name]
+  set found [rising_arrivals $pin]
   if {![dict size $found]} {
-    error "no clock arrives at $name"
+    if {$mode eq "func"} {
+      error "no clock arrives at $name"
+    }
+    # Allow a sink without a clock in shift mode only in the divider and its reset synchronizer, which take the
+    # held core_clk ahead of the clock muxes and stay still.
+    if {![string match u_tx_divider.u_toggle/* $name] && ![string match u_divider_reset_sync.* $name]} {
+      error "no clock arrives at $name in $mode mode"
+    }
+    lappend still $name
+    puts $sink_channel "$corner,$mode,none,$kind,$name,,"
+    continue
   }
   dict for {clock times} $found {
     lassign $times early late
     set domain $clock
-    if {$clock eq "core_clk" && ![dict exists $balanced $name]} {
+    if {$clock eq "core_clk" && $name eq $early_sink} {
       set domain core_clk_early
     }
     dict lappend domains $domain [list $name $kind $early $late]
-    puts $sink_channel "$corner,$domain,$kind,$name,[format_ps $early],[format_ps $late]"
+    puts $sink_channel "$corner,$mode,$domain,$kind,$name,[format_ps $early],[format_ps $late]"
   }
 }
 close $sink_channel
+if {[llength $still]} {
+  progress "[llength $still] sinks without a clock: [join [lrange $still 0 9] {, }]"
+}
 
 # Sum up each domain
 # Take late arrivals throughout, so that the spread compares like with like.
 set result [open $result_file w]
 puts $result "corner $corner"
+puts $result "mode $mode"
 puts $result "macros $macro_count"
+puts $result "gates $gate_count"
+puts $result "still [llength $still]"
 foreach domain [lsort [dict keys $domains]] {
   set entries [lsort -real -index 3 [dict get $domains $domain]]
   set first [lindex $entries 0]
   set last [lindex $entries end]
   set total 0.0
-  set macros 0
+  set kinds {register 0 gate 0 macro 0}
   foreach entry $entries {
     set total [expr {$total + [lindex $entry 3]}]
-    if {[lindex $entry 1] eq "macro"} {
-      incr macros
-    }
+    dict incr kinds [lindex $entry 1]
   }
   set mean [expr {$total / [llength $entries]}]
   set spread [expr {[lindex $last 3] - [lindex $first 3]}]
-  puts $result "domain $domain sinks [llength $entries] macros $macros min [format_ps [lindex $first 3]]\
+  puts $result "domain $domain sinks [llength $entries] gates [dict get $kinds gate]\
+    macros [dict get $kinds macro] min [format_ps [lindex $first 3]]\
     mean [format_ps $mean] max [format_ps [lindex $last 3]] spread [format_ps $spread]\
     earliest [lindex $first 0] latest [lindex $last 0]"
-  progress "$corner $domain: [llength $entries] sinks, arrival [format_ps [lindex $first 3]] to\
-    [format_ps [lindex $last 3]] ps, spread [format_ps $spread] ps"
+  progress "$corner $mode $domain: [llength $entries] sinks, arrival [format_ps [lindex $first 3]] to\
+    [format_ps [lindex $last 3]] ps, spread [format_ps $spread] ps, earliest [lindex $first 0],\
+    latest [lindex $last 0]"
 }
 puts $result "end"
 close $result

@@ -49,7 +49,7 @@ def parasitics_of(args, corner):
     return str(path)
 
 
-def run_session(args, tag, script, corner, outputs):
+def run_session(args, tag, script, corner, outputs, settings=None, name=None):
     """Run one OpenROAD session on one corner and return its log's path."""
     layout = pathlib.Path(args.layout)
     if not layout.is_file():
@@ -61,10 +61,11 @@ def run_session(args, tag, script, corner, outputs):
         pathlib.Path(path).unlink(missing_ok=True)
     env = dict(os.environ, FLOW_HOME=flow_home, TIMING_CORNER=corner, LAYOUT_FILE=str(layout),
                SDC_FILE=args.sdc, PARASITICS=parasitics_of(args, corner))
-    env.update({name: str(path) for name, path in outputs.items()})
-    log_path = out / f"{corner}.log"
+    env.update({variable: str(path) for variable, path in outputs.items()})
+    env.update(settings or {})
+    log_path = out / f"{name or corner}.log"
     command = [args.openroad, "-no_init", "-threads", str(args.threads), "-exit", script]
-    print(f"{tag}: {corner}: {' '.join(command)} > {log_path}", flush=True)
+    print(f"{tag}: {name or corner}: {' '.join(command)} > {log_path}", flush=True)
 
     # Stream the session's progress lines and its errors
     deadline = time.monotonic() + args.timeout

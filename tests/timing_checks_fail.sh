@@ -36,6 +36,15 @@ for check in clock_report lane_table; do
     "missing parasitics $work/none/SS.spef" "FAIL: the check could not run"
 done
 
+# Run the clock report without the shift constraints
+echo "timing_checks_fail: clock_report without shift constraints"
+${PYTHON:-python3} scripts/clock_report.py --layout "$layout" --shift-sdc "$work/none.sdc" \
+  --out "$work/clock_report.none" > "$work/clock_report.nosdc.log" 2>&1
+status=$?
+tail -2 "$work/clock_report.nosdc.log"
+expect "clock_report without shift constraints" "$work/clock_report.nosdc.log" "$status" \
+  "missing constraints $work/none.sdc" "FAIL: the check could not run"
+
 # Make the bad layout: ten buffers in the clock of one rx_0 capture register
 echo "timing_checks_fail: delaying one rx_0 clock pin of $layout"
 if ! FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} TIMING_CORNER=SS LAYOUT_FILE="$layout" SDC_FILE=constraints/func.sdc \
@@ -46,6 +55,12 @@ if ! FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} TIMING_CORNER=SS LAYOUT_FILE="$layou
   exit 1
 fi
 grep "^detour:" "$work/detour.log"
+detoured=$(sed -n 's/^detour: delaying the clock of \(.*\) ([0-9]* s)$/\1/p' "$work/detour.log")
+if [ -z "$detoured" ]; then
+  echo "timing_checks_fail: FAIL, $work/detour.log names no delayed clock pin"
+  exit 1
+fi
+detoured_pattern=$(printf '%s' "$detoured" | sed 's/[][\\.*^$]/\\&/g')
 
 # Run both checks on it
 echo "timing_checks_fail: lane_table on the bad layout"
@@ -60,11 +75,14 @@ echo "timing_checks_fail: clock_report on the bad layout"
 ${PYTHON:-python3} scripts/clock_report.py --layout "$work/detour.def" --estimate --out "$work/clock_report" \
   > "$work/clock_report.log" 2>&1
 status=$?
-grep "rx_clk_0\|CLOCK REPORT" "$work/clock_report.log"
+grep "rx_clk_0: skew\|scan_clk: skew\|CLOCK REPORT" "$work/clock_report.log"
+# The delayed register is an rx_0 register in func mode and the latest scan_clk sink in shift mode.
 expect "clock_report on the bad layout" "$work/clock_report.log" "$status" \
-  "^clock_report: SS rx_clk_0: skew [0-9.]* ps between .* is over 80 ps" "^CLOCK REPORT FAIL: "
+  "^clock_report: SS func rx_clk_0: skew [0-9.]* ps between .* is over 80 ps" \
+  "^clock_report: SS shift scan_clk: skew [0-9.]* ps between .* and $detoured_pattern is over 80 ps" \
+  "^CLOCK REPORT FAIL: "
 
 if [ "$failed" -ne 0 ]; then
   exit 1
 fi
-echo "timing_checks_fail: PASS, both checks reject the missing parasitics and the delayed clock pin"
+echo "timing_checks_fail: PASS, both checks reject the missing parasitics and the delayed clock pin in every mode"
