@@ -73,10 +73,6 @@ def judge(corner, mode, counts, domains):
     if macro_clock in domains and (counts["macros"] == 0 or domains[macro_clock]["macros"] != counts["macros"]):
         faults.append(f"{corner} {mode} {macro_clock}: {domains[macro_clock]['macros']:.0f} of {counts['macros']} "
                       f"macro clock pins are clocked by it")
-    if mode == "shift" and "scan_clk" in domains and (counts["gates"] == 0
-                                                       or domains["scan_clk"]["gates"] != counts["gates"]):
-        faults.append(f"{corner} shift scan_clk: {domains['scan_clk']['gates']:.0f} of {counts['gates']} "
-                      f"clock gates are clocked by it")
     for name, domain in sorted(domains.items()):
         insertion_limit = None
         if corner == "SS" and name in ("core_clk", "core_clk_early"):
@@ -92,8 +88,7 @@ def judge(corner, mode, counts, domains):
             verdict = "FAIL"
             faults.append(f"{corner} {mode} {name}: skew {domain['spread']:.1f} ps between {domain['earliest']} "
                           f"and {domain['latest']} is over {DOMAIN_SKEW} ps")
-        rows.append([name, mode, corner, f"{domain['sinks']:.0f}", f"{domain['gates']:.0f}",
-                     f"{domain['macros']:.0f}", f"{domain['min']:.1f}", f"{domain['mean']:.1f}",
+        rows.append([name, mode, corner, f"{domain['sinks']:.0f}", f"{domain['macros']:.0f}", f"{domain['min']:.1f}", f"{domain['mean']:.1f}",
                      f"{domain['max']:.1f}", "" if insertion_limit is None else str(insertion_limit),
                      f"{domain['spread']:.1f}", str(DOMAIN_SKEW), verdict, domain["earliest"], domain["latest"]])
     return rows, faults
@@ -107,7 +102,7 @@ def main():
                         help="scan shift constraints (default: %(default)s)")
     args = parser.parse_args()
     check_document_arguments(parser, args)
-    header = ["Domain", "Mode", "Corner", "Sinks", "Gates", "Macros", "Earliest (ps)", "Mean (ps)", "Latest (ps)",
+    header = ["Domain", "Mode", "Corner", "Sinks", "Macros", "Earliest (ps)", "Mean (ps)", "Latest (ps)",
               "Insertion limit (ps)", "Skew (ps)", "Skew limit (ps)", "Result", "Earliest sink", "Latest sink"]
     rows = []
     faults = []
@@ -130,15 +125,16 @@ def main():
 
     # Write the tables
     parasitics = "estimated from the placement" if args.estimate else f"from {args.parasitics}"
-    table = rst_table("Clock insertion and skew", header[:13], [row[:13] for row in rows])
-    sink_table = rst_table("Earliest and latest sinks", header[:3] + header[13:], [row[:3] + row[13:] for row in rows])
+    table = rst_table("Clock insertion and skew", header[:12], [row[:12] for row in rows])
+    sink_table = rst_table("Earliest and latest sinks", header[:3] + header[12:], [row[:3] + row[12:] for row in rows])
     note = (f"Late arrivals at the clock pins after the rising edge at the clock's source, parasitics {parasitics}. "
             f"The func rows time the functional constraints over every register and macro clock pin. "
             f"core_clk_early holds the divider's toggle flop alone, which takes core_clk ahead of the core clock "
             f"mux, and core_clk counts every other core_clk register, whichever branch feeds it. tx_clk counts from "
             f"the core_clk pin through the divider. The shift rows time the scan shift constraints over every "
-            f"register that scan_clk reaches (the scan flops and the other registers behind the clock muxes), the "
-            f"clock pin of every clock gate and gate copy, and the macros. The macros count because the "
+            f"register that scan_clk reaches (the scan flops and the other registers behind the clock muxes and "
+            f"the clock gates) and the macros. Clock gates and their copies pass the clock on and are parts of "
+            f"the tree in both modes. The macros count because the "
             f"specification bounds the skew of a domain over its flop and macro clock pins, and in shift mode "
             f"scan_clk reaches the macros through the core clock mux. The divider and its reset synchronizer stay "
             f"on the held core_clk in shift mode and are not counted there. scan_en is left free in the shift "

@@ -19,8 +19,8 @@ if {$mode eq "shift"} {
 }
 
 # Find the tree's sinks
-# Clock gates pass the clock on, so in func mode they count as parts of the tree. In shift mode the clock
-# pin of every gate and gate copy counts as a sink too, because each hangs on a leaf of the tree like a register.
+# Clock gates and their copies pass the clock on, so they are parts of the tree and not its sinks. The
+# registers behind them are sinks in both modes.
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   set inst [$pin instance]
@@ -43,9 +43,6 @@ foreach gate [get_cells -quiet -hierarchical -filter "is_clock_gate == 1"] {
   }]
   if {[llength $clock_pins] != 1} {
     error "clock gate [get_full_name $gate] has [llength $clock_pins] clock pins in the clock network"
-  }
-  if {$mode eq "shift"} {
-    dict set sinks [lindex $clock_pins 0] gate
   }
 }
 set macro_count 0
