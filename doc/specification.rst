@@ -584,10 +584,13 @@ Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF. core_clk enters at
 the middle of the south edge and feeds a trunk to the centre, then a balanced
 tree to every flop and macro clock pin, with an insertion delay of at most
 350 ps at SS. The macros' clock pins hang on the register tree. cfg_clk is
-balanced to core_clk. The divider that makes tx_clk takes its clock from an
-early branch of the core_clk trunk, outside the balanced set, so that the
-tx leaves can be balanced to the core leaves while staying under 420 ps from
-the core_clk pin. Every domain has at most 80 ps of skew.
+balanced to core_clk. The toggle register of the divider that makes tx_clk
+takes its clock from an early branch of the core_clk trunk, outside the
+balanced set, so that the tx leaves can be balanced to the core leaves while
+staying under 420 ps from the core_clk pin. The divider's reset synchronizer
+also takes core_clk ahead of the core clock mux, on a branch of its own that
+is delayed to the core tree, so it counts among the core_clk registers.
+Every domain has at most 80 ps of skew, scan_clk in shift mode included.
 
 Output data is launched on the rising edge of tx_clk, and each forwarded
 clock is tx_clk inverted, so its rising edge lies in the middle of the data
