@@ -163,6 +163,8 @@ proc arrivals {pin} {
   set found {}
   foreach line [split $text "\n"] {
     if {[string trim $line] eq ""} continue
+    # Skip the arrival of no clock, which a register behind a held clock shows before the tree is built.
+    if {[regexp {^r -?[0-9.]+:-?[0-9.]+ f -?[0-9.]+:-?[0-9.]+$} [string trim $line]]} continue
     set number {(-?[0-9.]+|---)}
     if {![regexp "^\\((\\S+) (\[v^\])\\) r $number:$number f $number:$number\$" [string trim $line] \
         -> clock edge rise_early rise_late fall_early fall_late]} {

@@ -75,14 +75,14 @@ echo "timing_checks_fail: clock_report on the bad layout"
 ${PYTHON:-python3} scripts/clock_report.py --layout "$work/detour.def" --estimate --out "$work/clock_report" \
   > "$work/clock_report.log" 2>&1
 status=$?
-grep "rx_clk_0: skew\|scan_clk: skew\|CLOCK REPORT" "$work/clock_report.log"
-# The delayed register is an rx_0 register in func mode and the latest scan_clk sink in shift mode.
+grep "rx_clk_0: skew\|CLOCK REPORT" "$work/clock_report.log"
+# Judge func mode only. Without a clock tree the estimate of the unbuffered scan_clk net spreads shift mode
+# by nanoseconds, which hides the delayed register there.
 expect "clock_report on the bad layout" "$work/clock_report.log" "$status" \
-  "^clock_report: SS func rx_clk_0: skew [0-9.]* ps between .* is over 80 ps" \
-  "^clock_report: SS shift scan_clk: skew [0-9.]* ps between .* and $detoured_pattern is over 80 ps" \
+  "^clock_report: SS func rx_clk_0: skew [0-9.]* ps between .* and $detoured_pattern is over 80 ps" \
   "^CLOCK REPORT FAIL: "
 
 if [ "$failed" -ne 0 ]; then
   exit 1
 fi
-echo "timing_checks_fail: PASS, both checks reject the missing parasitics and the delayed clock pin in every mode"
+echo "timing_checks_fail: PASS, both checks reject the missing parasitics and constraints and the delayed clock pin"
