@@ -245,3 +245,64 @@ finding in its commit message.
      - Tool names moved to ``tools/README.rst``, worst slack of each interface
        from sign-off's tables, a picture of the units and macros.
      - the README.
+
+Release review
+--------------
+
+The design signed off in run 013 was reviewed again before the release.
+None of these findings changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - scan_clk spread 81.4 ps over its registers in shift mode at SS,
+       because the rx lane trees were padded on the placement's estimate of
+       the long scan_clk wires.
+     - serious
+     - The routing step balances each clock mux's scan input on its
+       extracted wires. The clock report times scan_clk in shift mode at SS
+       and FF and fails over 80 ps.
+     - run 015 (63.9 ps at SS, 35.1 ps at FF in the clock report); the
+       clock report failing on run 013's parasitics (88.0 ps); scan shift
+       simulation at SS and FF.
+   * - R-2
+     - The divider's reset synchronizer rode the early branch of core_clk
+       (77.7 ps at SS), outside the balanced set.
+     - minor
+     - It hangs on a branch of its own at the core_clk pin, delayed to the
+       core tree. Only the toggle register stays early.
+     - run 015 (284.4 ps at SS; recovery and removal at the toggle register
+       positive at SS and FF); the clock report counts the synchronizer in
+       core_clk.
+   * - R-3
+     - The Liberty models had not been timed at a top, and the skew that
+       the block tolerates between cfg_clk and core_clk was unknown.
+     - minor
+     - ``make views-top`` times the models at a top against sign-off's flat
+       slack per interface, and ``make views-clock-window`` gives the
+       cfg_clk window.
+     - ``make views-checks`` and ``make views-checks-fails`` on the views of
+       run 015; figures in ``doc/integration.rst``.
+   * - R-4
+     - The standalone SDC had been compared with the committed constraints
+       on the layout before the clock gates only.
+     - minor
+     - ``make views-sdc`` compares them port by port in both modes and
+       corners.
+     - the same runs; largest difference in ``doc/integration.rst``.
+   * - R-5
+     - The specification gave two cell counts, and the capacity limit of
+       frames with every refill group split stood only in the README.
+     - minor
+     - The count stands once, under Sizes. The tile slot section states the
+       frames and bases for which 64 cycles a tile holds, and what the
+       others reach (64.042).
+     - the specification; runs 010 and 015.
+

@@ -508,7 +508,7 @@ standard cells before scan. With the clock gates (see Clock gating) the
 frozen RTL synthesizes to 68,073 cells, 22,117 of them flip-flops, and
 11,146 um2 of standard cells before scan, so the planned size is 68,000
 cells. The clock trees, the gate copies and timing and hold repair bring the
-routed block to 85,114 cells (run 013 in ``runs/``).
+routed block to 86,380 cells (run 015 in ``runs/``).
 
 The RTL is frozen again with the outline below, after the clock gates
 (finding C-1 in ``doc/design_review.rst``) and the two changes of the
@@ -732,7 +732,7 @@ registers within 20 um, and every copy, an ICGx5 in SLVT, drives its cluster
 directly from a leaf of the core_clk tree. A gate ahead of a whole group
 would put a tree of 60 to 110 ps behind it, which the tree builder does not
 balance against the plain registers. The copies share the gate's enable and
-test enable, and run 013 has 1,047 of them. A gated register then arrives
+test enable, and run 015 has 1,047 of them. A gated register then arrives
 about 35 ps, the gate's own delay, after a plain register on a neighbouring
 leaf.
 
