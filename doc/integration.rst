@@ -13,9 +13,8 @@ a 1.0 GHz core clock. Its function, ports and registers are specified in the
 block specification and the interface specification. This guide tells you
 what you need to place, clock, power and test it at the top.
 
-Sign-off passed on run 013, whose layout was built from commit 8680e0f, and
-the figures below come from that run. One target stays open (scan_clk's
-spread in shift mode, see What is open).
+Sign-off passed on run 015, whose layout was built from commit a61b51c, and
+the figures below come from that run unless they name another.
 
 Views
 -----
@@ -23,11 +22,11 @@ Views
 ``make views`` writes every hand-off view from the routed database into
 ``build/views`` and then reads each one back with the tool that consumes it.
 It asks for ``make final`` first, which builds the layout in a clean
-checkout and leaves an up-to-date one as it is, and it took 105 s with four
-sessions at a time (``VIEWS_JOBS``) on the run 013 database. It takes the
+checkout and leaves an up-to-date one as it is, and it took 109 s with four
+sessions at a time (``VIEWS_JOBS``) on the run 015 database. It takes the
 database that ``make final`` leaves and the final GDS. Give it ``VIEWS_RUN`` and ``VIEWS_COMMIT`` so that the generated
 files name their source, for example
-``make views VIEWS_RUN=013 VIEWS_COMMIT=8680e0f``. The views are build outputs
+``make views VIEWS_RUN=015 VIEWS_COMMIT=a61b51c``. The views are build outputs
 and are never committed.
 
 .. list-table::
@@ -138,7 +137,7 @@ models carry it as the clock tree path of the core_clk pin.
 
 Part of the core_clk tree passes through the block's 54 clock gates (ICG).
 The layout copies each gate once for every cluster of at most 24 registers
-within 20 um (1,047 copies in run 013), and the insertion figures include the
+within 20 um (1,047 copies in run 015), and the insertion figures include the
 delay of the copies. The test enable of every gate is scan_en.
 
 cfg_clk and core_clk are timed as one synchronous pair, with cfg_clk declared
@@ -153,14 +152,14 @@ constraints, one corner a session, and takes the worst setup and hold slack
 of the paths each way between cfg_clk and core_clk (tx_clk counts with
 core_clk, from which the block divides it). When cfg_clk reaches its pin d ps
 after core_clk, the setup slack from cfg_clk to core_clk and the hold slack
-from core_clk to cfg_clk each lose d, and the other two gain d. On run 013
-every such path keeps positive slack at both corners for d from -24.2 ps to
-+25.2 ps, so you must deliver cfg_clk within that window of core_clk at the
+from core_clk to cfg_clk each lose d, and the other two gain d. On run 015
+every such path keeps positive slack at both corners for d from -19.9 ps to
++25.1 ps, so you must deliver cfg_clk within that window of core_clk at the
 block's pins. Both bounds are hold paths at FF between the register file and
 the frame control. The same sessions read sign-off's worst slack of the run
-(setup +78.6 ps and hold +19.4 ps at SS, +105.2 ps and +6.8 ps at FF).
+(setup +78.8 ps and hold +20.2 ps at SS, +105.3 ps and +6.7 ps at FF).
 
-.. list-table:: Worst slack between cfg_clk and core_clk, ps (run 013)
+.. list-table:: Worst slack between cfg_clk and core_clk, ps (run 015)
    :header-rows: 1
 
    * - Paths
@@ -170,33 +169,37 @@ the frame control. The same sessions read sign-off's worst slack of the run
      - Bounds
    * - core_clk to cfg_clk
      - setup
-     - +575.9
-     - +729.2
-     - an early cfg_clk, -575.9
-   * - core_clk to cfg_clk (``u_control.events_second[0]`` to
-       ``u_registers.status_sticky[0]``)
+     - +577.9
+     - +730.1
+     - an early cfg_clk, -577.9
+   * - core_clk to cfg_clk (``u_control.events_second[3]`` to
+       ``u_registers.status_sticky[3]``)
      - hold
-     - +35.9
-     - +25.2
-     - a late cfg_clk, +25.2
+     - +33.0
+     - +25.1
+     - a late cfg_clk, +25.1
    * - cfg_clk to core_clk
      - setup
-     - +383.6
-     - +682.3
-     - a late cfg_clk, +383.6
+     - +373.5
+     - +675.9
+     - a late cfg_clk, +373.5
    * - cfg_clk to core_clk (``u_registers.control[0]`` to
-       ``u_control.running``)
+       ``u_control.row_begin``)
      - hold
-     - +85.8
-     - +24.2
-     - an early cfg_clk, -24.2
+     - +80.3
+     - +19.9
+     - an early cfg_clk, -19.9
 
 Each rx_clk_N only has to keep its own lane's timing. The block crosses every
 lane into core_clk through its own FIFO, so no relation between the lane
 clocks and core_clk is needed.
 
 The forwarded clocks tx_clk_0 to tx_clk_3 are made on the block. A divider near
-the middle of the east edge divides core_clk by two into tx_clk. The output
+the middle of the east edge divides core_clk by two into tx_clk. Its toggle
+register takes core_clk from an early branch at the port, so that tx_clk
+leaves the divider in time to meet core_clk at the registers, and the clock
+figures give it apart. Its reset synchronizer hangs on a branch delayed to the
+core tree and counts with the core_clk registers. The output
 data is launched on the rising edge of tx_clk, and each tx_clk_N is tx_clk
 inverted, so its rising edge falls in the middle of the data eye. The
 functional constraints define them as follows, and your constraints for the
@@ -254,25 +257,26 @@ from the register nearest the mean, at its late arrival on a setup check and
 its early arrival on a hold check. Each ``-max`` input delay there is
 therefore the budget plus the late arrival, each ``-min`` input delay the
 budget plus the early arrival, and output delays take the same arrivals off
-their budgets. The SS file reads ``set_input_delay -clock core_clk -max 755.0``
-for the AXI4 read inputs, 450 ps after a late arrival of 305.0 ps. Use the SS
-file with the SS model and parasitics, and the FF file with the FF ones. The
-arrivals behind them are in the clock figures.
+their budgets. The SS file of run 015 reads
+``set_input_delay -clock core_clk -max 752.4`` for the AXI4 read inputs,
+450 ps after a late arrival of 302.4 ps. Use the SS file with the SS model
+and parasitics, and the FF file with the FF ones. The arrivals behind them
+are in the clock figures.
 
 ``make views-sdc`` holds the standalone files to the committed constraints.
 It times the views' netlist with the views' parasitics in OpenSTA twice for
 each mode and corner, once with the committed constraints and once with the
 standalone file, and compares every port's worst setup and hold slack. It
 fails on a difference over 5 ps or a port that only one of them times. On
-run 013 the largest difference was 0.7 ps (shift mode at FF, setup at
-m_axi_araddr[16]), over 966 port checks a session in the functional mode
+run 015 the largest difference was 0.7 ps (functional mode at SS, hold at
+m_axi_araddr[14]), over 966 port checks a session in the functional mode
 and 304 in shift mode. The reset paths differ by more, and the check lists
 them apart. Their ``set_max_delay -ignore_clock_latency`` bound leaves out the
 reference register's arrival that the committed constraints add, while the
 standalone numbers already hold it. The standalone files therefore give
-those paths up to that late arrival more slack. On run 013 cfg_rst_n gained
-314.6 ps at SS and 181.0 ps at FF, and core_rst_n and m_axi_rready, which
-the reset gates, 59.3 to 193.2 ps.
+those paths up to that late arrival more slack. On run 015 cfg_rst_n gained
+314.7 ps at SS and 181.0 ps at FF, and core_rst_n and m_axi_rready, which
+the reset gates, 37.1 to 192.7 ps.
 
 Note that in shift mode scan_en holds the test enable of every clock gate at
 1, and the kit's clock gate then passes no rising edge in OpenSTA, so the
@@ -310,7 +314,7 @@ the spread between a block timed alone and flat (hold inside a block read 4
 to 6 ps worse flat on ASAP7), and catches a driving cell counted into every
 arc (25 ps).
 
-.. list-table:: Worst slack of the models at a top against flat sign-off timing, ps (run 013)
+.. list-table:: Worst slack of the models at a top against flat sign-off timing, ps (run 015)
    :header-rows: 1
 
    * - Interface
@@ -321,55 +325,55 @@ arc (25 ps).
      - flat
      - difference
    * - rx lanes
-     - +1317.8
-     - +1316.3
+     - +1317.9
+     - +1316.4
      - +1.5
      - +238.5
      - +237.9
      - +0.6
    * - tx lanes
-     - +50.7
-     - +78.6
-     - -27.9
-     - +205.1
-     - +211.1
-     - -6.0
+     - +50.4
+     - +78.8
+     - -28.4
+     - +204.8
+     - +211.0
+     - -6.2
    * - AXI4 read
-     - +282.4
-     - +283.6
-     - -1.3
-     - +11.5
-     - +10.3
-     - +1.2
+     - +280.3
+     - +280.1
+     - +0.3
+     - +15.9
+     - +15.1
+     - +0.8
    * - AXI4-Lite
-     - +405.8
-     - +424.6
-     - -18.7
-     - +9.7
-     - +8.7
-     - +1.0
+     - +409.9
+     - +426.4
+     - -16.5
+     - +9.3
+     - +8.0
+     - +1.2
 
 The models give at most 1.5 ps more slack than flat timing. They give the
-output lanes 27.9 ps less setup slack at SS, because the lane data and its
+output lanes 28.4 ps less setup slack at SS, because the lane data and its
 forwarded clock share the path through the divider, whose derate flat timing
 removes as common path pessimism and the model cannot. They are pessimistic
-on AXI4-Lite setup too (18.7 ps at SS), which costs you margin but hides no
+on AXI4-Lite setup too (16.5 ps at SS), which costs you margin but hides no
 miss.
 
 Two cases are left out of the comparison. The paths from the resets through
 the AXI4 valid and ready gates have no budget, and the top's standalone
 numbers give them the reference register's late arrival more slack (core_rst_n
-to m_axi_rready +569.3 ps at the top against +253.4 ps flat, cfg_rst_n to
-s_axil_bvalid +1,212.6 against +892.1). The models hold the functional mode
+to m_axi_rready +593.3 ps at the top against +281.7 ps flat, cfg_rst_n to
+s_axil_bvalid +1,216.0 against +896.5). The models hold the functional mode
 alone, so the scan ports in shift mode have only their flat figures (setup
-+5,573.5 ps at SS, hold +13.8 ps at FF).
++5,582.6 ps at SS, hold +14.0 ps at FF).
 
 Run all three checks of the views with ``make views-checks``. They read
 ``build/views`` and the sign-off run in ``build/signoff/mctnr`` unless you
 name others (``VIEWS_CHECK_VIEWS``, ``VIEWS_CHECK_SIGNOFF``), and write only
-to ``build/views_checks``. On run 013 the top took under a second, the clock
-window about 2 minutes and the constraints about 4 with four sessions at a
-time, 5 to 6 minutes in all. ``make views-checks-fails`` (2 minutes) shows
+to ``build/views_checks``. On run 015 the top took under a second, the clock
+window about 2 minutes and the constraints about 3 with four sessions at a
+time, 5 minutes in all. ``make views-checks-fails`` (under 2 minutes) shows
 each check rejecting a bad input: a fast model with the AXI4 read hold arcs 20 ps short, a slow
 model without the input lanes' setup arcs, cfg_clk 40 ps late at its pin,
 and a standalone file with the AXI4-Lite input hold budget 10 ps longer.
@@ -432,7 +436,7 @@ rails and M2 followpins over the rows, M5 and M6 straps at a 5.4 um pitch (M5
 over the SRAMs, whose own pins end at M4), M7 straps at 10.8 um joining M6 to
 M8, and an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch.
 
-Your grid meets the block at its M9 straps, thirteen for VDD and thirteen for
+Your grid meets the block at its M9 straps, twelve for VDD and twelve for
 VSS, listed in the pin table. M9 is the top metal of the kit, so your own M9
 straps over the block must lie exactly on the block's, or your supply must
 reach them through bumps or pads above M9. Leave no other shape on M9 over the
@@ -465,6 +469,12 @@ whatever the gates' enables hold. A gated register loads on every edge of its
 clock while its gate is open, so scan_en at 1 in functional operation corrupts
 the registers behind the gates.
 
+In shift mode each lane's clock multiplexer passes scan_clk from its scan
+input, which the layout delays on extracted wires to the mean arrival of all
+registers. In run 015 scan_clk reaches its registers within 34.4 ps at SS
+(299.9 to 334.3 ps) and 27.7 ps at FF (179.5 to 207.2 ps), in sign-off's
+table of clock arrivals, against 80 ps a domain.
+
 Scan flops replace the plain flops after the floorplan, and the chains are
 stitched by location after the first global placement. A chain stays within
 one clock tree where it can, and the rx lanes have chains of their own. Where a
@@ -488,40 +498,48 @@ Figures
      - Source
    * - core_clk mean arrival at its registers (early and late arrival of the
        register nearest it)
-     - 281.1 (257.2, 305.0)
-     - 179.2 (165.1, 193.2)
-     - run 013, views
+     - 279.0 (255.7, 302.4)
+     - 178.8 (164.9, 192.7)
+     - run 015, views
    * - cfg_clk mean arrival at its registers (early and late arrival of the
        register nearest it)
-     - 293.4 (272.3, 314.6)
-     - 169.6 (158.3, 181.0)
-     - run 013, views
+     - 293.5 (272.3, 314.7)
+     - 169.7 (158.3, 181.0)
+     - run 015, views
    * - scan_clk mean arrival at its registers, shift mode (early and late
        arrival of the register nearest it)
-     - 311.0 (286.1, 335.9)
-     - 193.8 (179.5, 208.1)
-     - run 013, views
+     - 311.2 (286.3, 336.0)
+     - 194.4 (179.0, 209.7)
+     - run 015, views
    * - forwarded clocks tx_clk_0 to tx_clk_3 at their pins after core_clk,
        rising edge, earliest to latest
-     - 260.2 to 304.9
-     - 157.7 to 186.1
-     - run 013, views
+     - 265.1 to 310.0
+     - 161.1 to 189.7
+     - run 015, views
    * - core_clk insertion to flops and SRAMs, earliest to latest
-     - 280.8 to 321.1
-     - 180.2 to 205.4
-     - run 013, sign-off parasitics
+     - 261.5 to 320.1
+     - 170.5 to 206.7
+     - run 015, sign-off parasitics
+   * - core_clk insertion to the divider's toggle register (early branch)
+     - 80.2
+     - 50.0
+     - run 015, sign-off parasitics
    * - tx_clk insertion through the divider, earliest to latest
-     - 292.8 to 305.1
-     - 176.1 to 189.7
-     - run 013, sign-off parasitics
+     - 296.4 to 309.4
+     - 179.0 to 193.0
+     - run 015, sign-off parasitics
    * - cfg_clk insertion, earliest to latest
-     - 311.6 to 314.1
-     - 178.6 to 181.7
-     - run 013, sign-off parasitics
+     - 311.5 to 313.8
+     - 178.6 to 181.5
+     - run 015, sign-off parasitics
    * - rx_clk_N insertion, mean of each lane
      - 97.5 to 111.7
-     - 58.2 to 67.3
-     - run 013, sign-off parasitics
+     - 58.2 to 67.4
+     - run 015, sign-off parasitics
+   * - scan_clk insertion to flops and SRAMs, shift mode, earliest to latest
+     - 295.0 to 358.9
+     - 188.9 to 224.0
+     - run 015, sign-off parasitics
 
 .. list-table:: Lane figures, ps
    :header-rows: 1
@@ -535,17 +553,17 @@ Figures
      - 1.0 at most
      - 1.1 at most
      - 15
-     - run 013, sign-off parasitics
+     - run 015, sign-off parasitics
    * - bit spread at the pins
      - 3.8 at most
-     - 2.5 at most
+     - 2.4 at most
      - 40
-     - run 013, sign-off parasitics
+     - run 015, sign-off parasitics
    * - output clock to data
-     - +45.0 to +54.6
-     - +25.1 to +30.8
+     - +44.8 to +54.2
+     - +25.0 to +30.7
      - +-200
-     - run 013, sign-off parasitics
+     - run 015, sign-off parasitics
 
 .. list-table:: Timing and power figures
    :header-rows: 1
@@ -554,47 +572,47 @@ Figures
      - Value
      - Source
    * - worst setup slack, func, SS / FF
-     - +78.6 / +105.2 ps
-     - run 013, sign-off
+     - +78.8 / +105.3 ps
+     - run 015, sign-off
    * - worst hold slack, func, SS / FF
-     - +19.4 / +6.8 ps
-     - run 013, sign-off
+     - +20.2 / +6.7 ps
+     - run 015, sign-off
    * - worst setup slack, shift, SS / FF
-     - +5,573.5 / +5,730.0 ps
-     - run 013, sign-off
+     - +5,582.6 / +5,736.7 ps
+     - run 015, sign-off
    * - worst hold slack, shift, SS / FF
-     - +23.4 / +6.9 ps
-     - run 013, sign-off
+     - +24.1 / +6.7 ps
+     - run 015, sign-off
    * - worst setup slack, func, SS / FF, views read back
-     - +78.1 / +105.0 ps
-     - run 013, views
+     - +77.8 / +104.9 ps
+     - run 015, views
    * - worst hold slack, func, SS / FF, views read back
-     - +19.7 / +7.0 ps
-     - run 013, views
+     - +20.6 / +6.7 ps
+     - run 015, views
    * - worst hold slack, shift, SS / FF, views read back
-     - +23.0 / +7.7 ps
-     - run 013, views
+     - +22.9 / +7.4 ps
+     - run 015, views
    * - power on the workload, of it SRAMs, of it clock (estimate)
-     - 81.6 mW, 56.3 mW, 9.3 mW
-     - run 013, sign-off
+     - 81.8 mW, 56.3 mW, 9.4 mW
+     - run 015, sign-off
    * - static IR drop, against the block's share of 2.5%
-     - 0.81% (5.6 mV, estimate)
-     - run 013, sign-off
+     - 0.77% (5.4 mV, estimate)
+     - run 015, sign-off
    * - cells after synthesis, of them registers
      - 68,073, 22,117
-     - run 013, sign-off
+     - run 015, sign-off
    * - placed cells
-     - 85,114
-     - run 013, sign-off
+     - 86,380
+     - run 015, sign-off
    * - cells in the simulation netlist, with taps and fill
-     - 85,124, 213,600
-     - run 013, views
+     - 86,390, 215,597
+     - run 015, views
    * - clock gates, their copies in layout
      - 54, 1,047
-     - run 013
+     - run 015
    * - scan chains, lengths, scan flops
      - 16, 107 to 1,993 flops, 22,016
-     - run 013, own scan chain trace
+     - run 015, own scan chain trace
    * - scan shift simulation at 100 MHz with SDF delays, SS / FF
      - pass / pass, 4,058 shifts, 0 errors on every chain
      - run 013, sign-off parasitics
@@ -602,11 +620,6 @@ Figures
 What is open
 ------------
 
-- The SRAM cells of the GDS are their LEF abstracts, and their timing and
-  power rest on typical-only views, derated by 10% in the constraints. The
-  power and IR drop figures are therefore estimates.
-- In shift mode scan_clk spreads 81.4 ps over its registers at SS (254.5 to
-  335.9 ps), against 80 ps a domain. It stands in ``signoff/pending``, the
-  list of open items. The rx lane trees take scan_clk earliest, because the
-  flow pads their scan inputs on the placement's estimate of the long
-  scan_clk wire.
+The SRAM cells of the GDS are their LEF abstracts, and their timing and power
+rest on typical-only views, derated by 10% in the constraints. The power and
+IR drop figures are therefore estimates.
