@@ -615,7 +615,7 @@ Figures
      - run 015, own scan chain trace
    * - scan shift simulation at 100 MHz with SDF delays, SS / FF
      - pass / pass, 4,058 shifts, 0 errors on every chain
-     - run 013, sign-off parasitics
+     - run 015, sign-off parasitics
 
 What is open
 ------------
