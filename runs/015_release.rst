@@ -127,6 +127,20 @@ registers alone span 29.2 ps in core_clk and 34.6 ps in scan_clk at SS. An
 SRAM asks 50 ps of hold at its inputs, so an early clock there costs no hold
 margin, and both spreads stay within 80 ps.
 
+Release run
+-----------
+
+With the record committed and the pending list empty, ``signoff run
+signoff/mctnr.toml --release`` on the same layout, from commit de1b52d, gave
+(run 016, 77 minutes on a shared machine):
+
+::
+
+  PASS  mutants      2 of 2 items passed, 4611 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS mctnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Own checks
 ----------
 

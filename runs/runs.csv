@@ -14,3 +14,4 @@ run,commit,stage,wns_ss_ps,tns_ss_ps,hold_worst_ps,overflow,drc,cells,std_cell_a
 013,8680e0f,signoff (PASS) and own checks,78.6,0,6.8,0,0,85114,14376,260.7x186.3,013_frozen_signoff.rst
 014,6b3d58c,signoff --release (PASS),78.6,0,6.8,0,0,85114,14376,260.7x186.3,013_frozen_signoff.rst
 015,a61b51c,signoff (PASS) and own checks,78.8,0,6.7,0,0,86380,14438,260.7x186.3,015_release.rst
+016,de1b52d,signoff --release (PASS),78.8,0,6.7,0,0,86380,14438,260.7x186.3,015_release.rst

@@ -7,12 +7,12 @@ recursive-search block matcher against the previous cleaned frame (read over
 a 256-bit AXI4 port), blends the motion-aligned history into every sample,
 filters across the detected coding grid, and sends the cleaned tiles with
 their vectors on four output lanes. It is one flat block in ASAP7 at a
-1.0 GHz core clock, with ten SRAM macros, 54 clock gates and about 85,000
+1.0 GHz core clock, with ten SRAM macros, 54 clock gates and about 86,000
 cells after layout.
 
 ![Floorplan of the routed block](doc/images/mctnr_routed.png)
 
-The picture is the routed block of run 013, drawn by `make final` from its
+The picture is the routed block of run 015, drawn by `make final` from its
 DEF without wires: cells coloured by unit (rx lanes red, assembler orange,
 fetcher blue, matcher green, blender violet, deblocker teal, tx lanes
 yellow, control pink), macros outlined, pins in white. The nine 256x128
@@ -23,108 +23,113 @@ east edge.
 
 ## Status
 
-The whole `signoff run` of run 013, on the layout that `make final` built
-from commit 8680e0f, ended **SIGNOFF PASS** (28 checks passed, none failed),
-and its figures are recorded in `runs/signoff.csv`. The project's own checks
-on that run's parasitics pass: the clock report, the per-lane table, the cell
-mix, the four-state reset bench, and the scan shift simulation through all
-16 chains at SS and FF. The RTL, constraints, flow and bench of this checkout
-are those of commit 8680e0f; later commits changed documents, records and
-the project's own check scripts.
+Release 1.0 is declared on the layout of run 015. The flow built it with
+`make signoff` in a fresh clone of commit a61b51c with an empty build
+folder, and the whole `signoff run` ended **SIGNOFF PASS** (28 checks
+passed, none failed), with its figures recorded in `runs/signoff.csv`.
+Every project check passed on that run's parasitics: the clock report in
+func and shift mode, the per-lane table, the cell mix, the port budgets,
+the floorplan check, the four-state reset bench, and the scan shift
+simulation through all 16 chains at SS and FF. `signoff/pending` holds no
+row. Later commits changed the clock report's handling of an unclocked
+arrival, the timing checks' test, documents and records, and no input of
+the layout.
 
-One target is still missed, one that neither sign-off nor the project's
-clock report judges: the spread of scan_clk in shift mode, read from
-sign-off's own table of clock arrivals. It stands in `signoff/pending`, so
-release 1.0 is not declared (see below).
+Weaknesses that stay listed, with their figures:
 
-Open, with their figures:
-
-- scan_clk spreads 81.4 ps over its registers in shift mode at SS (50.0 ps
-  at FF), against 80 ps a domain. The rx lane trees take scan_clk from 254.5
-  ps, against a mean of 312.2 ps, because the flow pads their scan inputs on
-  the placement's estimate of the long scan_clk wire. Shift-mode setup and
-  hold pass with margin. Listed in `signoff/pending` (run 013).
-- Capacity in frames that no 8K picture gives: in scratch cases of 8 block
-  rows with REF_BASE 0x100, 0x400 or 0xC00 every refill group splits at 4 KB,
-  and two rows lose up to 10 cycles (64.042 cycles a tile, no drop). Every
-  8K row, with the bases tried, gives 64.000 (run 010).
-- Three mutants survive with no test that can kill them (numbers of the
-  signed-off run's draw in `tb/README.rst`, with the reason for each).
+- Capacity in frames that no 8K picture gives: in test frames of 8 block
+  rows whose strip stride is a multiple of 4 KB (REF_BASE 0x100, 0x400 or
+  0xC00) every refill group splits, and two rows reach 64.042 cycles a tile
+  with no tile dropped. Every 8K row, with the bases tried, gives 64.000
+  (run 010; the specification's Tile slot section gives the frames).
+- Three mutants survive with no test that can kill them (98, 102 and 104 of
+  the default draw, explained in `tb/README.rst`).
 - Power and IR drop rest on the SRAMs' typical-only views and are estimates.
+  The SRAM cells of the GDS are their LEF abstracts, since the kit has no
+  SRAM layout.
+- The tree step still pads the SRAM clock pins on the placement's estimate.
+  In run 015 three SRAMs took no delay buffer and lead the registers, so
+  they set the earliest sink of core_clk (261.5 ps at SS) and of scan_clk
+  in shift mode (295.0 ps). The registers alone span 29.2 ps and 34.6 ps.
+- The Liberty models give the tx lanes 28.4 ps less setup slack than flat
+  timing, and AXI4-Lite 16.5 ps less, and the cause of the second is not
+  found. Both err on the safe side (`doc/integration.rst`).
 - Cells: 68,073 at synthesis against the plan's estimate of about 50,000.
 
-The RTL was frozen again after the clock gates (finding C-1) and the two
-changes of the burst order for 4 KB splits (C-2), with a die of 265.0 x
-190.6 um (core 260.7 x 186.3 um) that 53% starting utilization at 1.4 to 1
-gives. `doc/design_review.rst` lists the findings of the closure review
-(C-1 to C-7) with the run or test that covers each.
+The RTL was frozen after the clock gates (finding C-1) and the two changes
+of the burst order for 4 KB splits (C-2), with a die of 265.0 x 190.6 um
+(core 260.7 x 186.3 um) that 53% starting utilization at 1.4 to 1 gives.
+`doc/design_review.rst` lists the findings of the closure review (C-1 to
+C-7) and of the release review (R-1 to R-5) with the run or test that
+covers each.
 
 ## Release 1.0
 
-Release 1.0 is **not declared**. `signoff run signoff/mctnr.toml --release`
-on the layout of run 013, from commit 6b3d58c, passed (SIGNOFF PASS, 29
-checks, the recorded figures within their bars; run 014 in `runs/runs.csv`,
-recorded in `runs/013_frozen_signoff.rst`). Its bars do not read the
-project's own rows of `signoff/pending`, and one target of the specification
-stays open there: scan_clk spreads 81.4 ps over its registers in shift mode
-at SS, against 80 ps a domain (cause above). The hand-off views
-(`make views`: GDS, LEF, Liberty at SS and FF, netlists, SPEF, standalone
-SDC for func and shift) and the integration guide are handed over from the
-signed-off database of run 013 (commit 8680e0f), whose views were built and
-read back in 105 s.
-`make views-checks` on those views and the sign-off run found that the
-Liberty models at a top give no interface more than 1.5 ps more slack than
-flat timing, a skew window of -24.2 to +25.2 ps for cfg_clk against core_clk at the pins,
-and the standalone SDC within 0.7 ps of the committed constraints at every
-port but the resets (see the integration guide).
+| Item | Value |
+|---|---|
+| layout | run 015, built by `make signoff` from commit a61b51c in a fresh clone |
+| sign-off | whole `signoff run` with `--record`: SIGNOFF PASS, 28 checks (`runs/015_release.rst`) |
+| release run | `signoff run signoff/mctnr.toml --release` on the same layout from commit de1b52d: SIGNOFF PASS, 29 checks, the recorded figures within their bars (run 016) |
+| own checks | every one passed on run 015's parasitics |
+| pending items | none |
+| views | `make views` from run 015's database, built and read back in 109 s; `make views-checks` passed |
+
+Closed for this release: scan_clk in shift mode spreads 63.9 ps at SS and
+35.1 ps at FF in the clock report (34.4 and 27.7 ps in sign-off's sink
+table), against 88.0 ps on run 013's parasitics, because the routing step
+now balances the rx lane trees' scan inputs on extracted wires. The
+divider's reset synchronizer hangs on a branch delayed to the core tree
+(284.4 ps at SS against 77.7 ps). The Liberty models were timed at a top
+against flat timing (no interface more than 1.5 ps more optimistic), the
+skew that the block tolerates between cfg_clk and core_clk at its pins is
+-19.9 to +25.1 ps, and the standalone SDC stays within 0.7 ps of the
+committed constraints at every port but the resets (`doc/integration.rst`).
 
 ## Targets and results
 
-Timing, power, IR and layout figures are sign-off's own in run 013.
+Timing, power, IR and layout figures are sign-off's own in run 015.
 Clock, lane and cell-mix figures come from the project's own scripts
 (`scripts/clock_report.py`, `scripts/lane_table.py`, `scripts/cell_mix.py`)
 on the parasitics that sign-off extracted in that run, and the port budget
-rows from `scripts/port_slack.py` on sign-off's timing tables (run
-013).
+rows from `scripts/port_slack.py` on sign-off's timing tables.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup, every mode and corner | slack >= 0 at 1.0 GHz | +78.6 ps (func, SS), +96.2 ps at TT, +105.2 ps at FF | run 013 |
-| hold, every mode and corner | slack >= 0 | +6.8 ps (FF), +19.4 ps at SS | run 013 |
-| core_clk insertion to every flop and macro | <= 350 ps | 280.8 to 321.1 ps at SS, 180.2 to 205.4 ps at FF; the divider's three flops 77.7 ps | run 013 |
-| tx_clk insertion through the divider | <= 420 ps | 305.1 ps at SS, 189.7 ps at FF at most | run 013 |
-| skew per domain, func | <= 80 ps | core 40.2, tx 12.2, cfg 2.5, rx 6.9 ps at most at SS; 25.1 ps at most at FF (the divider's early branch counted apart, see below) | run 013 |
-| skew of scan_clk in shift mode | <= 80 ps | 81.4 ps at SS (open), 50.0 ps at FF | run 013 |
-| lane clock arrival spread | <= 15 ps | 1.0 ps at most at SS, 1.1 ps at FF | run 013 |
-| lane bit spread at the pins | <= 40 ps | 3.8 ps at most (tx_3, SS) | run 013 |
-| output clock-to-data skew | within +-200 ps | +45.0 to +54.6 ps SS, +25.1 to +30.8 ps FF | run 013 |
-| rx lane inputs (300 to 1,125 ps window) | slack >= 0 | setup +1316.3 ps (SS), hold +208.6 ps (SS) | run 013 |
-| tx lane outputs (+-800 ps around the clock) | slack >= 0 | setup +78.6 ps (SS), hold +211.1 ps (FF) | run 013 |
-| AXI4 read, 450 ps in, 400 ps out | slack >= 0 | setup +253.4 ps (SS), hold +10.3 ps (FF) | run 013 |
-| AXI4-Lite, 1,000 ps in, 900 ps out | slack >= 0 | setup +424.6 ps (SS), hold +8.7 ps (FF) | run 013 |
-| scan ports, shift mode | slack >= 0 | setup +5573.5 ps (SS), hold +13.8 ps (FF) | run 013 |
-| SLVT share | <= 35% of cells | 2.4% | run 013 |
+| setup, every mode and corner | slack >= 0 at 1.0 GHz | +78.8 ps (func, SS), +96.4 ps at TT, +105.3 ps at FF | run 015 |
+| hold, every mode and corner | slack >= 0 | +6.7 ps (FF), +20.2 ps at SS | run 015 |
+| core_clk insertion to every flop and macro | <= 350 ps | 261.5 to 320.1 ps at SS, 170.5 to 206.7 ps at FF; the divider's toggle flop 80.2 ps | run 015 |
+| tx_clk insertion through the divider | <= 420 ps | 309.4 ps at SS, 193.0 ps at FF at most | run 015 |
+| skew per domain, func | <= 80 ps | core 58.6 (registers alone 29.2), tx 13.0, cfg 2.3, rx 6.9 ps at most at SS; 36.2 ps at most at FF | run 015 |
+| skew of scan_clk in shift mode | <= 80 ps | 63.9 ps at SS, 35.1 ps at FF (registers and macros, late arrivals) | run 015 |
+| lane clock arrival spread | <= 15 ps | 1.0 ps at most at SS, 1.1 ps at FF | run 015 |
+| lane bit spread at the pins | <= 40 ps | 3.8 ps at most (tx_3, SS) | run 015 |
+| output clock-to-data skew | within +-200 ps | +44.8 to +54.2 ps SS, +25.0 to +30.7 ps FF | run 015 |
+| rx lane inputs (300 to 1,125 ps window) | slack >= 0 | setup +1316.4 ps (SS), hold +208.7 ps (SS) | run 015 |
+| tx lane outputs (+-800 ps around the clock) | slack >= 0 | setup +78.8 ps (SS), hold +211.0 ps (FF) | run 015 |
+| AXI4 read, 450 ps in, 400 ps out | slack >= 0 | setup +280.1 ps (SS), hold +15.1 ps (FF) | run 015 |
+| AXI4-Lite, 1,000 ps in, 900 ps out | slack >= 0 | setup +426.4 ps (SS), hold +8.0 ps (FF) | run 015 |
+| scan ports, shift mode | slack >= 0 | setup +5582.6 ps (SS), hold +14.0 ps (FF) | run 015 |
+| SLVT share | <= 35% of cells | 2.2% | run 015 |
 | starting utilization, aspect | 53%, about 1.4 to 1 | 53.0%, core 260.7 x 186.3 um | floorplan check |
-| signal layers | M1 to M7, M8 and M9 power only | met, no router or DRC violation | run 013 |
-| static IR drop | <= 2.5% per rail | 0.81%, 5.6 mV (estimate: typical-only SRAM views) | run 013 |
+| signal layers | M1 to M7, M8 and M9 power only | met, no router or DRC violation | run 015 |
+| static IR drop | <= 2.5% per rail | 0.77%, 5.4 mV (estimate: typical-only SRAM views) | run 015 |
 | output tiles, sustained workload | <= 128 cycles a tile | 128.0 | bench `workload` |
 | output tiles, capacity | <= 64 cycles a tile, no drop | 64.000 in every row of the 12-row worst case | bench `capacity` |
 | two full 8K frames at capacity | <= 64 cycles a tile in every row | 64.000 in all 1,080 rows, every tile equal to the model | run 010 |
-| scan shift through 16 chains | every chain shifts | pass at SS and FF with routed delays | run 013 |
-| control outputs after reset | none unknown | none unknown (four-state) | run 013 |
-| power on the workload | none set | 81.6 mW, of it 56.3 mW SRAMs and 9.3 mW clock (estimate) | run 013 |
-| cells | about 50,000 planned | 68,073 at synthesis, 85,114 after layout | run 013 |
+| scan shift through 16 chains | every chain shifts | pass at SS and FF with routed delays | run 015 |
+| control outputs after reset | none unknown | none unknown (four-state) | run 015 |
+| power on the workload | none set | 81.8 mW, of it 56.3 mW SRAMs and 9.4 mW clock (estimate) | run 015 |
+| cells | about 50,000 planned | 68,073 at synthesis, 86,380 after layout | run 015 |
 
-The divider's toggle flop and its reset synchronizer hang on a branch of
-core_clk taken at the port, 77.7 ps at SS, so that tx_clk leaves the divider
-in time to meet core_clk at the registers. The clock report counts these
-three flops apart from core_clk; with them, core_clk would span 243 ps at
-SS. Sign-off's own `clock_skew_ns` (222.9 ps, no limit) is that span on its
-extraction.
+Only the divider's toggle flop hangs on a branch of core_clk taken at the
+port, 80.2 ps at SS, so that tx_clk leaves the divider in time to meet
+core_clk at the registers. The clock report counts it apart from core_clk.
+Sign-off's own `clock_skew_ns` (219.0 ps, no limit) is the span of core_clk
+with it.
 
 The per-lane table at both corners, the project's measured deliverable, is
 `doc/lane_table.rst`, beside the clock table `doc/clock_report.rst`; both are
-generated from run 013 by `make doc-tables`.
+generated from run 015 by `make doc-tables`.
 
 ## Using the repository
 
