@@ -160,9 +160,11 @@ not need it, so it is not part of the released build and no sign-off run
 reads its output.
 
 `.ci/run` installs what CI needs and runs `make ci`. In a fresh clone of
-commit e7728ec, with an empty HOME, it passed in 12 minutes 14 seconds on a
-15-core machine that other jobs shared; the bench, coverage and mutants step
-through sign-off was the longest (734 s).
+commit ab38569, with an empty HOME, it passed in 17 minutes 0 seconds on a
+15-core machine. The failing-input test of the clock and lane checks was the
+longest step (937 s, one thread), since the clock report now times both
+modes at both corners, and the bench, coverage and mutants step through
+sign-off took 811 s beside it.
 
 ## Documents
 
