@@ -30,10 +30,10 @@ passed, none failed), with its figures recorded in `runs/signoff.csv`.
 Every project check passed on that run's parasitics: the clock report in
 func and shift mode, the per-lane table, the cell mix, the port budgets,
 the floorplan check, the four-state reset bench, and the scan shift
-simulation through all 16 chains at SS and FF. `signoff/pending` holds no
-row. Later commits changed the clock report's handling of an unclocked
-arrival, the timing checks' test, documents and records, and no input of
-the layout.
+simulation through all 16 chains at SS and FF. The pending list is empty,
+so `signoff/pending` is removed. Later commits changed the timing scripts'
+handling of an unclocked arrival, the timing checks' test, documents and
+records, and no input of the layout.
 
 Weaknesses that stay listed, with their figures:
 
