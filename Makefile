@@ -29,13 +29,12 @@ ROUTE_DEF := $(BUILD)/route/mctnr.def
 FINAL_DEF := $(BUILD)/final/mctnr.def
 FINAL_GDS := $(BUILD)/final/mctnr.gds
 FINAL_PICTURE := $(BUILD)/final/mctnr.png
-ECO_DEF := $(BUILD)/eco/mctnr.def
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   BUILD_DIR=$(abspath $(BUILD)) WORK_HOME=$(abspath $(BUILD))/flow NUM_CORES=$(THREADS)
 FLOW_RESULTS := $(BUILD)/flow/results/asap7/mctnr/base
 FLOW_LOGS := $(BUILD)/flow/logs/asap7/mctnr/base
 
-.PHONY: synth floorplan place picture cts route final eco check check-test clean FORCE
+.PHONY: synth floorplan place picture cts route final check check-test clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DEF)
@@ -44,7 +43,6 @@ picture: $(PICTURE)
 cts: $(CTS_DEF)
 route: $(ROUTE_DEF)
 final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_PICTURE)
-eco: $(ECO_DEF)
 
 # Input stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage is redone
@@ -82,10 +80,6 @@ $(BUILD)/stamps/final.sha256: $(ROUTE_DEF) flow/config.mk flow/final_rc.tcl flow
 
 $(BUILD)/stamps/final_picture.sha256: $(FINAL_DEF) scripts/layout_picture.py FORCE
 	$(stamp)
-
-$(BUILD)/stamps/eco.sha256: $(FINAL_DEF) constraints/func.sdc flow/config.mk flow/eco.tcl flow/routed_repair.tcl \
-  tools/tools.mk FORCE
-	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(wildcard $(BUILD)/signoff/mctnr/parasitics/*.spef))
 
 # Synthesis
 $(NETLIST): $(BUILD)/stamps/synth.sha256
@@ -148,21 +142,43 @@ $(FINAL_PICTURE): $(BUILD)/stamps/final_picture.sha256
 	$(DRAW_PICTURE) --def $(FINAL_DEF) --out $@ 2>&1 | tee $(@D)/picture.log
 	@test -s $@
 
-# ECO round on the routed database
-# The round writes its database as the fill stage of the flow variant eco, whose final report and GDS
-# merge the flow then runs as for the main layout.
-ECO_RESULTS := $(BUILD)/flow/results/asap7/mctnr/eco
-ECO_PARASITICS ?= $(BUILD)/signoff/mctnr/parasitics
-$(ECO_DEF): $(BUILD)/stamps/eco.sha256
-	@mkdir -p $(@D) $(ECO_RESULTS)
-	@test -s $(FLOW_RESULTS)/6_final.odb || { echo "eco: no final database, run make final"; exit 1; }
-	rm -f $(ECO_RESULTS)/6_*
-	ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
-	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco 2>&1 | tee $(@D)/eco.log
-	test -s $(ECO_RESULTS)/6_1_fill.odb
-	$(FLOW) FLOW_VARIANT=eco do-6_report do-gds 2>&1 | tee $(@D)/final.log
-	DB_FILE=$(ECO_RESULTS)/6_final.odb DEF_FILE=$@ $(LAYOUT) -exit flow/write_def.tcl > $(@D)/write_def.log 2>&1
-	cp $(ECO_RESULTS)/6_final.gds $(@D)/mctnr.gds
+# Engineering change of release 1.1
+# The change stands as patches in eco/, which are applied to a copy of the sources under the build folder,
+# so that rtl/, tb/ and model/ keep building release 1.0. The copy's design description points at the
+# copy, and its RTL is synthesized by the same script as the frozen RTL.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_NETLIST := $(ECO_DIR)/synth/mctnr.v
+
+.PHONY: eco-src eco-synth
+
+eco-src: $(ECO_SRC)/design.json
+eco-synth: $(ECO_NETLIST)
+
+$(BUILD)/stamps/eco_src.sha256: design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tb/models/*.sv model/*.py) \
+  $(ECO_PATCHES) scripts/eco_design.py FORCE
+	$(stamp)
+
+$(ECO_SRC)/design.json: $(BUILD)/stamps/eco_src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r design.json rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; \
+	done
+	$(PYTHON) scripts/eco_design.py $@ --prefix $(ECO_SRC)
+
+$(BUILD)/stamps/eco_synth.sha256: $(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk constraints/func.sdc FORCE
+	$(call stamp,$(shell find $(ECO_SRC)/rtl -name '*.sv' 2>/dev/null | sort))
+
+$(ECO_NETLIST): $(BUILD)/stamps/eco_synth.sha256
+	@mkdir -p $(@D)
+	rm -f $@
+	NUM_CORES=$(THREADS) $(SYNTHESIZE) $@ $(@D)/reports constraints/func.sdc \
+	  $$($(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json --files) 2>&1 | tee $(@D)/synth.log
+	@test -s $@
 
 $(PICTURE): $(BUILD)/stamps/picture.sha256
 	rm -f $@
