@@ -6,17 +6,19 @@ FOURSTATE_CASE := tests/cases/fourstate_no_reset
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
-FOURSTATE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FOURSTATE_DESIGN ?= design.json
+FOURSTATE_TB ?= tb
+FOURSTATE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FOURSTATE_DESIGN)"))["files"]))')
 FOURSTATE_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
   SEQ_RVT_TT_220101.v INVBUF_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v AO_RVT_TT_201020.v)
-FOURSTATE_SOURCES := $(FOURSTATE_RTL) $(wildcard tb/models/*.sv) $(FOURSTATE_CELLS) tb/fourstate_tb.sv
+FOURSTATE_SOURCES := $(FOURSTATE_RTL) $(wildcard $(FOURSTATE_TB)/models/*.sv) $(FOURSTATE_CELLS) $(FOURSTATE_TB)/fourstate_tb.sv
 SIMULATE ?= poppy sim
 FOURSTATE_SIM = $(SIMULATE) -f $(FOURSTATE_DIR)/fourstate.f --top fourstate_tb --seed 1 \
   --cache $(FOURSTATE_DIR)/cache --build-threads $(FOURSTATE_THREADS) --threads $(FOURSTATE_THREADS)
 
 .PHONY: fourstate fourstate-fails
 
-$(FOURSTATE_DIR)/fourstate.f: $(FOURSTATE_SOURCES) design.json
+$(FOURSTATE_DIR)/fourstate.f: $(FOURSTATE_SOURCES) $(FOURSTATE_DESIGN)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(FOURSTATE_SOURCES) > $@
 
