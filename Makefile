@@ -180,6 +180,55 @@ $(ECO_NETLIST): $(BUILD)/stamps/eco_synth.sha256
 	  $$($(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json --files) 2>&1 | tee $(@D)/synth.log
 	@test -s $@
 
+# Patch of the routed layout
+# The patch takes the changed registers' cones from the new netlist and sweeps what the old logic leaves
+# without loads. The registers that the RTL change names must come out changed.
+ECO_PATCH := $(ECO_DIR)/patch/edits.tcl
+ECO_CHANGED := u_registers.s_axil_rdata* u_registers.frame_rows* u_registers.s_axil_bresp[1]* \
+  u_registers.s_axil_rresp[1]*
+ECO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(PICTURE_LEFS)
+ECO_LIBERTY := $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120 \
+  SIMPLE_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group).lib.gz))
+
+$(BUILD)/stamps/eco_patch.sha256: $(ECO_NETLIST) $(FINAL_DEF) scripts/eco_patch.py scripts/scan_chains.py FORCE
+	$(call stamp,$(FLOW_RESULTS)/6_final.v)
+
+$(ECO_PATCH): $(BUILD)/stamps/eco_patch.sha256
+	@mkdir -p $(@D)
+	rm -f $@
+	$(PYTHON) scripts/eco_patch.py --new $(ECO_NETLIST) --layout $(FLOW_RESULTS)/6_final.v \
+	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) $(addprefix --changed ,$(ECO_CHANGED)) \
+	  --tcl $@ --summary $(@D)/summary.json 2>&1 | tee $(@D)/patch.log
+
+# Layout change
+# The change runs as a script on the routed database and writes its result as the fill stage of the flow
+# variant eco, whose final report and GDS merge the flow then runs as for release 1.0.
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_DEF := $(ECO_LAYOUT)/mctnr.def
+ECO_GDS := $(ECO_LAYOUT)/mctnr.gds
+ECO_RESULTS := $(BUILD)/flow/results/asap7/mctnr/eco
+ECO_REPORTS := $(BUILD)/flow/reports/asap7/mctnr/eco
+
+.PHONY: eco eco-patch
+eco-patch: $(ECO_PATCH)
+eco: $(ECO_DEF) $(ECO_GDS)
+
+$(BUILD)/stamps/eco.sha256: $(ECO_PATCH) flow/eco.tcl flow/routed_repair.tcl flow/config.mk tools/tools.mk FORCE
+	$(call stamp,$(FLOW_RESULTS)/6_final.odb)
+
+$(ECO_DEF) $(ECO_GDS) &: $(BUILD)/stamps/eco.sha256
+	@mkdir -p $(ECO_LAYOUT)
+	@test -s $(FLOW_RESULTS)/6_final.odb || { echo "eco: no final database, run make final"; exit 1; }
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_REPORTS=$(abspath $(ECO_REPORTS)) ECO_EDITS=$(abspath $(ECO_PATCH)) \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco 2>&1 | tee $(ECO_LAYOUT)/eco.log
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=eco do-6_report do-gds 2>&1 | tee $(ECO_LAYOUT)/final.log
+	test -s $(ECO_RESULTS)/6_final.gds
+	DB_FILE=$(ECO_RESULTS)/6_final.odb DEF_FILE=$(ECO_DEF) $(LAYOUT) -exit flow/write_def.tcl > $(ECO_LAYOUT)/write_def.log 2>&1
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_GDS)
+
 $(PICTURE): $(BUILD)/stamps/picture.sha256
 	rm -f $@
 	$(DRAW_PICTURE) --def $(PLACE_DEF) --out $@ 2>&1 | tee $(@D)/picture.log
@@ -286,8 +335,16 @@ SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
 
 .PHONY: signoff signoff-run signoff-scripts
 
-signoff: signoff-run
-	$(MAKE) --no-print-directory -k signoff-scripts
+# make signoff signs off release 1.0, then the change of release 1.1 on it, and goes on past a failure to
+# report the rest.
+signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(MAKE) --no-print-directory -k signoff-scripts || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	  $(MAKE) --no-print-directory -k eco-signoff-scripts || status=1; \
+	  if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed"; exit 1; fi; \
+	  echo "signoff: both releases signed off and every own check passed"
 
 # The whole run records its main figures in runs/signoff.csv, which is committed with the layout's figures.
 SIGNOFF_ARGS ?= --record
@@ -312,6 +369,46 @@ signoff-scripts:
 	tests/cell_mix_fails.sh
 	$(PYTHON) scripts/port_slack.py --signoff $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory check
+
+# Sign-off of release 1.1
+# The same checks on the layout of the change. The lane table must match release 1.0's within 0.5 ps, and
+# cfg_clk's window against core_clk must not narrow from release 1.0's.
+ECO_SIGNOFF_OUT = $(BUILD)/signoff/mctnr-eco
+ECO_SIGNOFF_SPEF = $(ECO_SIGNOFF_OUT)/parasitics
+ECO_CHECKS = $(ECO_DIR)/checks
+ECO_VIEWS = $(ECO_DIR)/views
+ECO_CLOCK_WINDOW = 19.9 25.1
+
+.PHONY: eco-signoff-run eco-signoff-scripts eco-views eco-views-checks
+
+eco-signoff-run: $(ECO_DEF) $(ECO_GDS) $(ECO_NETLIST)
+	signoff run signoff/mctnr_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_eco.log
+	tail -n 1 $(BUILD)/signoff_eco.log | grep -Eq '^SIGNOFF (PASS|OPEN) '
+
+eco-signoff-scripts:
+	$(PYTHON) scripts/clock_report.py --layout $(ECO_DEF) --parasitics $(ECO_SIGNOFF_SPEF) --out $(ECO_CHECKS)/clock_report
+	$(PYTHON) scripts/lane_table.py --layout $(ECO_DEF) --parasitics $(ECO_SIGNOFF_SPEF) --out $(ECO_CHECKS)/lane_table \
+	  --reference $(BUILD)/lane_table/lane_table.csv --within 0.5
+	$(PYTHON) scripts/cell_mix.py --def $(ECO_DEF)
+	$(MAKE) --no-print-directory -f tools/fourstate.mk fourstate FOURSTATE_DESIGN=$(ECO_SRC)/design.json \
+	  FOURSTATE_TB=$(ECO_SRC)/tb FOURSTATE_DIR=$(ECO_CHECKS)/fourstate
+	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift SCAN_DEF=$(ECO_DEF) \
+	  SCAN_PARASITICS=$(ECO_SIGNOFF_SPEF)/SS.spef SCAN_CORNER=SS SCAN_DIR=$(ECO_CHECKS)/scan_ss
+	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift SCAN_DEF=$(ECO_DEF) \
+	  SCAN_PARASITICS=$(ECO_SIGNOFF_SPEF)/FF.spef SCAN_CORNER=FF SCAN_DIR=$(ECO_CHECKS)/scan_ff
+	$(PYTHON) scripts/port_slack.py --signoff $(ECO_SIGNOFF_OUT)
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(ECO_DEF) --config flow/config.mk
+	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory eco-views-checks
+
+# Hand-off views of release 1.1, from the database of the change
+eco-views: $(ECO_DEF) $(ECO_GDS)
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-read-back VIEWS_LAYOUT=$(ECO_RESULTS)/6_final.odb \
+	  VIEWS_GDS=$(ECO_GDS) VIEWS_DIR=$(ECO_VIEWS)
+
+eco-views-checks:
+	$(MAKE) --no-print-directory views-checks VIEWS_CHECK_VIEWS=$(ECO_VIEWS) VIEWS_CHECK_SIGNOFF=$(ECO_SIGNOFF_OUT) \
+	  VIEWS_CHECK_WORK=$(ECO_CHECKS)/views_checks CLOCK_WINDOW_AT_LEAST="$(ECO_CLOCK_WINDOW)"
 
 # Hand-off views
 include flow/views.mk

@@ -194,7 +194,7 @@ views-clock-window:
 	$(call views_check_inputs,views-clock-window)
 	rm -rf $(VIEWS_CHECK_WORK)/clock_window
 	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(VIEWS_CLOCK_PAIRS)
-	$(PYTHON) scripts/views/clock_window.py $(VIEWS_CLOCK_PAIRS)
+	$(PYTHON) scripts/views/clock_window.py $(VIEWS_CLOCK_PAIRS) $(if $(CLOCK_WINDOW_AT_LEAST),--at-least $(CLOCK_WINDOW_AT_LEAST))
 
 $(VIEWS_CHECK_WORK)/clock_window/%.tsv:
 	TIMING_CORNER=$* NETLIST=$(VIEWS_CHECK_VIEWS)/mctnr.v SDC_FILE=$(VIEWS_CHECK_SDC)/func.sdc \

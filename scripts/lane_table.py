@@ -63,9 +63,35 @@ def judge(corner, lanes):
     return rows, faults
 
 
+# Compare every figure with a table of another layout
+def compare(rows, path, within):
+    try:
+        with open(path, newline="") as handle:
+            reference = list(csv.reader(handle))[1:]
+    except OSError as error:
+        raise CheckError(f"cannot read the reference table {path}: {error.strerror}")
+    expected = {(row[0], row[1]): row for row in reference}
+    faults = []
+    for row in rows:
+        key = (row[0], row[1])
+        if key not in expected:
+            faults.append(f"{row[1]} {row[0]}: not in {path}")
+            continue
+        for column, now, then in zip(("clock spread", "bit spread", "clock to data"), row[2:5], expected[key][2:5]):
+            pairs = list(zip([float(part) for part in now.replace(" to ", " ").split()],
+                             [float(part) for part in then.replace(" to ", " ").split()]))
+            if len(now.split()) != len(then.split()) or any(abs(a - b) > within for a, b in pairs):
+                faults.append(f"{row[1]} {row[0]}: {column} {now} ps against {then} ps in {path}")
+    if len(expected) != len(rows):
+        faults.append(f"{path} holds {len(expected)} rows, this table {len(rows)}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Per-lane clock spread, bit spread and output clock-to-data skew.")
     add_arguments(parser, TAG)
+    parser.add_argument("--reference", help="lane_table.csv of another layout, which every figure must match")
+    parser.add_argument("--within", type=float, default=0.5, help="the largest difference from the reference, ps")
     args = parser.parse_args()
     check_document_arguments(parser, args)
     header = ["Lane", "Corner", f"Clock spread (ps, <= {CLOCK_SPREAD})", f"Bit spread (ps, <= {BIT_SPREAD})",
@@ -101,6 +127,20 @@ def main():
     if faults:
         print(f"LANE TABLE FAIL: {len(faults)} of the lane budgets missed")
         return 1
+    if args.reference:
+        try:
+            differences = compare(rows, args.reference, args.within)
+        except CheckError as error:
+            print(f"{TAG}: {error}")
+            print("LANE TABLE FAIL: the comparison could not run")
+            return 1
+        for difference in differences:
+            print(f"{TAG}: {difference}")
+        if differences:
+            print(f"LANE TABLE FAIL: {len(differences)} figures differ from {args.reference} by more than "
+                  f"{args.within} ps")
+            return 1
+        print(f"{TAG}: every figure within {args.within} ps of {args.reference}")
     print("LANE TABLE PASS")
     return 0
 

@@ -100,3 +100,70 @@ reason = "FIFO words are written before the write pointer that covers them passe
 scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 reason = "asserted asynchronously at the pins: each domain's flops reset from a two-stage synchronizer (the tx domain and the divider from release synchronizers), the lane FIFO write sides and framing reset asynchronously because rx_clk may stop in reset, and the raw reset gates the valid and ready outputs of its own port"
+
+# the change on the routed layout of release 1.0
+# The removed cells are the old logic of the changed registers that the patch leaves without loads, as
+# build/eco/patch/summary.json lists them. The new registers hang on two new leaf buffers of the core tree.
+[frozen]
+start = "$start/mctnr.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the old read multiplexer, FRAME_ROWS update and write response logic is removed with the change; the 34 new registers and their two leaf buffers join the core_clk tree"
+except = [
+  "eco_clock_leaf_*",
+  "u_control.u_drop_counter.count*",
+  "u_control.u_loss_counter.count*",
+  "u_assembler.aligned*",
+  "u_assembler.alignment_loss_event*",
+  "_079257_", "_079272_", "_079273_", "_079472_", "_079473_", "_079474_",
+  "_079476_", "_079477_", "_079482_", "_089998_", "_089999_", "_090000_",
+  "_090001_", "_090002_", "_090004_", "_090005_", "_090006_", "_090007_",
+  "_090008_", "_090009_", "_090010_", "_090011_", "_090012_", "_090013_",
+  "_090014_", "_090015_", "_090016_", "_090017_", "_090018_", "_090019_",
+  "_090020_", "_090021_", "_090022_", "_090023_", "_090024_", "_090025_",
+  "_090026_", "_090027_", "_090028_", "_090029_", "_090030_", "_090031_",
+  "_090032_", "_090033_", "_090034_", "_090035_", "_090036_", "_090037_",
+  "_090038_", "_090039_", "_090040_", "_090041_", "_090042_", "_090043_",
+  "_090044_", "_090045_", "_090046_", "_090047_", "_090048_", "_090049_",
+  "_090050_", "_090051_", "_090052_", "_090094_", "_098939_", "_098940_",
+  "_098941_", "_098942_", "_098943_", "_098944_", "_098945_", "_098946_",
+  "_098947_", "_098948_", "_098949_", "_098950_", "_098951_", "_098952_",
+  "_098953_", "_098954_", "_098955_", "_098956_", "_099009_", "_099010_",
+  "_099043_", "_099044_", "_099045_", "_099046_", "_099047_", "_099048_",
+  "_099049_", "_099050_", "_099051_", "_099052_", "_099053_", "_099054_",
+  "_099055_", "_099056_", "_099057_", "_099059_", "_099061_", "_099062_",
+  "_099063_", "_099064_", "_099065_", "_099066_", "_099067_", "_099069_",
+  "_099070_", "_099072_", "_099073_", "_099075_", "_099076_", "_099078_",
+  "_099079_", "_099081_", "_099082_", "_099083_", "_099084_", "_099085_",
+  "_099086_", "_099087_", "_099088_", "_099089_", "_099090_", "_099091_",
+  "_099092_", "_099093_", "_099094_", "_099095_", "_099096_", "_099097_",
+  "_099098_", "_099099_", "_099100_", "_099101_", "_099102_", "_099103_",
+  "_099104_", "_099105_", "_099106_", "_099107_", "_099108_", "_099109_",
+  "_099110_", "_099111_", "_099112_", "_099113_", "_099114_", "_099115_",
+  "_099116_", "_099117_", "_099118_", "_099119_", "_099120_", "_099121_",
+  "_099122_", "_099123_", "_099124_", "_099125_", "_099126_", "_099127_",
+  "_099128_", "_099129_", "_099130_", "_099131_", "_099132_", "_099133_",
+  "_099134_", "_099135_", "_099136_", "_099137_", "_099138_", "_099139_",
+  "_099140_", "_099141_", "_099154_", "hold16388", "hold16397", "hold16410",
+  "hold16913", "rebuffer1283", "rebuffer1669",
+]
+
+# targets of the change, derived in the specification's ECO section
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 475
+
+[[goal]]
+figure = "cells_removed"
+max = 183
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500

@@ -13,6 +13,8 @@ def main():
                                                  "core_clk at the block's pins with every path between them "
                                                  "keeping positive slack.")
     parser.add_argument("pairs", nargs="+", help="the worst slacks between the two clocks, one file a corner")
+    parser.add_argument("--at-least", nargs=2, type=float, metavar=("EARLY", "LATE"),
+                        help="a window that the measured one must hold, in ps before and after core_clk")
     args = parser.parse_args()
 
     # Take the worst of each check and direction over the corners
@@ -49,6 +51,12 @@ def main():
     if late <= 0 or early <= 0:
         print("clock_window: FAIL, the window holds no skew of zero")
         return 1
+    if args.at_least:
+        least_early, least_late = args.at_least
+        if early < least_early or late < least_late:
+            print(f"clock_window: FAIL, the window is narrower than [{-least_early:+.1f}, {least_late:+.1f}] ps")
+            return 1
+        print(f"clock_window: the window holds [{-least_early:+.1f}, {least_late:+.1f}] ps")
     print("clock_window: PASS")
     return 0
 
