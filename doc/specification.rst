@@ -783,8 +783,11 @@ edits that scripts/eco_patch.py writes. The script simulates both netlists on
 random patterns, with every register, macro output and port as a leaf of its
 own, and takes a register as changed where its next state differs. It copies
 the fan-in cones of the changed and new registers from the patched netlist,
-stopping at every signal that the layout already carries, and sweeps the
-cells that the old cones leave without loads. The equivalence check of
+stopping at every signal that the layout already carries outside the old
+cones of the changed registers, and sweeps the cells that the old cones leave
+without loads. A signal of an old cone is never taken, because it can compute
+the new function except in the rare cases that the change adds, which random
+patterns can miss. The equivalence check of
 sign-off proves the result. The new cells are placed beside the cells they
 connect to and legalized with every start cell locked. The new registers are
 scan flops on two new leaf buffers, each beside the ungated leaf of the core
@@ -801,8 +804,8 @@ The patched netlist differs from the layout in 44 registers (FRAME_ROWS bits
 9:0, the 32 read data bits, and the error bits of the read and write
 responses) and adds 34 (the two 16-bit counters, the assembler's aligned
 state and its loss event). The cones of these 78 registers, cut at the
-signals that the layout already carries, hold 396 gates, and the old logic
-left without loads is 183 cells, mostly the read multiplexer. The targets of
+signals that the layout carries outside the old cones, hold 488 gates, and the
+old logic left without loads is 208 cells, mostly the read multiplexer. The targets of
 the change follow from these counts and stand as goals in the change's
 sign-off configuration.
 
@@ -813,20 +816,20 @@ sign-off configuration.
      - Goal
      - Derivation
    * - cells_added
-     - at most 475
-     - 396 gates, 34 registers and 2 leaf buffers (at most 24 registers a
+     - at most 580
+     - 488 gates, 34 registers and 2 leaf buffers (at most 24 registers a
        leaf), and up to 10% more for slew, hold and clock delay buffers
    * - cells_removed
-     - at most 183
+     - at most 208
      - the cells that the old cones leave without loads
    * - cells_moved, cells_resized
      - 0
      - start cells are locked for legalization and held during repair
    * - nets_rerouted
-     - at most 1,500
-     - 430 new nets, 632 start nets that gain or lose a pin (329 reused
+     - at most 1,900
+     - 522 new nets, 811 start nets that gain or lose a pin (329 reused
        signals, the data nets of the changed registers and the inputs of the
-       removed cells) and about 7 clock and scan nets, 1,070 in all, and 40%
+       removed cells) and about 7 clock and scan nets, 1,340 in all, and 40%
        more for neighbours that the router moves to make room. A trial of the
        script on a draft of the change moved 27% more nets than it touched.
 
@@ -835,7 +838,7 @@ Frozen objects
 
 The change keeps the ports, the pins and their order, the outline, the
 placement of every start cell and the clock tree. The exceptions, listed with
-their reason in the configuration, are the 183 removed cells, the 34 new
+their reason in the configuration, are the 208 removed cells, the 34 new
 registers and the two new leaf buffers of the core tree. The lanes, their
 trees and every pin are untouched, so the lane table of the change must equal
 release 1.0's within 0.5 ps, and cfg_clk's window against core_clk must hold

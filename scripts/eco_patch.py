@@ -245,12 +245,40 @@ def main():
     if not changed and not added and not removed:
         sys.exit("eco_patch: the netlists have the same registers and logic, nothing to change")
 
+    # Mark the logic of the changed registers' old cones
+    # A changed cone computes what the new one does except in the rare cases that the change adds, which
+    # random patterns can miss, so no signal of an old cone is taken for a new one.
+    old_cones = set()
+    pending = [net for name in changed for pin, net in layout.inputs(name).items() if pin not in CLOCK_PINS]
+    while pending:
+        net = pending.pop()
+        if net in old_cones:
+            continue
+        driver = layout.drivers.get(net)
+        if driver is None or driver[0] == "PORT" or layout.is_boundary(driver[0]):
+            continue
+        old_cones.add(net)
+        pending.extend(layout.inputs(driver[0]).values())
+    progress(f"{len(old_cones)} nets in the old cones of the changed registers")
+
     # Map a signal of the new netlist onto a layout net that carries it
     # An input port's own net feeds only its port buffer, so the buffer's output is taken instead. Among
     # equal nets the one nearest its source, with the fewest buffers ahead of it, is taken.
+    # Buffered copies of a port or register are exact, so they may be taken from an old cone as well.
+    def leaf_copy(net):
+        while net in layout.drivers:
+            name, _ = layout.drivers[net]
+            if name == "PORT" or layout.is_boundary(name):
+                return True
+            if not BUFFER.match(layout.master(name)):
+                return False
+            net = layout.instances[name]["pins"].get("A")
+        return False
+
     def layout_net(net):
         word = new_words.get(net)
-        candidates = [candidate for candidate in layout_nets.get(word, []) if candidate not in layout.ports]
+        candidates = [candidate for candidate in layout_nets.get(word, [])
+                      if candidate not in layout.ports and (candidate not in old_cones or leaf_copy(candidate))]
         if not candidates:
             return None
 

@@ -114,9 +114,12 @@ except = [
   "u_control.u_loss_counter.count*",
   "u_assembler.aligned*",
   "u_assembler.alignment_loss_event*",
-  "_079257_", "_079272_", "_079273_", "_079472_", "_079473_", "_079474_",
-  "_079476_", "_079477_", "_079482_", "_089998_", "_089999_", "_090000_",
-  "_090001_", "_090002_", "_090004_", "_090005_", "_090006_", "_090007_",
+  "_078496_", "_078497_", "_078498_", "_078780_", "_078782_", "_078783_",
+  "_079257_", "_079272_", "_079273_", "_079468_", "_079469_", "_079470_",
+  "_079471_", "_079472_", "_079473_", "_079474_", "_079475_", "_079476_",
+  "_079477_", "_079478_", "_079479_", "_079480_", "_079481_", "_079482_",
+  "_079483_", "_079508_", "_089998_", "_089999_", "_090000_", "_090001_",
+  "_090002_", "_090003_", "_090004_", "_090005_", "_090006_", "_090007_",
   "_090008_", "_090009_", "_090010_", "_090011_", "_090012_", "_090013_",
   "_090014_", "_090015_", "_090016_", "_090017_", "_090018_", "_090019_",
   "_090020_", "_090021_", "_090022_", "_090023_", "_090024_", "_090025_",
@@ -130,21 +133,22 @@ except = [
   "_098953_", "_098954_", "_098955_", "_098956_", "_099009_", "_099010_",
   "_099043_", "_099044_", "_099045_", "_099046_", "_099047_", "_099048_",
   "_099049_", "_099050_", "_099051_", "_099052_", "_099053_", "_099054_",
-  "_099055_", "_099056_", "_099057_", "_099059_", "_099061_", "_099062_",
-  "_099063_", "_099064_", "_099065_", "_099066_", "_099067_", "_099069_",
-  "_099070_", "_099072_", "_099073_", "_099075_", "_099076_", "_099078_",
-  "_099079_", "_099081_", "_099082_", "_099083_", "_099084_", "_099085_",
-  "_099086_", "_099087_", "_099088_", "_099089_", "_099090_", "_099091_",
-  "_099092_", "_099093_", "_099094_", "_099095_", "_099096_", "_099097_",
-  "_099098_", "_099099_", "_099100_", "_099101_", "_099102_", "_099103_",
-  "_099104_", "_099105_", "_099106_", "_099107_", "_099108_", "_099109_",
-  "_099110_", "_099111_", "_099112_", "_099113_", "_099114_", "_099115_",
-  "_099116_", "_099117_", "_099118_", "_099119_", "_099120_", "_099121_",
-  "_099122_", "_099123_", "_099124_", "_099125_", "_099126_", "_099127_",
-  "_099128_", "_099129_", "_099130_", "_099131_", "_099132_", "_099133_",
-  "_099134_", "_099135_", "_099136_", "_099137_", "_099138_", "_099139_",
-  "_099140_", "_099141_", "_099154_", "hold16388", "hold16397", "hold16410",
-  "hold16913", "rebuffer1283", "rebuffer1669",
+  "_099055_", "_099056_", "_099057_", "_099058_", "_099059_", "_099060_",
+  "_099061_", "_099062_", "_099063_", "_099064_", "_099065_", "_099066_",
+  "_099067_", "_099068_", "_099069_", "_099070_", "_099071_", "_099072_",
+  "_099073_", "_099074_", "_099075_", "_099076_", "_099077_", "_099078_",
+  "_099079_", "_099080_", "_099081_", "_099082_", "_099083_", "_099084_",
+  "_099085_", "_099086_", "_099087_", "_099088_", "_099089_", "_099090_",
+  "_099091_", "_099092_", "_099093_", "_099094_", "_099095_", "_099096_",
+  "_099097_", "_099098_", "_099099_", "_099100_", "_099101_", "_099102_",
+  "_099103_", "_099104_", "_099105_", "_099106_", "_099107_", "_099108_",
+  "_099109_", "_099110_", "_099111_", "_099112_", "_099113_", "_099114_",
+  "_099115_", "_099116_", "_099117_", "_099118_", "_099119_", "_099120_",
+  "_099121_", "_099122_", "_099123_", "_099124_", "_099125_", "_099126_",
+  "_099127_", "_099128_", "_099129_", "_099130_", "_099131_", "_099132_",
+  "_099133_", "_099134_", "_099135_", "_099136_", "_099137_", "_099138_",
+  "_099139_", "_099140_", "_099141_", "_099154_", "hold16388", "hold16397",
+  "hold16410", "hold16913", "rebuffer1283", "rebuffer1669",
 ]
 
 # targets of the change, derived in the specification's ECO section
@@ -158,12 +162,12 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 475
+max = 580
 
 [[goal]]
 figure = "cells_removed"
-max = 183
+max = 208
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 1900
