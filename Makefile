@@ -265,7 +265,7 @@ CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 # The view checks need a routed layout, its views and a sign-off run, so make views-checks-fails runs them.
 CI_TEST_STEPS := $(patsubst tests/%.sh,ci-test-%,$(filter-out tests/check_floorplan_fails.sh tests/views_checks_fails.sh,\
   $(wildcard tests/*.sh)))
-CI_STEPS := ci-model ci-cases ci-bench ci-place ci-check $(CI_TEST_STEPS) ci-equivalence ci-early
+CI_STEPS := ci-model ci-cases ci-bench ci-eco ci-place ci-check $(CI_TEST_STEPS) ci-equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -307,6 +307,13 @@ ci-cases:
 ci-bench:
 	$(call ci_step,bench,$(CI_SIGNOFF) --only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff_ci_bench \
 	  && $(call ci_verdict,bench))
+
+# Apply the patches of release 1.1 and check the patched copy, so that a change that breaks a patch fails
+CI_ECO_CHECKS ?= lock,design,bench
+ci-eco:
+	$(call ci_step,eco,$(MAKE) -j1 --no-print-directory eco-src && $(PYTHON) $(ECO_SRC)/model/test_model.py \
+	  && signoff run signoff/mctnr_eco.toml -j $(CI_LAYOUT_THREADS) --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff_ci_eco \
+	  && $(call ci_verdict,eco))
 
 ci-place:
 	$(call ci_step,place,$(MAKE) -j1 --no-print-directory place THREADS=$(CI_LAYOUT_THREADS))

@@ -393,8 +393,8 @@ Registers
 
 Registers are 32 bits wide at byte offsets on the AXI4-Lite port. Writes
 honour s_axil_wstrb. A read or write of an offset that is not listed
-returns SLVERR, reads as 0 and changes nothing. Every other access returns
-OKAY.
+returns SLVERR, reads as 0 and changes nothing. A FRAME_ROWS write out of
+range returns SLVERR from release 1.1. Every other access returns OKAY.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -424,7 +424,8 @@ OKAY.
      - FRAME_ROWS
      - RW
      - 540
-     - 9:0 block rows a frame, 1 to 540 (other values are not supported)
+     - 9:0 block rows a frame, 1 to 540 (from release 1.1, other values are
+       refused, see below)
    * - 0x10
      - REF_BASE
      - RW
@@ -470,9 +471,49 @@ OKAY.
      - RO
      - 0
      - 15:0 frames completed since enable, wrapping
+   * - 0x34
+     - DROP_COUNT
+     - RO
+     - 0
+     - from release 1.1: 15:0 tiles dropped because the input queue was
+       full, 31:16 losses of lane alignment, each holding at 0xFFFF
 
 The default confidence table is 12, 12, 11, 10, 8, 6, 4, 2 for entries 0 to
 7, then 1, 0, 0, 0, 0, 0, 0, 0.
+
+In release 1.0, offset 0x34 is not listed, and FRAME_ROWS takes any value
+without an error (0 gives a frame boundary that never comes).
+
+Loss counters
+~~~~~~~~~~~~~
+
+From release 1.1, DROP_COUNT counts what STATUS bits 0 and 2 only flag. Bits
+15:0 count one for each tile dropped because the input queue was full, the
+event that sets the overflow bit. Bits 31:16 count losses of lane alignment.
+The assembler is aligned from each tile that it takes until its next framing
+error. A framing error while it is aligned counts one loss, and the framing
+errors that follow until it takes a tile again count nothing. After an
+enable it is not aligned until it takes a frame start tile, so enabling the
+block in mid-frame counts nothing, and one lane slip or one corrupted header
+counts exactly one.
+
+Each field holds at 0xFFFF. Both clear where FRAME_COUNT clears, when
+core_rst_n is asserted and when CTRL enable is set, and an event in the cycle
+of the clear is not counted. cfg_rst_n alone leaves them. While the block is
+disabled it discards tiles without an event, so nothing is counted. A write
+to 0x34 returns OKAY and changes nothing, as writes to GRID and FRAME_COUNT
+do.
+
+FRAME_ROWS range
+~~~~~~~~~~~~~~~~
+
+From release 1.1, a FRAME_ROWS write whose result in bits 9:0 (the old value
+with the written bytes merged in by s_axil_wstrb) lies outside 1 to 540, or
+that writes a 1 into any of bits 31:10, returns SLVERR and leaves FRAME_ROWS
+unchanged. Bits 31:10 read 0. Because the check is made on the merged value, a
+FRAME_ROWS write must strobe bytes 0 and 1 together. A change from 255 to 512
+by two single-byte writes is refused in either order, since the value in
+between (767 or 0) lies outside the range.
 
 cfg_irq is high while any STATUS bit 3:0 and its IRQ_ENABLE bit are both set.
 STATUS bit 10 (running) is set while the core accepts tiles, from the
