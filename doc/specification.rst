@@ -804,7 +804,7 @@ The patched netlist differs from the layout in 44 registers (FRAME_ROWS bits
 9:0, the 32 read data bits, and the error bits of the read and write
 responses) and adds 34 (the two 16-bit counters, the assembler's aligned
 state and its loss event). The cones of these 78 registers, cut at the
-signals that the layout carries outside the old cones, hold 488 gates, and the
+signals that the layout carries outside the old cones, hold 489 gates, and the
 old logic left without loads is 208 cells, mostly the read multiplexer. The targets of
 the change follow from these counts and stand as goals in the change's
 sign-off configuration.
@@ -817,7 +817,7 @@ sign-off configuration.
      - Derivation
    * - cells_added
      - at most 580
-     - 488 gates, 34 registers and 2 leaf buffers (at most 24 registers a
+     - 489 gates, 34 registers and 2 leaf buffers (at most 24 registers a
        leaf), and up to 10% more for slew, hold and clock delay buffers
    * - cells_removed
      - at most 208
@@ -827,7 +827,7 @@ sign-off configuration.
      - start cells are locked for legalization and held during repair
    * - nets_rerouted
      - at most 1,900
-     - 522 new nets, 811 start nets that gain or lose a pin (329 reused
+     - 523 new nets, 811 start nets that gain or lose a pin (329 reused
        signals, the data nets of the changed registers and the inputs of the
        removed cells) and about 7 clock and scan nets, 1,340 in all, and 40%
        more for neighbours that the router moves to make room. A trial of the

@@ -127,8 +127,14 @@ class Signatures:
     def leaf(self, key):
         return random.Random(key).getrandbits(self.width)
 
+    # Mark a leaf in a net's support: four bits of 256, drawn from the leaf's name
+    def support_bits(self, key):
+        draw = random.Random("support " + key)
+        return sum(1 << draw.randrange(256) for _ in range(4))
+
+    # Give each net's word and its support, the leaves that its logic reads
     def of_netlist(self, netlist):
-        words = {}
+        words, supports = {}, {}
         sys.setrecursionlimit(100000)
 
         def visit(net):
@@ -137,6 +143,7 @@ class Signatures:
                     raise Unreadable(f"combinational loop through net {net}")
                 return words[net]
             words[net] = None
+            support = 0
             driver = netlist.drivers.get(net)
             if driver is None:
                 constant = re.fullmatch(r"1'b([01])", net)
@@ -144,20 +151,27 @@ class Signatures:
                     word = self.mask if constant.group(1) == "1" else 0
                 else:
                     word = self.leaf(f"undriven {net}")
+                    support = self.support_bits(f"undriven {net}")
             elif driver[0] == "PORT":
                 word = self.leaf(f"port {net}")
+                support = self.support_bits(f"port {net}")
             else:
                 name, pin = driver
                 master = netlist.master(name)
                 if netlist.is_boundary(name):
                     word = self.leaf(f"register {name} {pin}")
+                    support = self.support_bits(f"register {name} {pin}")
                 else:
                     code = self.functions.get((master, pin))
                     if code is None:
                         raise Unreadable(f"no function for {master} pin {pin}")
-                    inputs = {input_pin: visit(input_net) for input_pin, input_net in netlist.inputs(name).items()}
+                    inputs = {}
+                    for input_pin, input_net in netlist.inputs(name).items():
+                        inputs[input_pin] = visit(input_net)
+                        support |= supports[input_net]
                     word = eval(code, {"__builtins__": {}}, inputs) & self.mask
             words[net] = word
+            supports[net] = support
             return word
 
         for net in list(netlist.drivers):
@@ -165,7 +179,7 @@ class Signatures:
         for name in netlist.instances:
             for net in netlist.inputs(name).values():
                 visit(net)
-        return words
+        return words, supports
 
     # A word with few ones or few zeros may stand for different rare functions, so it matches nothing
     def distinct(self, word):
@@ -203,8 +217,8 @@ def main():
         layout = Netlist(arguments.layout, directions)
         signatures = Signatures(functions, arguments.width)
         progress(f"simulating {arguments.width} random patterns")
-        new_words = signatures.of_netlist(new)
-        layout_words = signatures.of_netlist(layout)
+        new_words, new_supports = signatures.of_netlist(new)
+        layout_words, layout_supports = signatures.of_netlist(layout)
     except Unreadable as error:
         sys.exit(f"eco_patch: {error}")
     layout_nets = defaultdict(list)
@@ -275,10 +289,13 @@ def main():
             net = layout.instances[name]["pins"].get("A")
         return False
 
+    # A candidate must also read the same leaves: a counter's carry into bit 13 can match bit 13 itself on
+    # every pattern, and reads the lower bits too.
     def layout_net(net):
         word = new_words.get(net)
         candidates = [candidate for candidate in layout_nets.get(word, [])
-                      if candidate not in layout.ports and (candidate not in old_cones or leaf_copy(candidate))]
+                      if candidate not in layout.ports and (candidate not in old_cones or leaf_copy(candidate))
+                      and layout_supports[candidate] == new_supports[net]]
         if not candidates:
             return None
 
@@ -312,6 +329,12 @@ def main():
         driver = new.drivers.get(net)
         if driver is not None and driver[0] != "PORT" and driver[0] in added:
             return new_net_name(net)
+        if driver is not None and driver[0] != "PORT" and new.is_boundary(driver[0]) and driver[0] in layout.instances:
+            found = layout.instances[driver[0]]["pins"].get(driver[1])
+            if found is None:
+                sys.exit(f"eco_patch: {driver[0]} pin {driver[1]} drives nothing in the layout")
+            reused.add(found)
+            return found
         found = layout_net(net)
         if found is not None:
             reused.add(found)
