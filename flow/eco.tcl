@@ -80,6 +80,8 @@ foreach {name master_name} $eco_new_cells {
   }
   lappend new_cells [odb::dbInst_create $block $master $name]
 }
+# The database keeps the brackets of a register's name escaped, as the netlist reader wrote them, and the
+# parasitics and timing views match instances by that form.
 set new_registers {}
 set clock_peers {}
 foreach {name master_name peer} $eco_new_registers {
@@ -87,7 +89,7 @@ foreach {name master_name peer} $eco_new_registers {
   if {$master eq "NULL"} {
     error "eco: no master $master_name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
   lappend new_cells $inst
   lappend new_registers $inst
   dict set clock_peers $name [find_inst $peer]
