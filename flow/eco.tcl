@@ -92,7 +92,7 @@ foreach {name master_name peer} $eco_new_registers {
   set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
   lappend new_cells $inst
   lappend new_registers $inst
-  dict set clock_peers $name [find_inst $peer]
+  dict set clock_peers [$inst getName] [find_inst $peer]
 }
 foreach {name pin net_name} $eco_connections {
   set iterm [[find_inst $name] findITerm $pin]
