@@ -67,6 +67,27 @@ puts "ECO: [dict size $start_cells] start cells, [dict size $start_nets] start n
 extract_corners $results/eco_start.spef
 report_routed "before the ECO"
 
+# Note the worst hold slack each way between cfg_clk and core_clk
+# These paths set how far cfg_clk may skew against core_clk at the pins, and the change must not narrow that
+# window, so the routed repair below keeps each way at least at its start value.
+proc clock_window_slacks {} {
+  set core [get_clocks {core_clk tx_clk}]
+  set config [get_clocks cfg_clk]
+  set slacks {}
+  foreach {direction from to} [list cfg_to_core $config $core core_to_cfg $core $config] {
+    set path [lindex [find_timing_paths -from $from -to $to -path_delay min] 0]
+    if {$path eq ""} {
+      error "eco: no hold path $direction"
+    }
+    dict set slacks $direction [sta::time_sta_ui [$path slack]]
+  }
+  return $slacks
+}
+set ::window_start [clock_window_slacks]
+dict for {direction slack} $::window_start {
+  puts [format "ECO: worst hold slack %s %.1f ps at the start" $direction $slack]
+}
+
 # Clear room for the new cells
 remove_fillers
 global_route -start_incremental
@@ -432,11 +453,50 @@ proc balance_new_leaves {} {
   }
 }
 
+# Keep the clock window
+# A path between cfg_clk and core_clk whose hold slack fell below the start's worst, through a new load on
+# the capture tree's branch or a lighter net ahead of it, gets a delay buffer ahead of its endpoint, where
+# its setup slack allows.
+proc keep_clock_window {} {
+  set core [get_clocks {core_clk tx_clk}]
+  set config [get_clocks cfg_clk]
+  set corner [lindex $::env(CORNERS) 0]
+  foreach {direction from to} [list cfg_to_core $config $core core_to_cfg $core $config] {
+    set target [dict get $::window_start $direction]
+    for {set round 0} {$round < 4} {incr round} {
+      set paths [find_timing_paths -from $from -to $to -path_delay min -group_path_count 50 -endpoint_path_count 1 \
+        -slack_max $target]
+      if {![llength $paths]} break
+      foreach path $paths {
+        set pin [get_full_name [$path pin]]
+        set setup [get_property [get_pins $pin] slack_max]
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$setup < 40.0} {
+          error [format "eco: %s %s has %.1f ps of hold slack and too little setup slack for a delay buffer" \
+            $direction $pin $slack]
+        }
+        set net [[[ord::get_db_block] findITerm $pin] getNet]
+        $net setDoNotTouch 0
+        lassign [[[[ord::get_db_block] findITerm $pin] getInst] getLocation] x y
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+          -location [list [microns $x] [microns $y]] -buffer_name eco_window_buffer -net_name eco_window
+        puts [format "ECO: delay buffer ahead of %s, %s hold slack %.1f ps against %.1f ps at the start" \
+          $pin $direction $slack $target]
+      }
+    }
+    set worst [dict get [clock_window_slacks] $direction]
+    puts [format "ECO: worst hold slack %s %.1f ps, %.1f ps at the start" $direction $worst $target]
+    if {$worst < $target} {
+      error "eco: the $direction hold slack stays below its start value"
+    }
+  }
+}
+
 # Repair hold and setup on the extracted wires
 set rounds 0
-set edits balance_new_leaves
+set edits {balance_new_leaves; keep_clock_window}
 while {$rounds < 2} {
-  set changed [repair_routed 2 $reports/eco_routed_congestion.rpt $reports/eco_routed_drc.rpt $edits]
+  set changed [repair_routed 2 $reports/eco_routed_congestion.rpt $reports/eco_routed_drc.rpt [list eval $edits]]
   set edits {}
   if {!$changed} break
   extract_corners $spef
