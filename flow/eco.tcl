@@ -475,11 +475,14 @@ proc keep_clock_window {} {
           error [format "eco: %s %s has %.1f ps of hold slack and too little setup slack for a delay buffer" \
             $direction $pin $slack]
         }
-        set net [[[ord::get_db_block] findITerm $pin] getNet]
-        $net setDoNotTouch 0
-        lassign [[[[ord::get_db_block] findITerm $pin] getInst] getLocation] x y
+        set iterm [[ord::get_db_block] findITerm $pin]
+        set endpoint [$iterm getInst]
+        [$iterm getNet] setDoNotTouch 0
+        $endpoint setDoNotTouch 0
+        lassign [$endpoint getLocation] x y
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
           -location [list [microns $x] [microns $y]] -buffer_name eco_window_buffer -net_name eco_window
+        $endpoint setDoNotTouch 1
         puts [format "ECO: delay buffer ahead of %s, %s hold slack %.1f ps against %.1f ps at the start" \
           $pin $direction $slack $target]
       }
