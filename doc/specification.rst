@@ -795,7 +795,10 @@ tree nearest to its registers and driven from the same branch, and a delay
 buffer goes ahead of a leaf whose registers come early against the mean of
 the core_clk registers. Each group of new registers is stitched into its
 chain ahead of the nearest scan flop. Only nets that gained or lost a pin lose
-their wires, and timing repair may change only new cells and those nets.
+their wires, and timing repair may change only new cells and those nets. On
+the extracted wires, a path between cfg_clk and core_clk whose hold slack
+fell below the worst of the start gets a delay buffer ahead of its endpoint,
+so that cfg_clk's window against core_clk does not narrow.
 
 Estimates
 ~~~~~~~~~
