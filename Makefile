@@ -209,9 +209,11 @@ ECO_GDS := $(ECO_LAYOUT)/mctnr.gds
 ECO_RESULTS := $(BUILD)/flow/results/asap7/mctnr/eco
 ECO_REPORTS := $(BUILD)/flow/reports/asap7/mctnr/eco
 
+ECO_PICTURE := $(ECO_LAYOUT)/mctnr.png
+
 .PHONY: eco eco-patch
 eco-patch: $(ECO_PATCH)
-eco: $(ECO_DEF) $(ECO_GDS)
+eco: $(ECO_DEF) $(ECO_GDS) $(ECO_PICTURE)
 
 $(BUILD)/stamps/eco.sha256: $(ECO_PATCH) flow/eco.tcl flow/routed_repair.tcl flow/config.mk tools/tools.mk FORCE
 	$(call stamp,$(FLOW_RESULTS)/6_final.odb)
@@ -228,6 +230,11 @@ $(ECO_DEF) $(ECO_GDS) &: $(BUILD)/stamps/eco.sha256
 	test -s $(ECO_RESULTS)/6_final.gds
 	DB_FILE=$(ECO_RESULTS)/6_final.odb DEF_FILE=$(ECO_DEF) $(LAYOUT) -exit flow/write_def.tcl > $(ECO_LAYOUT)/write_def.log 2>&1
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_GDS)
+
+$(ECO_PICTURE): $(ECO_DEF) scripts/layout_picture.py
+	rm -f $@
+	$(DRAW_PICTURE) --def $(ECO_DEF) --out $@ 2>&1 | tee $(@D)/picture.log
+	@test -s $@
 
 $(PICTURE): $(BUILD)/stamps/picture.sha256
 	rm -f $@
