@@ -306,3 +306,92 @@ None of these findings changed the RTL.
        others reach (64.042).
      - the specification; runs 010 and 015.
 
+
+Release 1.1 change review
+-------------------------
+
+The plan of the release 1.1 change (DROP_COUNT and the FRAME_ROWS range
+check, made on the routed layout of release 1.0) was reviewed before any
+change was made. The plan was fixed as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-R1
+     - The framing error fires for every tile while the assembler waits for a
+       frame start, so an enable at block row 100 gives 105,600 events before
+       the next frame start, and a field counting them saturates after one
+       clean bring-up.
+     - serious
+     - Bits 31:16 count losses of alignment. The assembler is aligned from
+       each tile that it takes until its next framing error, and only the
+       first framing error of each loss counts. The waiting state alone is
+       not enough, because a lane one tile ahead raises a framing error at
+       every tile without making the assembler wait.
+     - bench run ``drop_count`` (enable in mid-frame reads 0 losses, one lane
+       slip reads exactly 1, drops equal the missing tiles of a stalled read
+       channel); ``framing`` (a corrupted header and a slip read 1 loss
+       each); ``overflow`` and ``drop_run`` (drops one per dropped tile).
+   * - E-R2
+     - A FRAME_ROWS write of 0x0000_10E0 (4,320) has bits 9:0 = 224, so a
+       check of bits 9:0 alone accepts it.
+     - serious
+     - SLVERR also when the write strobes a 1 into any of bits 31:10.
+     - bench run ``drop_count``: writes of 0, 541, 1023, 0x10E0 and partial
+       strobes return SLVERR and keep the value, 1 and 540 return OKAY.
+   * - E-R3
+     - Most leaves of the core tree are clock-gate copies and a leaf holds at
+       most 24 registers, so counters hung on the nearest leaf land behind a
+       gate or overload a leaf.
+     - serious
+     - The 34 new registers hang on two new leaf buffers beside the nearest
+       ungated leaf, driven from its branch, and a delay buffer goes ahead
+       of a leaf that comes early. No existing leaf takes a sink.
+     - runs 018 and 019: the equivalence check, and the frozen clock tree
+       with the 34 registers and 2 leaf buffers as its only exceptions; the
+       new leaves' registers at 276.2 and 287.1 ps against the core_clk mean
+       of 278.2 ps (flow, SS); the clock report on the change's parasitics
+       (core_clk 261.6 to 320.2 ps at SS, run 015 261.5 to 320.1 ps).
+   * - E-R4
+     - The router moves neighbouring wires and clock trunks in an ECO, so
+       the clocks and lanes cannot be assumed unchanged.
+     - serious
+     - The rerouted nets are budgeted as a goal (at most 1,900) and the
+       clock and lane figures are measured again on the change's layout.
+     - runs 018 and 019: the nets_rerouted goal (1,395 nets in run 018);
+       the clock report and the lane table on the change's parasitics, with
+       every lane figure within 0.5 ps of run 015's.
+   * - E-R5
+     - Two byte writes cannot move FRAME_ROWS from 255 to 512 under a check
+       on the merged value.
+     - minor
+     - The interface document says that a FRAME_ROWS write strobes bytes 0
+       and 1 together.
+     - bench run ``drop_count``: the two-byte sequence is rejected in either
+       order.
+   * - E-R6
+     - New paths from CTRL enable to the counters' clear have the shape of
+       the path that sets the cfg_clk skew window, and a 5 ps hold repair on
+       them would narrow it with sign-off still passing.
+     - minor
+     - The clock window check runs on the change's views with release 1.0's
+       window of -19.9 to +25.1 ps as its least window.
+     - ``make eco-views-checks``: it failed on run 018 (-17.5 ps, a
+       release 1.0 path slowed by the new leaf on its capture branch), and
+       the change script now keeps each way's worst hold slack at its start
+       value with delay buffers; on run 019's views the window is -20.3 to
+       +25.7 ps.
+   * - E-R7
+     - The plan named an older commit as release 1.0, whose flow gives the
+       88.0 ps scan_clk spread.
+     - minor
+     - The change's make target builds its start, release 1.0's layout, from
+       the current flow.
+     - ``make eco`` depends on ``make final``; runs 018 and 019 start
+       from run 015's database as ``make final`` rebuilds it.

@@ -623,3 +623,80 @@ What is open
 The SRAM cells of the GDS are their LEF abstracts, and their timing and power
 rest on typical-only views, derated by 10% in the constraints. The power and
 IR drop figures are therefore estimates.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of run 019, an engineering change on run 015's
+routed database that adds DROP_COUNT and the FRAME_ROWS range check (see the
+interface specification). The pins, their order and shapes, the outline, the
+power grid, the placement of every release 1.0 cell and the clock trees are
+unchanged, apart from 34 new registers on two new leaf buffers of the core
+tree, one delay buffer, and 208 cells of the old register-read logic that the
+change removed.
+Every view of this guide keeps its form, and you can take the release 1.1
+views in place of release 1.0's without other changes at the top.
+
+``make eco`` builds the change on the release 1.0 layout that ``make final``
+leaves, and ``make eco-views`` writes and reads back the views of the change
+into ``build/eco/views``, as ``make views`` does for release 1.0. ``make
+eco-views-checks`` runs the views checks on them against the change's
+sign-off. Software that relies on SLVERR for FRAME_ROWS values outside 1 to
+540, or that reads DROP_COUNT, needs release 1.1. A FRAME_ROWS write must
+strobe bytes 0 and 1 together from release 1.1.
+
+.. list-table:: Release 1.1 figures against release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - Run 015 (1.0)
+     - Run 019 (1.1)
+     - Source
+   * - worst setup slack, func, SS / FF
+     - +78.8 / +105.3 ps
+     - +78.8 / +105.3 ps
+     - sign-off
+   * - worst hold slack, func, FF / SS
+     - +6.7 / +20.2 ps
+     - +6.7 / +20.2 ps
+     - sign-off
+   * - core_clk insertion to flops and SRAMs, SS
+     - 261.5 to 320.1 ps
+     - 261.6 to 320.2 ps
+     - clock report, sign-off parasitics
+   * - cfg_clk insertion, SS
+     - 311.5 to 313.8 ps
+     - 312.2 to 314.8 ps
+     - clock report, sign-off parasitics
+   * - scan_clk insertion, shift mode, SS
+     - 295.0 to 358.9 ps
+     - 295.1 to 359.9 ps
+     - clock report, sign-off parasitics
+   * - lane figures (clock spread, bit spread, clock to data)
+     - see the lane table
+     - each within 0.5 ps of run 015
+     - lane table, sign-off parasitics
+   * - cfg_clk window against core_clk at the pins
+     - -19.9 to +25.1 ps
+     - -20.3 to +25.7 ps
+     - views checks, sign-off parasitics
+   * - power on the workload, static IR drop (estimates)
+     - 81.8 mW, 0.77%
+     - 81.8 mW, 0.77%
+     - sign-off
+   * - placed cells, standard cell area
+     - 86,380, 14,438.3 um2
+     - 86,701, 14,473.8 um2
+     - sign-off
+   * - scan chains, lengths
+     - 16, 107 to 1,993 flops
+     - 16, 107 to 2,010 flops
+     - own scan chain trace
+   * - AXI4-Lite setup slack, func, SS
+     - +426.4 ps
+     - +280.7 ps (s_axil_araddr[6] to read data bit 1, through the new read multiplexer)
+     - port budgets, sign-off
+   * - largest difference of the standalone SDC
+     - 0.7 ps
+     - 3.7 ps
+     - views checks

@@ -15,3 +15,6 @@ run,commit,stage,wns_ss_ps,tns_ss_ps,hold_worst_ps,overflow,drc,cells,std_cell_a
 014,6b3d58c,signoff --release (PASS),78.6,0,6.8,0,0,85114,14376,260.7x186.3,013_frozen_signoff.rst
 015,a61b51c,signoff (PASS) and own checks,78.8,0,6.7,0,0,86380,14438,260.7x186.3,015_release.rst
 016,de1b52d,signoff --release (PASS),78.8,0,6.7,0,0,86380,14438,260.7x186.3,015_release.rst
+017,3ba15b2,signoff mctnr-eco (FAIL: parasitics; power and IR not run; stopped),-,-,-,0,0,86700,14474,260.7x186.3,017_eco.rst
+018,8dd8724,signoff mctnr-eco (PASS; own check of the clock window failed),78.8,0,6.7,0,0,86700,14474,260.7x186.3,017_eco.rst
+019,842cf44,signoff mctnr-eco --release (PASS) and own checks,78.8,0,6.7,0,0,86701,14474,260.7x186.3,017_eco.rst
