@@ -74,6 +74,12 @@ Weaknesses that stay listed, with their figures:
   patched RTL alike. The counters' saturation is tested by a unit testbench
   (an extra bench of the change's configuration), which the mutants check
   runs but a release run does not count.
+- The release 1.1 bench checks DROP_COUNT and the FRAME_ROWS responses
+  against values that it derives from the specification (the tiles it saw
+  go missing, the slips it injected), not against the reference model,
+  since the bench does not run the model. The patched model's own tests
+  cover the same rules, and the model agreed with the bench's FRAME_ROWS
+  expectations in a check run once outside the bench.
 - Power and IR drop rest on the SRAMs' typical-only views and are estimates.
   The SRAM cells of the GDS are their LEF abstracts, since the kit has no
   SRAM layout.
