@@ -228,11 +228,11 @@ patched copy that release 1.1's sign-off reads.
 
 `.ci/run` installs what CI needs and runs `make ci`, which also applies the
 patches of `eco/` and runs the change's lock, design and bench checks and
-its model's tests. In a fresh clone of commit 834ddd2, with an empty HOME, it
-passed in 18 minutes 10 seconds on a 15-core machine, while a whole sign-off
-ran beside it. The bench, coverage and mutants step of release 1.0 took
-1,002 s, the change's bench 992 s beside it, and the failing-input test of
-the clock and lane checks 901 s.
+its model's tests. In a fresh clone of commit 57441d7, with an empty HOME, it
+passed in 15 minutes 38 seconds on a 15-core machine. The failing-input test
+of the clock and lane checks was the longest step (863 s, one thread),
+beside release 1.0's bench, coverage and mutants step (733 s) and the
+change's bench (690 s). Later commits changed the README only.
 
 ## Documents
 
