@@ -1,5 +1,5 @@
 MCTNR interface
-==============
+===============
 
 This document gives what is seen at the ports and registers of ``mctnr``,
 fully enough to verify the block from. The function behind it is in the
