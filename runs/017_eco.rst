@@ -1,4 +1,4 @@
-Runs 017 to 019: the release 1.1 change on the routed layout of release 1.0
+Runs 017 to 020: the release 1.1 change on the routed layout of release 1.0
 ===========================================================================
 
 Release 1.1 adds DROP_COUNT and the FRAME_ROWS range check. The change was
@@ -175,8 +175,14 @@ budgets, the floorplan check, and the views checks on ``make eco-views``
 (models at most +1.7 ps more optimistic than flat timing, cfg_clk window
 -20.3 to +25.7 ps, standalone SDC within 3.7 ps).
 
+Run 020
+-------
+
+The whole sign-off with ``--record`` then ran again on run 019's layout
+(``make eco-signoff-run``), so that ``runs/signoff.csv`` holds the figures of
+the released layout: SIGNOFF PASS, 29 checks, the same survivors.
+
 Not run: ``make signoff`` in a fresh clone with an empty build folder, which
-builds and signs off both releases in one go. Runs 018 and 019 were built by
+builds and signs off both releases in one go. Runs 018 to 020 were built by
 make from committed files on run 015's database in a work tree whose release
-1.0 build make found up to date, and ``runs/signoff.csv`` holds run 018's
-figures for ``mctnr-eco``, not run 019's, since a release run cannot record.
+1.0 build make found up to date.

@@ -18,3 +18,4 @@ run,commit,stage,wns_ss_ps,tns_ss_ps,hold_worst_ps,overflow,drc,cells,std_cell_a
 017,3ba15b2,signoff mctnr-eco (FAIL: parasitics; power and IR not run; stopped),-,-,-,0,0,86700,14474,260.7x186.3,017_eco.rst
 018,8dd8724,signoff mctnr-eco (PASS; own check of the clock window failed),78.8,0,6.7,0,0,86700,14474,260.7x186.3,017_eco.rst
 019,842cf44,signoff mctnr-eco --release (PASS) and own checks,78.8,0,6.7,0,0,86701,14474,260.7x186.3,017_eco.rst
+020,842cf44,signoff mctnr-eco (PASS) with --record on run 019's layout,78.8,0,6.7,0,0,86701,14474,260.7x186.3,017_eco.rst

@@ -28,4 +28,4 @@ mctnr-eco,power_mw,81.8378
 mctnr-eco,setup_slack_ns,0.07882
 mctnr-eco,synth_cells,69995
 mctnr-eco,timed_endpoints,93033
-mctnr-eco,wire_length_um,645013
+mctnr-eco,wire_length_um,645014

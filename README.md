@@ -60,9 +60,8 @@ Weaknesses that stay listed, with their figures:
 
 - `make signoff` has not yet run in a fresh clone with an empty build
   folder since the change was added, so no single run has built and signed
-  off both releases from nothing. `runs/signoff.csv` holds run 018's figures
-  for `mctnr-eco`, whose layout has one delay buffer fewer than run 019's;
-  the release run 019 compared its figures with them and passed.
+  off both releases from nothing. `runs/signoff.csv` holds the figures of
+  run 020, a whole sign-off with `--record` of run 019's layout.
 - Capacity in frames that no 8K picture gives: in test frames of 8 block
   rows whose strip stride is a multiple of 4 KB (REF_BASE 0x100, 0x400 or
   0xC00) every refill group splits, and two rows reach 64.042 cycles a tile
@@ -107,7 +106,7 @@ C-7), of the release review (R-1 to R-5) and of the review of the release
 |---|---|
 | change | DROP_COUNT at 0x34 (dropped tiles, losses of lane alignment) and the FRAME_ROWS range check, as patches in `eco/` (interface specification, registers) |
 | layout | run 019, built by `make eco` from commit 842cf44 on run 015's database as `make final` rebuilds it |
-| sign-off | run 018 (commit 8dd8724, one delay buffer fewer): whole `signoff run signoff/mctnr_eco.toml` with `--record`, SIGNOFF PASS, 29 checks; run 019: `--release`, SIGNOFF PASS, 30 checks, the figures within run 018's record |
+| sign-off | run 018 (commit 8dd8724, one delay buffer fewer): whole `signoff run signoff/mctnr_eco.toml` with `--record`, SIGNOFF PASS, 29 checks; run 019: `--release`, SIGNOFF PASS, 30 checks, the figures within run 018's record; run 020: `--record` on run 019's layout, SIGNOFF PASS, 29 checks |
 | [frozen] figures | cells_added 529 (goal 580), cells_removed 208 (208), cells_moved 0 (0), cells_resized 0 (0), nets_rerouted 1,397 (1,900); ports, pins, pin order, outline, placement and clock tree kept, with the removed cells and the new registers and leaves as exceptions |
 | own checks | every one passed on run 019's parasitics (`make eco-signoff-scripts`) |
 | views | `make eco-views` from run 019's database; `make eco-views-checks` passed: models at most +1.7 ps more optimistic than flat timing, cfg_clk window -20.3 to +25.7 ps, standalone SDC within 3.7 ps |
@@ -122,7 +121,7 @@ the change's figures stay within the goals that the specification derives
 (cells added at most 580, removed 208, none moved or resized, nets rerouted
 at most 1,900). The lane table equals release 1.0's within 0.5 ps, and
 cfg_clk's window against core_clk holds release 1.0's -19.9 to +25.1 ps.
-`runs/017_eco.rst` records the runs, and `doc/design_review.rst` lists the
+`runs/017_eco.rst` records runs 017 to 020, and `doc/design_review.rst` lists the
 review findings E-R1 to E-R7 with what covers each.
 
 ## Release 1.0
