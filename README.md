@@ -231,7 +231,7 @@ its model's tests. In a fresh clone of commit 57441d7, with an empty HOME, it
 passed in 15 minutes 38 seconds on a 15-core machine. The failing-input test
 of the clock and lane checks was the longest step (863 s, one thread),
 beside release 1.0's bench, coverage and mutants step (733 s) and the
-change's bench (690 s). Later commits changed the README only.
+change's bench (690 s). Later commits changed documents and records only.
 
 ## Documents
 
