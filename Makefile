@@ -151,10 +151,15 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_NETLIST := $(ECO_DIR)/synth/mctnr.v
 
-.PHONY: eco-src eco-synth
+.PHONY: eco-src eco-synth eco-fullframe
 
 eco-src: $(ECO_SRC)/design.json
 eco-synth: $(ECO_NETLIST)
+
+# Two full 8K frames through the patched bench against the patched model, outside CI
+eco-fullframe: eco-src
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tools/bench.mk fullframe \
+	  BENCH_DIR=$(abspath $(ECO_DIR))/bench FLOW_HOME=$(FLOW_HOME)
 
 $(BUILD)/stamps/eco_src.sha256: design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tb/models/*.sv model/*.py) \
   $(ECO_PATCHES) scripts/eco_design.py FORCE
