@@ -170,6 +170,23 @@ $(ECO_SRC)/design.json: $(BUILD)/stamps/eco_src.sha256
 	done
 	$(PYTHON) scripts/eco_design.py $@ --prefix $(ECO_SRC)
 
+# Event cases of the change
+# The patched model writes the register steps that the bench's event tests check. eco-cases writes them
+# into eco/cases, and eco-cases-check makes them again and fails on any difference from ECO_CASES.
+ECO_CASES ?= eco/cases
+ECO_CASES_AGAIN := $(ECO_DIR)/cases
+
+.PHONY: eco-cases eco-cases-check
+
+eco-cases: $(ECO_SRC)/design.json
+	$(PYTHON) $(ECO_SRC)/model/make_cases.py --events --output eco/cases
+
+eco-cases-check: $(ECO_SRC)/design.json
+	rm -rf $(ECO_CASES_AGAIN)
+	$(PYTHON) $(ECO_SRC)/model/make_cases.py --events --output $(ECO_CASES_AGAIN)
+	diff -r $(ECO_CASES_AGAIN) $(ECO_CASES)
+	@echo "eco cases: $$(ls $(ECO_CASES_AGAIN) | wc -l) entries equal to $(ECO_CASES)"
+
 $(BUILD)/stamps/eco_synth.sha256: $(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk constraints/func.sdc FORCE
 	$(call stamp,$(shell find $(ECO_SRC)/rtl -name '*.sv' 2>/dev/null | sort))
 
@@ -319,6 +336,7 @@ ci-bench:
 CI_ECO_CHECKS ?= lock,design,bench
 ci-eco:
 	$(call ci_step,eco,$(MAKE) -j1 --no-print-directory eco-src && $(PYTHON) $(ECO_SRC)/model/test_model.py \
+	  && $(MAKE) -j1 --no-print-directory eco-cases-check \
 	  && signoff run signoff/mctnr_eco.toml -j $(CI_LAYOUT_THREADS) --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff_ci_eco \
 	  && $(call ci_verdict,eco))
 

@@ -1,6 +1,16 @@
 --- a/design.json
 +++ b/design.json
-@@ -116,7 +116,8 @@
+@@ -100,7 +100,8 @@
+     ],
+     "inc": [],
+     "data": [
+-      "tests/cases"
++      "tests/cases",
++      "eco/cases"
+     ],
+     "seconds": 40,
+     "timescale": "1ns/1ps",
+@@ -115,7 +116,8 @@
        "+test=handshake_reset",
        "+test=overflow",
        "+test=framing",
@@ -18,9 +28,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         FRAME_COUNT must read 3 after frame 2, because every header of its
         long run of dropped tiles must still reach the frame boundary.
 -     - DR-2, DR-4, DR-11, SR-2
-+       DROP_COUNT bits 15:0 equal the tiles missing from frames 1 and 2,
-+       read 0 after the new enable and then equal the tiles missing from
-+       block row 1.
++       DROP_COUNT equals the event case after frames 1 and 2, after the new
++       enable and after block row 1, with the tiles that the bench saw
++       missing in the case's drop windows added.
 +     - DR-2, DR-4, DR-11, SR-2, E-R1
     * - ``framing``
       - Synthetic frames of one block row. In frame 0 lane 1 carries column
@@ -31,21 +41,21 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         because the core waits for a frame start, and the frame after it
 -       is complete.
 -     -
-+       is complete. DROP_COUNT counts exactly one loss of alignment for the
-+       header mismatch and one for the slip, reads 0 after the new enable,
-+       and stays 0 through the discarded tile and the next frame.
++       is complete. DROP_COUNT equals the event case after each fault, after
++       the stop, after the new enable, after the discarded tile and after the
++       next frame (one loss for the mismatch and one for the slip, then 0).
 +     - E-R1
     * - ``drop_run``
       - Synthetic frames of one block row, tiles back to back. In frame 1
         the memory holds the first beat of strip 13 until the frame is sent.
-@@ -146,8 +151,29 @@
+@@ -146,8 +151,26 @@
         16-entry header ring. Triple 10 waits for group 13, tiles 30 to 32
         fill the queue, and exactly tiles 33 to 239 are dropped, as one run
         in ring entry 1. STATUS overflow is set, FRAME_COUNT reads 2 once the
 -       run is worked off, and frame 2 is complete.
 -     -
-+       run is worked off, and frame 2 is complete. DROP_COUNT reads 207
-+       drops and no loss of alignment.
++       run is worked off, and frame 2 is complete. DROP_COUNT equals the
++       event case, in which the model is given tiles 33 to 239 as dropped.
 +     - E-R1
 +   * - ``drop_count``
 +     - Synthetic frames of one block row. FRAME_ROWS writes before the
@@ -55,22 +65,19 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       tile ahead from column 120. In frame 4 cfg_rst_n is pulsed at column
 +       40 and core_rst_n at column 150. Frame 5 carries a lane slip while
 +       the block is disabled.
-+     - FRAME_ROWS writes of 0, 541, 1023 and 0x0000_10E0 answer SLVERR and
-+       keep the value, 1 and 540 answer OKAY. Byte writes that merge to a
-+       value outside 1 to 540 or strobe a 1 into bits 31:10 answer SLVERR,
-+       ones in bytes that are not strobed are ignored, and 255 cannot become
-+       512 by two byte writes in either order. DROP_COUNT reads 0 after the
-+       first frame after the enable, although STATUS shows the framing
-+       errors of frame 0. It then reads the drops of frame 2 and one loss
-+       of alignment, and writes of all ones and of 0 change nothing. A read
-+       in the first cycle after cfg_rst_n returns both counts, and one in
-+       the first cycle after core_rst_n returns 0. The disabled block counts
-+       nothing and sets no STATUS bit.
++     - The FRAME_ROWS writes of the event case (0, 541, 1023, 0x0000_10E0,
++       1 and 540, single bytes, ones in bytes that are not strobed, and 255
++       to 512 by two byte writes in either order) answer and read back as
++       the model does. DROP_COUNT equals the event case after the first
++       frame after the enable, although STATUS shows the framing errors of
++       frame 0, after frame 2 and the slip, and after writes of all ones and
++       of 0. Reads in the first cycle after cfg_rst_n and after core_rst_n
++       equal the case too. The disabled block sets no STATUS bit.
 +     - E-R1, E-R2, E-R5
  
  Capacity
  --------
-@@ -340,7 +366,8 @@
+@@ -340,7 +363,8 @@
    are taken, and no transfer completes while core_rst_n is asserted.
  
  AXI4-Lite port
@@ -80,10 +87,23 @@ diff -ruN a/tb/README.rst b/tb/README.rst
    and W can come in either order, a read that completes with a write
    returns the old value, response valids stay high until taken, and no
    transfer completes while cfg_rst_n is asserted.
-@@ -364,6 +391,18 @@
+@@ -364,6 +388,31 @@
  passes that tile. The count of such held beats and of reads of memory that
  was never written are printed at the end of each case.
  
++Event cases
++-----------
++
++From release 1.1 the tests ``overflow``, ``framing``, ``drop_run`` and
++``drop_count`` read their DROP_COUNT and FRAME_ROWS expectations from
++``eco/cases/``, which the patched model's case generator writes (see the
++README there). Each case is a list of register steps: the access, the
++response and the value read after it. The model cannot tell which tiles an
++overflow drops, because that depends on the RTL's timing, so a step may name
++drop windows of its test, and the bench adds the tiles that it saw go
++missing there. A test fails when it makes more or fewer steps than its case.
++``+event_cases=DIR`` reads the cases from another folder.
++
 +Event counter testbench
 +-----------------------
 +
@@ -245,25 +265,7 @@ diff -ruN a/tb/mctnr_tb.sv b/tb/mctnr_tb.sv
  
    // clocks and resets
    realtime core_period = 1.0;
-@@ -506,6 +507,17 @@
-                      what, address, data, value, mask));
-   endtask
- 
-+  // both loss counts, with losses of alignment in bits 31:16
-+  task automatic expect_drop_count(input int losses, input int dropped, input string what);
-+    logic [31:0] data;
-+    read_register(DROP_COUNT, data);
-+    if (data !== {16'(losses), 16'(dropped)})
-+      fail($sformatf("%s: DROP_COUNT reads %0d losses and %0d drops, expected %0d and %0d",
-+                     what, data[31:16], data[15:0], losses, dropped));
-+    else
-+      note($sformatf("%s: DROP_COUNT %0d losses, %0d drops", what, losses, dropped));
-+  endtask
-+
-   // every register at its reset value
-   task automatic check_defaults(input bit core_too, input string what);
-     logic [7:0] addresses [11] = '{CTRL, IRQ_ENABLE, FRAME_ROWS, REF_BASE, VEC_BASE, PENALTY,
-@@ -519,6 +531,7 @@
+@@ -519,6 +520,7 @@
        expect_register(STATUS, 32'hFFFF_FFFF, 32'h0000_0100, what);
        expect_register(GRID, 32'hFFFF_FFFF, 32'h0, what);
        expect_register(FRAME_COUNT, 32'hFFFF_FFFF, 32'h0, what);
@@ -271,7 +273,7 @@ diff -ruN a/tb/mctnr_tb.sv b/tb/mctnr_tb.sv
      end
    endtask
  
-@@ -530,9 +543,9 @@
+@@ -530,9 +532,9 @@
      int          read_edge;
  
      // unlisted offsets answer SLVERR, read 0 and change nothing
@@ -283,7 +285,7 @@ diff -ruN a/tb/mctnr_tb.sv b/tb/mctnr_tb.sv
      u_registers.write_offset(8'h38, 32'hFFFF_FFFF, 4'hF, 0, 0, response);
      if (response != 2'b10)
        fail($sformatf("write of unlisted offset 38 gave response %b", response));
-@@ -540,6 +553,10 @@
+@@ -540,6 +542,10 @@
      if (response != 2'b00)
        fail($sformatf("write to read-only GRID gave response %b", response));
      expect_register(GRID, 32'hFFFF_FFFF, 32'h0, "write to read-only GRID");
@@ -294,85 +296,222 @@ diff -ruN a/tb/mctnr_tb.sv b/tb/mctnr_tb.sv
  
      // byte strobes
      u_registers.write_offset(PENALTY, 32'hAABB_CCDD, 4'b0100, 0, 0, response);
-@@ -1704,6 +1721,7 @@
+@@ -1255,6 +1261,103 @@
+     return 0;
+   endfunction
+ 
++  // ------------------------------------------------------------------
++  // Register steps of the event cases
++
++  localparam int MAX_STEPS = 64;
++  localparam int DROP_WINDOWS = 4;
++
++  logic [87:0] event_steps [0:MAX_STEPS-1];
++  int          step_index = 0;
++  int          window_first [DROP_WINDOWS];
++  int          window_last [DROP_WINDOWS];
++  string       event_folder = "eco/cases";
++
++  task automatic load_steps(input string name);
++    string path;
++    path = {event_folder, "/", name, "/steps.hex"};
++    if (!file_exists(path)) begin
++      fail($sformatf("event case %s is missing from %s", name, event_folder));
++      finish_test();
++    end
++    foreach (event_steps[k])
++      event_steps[k] = '0;
++    $readmemh(path, event_steps);
++    step_index = 0;
++    foreach (window_first[w]) begin
++      window_first[w] = -1;
++      window_last[w] = -1;
++    end
++  endtask
++
++  // The model cannot tell which tiles an overflow drops, so the bench adds
++  // the tiles that it saw go missing in the windows that the step names.
++  task automatic step_value(input logic [87:0] step, output logic [31:0] value);
++    int observed;
++    observed = 0;
++    for (int w = 0; w < DROP_WINDOWS; w++)
++      if (step[w]) begin
++        if (window_first[w] < 0)
++          fail($sformatf("step %0d counts drop window %0d, which the test does not set", step_index - 1, w));
++        observed += count_missing(window_first[w], window_last[w]);
++      end
++    value = step[35:4] + 32'(observed);
++  endtask
++
++  function automatic logic [3:0] step_kind(input int index);
++    return (index < MAX_STEPS) ? event_steps[index][87:84] : 4'h0;
++  endfunction
++
++  task automatic take_step(output logic [87:0] step, input string what);
++    if (step_kind(step_index) != 4'h1 && step_kind(step_index) != 4'h2) begin
++      fail($sformatf("%s: step %0d is missing from the event case", what, step_index));
++      finish_test();
++    end
++    step = event_steps[step_index];
++    step_index++;
++  endtask
++
++  // make the next step's access, then read the register back
++  task automatic run_step(input string what);
++    logic [87:0] step;
++    logic [31:0] data;
++    logic [31:0] expected;
++    logic [1:0]  response;
++    take_step(step, what);
++    if (step[87:84] == 4'h1) begin
++      u_registers.write_offset(step[83:76], step[71:40], step[75:72], 0, 0, response);
++      if (response !== step[37:36])
++        fail($sformatf("%s: step %0d, write of %h with strobes %b to offset %h answered %b, the model %b",
++                       what, step_index - 1, step[71:40], step[75:72], step[83:76], response, step[37:36]));
++    end
++    read_register(step[83:76], data);
++    step_value(step, expected);
++    if (data !== expected)
++      fail($sformatf("%s: step %0d, offset %h reads %h, the model gives %h", what, step_index - 1,
++                     step[83:76], data, expected));
++    else if (step[83:76] == DROP_COUNT)
++      note($sformatf("%s: DROP_COUNT %0d losses, %0d drops as the model", what, data[31:16], data[15:0]));
++  endtask
++
++  // compare a read that the test made itself with the next step
++  task automatic check_step(input logic [31:0] data, input string what);
++    logic [87:0] step;
++    logic [31:0] expected;
++    take_step(step, what);
++    step_value(step, expected);
++    if (step[87:84] != 4'h2)
++      fail($sformatf("%s: step %0d of the event case is not a read", what, step_index - 1));
++    else if (data !== expected)
++      fail($sformatf("%s: step %0d, offset %h reads %h, the model gives %h", what, step_index - 1,
++                     step[83:76], data, expected));
++  endtask
++
++  // every step of the case must have been made
++  task automatic end_steps();
++    if (step_kind(step_index) != 4'hF)
++      fail($sformatf("the test made %0d steps, and the event case holds more or lacks its end", step_index));
++  endtask
++
+   // registers of the synthetic tests: one block row a frame, blending and deblocking off
+   task automatic configure_synthetic(input logic [3:0] interrupts);
+     write_register(FRAME_ROWS, 32'd1);
+@@ -1682,8 +1785,15 @@
+     logic [31:0] status;
+     int          dropped;
+     motion_columns = 2;
++    load_steps("overflow");
+     make_synthetic(4, 1);
+     make_refill_frames();
++    window_first[0] = 240;
++    window_last[0] = 479;
++    window_first[1] = 480 + 200;
++    window_last[1] = 719;
++    window_first[2] = refill_first + 720 + 240 + 200;
++    window_last[2] = refill_first + 720 + 479;
+     set_watchdog(tile_count * 80.0 + 80000.0);
+     u_memory.latency = 40;
+     configure_synthetic(4'b0001);
+@@ -1704,6 +1814,7 @@
      note($sformatf("%0d tiles dropped without the row gap", dropped));
      if (dropped == 0)
        fail("no tile dropped without the row gap");
-+    expect_drop_count(0, dropped, "after the row without its gap");
++    run_step("after the row without its gap");
  
      // frame 2 with the read data stalled over the end of the row
      gapless_tile = -1;
-@@ -1756,6 +1774,7 @@
+@@ -1756,6 +1867,7 @@
      note($sformatf("%0d tiles dropped with the read channel stalled", dropped));
      if (dropped == 0)
        fail("no tile dropped with the read channel stalled");
-+    expect_drop_count(0, count_missing(240, 479) + dropped, "after the stalled row");
++    run_step("after the stalled row");
      if (!was_missing(719))
        fail("the last tile of the stalled row was not dropped");
      expect_register(STATUS, 32'h0000_0001, 32'h0, "overflow after the block recovered");
-@@ -1795,6 +1814,7 @@
+@@ -1766,6 +1878,7 @@
+     wait_stopped();
+ 
+     late_refill();
++    end_steps();
+   endtask
+ 
+   // wait until the core has stopped at a frame boundary
+@@ -1795,6 +1908,7 @@
      write_register(FRAME_ROWS, 32'd3);
      register_written[0] = 32'h4;
      configure(4'b0001);
-+    expect_drop_count(0, 0, "after the new enable");
++    run_step("after the new enable");
      prepared_serial = next_serial;
      send_tiles(refill_first, refill_first + 719);
  
-@@ -1859,6 +1879,7 @@
+@@ -1859,6 +1973,7 @@
                       prepared_checked));
      if (dropped == 0 || !was_missing(second + 479))
        fail("the end of block row 1 was not dropped");
-+    expect_drop_count(0, dropped, "after the end of block row 1");
++    run_step("after the end of block row 1");
      read_register(STATUS, status);
      if (status[0] !== 1'b1)
        fail("STATUS overflow clear after the end of block row 1 was dropped");
-@@ -1890,6 +1911,7 @@
+@@ -1870,6 +1985,7 @@
+   task automatic test_framing();
+     logic [31:0]   status;
+     logic [31:0]   header;
++    load_steps("framing");
+     make_synthetic(5, 1);
+     set_watchdog(tile_count * 80.0 + 80000.0);
+     u_memory.latency = 40;
+@@ -1890,6 +2006,7 @@
      check_interrupt("framing error");
      write_register(STATUS, 32'h0000_0004);
      note("header mismatch in column 60 discarded the rest of the frame");
-+    expect_drop_count(1, 0, "after the header mismatch");
++    run_step("after the header mismatch");
  
      // clean frame
      corrupt_lane = -1;
-@@ -1911,6 +1933,7 @@
+@@ -1911,6 +2028,7 @@
        fail("STATUS framing error clear after a misaligned lane");
      write_register(STATUS, 32'h0000_0004);
      note("lane 2 one tile ahead from column 120 discarded the rest of the frame");
-+    expect_drop_count(2, 0, "after the lane slip");
++    run_step("after the lane slip");
  
      // clean frame again, with the enable cleared during it
      shift_lane = -1;
-@@ -1928,11 +1951,13 @@
+@@ -1928,11 +2046,13 @@
      if (count_missing(240, 479) + count_missing(720, 959) != 0)
        fail("tiles lost in a frame after recovery");
      wait_stopped();
-+    expect_drop_count(2, 0, "after the block stopped");
++    run_step("after the block stopped");
  
      // After a new enable the core waits for a frame start. A tile that would
      // follow the last one taken (row start of block row 1, same parity) is
      // discarded and sets the framing error.
      configure(4'b0100);
-+    expect_drop_count(0, 0, "after the new enable");
++    run_step("after the new enable");
      header = input_tiles[959][1311:1280];
      header[1] = 1'b0;
      header[2] = 1'b1;
-@@ -1953,6 +1978,7 @@
+@@ -1953,6 +2073,7 @@
        fail("STATUS framing error clear after a tile that is not a frame start followed the enable");
      check_interrupt("framing error after the enable");
      write_register(STATUS, 32'h0000_0004);
-+    expect_drop_count(0, 0, "after the tile that is not a frame start");
++    run_step("after the tile that is not a frame start");
      note("tile of the next block row after the enable discarded");
  
      // the next frame start begins a complete frame
-@@ -1963,6 +1989,7 @@
+@@ -1963,6 +2084,8 @@
      expect_register(STATUS, 32'h0000_0004, 32'h0, "framing error after the frame start");
      if (count_missing(960, 1199) != 0)
        fail("tiles lost in the first frame after the enable");
-+    expect_drop_count(0, 0, "after the first frame after the enable");
++    run_step("after the first frame after the enable");
++    end_steps();
    endtask
  
    // ------------------------------------------------------------------
-@@ -1989,9 +2016,10 @@
+@@ -1989,9 +2112,10 @@
    // frame count, history valid and running bits must read as before.
    // scan_en stays 0, because nothing is shifted.
    task automatic scan_reset_hold();
@@ -386,64 +525,45 @@ diff -ruN a/tb/mctnr_tb.sv b/tb/mctnr_tb.sv
      logic [31:0] second;
      foreach (addresses[k])
        read_register(addresses[k], first[k]);
-@@ -2090,6 +2118,7 @@
+@@ -2047,6 +2171,7 @@
+     logic [31:0] frames;
+     int          held_serial;
+     int          dropped;
++    load_steps("drop_run");
+     make_synthetic(3, 1);
+     set_watchdog(tile_count * 80.0 + 80000.0);
+     u_memory.latency = 40;
+@@ -2090,6 +2215,7 @@
      note($sformatf("%0d tiles of frame 1 dropped", dropped));
      if (!was_missing(240 + 33) || dropped != 207)
        fail($sformatf("frame 1 dropped %0d tiles, not tiles 33 to 239", dropped));
-+    expect_drop_count(0, 207, "after the dropped run");
++    run_step("after the dropped run");
      read_register(STATUS, status);
      if (status[0] !== 1'b1)
        fail("STATUS overflow clear after the dropped run");
-@@ -2101,6 +2130,201 @@
+@@ -2101,6 +2227,170 @@
      send_tiles(480, 719);
      drain(20000.0 * core_period);
      check_case_end(3, 3);
-+    expect_drop_count(0, 207, "after frame 2");
++    run_step("after frame 2");
++    end_steps();
 +  endtask
 +
 +  // ------------------------------------------------------------------
 +  // FRAME_ROWS range check and the loss counts
 +
-+  // write FRAME_ROWS with strobes, then check the response and the value
-+  task automatic write_frame_rows(input logic [31:0] data, input logic [3:0] strobe, input bit accepted,
-+                                  input logic [31:0] expected, input string what);
-+    logic [1:0] response;
-+    u_registers.write_offset(FRAME_ROWS, data, strobe, 0, 0, response);
-+    if (response !== (accepted ? 2'b00 : 2'b10))
-+      fail($sformatf("%s: FRAME_ROWS write of %h with strobes %b answered %b", what, data, strobe, response));
-+    expect_register(FRAME_ROWS, 32'hFFFF_FFFF, expected, what);
-+  endtask
-+
-+  // The check is made on the merged value, so a byte write passes where it lands inside 1 to 540.
++  // The model answers each FRAME_ROWS write of the case, byte writes that merge to a value
++  // outside 1 to 540 included.
 +  task automatic check_frame_rows();
-+    write_frame_rows(32'd0, 4'hF, 0, 32'd540, "0 rows");
-+    write_frame_rows(32'd541, 4'hF, 0, 32'd540, "541 rows");
-+    write_frame_rows(32'd1023, 4'hF, 0, 32'd540, "1023 rows");
-+    write_frame_rows(32'h0000_10E0, 4'hF, 0, 32'd540, "224 rows with bit 12 set");
-+    write_frame_rows(32'd1, 4'hF, 1, 32'd1, "1 row");
-+    write_frame_rows(32'd540, 4'hF, 1, 32'd540, "540 rows");
-+
-+    // one byte alone
-+    write_frame_rows(32'h0000_00FF, 4'b0001, 0, 32'd540, "byte 0 alone giving 767");
-+    write_frame_rows(32'h0000_0300, 4'b0010, 0, 32'd540, "byte 1 alone giving 796");
-+    write_frame_rows(32'h0000_0400, 4'b0010, 0, 32'd540, "byte 1 alone with bit 10");
-+    write_frame_rows(32'h0001_0000, 4'b0100, 0, 32'd540, "byte 2 alone");
-+    write_frame_rows(32'h8000_0000, 4'b1000, 0, 32'd540, "byte 3 alone");
-+    write_frame_rows(32'h0000_0010, 4'b0001, 1, 32'h0000_0210, "byte 0 alone giving 528");
-+
-+    // ones in bytes that are not strobed are ignored
-+    write_frame_rows(32'hFFFF_0100, 4'b0011, 1, 32'd256, "256 rows with ones in bytes 2 and 3");
-+    write_frame_rows(32'h0000_0000, 4'b1100, 1, 32'd256, "zeros into bytes 2 and 3");
-+
-+    // 255 to 512 by byte writes passes 0 or 767, in either order
-+    write_frame_rows(32'd255, 4'hF, 1, 32'd255, "255 rows");
-+    write_frame_rows(32'h0000_0200, 4'b0001, 0, 32'd255, "255 to 512, byte 0 first");
-+    write_frame_rows(32'h0000_0200, 4'b0010, 0, 32'd255, "255 to 512, byte 1 second");
-+    write_frame_rows(32'h0000_0200, 4'b0010, 0, 32'd255, "255 to 512, byte 1 first");
-+    write_frame_rows(32'h0000_0200, 4'b0001, 0, 32'd255, "255 to 512, byte 0 second");
-+    write_frame_rows(32'h0000_0200, 4'b0011, 1, 32'd512, "255 to 512 in one write");
-+    write_register(FRAME_ROWS, 32'd540);
-+    note("FRAME_ROWS range and strobes checked");
++    int writes;
++    writes = 0;
++    while (step_kind(step_index) == 4'h1 && event_steps[step_index][83:76] == FRAME_ROWS) begin
++      run_step("FRAME_ROWS range and strobes");
++      writes++;
++    end
++    if (writes == 0)
++      fail("the event case holds no FRAME_ROWS write");
++    note($sformatf("%0d FRAME_ROWS writes answered as the model", writes));
 +  endtask
 +
 +  // Loss counts from an enable in mid-frame, through drops and a lane slip,
@@ -454,8 +574,11 @@ diff -ruN a/tb/mctnr_tb.sv b/tb/mctnr_tb.sv
 +    logic [31:0] data;
 +    logic [1:0]  response;
 +    int          dropped;
++    load_steps("drop_count");
 +    check_frame_rows();
 +    make_synthetic(6, 1);
++    window_first[0] = 480 + 200;
++    window_last[0] = 719;
 +    set_watchdog(tile_count * 80.0 + 80000.0);
 +    u_memory.latency = 40;
 +
@@ -479,7 +602,7 @@ diff -ruN a/tb/mctnr_tb.sv b/tb/mctnr_tb.sv
 +    if (status[2] !== 1'b1)
 +      fail("STATUS framing error clear after the enable in mid-frame");
 +    write_register(STATUS, 32'h0000_0004);
-+    expect_drop_count(0, 0, "after the enable in mid-frame");
++    run_step("after the enable in mid-frame");
 +
 +    // frame 2 with the read data stalled from column 200 to the end of the row
 +    optional_first = 480 + 200;
@@ -515,7 +638,7 @@ diff -ruN a/tb/mctnr_tb.sv b/tb/mctnr_tb.sv
 +      fail("no tile dropped with the read channel stalled");
 +    expect_register(STATUS, 32'h0000_0005, 32'h0000_0001, "after the stalled row");
 +    write_register(STATUS, 32'h0000_0001);
-+    expect_drop_count(0, dropped, "after the stalled row");
++    run_step("after the stalled row");
 +
 +    // frame 3 with lane 2 one tile ahead from column 120
 +    check_history = 0;
@@ -530,16 +653,11 @@ diff -ruN a/tb/mctnr_tb.sv b/tb/mctnr_tb.sv
 +    absent_last = -1;
 +    expect_register(STATUS, 32'h0000_0005, 32'h0000_0004, "after the lane slip");
 +    write_register(STATUS, 32'h0000_0004);
-+    expect_drop_count(1, dropped, "after the lane slip");
++    run_step("after the lane slip");
 +
-+    // writes to DROP_COUNT change nothing
-+    u_registers.write_offset(DROP_COUNT, 32'hFFFF_FFFF, 4'hF, 0, 0, response);
-+    if (response != 2'b00)
-+      fail($sformatf("write to DROP_COUNT answered %b", response));
-+    u_registers.write_offset(DROP_COUNT, 32'h0, 4'hF, 0, 0, response);
-+    if (response != 2'b00)
-+      fail($sformatf("write to DROP_COUNT answered %b", response));
-+    expect_drop_count(1, dropped, "after writes to DROP_COUNT");
++    // writes to DROP_COUNT
++    run_step("write of all ones to DROP_COUNT");
++    run_step("write of 0 to DROP_COUNT");
 +
 +    // frame 4 with the register file reset at column 40 and the core reset at column 150
 +    fork
@@ -556,9 +674,7 @@ diff -ruN a/tb/mctnr_tb.sv b/tb/mctnr_tb.sv
 +        if (response != 2'b00 || u_registers.address_edges > 3)
 +          fail($sformatf("DROP_COUNT read right after the register reset took %0d edges, response %b",
 +                         u_registers.address_edges, response));
-+        if (data !== {16'd1, 16'(dropped)})
-+          fail($sformatf("DROP_COUNT reads %h right after the register reset, not %h", data,
-+                         {16'd1, 16'(dropped)}));
++        check_step(data, "DROP_COUNT right after the register reset");
 +        reset_written();
 +        note("register file reset in mid-frame kept DROP_COUNT");
 +
@@ -575,8 +691,7 @@ diff -ruN a/tb/mctnr_tb.sv b/tb/mctnr_tb.sv
 +        if (response != 2'b00 || u_registers.address_edges != 1)
 +          fail($sformatf("DROP_COUNT read right after the core reset took %0d edges, response %b",
 +                         u_registers.address_edges, response));
-+        if (data !== 32'h0)
-+          fail($sformatf("DROP_COUNT reads %h right after the core reset", data));
++        check_step(data, "DROP_COUNT right after the core reset");
 +        note("core reset in mid-frame cleared DROP_COUNT");
 +      end
 +    join
@@ -592,11 +707,20 @@ diff -ruN a/tb/mctnr_tb.sv b/tb/mctnr_tb.sv
 +    repeat (2000) @(posedge core_clk);
 +    shift_lane = -1;
 +    expect_register(STATUS, 32'h0000_0405, 32'h0, "disabled after both resets");
-+    expect_drop_count(0, 0, "after a lane slip while disabled");
++    run_step("after a lane slip while disabled");
++    end_steps();
    endtask
  
    // ------------------------------------------------------------------
-@@ -2147,6 +2371,7 @@
+@@ -2111,6 +2401,7 @@
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "workload";
+     void'($value$plusargs("cases=%s", case_folder));
++    void'($value$plusargs("event_cases=%s", event_folder));
+     if ($value$plusargs("period_ns=%f", period))
+       core_period = period;
+     u_memory.core_period = core_period;
+@@ -2147,6 +2438,7 @@
        "overflow": test_overflow();
        "framing": test_framing();
        "drop_run": test_drop_run();
