@@ -340,6 +340,9 @@ ci-eco:
 	  && signoff run signoff/mctnr_eco.toml -j $(CI_LAYOUT_THREADS) --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff_ci_eco \
 	  && $(call ci_verdict,eco))
 
+# The failing-input test of the event cases repeats a run of that step's bench
+ci-test-eco_cases_fails: ci-eco
+
 ci-place:
 	$(call ci_step,place,$(MAKE) -j1 --no-print-directory place THREADS=$(CI_LAYOUT_THREADS))
 
