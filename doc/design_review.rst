@@ -338,13 +338,16 @@ change was made. The plan was fixed as listed.
        slip reads exactly 1, drops equal the missing tiles of a stalled read
        channel); ``framing`` (a corrupted header and a slip read 1 loss
        each); ``overflow`` and ``drop_run`` (drops one per dropped tile).
+       Every expected DROP_COUNT value is a step of an event case that the
+       patched model writes (``eco/cases``).
    * - E-R2
      - A FRAME_ROWS write of 0x0000_10E0 (4,320) has bits 9:0 = 224, so a
        check of bits 9:0 alone accepts it.
      - serious
      - SLVERR also when the write strobes a 1 into any of bits 31:10.
      - bench run ``drop_count``: writes of 0, 541, 1023, 0x10E0 and partial
-       strobes return SLVERR and keep the value, 1 and 540 return OKAY.
+       strobes return SLVERR and keep the value, 1 and 540 return OKAY, each
+       response and value as the patched model's event case gives it.
    * - E-R3
      - Most leaves of the core tree are clock-gate copies and a leaf holds at
        most 24 registers, so counters hung on the nearest leaf land behind a

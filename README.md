@@ -67,18 +67,24 @@ Weaknesses that stay listed, with their figures:
   0xC00) every refill group splits, and two rows reach 64.042 cycles a tile
   with no tile dropped. Every 8K row, with the bases tried, gives 64.000
   (run 010 on release 1.0's RTL; the specification's Tile slot section gives
-  the frames). The full-frame run has not been repeated on release 1.1.
+  the frames). Release 1.1's RTL gives the same 64.000 in all 1,080 rows of
+  two 8K frames (run 021).
 - Three mutants survive with no test that can kill them (98, 102 and 104 of
   the default draw, explained in `tb/README.rst`), in release 1.0 and in the
   patched RTL alike. The counters' saturation is tested by a unit testbench
   (an extra bench of the change's configuration), which the mutants check
   runs but a release run does not count.
 - The release 1.1 bench checks DROP_COUNT and the FRAME_ROWS responses
-  against values that it derives from the specification (the tiles it saw
-  go missing, the slips it injected), not against the reference model,
-  since the bench does not run the model. The patched model's own tests
-  cover the same rules, and the model agreed with the bench's FRAME_ROWS
-  expectations in a check run once outside the bench.
+  against event cases that the patched model writes into `eco/cases/`, and
+  CI makes them again and fails on any difference. Which tiles an overflow
+  drops depends on the RTL's timing, which the model does not follow, so at
+  those steps the bench adds the tiles that it saw go missing in the windows
+  that the model counts. The reset value of DROP_COUNT and the OKAY answer
+  to a write of all ones, in the register-port check at the start of every
+  test, still come from the specification. The test of a broken RTL copy
+  (a loss counter that counts every framing error, which fails framing and
+  drop_count) was run by hand, not in CI, since each bench build takes
+  about 13 minutes.
 - Power and IR drop rest on the SRAMs' typical-only views and are estimates.
   The SRAM cells of the GDS are their LEF abstracts, since the kit has no
   SRAM layout.
@@ -178,7 +184,7 @@ timing tables. Release 1.0's figures stand in `runs/015_release.rst`, and
 | static IR drop | <= 2.5% per rail | 0.77%, 5.4 mV (estimate: typical-only SRAM views) | run 019 |
 | output tiles, sustained workload | <= 128 cycles a tile | 128.0 | bench `workload`, run 019 |
 | output tiles, capacity | <= 64 cycles a tile, no drop | 64.000 in every row of the 12-row worst case | bench `capacity`, run 019 |
-| two full 8K frames at capacity | <= 64 cycles a tile in every row | 64.000 in all 1,080 rows, every tile equal to the model (release 1.0's RTL; not run on 1.1) | run 010 |
+| two full 8K frames at capacity | <= 64 cycles a tile in every row | 64.000 in all 1,080 rows, all 259,200 tiles equal to the model | run 021 (release 1.1's RTL), run 010 (release 1.0's) |
 | scan shift through 16 chains | every chain shifts | pass at SS and FF with routed delays | run 019 |
 | control outputs after reset | none unknown | none unknown (four-state) | run 019 |
 | power on the workload | none set | 81.8 mW, of it 56.3 mW SRAMs and 9.5 mW clock (estimate) | run 019 |
@@ -218,6 +224,8 @@ Only SIGNOFF PASS counts as signed off.
 | `make doc-tables` | the pin, clock and lane tables in `doc/` from the views and sign-off's parasitics |
 | `make views-checks` | the views timed against sign-off: the Liberty models at a top against flat timing, the skew window of cfg_clk against core_clk, and the standalone SDC against the committed constraints |
 | `make fullframe` | two full 8K frames through the bench against the model, outside CI (about 15 minutes) |
+| `make eco-fullframe` | the same two frames through release 1.1's patched bench against its patched model (about 10 minutes) |
+| `make eco-cases`, `make eco-cases-check` | the event cases of release 1.1's bench written by the patched model into `eco/cases`, and made again and compared (run by CI) |
 | `make -f tools/bench.mk bench` | every bench test alone, outside sign-off |
 
 Release 1.0's database is `build/final`, which `make final` builds from a
