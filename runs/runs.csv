@@ -20,3 +20,4 @@ run,commit,stage,wns_ss_ps,tns_ss_ps,hold_worst_ps,overflow,drc,cells,std_cell_a
 019,842cf44,signoff mctnr-eco --release (PASS) and own checks,78.8,0,6.7,0,0,86701,14474,260.7x186.3,017_eco.rst
 020,842cf44,signoff mctnr-eco (PASS) with --record on run 019's layout,78.8,0,6.7,0,0,86701,14474,260.7x186.3,017_eco.rst
 021,ebc7806,bench fullframe on release 1.1's RTL: 64.000 cycles a tile in all 1080 rows; 259200 tiles equal to the model,-,-,-,-,-,-,-,-,021_release_1_1.rst
+022,c4d1caf,make signoff in a fresh clone: mctnr PASS and mctnr-eco PASS with --record; every own check passed; DEFs equal runs 015 and 019,78.8,0,6.7,0,0,86701,14474,260.7x186.3,021_release_1_1.rst

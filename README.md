@@ -28,21 +28,21 @@ Release 1.1 adds the DROP_COUNT register and the FRAME_ROWS range check as
 an engineering change on the routed layout of release 1.0 (run 015). The
 change stands as patches in `eco/`, `make eco` makes it on release 1.0's
 database, and `signoff/mctnr_eco.toml` signs it off with the same locked
-limits, a [frozen] table and the change's own goals. Release 1.1 is signed
-off on the layout of run 019 and stands as a release candidate: the release
-run `signoff run signoff/mctnr_eco.toml --release` ended **SIGNOFF PASS**
-(30 checks, its figures within run 018's record), after run 018's whole
-sign-off with `--record` had passed on the same layout less one delay
-buffer. Every project check passed on run 019's parasitics: the clock report
+limits, a [frozen] table and the change's own goals. Release 1.1 is
+declared on the layout of run 019. `make signoff` in a fresh clone of
+commit c4d1caf with an empty build folder (run 022, 3 hours 0 minutes)
+built release 1.0's layout, signed it off (**SIGNOFF PASS**, 28 checks),
+made the change on it and signed that off (**SIGNOFF PASS** for
+mctnr-eco, 29 checks), both with `--record` and with `runs/signoff.csv`
+unchanged, and every project check of both releases passed on their
+parasitics. The two DEFs it built are byte for byte those of runs 015 and
+019, and the GDS files differ only in their write times. The release run
+`signoff run signoff/mctnr_eco.toml --release` had ended **SIGNOFF PASS**
+on run 019's layout (30 checks). The project checks are the clock report
 in func and shift mode, the lane table (equal to release 1.0's within 0.5
 ps), the cell mix, the port budgets, the floorplan check, the four-state
-bench, the scan shift simulation through all 16 chains at SS and FF, and the
-views checks. One step of the release procedure is still to run: `make
-signoff` in a fresh clone with an empty build folder, which builds and signs
-off both releases in one go (about four hours). Release 1.1 is declared once
-that run passes. Runs 018 and 019 were built by make from committed files,
-on release 1.0's database as `make final` built it in a fresh clone of
-commit a61b51c (run 015).
+bench, the scan shift simulation through all 16 chains at SS and FF, and
+the views checks.
 
 Release 1.0 is declared on the layout of run 015. The flow built it with
 `make signoff` in a fresh clone of commit a61b51c with an empty build
@@ -58,10 +58,6 @@ still builds run 015's layout.
 
 Weaknesses that stay listed, with their figures:
 
-- `make signoff` has not yet run in a fresh clone with an empty build
-  folder since the change was added, so no single run has built and signed
-  off both releases from nothing. `runs/signoff.csv` holds the figures of
-  run 020, a whole sign-off with `--record` of run 019's layout.
 - Capacity in frames that no 8K picture gives: in test frames of 8 block
   rows whose strip stride is a multiple of 4 KB (REF_BASE 0x100, 0x400 or
   0xC00) every refill group splits, and two rows reach 64.042 cycles a tile
@@ -112,11 +108,11 @@ C-7), of the release review (R-1 to R-5) and of the review of the release
 |---|---|
 | change | DROP_COUNT at 0x34 (dropped tiles, losses of lane alignment) and the FRAME_ROWS range check, as patches in `eco/` (interface specification, registers) |
 | layout | run 019, built by `make eco` from commit 842cf44 on run 015's database as `make final` rebuilds it |
-| sign-off | run 018 (commit 8dd8724, one delay buffer fewer): whole `signoff run signoff/mctnr_eco.toml` with `--record`, SIGNOFF PASS, 29 checks; run 019: `--release`, SIGNOFF PASS, 30 checks, the figures within run 018's record; run 020: `--record` on run 019's layout, SIGNOFF PASS, 29 checks |
+| sign-off | run 018 (commit 8dd8724, one delay buffer fewer): whole `signoff run signoff/mctnr_eco.toml` with `--record`, SIGNOFF PASS, 29 checks; run 019: `--release`, SIGNOFF PASS, 30 checks, the figures within run 018's record; run 020: `--record` on run 019's layout, SIGNOFF PASS, 29 checks; run 022: `make signoff` in a fresh clone of c4d1caf, SIGNOFF PASS, 29 checks, record unchanged |
 | [frozen] figures | cells_added 529 (goal 580), cells_removed 208 (208), cells_moved 0 (0), cells_resized 0 (0), nets_rerouted 1,397 (1,900); ports, pins, pin order, outline, placement and clock tree kept, with the removed cells and the new registers and leaves as exceptions |
-| own checks | every one passed on run 019's parasitics (`make eco-signoff-scripts`) |
+| own checks | every one passed on run 019's parasitics and again on run 022's (`make eco-signoff-scripts`) |
 | views | `make eco-views` from run 019's database; `make eco-views-checks` passed: models at most +1.7 ps more optimistic than flat timing, cfg_clk window -20.3 to +25.7 ps, standalone SDC within 3.7 ps |
-| fresh clone | not yet run: `make signoff` in a fresh clone with an empty build folder, which builds and signs off both releases (about four hours) |
+| fresh clone | run 022: `make signoff` in a fresh clone of c4d1caf with an empty build folder built and signed off both releases (SIGNOFF PASS for mctnr and mctnr-eco, every own check passed, `runs/signoff.csv` unchanged, the same DEFs as runs 015 and 019), 10,816 s |
 
 The change script (`flow/eco.tcl`, from edits that `scripts/eco_patch.py`
 writes) copies the cones of the 44 changed and 34 new registers from the
@@ -160,7 +156,9 @@ project's own scripts (`scripts/clock_report.py`, `scripts/lane_table.py`,
 `scripts/cell_mix.py`) on the parasitics that sign-off extracted in that
 run, and the port budget rows from `scripts/port_slack.py` on sign-off's
 timing tables. Release 1.0's figures stand in `runs/015_release.rst`, and
-`runs/017_eco.rst` compares the two.
+`runs/017_eco.rst` compares the two. Run 022 rebuilt the same layout from
+a fresh clone and gave the same sign-off record, clock report, lane table
+and views figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -235,11 +233,13 @@ patched copy that release 1.1's sign-off reads.
 
 `.ci/run` installs what CI needs and runs `make ci`, which also applies the
 patches of `eco/` and runs the change's lock, design and bench checks and
-its model's tests. In a fresh clone of commit 57441d7, with an empty HOME, it
-passed in 15 minutes 38 seconds on a 15-core machine. The failing-input test
-of the clock and lane checks was the longest step (863 s, one thread),
-beside release 1.0's bench, coverage and mutants step (733 s) and the
-change's bench (690 s). Later commits changed documents and records only.
+its model's tests, and makes the change's event cases again from the
+patched model. In a fresh clone of commit e1458ec, with an empty HOME, it
+passed in 17 minutes 25 seconds (1,045 s) on a 15-core machine, while
+another build ran beside it. The failing-input test of the clock and lane
+checks was the longest step (958 s, one thread), beside release 1.0's
+bench, coverage and mutants step (829 s) and the change's step (799 s).
+Later commits changed documents and records only.
 
 ## Documents
 
