@@ -80,7 +80,9 @@ Weaknesses that stay listed, with their figures:
   test, still come from the specification. The test of a broken RTL copy
   (a loss counter that counts every framing error, which fails framing and
   drop_count) was run by hand, not in CI, since each bench build takes
-  about 13 minutes.
+  about 13 minutes. `tests/eco_cases_fails.sh` runs the changed case with
+  the bench command that CI's change step leaves in its sign-off folder, so
+  it runs only after that step and fails when the command is missing.
 - Power and IR drop rest on the SRAMs' typical-only views and are estimates.
   The SRAM cells of the GDS are their LEF abstracts, since the kit has no
   SRAM layout.
