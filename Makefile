@@ -142,121 +142,22 @@ $(FINAL_PICTURE): $(BUILD)/stamps/final_picture.sha256
 	$(DRAW_PICTURE) --def $(FINAL_DEF) --out $@ 2>&1 | tee $(@D)/picture.log
 	@test -s $@
 
-# Engineering change of release 1.1
-# The change stands as patches in eco/, which are applied to a copy of the sources under the build folder,
-# so that rtl/, tb/ and model/ keep building release 1.0. The copy's design description points at the
-# copy, and its RTL is synthesized by the same script as the frozen RTL.
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
-ECO_NETLIST := $(ECO_DIR)/synth/mctnr.v
+# Event cases
+# The model writes the register steps that the bench's event tests check. events writes them into
+# tests/events, and events-check makes them again and fails on any difference from EVENT_CASES.
+EVENT_CASES ?= tests/events
+EVENT_CASES_AGAIN := $(BUILD)/events
 
-.PHONY: eco-src eco-synth eco-fullframe
+.PHONY: events events-check
 
-eco-src: $(ECO_SRC)/design.json
-eco-synth: $(ECO_NETLIST)
+events:
+	$(PYTHON) model/make_cases.py --events --output tests/events
 
-# Two full 8K frames through the patched bench against the patched model, outside CI
-eco-fullframe: eco-src
-	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tools/bench.mk fullframe \
-	  BENCH_DIR=$(abspath $(ECO_DIR))/bench FLOW_HOME=$(FLOW_HOME)
-
-$(BUILD)/stamps/eco_src.sha256: design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tb/models/*.sv model/*.py) \
-  $(ECO_PATCHES) scripts/eco_design.py FORCE
-	$(stamp)
-
-$(ECO_SRC)/design.json: $(BUILD)/stamps/eco_src.sha256
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r design.json rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; \
-	done
-	$(PYTHON) scripts/eco_design.py $@ --prefix $(ECO_SRC)
-
-# Event cases of the change
-# The patched model writes the register steps that the bench's event tests check. eco-cases writes them
-# into eco/cases, and eco-cases-check makes them again and fails on any difference from ECO_CASES.
-ECO_CASES ?= eco/cases
-ECO_CASES_AGAIN := $(ECO_DIR)/cases
-
-.PHONY: eco-cases eco-cases-check
-
-eco-cases: $(ECO_SRC)/design.json
-	$(PYTHON) $(ECO_SRC)/model/make_cases.py --events --output eco/cases
-
-eco-cases-check: $(ECO_SRC)/design.json
-	rm -rf $(ECO_CASES_AGAIN)
-	$(PYTHON) $(ECO_SRC)/model/make_cases.py --events --output $(ECO_CASES_AGAIN)
-	diff -r $(ECO_CASES_AGAIN) $(ECO_CASES)
-	@echo "eco cases: $$(ls $(ECO_CASES_AGAIN) | wc -l) entries equal to $(ECO_CASES)"
-
-$(BUILD)/stamps/eco_synth.sha256: $(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk constraints/func.sdc FORCE
-	$(call stamp,$(shell find $(ECO_SRC)/rtl -name '*.sv' 2>/dev/null | sort))
-
-$(ECO_NETLIST): $(BUILD)/stamps/eco_synth.sha256
-	@mkdir -p $(@D)
-	rm -f $@
-	NUM_CORES=$(THREADS) $(SYNTHESIZE) $@ $(@D)/reports constraints/func.sdc \
-	  $$($(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json --files) 2>&1 | tee $(@D)/synth.log
-	@test -s $@
-
-# Patch of the routed layout
-# The patch takes the changed registers' cones from the new netlist and sweeps what the old logic leaves
-# without loads. The registers that the RTL change names must come out changed.
-ECO_PATCH := $(ECO_DIR)/patch/edits.tcl
-ECO_CHANGED := u_registers.s_axil_rdata* u_registers.frame_rows* u_registers.s_axil_bresp[1]* \
-  u_registers.s_axil_rresp[1]*
-ECO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(PICTURE_LEFS)
-ECO_LIBERTY := $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120 \
-  SIMPLE_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group).lib.gz))
-
-$(BUILD)/stamps/eco_patch.sha256: $(ECO_NETLIST) $(FINAL_DEF) scripts/eco_patch.py scripts/scan_chains.py FORCE
-	$(call stamp,$(FLOW_RESULTS)/6_final.v)
-
-$(ECO_PATCH): $(BUILD)/stamps/eco_patch.sha256
-	@mkdir -p $(@D)
-	rm -f $@
-	$(PYTHON) scripts/eco_patch.py --new $(ECO_NETLIST) --layout $(FLOW_RESULTS)/6_final.v \
-	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) $(addprefix --changed ,$(ECO_CHANGED)) \
-	  --tcl $@ --summary $(@D)/summary.json 2>&1 | tee $(@D)/patch.log
-
-# Layout change
-# The change runs as a script on the routed database and writes its result as the fill stage of the flow
-# variant eco, whose final report and GDS merge the flow then runs as for release 1.0.
-ECO_LAYOUT := $(ECO_DIR)/layout
-ECO_DEF := $(ECO_LAYOUT)/mctnr.def
-ECO_GDS := $(ECO_LAYOUT)/mctnr.gds
-ECO_RESULTS := $(BUILD)/flow/results/asap7/mctnr/eco
-ECO_REPORTS := $(BUILD)/flow/reports/asap7/mctnr/eco
-
-ECO_PICTURE := $(ECO_LAYOUT)/mctnr.png
-
-.PHONY: eco eco-patch
-eco-patch: $(ECO_PATCH)
-eco: $(ECO_DEF) $(ECO_GDS) $(ECO_PICTURE)
-
-$(BUILD)/stamps/eco.sha256: $(ECO_PATCH) flow/eco.tcl flow/routed_repair.tcl flow/config.mk tools/tools.mk FORCE
-	$(call stamp,$(FLOW_RESULTS)/6_final.odb)
-
-$(ECO_DEF) $(ECO_GDS) &: $(BUILD)/stamps/eco.sha256
-	@mkdir -p $(ECO_LAYOUT)
-	@test -s $(FLOW_RESULTS)/6_final.odb || { echo "eco: no final database, run make final"; exit 1; }
-	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_REPORTS=$(abspath $(ECO_REPORTS)) ECO_EDITS=$(abspath $(ECO_PATCH)) \
-	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco 2>&1 | tee $(ECO_LAYOUT)/eco.log
-	test -s $(ECO_RESULTS)/6_1_fill.odb
-	$(FLOW) FLOW_VARIANT=eco do-6_report do-gds 2>&1 | tee $(ECO_LAYOUT)/final.log
-	test -s $(ECO_RESULTS)/6_final.gds
-	DB_FILE=$(ECO_RESULTS)/6_final.odb DEF_FILE=$(ECO_DEF) $(LAYOUT) -exit flow/write_def.tcl > $(ECO_LAYOUT)/write_def.log 2>&1
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_GDS)
-
-$(ECO_PICTURE): $(ECO_DEF) scripts/layout_picture.py
-	rm -f $@
-	$(DRAW_PICTURE) --def $(ECO_DEF) --out $@ 2>&1 | tee $(@D)/picture.log
-	@test -s $@
+events-check:
+	rm -rf $(EVENT_CASES_AGAIN)
+	$(PYTHON) model/make_cases.py --events --output $(EVENT_CASES_AGAIN)
+	diff -r $(EVENT_CASES_AGAIN) $(EVENT_CASES)
+	@echo "events: $$(ls $(EVENT_CASES_AGAIN) | wc -l) entries equal to $(EVENT_CASES)"
 
 $(PICTURE): $(BUILD)/stamps/picture.sha256
 	rm -f $@
@@ -273,7 +174,7 @@ fullframe: ; @$(MAKE) --no-print-directory -f tools/bench.mk fullframe
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final \
-	  $(BUILD)/eco $(BUILD)/flow $(BUILD)/stamps
+	  $(BUILD)/events $(BUILD)/flow $(BUILD)/stamps
 
 # Continuous integration
 # Each step writes a log under $(CI_LOGS) and prints a line as it starts and ends. Steps that only read the
@@ -294,7 +195,7 @@ CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 # The view checks need a routed layout, its views and a sign-off run, so make views-checks-fails runs them.
 CI_TEST_STEPS := $(patsubst tests/%.sh,ci-test-%,$(filter-out tests/check_floorplan_fails.sh tests/views_checks_fails.sh,\
   $(wildcard tests/*.sh)))
-CI_STEPS := ci-model ci-cases ci-bench ci-eco ci-place ci-check $(CI_TEST_STEPS) ci-equivalence ci-early
+CI_STEPS := ci-model ci-cases ci-bench ci-place ci-check $(CI_TEST_STEPS) ci-equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -331,22 +232,14 @@ ci-model:
 	$(call ci_step,model,$(PYTHON) model/test_model.py)
 
 ci-cases:
-	$(call ci_step,cases,$(CI_CASES))
+	$(call ci_step,cases,$(CI_CASES) && $(MAKE) -j1 --no-print-directory events-check)
 
 ci-bench:
 	$(call ci_step,bench,$(CI_SIGNOFF) --only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff_ci_bench \
 	  && $(call ci_verdict,bench))
 
-# Apply the patches of release 1.1 and check the patched copy, so that a change that breaks a patch fails
-CI_ECO_CHECKS ?= lock,design,bench
-ci-eco:
-	$(call ci_step,eco,$(MAKE) -j1 --no-print-directory eco-src && $(PYTHON) $(ECO_SRC)/model/test_model.py \
-	  && $(MAKE) -j1 --no-print-directory eco-cases-check \
-	  && signoff run signoff/mctnr_eco.toml -j $(CI_LAYOUT_THREADS) --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff_ci_eco \
-	  && $(call ci_verdict,eco))
-
-# The failing-input test of the event cases repeats a run of that step's bench
-ci-test-eco_cases_fails: ci-eco
+# The failing-input test of the event cases repeats a run of the bench step
+ci-test-event_cases_fails: ci-bench
 
 ci-place:
 	$(call ci_step,place,$(MAKE) -j1 --no-print-directory place THREADS=$(CI_LAYOUT_THREADS))
@@ -375,16 +268,13 @@ SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
 
 .PHONY: signoff signoff-run signoff-scripts
 
-# make signoff signs off release 1.0, then the change of release 1.1 on it, and goes on past a failure to
-# report the rest.
+# make signoff signs off the layout and runs every own check, going on past a failure to report the rest.
 signoff:
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-run || status=1; \
 	  $(MAKE) --no-print-directory -k signoff-scripts || status=1; \
-	  $(MAKE) --no-print-directory eco-signoff-run || status=1; \
-	  $(MAKE) --no-print-directory -k eco-signoff-scripts || status=1; \
-	  if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed"; exit 1; fi; \
-	  echo "signoff: both releases signed off and every own check passed"
+	  if [ $$status -ne 0 ]; then echo "signoff: the sign-off run or an own check failed"; exit 1; fi; \
+	  echo "signoff: signed off and every own check passed"
 
 # The whole run records its main figures in runs/signoff.csv, which is committed with the layout's figures.
 SIGNOFF_ARGS ?= --record
@@ -409,46 +299,6 @@ signoff-scripts:
 	tests/cell_mix_fails.sh
 	$(PYTHON) scripts/port_slack.py --signoff $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory check
-
-# Sign-off of release 1.1
-# The same checks on the layout of the change. The lane table must match release 1.0's within 0.5 ps, and
-# cfg_clk's window against core_clk must not narrow from release 1.0's.
-ECO_SIGNOFF_OUT = $(BUILD)/signoff/mctnr-eco
-ECO_SIGNOFF_SPEF = $(ECO_SIGNOFF_OUT)/parasitics
-ECO_CHECKS = $(ECO_DIR)/checks
-ECO_VIEWS = $(ECO_DIR)/views
-ECO_CLOCK_WINDOW = 19.9 25.1
-
-.PHONY: eco-signoff-run eco-signoff-scripts eco-views eco-views-checks
-
-eco-signoff-run: $(ECO_DEF) $(ECO_GDS) $(ECO_NETLIST)
-	signoff run signoff/mctnr_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff_eco.log
-	tail -n 1 $(BUILD)/signoff_eco.log | grep -Eq '^SIGNOFF (PASS|OPEN) '
-
-eco-signoff-scripts:
-	$(PYTHON) scripts/clock_report.py --layout $(ECO_DEF) --parasitics $(ECO_SIGNOFF_SPEF) --out $(ECO_CHECKS)/clock_report
-	$(PYTHON) scripts/lane_table.py --layout $(ECO_DEF) --parasitics $(ECO_SIGNOFF_SPEF) --out $(ECO_CHECKS)/lane_table \
-	  --reference $(BUILD)/lane_table/lane_table.csv --within 0.5
-	$(PYTHON) scripts/cell_mix.py --def $(ECO_DEF)
-	$(MAKE) --no-print-directory -f tools/fourstate.mk fourstate FOURSTATE_DESIGN=$(ECO_SRC)/design.json \
-	  FOURSTATE_TB=$(ECO_SRC)/tb FOURSTATE_DIR=$(ECO_CHECKS)/fourstate
-	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift SCAN_DEF=$(ECO_DEF) \
-	  SCAN_PARASITICS=$(ECO_SIGNOFF_SPEF)/SS.spef SCAN_CORNER=SS SCAN_DIR=$(ECO_CHECKS)/scan_ss
-	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift SCAN_DEF=$(ECO_DEF) \
-	  SCAN_PARASITICS=$(ECO_SIGNOFF_SPEF)/FF.spef SCAN_CORNER=FF SCAN_DIR=$(ECO_CHECKS)/scan_ff
-	$(PYTHON) scripts/port_slack.py --signoff $(ECO_SIGNOFF_OUT)
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(ECO_DEF) --config flow/config.mk
-	$(MAKE) --no-print-directory eco-views
-	$(MAKE) --no-print-directory eco-views-checks
-
-# Hand-off views of release 1.1, from the database of the change
-eco-views: $(ECO_DEF) $(ECO_GDS)
-	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-read-back VIEWS_LAYOUT=$(ECO_RESULTS)/6_final.odb \
-	  VIEWS_GDS=$(ECO_GDS) VIEWS_DIR=$(ECO_VIEWS)
-
-eco-views-checks:
-	$(MAKE) --no-print-directory views-checks VIEWS_CHECK_VIEWS=$(ECO_VIEWS) VIEWS_CHECK_SIGNOFF=$(ECO_SIGNOFF_OUT) \
-	  VIEWS_CHECK_WORK=$(ECO_CHECKS)/views_checks CLOCK_WINDOW_AT_LEAST="$(ECO_CLOCK_WINDOW)"
 
 # Hand-off views
 include flow/views.mk

@@ -12,6 +12,7 @@
     "rtl/cost_compare.sv",
     "rtl/deblocker.sv",
     "rtl/edge_filter.sv",
+    "rtl/event_counter.sv",
     "rtl/fetch_refill_buffer.sv",
     "rtl/fetch_vector_queue.sv",
     "rtl/fetch_window_requests.sv",
@@ -100,7 +101,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/events"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -115,7 +117,8 @@
       "+test=handshake_reset",
       "+test=overflow",
       "+test=framing",
-      "+test=drop_run"
+      "+test=drop_run",
+      "+test=drop_count"
     ]
   },
   "spec": "doc/specification.rst",

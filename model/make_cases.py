@@ -461,12 +461,354 @@ The expected output holds only if the testbench does the following.
 """
 
 
+# Event cases of release 1.1
+# The bench's event tests check the register port at fixed steps against
+# these cases. The model is driven with the same register writes, resets,
+# enables, lane faults and tiles as the bench, and each step records the
+# access with the response and read value that the model gives.
+
+EVENT_COMMAND = "python3 model/make_cases.py --events"
+
+# step kinds of steps.hex
+STEP_WRITE = 1
+STEP_READ = 2
+STEP_END = 0xF
+
+SYNTHETIC_VECTOR_BASE = 0x0010_0000
+
+# Input index ranges where an overflow can drop tiles in each test. Which
+# tiles the queue drops there depends on the RTL's timing, so the bench
+# counts them itself.
+DROP_WINDOWS = {
+    "overflow": [(240, 479), (680, 719), (1680 + 440, 1680 + 479)],
+    "drop_count": [(680, 719)],
+}
+
+
+class EventRun:
+    """The model behind the bench's lanes and register port. Tiles are flat,
+    since their samples do not reach DROP_COUNT or FRAME_ROWS."""
+
+    def __init__(self, name, weighted):
+        self.core = model.Core(model.FrameStore(strict=False))
+        self.windows = DROP_WINDOWS.get(name, []) if weighted else []
+        self.steps = []
+        self.blank = [[512] * 8 for _ in range(8)]
+
+    # stimulus
+    def write(self, address, data):
+        self.core.write_register(address, data)
+
+    def configure(self, interrupts, control=0, frame_rows=1):
+        self.write(model.FRAME_ROWS, frame_rows)
+        self.write(model.VEC_BASE, SYNTHETIC_VECTOR_BASE)
+        self.write(model.IRQ_ENABLE, interrupts)
+        self.write(model.CTRL, control | 1)
+
+    def dropped(self, index):
+        """Mark 2**w tiles of window w as dropped, so that the drop field at
+        a step reads as the set of windows whose drops the model counts."""
+        for window, (first, _) in enumerate(self.windows):
+            if first <= index < first + (1 << window):
+                return True
+        return False
+
+    def tiles(self, frame, first, last, start=None, rows=1, fault=None, dropped=()):
+        """Send input tiles first to last of a frame that starts at input
+        index start. The tile at index fault, and every later one of its
+        frame, carries a lane fault."""
+        start = model.TILE_COLUMNS * frame if start is None else start
+        for index in range(first, last + 1):
+            row, column = divmod(index - start, model.TILE_COLUMNS)
+            header = model.Position.of(column, row, parity=frame & 1).header()
+            self.tile(header, index, fault is not None and index >= fault, index in dropped)
+
+    def tile(self, header, index, faulty, dropped):
+        core = self.core
+        if not core.enabled:
+            return
+        position = model.Position.from_header(header)
+
+        # A tile with a lane fault, or any other tile while the assembler
+        # waits for a frame start, is a framing error.
+        if faulty or (core.waiting and not position.frame_start):
+            core.framing_error()
+            return
+        core.process_tile(header, self.blank, self.blank, dropped=dropped or self.dropped(index))
+
+    # steps
+    def write_step(self, address, data, strobe=0xF):
+        response = self.core.write_register(address, data, strobe)
+        self.steps.append((STEP_WRITE, address, strobe, data, response, self.core.read_register(address)))
+
+    def read_step(self, address=model.DROP_COUNT):
+        self.steps.append((STEP_READ, address, 0, 0, model.OKAY, self.core.read_register(address)))
+
+
+def frame_rows_steps(run):
+    for data in (0, 541, 1023, 0x0000_10E0, 1, 540):
+        run.write_step(model.FRAME_ROWS, data)
+
+    # one byte alone
+    run.write_step(model.FRAME_ROWS, 0x0000_00FF, 0b0001)
+    run.write_step(model.FRAME_ROWS, 0x0000_0300, 0b0010)
+    run.write_step(model.FRAME_ROWS, 0x0000_0400, 0b0010)
+    run.write_step(model.FRAME_ROWS, 0x0001_0000, 0b0100)
+    run.write_step(model.FRAME_ROWS, 0x8000_0000, 0b1000)
+    run.write_step(model.FRAME_ROWS, 0x0000_0010, 0b0001)
+
+    # ones in bytes that are not strobed
+    run.write_step(model.FRAME_ROWS, 0xFFFF_0100, 0b0011)
+    run.write_step(model.FRAME_ROWS, 0x0000_0000, 0b1100)
+
+    # 255 to 512 by byte writes, in either order, then in one write
+    run.write_step(model.FRAME_ROWS, 255)
+    for strobe in (0b0001, 0b0010, 0b0010, 0b0001, 0b0011):
+        run.write_step(model.FRAME_ROWS, 0x0000_0200, strobe)
+    run.write_step(model.FRAME_ROWS, 540)
+
+
+def overflow_events(run):
+    run.configure(0b0001)
+    run.tiles(0, 0, 239)
+    run.tiles(1, 240, 479)
+    run.read_step()
+    run.tiles(2, 480, 719)
+
+    # the enable is cleared while frame 3 arrives
+    run.tiles(3, 720, 759)
+    run.write(model.CTRL, 0)
+    run.tiles(3, 760, 959)
+    run.read_step()
+
+    # two frames of three block rows with blending on
+    run.write(model.FRAME_ROWS, 3)
+    run.write(model.IRQ_ENABLE, 0b0001)
+    run.write(model.CTRL, 0x5)
+    run.read_step()
+    run.tiles(0, 960, 1679, start=960, rows=3)
+    run.tiles(1, 1680, 2399, start=1680, rows=3)
+    run.read_step()
+
+
+def framing_events(run):
+    run.configure(0b0100)
+    run.tiles(0, 0, 239, fault=60)
+    run.read_step()
+    run.tiles(1, 240, 479)
+    run.tiles(2, 480, 719, fault=480 + 120)
+    run.read_step()
+
+    # the enable is cleared while frame 3 arrives
+    run.tiles(3, 720, 739)
+    run.write(model.CTRL, 0)
+    run.tiles(3, 740, 959)
+    run.read_step()
+
+    # A new enable waits for a frame start, so the row start of block row 1 is an error that counts nothing.
+    run.write(model.IRQ_ENABLE, 0b0100)
+    run.write(model.CTRL, 1)
+    run.read_step()
+    run.tile(model.Position.of(0, 1, parity=1).header(), -1, False, False)
+    run.read_step()
+    run.tiles(4, 960, 1199)
+    run.read_step()
+
+
+DROP_RUN_TILES = range(240 + 33, 480)
+
+
+def drop_run_events(run):
+    run.configure(0b0001)
+    run.tiles(0, 0, 239)
+    run.tiles(1, 240, 479, dropped=DROP_RUN_TILES)
+    run.read_step()
+    run.tiles(2, 480, 719)
+    run.read_step()
+
+
+def drop_count_events(run):
+    frame_rows_steps(run)
+
+    # enable while column 100 of frame 0 arrives
+    run.tiles(0, 0, 99)
+    run.configure(0b0000)
+    run.tiles(0, 100, 239)
+    run.tiles(1, 240, 479)
+    run.read_step()
+    run.tiles(2, 480, 719)
+    run.read_step()
+    run.tiles(3, 720, 959, fault=720 + 120)
+    run.read_step()
+
+    # DROP_COUNT is read only
+    run.write_step(model.DROP_COUNT, 0xFFFF_FFFF)
+    run.write_step(model.DROP_COUNT, 0x0000_0000)
+
+    # register file reset at column 40, core reset at column 150, each followed by a read
+    run.tiles(4, 960, 999)
+    run.core.reset_config()
+    run.read_step()
+    run.tiles(4, 1000, 1109)
+    run.core.reset_core()
+    run.read_step()
+    run.tiles(4, 1110, 1199)
+
+    # a lane slip while the block is disabled
+    run.tiles(5, 1200, 1439, fault=1200 + 60)
+    run.read_step()
+
+
+EVENT_CASES = {
+    "overflow": (overflow_events, "Drops without the row gap and with the read data stalled, a new "
+                 "enable, then drops at the end of block row 1 of a three-row frame."),
+    "framing": (framing_events, "A header mismatch in column 60, a lane slip from column 120, the "
+                "enable cleared and set again, a tile that is not a frame start after the enable."),
+    "drop_run": (drop_run_events, "Tiles 33 to 239 of frame 1 dropped as one run."),
+    "drop_count": (drop_count_events, "FRAME_ROWS writes with strobes, an enable in mid-frame, drops "
+                   "with the read data stalled, a lane slip, writes to DROP_COUNT, a register file "
+                   "reset and a core reset in mid-frame, a lane slip while disabled."),
+}
+
+
+def step_line(step):
+    kind, address, strobe, data, response, value = step
+    return f"{kind:01x}{address:02x}{strobe:01x}{data:08x}{response:01x}{value:08x}"
+
+
+def event_steps(name):
+    """Run the events twice, without drops in the windows and with 2**w drops
+    in window w, and take the windows of each step from the difference."""
+    events = EVENT_CASES[name][0]
+    plain = EventRun(name, weighted=False)
+    events(plain)
+    weighted = EventRun(name, weighted=True)
+    events(weighted)
+    steps = []
+    for first, second in zip(plain.steps, weighted.steps):
+        windows = (second[5] - first[5]) & 0xFFFF
+        if second[:5] != first[:5] or second[5] >> 16 != first[5] >> 16 or windows >= 16:
+            raise RuntimeError(f"{name}: drops in a window changed more than the drop field of a step")
+        steps.append((first, windows))
+    return steps
+
+
+def write_event_cases(output_root):
+    table = []
+    for name, (_, summary) in EVENT_CASES.items():
+        steps = event_steps(name)
+        folder = output_root / name
+        folder.mkdir(parents=True, exist_ok=True)
+        lines = [f"{step_line(step)}{windows:01x}" for step, windows in steps]
+        lines.append(f"{STEP_END:01x}" + "0" * 21)
+        write_lines(folder / "steps.hex", lines)
+        print(f"{name}: {len(steps)} steps written to {folder}")
+        table += [f"   * - ``{name}``", f"     - {summary}", f"     - {len(steps)}",
+                  f"     - {step_text(steps)}"]
+    text = EVENT_README.format(table="\n".join(table), command=EVENT_COMMAND)
+    (output_root / "README.rst").write_text(text)
+    print(f"wrote {output_root / 'README.rst'}")
+
+
+def step_text(steps):
+    names = model.REGISTER_NAMES
+    parts = []
+    for (kind, address, strobe, data, response, value), windows in steps:
+        read = f"0x{value:08x}"
+        if windows:
+            read += " + drops in " + ", ".join(str(w) for w in range(4) if windows >> w & 1)
+        if kind == STEP_WRITE:
+            answer = "OKAY" if response == model.OKAY else "SLVERR"
+            parts.append(f"{names[address]} = 0x{data:08x}/{strobe:04b} {answer} {read}")
+        else:
+            parts.append(f"{names[address]} {read}")
+    return "; ".join(parts)
+
+
+EVENT_README = """\
+Event cases
+===========
+
+These cases are made by the reference model's case generator
+(``model/make_cases.py``) and must not be edited by hand. ``make events``
+writes them from the repository root with
+
+.. code-block:: sh
+
+   {command}
+
+and ``make events-check`` makes them again and fails on any difference.
+
+The bench's tests ``overflow``, ``framing``, ``drop_run`` and ``drop_count``
+check DROP_COUNT and the FRAME_ROWS responses at fixed steps. The generator
+drives the model's register file and core with the same register writes,
+enables, resets, lane faults and tile positions as the test, and each step
+records the access with the response and the read value that the model
+gives. Tile samples do not reach these registers, so the model takes flat
+tiles.
+
+Drops in an overflow
+--------------------
+
+Which tiles an overflow drops depends on the RTL's timing, which the model
+does not follow. Each test therefore names input index ranges (drop windows)
+where its overflows may drop tiles, and the bench counts the tiles that it
+saw go missing there. The model decides which windows a step counts: the
+generator runs the events again with 2**w tiles of window w dropped, and
+the difference in the drop field at a step gives its windows. The bench
+adds its own count of those windows to the model's value, so the model
+still decides when counting starts, stops and clears. In ``drop_run`` the
+test's stall drops exactly tiles 33 to 239 of frame 1, which the model is
+given as dropped tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Windows (input indexes)
+   * - ``overflow``
+     - 0: 240 to 479, 1: 680 to 719, 2: 2120 to 2159
+   * - ``drop_count``
+     - 0: 680 to 719
+
+Cases
+-----
+
+Each step lists the access (a write gives the data, the strobes and the
+response), then the read value that follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Events
+     - Steps
+     - Steps in order
+{table}
+
+Files
+-----
+
+``steps.hex`` holds one step a line, 22 hex digits: the kind (1 write and
+read back, 2 read, F the end), the offset (2 digits), the strobes, the write
+data (8), the response (0 OKAY, 2 SLVERR), the value read after the access
+(8) and the drop windows as a bit mask. The bench fails when a test has
+more or fewer steps than its case.
+"""
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of tests/cases.")
     parser.add_argument("--only", nargs="*", choices=sorted(CASES) + sorted(LONG_CASES), help="cases to make")
-    parser.add_argument("--output", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--output", type=pathlib.Path, default=None)
+    parser.add_argument("--events", action="store_true", help="write the event cases of tests/events alone")
     arguments = parser.parse_args()
 
+    if arguments.events:
+        write_event_cases(arguments.output or ROOT / "tests" / "events")
+        return
+
+    arguments.output = arguments.output or ROOT / "tests" / "cases"
     names = arguments.only or list(CASES)
     for name in names:
         make_case(name, CASES.get(name) or LONG_CASES[name], arguments.output)

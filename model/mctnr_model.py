@@ -27,12 +27,13 @@ CONF_TABLE_HIGH = 0x24
 DEBLOCK = 0x28
 GRID = 0x2C
 FRAME_COUNT = 0x30
+DROP_COUNT = 0x34
 
 REGISTER_NAMES = {
     CTRL: "CTRL", STATUS: "STATUS", IRQ_ENABLE: "IRQ_ENABLE", FRAME_ROWS: "FRAME_ROWS",
     REF_BASE: "REF_BASE", VEC_BASE: "VEC_BASE", PENALTY: "PENALTY", BLEND: "BLEND",
     CONF_TABLE_LOW: "CONF_TABLE_LOW", CONF_TABLE_HIGH: "CONF_TABLE_HIGH", DEBLOCK: "DEBLOCK",
-    GRID: "GRID", FRAME_COUNT: "FRAME_COUNT",
+    GRID: "GRID", FRAME_COUNT: "FRAME_COUNT", DROP_COUNT: "DROP_COUNT",
 }
 
 RESET_VALUES = {
@@ -49,6 +50,7 @@ RESET_VALUES = {
     DEBLOCK: 0x0010_0020,
     GRID: 0,
     FRAME_COUNT: 0,
+    DROP_COUNT: 0,
 }
 
 WRITE_MASKS = {
@@ -63,6 +65,13 @@ WRITE_MASKS = {
     CONF_TABLE_HIGH: 0xFFFF_FFFF,
     DEBLOCK: 0x03FF_03FF,
 }
+
+# write responses
+OKAY = 0
+SLVERR = 2
+
+# each DROP_COUNT field holds at its top value
+COUNT_MAX = 0xFFFF
 
 # candidate classes, also the byte index into PENALTY
 ZERO = 0
@@ -189,14 +198,28 @@ def word_vector(word):
 
 # Registers and shadowed parameters
 
+def strobe_mask(strobe):
+    return sum(0xFF << (8 * k) for k in range(4) if strobe >> k & 1)
+
+
 class Registers:
     def __init__(self):
         self.values = dict(RESET_VALUES)
 
-    def write(self, address, data):
+    def write(self, address, data, strobe=0xF):
+        """Merge the strobed bytes into the register and return the response.
+        A FRAME_ROWS value outside 1 to 540, or a 1 strobed into bits 31:10,
+        is refused and the register is kept."""
+        if address not in REGISTER_NAMES:
+            return SLVERR
         if address not in WRITE_MASKS:
-            return
-        self.values[address] = data & WRITE_MASKS[address]
+            return OKAY
+        mask = strobe_mask(strobe)
+        merged = (self.values[address] & ~mask) | (data & mask)
+        if address == FRAME_ROWS and not 1 <= merged <= MAX_FRAME_ROWS:
+            return SLVERR
+        self.values[address] = merged & WRITE_MASKS[address]
+        return OKAY
 
     def __getitem__(self, address):
         return self.values[address]
@@ -521,23 +544,70 @@ class Core:
         self.line_chroma = [[0] * FRAME_WIDTH for _ in range(4)]
         self.line_valid = [False] * TILE_COLUMNS
         self.expected = (0, 0)
+        self.aligned = False
+        self.dropped_tiles = 0
+        self.alignment_losses = 0
 
     # register port
-    def write_register(self, address, data):
+    def write_register(self, address, data, strobe=0xF):
         was_enabled = bool(self.registers[CTRL] & 1)
-        self.registers.write(address, data)
+        response = self.registers.write(address, data, strobe)
         if address != CTRL:
-            return
+            return response
         now_enabled = bool(self.registers[CTRL] & 1)
         if now_enabled and not was_enabled:
             self.enable()
         elif was_enabled and not now_enabled:
             self.stopping = True
+        return response
+
+    def read_register(self, address):
+        if address == DROP_COUNT:
+            return self.alignment_losses << 16 | self.dropped_tiles
+        return self.registers.values.get(address, 0)
+
+    # resets of one domain
+    def reset_core(self):
+        self.dropped_tiles = 0
+        self.alignment_losses = 0
+        self.aligned = False
+        self.enabled = False
+        self.stopping = False
+        self.waiting = True
+        self.history_valid = False
+        if self.registers[CTRL] & 1:
+            self.enable()
+
+    def reset_config(self):
+        was_enabled = bool(self.registers[CTRL] & 1)
+        self.registers = Registers()
+        if was_enabled and self.enabled:
+            self.stopping = True
+
+    # loss events, counted only while the core runs
+    def count_drop(self):
+        if self.enabled:
+            self.dropped_tiles = min(self.dropped_tiles + 1, COUNT_MAX)
+
+    def framing_error(self):
+        """A framing error counts as a loss of alignment only when a tile was
+        taken since the enable or the previous error. The core then waits for
+        a frame start, as after a joined tile out of order."""
+        if not self.enabled:
+            return
+        if self.aligned:
+            self.alignment_losses = min(self.alignment_losses + 1, COUNT_MAX)
+        self.aligned = False
+        self.waiting = True
+        self.expected = (0, 0)
 
     def enable(self):
         self.enabled = True
         self.stopping = False
         self.waiting = True
+        self.aligned = False
+        self.dropped_tiles = 0
+        self.alignment_losses = 0
         self.history_valid = False
         self.parameters = Parameters.from_registers(self.registers)
         self.phases = (0, 0)
@@ -583,8 +653,10 @@ class Core:
             raise ValueError(f"tile ({column}, {row}) arrived where ({self.expected[0]}, {self.expected[1]}) was due")
         if column == 0:
             self.start_row(row)
+        self.aligned = True
 
         if dropped:
+            self.count_drop()
             output = None
             self.take_empty(column, row)
             self.store.store_empty(self.parameters, column, row)

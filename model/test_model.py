@@ -219,6 +219,124 @@ def test_pixel_packing():
     assert model.pack_payload((-72, -12), 0xFFFF, 7, True) == (0xB8 | 0x14 << 8 | 0xFFFF << 13 | 7 << 29 | 1 << 32)
 
 
+def test_frame_rows_range():
+    registers = model.Registers()
+
+    # the limits pass, every value outside them is refused and the register kept
+    assert registers.write(model.FRAME_ROWS, 1) == model.OKAY
+    assert registers[model.FRAME_ROWS] == 1
+    assert registers.write(model.FRAME_ROWS, 540) == model.OKAY
+    for value in (0, 541, 1023, 0x0000_10E0, 0x8000_021C):
+        assert registers.write(model.FRAME_ROWS, value) == model.SLVERR
+        assert registers[model.FRAME_ROWS] == 540
+
+    # a 1 in bits 31:10 is refused only where its byte is strobed
+    assert registers.write(model.FRAME_ROWS, 0x0001_0100, strobe=0x3) == model.OKAY
+    assert registers[model.FRAME_ROWS] == 256
+    assert registers.write(model.FRAME_ROWS, 0x0000_0500, strobe=0x2) == model.SLVERR
+    assert registers[model.FRAME_ROWS] == 256
+
+    # the check is on the merged value: 255 to 512 by byte writes passes 767 or 0
+    registers.write(model.FRAME_ROWS, 255)
+    assert registers.write(model.FRAME_ROWS, 0x0000_0200, strobe=0x2) == model.SLVERR
+    assert registers.write(model.FRAME_ROWS, 0x0000_0000, strobe=0x1) == model.SLVERR
+    assert registers[model.FRAME_ROWS] == 255
+    assert registers.write(model.FRAME_ROWS, 0x0000_0200, strobe=0x3) == model.OKAY
+    assert registers[model.FRAME_ROWS] == 512
+
+    # a byte write that lands inside the range passes
+    assert registers.write(model.FRAME_ROWS, 0x0000_0010, strobe=0x1) == model.OKAY
+    assert registers[model.FRAME_ROWS] == 0x210
+
+    # other registers take every value and unlisted offsets answer SLVERR
+    assert registers.write(model.PENALTY, 0xFFFF_FFFF) == model.OKAY
+    assert registers.write(0x38, 1) == model.SLVERR
+
+
+def enabled_core(frame_rows=1):
+    core = model.Core(model.FrameStore(strict=False))
+    core.write_register(model.FRAME_ROWS, frame_rows)
+    core.write_register(model.VEC_BASE, 0x4_0000)
+    core.write_register(model.CTRL, 0x7)
+    return core
+
+
+def test_drop_count_events():
+    tiles = flat_frame_tiles(1, 2)
+    config = [(model.FRAME_ROWS, 2), (model.VEC_BASE, 0x4_0000)]
+    store = model.FrameStore(strict=False)
+    dropped = {(0, 5, 0), (0, 6, 0), (0, 100, 1)}
+    _, core = model.simulate(config, tiles, dropped=dropped, store=store)
+    assert core.read_register(model.DROP_COUNT) == 3
+
+    # read only: a write answers OKAY and changes nothing
+    assert core.write_register(model.DROP_COUNT, 0) == model.OKAY
+    assert core.read_register(model.DROP_COUNT) == 3
+
+    # errors while waiting after the enable count nothing
+    core = enabled_core()
+    core.framing_error()
+    core.framing_error()
+    assert core.read_register(model.DROP_COUNT) == 0
+
+    # one slip counts once, however many errors follow before a frame start
+    tiles = flat_frame_tiles(2, 1)
+    for tile in tiles[:10]:
+        core.process_tile(tile.header, tile.luma, tile.chroma)
+    for _ in range(5):
+        core.framing_error()
+    assert core.read_register(model.DROP_COUNT) == 1 << 16
+
+    # the tiles up to the next frame start are skipped, then alignment is back
+    for tile in tiles[10:]:
+        core.process_tile(tile.header, tile.luma, tile.chroma)
+    assert core.aligned and not core.waiting
+    core.framing_error()
+    assert core.read_register(model.DROP_COUNT) == 2 << 16
+
+
+def test_drop_count_saturates():
+    core = enabled_core()
+    for _ in range(model.COUNT_MAX + 3):
+        core.count_drop()
+    assert core.read_register(model.DROP_COUNT) == 0x0000_FFFF
+
+    # the fields hold independently
+    for _ in range(model.COUNT_MAX + 3):
+        core.aligned = True
+        core.framing_error()
+    assert core.read_register(model.DROP_COUNT) == 0xFFFF_FFFF
+
+
+def test_drop_count_clears():
+    # a new enable clears both fields
+    core = enabled_core()
+    core.count_drop()
+    core.aligned = True
+    core.framing_error()
+    assert core.read_register(model.DROP_COUNT) == 0x0001_0001
+    core.write_register(model.CTRL, 0x6)
+    for tile in flat_frame_tiles(1, 1):
+        core.process_tile(tile.header, tile.luma, tile.chroma)
+    assert not core.enabled
+    core.write_register(model.CTRL, 0x7)
+    assert core.read_register(model.DROP_COUNT) == 0
+
+    # a register reset keeps them, a core reset clears them
+    core.count_drop()
+    core.reset_config()
+    assert core.read_register(model.DROP_COUNT) == 1
+    core.reset_core()
+    assert core.read_register(model.DROP_COUNT) == 0
+
+    # the register reset cleared the enable, so the block is stopped and counts nothing
+    assert not core.enabled
+    core.count_drop()
+    core.aligned = True
+    core.framing_error()
+    assert core.read_register(model.DROP_COUNT) == 0
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     for name, function in tests:

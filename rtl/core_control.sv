@@ -23,9 +23,11 @@ module core_control
 
   input  logic        overflow_event,
   input  logic        framing_error_event,
+  input  logic        alignment_loss_event,
   input  logic        axi_error_event,
   output logic [3:0]  status_events,
-  output logic [15:0] frame_count
+  output logic [15:0] frame_count,
+  output logic [31:0] drop_count
 );
 
   // Detect the enable edge. The edge register clears in reset, so a release
@@ -120,6 +122,23 @@ module core_control
       end
     end
   end
+
+  // count dropped tiles and losses of alignment
+  event_counter u_drop_counter (
+    .clock     (clock),
+    .reset_n   (reset_n),
+    .clear     (start),
+    .increment (overflow_event),
+    .count     (drop_count[15:0])
+  );
+
+  event_counter u_loss_counter (
+    .clock     (clock),
+    .reset_n   (reset_n),
+    .clear     (start),
+    .increment (alignment_loss_event),
+    .count     (drop_count[31:16])
+  );
 
   // Load the shadow during reset as well, so that it never holds unknown
   // values. The core is idle then, and a start loads it again.

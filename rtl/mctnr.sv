@@ -178,8 +178,10 @@ module mctnr
   logic [2:0]  phase_h;
   logic [2:0]  phase_v;
   logic [15:0] frame_count;
+  logic [31:0] drop_count;
   logic        overflow_event;
   logic        framing_error_event;
+  logic        alignment_loss_event;
   logic        axi_error_event;
   logic        row_done;
   logic [9:0]  row_done_row;
@@ -217,29 +219,32 @@ module mctnr
     .status_running       (running),
     .grid_phase_h         (phase_h),
     .grid_phase_v         (phase_v),
-    .frame_count          (frame_count)
+    .frame_count          (frame_count),
+    .drop_count           (drop_count)
   );
 
   core_control u_control (
-    .clock               (core_clock),
-    .reset_n             (core_reset_n),
-    .scan_enable         (scan_en),
-    .config_enable       (config_enable),
-    .config_parameters   (config_parameters),
-    .parameters          (parameters),
-    .history_valid       (history_valid),
-    .running             (running),
-    .restart             (restart),
-    .row_done            (row_done),
-    .row_done_row        (row_done_row),
-    .row_begin           (row_begin),
-    .row_begin_row       (row_begin_row),
-    .frame_boundary      (frame_boundary),
-    .overflow_event      (overflow_event),
-    .framing_error_event (framing_error_event),
-    .axi_error_event     (axi_error_event),
-    .status_events       (status_events),
-    .frame_count         (frame_count)
+    .clock                (core_clock),
+    .reset_n              (core_reset_n),
+    .scan_enable          (scan_en),
+    .config_enable        (config_enable),
+    .config_parameters    (config_parameters),
+    .parameters           (parameters),
+    .history_valid        (history_valid),
+    .running              (running),
+    .restart              (restart),
+    .row_done             (row_done),
+    .row_done_row         (row_done_row),
+    .row_begin            (row_begin),
+    .row_begin_row        (row_begin_row),
+    .frame_boundary       (frame_boundary),
+    .overflow_event       (overflow_event),
+    .framing_error_event  (framing_error_event),
+    .alignment_loss_event (alignment_loss_event),
+    .axi_error_event      (axi_error_event),
+    .status_events        (status_events),
+    .frame_count          (frame_count),
+    .drop_count           (drop_count)
   );
 
   // input lanes
@@ -312,22 +317,23 @@ module mctnr
   logic                 queue_pop;
 
   tile_assembler u_assembler (
-    .clock               (core_clock),
-    .reset_n             (core_reset_n),
-    .scan_enable         (scan_en),
-    .word_valid          (lane_word_valid),
-    .word_data           (lane_word_data),
-    .word_flag           (lane_word_flag),
-    .word_first          (lane_word_first),
-    .word_ready          (lane_word_ready),
-    .running             (running),
-    .restart             (restart),
-    .queue_valid         (queue_valid),
-    .queue_header        (queue_header),
-    .queue_pixels        (queue_pixels),
-    .queue_pop           (queue_pop),
-    .overflow_event      (overflow_event),
-    .framing_error_event (framing_error_event)
+    .clock                (core_clock),
+    .reset_n              (core_reset_n),
+    .scan_enable          (scan_en),
+    .word_valid           (lane_word_valid),
+    .word_data            (lane_word_data),
+    .word_flag            (lane_word_flag),
+    .word_first           (lane_word_first),
+    .word_ready           (lane_word_ready),
+    .running              (running),
+    .restart              (restart),
+    .queue_valid          (queue_valid),
+    .queue_header         (queue_header),
+    .queue_pixels         (queue_pixels),
+    .queue_pop            (queue_pop),
+    .overflow_event       (overflow_event),
+    .framing_error_event  (framing_error_event),
+    .alignment_loss_event (alignment_loss_event)
   );
 
   // reference fetcher

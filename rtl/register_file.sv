@@ -34,7 +34,8 @@ module register_file
   input  logic        status_running,
   input  logic [2:0]  grid_phase_h,
   input  logic [2:0]  grid_phase_v,
-  input  logic [15:0] frame_count
+  input  logic [15:0] frame_count,
+  input  logic [31:0] drop_count
 );
 
   localparam logic [7:0] CTRL            = 8'h00;
@@ -50,6 +51,7 @@ module register_file
   localparam logic [7:0] DEBLOCK         = 8'h28;
   localparam logic [7:0] GRID            = 8'h2C;
   localparam logic [7:0] FRAME_COUNT     = 8'h30;
+  localparam logic [7:0] DROP_COUNT      = 8'h34;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -81,6 +83,7 @@ module register_file
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
   logic        write_listed;
+  logic        write_refused;
   logic        write_commit;
   logic [31:0] write_mask;
 
@@ -105,7 +108,7 @@ module register_file
       end
       if (write_commit) begin
         write_response_pending <= 1'b1;
-        s_axil_bresp           <= write_listed ? OKAY : SLVERR;
+        s_axil_bresp           <= (write_listed && !write_refused) ? OKAY : SLVERR;
       end
       if (s_axil_bvalid && s_axil_bready) begin
         write_address_held     <= 1'b0;
@@ -131,10 +134,22 @@ module register_file
   always_comb begin
     case (write_address)
       CTRL, STATUS, IRQ_ENABLE, FRAME_ROWS, REF_BASE, VEC_BASE, PENALTY, BLEND,
-      CONF_TABLE_LOW, CONF_TABLE_HIGH, DEBLOCK, GRID, FRAME_COUNT: write_listed = 1'b1;
+      CONF_TABLE_LOW, CONF_TABLE_HIGH, DEBLOCK, GRID, FRAME_COUNT, DROP_COUNT: write_listed = 1'b1;
       default: write_listed = 1'b0;
     endcase
   end
+
+  // Check FRAME_ROWS on the value merged from the old one and the strobed
+  // bytes, so a change made by single-byte writes can pass through an
+  // illegal value and be refused.
+  logic [9:0] frame_rows_merged;
+  logic       frame_rows_legal;
+
+  assign frame_rows_merged = (frame_rows & ~write_mask[9:0]) | (write_data[9:0] & write_mask[9:0]);
+  assign frame_rows_legal  = frame_rows_merged != 10'd0
+                             && frame_rows_merged <= 10'd540
+                             && (write_data[31:10] & write_mask[31:10]) == '0;
+  assign write_refused     = write_address == FRAME_ROWS && !frame_rows_legal;
 
   // update writable fields
   always_ff @(posedge clock) begin
@@ -159,7 +174,9 @@ module register_file
           irq_enable <= (irq_enable & ~write_mask[3:0]) | (write_data[3:0] & write_mask[3:0]);
         end
         FRAME_ROWS: begin
-          frame_rows <= (frame_rows & ~write_mask[9:0]) | (write_data[9:0] & write_mask[9:0]);
+          if (frame_rows_legal) begin
+            frame_rows <= frame_rows_merged;
+          end
         end
         REF_BASE: begin
           reference_base <= (reference_base & ~write_mask[31:5]) | (write_data[31:5] & write_mask[31:5]);
@@ -239,6 +256,7 @@ module register_file
       DEBLOCK:         read_value = {6'h0, gamma, 6'h0, beta};
       GRID:            read_value = {25'h0, grid_phase_v, 1'b0, grid_phase_h};
       FRAME_COUNT:     read_value = {16'h0, frame_count};
+      DROP_COUNT:      read_value = drop_count;
       default: begin
         read_value  = 32'h0;
         read_listed = 1'b0;

@@ -22,7 +22,8 @@ module tile_assembler
   input  logic                 queue_pop,
 
   output logic                 overflow_event,
-  output logic                 framing_error_event
+  output logic                 framing_error_event,
+  output logic                 alignment_loss_event
 );
 
   // take every word, so the lane FIFOs never fill
@@ -288,6 +289,32 @@ module tile_assembler
     end else begin
       overflow_event      <= accept && !allocate;
       framing_error_event <= running && ((decide && !(joined && in_order)) || |lone);
+    end
+  end
+
+  // Hold alignment from an accepted tile to the next framing error, so that
+  // one slip counts once. The restart cycle still sees the flag of the
+  // previous run and counts nothing.
+  logic framing_error;
+  logic aligned;
+
+  assign framing_error = running && ((decide && !(joined && in_order)) || |lone);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || restart) begin
+      aligned <= 1'b0;
+    end else if (accept) begin
+      aligned <= 1'b1;
+    end else if (framing_error) begin
+      aligned <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      alignment_loss_event <= 1'b0;
+    end else begin
+      alignment_loss_event <= framing_error && aligned && !restart;
     end
   end
 

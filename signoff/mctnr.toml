@@ -29,6 +29,13 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# The loss counters saturate after 65,535 events, which no run of the top reaches in its time, so the
+# counter has a unit testbench of its own.
+[[extra_bench]]
+top = "event_counter_tb"
+files = ["tb/event_counter_tb.sv"]
+plusargs = ["+test=event_counter"]
+
 # scan is added by the layout flow
 [[inserted]]
 hold = { scan_en = 0 }

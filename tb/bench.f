@@ -9,6 +9,7 @@ rtl/core_control.sv
 rtl/cost_compare.sv
 rtl/deblocker.sv
 rtl/edge_filter.sv
+rtl/event_counter.sv
 rtl/fetch_refill_buffer.sv
 rtl/fetch_vector_queue.sv
 rtl/fetch_window_requests.sv

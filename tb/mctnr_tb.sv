@@ -22,6 +22,7 @@ module mctnr_tb;
   localparam logic [7:0] DEBLOCK = 8'h28;
   localparam logic [7:0] GRID = 8'h2C;
   localparam logic [7:0] FRAME_COUNT = 8'h30;
+  localparam logic [7:0] DROP_COUNT = 8'h34;
 
   // clocks and resets
   realtime core_period = 1.0;
@@ -519,6 +520,7 @@ module mctnr_tb;
       expect_register(STATUS, 32'hFFFF_FFFF, 32'h0000_0100, what);
       expect_register(GRID, 32'hFFFF_FFFF, 32'h0, what);
       expect_register(FRAME_COUNT, 32'hFFFF_FFFF, 32'h0, what);
+      expect_register(DROP_COUNT, 32'hFFFF_FFFF, 32'h0, what);
     end
   endtask
 
@@ -530,9 +532,9 @@ module mctnr_tb;
     int          read_edge;
 
     // unlisted offsets answer SLVERR, read 0 and change nothing
-    u_registers.read_now(8'h34, 0, data, response);
+    u_registers.read_now(8'h38, 0, data, response);
     if (response != 2'b10 || data != 0)
-      fail($sformatf("read of unlisted offset 34 gave %h with response %b", data, response));
+      fail($sformatf("read of unlisted offset 38 gave %h with response %b", data, response));
     u_registers.write_offset(8'h38, 32'hFFFF_FFFF, 4'hF, 0, 0, response);
     if (response != 2'b10)
       fail($sformatf("write of unlisted offset 38 gave response %b", response));
@@ -540,6 +542,10 @@ module mctnr_tb;
     if (response != 2'b00)
       fail($sformatf("write to read-only GRID gave response %b", response));
     expect_register(GRID, 32'hFFFF_FFFF, 32'h0, "write to read-only GRID");
+    u_registers.write_offset(DROP_COUNT, 32'hFFFF_FFFF, 4'hF, 0, 0, response);
+    if (response != 2'b00)
+      fail($sformatf("write to read-only DROP_COUNT gave response %b", response));
+    expect_register(DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "write to read-only DROP_COUNT");
 
     // byte strobes
     u_registers.write_offset(PENALTY, 32'hAABB_CCDD, 4'b0100, 0, 0, response);
@@ -1255,6 +1261,103 @@ module mctnr_tb;
     return 0;
   endfunction
 
+  // ------------------------------------------------------------------
+  // Register steps of the event cases
+
+  localparam int MAX_STEPS = 64;
+  localparam int DROP_WINDOWS = 4;
+
+  logic [87:0] event_steps [0:MAX_STEPS-1];
+  int          step_index = 0;
+  int          window_first [DROP_WINDOWS];
+  int          window_last [DROP_WINDOWS];
+  string       event_folder = "tests/events";
+
+  task automatic load_steps(input string name);
+    string path;
+    path = {event_folder, "/", name, "/steps.hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("event case %s is missing from %s", name, event_folder));
+      finish_test();
+    end
+    foreach (event_steps[k])
+      event_steps[k] = '0;
+    $readmemh(path, event_steps);
+    step_index = 0;
+    foreach (window_first[w]) begin
+      window_first[w] = -1;
+      window_last[w] = -1;
+    end
+  endtask
+
+  // The model cannot tell which tiles an overflow drops, so the bench adds
+  // the tiles that it saw go missing in the windows that the step names.
+  task automatic step_value(input logic [87:0] step, output logic [31:0] value);
+    int observed;
+    observed = 0;
+    for (int w = 0; w < DROP_WINDOWS; w++)
+      if (step[w]) begin
+        if (window_first[w] < 0)
+          fail($sformatf("step %0d counts drop window %0d, which the test does not set", step_index - 1, w));
+        observed += count_missing(window_first[w], window_last[w]);
+      end
+    value = step[35:4] + 32'(observed);
+  endtask
+
+  function automatic logic [3:0] step_kind(input int index);
+    return (index < MAX_STEPS) ? event_steps[index][87:84] : 4'h0;
+  endfunction
+
+  task automatic take_step(output logic [87:0] step, input string what);
+    if (step_kind(step_index) != 4'h1 && step_kind(step_index) != 4'h2) begin
+      fail($sformatf("%s: step %0d is missing from the event case", what, step_index));
+      finish_test();
+    end
+    step = event_steps[step_index];
+    step_index++;
+  endtask
+
+  // make the next step's access, then read the register back
+  task automatic run_step(input string what);
+    logic [87:0] step;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [1:0]  response;
+    take_step(step, what);
+    if (step[87:84] == 4'h1) begin
+      u_registers.write_offset(step[83:76], step[71:40], step[75:72], 0, 0, response);
+      if (response !== step[37:36])
+        fail($sformatf("%s: step %0d, write of %h with strobes %b to offset %h answered %b, the model %b",
+                       what, step_index - 1, step[71:40], step[75:72], step[83:76], response, step[37:36]));
+    end
+    read_register(step[83:76], data);
+    step_value(step, expected);
+    if (data !== expected)
+      fail($sformatf("%s: step %0d, offset %h reads %h, the model gives %h", what, step_index - 1,
+                     step[83:76], data, expected));
+    else if (step[83:76] == DROP_COUNT)
+      note($sformatf("%s: DROP_COUNT %0d losses, %0d drops as the model", what, data[31:16], data[15:0]));
+  endtask
+
+  // compare a read that the test made itself with the next step
+  task automatic check_step(input logic [31:0] data, input string what);
+    logic [87:0] step;
+    logic [31:0] expected;
+    take_step(step, what);
+    step_value(step, expected);
+    if (step[87:84] != 4'h2)
+      fail($sformatf("%s: step %0d of the event case is not a read", what, step_index - 1));
+    else if (data !== expected)
+      fail($sformatf("%s: step %0d, offset %h reads %h, the model gives %h", what, step_index - 1,
+                     step[83:76], data, expected));
+  endtask
+
+  // every step of the case must have been made
+  task automatic end_steps();
+    if (step_kind(step_index) != 4'hF)
+      fail($sformatf("the test made %0d steps, and the event case holds more or lacks its end", step_index));
+  endtask
+
   // registers of the synthetic tests: one block row a frame, blending and deblocking off
   task automatic configure_synthetic(input logic [3:0] interrupts);
     write_register(FRAME_ROWS, 32'd1);
@@ -1682,8 +1785,15 @@ module mctnr_tb;
     logic [31:0] status;
     int          dropped;
     motion_columns = 2;
+    load_steps("overflow");
     make_synthetic(4, 1);
     make_refill_frames();
+    window_first[0] = 240;
+    window_last[0] = 479;
+    window_first[1] = 480 + 200;
+    window_last[1] = 719;
+    window_first[2] = refill_first + 720 + 240 + 200;
+    window_last[2] = refill_first + 720 + 479;
     set_watchdog(tile_count * 80.0 + 80000.0);
     u_memory.latency = 40;
     configure_synthetic(4'b0001);
@@ -1704,6 +1814,7 @@ module mctnr_tb;
     note($sformatf("%0d tiles dropped without the row gap", dropped));
     if (dropped == 0)
       fail("no tile dropped without the row gap");
+    run_step("after the row without its gap");
 
     // frame 2 with the read data stalled over the end of the row
     gapless_tile = -1;
@@ -1756,6 +1867,7 @@ module mctnr_tb;
     note($sformatf("%0d tiles dropped with the read channel stalled", dropped));
     if (dropped == 0)
       fail("no tile dropped with the read channel stalled");
+    run_step("after the stalled row");
     if (!was_missing(719))
       fail("the last tile of the stalled row was not dropped");
     expect_register(STATUS, 32'h0000_0001, 32'h0, "overflow after the block recovered");
@@ -1766,6 +1878,7 @@ module mctnr_tb;
     wait_stopped();
 
     late_refill();
+    end_steps();
   endtask
 
   // wait until the core has stopped at a frame boundary
@@ -1795,6 +1908,7 @@ module mctnr_tb;
     write_register(FRAME_ROWS, 32'd3);
     register_written[0] = 32'h4;
     configure(4'b0001);
+    run_step("after the new enable");
     prepared_serial = next_serial;
     send_tiles(refill_first, refill_first + 719);
 
@@ -1859,6 +1973,7 @@ module mctnr_tb;
                      prepared_checked));
     if (dropped == 0 || !was_missing(second + 479))
       fail("the end of block row 1 was not dropped");
+    run_step("after the end of block row 1");
     read_register(STATUS, status);
     if (status[0] !== 1'b1)
       fail("STATUS overflow clear after the end of block row 1 was dropped");
@@ -1870,6 +1985,7 @@ module mctnr_tb;
   task automatic test_framing();
     logic [31:0]   status;
     logic [31:0]   header;
+    load_steps("framing");
     make_synthetic(5, 1);
     set_watchdog(tile_count * 80.0 + 80000.0);
     u_memory.latency = 40;
@@ -1890,6 +2006,7 @@ module mctnr_tb;
     check_interrupt("framing error");
     write_register(STATUS, 32'h0000_0004);
     note("header mismatch in column 60 discarded the rest of the frame");
+    run_step("after the header mismatch");
 
     // clean frame
     corrupt_lane = -1;
@@ -1911,6 +2028,7 @@ module mctnr_tb;
       fail("STATUS framing error clear after a misaligned lane");
     write_register(STATUS, 32'h0000_0004);
     note("lane 2 one tile ahead from column 120 discarded the rest of the frame");
+    run_step("after the lane slip");
 
     // clean frame again, with the enable cleared during it
     shift_lane = -1;
@@ -1928,11 +2046,13 @@ module mctnr_tb;
     if (count_missing(240, 479) + count_missing(720, 959) != 0)
       fail("tiles lost in a frame after recovery");
     wait_stopped();
+    run_step("after the block stopped");
 
     // After a new enable the core waits for a frame start. A tile that would
     // follow the last one taken (row start of block row 1, same parity) is
     // discarded and sets the framing error.
     configure(4'b0100);
+    run_step("after the new enable");
     header = input_tiles[959][1311:1280];
     header[1] = 1'b0;
     header[2] = 1'b1;
@@ -1953,6 +2073,7 @@ module mctnr_tb;
       fail("STATUS framing error clear after a tile that is not a frame start followed the enable");
     check_interrupt("framing error after the enable");
     write_register(STATUS, 32'h0000_0004);
+    run_step("after the tile that is not a frame start");
     note("tile of the next block row after the enable discarded");
 
     // the next frame start begins a complete frame
@@ -1963,6 +2084,8 @@ module mctnr_tb;
     expect_register(STATUS, 32'h0000_0004, 32'h0, "framing error after the frame start");
     if (count_missing(960, 1199) != 0)
       fail("tiles lost in the first frame after the enable");
+    run_step("after the first frame after the enable");
+    end_steps();
   endtask
 
   // ------------------------------------------------------------------
@@ -1989,9 +2112,10 @@ module mctnr_tb;
   // frame count, history valid and running bits must read as before.
   // scan_en stays 0, because nothing is shifted.
   task automatic scan_reset_hold();
-    logic [7:0]  addresses [13] = '{CTRL, STATUS, IRQ_ENABLE, FRAME_ROWS, REF_BASE, VEC_BASE, PENALTY,
-                                    BLEND, CONF_TABLE_LOW, CONF_TABLE_HIGH, DEBLOCK, GRID, FRAME_COUNT};
-    logic [31:0] first [13];
+    logic [7:0]  addresses [14] = '{CTRL, STATUS, IRQ_ENABLE, FRAME_ROWS, REF_BASE, VEC_BASE, PENALTY,
+                                    BLEND, CONF_TABLE_LOW, CONF_TABLE_HIGH, DEBLOCK, GRID, FRAME_COUNT,
+                                    DROP_COUNT};
+    logic [31:0] first [14];
     logic [31:0] second;
     foreach (addresses[k])
       read_register(addresses[k], first[k]);
@@ -2047,6 +2171,7 @@ module mctnr_tb;
     logic [31:0] frames;
     int          held_serial;
     int          dropped;
+    load_steps("drop_run");
     make_synthetic(3, 1);
     set_watchdog(tile_count * 80.0 + 80000.0);
     u_memory.latency = 40;
@@ -2090,6 +2215,7 @@ module mctnr_tb;
     note($sformatf("%0d tiles of frame 1 dropped", dropped));
     if (!was_missing(240 + 33) || dropped != 207)
       fail($sformatf("frame 1 dropped %0d tiles, not tiles 33 to 239", dropped));
+    run_step("after the dropped run");
     read_register(STATUS, status);
     if (status[0] !== 1'b1)
       fail("STATUS overflow clear after the dropped run");
@@ -2101,6 +2227,170 @@ module mctnr_tb;
     send_tiles(480, 719);
     drain(20000.0 * core_period);
     check_case_end(3, 3);
+    run_step("after frame 2");
+    end_steps();
+  endtask
+
+  // ------------------------------------------------------------------
+  // FRAME_ROWS range check and the loss counts
+
+  // The model answers each FRAME_ROWS write of the case, byte writes that merge to a value
+  // outside 1 to 540 included.
+  task automatic check_frame_rows();
+    int writes;
+    writes = 0;
+    while (step_kind(step_index) == 4'h1 && event_steps[step_index][83:76] == FRAME_ROWS) begin
+      run_step("FRAME_ROWS range and strobes");
+      writes++;
+    end
+    if (writes == 0)
+      fail("the event case holds no FRAME_ROWS write");
+    note($sformatf("%0d FRAME_ROWS writes answered as the model", writes));
+  endtask
+
+  // Loss counts from an enable in mid-frame, through drops and a lane slip,
+  // kept by the register file reset and cleared by the core reset in the
+  // same frame, and not counted while the block is disabled.
+  task automatic test_drop_count();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          dropped;
+    load_steps("drop_count");
+    check_frame_rows();
+    make_synthetic(6, 1);
+    window_first[0] = 480 + 200;
+    window_last[0] = 719;
+    set_watchdog(tile_count * 80.0 + 80000.0);
+    u_memory.latency = 40;
+
+    // enable while column 100 of frame 0 arrives
+    absent_first = 0;
+    absent_last = 239;
+    fork
+      send_tiles(0, 239);
+      begin
+        wait_sent(100);
+        configure_synthetic(4'b0000);
+      end
+    join
+    absent_first = -1;
+    absent_last = -1;
+
+    // frame 1 is the first after the enable
+    send_tiles(240, 479);
+    drain(20000.0 * core_period);
+    read_register(STATUS, status);
+    if (status[2] !== 1'b1)
+      fail("STATUS framing error clear after the enable in mid-frame");
+    write_register(STATUS, 32'h0000_0004);
+    run_step("after the enable in mid-frame");
+
+    // frame 2 with the read data stalled from column 200 to the end of the row
+    optional_first = 480 + 200;
+    optional_last = 719;
+    fork
+      send_tiles(480, 719);
+      begin
+        int          stalled_serial;
+        logic [31:0] frames;
+        wait_sent(480 + 200);
+        stalled_serial = u_memory.read_serial;
+        u_memory.stall = 1;
+        wait_sent(720);
+        repeat (100) @(posedge core_clk);
+
+        // the block still reads frame 1 for the dropped end of frame 2
+        u_memory.read_serial = stalled_serial;
+        u_memory.stall = 0;
+        frames = 0;
+        for (int poll = 0; poll < 40 && frames[15:0] < 16'd2; poll++) begin
+          repeat (250) @(posedge core_clk);
+          read_register(FRAME_COUNT, frames);
+        end
+        u_memory.read_serial = stalled_serial + 1;
+      end
+    join
+    drain(20000.0 * core_period);
+    optional_first = -1;
+    optional_last = -1;
+    dropped = count_missing(480, 719);
+    note($sformatf("%0d tiles dropped with the read channel stalled", dropped));
+    if (dropped == 0)
+      fail("no tile dropped with the read channel stalled");
+    expect_register(STATUS, 32'h0000_0005, 32'h0000_0001, "after the stalled row");
+    write_register(STATUS, 32'h0000_0001);
+    run_step("after the stalled row");
+
+    // frame 3 with lane 2 one tile ahead from column 120
+    check_history = 0;
+    shift_lane = 2;
+    shift_tile = 720 + 120;
+    absent_first = 720 + 120;
+    absent_last = 959;
+    send_tiles(720, 959);
+    drain(20000.0 * core_period);
+    shift_lane = -1;
+    absent_first = -1;
+    absent_last = -1;
+    expect_register(STATUS, 32'h0000_0005, 32'h0000_0004, "after the lane slip");
+    write_register(STATUS, 32'h0000_0004);
+    run_step("after the lane slip");
+
+    // writes to DROP_COUNT
+    run_step("write of all ones to DROP_COUNT");
+    run_step("write of 0 to DROP_COUNT");
+
+    // frame 4 with the register file reset at column 40 and the core reset at column 150
+    fork
+      send_tiles(960, 1199);
+      begin
+        wait_sent(960 + 40);
+        @(posedge cfg_clk);
+        #(0.4 * core_period);
+        cfg_rst_n = 0;
+        repeat (6) @(posedge cfg_clk);
+        #(0.5 * core_period);
+        cfg_rst_n = 1;
+        u_registers.read_now(DROP_COUNT, 1, data, response);
+        if (response != 2'b00 || u_registers.address_edges > 3)
+          fail($sformatf("DROP_COUNT read right after the register reset took %0d edges, response %b",
+                         u_registers.address_edges, response));
+        check_step(data, "DROP_COUNT right after the register reset");
+        reset_written();
+        note("register file reset in mid-frame kept DROP_COUNT");
+
+        wait_sent(960 + 150);
+        assert_core_reset();
+        memory_reset_n = 0;
+        repeat (40) @(posedge core_clk);
+        memory_reset_n = 1;
+        flush_lanes();
+        @(posedge cfg_clk);
+        #(0.5 * core_period);
+        core_rst_n = 1;
+        u_registers.read_now(DROP_COUNT, 1, data, response);
+        if (response != 2'b00 || u_registers.address_edges != 1)
+          fail($sformatf("DROP_COUNT read right after the core reset took %0d edges, response %b",
+                         u_registers.address_edges, response));
+        check_step(data, "DROP_COUNT right after the core reset");
+        note("core reset in mid-frame cleared DROP_COUNT");
+      end
+    join
+    mark_lanes_idle();
+
+    // frame 5 with a lane slip, discarded by the disabled block
+    shift_lane = 2;
+    shift_tile = 1200 + 60;
+    absent_first = 1200;
+    absent_last = 1439;
+    send_tiles(1200, 1439);
+    wait_lanes_idle();
+    repeat (2000) @(posedge core_clk);
+    shift_lane = -1;
+    expect_register(STATUS, 32'h0000_0405, 32'h0, "disabled after both resets");
+    run_step("after a lane slip while disabled");
+    end_steps();
   endtask
 
   // ------------------------------------------------------------------
@@ -2111,6 +2401,7 @@ module mctnr_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("cases=%s", case_folder));
+    void'($value$plusargs("event_cases=%s", event_folder));
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
     u_memory.core_period = core_period;
@@ -2147,6 +2438,7 @@ module mctnr_tb;
       "overflow": test_overflow();
       "framing": test_framing();
       "drop_run": test_drop_run();
+      "drop_count": test_drop_count();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
