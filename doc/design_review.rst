@@ -398,3 +398,84 @@ change was made. The plan was fixed as listed.
        the current flow.
      - ``make eco`` depends on ``make final``; runs 018 and 019 start
        from run 015's database as ``make final`` rebuilds it.
+
+The change's make targets named here are retired with release 2.0 and stay
+in commit c4d1caf.
+
+
+Release 2.0 respin review
+-------------------------
+
+The plan of release 2.0 (a new layout of release 1.1's function with
+balanced scan chains, SRAM clock pins on one target and spare cells) was
+reviewed against the specification, the scan stitch and floorplan check
+scripts and the run records of release 1.1 before the layout was changed.
+The review found the lockup latch scheme sound: each latch opens while its
+clock is low and takes the clock of the flop before it, every tree carries
+scan_clk in shift mode, and the scan flop reads its scan input only while
+scan enable is high, so the latches add no functional path. The plan was
+fixed as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-R1
+     - The cone copy and routed-database change script, replayed for release
+       1.1's change on 2.0, add 529 cells and remove 208, so every base layer
+       changes and no spare is used.
+     - serious
+     - The change script is retired to commit c4d1caf. A later metal-only
+       change maps onto the spares, disconnects dead cells instead of
+       removing them and is signed off with base_layers kept. Release 2.0
+       only makes that possible.
+     - the spare check of 2.0 (count, types, grid points); a metal-only
+       change is a later release.
+   * - S-R2
+     - Most core flops sit behind clock-gate copies, so a spare flop on the
+       nearest core_clk leaf is likely gated and overloads a 24-register
+       leaf.
+     - serious
+     - Spare flops have their clock pins tied, or, if sign-off rejects an
+       unclocked register, go on the nearest ungated leaf.
+     - clock report of 2.0 (leaf loads); the Spare cells section of the
+       specification names the spare flops' clock.
+   * - S-R3
+     - The cfg_clk window is set by two FF hold slacks (19.9 and 25.1 ps),
+       and a new cfg tree 5 ps later would narrow it with sign-off still
+       passing.
+     - serious
+     - The routing step puts a delay buffer ahead of every cfg-to-core
+       endpoint below 19.9 ps and every core-to-cfg endpoint below 25.1 ps
+       of FF hold slack on extracted wires.
+     - ``make views-checks`` on 2.0's views, failing below -19.9 to +25.1
+       ps.
+   * - S-R4
+     - The floorplan check fails a chain that mixes an rx tree with another
+       tree, the stitch never merges rx trees, and spare scan flops would
+       count as flops on no chain.
+     - minor
+     - Spares are left out of N and of both scripts, and the rule that an rx
+       tree has chains of its own gives way to the lockup latch rule.
+     - the floorplan check on 2.0 and ``tests/check_floorplan_fails.sh`` (a
+       tree change without a latch, an unbalanced chain).
+   * - S-R5
+     - The tree step aims the SRAM clock pins 12 ps ahead of the register
+       mean and stops at 22 ps early, and a routing rule padding pins more
+       than about 10 ps early would add buffers after the last hold repair.
+     - minor
+     - One target for both steps: 12 ps ahead of the register mean within 5
+       ps at SS, padded before the routed hold repair.
+     - clock report of 2.0 (core_clk skew at most 40 ps at SS); SRAM input
+       hold in sign-off at FF.
+   * - S-R6
+     - About 89 clusters on a 20 um grid would hold about eight spares
+       each, short of the ten kinds in the mix.
+     - minor
+     - About 45 clusters of about 16 cells on a 28 um grid.
+     - the spare check of 2.0.

@@ -1,0 +1,244 @@
+Release notes
+=============
+
+Every release of ``mctnr`` keeps the block's function, die, core, ports and
+pin shapes, so that each drops into the place of the one before it at the
+top. This document lists what each release changed, the runs that signed it
+off and the weaknesses that stayed open. The README gives the current
+release.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of release 1.1's function. Its change of the
+DROP_COUNT register and the FRAME_ROWS range check is folded into ``rtl/``,
+``model/`` and ``tb/``, and the patches, the change script and the change's
+sign-off configuration are retired. The layout balances the scan chains
+through lockup latches, clocks every SRAM on one target ahead of the core
+registers, and holds spare cells for later metal-only changes.
+
+Releases 1.0 and 1.1 build and sign off from commit c4d1caf: ``make signoff``
+in a clone of that commit builds release 1.0's layout, signs it off, makes
+the change of release 1.1 on it and signs that off (run 022, 3 hours 0
+minutes, SIGNOFF PASS for both with every own check passing).
+
+Release 1.1
+-----------
+
+Release 1.1 added the DROP_COUNT register and the FRAME_ROWS range check as
+an engineering change on the routed layout of release 1.0 (run 015). The
+change stood as patches in ``eco/``, ``make eco`` made it on release 1.0's
+database, and ``signoff/mctnr_eco.toml`` signed it off with the same locked
+limits, a [frozen] table and the change's own goals. The change script
+copied the cones of the 44 changed and 34 new registers from the patched
+netlist and swept the 208 cells of the old read and write logic. The new
+registers were scan flops on two new leaf buffers of an ungated core tree
+branch, stitched into two chains. ``runs/017_eco.rst`` records runs 017 to
+020, and ``runs/021_release_1_1.rst`` records runs 021 and 022.
+
+.. list-table:: Release 1.1
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - change
+     - DROP_COUNT at 0x34 (dropped tiles, losses of lane alignment) and the FRAME_ROWS range check, as patches in ``eco/`` (interface specification, registers)
+   * - layout
+     - run 019, built by ``make eco`` from commit 842cf44 on run 015's database as ``make final`` rebuilds it
+   * - sign-off
+     - run 018 (commit 8dd8724, one delay buffer fewer): whole ``signoff run signoff/mctnr_eco.toml`` with ``--record``, SIGNOFF PASS, 29 checks; run 019: ``--release``, SIGNOFF PASS, 30 checks, the figures within run 018's record; run 020: ``--record`` on run 019's layout, SIGNOFF PASS, 29 checks; run 022: ``make signoff`` in a fresh clone of c4d1caf, SIGNOFF PASS, 29 checks, record unchanged
+   * - [frozen] figures
+     - cells_added 529 (goal 580), cells_removed 208 (208), cells_moved 0 (0), cells_resized 0 (0), nets_rerouted 1,397 (1,900); ports, pins, pin order, outline, placement and clock tree kept, with the removed cells and the new registers and leaves as exceptions
+   * - own checks
+     - every one passed on run 019's parasitics and again on run 022's (``make eco-signoff-scripts``)
+   * - views
+     - ``make eco-views`` from run 019's database; ``make eco-views-checks`` passed: models at most +1.7 ps more optimistic than flat timing, cfg_clk window -20.3 to +25.7 ps, standalone SDC within 3.7 ps
+   * - fresh clone
+     - run 022: ``make signoff`` in a fresh clone of c4d1caf with an empty build folder built and signed off both releases (SIGNOFF PASS for mctnr and mctnr-eco, every own check passed, ``runs/signoff.csv`` unchanged, the same DEFs as runs 015 and 019), 10,816 s
+
+Figures of release 1.1 (run 019): timing, power, IR and layout figures are
+sign-off's own, and clock, lane and cell-mix figures come from the project's
+scripts on the parasitics that sign-off extracted in that run.
+
+.. list-table:: Release 1.1 targets and results
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - setup, every mode and corner
+     - slack >= 0 at 1.0 GHz
+     - +78.8 ps (func, SS), +96.4 ps at TT, +105.3 ps at FF
+     - run 019
+   * - hold, every mode and corner
+     - slack >= 0
+     - +6.7 ps (FF), +20.2 ps at SS
+     - run 019
+   * - core_clk insertion to every flop and macro
+     - <= 350 ps
+     - 261.6 to 320.2 ps at SS, 170.5 to 206.7 ps at FF; the divider's toggle flop 80.4 ps
+     - run 019
+   * - tx_clk insertion through the divider
+     - <= 420 ps
+     - 309.6 ps at SS, 193.1 ps at FF at most
+     - run 019
+   * - skew per domain, func
+     - <= 80 ps
+     - core 58.6, tx 13.0, cfg 2.5, rx 6.9 ps at most at SS; 36.2 ps at most at FF
+     - run 019
+   * - skew of scan_clk in shift mode
+     - <= 80 ps
+     - 64.8 ps at SS, 35.1 ps at FF (registers and macros, late arrivals)
+     - run 019
+   * - lane clock arrival spread
+     - <= 15 ps
+     - 1.0 ps at most at SS, 1.1 ps at FF
+     - run 019
+   * - lane bit spread at the pins
+     - <= 40 ps
+     - 3.8 ps at most (tx_3, SS)
+     - run 019
+   * - output clock-to-data skew
+     - within +-200 ps
+     - +44.8 to +54.2 ps SS, +25.0 to +30.7 ps FF
+     - run 019
+   * - rx lane inputs (300 to 1,125 ps window)
+     - slack >= 0
+     - setup +1316.4 ps (SS), hold +208.7 ps (SS)
+     - run 019
+   * - tx lane outputs (+-800 ps around the clock)
+     - slack >= 0
+     - setup +78.8 ps (SS), hold +211.0 ps (FF)
+     - run 019
+   * - AXI4 read, 450 ps in, 400 ps out
+     - slack >= 0
+     - setup +278.7 ps (SS), hold +14.7 ps (FF)
+     - run 019
+   * - AXI4-Lite, 1,000 ps in, 900 ps out
+     - slack >= 0
+     - setup +280.7 ps (SS), hold +8.6 ps (FF)
+     - run 019
+   * - scan ports, shift mode
+     - slack >= 0
+     - setup +5581.6 ps (SS), hold +16.7 ps (FF)
+     - run 019
+   * - SLVT share
+     - <= 35% of cells
+     - 2.2%
+     - run 019
+   * - starting utilization, aspect
+     - 53%, about 1.4 to 1
+     - 53.0%, core 260.7 x 186.3 um
+     - floorplan check
+   * - signal layers
+     - M1 to M7, M8 and M9 power only
+     - met, no router or DRC violation
+     - run 019
+   * - static IR drop
+     - <= 2.5% per rail
+     - 0.77%, 5.4 mV (estimate: typical-only SRAM views)
+     - run 019
+   * - output tiles, sustained workload
+     - <= 128 cycles a tile
+     - 128.0
+     - bench ``workload``, run 019
+   * - output tiles, capacity
+     - <= 64 cycles a tile, no drop
+     - 64.000 in every row of the 12-row worst case
+     - bench ``capacity``, run 019
+   * - two full 8K frames at capacity
+     - <= 64 cycles a tile in every row
+     - 64.000 in all 1,080 rows, all 259,200 tiles equal to the model
+     - run 021 (release 1.1's RTL), run 010 (release 1.0's)
+   * - scan shift through 16 chains
+     - every chain shifts
+     - pass at SS and FF with routed delays
+     - run 019
+   * - control outputs after reset
+     - none unknown
+     - none unknown (four-state)
+     - run 019
+   * - power on the workload
+     - none set
+     - 81.8 mW, of it 56.3 mW SRAMs and 9.5 mW clock (estimate)
+     - run 019
+   * - cells
+     - about 50,000 planned
+     - 69,995 at synthesis, 86,701 after layout
+     - run 019
+
+Weaknesses of releases 1.0 and 1.1:
+
+- Capacity in frames that no 8K picture gives: in test frames of 8 block
+  rows whose strip stride is a multiple of 4 KB (REF_BASE 0x100, 0x400 or
+  0xC00) every refill group splits, and two rows reach 64.042 cycles a tile
+  with no tile dropped. Every 8K row, with the bases tried, gives 64.000
+  (run 010 on release 1.0's RTL; the specification's Tile slot section gives
+  the frames). Release 1.1's RTL gives the same 64.000 in all 1,080 rows of
+  two 8K frames (run 021).
+- Three mutants survive with no test that can kill them (98, 102 and 104 of
+  the default draw, explained in ``tb/README.rst``), in release 1.0 and in the
+  patched RTL alike. The counters' saturation is tested by a unit testbench
+  (an extra bench of the change's configuration), which the mutants check
+  runs but a release run does not count.
+- The release 1.1 bench checks DROP_COUNT and the FRAME_ROWS responses
+  against event cases that the patched model writes into ``eco/cases/``
+  (``tests/events/`` from release 2.0), and
+  CI makes them again and fails on any difference. Which tiles an overflow
+  drops depends on the RTL's timing, which the model does not follow, so at
+  those steps the bench adds the tiles that it saw go missing in the windows
+  that the model counts. The reset value of DROP_COUNT and the OKAY answer
+  to a write of all ones, in the register-port check at the start of every
+  test, still come from the specification. The test of a broken RTL copy
+  (a loss counter that counts every framing error, which fails framing and
+  drop_count) was run by hand, not in CI, since each bench build takes
+  about 13 minutes. ``tests/eco_cases_fails.sh`` (``tests/event_cases_fails.sh``
+  from release 2.0) runs the changed case with
+  the bench command that CI's change step leaves in its sign-off folder, so
+  it runs only after that step and fails when the command is missing.
+- Power and IR drop rest on the SRAMs' typical-only views and are estimates.
+  The SRAM cells of the GDS are their LEF abstracts, since the kit has no
+  SRAM layout.
+- The tree step still pads the SRAM clock pins on the placement's estimate.
+  In run 015, and unchanged in run 019, three SRAMs took no delay buffer and
+  lead the registers, so they set the earliest sink of core_clk (261.5 ps
+  at SS, 261.6 ps in run 019) and of scan_clk in shift mode (295.0 ps). The
+  registers alone span 29.2 ps and 34.6 ps in run 015.
+- Release 1.0's Liberty models give the tx lanes 28.4 ps less setup slack
+  than flat timing, and AXI4-Lite 16.5 ps less, and the cause of the second
+  is not found. Both err on the safe side (``doc/integration.rst``).
+- Cells: 69,995 at synthesis (68,073 in release 1.0) against the plan's
+  estimate of about 50,000.
+
+Release 1.0
+-----------
+
+.. list-table:: Release 1.0
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - layout
+     - run 015, built by ``make signoff`` from commit a61b51c in a fresh clone
+   * - sign-off
+     - whole ``signoff run`` with ``--record``: SIGNOFF PASS, 28 checks (``runs/015_release.rst``)
+   * - release run
+     - ``signoff run signoff/mctnr.toml --release`` on the same layout from commit de1b52d: SIGNOFF PASS, 29 checks, the recorded figures within their bars (run 016)
+   * - own checks
+     - every one passed on run 015's parasitics
+   * - pending items
+     - none
+   * - views
+     - ``make views`` from run 015's database, built and read back in 109 s; ``make views-checks`` passed
+
+Closed for this release: scan_clk in shift mode spreads 63.9 ps at SS and
+35.1 ps at FF in the clock report (34.4 and 27.7 ps in sign-off's sink
+table), against 88.0 ps on run 013's parasitics, because the routing step
+now balances the rx lane trees' scan inputs on extracted wires. The
+divider's reset synchronizer hangs on a branch delayed to the core tree
+(284.4 ps at SS against 77.7 ps). The Liberty models were timed at a top
+against flat timing (no interface more than 1.5 ps more optimistic), the
+skew that the block tolerates between cfg_clk and core_clk at its pins is
+-19.9 to +25.1 ps, and the standalone SDC stays within 0.7 ps of the
+committed constraints at every port but the resets (``doc/integration.rst``).
