@@ -104,6 +104,17 @@ centre.
 
 .. include:: pin_table.rst
 
+Release 2.0 is a new layout of release 1.1's function, and it drops into the
+place of release 1.x at the top without any change there. Its die, its core
+(the extent of the standard cell rows), and every pin with its direction, use,
+layer and rectangles are exactly those of release 1.x, so the pin order along
+each edge is kept as well. ``doc/pins_1x.csv`` holds them, one line a pin
+rectangle, as ``scripts/views/pin_reference.py`` read them from release 1.1's
+abstract and DEF (``make views-pin-reference``). ``make views-pins`` compares
+the abstract of the views and the DEF of their sign-off run with that table,
+and it fails on a missing or extra pin or on any changed direction, use,
+layer, rectangle, die size or core.
+
 Clocks
 ------
 
@@ -155,7 +166,8 @@ after core_clk, the setup slack from cfg_clk to core_clk and the hold slack
 from core_clk to cfg_clk each lose d, and the other two gain d. On run 015
 every such path keeps positive slack at both corners for d from -19.9 ps to
 +25.1 ps, so you must deliver cfg_clk within that window of core_clk at the
-block's pins. Both bounds are hold paths at FF between the register file and
+block's pins. Every later release keeps at least this window, and ``make
+views-clock-window`` fails on a narrower one (``CLOCK_WINDOW_AT_LEAST``). Both bounds are hold paths at FF between the register file and
 the frame control. The same sessions read sign-off's worst slack of the run
 (setup +78.8 ps and hold +20.2 ps at SS, +105.3 ps and +6.7 ps at FF).
 
@@ -368,15 +380,20 @@ s_axil_bvalid +1,216.0 against +896.5). The models hold the functional mode
 alone, so the scan ports in shift mode have only their flat figures (setup
 +5,582.6 ps at SS, hold +14.0 ps at FF).
 
-Run all three checks of the views with ``make views-checks``. They read
+Run all four checks of the views with ``make views-checks``: the pins
+against release 1.x, the top, the clock window and the constraints. They read
 ``build/views`` and the sign-off run in ``build/signoff/mctnr`` unless you
 name others (``VIEWS_CHECK_VIEWS``, ``VIEWS_CHECK_SIGNOFF``), and write only
 to ``build/views_checks``. On run 015 the top took under a second, the clock
 window about 2 minutes and the constraints about 3 with four sessions at a
 time, 5 minutes in all. ``make views-checks-fails`` (under 2 minutes) shows
-each check rejecting a bad input: a fast model with the AXI4 read hold arcs 20 ps short, a slow
-model without the input lanes' setup arcs, cfg_clk 40 ps late at its pin,
-and a standalone file with the AXI4-Lite input hold budget 10 ps longer.
+each check rejecting a bad input: an abstract with one lane pin moved by one
+M4 track, one without m_axi_rlast, one with cfg_clk on M7 and one cut short,
+a DEF without its top row of sites, a fast model with the AXI4 read hold arcs
+20 ps short, a slow model without the input lanes' setup arcs, cfg_clk 40 ps
+late at its pin (no skew of zero left), cfg_clk 20 ps late (a window narrower
+than the one above), and a standalone file with the AXI4-Lite input hold
+budget 10 ps longer.
 
 Resets
 ------

@@ -161,15 +161,34 @@ VIEWS_CHECK_INPUTS = $(VIEWS_CHECK_VIEWS)/mctnr.v $(foreach corner,$(VIEWS_CORNE
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_CHECK_VIEWS)/mctnr_$(mode)_$(corner).sdc \
     $(VIEWS_CHECK_SIGNOFF)/timing/$(mode)/$(corner)/sta.tsv))
 
-.PHONY: views-checks views-top views-clock-window views-sdc views-sdc-tables views-checks-fails
+.PHONY: views-checks views-pins views-top views-clock-window views-sdc views-sdc-tables views-checks-fails \
+  views-pin-reference
 
-views-checks: views-top views-clock-window views-sdc
+views-checks: views-pins views-top views-clock-window views-sdc
 
 # Ask for every input, and make none of them here
 define views_check_inputs
 	@missing=0; for file in $(VIEWS_CHECK_INPUTS); do \
 	  test -s $$file || { echo "$(1): missing $$file"; missing=1; }; done; test $$missing -eq 0
 endef
+
+# Hold the abstract's pins and the layout's die and core to release 1.x
+# Release 2.0 must drop into the place of 1.x at the top, so every pin shape, the size, the die and the rows'
+# extent must equal the committed table exactly.
+VIEWS_PIN_TABLE ?= doc/pins_1x.csv
+VIEWS_SITE_LEF = $(VIEWS_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+views-pins:
+	$(PYTHON) scripts/views/pin_reference.py check --lef $(VIEWS_CHECK_VIEWS)/mctnr.lef \
+	  --layout $(VIEWS_CHECK_SIGNOFF)/layout/final.def --site-lef $(VIEWS_SITE_LEF) --table $(VIEWS_PIN_TABLE)
+
+# Write the table again from release 1.1's views and sign-off, named in full so that no newer build replaces it
+views-pin-reference:
+	@test -n "$(PIN_REFERENCE_VIEWS)" -a -n "$(PIN_REFERENCE_SIGNOFF)" || \
+	  { echo "views-pin-reference: name release 1.1's views and sign-off, as PIN_REFERENCE_VIEWS=... PIN_REFERENCE_SIGNOFF=..."; exit 1; }
+	$(PYTHON) scripts/views/pin_reference.py write --lef $(PIN_REFERENCE_VIEWS)/mctnr.lef \
+	  --layout $(PIN_REFERENCE_SIGNOFF)/layout/final.def --site-lef $(VIEWS_SITE_LEF) \
+	  --release 1.1 --source "run 019's layout" --out $(VIEWS_PIN_TABLE)
 
 # Time the models at a top against flat sign-off timing
 views-top:
@@ -188,6 +207,9 @@ views-top:
 	  --top-ff $(VIEWS_CHECK_WORK)/top/top_FF.tsv --tolerance $(TOP_TOLERANCE)
 
 # Measure the skew window of cfg_clk against core_clk, flat with sign-off's parasitics
+# The window must hold the -19.9 to +25.1 ps that release 1.0 measured and the integration guide gives, because
+# the top delivers cfg_clk within it.
+CLOCK_WINDOW_AT_LEAST ?= 19.9 25.1
 VIEWS_CLOCK_PAIRS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_WORK)/clock_window/$(corner).tsv)
 
 views-clock-window:
@@ -241,4 +263,4 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(foreach kind,c
 # Each check above rejects a bad input
 views-checks-fails:
 	VIEWS_CHECK_VIEWS=$(VIEWS_CHECK_VIEWS) VIEWS_CHECK_SIGNOFF=$(VIEWS_CHECK_SIGNOFF) WORK_DIR=$(BUILD)/tests/views_checks_fails \
-	  tests/views_checks_fails.sh
+	  CLOCK_WINDOW_AT_LEAST="$(CLOCK_WINDOW_AT_LEAST)" tests/views_checks_fails.sh

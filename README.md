@@ -222,7 +222,7 @@ Only SIGNOFF PASS counts as signed off.
 | `make eco-views`, `make eco-views-checks` | the hand-off views of release 1.1 into `build/eco/views`, and their checks against the change's sign-off |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) from the routed database into `build/views`, each read back by the tool that consumes it |
 | `make doc-tables` | the pin, clock and lane tables in `doc/` from the views and sign-off's parasitics |
-| `make views-checks` | the views timed against sign-off: the Liberty models at a top against flat timing, the skew window of cfg_clk against core_clk, and the standalone SDC against the committed constraints |
+| `make views-checks` | the views held to release 1.x and timed against sign-off: the abstract's pins and the layout's die and core against `doc/pins_1x.csv`, the Liberty models at a top against flat timing, the skew window of cfg_clk against core_clk, at least release 1.x's, and the standalone SDC against the committed constraints |
 | `make fullframe` | two full 8K frames through the bench against the model, outside CI (about 15 minutes) |
 | `make eco-fullframe` | the same two frames through release 1.1's patched bench against its patched model (about 10 minutes) |
 | `make eco-cases`, `make eco-cases-check` | the event cases of release 1.1's bench written by the patched model into `eco/cases`, and made again and compared (run by CI) |
