@@ -386,7 +386,7 @@ against release 1.x, the top, the clock window and the constraints. They read
 name others (``VIEWS_CHECK_VIEWS``, ``VIEWS_CHECK_SIGNOFF``), and write only
 to ``build/views_checks``. On run 015 the top took under a second, the clock
 window about 2 minutes and the constraints about 3 with four sessions at a
-time, 5 minutes in all. ``make views-checks-fails`` (under 2 minutes) shows
+time, 5 minutes in all. ``make views-checks-fails`` (about 2 minutes) shows
 each check rejecting a bad input: an abstract with one lane pin moved by one
 M4 track, one without m_axi_rlast, one with cfg_clk on M7 and one cut short,
 a DEF without its top row of sites, a fast model with the AXI4 read hold arcs

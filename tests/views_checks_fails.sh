@@ -10,11 +10,12 @@ sta=${STA:-sta}
 python=${PYTHON:-python3}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 session=scripts/views/session.sh
+at_least=${CLOCK_WINDOW_AT_LEAST:?give the promised window of cfg_clk, as CLOCK_WINDOW_AT_LEAST="19.9 25.1"}
 failed=0
 rm -rf "$work"
 mkdir -p "$work"
 
-for file in "$views/mctnr.v" "$views/mctnr_SS.lib" "$views/mctnr_FF.lib" "$views/mctnr_func_SS.sdc" \
+for file in "$views/mctnr.lef" "$signoff_dir/layout/final.def" "$views/mctnr.v" "$views/mctnr_SS.lib" "$views/mctnr_FF.lib" "$views/mctnr_func_SS.sdc" \
     "$views/mctnr_func_FF.sdc" "$views/mctnr_FF.spef" "$signoff_dir/parasitics/FF.spef" \
     "$signoff_dir/timing/func/SS/sta.tsv" "$signoff_dir/timing/func/FF/sta.tsv"; do
   if [ ! -s "$file" ]; then
@@ -40,6 +41,64 @@ expect() {
     grep -- "$pattern" "$work/last.out" | head -n 2
   fi
 }
+
+# Change one pin of the abstract
+# Arguments: abstract, output, pin, then "move DY" (um), "drop" or "layer NAME".
+edit_lef() {
+  $python - "$@" <<'EOF'
+import re
+import sys
+from decimal import Decimal
+
+source, out, pin, action = sys.argv[1:5]
+value = sys.argv[5] if len(sys.argv) > 5 else None
+text = open(source).read()
+block = re.search(rf"^  PIN {re.escape(pin)}\n.*?^  END {re.escape(pin)}\n", text, re.M | re.S)
+if not block:
+    sys.exit(f"edit_lef: no pin {pin} in {source}")
+old = block.group(0)
+if action == "drop":
+    new = ""
+elif action == "layer":
+    new = re.sub(r"LAYER \S+ ;", f"LAYER {value} ;", old)
+else:
+    step = Decimal(value)
+    new = re.sub(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", lambda rect: f"RECT  {rect.group(1)} {Decimal(rect.group(2)) + step} "
+                 f"{rect.group(3)} {Decimal(rect.group(4)) + step} ;", old, count=1)
+if new == old:
+    sys.exit(f"edit_lef: pin {pin} unchanged")
+open(out, "w").write(text.replace(old, new))
+print(f"edit_lef: pin {pin} {action} {value or ''}")
+EOF
+}
+
+# Check an abstract and a layout against the pin table of release 1.x
+pin_check() {
+  $python scripts/views/pin_reference.py check --lef "$1" --layout "${2:-$signoff_dir/layout/final.def}" \
+    --site-lef "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef" --table doc/pins_1x.csv
+}
+
+# Move one lane pin a track up, drop a pin, and put the register clock on another layer
+lef=$views/mctnr.lef
+if edit_lef "$lef" "$work/moved_pin.lef" "rx_data_0[0]" move 0.048 && edit_lef "$lef" "$work/no_rlast.lef" m_axi_rlast drop \
+    && edit_lef "$lef" "$work/cfg_clk_m7.lef" cfg_clk layer M7; then
+  expect "abstract with rx_data_0[0] one M4 track higher" "pin rx_data_0.0.: shape M4 (0 91.008 0.084 91.032)" \
+    pin_check "$work/moved_pin.lef"
+  expect "abstract without m_axi_rlast" "pin m_axi_rlast: missing from the abstract" pin_check "$work/no_rlast.lef"
+  expect "abstract with cfg_clk on M7" "pin cfg_clk: layer M7, table M5" pin_check "$work/cfg_clk_m7.lef"
+else
+  echo "views_checks_fails: FAIL, the bad abstracts could not be made"
+  failed=1
+fi
+
+# Cut the abstract short, and take the top row of sites off the layout
+head -n 2000 "$lef" > "$work/truncated.lef"
+expect "abstract cut after 2,000 lines" "ends inside its .* section" pin_check "$work/truncated.lef"
+sed -n '1,/^COMPONENTS/p' "$signoff_dir/layout/final.def" > "$work/rows.def"
+top=$(awk '$1 == "ROW" && $5 > top { top = $5 } END { print top }' "$work/rows.def")
+awk -v top="$top" '!($1 == "ROW" && $5 == top)' "$work/rows.def" > "$work/no_top_row.def"
+expect "layout without its top row of sites" "core: .*, table 2.16 2.16 262.872 188.46 um" \
+  pin_check "$lef" "$work/no_top_row.def"
 
 # Time a pair of models at the top, as the target does
 top_paths() {
@@ -122,11 +181,14 @@ else
   failed=1
 fi
 
-# Time the pair of clocks with cfg_clk 40 ps late at its pin, and the standalone and committed constraints with
-# one hold budget of the standalone file 10 ps longer, side by side
-echo "views_checks_fails: timing the bad constraints, three sessions side by side"
-sed 's/^create_clock -name cfg_clk -period 2000 -waveform {0 1000}/create_clock -name cfg_clk -period 2000 -waveform {40 1040}/' \
-  constraints/func.sdc > "$work/late_cfg_clk.sdc"
+# Time the pair of clocks with cfg_clk 40 ps and 20 ps late at its pin, and the standalone and committed
+# constraints with one hold budget of the standalone file 10 ps longer, side by side
+echo "views_checks_fails: timing the bad constraints, four sessions side by side"
+# Delay cfg_clk by a source latency, because a shifted waveform makes the timer pair other edges of the two clocks
+for late in 40 20; do
+  sed "/^set_clock_uncertainty -hold 10 \[get_clocks cfg_clk\]$/a set_clock_latency -source $late [get_clocks cfg_clk]" \
+    constraints/func.sdc > "$work/late_cfg_clk_$late.sdc"
+done
 $python - "$views/mctnr_func_FF.sdc" "$work/func_FF_standalone.sdc" <<'EOF'
 import re
 import sys
@@ -136,15 +198,18 @@ text = re.sub(r"(?m)^(set_input_delay -clock cfg_clk -min )([0-9.]+)",
               lambda match: f"{match.group(1)}{float(match.group(2)) + 10:.1f}", text)
 open(sys.argv[2], "w").write(text)
 EOF
-if cmp -s constraints/func.sdc "$work/late_cfg_clk.sdc" || cmp -s "$views/mctnr_func_FF.sdc" "$work/func_FF_standalone.sdc"; then
+if cmp -s constraints/func.sdc "$work/late_cfg_clk_40.sdc" || cmp -s constraints/func.sdc "$work/late_cfg_clk_20.sdc" \
+    || cmp -s "$views/mctnr_func_FF.sdc" "$work/func_FF_standalone.sdc"; then
   echo "views_checks_fails: FAIL, the bad constraints could not be made"
   exit 1
 fi
 mkdir -p "$work/sdc"
-TIMING_CORNER=FF NETLIST="$views/mctnr.v" SDC_FILE="$work/late_cfg_clk.sdc" \
-  PARASITICS="$signoff_dir/parasitics/FF.spef" PAIR_FILE="$work/late_cfg_clk_FF.tsv" \
-  $session clock_pair "$work/late_cfg_clk.log" --check "clock_pair: libraries read" "" -- \
-  "$sta" -no_init -no_splash -exit scripts/views/clock_pair.tcl &
+for late in 40 20; do
+  TIMING_CORNER=FF NETLIST="$views/mctnr.v" SDC_FILE="$work/late_cfg_clk_$late.sdc" \
+    PARASITICS="$signoff_dir/parasitics/FF.spef" PAIR_FILE="$work/late_cfg_clk_${late}_FF.tsv" \
+    $session clock_pair "$work/late_cfg_clk_$late.log" --check "clock_pair: libraries read" "" -- \
+    "$sta" -no_init -no_splash -exit scripts/views/clock_pair.tcl &
+done
 for kind in committed standalone; do
   sdc=constraints/func.sdc
   [ "$kind" = standalone ] && sdc="$work/func_FF_standalone.sdc"
@@ -164,7 +229,11 @@ fi
 
 # Expect the window to lose skew zero
 expect "cfg_clk 40 ps late at its pin" "the window holds no skew of zero" \
-  $python scripts/views/clock_window.py "$work/late_cfg_clk_FF.tsv"
+  $python scripts/views/clock_window.py "$work/late_cfg_clk_40_FF.tsv"
+
+# Expect the window to lose the promised width but keep skew zero
+expect "cfg_clk 20 ps late at its pin" "the window is narrower than" \
+  $python scripts/views/clock_window.py "$work/late_cfg_clk_20_FF.tsv" --at-least $at_least
 
 # Expect the longer budget to show at the AXI4-Lite inputs
 expect "standalone constraints with the AXI4-Lite input hold budget 10 ps longer" "func FF s_axil_.* hold: .* standalone" \

@@ -33,8 +33,8 @@ def read_abstract(path):
     state = "library"
     with open(path) as handle:
         lines = handle.read().splitlines()
-    for number_of_line, line in enumerate(lines, 1):
-        where = f"{path}:{number_of_line}"
+    for line_number, line in enumerate(lines, 1):
+        where = f"{path}:{line_number}"
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
@@ -175,8 +175,8 @@ def read_table(path):
     if next(reader, None) != COLUMNS:
         raise Unreadable(f"{path}: header is not {','.join(COLUMNS)}")
     table = []
-    for number_of_line, row in enumerate(reader, 3):
-        where = f"{path}:{number_of_line}"
+    for line_number, row in enumerate(reader, 3):
+        where = f"{path}:{line_number}"
         if len(row) != len(COLUMNS) or row[0] not in ("size", "die", "core", "pin"):
             raise Unreadable(f"{where}: line not understood: {','.join(row)}")
         table.append(row[:5] + [number(value, where) for value in row[5:]])
@@ -204,14 +204,16 @@ def check(args):
 
     # Compare the outline records
     for record in ("size", "die", "core"):
-        want = [row for row in expected if row[0] == record]
-        have = [row for row in found if row[0] == record]
-        if len(want) != 1:
-            raise Unreadable(f"{args.table} holds {len(want)} {record} records")
-        if want[0][1] != have[0][1]:
-            faults.append(f"{record}: block {have[0][1]}, table {want[0][1]}")
-        if want[0][5:] != have[0][5:]:
-            faults.append(f"{record}: {' '.join(map(um, have[0][5:]))} um, table {' '.join(map(um, want[0][5:]))} um")
+        rows = [row for row in expected if row[0] == record]
+        if len(rows) != 1:
+            raise Unreadable(f"{args.table} holds {len(rows)} {record} records")
+        table_row = rows[0]
+        block_row = next(row for row in found if row[0] == record)
+        if table_row[1] != block_row[1]:
+            faults.append(f"{record}: block {block_row[1]}, table {table_row[1]}")
+        if table_row[5:] != block_row[5:]:
+            faults.append(f"{record}: {' '.join(map(um, block_row[5:]))} um, "
+                          f"table {' '.join(map(um, table_row[5:]))} um")
 
     # Compare the pins, shape by shape
     def by_pin(rows):
@@ -252,7 +254,8 @@ def check(args):
     if faults:
         for fault in sorted(faults):
             print(f"pin_reference: {fault}")
-        print(f"pin_reference: FAIL, {len(faults)} differences from {args.table}")
+        print(f"pin_reference: FAIL, {len(faults)} {'difference' if len(faults) == 1 else 'differences'} from "
+              f"{args.table}")
         return 1
     print(f"pin_reference: PASS, {len(have)} pins ({len(expected) - 3} shapes), size, die and core equal to "
           f"{args.table}")
