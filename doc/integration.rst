@@ -167,8 +167,9 @@ from core_clk to cfg_clk each lose d, and the other two gain d. On run 015
 every such path keeps positive slack at both corners for d from -19.9 ps to
 +25.1 ps, so you must deliver cfg_clk within that window of core_clk at the
 block's pins. Every later release keeps at least this window, and ``make
-views-clock-window`` fails on a narrower one (``CLOCK_WINDOW_AT_LEAST``). Both bounds are hold paths at FF between the register file and
-the frame control. The same sessions read sign-off's worst slack of the run
+views-clock-window`` fails on a narrower one (``CLOCK_WINDOW_AT_LEAST``).
+Both bounds are hold paths at FF between the register file and the frame
+control. The same sessions read sign-off's worst slack of the run
 (setup +78.8 ps and hold +20.2 ps at SS, +105.3 ps and +6.7 ps at FF).
 
 .. list-table:: Worst slack between cfg_clk and core_clk, ps (run 015)
@@ -386,7 +387,8 @@ against release 1.x, the top, the clock window and the constraints. They read
 name others (``VIEWS_CHECK_VIEWS``, ``VIEWS_CHECK_SIGNOFF``), and write only
 to ``build/views_checks``. On run 015 the top took under a second, the clock
 window about 2 minutes and the constraints about 3 with four sessions at a
-time, 5 minutes in all. ``make views-checks-fails`` (about 2 minutes) shows
+time, 5 minutes in all. On release 1.1's views they took 5.5 minutes, the
+pins under a second. ``make views-checks-fails`` (about 2 minutes) shows
 each check rejecting a bad input: an abstract with one lane pin moved by one
 M4 track, one without m_axi_rlast, one with cfg_clk on M7 and one cut short,
 a DEF without its top row of sites, a fast model with the AXI4 read hold arcs
