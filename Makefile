@@ -61,7 +61,8 @@ $(BUILD)/stamps/floorplan.sha256: $(NETLIST) constraints/func.sdc flow/config.mk
   flow/scan_swap.tcl flow/pdn.tcl tools/tools.mk FORCE
 	$(stamp)
 
-$(BUILD)/stamps/place.sha256: $(FLOORPLAN_DEF) flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl FORCE
+$(BUILD)/stamps/place.sha256: $(FLOORPLAN_DEF) flow/config.mk flow/scan_stitch.tcl flow/spare_cells.tcl \
+  flow/place_checks.tcl FORCE
 	$(call stamp,$(FLOW_RESULTS)/2_floorplan.odb)
 
 $(BUILD)/stamps/picture.sha256: $(PLACE_DEF) scripts/layout_picture.py FORCE
@@ -166,10 +167,14 @@ $(PICTURE): $(BUILD)/stamps/picture.sha256
 
 # Floorplan and scan targets
 check: $(FLOORPLAN_DEF) $(PLACE_DEF)
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) --config flow/config.mk
+	status=0; \
+	  $(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) --config flow/config.mk || status=1; \
+	  $(PYTHON) scripts/check_spares.py --def $(PLACE_DEF) --config flow/config.mk || status=1; \
+	  exit $$status
 
 check-test:
 	tests/check_floorplan_fails.sh
+	WORK_DIR=$(BUILD)/tests/check_spares_fails tests/check_spares_fails.sh $(PLACE_DEF)
 fullframe: ; @$(MAKE) --no-print-directory -f tools/bench.mk fullframe
 
 clean:
@@ -193,8 +198,8 @@ CI_SIGNOFF = signoff run signoff/mctnr.toml -j $(CI_SIGNOFF_CORES)
 CI_EARLY = signoff run signoff/mctnr.toml -j $(CI_LAYOUT_THREADS)
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 # The view checks need a routed layout, its views and a sign-off run, so make views-checks-fails runs them.
-CI_TEST_STEPS := $(patsubst tests/%.sh,ci-test-%,$(filter-out tests/check_floorplan_fails.sh tests/views_checks_fails.sh,\
-  $(wildcard tests/*.sh)))
+CI_TEST_STEPS := $(patsubst tests/%.sh,ci-test-%,$(filter-out tests/check_floorplan_fails.sh tests/check_spares_fails.sh \
+  tests/views_checks_fails.sh,$(wildcard tests/*.sh)))
 CI_STEPS := ci-model ci-cases ci-bench ci-place ci-check $(CI_TEST_STEPS) ci-equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)
@@ -298,6 +303,7 @@ signoff-scripts:
 	tests/timing_checks_fail.sh $(FINAL_DEF)
 	tests/cell_mix_fails.sh
 	$(PYTHON) scripts/port_slack.py --signoff $(SIGNOFF_OUT)
+	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) --config flow/config.mk
 	$(MAKE) --no-print-directory check
 
 # Hand-off views

@@ -43,6 +43,12 @@ export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_checks.tcl
+# Spare clusters for metal-only changes, one on each point of a square grid clear of the macros and lanes.
+# Each entry of the mix is kind:cell:count, with the LVT cell named without its suffix.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spare_cells.tcl
+export SPARE_PITCH = 26
+export SPARE_MIX = inv:INVx2:2 nand2:NAND2x1:3 nor2:NOR2x1:2 aoi21:AOI21x1:1 oai21:OAI21x1:1 xor2:XOR2x1:1 \
+  ao22:AO22x1:1 buf2:BUFx2:1 buf4:BUFx4f:1 flop:SDFHx1:3
 
 # Clock trees
 # The plan's trunks and lane leaves are built ahead of the tree builder, which then grows a tree under each
