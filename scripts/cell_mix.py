@@ -155,7 +155,7 @@ def main():
         areas = {flavor: 0.0 for flavor in FLAVORS.values()}
         used = {flavor: set() for flavor in FLAVORS.values()}
         macro_area = tap_area = fill_area = 0.0
-        macros = taps = fills = 0
+        macros = taps = fills = spares = spare_ties = 0
         for name, master, status in design["components"]:
             if master not in masters:
                 raise CheckError(f"{name} is a {master}, which no LEF defines")
@@ -181,6 +181,11 @@ def main():
                 raise CheckError(f"{name} is a {master} of class '{kind}', which is no ASAP7 standard cell")
             flavor = FLAVORS[match.group(1)]
             counts[flavor] += 1
+            if name.startswith("spare_"):
+                if master.startswith("TIE"):
+                    spare_ties += 1
+                else:
+                    spares += 1
             areas[flavor] += area
             used[flavor].add(master)
 
@@ -227,6 +232,7 @@ def main():
         print(f"cell_mix: {flavor:8} {counts[flavor]:8d} {100 * counts[flavor] / cells:6.1f}% "
               f"{areas[flavor]:10.1f} {100 * areas[flavor] / logic_area:6.1f}%")
     print(f"cell_mix: {cells} standard cells, {macros} macros, {taps} taps, {fills} fillers and decaps left out")
+    print(f"cell_mix: {spares} spare cells and {spare_ties} ties of their clusters among the standard cells")
     print(f"cell_mix: die {die_width:.3f} x {die_height:.3f} um (aspect {die_width / die_height:.3f}), "
           f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um")
     print(f"cell_mix: utilization {utilization:.1f}% of the core (cells, taps and macros), "
