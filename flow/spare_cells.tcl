@@ -26,7 +26,7 @@ set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 
 # Collect the keep-outs
 # A cluster keeps 3 um from every macro halo, so that legalization does not push its cells into the
-# channels. It keeps 2 um from each lane region, which reaches 8 um into the core and 3 um past the lane's
+# channels. It keeps 2 um from each lane region, which reaches 8.5 um into the core and 3 um past the lane's
 # outer pins, so that no spare ever stands between a lane flop and its pin.
 set keepouts {}
 set margin 3.0
@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
     [expr {([$box xMax] + $right) / double($unit) + $margin}] \
     [expr {([$box yMax] + $top) / double($unit) + $margin}]]
 }
-set lane_depth 8.0
+set lane_depth 8.5
 set lane_reach 3.0
 set margin 2.0
 foreach side {rx tx} {

@@ -11,7 +11,7 @@ from collections import Counter, defaultdict
 # Cluster geometry, as the spare cell script lays it out
 RADIUS = 5.0
 MACRO_MARGIN = 3.0
-LANE_DEPTH = 8.0
+LANE_DEPTH = 8.5
 LANE_REACH = 3.0
 LANE_MARGIN = 2.0
 CLUSTER_HALF_WIDTH = 2.5
