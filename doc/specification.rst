@@ -545,6 +545,118 @@ straps joining M6 to M8, and an M8 and M9 mesh with the block's supply pins on
 M9. Static IR drop is at most 2.5% per rail with 3 mW for each 256x128 macro
 and 1 mW for the 256x32.
 
+Spare cells
+-----------
+
+The layout carries spare cells, so that you can make a later logic change
+on the metal layers alone. They stand in clusters of 16 cells on a square grid
+of 26 um, centred on the core (10 columns and 7 rows). About 1% of the
+86,380 routed cells is 860 cells, or 54 clusters of 16, and the 35,580 um2
+of the core outside the macros divided among 54 clusters gives 659 um2 a
+cluster, a pitch of 25.7 um. A grid point takes no cluster when the
+cluster's outline (5.0 um by six rows) comes within 3 um of a macro halo,
+because legalization would push its cells into the channels, or within 2 um
+of a lane region. That leaves 46 clusters: 6 in the fetcher gap and 40
+below the macro band. Every point of the standard-cell area below the band
+lies within about 20 um of a cluster. The channels between facing macros hold
+only the macros' pin logic, and their north ends lie up to 94 um from the
+nearest cluster.
+
+The clusters are added by flow/spare_cells.tcl right after global
+placement, ahead of timing repair and detailed placement, which legalize
+them. You set the grid pitch (``SPARE_PITCH``) and the mix (``SPARE_MIX``)
+in flow/config.mk. Every spare is an LVT cell.
+
+.. list-table:: Cluster mix
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Use in a change
+   * - inv
+     - INVx2
+     - 2
+     - polarity of an enable or a flag, and the select's complement of a
+       multiplexer
+   * - nand2, nor2
+     - NAND2x1, NOR2x1
+     - 3, 2
+     - address decode of a new register, a missed qualifier on a condition
+   * - aoi21, oai21
+     - AOI21x1, OAI21x1
+     - 1, 1
+     - a term added to a read-back or next-state equation
+   * - xor2
+     - XOR2x1
+     - 1
+     - a wrong bit of an adder, a comparator or a parity in a datapath
+   * - ao22
+     - AO22x1
+     - 1
+     - a 2:1 multiplexer (with an inverter), such as the hold path of a new
+       register bit or a datapath bypass
+   * - buf2, buf4
+     - BUFx2, BUFx4f
+     - 1, 1
+     - slew and hold repair on the rerouted nets of the change
+   * - flop
+     - SDFHx1
+     - 3
+     - a new register bit or pipeline stage
+
+The kit has no multiplexer cell, and ASAP7 has no flip-flop with an enable,
+so a new register bit takes a flop, an AO22 and an inverter. The flop is the
+scan flop of the design, so that a change can stitch it into a chain.
+
+A cluster also contains one TIELOx1 cell, whose output net ties every input
+of the cluster low, the flops' CLK, D, SI and SE pins included. One tie a
+cluster, in place of one for each of its 38 inputs, saves 1,702 cells over
+the block, and a change frees an input by cutting it from the tie net on
+metal. Every output is left unconnected. The gates, the ties and the tie nets are
+dont_touch, so that repair neither sizes, removes nor buffers them. The
+flops are not, because the clock tree builder stops at a dont_touch flop.
+
+Names follow ``spare_<cluster>_<kind>_<n>``, with ``tie`` as the kind of the
+tie cell and ``spare_<cluster>_tie_low`` as the tie net. Clusters are
+numbered from the southwest grid point, west to east and then row by row,
+over the points that take a cluster.
+
+The spare flops are placed after the chains are stitched, so they are on no
+chain and are left out of the scan flop count. Their clock pins are tied
+low, and sign-off accepts these unclocked registers. A change that uses a
+spare flop moves its clock pin to the nearest ungated core_clk leaf with
+fewer than 24 registers, and its SI and SE pins into a chain ahead of the
+nearest scan flop, as the release 1.1 change did with its new registers.
+
+No spare may stand between a lane flop and its pin. A lane region reaches
+8.5 um into the core from the core edge beside the lane's pins, and 3 um
+beyond its outer pins. That covers the capture or launch flops, their port
+buffers, the leaf buffer and the clock multiplexer, the deepest of which
+ends 8.05 um from the core edge.
+
+The spare check (``scripts/check_spares.py``, run by ``make check`` on the
+placed layout and by ``make signoff`` on the final one) fails when any of
+these rules is broken:
+
+.. list-table:: Spare check
+   :header-rows: 1
+
+   * - Rule
+     - Limit
+   * - clusters
+     - one on every grid point that the rule above leaves, none elsewhere
+   * - mix
+     - every cluster holds exactly the cells of ``SPARE_MIX`` and one tie
+   * - grid
+     - every member's centre within 5.0 um of its grid point, which leaves
+       room for legalization around an outline that reaches 2.6 um
+   * - ties
+     - every input on its tie net, which no other cell shares, and every
+       output free
+   * - lanes
+     - no spare overlaps a lane region
+
 Clocks
 ------
 
