@@ -304,7 +304,10 @@ signoff-scripts:
 	tests/cell_mix_fails.sh
 	$(PYTHON) scripts/port_slack.py --signoff $(SIGNOFF_OUT)
 	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) --config flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF) --config flow/config.mk
 	$(MAKE) --no-print-directory check
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views-checks
 
 # Hand-off views
 include flow/views.mk
