@@ -168,8 +168,8 @@ $(PICTURE): $(BUILD)/stamps/picture.sha256
 check: $(FLOORPLAN_DEF) $(PLACE_DEF)
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) --config flow/config.mk
 
-check-test:
-	tests/check_floorplan_fails.sh
+check-test: $(FLOORPLAN_DEF) $(PLACE_DEF)
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) WORK_DIR=$(BUILD)/tests/check_floorplan_fails tests/check_floorplan_fails.sh $(PLACE_DEF)
 fullframe: ; @$(MAKE) --no-print-directory -f tools/bench.mk fullframe
 
 clean:

@@ -51,102 +51,253 @@ foreach inst [$block getInsts] {
     error "scan stitch: synchronizer stage [$inst getName] is a scan flop"
   }
   dict lappend trees [clock_root [$inst findITerm CLK]] $inst
+  lassign [$inst getLocation] ::x($inst) ::y($inst)
 }
+set total 0
 dict for {root flops} $trees {
   puts "Scan stitch: [llength $flops] flops on the tree of $root"
+  incr total [llength $flops]
 }
 
-# Merge the two smallest trees while there are more trees than chains
-# Input lane trees are never merged. Merged trees share chains through lockup latches.
-set groups [lmap root [dict keys $trees] { list $root }]
-proc group_size {trees group} {
-  set size 0
-  foreach root $group {
-    incr size [llength [dict get $trees $root]]
+# Size the chains from the flop count
+set ::length [expr {$total / $chain_count}]
+set ::longer [expr {$total % $chain_count}]
+puts "Scan stitch: $total flops in $chain_count chains of $::length or [expr {$::length + 1}] flops"
+proc take_length {} {
+  if {$::longer > 0} {
+    incr ::longer -1
+    return [expr {$::length + 1}]
   }
-  return $size
+  return $::length
 }
-while {[llength $groups] > $chain_count} {
-  set ranked {}
-  foreach group $groups {
-    if {![regexp {rx_clock_mux} $group]} {
-      lappend ranked [list [group_size $trees $group] $group]
+
+# Sort flops by x, and order them in a serpentine over bands of the box they fill
+# The band height sqrt(3 * area / flops) balances the steps along a band against the turns between bands.
+proc by_x {flops} {
+  return [lmap entry [lsort -integer -index 0 [lmap flop $flops { list $::x($flop) $flop }]] { lindex $entry 1 }]
+}
+proc serpentine {flops upward} {
+  if {[llength $flops] < 2} {
+    return $flops
+  }
+  set xs [lmap flop $flops { set ::x($flop) }]
+  set ys [lmap flop $flops { set ::y($flop) }]
+  set low [tcl::mathfunc::min {*}$ys]
+  set area [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1) \
+    * ([tcl::mathfunc::max {*}$ys] - $low + 1)}]
+  set band [expr {max(1, int(sqrt(3.0 * $area / [llength $flops])))}]
+  set keyed {}
+  foreach flop $flops {
+    set row [expr {($::y($flop) - $low) / $band}]
+    if {!$upward} {
+      set row [expr {-$row}]
     }
+    lappend keyed [list $row [expr {$row % 2 ? -$::x($flop) : $::x($flop)}] $flop]
   }
-  if {[llength $ranked] < 2} {
-    error "scan stitch: [llength $groups] clock trees do not fit $chain_count chains"
-  }
-  lassign [lsort -integer -index 0 $ranked] first second
-  set first [lindex $first 1]
-  set second [lindex $second 1]
-  set groups [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $groups $first] $second]
-  lappend groups [concat $first $second]
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
-# Share the chains out so that the longest chain is as short as it can be
-set shares [lrepeat [llength $groups] 1]
-for {set spare [expr {$chain_count - [llength $groups]}]} {$spare > 0} {incr spare -1} {
+# Order a stripe up its west half and down its east half, so that it starts and ends at the south
+proc stripe_order {flops} {
+  set sorted [by_x $flops]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [serpentine [lrange $sorted 0 $half-1] 1] [serpentine [lrange $sorted $half end] 0]]
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+proc chain_length {chain} {
+  set sum 0
+  foreach previous [lrange $chain 0 end-1] flop [lrange $chain 1 end] {
+    incr sum [expr {abs($::x($flop) - $::x($previous)) + abs($::y($flop) - $::y($previous))}]
+  }
+  return $sum
+}
+
+# Locate the scan ports and the scan_out gates, which stand on the core edge below their pins
+set core_bottom [[$block getCoreArea] yMin]
+for {set index 0} {$index < $chain_count} {incr index} {
+  set box [[lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0] getBBox]
+  set ::scan_in_at($index) [list [$box xCenter] [$box yCenter]]
+  set box [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+  set ::gate_at($index) [list [$box xMin] $core_bottom]
+}
+proc port_length {chain index} {
+  set first [lindex $chain 0]
+  set last [lindex $chain end]
+  return [expr {[distance $::scan_in_at($index) [list $::x($first) $::y($first)]] \
+    + [distance [list $::x($last) $::y($last)] $::gate_at($index)]}]
+}
+proc stitched_length {chains indexes} {
+  set sum 0
+  foreach chain $chains index $indexes {
+    incr sum [expr {[chain_length $chain] + [port_length $chain $index]}]
+  }
+  return $sum
+}
+
+# Lay out the release 1 stitch for comparison
+# It gave every tree chains of its own, cut from a serpentine over 10 um bands, paired with the ports from
+# west to east.
+set band_height [expr {10 * [$block getDbUnitsPerMicron]}]
+set roots [dict keys $trees]
+set shares [lrepeat [llength $roots] 1]
+for {set spare [expr {$chain_count - [llength $roots]}]} {$spare > 0} {incr spare -1} {
   set longest -1
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    set length [expr {int(ceil([group_size $trees [lindex $groups $index]] / double([lindex $shares $index])))}]
-    if {$length > $longest} {
-      set longest $length
-      set chosen $index
+  for {set position 0} {$position < [llength $roots]} {incr position} {
+    set size [expr {int(ceil([llength [dict get $trees [lindex $roots $position]]] \
+      / double([lindex $shares $position])))}]
+    if {$size > $longest} {
+      set longest $size
+      set chosen $position
     }
   }
   lset shares $chosen [expr {[lindex $shares $chosen] + 1}]
 }
-
-# Order each group's flops in a serpentine over bands of the core, and cut the order into its chains
-set band_height [expr {10 * [$block getDbUnitsPerMicron]}]
-proc serpentine {flops band_height} {
-  set keyed {}
-  foreach flop $flops {
-    lassign [$flop getLocation] x y
-    set band [expr {$y / $band_height}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $flop]
+set ranked {}
+foreach root $roots share $shares {
+  set keyed [lmap flop [dict get $trees $root] {
+    set row [expr {$::y($flop) / $band_height}]
+    list $row [expr {$row % 2 ? -$::x($flop) : $::x($flop)}] $flop
+  }]
+  set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+  set size [expr {int(ceil([llength $order] / double($share)))}]
+  for {set start 0} {$start < [llength $order]} {incr start $size} {
+    set chain [lrange $order $start [expr {$start + $size - 1}]]
+    set sum 0
+    foreach flop $chain {
+      incr sum $::x($flop)
+    }
+    lappend ranked [list [expr {$sum / [llength $chain]}] $chain]
   }
-  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
+set release_chains [lmap entry [lsort -integer -index 0 $ranked] { lindex $entry 1 }]
+set release_indexes [lmap entry [lsort -integer -index 0 [lmap index [array names ::scan_in_at] {
+  list [lindex $::scan_in_at($index) 0] $index
+}]] { lindex $entry 1 }]
+set release_length [stitched_length $release_chains $release_indexes]
+
+# Give each smaller tree whole chains while it has flops for them
+# The longer chains go to these first, so that a tree leaves the smallest rest.
+set ranked [lsort -integer -decreasing -index 1 [lmap root [dict keys $trees] {
+  list $root [llength [dict get $trees $root]]
+}]]
+set fill [lindex $ranked 0 0]
 set chains {}
-foreach group $groups share $shares {
-  set order {}
-  foreach root $group {
-    lappend order {*}[serpentine [dict get $trees $root] $band_height]
+set rests {}
+foreach entry [lrange $ranked 1 end] {
+  set root [lindex $entry 0]
+  set flops [by_x [dict get $trees $root]]
+  while {[llength $flops] > $::length} {
+    set size [take_length]
+    lappend chains [list [stripe_order [lrange $flops end-[expr {$size - 1}] end]] [list $root]]
+    set flops [lrange $flops 0 end-$size]
   }
-  set length [expr {int(ceil([llength $order] / double($share)))}]
-  for {set start 0} {$start < [llength $order]} {incr start $length} {
-    lappend chains [lrange $order $start [expr {$start + $length - 1}]]
+  if {[llength $flops]} {
+    lappend rests [list $root $flops]
   }
-}
-if {[llength $chains] != $chain_count} {
-  error "scan stitch: [llength $chains] chains made, not $chain_count"
 }
 
-# Pair the chains with the scan ports from west to east
-set ranked {}
-foreach chain $chains {
+# Top up each rest with fill flops, and make the other chains of fill flops alone
+set fill_count [expr {$chain_count - [llength $chains]}]
+if {$fill_count < [llength $rests]} {
+  error "scan stitch: [llength $rests] trees share $fill_count chains"
+}
+set fill_flops [by_x [dict get $trees $fill]]
+set slots [lrepeat $fill_count ""]
+set next 0
+set placed 0
+foreach rest [lsort -integer -index 2 [lmap rest $rests {
   set sum 0
-  foreach flop $chain {
-    incr sum [lindex [$flop getLocation] 0]
+  foreach flop [lindex $rest 1] {
+    incr sum $::x($flop)
   }
-  lappend ranked [list [expr {$sum / [llength $chain]}] $chain]
+  set middle [expr {$sum / [llength [lindex $rest 1]]}]
+  set west 0
+  foreach flop $fill_flops {
+    if {$::x($flop) >= $middle} break
+    incr west
+  }
+  list {*}$rest [expr {$west * $fill_count / [llength $fill_flops]}]
+}]] {
+  set slot [expr {min(max([lindex $rest 2], $next), $fill_count - [llength $rests] + $placed)}]
+  lset slots $slot [lrange $rest 0 1]
+  set next [expr {$slot + 1}]
+  incr placed
 }
+
+# Cut the fill tree into stripes from west to east, one for each remaining chain
+set start 0
+foreach slot $slots {
+  set size [take_length]
+  set rest {}
+  set root ""
+  if {$slot ne ""} {
+    lassign $slot root rest
+  }
+  set count [expr {$size - [llength $rest]}]
+  if {$count < 0} {
+    error "scan stitch: $root has [llength $rest] flops left for a chain of $size"
+  }
+  set stripe [stripe_order [lrange $fill_flops $start [expr {$start + $count - 1}]]]
+  incr start $count
+  if {![llength $rest]} {
+    lappend chains [list $stripe [list $fill]]
+    continue
+  }
+
+  # Run the rest in the direction that ends nearer the stripe
+  set up [serpentine $rest 1]
+  set down [serpentine $rest 0]
+  set head [list $::x([lindex $stripe 0]) $::y([lindex $stripe 0])]
+  if {[distance [list $::x([lindex $down end]) $::y([lindex $down end])] $head] \
+    < [distance [list $::x([lindex $up end]) $::y([lindex $up end])] $head]} {
+    set up $down
+  }
+  lappend chains [list [concat $up $stripe] [expr {$count ? [list $root $fill] : [list $root]}]]
+}
+if {$start != [llength $fill_flops] || [llength $chains] != $chain_count} {
+  error "scan stitch: [llength $chains] chains hold $start of [llength $fill_flops] flops of $fill"
+}
+
+# Pair the chains with the ports by the x of their ends, then swap pairs while that shortens the wires
+set ranked [lmap chain $chains {
+  set order [lindex $chain 0]
+  list [expr {$::x([lindex $order 0]) + $::x([lindex $order end])}] $chain
+}]
 set chains [lmap entry [lsort -integer -index 0 $ranked] { lindex $entry 1 }]
-set ranked {}
-for {set index 0} {$index < $chain_count} {incr index} {
-  set box [[lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0] getBBox]
-  lappend ranked [list [$box xMin] $index]
+set orders [lmap chain $chains { lindex $chain 0 }]
+set indexes [lmap entry [lsort -integer -index 0 [lmap index [array names ::scan_in_at] {
+  list [expr {[lindex $::scan_in_at($index) 0] + [lindex $::gate_at($index) 0]}] $index
+}]] { lindex $entry 1 }]
+set improved 1
+while {$improved} {
+  set improved 0
+  for {set first 0} {$first < $chain_count} {incr first} {
+    for {set second [expr {$first + 1}]} {$second < $chain_count} {incr second} {
+      set one [lindex $orders $first]
+      set other [lindex $orders $second]
+      set one_index [lindex $indexes $first]
+      set other_index [lindex $indexes $second]
+      if {[port_length $one $other_index] + [port_length $other $one_index] \
+        < [port_length $one $one_index] + [port_length $other $other_index]} {
+        lset indexes $first $other_index
+        lset indexes $second $one_index
+        set improved 1
+      }
+    }
+  }
 }
-set indexes [lmap entry [lsort -integer -index 0 $ranked] { lindex $entry 1 }]
+set stitched_length [stitched_length $orders $indexes]
 
 # Stitch each chain from scan_in to scan_out
 # A lockup latch, open while its clock is low, joins two flops of different trees. It takes the clock of the
 # flop before it.
 set scan_mode [[$block findBTerm scan_mode] getNet]
 set latches 0
-set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-foreach chain $chains index $indexes {
+set rows {}
+foreach chain $orders entry $chains index $indexes {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
@@ -198,14 +349,34 @@ foreach chain $chains index $indexes {
   set net [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm Y] connect $net
   $scan_out connect $net
-  set box [[lindex [$scan_out getBPins] 0] getBBox]
-  $gate setLocation [$box xMin] [[$block getCoreArea] yMin]
+  $gate setLocation {*}$::gate_at($index)
   $gate setPlacementStatus PLACED
-  puts $report "chain $index: [llength $chain] flops, [clock_root [[lindex $chain 0] findITerm CLK]],\
-    first [[lindex $chain 0] getName], last [[lindex $chain end] getName]"
+  set crossings [expr {[llength [lindex $entry 1]] - 1}]
+  lappend rows [list $index [llength $chain] $crossings [join [lindex $entry 1] ", "] \
+    [expr {([chain_length $chain] + [port_length $chain $index]) / [$block getDbUnitsPerMicron]}] \
+    [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+}
+
+# Report the chains and their wire length
+set microns [$block getDbUnitsPerMicron]
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report "$chain_count chains of $total scan flops, $::length or [expr {$::length + 1}] flops each,\
+  $latches lockup latches"
+puts $report [format "%-6s %-6s %-6s %-10s %-10s %s" chain port flops crossings "wire (um)" trees]
+foreach row [lsort -integer -index 0 $rows] {
+  lassign $row index size crossings trees wire
+  puts $report [format "%-6d %-6d %-6d %-10d %-10d %s" $index $index $size $crossings $wire $trees]
+}
+puts $report [format "Scan wire length, scan_in to scan_out gate on the global placement: %.0f um, against %.0f um\
+  for the release 1 stitch (each tree on chains of its own, 10 um serpentine, ports paired west to east)" \
+  [expr {double($stitched_length) / $microns}] [expr {double($release_length) / $microns}]]
+foreach row [lsort -integer -index 0 $rows] {
+  lassign $row index size crossings trees wire first last
+  puts $report "chain $index: first $first, last $last"
 }
 close $report
 
 # Connect the lockup latches and scan_out gates to the supplies
 global_connect
-puts "Scan stitch: $chain_count chains of [llength [join $chains]] flops, $latches lockup latches"
+puts "Scan stitch: $chain_count chains of $total flops, $latches lockup latches, scan wire\
+  [expr {$stitched_length / $microns}] um, release 1 stitch [expr {$release_length / $microns}] um"

@@ -17,6 +17,7 @@ SUPPLY_LAYERS = ["M8", "M9"]
 UPRIGHT = {"N": "west", "FN": "east"}
 BUFFERS = re.compile(r"^(BUF|HB|INV|CKINV)")
 SYNCHRONIZER = re.compile(r"\.u_stage[12]$")
+SPARE = re.compile(r"^spare_")
 
 
 class Unreadable(Exception):
@@ -483,8 +484,11 @@ def check_chains(checker, placed, masters):
                     queue.append(pins_of[owner]["Y"])
         return found
 
+    # Spare cells, some of them scan flops with tied clocks, are no part of the chains
     count = CHAINS
-    flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    flops = {name for name, component in components.items()
+             if component["master"].startswith("SDFH") and not SPARE.match(name)}
+    shortest, longest = len(flops) // count, -(-len(flops) // count)
     faults, on_chain, lengths, latches = [], set(), [], 0
     for index in range(count):
         start = f"scan_in[{index}]"
@@ -503,6 +507,11 @@ def check_chains(checker, placed, masters):
                     faults.append(f"chain {index} ends at {pin}")
                 break
             if pin == "D":
+                if previous is None:
+                    faults.append(f"chain {index} starts with lockup latch {owner}")
+                elif clock_root(owner) != clock_root(previous):
+                    faults.append(f"chain {index}: lockup latch {owner} is clocked by {clock_root(owner)}, "
+                                  f"not by {clock_root(previous)} of {previous} before it")
                 latch, latches = True, latches + 1
                 net = pins_of[owner].get("Q")
                 continue
@@ -517,14 +526,15 @@ def check_chains(checker, placed, masters):
             members.append(owner)
             previous, latch = owner, False
             net = pins_of[owner].get("QN")
-        roots = {clock_root(member) for member in members}
-        if any("rx_clock_mux" in str(root) for root in roots) and len(roots) > 1:
-            faults.append(f"chain {index} mixes an input lane tree with {sorted(map(str, roots))}")
+        if not shortest <= len(members) <= longest:
+            faults.append(f"chain {index} holds {len(members)} flops, not {shortest} or {longest} "
+                          f"({len(flops)} scan flops in {count} chains)")
         lengths.append(len(members))
     left_out = flops - on_chain
     if left_out:
         faults.append(f"{len(left_out)} scan flops on no chain, such as {sorted(left_out)[0]}")
-    detail = f"{count} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, {latches} lockup latches"
+    detail = (f"{count} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops for {len(flops)} "
+              f"scan flops, {latches} lockup latches")
     checker.report("scan chains", faults, detail)
 
 

@@ -38,17 +38,19 @@ def same_tree(chains):
     raise SystemExit("swap_scan_inputs: no two chains of one tree have the same length and polarity")
 
 
-# Pick an input lane chain and a chain of another tree, and swap halfway along the shorter one
+# Pick a chain that starts on an input lane tree and a chain of other trees, and swap halfway along the
+# lane's own flops
 def across_trees(chains):
-    lanes = [chain for chain in chains if all("rx_clock_mux" in domain for domain in domains(chain))]
+    lanes = [chain for chain in chains if "rx_clock_mux" in flops(chain)[0]["domain"]]
     if not lanes:
-        raise SystemExit("swap_scan_inputs: no chain on an input lane tree")
+        raise SystemExit("swap_scan_inputs: no chain starts on an input lane tree")
     lane = min(lanes, key=lambda chain: chain["index"])
-    others = [chain for chain in chains if not set(domains(chain)) & set(domains(lane))]
+    others = [chain for chain in chains if not set(domains(chain)) & {flops(lane)[0]["domain"]}]
     if not others:
         raise SystemExit("swap_scan_inputs: no chain on another tree")
     other = min(others, key=lambda chain: chain["index"])
-    position = min(len(flops(lane)), len(flops(other))) // 2
+    own = sum(1 for element in flops(lane) if element["domain"] == flops(lane)[0]["domain"])
+    position = max(1, min(own, len(flops(other))) // 2)
     return (lane, position), (other, position)
 
 
