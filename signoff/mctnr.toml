@@ -85,6 +85,12 @@ what = "unread_input"
 names = ["m_axi_rdata[240]", "m_axi_rdata[241]", "m_axi_rdata[242]", "m_axi_rdata[243]", "m_axi_rdata[244]", "m_axi_rdata[245]", "m_axi_rdata[246]", "m_axi_rdata[247]", "m_axi_rdata[248]", "m_axi_rdata[249]", "m_axi_rdata[250]", "m_axi_rdata[251]", "m_axi_rdata[252]", "m_axi_rdata[253]", "m_axi_rdata[254]", "m_axi_rdata[255]"]
 reason = "a beat holds 24 samples in bits 239:0, and bits 255:240 are 0 by the reference memory format"
 
+# scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another; each is open while the clock of the flop before it is low, so the next tree's flop takes the bit half a scan_clk period late and the trees' skew cannot cause a hold race in shift mode"
+
 # lane FIFOs
 [[crossing]]
 scheme = "synchroniser"
