@@ -475,16 +475,17 @@ registers. In run 015 scan_clk reaches its registers within 34.4 ps at SS
 (299.9 to 334.3 ps) and 27.7 ps at FF (179.5 to 207.2 ps), in sign-off's
 table of clock arrivals, against 80 ps a domain.
 
-Scan flops replace the plain flops after the floorplan, and the chains are
-stitched by location after the first global placement. A chain stays within
-one clock tree where it can, and the rx lanes have chains of their own. Where a
-chain passes from one clock tree to another it goes through a lockup latch.
-No chain ends on the first stage of a synchronizer, and the synchronizers and
-the lane FIFOs' asynchronously reset flops are left off the chains. Within its
-tree each chain runs in a serpentine over 10 um bands of the core, and the
-chains are paired with the scan ports from west to east. The exact order of
-a layout is traced from its netlist by ``scripts/scan_chains.py``, which
-``make -f tools/scan.mk scan-shift`` runs before the shift simulation.
+The 22,050 scan flops are balanced over the 16 chains, which hold 1,378 or
+1,379 flops each. A pattern therefore takes 1,379 shifts to load, and the
+load of the next pattern unloads the last one. Six chains pass from one clock
+tree to another, each once and through a lockup latch (``scan_lockup_*``),
+which the netlist contains as the only latches. The synchronizers and the
+lane FIFOs' asynchronously reset flops are left off the chains. The chains
+are stitched by location after the first global placement, and the ports are
+paired with the chains by location, so take the order of each chain from the
+netlist of the layout that you receive. ``scripts/scan_chains.py`` traces it,
+and ``make -f tools/scan.mk scan-shift`` runs that trace before the shift
+simulation.
 
 Figures
 -------

@@ -762,10 +762,67 @@ The modes are ``func`` and ``shift``. In shift mode scan_mode and scan_en are
 1, the clock muxes at every domain root select scan_clk, the divider is
 bypassed, resets are held inactive, and 16 chains shift at 100 MHz. Scan
 flops replace the plain flops after the floorplan and the chains are stitched
-by location after the first global placement. A chain stays within one clock
-tree where it can (the rx lanes get chains of their own) and crosses between
-trees only through a lockup latch. No chain ends on a synchronizer's first
-stage.
+by location after the first global placement.
+
+Every chain holds floor(N/16) or ceil(N/16) flops, where N is the number of
+scan flops. Spare cells are not counted. With N = 22,050 that is 1,378 or
+1,379, so a pattern takes 1,379 shifts. The synchronizers and the lane FIFOs'
+asynchronously reset flops are not scan flops, so no chain ends on a
+synchronizer's first stage.
+
+The trees hold 19,959 flops (core), 1,384 (tx), 279 (cfg) and 107 for each
+rx lane. The tx tree fills one chain and its last 5 flops start another. Each
+rx lane and cfg starts a chain of its own, and core flops fill the rest of
+these chains and all the others. A chain that changes tree crosses once,
+from the smaller tree into core. Each tree needs at least one segment and
+core needs at least 15, so no arrangement can have fewer than the 6 crossings
+used here. The chains of the current layout are listed below. The ports are
+paired by location, so the port of each chain can change with the placement.
+
+.. list-table:: Scan chains of the current layout
+   :header-rows: 1
+
+   * - Chain (scan_in, scan_out)
+     - Trees in order
+     - Flops
+     - Crossings
+   * - 0
+     - rx lane 0, core
+     - 107 + 1,272
+     - 1
+   * - 1 to 3
+     - rx lane 1 to 3, core
+     - 107 + 1,271
+     - 1
+   * - 5
+     - cfg, core
+     - 279 + 1,099
+     - 1
+   * - 8
+     - tx, core
+     - 5 + 1,373
+     - 1
+   * - 13
+     - tx
+     - 1,379
+     - 0
+   * - 4, 6, 7, 9 to 12, 14, 15
+     - core
+     - 1,378
+     - 0
+
+A chain passes from one tree to the next through a lockup latch
+(DLLx1_ASAP7_75t_L, named ``scan_lockup_*``) that is clocked by the tree of
+the flop before it and is open while that clock is low. The next tree's flop
+then takes the bit half a scan_clk period after it left, so skew between the
+trees cannot cause a hold race. Within a tree each stretch of a chain runs in
+a serpentine, up the west half of its stripe and down the east half, so that
+it starts and ends near the scan ports on the south edge. The stitch writes
+the chain table and the scan wire length into ``scan_chains.txt`` among the
+placement reports. On the current layout the wire from each scan_in pin
+through its chain to the scan_out gate is 35,612 um on the global placement,
+against 79,079 um for the release 1 stitch (each tree on chains of its own)
+on the same placement.
 
 Release 1.1 engineering change
 ------------------------------
