@@ -200,6 +200,7 @@ foreach entry [lrange $ranked 1 end] {
 }
 
 # Top up each rest with fill flops, and make the other chains of fill flops alone
+# Each rest takes the stripe of fill flops nearest its own mean x, in west to east order.
 set fill_count [expr {$chain_count - [llength $chains]}]
 if {$fill_count < [llength $rests]} {
   error "scan stitch: [llength $rests] trees share $fill_count chains"
