@@ -312,7 +312,8 @@ foreach chain $orders entry $chains index $indexes {
       set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] $name]
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
       [$latch findITerm D] connect $net
-      set net [odb::dbNet_create $block $name]
+      # Keep the net's name apart from the latch's, which a netlist simulator would otherwise flag
+      set net [odb::dbNet_create $block "${name}_Q"]
       [$latch findITerm Q] connect $net
       $latch setLocation {*}[$previous getLocation]
       $latch setPlacementStatus PLACED
