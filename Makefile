@@ -172,8 +172,8 @@ check: $(FLOORPLAN_DEF) $(PLACE_DEF)
 	  $(PYTHON) scripts/check_spares.py --def $(PLACE_DEF) --config flow/config.mk || status=1; \
 	  exit $$status
 
-check-test:
-	tests/check_floorplan_fails.sh
+check-test: $(FLOORPLAN_DEF) $(PLACE_DEF)
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) WORK_DIR=$(BUILD)/tests/check_floorplan_fails tests/check_floorplan_fails.sh $(PLACE_DEF)
 	WORK_DIR=$(BUILD)/tests/check_spares_fails tests/check_spares_fails.sh $(PLACE_DEF)
 fullframe: ; @$(MAKE) --no-print-directory -f tools/bench.mk fullframe
 
