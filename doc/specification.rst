@@ -936,82 +936,17 @@ through its chain to the scan_out gate is 35,612 um on the global placement,
 against 79,079 um for the release 1 stitch (each tree on chains of its own)
 on the same placement.
 
-Release 1.1 engineering change
-------------------------------
+Release changes
+---------------
 
-Release 1.1 adds the loss counters of DROP_COUNT and the range check of
-FRAME_ROWS (see the interface document) to the routed layout of release 1.0.
-Release 1.0 stays buildable as it is: rtl/, tb/, model/, the constraints and
-the layout scripts are unchanged, and the change stands as patches in eco/
-that make applies to a copy under build/eco/src. The patched RTL is
-synthesized by the same script, and its netlist is the reference of the
-change's equivalence check.
+Release 1.1 added the loss counters of DROP_COUNT and the range check of
+FRAME_ROWS (see the interface document) as an engineering change on the
+routed layout of release 1.0. Release 2.0 carries the change in the RTL, the
+model and the testbench, and is a new layout of the same function. Its
+layout differs from release 1.x in the scan chains (see Modes), the SRAM
+clock pins (see Clocks) and the spare cells (see Spare cells), and keeps the
+die, the core, the ports and every pin shape. Releases 1.0 and 1.1, with
+the change script that made 1.1 on the routed database, build from commit
+c4d1caf. A later change on release 2.0 that keeps the base layers maps its
+gates onto the spare cells and leaves dead cells in place, disconnected.
 
-The change is made by flow/eco.tcl on release 1.0's routed database, from
-edits that scripts/eco_patch.py writes. The script simulates both netlists on
-random patterns, with every register, macro output and port as a leaf of its
-own, and takes a register as changed where its next state differs. It copies
-the fan-in cones of the changed and new registers from the patched netlist,
-stopping at every signal that the layout already carries outside the old
-cones of the changed registers, and sweeps the cells that the old cones leave
-without loads. A signal of an old cone is never taken, because it can compute
-the new function except in the rare cases that the change adds, which random
-patterns can miss. The equivalence check of
-sign-off proves the result. The new cells are placed beside the cells they
-connect to and legalized with every start cell locked. The new registers are
-scan flops on two new leaf buffers, each beside the ungated leaf of the core
-tree nearest to its registers and driven from the same branch, and a delay
-buffer goes ahead of a leaf whose registers come early against the mean of
-the core_clk registers. Each group of new registers is stitched into its
-chain ahead of the nearest scan flop. Only nets that gained or lost a pin lose
-their wires, and timing repair may change only new cells and those nets. On
-the extracted wires, a path between cfg_clk and core_clk whose hold slack
-fell below the worst of the start gets a delay buffer ahead of its endpoint,
-so that cfg_clk's window against core_clk does not narrow.
-
-Estimates
-~~~~~~~~~
-
-The patched netlist differs from the layout in 44 registers (FRAME_ROWS bits
-9:0, the 32 read data bits, and the error bits of the read and write
-responses) and adds 34 (the two 16-bit counters, the assembler's aligned
-state and its loss event). The cones of these 78 registers, cut at the
-signals that the layout carries outside the old cones, hold 489 gates, and the
-old logic left without loads is 208 cells, mostly the read multiplexer. The targets of
-the change follow from these counts and stand as goals in the change's
-sign-off configuration.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Goal
-     - Derivation
-   * - cells_added
-     - at most 580
-     - 489 gates, 34 registers and 2 leaf buffers (at most 24 registers a
-       leaf), and up to 10% more for slew, hold and clock delay buffers
-   * - cells_removed
-     - at most 208
-     - the cells that the old cones leave without loads
-   * - cells_moved, cells_resized
-     - 0
-     - start cells are locked for legalization and held during repair
-   * - nets_rerouted
-     - at most 1,900
-     - 523 new nets, 811 start nets that gain or lose a pin (329 reused
-       signals, the data nets of the changed registers and the inputs of the
-       removed cells) and about 7 clock and scan nets, 1,340 in all, and 40%
-       more for neighbours that the router moves to make room. A trial of the
-       script on a draft of the change moved 27% more nets than it touched.
-
-Frozen objects
-~~~~~~~~~~~~~~
-
-The change keeps the ports, the pins and their order, the outline, the
-placement of every start cell and the clock tree. The exceptions, listed with
-their reason in the configuration, are the 208 removed cells, the 34 new
-registers and the two new leaf buffers of the core tree. The lanes, their
-trees and every pin are untouched, so the lane table of the change must equal
-release 1.0's within 0.5 ps, and cfg_clk's window against core_clk must hold
-release 1.0's window of -19.9 to +25.1 ps.
