@@ -68,11 +68,11 @@ $(BUILD)/stamps/picture.sha256: $(PLACE_DEF) scripts/layout_picture.py FORCE
 	$(stamp)
 
 $(BUILD)/stamps/cts.sha256: $(PLACE_DEF) constraints/func.sdc flow/config.mk flow/clock_tree.tcl \
-  flow/lane_clusters.tcl flow/scan_enable_tree.tcl flow/clock_repair.tcl tools/tools.mk FORCE
+  flow/lane_clusters.tcl flow/scan_enable_tree.tcl flow/clock_repair.tcl flow/sram_clock.tcl tools/tools.mk FORCE
 	$(call stamp,$(FLOW_RESULTS)/3_place.odb)
 
 $(BUILD)/stamps/route.sha256: $(CTS_DEF) flow/config.mk flow/global_route.tcl flow/detail_route.tcl \
-  flow/routed_repair.tcl tools/tools.mk FORCE
+  flow/routed_repair.tcl flow/sram_clock.tcl tools/tools.mk FORCE
 	$(call stamp,$(FLOW_RESULTS)/4_cts.odb)
 
 $(BUILD)/stamps/final.sha256: $(ROUTE_DEF) flow/config.mk flow/final_rc.tcl flow/final_timing.tcl tools/tools.mk FORCE

@@ -100,8 +100,9 @@ puts [format "Clock repair: core_clk mean arrival %.1f ps, tx_clk %.1f ps at %s"
 # Clock the SRAMs from a branch of their own at the core_clk tap
 # A root buffer beside the tap feeds one buffer for each half of the macro band, and each SRAM gets a leaf
 # buffer at its clock pin. The tree's own nets then carry no long wires to the band. Delay buffers ahead of
-# the root, and then ahead of each leaf, bring every pin to within one delay buffer ahead of the registers'
-# mean. An SRAM asks 50 ps of hold at its inputs, so it is better early than late.
+# the root bring the pins within reach of their leaves, which then land each pin 12 ps ahead of the
+# registers' mean. The routing step lands them again on the extracted wires.
+source [file join [file dirname [info script]] sram_clock.tcl]
 set tap [$block findInst $::clock_core_tap]
 lassign [$tap getLocation] tap_x tap_y
 set macro_pins {}
@@ -134,12 +135,13 @@ dict for {half entries} $halves {
   }
 }
 estimate_parasitics -placement
-set macro_lead 12.0
-set target [expr {$core_mean - $macro_lead}]
+set target [expr {[mean_clock_arrival core_clk $corner] - $::sram_lead}]
 pad "SRAM clock pins" [list rise_arrival $macro_pins core_clk $corner] [list delay_before [list [$root getName]/A] $tap] \
-  [expr {$target - $macro_lead}]
+  [expr {$target - $::sram_lead}]
+
+# Land each SRAM clock pin on the target by its leaf
 foreach {pin leaf} $leaves {
-  pad $pin [list rise_arrival [list $pin] core_clk $corner] [list delay_before [list [$leaf getName]/A] $leaf] $target
+  land_sram_clock $pin [$leaf getName] $target $corner {estimate_parasitics -placement}
 }
 
 # Balance cfg_clk and tx_clk to core_clk at the slow corner

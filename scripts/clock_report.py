@@ -16,6 +16,9 @@ SCRIPT = pathlib.Path(__file__).with_name("clock_report.tcl")
 CORE_INSERTION = 350
 TX_INSERTION = 420
 DOMAIN_SKEW = 80
+
+# Own target: core_clk skew over its registers and SRAMs at SS, in ps
+CORE_SKEW = 40
 DOMAINS = {
     "func": ["core_clk", "core_clk_early", "cfg_clk", "rx_clk_0", "rx_clk_1", "rx_clk_2", "rx_clk_3", "tx_clk"],
     "shift": ["scan_clk"],
@@ -48,6 +51,16 @@ def measure(args, corner, mode):
     for kind in ("macros", "gates", "still"):
         if kind not in counts:
             raise CheckError(f"{result} gives no count of {kind}")
+
+    # Take each domain's spread over its registers alone from the sink file
+    late = {}
+    with open(outputs["SINK_FILE"], newline="") as handle:
+        for row in csv.DictReader(handle):
+            if row["kind"] == "register" and row["late_ps"]:
+                late.setdefault(row["domain"], []).append(float(row["late_ps"]))
+    for name, domain in domains.items():
+        times = late.get(name)
+        domain["register_spread"] = max(times) - min(times) if times else None
     return counts, domains
 
 
@@ -84,13 +97,16 @@ def judge(corner, mode, counts, domains):
             verdict = "FAIL"
             faults.append(f"{corner} {mode} {name}: insertion {domain['max']:.1f} ps at {domain['latest']} is over "
                           f"{insertion_limit} ps")
-        if domain["spread"] > DOMAIN_SKEW:
+        skew_limit = CORE_SKEW if (corner, mode, name) == ("SS", "func", "core_clk") else DOMAIN_SKEW
+        if domain["spread"] > skew_limit:
             verdict = "FAIL"
             faults.append(f"{corner} {mode} {name}: skew {domain['spread']:.1f} ps between {domain['earliest']} "
-                          f"and {domain['latest']} is over {DOMAIN_SKEW} ps")
+                          f"and {domain['latest']} is over {skew_limit} ps")
+        register_spread = domain["register_spread"]
         rows.append([name, mode, corner, f"{domain['sinks']:.0f}", f"{domain['macros']:.0f}", f"{domain['min']:.1f}", f"{domain['mean']:.1f}",
                      f"{domain['max']:.1f}", "" if insertion_limit is None else str(insertion_limit),
-                     f"{domain['spread']:.1f}", str(DOMAIN_SKEW), verdict, domain["earliest"], domain["latest"]])
+                     f"{domain['spread']:.1f}", "" if register_spread is None else f"{register_spread:.1f}",
+                     str(skew_limit), verdict, domain["earliest"], domain["latest"]])
     return rows, faults
 
 
@@ -103,7 +119,8 @@ def main():
     args = parser.parse_args()
     check_document_arguments(parser, args)
     header = ["Domain", "Mode", "Corner", "Sinks", "Macros", "Earliest (ps)", "Mean (ps)", "Latest (ps)",
-              "Insertion limit (ps)", "Skew (ps)", "Skew limit (ps)", "Result", "Earliest sink", "Latest sink"]
+              "Insertion limit (ps)", "Skew (ps)", "Skew without macros (ps)", "Skew limit (ps)", "Result",
+              "Earliest sink", "Latest sink"]
     rows = []
     faults = []
     out = pathlib.Path(args.out)
@@ -125,8 +142,8 @@ def main():
 
     # Write the tables
     parasitics = "estimated from the placement" if args.estimate else f"from {args.parasitics}"
-    table = rst_table("Clock insertion and skew", header[:12], [row[:12] for row in rows])
-    sink_table = rst_table("Earliest and latest sinks", header[:3] + header[12:], [row[:3] + row[12:] for row in rows])
+    table = rst_table("Clock insertion and skew", header[:13], [row[:13] for row in rows])
+    sink_table = rst_table("Earliest and latest sinks", header[:3] + header[13:], [row[:3] + row[13:] for row in rows])
     note = (f"Late arrivals at the clock pins after the rising edge at the clock's source, parasitics {parasitics}. "
             f"The func rows time the functional constraints over every register and macro clock pin. "
             f"core_clk_early holds the divider's toggle flop alone, which takes core_clk ahead of the core clock "
@@ -138,7 +155,10 @@ def main():
             f"specification bounds the skew of a domain over its flop and macro clock pins, and in shift mode "
             f"scan_clk reaches the macros through the core clock mux. The divider and its reset synchronizer stay "
             f"on the held core_clk in shift mode and are not counted there. scan_en is left free in the shift "
-            f"timing, because the timer drops the rising arc of a clock gate whose test enable is held at 1.")
+            f"timing, because the timer drops the rising arc of a clock gate whose test enable is held at 1. "
+            f"Besides the specification's limits, core_clk at SS must keep its skew over registers and SRAMs "
+            f"within {CORE_SKEW} ps. The skew without macros leaves the SRAMs out, whose clock pins lead the "
+            f"registers' mean by 12 ps by design.")
     (out / "clock_report.rst").write_text(f"{table}\n{sink_table}\n{note}\n")
     with open(out / "clock_report.csv", "w", newline="") as handle:
         csv.writer(handle).writerows([header] + rows)
