@@ -54,9 +54,11 @@ proc balance_scan_clock {} {
 # Land the SRAM clock pins on the extracted wires
 # The placement's estimate reads the long wires of the SRAM branch slower than the extraction, so the pins
 # come early. Every pin more than 5 ps early is landed again on the registers' mean at SS, less the lead.
+# The aim is 2 ps further ahead, because sign-off's extraction at SS read the branch 0.8 to 3.5 ps slower
+# against the registers than this one.
 proc land_sram_clocks {} {
   set corner [lindex $::env(CORNERS) 0]
-  set target [expr {[mean_clock_arrival core_clk $corner] - $::sram_lead}]
+  set target [expr {[mean_clock_arrival core_clk $corner] - $::sram_lead - 2.0}]
   set late 0
   foreach {pin leaf} [sram_clock_leaves] {
     set arrival [sram_clock_arrival $pin $corner]
@@ -91,8 +93,8 @@ proc window_setup_slack {pin corner} {
 # The integration guide promises that cfg_clk may reach its pin 19.9 ps before or 25.1 ps after core_clk.
 # Each path between the two clocks must therefore keep that much hold slack, and an endpoint short of it
 # gets delay buffers ahead of it. The aim is 3 ps higher, because this extraction read the worst hold
-# slack of these paths up to 2 ps better than sign-off's. Scan inputs are left out, because the chains
-# shift on scan_clk alone. The buffers are kept from the repair that follows.
+# slack of these paths 2.2 ps better than sign-off's extraction at FF. Scan inputs are left out, because
+# the chains shift on scan_clk alone. The buffers are kept from the repair that follows.
 proc hold_clock_window {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -52,7 +52,7 @@ proc sram_clock_leaves {} {
 
 # Bring one SRAM clock pin to a target arrival
 # A pin that is early by more than the leaf cells' span gets a new leaf after its leaf, which becomes a delay
-# buffer. The new stage goes after the old leaf so that the long wire to the old leaf keeps its parasitics,
+# buffer and takes that name. The new stage goes after the old leaf so that the long wire to the old leaf keeps its parasitics,
 # which the routed step reads from the extraction. The leaf cell that lands nearest the target is kept.
 proc land_sram_clock {pin leaf target corner update} {
   set block [ord::get_db_block]
@@ -69,6 +69,7 @@ proc land_sram_clock {pin leaf target corner update} {
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clock_macro_leaf_buffer -net_name clock_macro_leaf]
     replace_cell $leaf $::sram_delay_cell
+    [$block findInst $leaf] rename [string map {_leaf_ _delay_} $leaf]
     set leaf [get_full_name $new]
     {*}$update
     set before $arrival

@@ -42,6 +42,10 @@ def measure(args, corner, mode):
         elif record["kind"] == "domain":
             for key in ("sinks", "gates", "macros", "min", "mean", "max", "spread"):
                 record[key] = number(record, key, result)
+            if record.get("register_spread") == "none":
+                record["register_spread"] = None
+            else:
+                record["register_spread"] = number(record, "register_spread", result)
             for key in ("earliest", "latest"):
                 if key not in record:
                     raise CheckError(f"{result}: domain {record['name']} names no {key} sink")
@@ -51,16 +55,6 @@ def measure(args, corner, mode):
     for kind in ("macros", "gates", "still"):
         if kind not in counts:
             raise CheckError(f"{result} gives no count of {kind}")
-
-    # Take each domain's spread over its registers alone from the sink file
-    late = {}
-    with open(outputs["SINK_FILE"], newline="") as handle:
-        for row in csv.DictReader(handle):
-            if row["kind"] == "register" and row["late_ps"]:
-                late.setdefault(row["domain"], []).append(float(row["late_ps"]))
-    for name, domain in domains.items():
-        times = late.get(name)
-        domain["register_spread"] = max(times) - min(times) if times else None
     return counts, domains
 
 

@@ -130,10 +130,15 @@ foreach domain [lsort [dict keys $domains]] {
   }
   set mean [expr {$total / [llength $entries]}]
   set spread [expr {[lindex $last 3] - [lindex $first 3]}]
+  set registers [lsearch -all -inline -index 1 $entries register]
+  set register_spread none
+  if {[llength $registers]} {
+    set register_spread [format_ps [expr {[lindex $registers end 3] - [lindex $registers 0 3]}]]
+  }
   puts $result "domain $domain sinks [llength $entries] gates [dict get $kinds gate]\
     macros [dict get $kinds macro] min [format_ps [lindex $first 3]]\
     mean [format_ps $mean] max [format_ps [lindex $last 3]] spread [format_ps $spread]\
-    earliest [lindex $first 0] latest [lindex $last 0]"
+    register_spread $register_spread earliest [lindex $first 0] latest [lindex $last 0]"
   progress "$corner $mode $domain: [llength $entries] sinks, arrival [format_ps [lindex $first 3]] to\
     [format_ps [lindex $last 3]] ps, spread [format_ps $spread] ps, earliest [lindex $first 0],\
     latest [lindex $last 0]"
