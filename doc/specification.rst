@@ -583,14 +583,38 @@ Clocks
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF. core_clk enters at
 the middle of the south edge and feeds a trunk to the centre, then a balanced
 tree to every flop and macro clock pin, with an insertion delay of at most
-350 ps at SS. The macros' clock pins hang on the register tree. cfg_clk is
-balanced to core_clk. The toggle register of the divider that makes tx_clk
+350 ps at SS, and its skew over registers and SRAMs is at most 40 ps at SS.
+cfg_clk is balanced to core_clk. The toggle register of the divider that makes tx_clk
 takes its clock from an early branch of the core_clk trunk, outside the
 balanced set, so that the tx leaves can be balanced to the core leaves while
 staying under 420 ps from the core_clk pin. The divider's reset synchronizer
 also takes core_clk ahead of the core clock mux, on a branch of its own that
 is delayed to the core tree, so it counts among the core_clk registers.
 Every domain has at most 80 ps of skew, scan_clk in shift mode included.
+
+The SRAM clock pins hang on a branch of their own at the core_clk tap, with a
+leaf buffer at each pin. Every pin is clocked 12 ps ahead of the mean arrival
+at the core_clk registers, within 5 ps, at SS, where an arrival is the mean of
+the early and the late one. The lead is spent on hold. Every SRAM asks 50 ps
+of hold at its inputs, so a late SRAM clock would have to be paid for with
+hold buffers on its wide write data and address buses. The paths into the
+SRAMs keep over 100 ps of setup slack at SS and those out of them over 350 ps,
+so the lead costs no setup that matters. A larger lead would widen the
+core_clk skew, because the SRAMs are its earliest sinks. The clock tree step
+lands each pin on the placement's estimate, with delay buffers and the size of
+its leaf buffer. The extracted wires read the branch faster than the estimate,
+so the routing step lands every pin that is still more than 5 ps early again,
+ahead of the routed hold repair, which then sees the final clock at the SRAM
+inputs.
+
+The routing step also holds the cfg_clk window that the integration guide
+(Clocks) promises. At FF on the extracted wires, every path from cfg_clk to
+core_clk must keep 19.9 ps of hold slack and every path from core_clk to
+cfg_clk 25.1 ps, so that cfg_clk may reach its pin from 19.9 ps before to 25.1
+ps after core_clk. An endpoint short of this gets delay buffers ahead of it
+before the routed repair, which leaves them in place. The step aims 3 ps
+higher, because its extraction reads these slacks up to 2.2 ps better than
+sign-off's does at FF.
 
 Output data is launched on the rising edge of tx_clk, and each forwarded
 clock is tx_clk inverted, so its rising edge lies in the middle of the data
