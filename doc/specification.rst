@@ -582,15 +582,15 @@ Clocks
 
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF. core_clk enters at
 the middle of the south edge and feeds a trunk to the centre, then a balanced
-tree to every flop and macro clock pin, with an insertion delay of at most
-350 ps at SS, and its skew over registers and SRAMs is at most 40 ps at SS.
-cfg_clk is balanced to core_clk. The toggle register of the divider that makes tx_clk
-takes its clock from an early branch of the core_clk trunk, outside the
+tree to every flop and macro clock pin, with an insertion delay of at most 350
+ps at SS, and its skew over registers and SRAMs is at most 40 ps at SS.
+cfg_clk is balanced to core_clk. The toggle register of the divider that makes
+tx_clk takes its clock from an early branch of the core_clk trunk, outside the
 balanced set, so that the tx leaves can be balanced to the core leaves while
 staying under 420 ps from the core_clk pin. The divider's reset synchronizer
 also takes core_clk ahead of the core clock mux, on a branch of its own that
-is delayed to the core tree, so it counts among the core_clk registers.
-Every domain has at most 80 ps of skew, scan_clk in shift mode included.
+is delayed to the core tree, so it counts among the core_clk registers. Every
+domain has at most 80 ps of skew, scan_clk in shift mode included.
 
 The SRAM clock pins hang on a branch of their own at the core_clk tap, with a
 leaf buffer at each pin. Every pin is clocked 12 ps ahead of the mean arrival
