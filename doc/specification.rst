@@ -613,7 +613,7 @@ core_clk must keep 19.9 ps of hold slack and every path from core_clk to
 cfg_clk 25.1 ps, so that cfg_clk may reach its pin from 19.9 ps before to 25.1
 ps after core_clk. An endpoint short of this gets delay buffers ahead of it
 before the routed repair, which leaves them in place. The step aims 3 ps
-higher, because its extraction reads these slacks up to 2.2 ps better than
+higher, because its extraction reads these slacks up to 2.8 ps better than
 sign-off's does at FF.
 
 Output data is launched on the rising edge of tx_clk, and each forwarded

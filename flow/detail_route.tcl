@@ -93,7 +93,7 @@ proc window_setup_slack {pin corner} {
 # The integration guide promises that cfg_clk may reach its pin 19.9 ps before or 25.1 ps after core_clk.
 # Each path between the two clocks must therefore keep that much hold slack, and an endpoint short of it
 # gets delay buffers ahead of it. The aim is 3 ps higher, because this extraction read the worst hold
-# slack of these paths 2.2 ps better than sign-off's extraction at FF. Scan inputs are left out, because
+# slack of these paths up to 2.8 ps better than sign-off's extraction at FF. Scan inputs are left out, because
 # the chains shift on scan_clk alone. The buffers are kept from the repair that follows.
 proc hold_clock_window {} {
   set block [ord::get_db_block]
