@@ -152,7 +152,8 @@ def main():
             f"timing, because the timer drops the rising arc of a clock gate whose test enable is held at 1. "
             f"Besides the specification's limits, core_clk at SS must keep its skew over registers and SRAMs "
             f"within {CORE_SKEW} ps. The skew without macros leaves the SRAMs out, whose clock pins lead the "
-            f"registers' mean by 12 ps by design.")
+            f"registers' mean by 12 ps by design. The spare flops, whose clock pins are tied low until a later "
+            f"change connects them, are no sinks.")
     (out / "clock_report.rst").write_text(f"{table}\n{sink_table}\n{note}\n")
     with open(out / "clock_report.csv", "w", newline="") as handle:
         csv.writer(handle).writerows([header] + rows)

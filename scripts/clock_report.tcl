@@ -21,9 +21,16 @@ if {$mode eq "shift"} {
 # Find the tree's sinks
 # Clock gates and their copies pass the clock on, so they are parts of the tree and not its sinks. The
 # registers behind them are sinks in both modes.
+# The spare flops (spare_*) have their clock pins tied low until a later change connects them, so they are
+# counted apart and are no sinks.
 set sinks {}
+set spare_count 0
 foreach pin [all_registers -clock_pins] {
   set inst [$pin instance]
+  if {[string match spare_* [get_full_name $inst]]} {
+    incr spare_count
+    continue
+  }
   set passes_clock 0
   foreach output [get_pins -quiet -of_objects $inst -filter "direction == output"] {
     if {[sta::is_clock $output]} {
@@ -64,7 +71,7 @@ foreach inst [$block getInsts] {
     error "macro [$inst getName] has $clock_pins clock pins in the clock network"
   }
 }
-progress "[dict size $sinks] sinks, $macro_count of them macros, $gate_count clock gates in the layout"
+progress "[dict size $sinks] sinks, $macro_count of them macros, $gate_count clock gates in the layout, $spare_count spare flops left out"
 
 # Find the divider's toggle flop
 # It alone takes core_clk from the early branch ahead of the core clock mux. Every other core_clk register

@@ -15,6 +15,7 @@ LATCH = re.compile(r"^DLL")
 SCAN_GATE = re.compile(r"^AND2x")
 CLOCK_GATE = re.compile(r"^ICG")
 SYNCHRONIZER = re.compile(r"\.u_stage[12]$")
+SPARE = re.compile(r"^spare_")
 
 
 class Unreadable(Exception):
@@ -301,7 +302,14 @@ def main():
             faults.append(f"{len(extra)} scan ports beyond {arguments.chains} chains, such as {extra[0]}")
 
         # Find scan flops on no chain, and plain flops that should not be there
+        # The spare flops (spare_*) stay off the chains with their inputs tied until a later change uses them.
         scan_flops = {name for name, cell in instances.items() if SCAN_FLOP.match(cell["master"])}
+        spares = {name for name in scan_flops if SPARE.match(name)}
+        scan_flops -= spares
+        progress(f"{len(spares)} spare scan flops left out")
+        on_chain = sorted(spares & set(owners))
+        if on_chain:
+            faults.append(f"{len(on_chain)} spare flops on a chain, such as {on_chain[0]}")
         missing = sorted(scan_flops - set(owners))
         if missing:
             faults.append(f"{len(missing)} scan flops on no chain, such as {missing[0]}")

@@ -23,7 +23,7 @@ if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
 }
 
 # Read the parasitics and check that every driver with a load is annotated
-# Outputs that drive nothing, such as unused carry outputs and the macros' spare read bits, have no wire.
+# Outputs that drive nothing, such as unused carry outputs, the macros' spare read bits and the spare cells' outputs, have no wire.
 if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) ne ""} {
   read_spef $::env(PARASITICS)
   sta::redirect_string_begin
@@ -43,8 +43,9 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) ne ""} {
     } else {
       set net [get_nets -quiet $name]
     }
+    # An output with no net at all, such as a spare cell's, comes back as NULL.
     set ends 0
-    if {$net ne ""} {
+    if {$net ne "" && $net ne "NULL"} {
       set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
     }
     if {$ends < 2} {
