@@ -116,10 +116,27 @@ $(SCAN_SWAPPED_TREES)/mctnr.v: $(SCAN_DIR)/chains.txt $(SCAN_CASE)/swap_scan_inp
 	$(PYTHON) $(SCAN_CASE)/swap_scan_inputs.py --netlist $(SCAN_DIR)/mctnr.v --chains $(SCAN_DIR)/chains.json \
 	  --pick across-trees --out $@ --picked $(@D)/picked.txt
 
+# A chain flop renamed as a spare cell: the trace must fail on a spare flop on a chain
+SCAN_SPARE_ON_CHAIN := $(SCAN_DIR)/spare_on_chain
+
+$(SCAN_SPARE_ON_CHAIN)/mctnr.v: $(SCAN_DIR)/chains.txt $(SCAN_CASE)/spare_on_chain.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(SCAN_CASE)/spare_on_chain.py --netlist $(SCAN_DIR)/mctnr.v --chains $(SCAN_DIR)/chains.json --out $@
+
 $(SCAN_SWAPPED)/scan_shift.f: $(SCAN_MODELS) $(SCAN_BENCH) $(SCAN_SWAPPED)/mctnr.v
 	@printf '%s\n' $^ > $@
 
-scan-shift-fails: $(SCAN_SWAPPED)/scan_shift.f $(SCAN_SWAPPED_TREES)/mctnr.v $(SCAN_SDF)
+scan-shift-fails: $(SCAN_SWAPPED)/scan_shift.f $(SCAN_SWAPPED_TREES)/mctnr.v $(SCAN_SPARE_ON_CHAIN)/mctnr.v $(SCAN_SDF)
+	@echo "scan-shift-fails: tracing $(SCAN_SPARE_ON_CHAIN)/mctnr.v"
+	@status=0; $(PYTHON) scripts/scan_chains.py --netlist $(SCAN_SPARE_ON_CHAIN)/mctnr.v --lef $(SCAN_LEFS) \
+	  --out $(SCAN_SPARE_ON_CHAIN) > $(SCAN_SPARE_ON_CHAIN)/scan_chains.log 2>&1 || status=$$?; \
+	  grep "^FAIL\|^SCAN CHAINS" $(SCAN_SPARE_ON_CHAIN)/scan_chains.log || true; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL 1 spare flops on a chain, such as spare_on_chain_flop" \
+	    $(SCAN_SPARE_ON_CHAIN)/scan_chains.log; then \
+	    echo "scan-shift-fails: PASS, the trace rejects a spare flop on a chain"; \
+	  else \
+	    echo "scan-shift-fails: FAIL, the trace ended with $$status without finding the spare flop on a chain"; exit 1; \
+	  fi
 	@echo "scan-shift-fails: tracing $(SCAN_SWAPPED_TREES)/mctnr.v"
 	@status=0; $(PYTHON) scripts/scan_chains.py --netlist $(SCAN_SWAPPED_TREES)/mctnr.v --lef $(SCAN_LEFS) \
 	  --out $(SCAN_SWAPPED_TREES) > $(SCAN_SWAPPED_TREES)/scan_chains.log 2>&1 || status=$$?; \
