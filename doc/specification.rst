@@ -715,9 +715,10 @@ so the lead costs no setup that matters. A larger lead would widen the
 core_clk skew, because the SRAMs are its earliest sinks. The clock tree step
 lands each pin on the placement's estimate, with delay buffers and the size of
 its leaf buffer. The extracted wires read the branch faster than the estimate,
-so the routing step lands every pin that is still more than 5 ps early again,
+so the routing step lands every pin that is still more than 2 ps early again,
 ahead of the routed hold repair, which then sees the final clock at the SRAM
-inputs.
+inputs. Landing at 2 ps rather than at the tolerance keeps the pins within it
+on sign-off's extraction, which reads the leads up to 1.6 ps larger.
 
 The routing step also holds the cfg_clk window that the integration guide
 (Clocks) promises. At FF on the extracted wires, every path from cfg_clk to

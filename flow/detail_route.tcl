@@ -53,16 +53,19 @@ proc balance_scan_clock {} {
 
 # Land the SRAM clock pins on the extracted wires
 # The placement's estimate reads the long wires of the SRAM branch slower than the extraction, so the pins
-# come early. Every pin more than 5 ps early is landed again on the registers' mean at SS, less the lead.
-# The aim is 2 ps further ahead, because sign-off's extraction at SS read the branch 0.8 to 3.5 ps slower
-# against the registers than this one.
+# come early. Every pin more than 2 ps early is landed again on the registers' mean at SS, less the lead, so
+# that the leaf cell's step of at most 7 ps leaves it within the 5 ps of the specification. On the first
+# route of release 2.0, which aimed 2 ps further ahead and landed only pins more than 5 ps early, this step
+# read leads of 11.8 to 18.9 ps and sign-off's extraction at SS 11.9 to 19.3 ps, each pin within -0.6 to
+# +1.6 ps of this step's figure, as the mean of early and late arrivals.
+set ::sram_landing 2.0
 proc land_sram_clocks {} {
   set corner [lindex $::env(CORNERS) 0]
-  set target [expr {[mean_clock_arrival core_clk $corner] - $::sram_lead - 2.0}]
+  set target [expr {[mean_clock_arrival core_clk $corner] - $::sram_lead}]
   set late 0
   foreach {pin leaf} [sram_clock_leaves] {
     set arrival [sram_clock_arrival $pin $corner]
-    if {$target - $arrival > $::sram_tolerance} {
+    if {$target - $arrival > $::sram_landing} {
       set arrival [land_sram_clock $pin $leaf $target $corner {}]
     }
     set offset [expr {$arrival - $target}]
