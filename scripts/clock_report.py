@@ -19,6 +19,10 @@ DOMAIN_SKEW = 80
 
 # Own target: core_clk skew over its registers and SRAMs at SS, in ps
 CORE_SKEW = 40
+
+# The specification's SRAM clock lead over the core_clk registers' mean at SS, and its tolerance, in ps
+SRAM_LEAD = 12.0
+SRAM_TOLERANCE = 5.0
 DOMAINS = {
     "func": ["core_clk", "core_clk_early", "cfg_clk", "rx_clk_0", "rx_clk_1", "rx_clk_2", "rx_clk_3", "tx_clk"],
     "shift": ["scan_clk"],
@@ -134,6 +138,33 @@ def main():
         print("CLOCK REPORT FAIL: the check could not run")
         return 1
 
+    # Give each SRAM clock pin's lead over the mean of the core_clk registers in func mode
+    # An arrival here is the mean of the early and the late one, as the specification's lead counts it. The
+    # lead is reported and not judged: the tree and routing steps land it on their own extraction.
+    lead_rows = []
+    try:
+        for corner in CORNERS:
+            with open(out / f"{corner}_sinks.csv", newline="") as handle:
+                sinks = [row for row in csv.DictReader(handle)
+                         if row["mode"] == "func" and row["domain"] == "core_clk"]
+            middle = {}
+            for row in sinks:
+                if not row["early_ps"] or not row["late_ps"]:
+                    raise CheckError(f"{corner} sink {row['pin']} has no early or late arrival")
+                time = (float(row["early_ps"]) + float(row["late_ps"])) / 2
+                middle.setdefault(row["kind"], []).append((row["pin"], time))
+            if not middle.get("register") or not middle.get("macro"):
+                raise CheckError(f"{corner}: no core_clk registers or macros among the sinks")
+            mean = sum(time for _, time in middle["register"]) / len(middle["register"])
+            for pin, time in sorted(middle["macro"]):
+                lead_rows.append([corner, pin, f"{time:.1f}", f"{mean:.1f}", f"{mean - time:.1f}"])
+    except (CheckError, OSError, ValueError, KeyError) as error:
+        print(f"{TAG}: SRAM clock lead: {error}")
+        print("CLOCK REPORT FAIL: the check could not run")
+        return 1
+    lead_table = rst_table("SRAM clock lead", ["Corner", "SRAM clock pin", "Arrival (ps)", "Register mean (ps)",
+                                                "Lead (ps)"], lead_rows)
+
     # Write the tables
     parasitics = "estimated from the placement" if args.estimate else f"from {args.parasitics}"
     table = rst_table("Clock insertion and skew", header[:13], [row[:13] for row in rows])
@@ -153,13 +184,15 @@ def main():
             f"Besides the specification's limits, core_clk at SS must keep its skew over registers and SRAMs "
             f"within {CORE_SKEW} ps. The skew without macros leaves the SRAMs out, whose clock pins lead the "
             f"registers' mean by 12 ps by design. The spare flops, whose clock pins are tied low until a later "
-            f"change connects them, are no sinks.")
-    (out / "clock_report.rst").write_text(f"{table}\n{sink_table}\n{note}\n")
+            f"change connects them, are no sinks. The SRAM clock lead table takes each arrival as the mean of "
+            f"the early and the late one, as the specification counts the lead of {SRAM_LEAD:.0f} ps within "
+            f"{SRAM_TOLERANCE:.0f} ps at SS, and reports it without judging it.")
+    (out / "clock_report.rst").write_text(f"{table}\n{sink_table}\n{lead_table}\n{note}\n")
     with open(out / "clock_report.csv", "w", newline="") as handle:
         csv.writer(handle).writerows([header] + rows)
-    print(f"{table}\n{note}")
+    print(f"{table}\n{lead_table}\n{note}")
     if args.rst:
-        write_document(args, "clock_report.py", f"{table}\n{sink_table}", note)
+        write_document(args, "clock_report.py", f"{table}\n{sink_table}\n{lead_table}", note)
     for fault in faults:
         print(f"{TAG}: {fault}")
     if faults:
