@@ -85,8 +85,9 @@ First review
      - Chains stitched by location step from a shallow rx tree to a core
        flop, about 170 ps of skew in shift mode.
      - serious
-     - Chains stay within one clock tree where they can, rx lanes get their
-       own, and trees are joined only through lockup latches.
+     - Chains stay within one clock tree where they can, and trees are
+       joined only through lockup latches. From release 2.0 each rx lane
+       and cfg start a chain that core flops fill (finding S-R4).
      - shift-mode hold at FF in ``signoff run``, and the scan shift
        simulation through all 16 chains.
    * - DR-9
@@ -434,8 +435,10 @@ fixed as listed.
        change maps onto the spares, disconnects dead cells instead of
        removing them and is signed off with base_layers kept. Release 2.0
        only makes that possible.
-     - the spare check of 2.0 (count, types, grid points); a metal-only
-       change is a later release.
+     - the spare check on run 023's layout (46 clusters of 16, every type
+       counted, each member within 1.85 um of its grid point) and
+       ``tests/check_spares_fails.sh``. A metal-only change is a later
+       release and is open.
    * - S-R2
      - Most core flops sit behind clock-gate copies, so a spare flop on the
        nearest core_clk leaf is likely gated and overloads a 24-register
@@ -443,8 +446,10 @@ fixed as listed.
      - serious
      - Spare flops have their clock pins tied, or, if sign-off rejects an
        unclocked register, go on the nearest ungated leaf.
-     - clock report of 2.0 (leaf loads); the Spare cells section of the
-       specification names the spare flops' clock.
+     - sign-off of run 023 (structure, electrical, slack, constrained and
+       clocks accepted the spare flops with tied clocks, so no spare sits
+       on a leaf), the clock report counting them apart, and the Spare
+       cells section of the specification.
    * - S-R3
      - The cfg_clk window is set by two FF hold slacks (19.9 and 25.1 ps),
        and a new cfg tree 5 ps later would narrow it with sign-off still
@@ -453,8 +458,9 @@ fixed as listed.
      - The routing step puts a delay buffer ahead of every cfg-to-core
        endpoint below 19.9 ps and every core-to-cfg endpoint below 25.1 ps
        of FF hold slack on extracted wires.
-     - ``make views-checks`` on 2.0's views, failing below -19.9 to +25.1
-       ps.
+     - ``make views-checks`` on run 023's views (window -24.4 to +30.6
+       ps), failing below -19.9 to +25.1 ps, and ``make
+       views-checks-fails`` (cfg_clk 20 ps late).
    * - S-R4
      - The floorplan check fails a chain that mixes an rx tree with another
        tree, the stitch never merges rx trees, and spare scan flops would
@@ -462,8 +468,12 @@ fixed as listed.
      - minor
      - Spares are left out of N and of both scripts, and the rule that an rx
        tree has chains of its own gives way to the lockup latch rule.
-     - the floorplan check on 2.0 and ``tests/check_floorplan_fails.sh`` (a
-       tree change without a latch, an unbalanced chain).
+     - the floorplan check on run 023's layout (16 chains of 1,378 or
+       1,379 flops, 6 lockup latches), ``tests/check_floorplan_fails.sh``
+       (a tree change without a latch, an unbalanced chain), the scan
+       trace with ``make -f tools/scan.mk scan-shift-fails`` (a spare flop
+       on a chain), and shift-mode timing and the scan shift at SS and FF
+       in run 023.
    * - S-R5
      - The tree step aims the SRAM clock pins 12 ps ahead of the register
        mean and stops at 22 ps early, and a routing rule padding pins more
@@ -471,11 +481,13 @@ fixed as listed.
      - minor
      - One target for both steps: 12 ps ahead of the register mean within 5
        ps at SS, padded before the routed hold repair.
-     - clock report of 2.0 (core_clk skew at most 40 ps at SS); SRAM input
-       hold in sign-off at FF.
+     - the clock report of run 023 (core_clk skew 36.3 ps at SS against
+       40 ps, SRAM leads 10.6 to 15.8 ps) and SRAM input hold at FF in
+       sign-off (+5.5 ps at least).
    * - S-R6
      - About 89 clusters on a 20 um grid would hold about eight spares
        each, short of the ten kinds in the mix.
      - minor
      - About 45 clusters of about 16 cells on a 28 um grid.
-     - the spare check of 2.0.
+     - the spare check on run 023's layout (46 clusters of 16 on a 26 um
+       grid).

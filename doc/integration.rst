@@ -13,7 +13,7 @@ a 1.0 GHz core clock. Its function, ports and registers are specified in the
 block specification and the interface specification. This guide tells you
 what you need to place, clock, power and test it at the top.
 
-Sign-off passed on run 015, whose layout was built from commit a61b51c, and
+Sign-off passed on run 023, whose layout was built from commit dec8a6a, and
 the figures below come from that run unless they name another.
 
 Views
@@ -23,11 +23,11 @@ Views
 ``build/views`` and then reads each one back with the tool that consumes it.
 It asks for ``make final`` first, which builds the layout in a clean
 checkout and leaves an up-to-date one as it is, and it took 109 s with four
-sessions at a time (``VIEWS_JOBS``) on the run 015 database. It takes the
-database that ``make final`` leaves and the final GDS. Give it ``VIEWS_RUN`` and ``VIEWS_COMMIT`` so that the generated
-files name their source, for example
-``make views VIEWS_RUN=015 VIEWS_COMMIT=a61b51c``. The views are build outputs
-and are never committed.
+sessions at a time (``VIEWS_JOBS``) on the run 023 database. It takes the
+database that ``make final`` leaves and the final GDS. Give it ``VIEWS_RUN``
+and ``VIEWS_COMMIT`` so that the generated files name their source, for
+example ``make views VIEWS_RUN=023 VIEWS_COMMIT=dec8a6a``. The views are
+build outputs and are never committed.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +148,7 @@ models carry it as the clock tree path of the core_clk pin.
 
 Part of the core_clk tree passes through the block's 54 clock gates (ICG).
 The layout copies each gate once for every cluster of at most 24 registers
-within 20 um (1,047 copies in run 015), and the insertion figures include the
+within 20 um (943 copies in run 023), and the insertion figures include the
 delay of the copies. The test enable of every gate is scan_en.
 
 cfg_clk and core_clk are timed as one synchronous pair, with cfg_clk declared
@@ -163,16 +163,17 @@ constraints, one corner a session, and takes the worst setup and hold slack
 of the paths each way between cfg_clk and core_clk (tx_clk counts with
 core_clk, from which the block divides it). When cfg_clk reaches its pin d ps
 after core_clk, the setup slack from cfg_clk to core_clk and the hold slack
-from core_clk to cfg_clk each lose d, and the other two gain d. On run 015
-every such path keeps positive slack at both corners for d from -19.9 ps to
-+25.1 ps, so you must deliver cfg_clk within that window of core_clk at the
-block's pins. Every later release keeps at least this window, and ``make
-views-clock-window`` fails on a narrower one (``CLOCK_WINDOW_AT_LEAST``).
-Both bounds are hold paths at FF between the register file and the frame
-control. The same sessions read sign-off's worst slack of the run
-(setup +78.8 ps and hold +20.2 ps at SS, +105.3 ps and +6.7 ps at FF).
+from core_clk to cfg_clk each lose d, and the other two gain d. On run 023
+every such path keeps positive slack at both corners for d from -24.4 ps to
++30.6 ps. Both bounds are hold paths at FF between the register file and the
+frame control. You must deliver cfg_clk within -19.9 ps to +25.1 ps of
+core_clk at the block's pins, the window that release 1.0 measured. Every
+release keeps at least this window, and ``make views-clock-window`` fails on
+a narrower one (``CLOCK_WINDOW_AT_LEAST``). The same sessions read
+sign-off's worst slack of the run (setup +82.7 ps and hold +19.6 ps at SS,
++106.7 ps and +4.1 ps at FF).
 
-.. list-table:: Worst slack between cfg_clk and core_clk, ps (run 015)
+.. list-table:: Worst slack between cfg_clk and core_clk, ps (run 023)
    :header-rows: 1
 
    * - Paths
@@ -182,26 +183,26 @@ control. The same sessions read sign-off's worst slack of the run
      - Bounds
    * - core_clk to cfg_clk
      - setup
-     - +577.9
-     - +730.1
-     - an early cfg_clk, -577.9
-   * - core_clk to cfg_clk (``u_control.events_second[3]`` to
-       ``u_registers.status_sticky[3]``)
+     - +454.4
+     - +669.6
+     - an early cfg_clk, -454.4
+   * - core_clk to cfg_clk (``u_control.u_loss_counter.count[13]`` to
+       ``u_registers.s_axil_rdata[29]``)
      - hold
-     - +33.0
-     - +25.1
-     - a late cfg_clk, +25.1
+     - +44.6
+     - +30.6
+     - a late cfg_clk, +30.6
    * - cfg_clk to core_clk
      - setup
-     - +373.5
-     - +675.9
-     - a late cfg_clk, +373.5
+     - +371.7
+     - +669.5
+     - a late cfg_clk, +371.7
    * - cfg_clk to core_clk (``u_registers.control[0]`` to
-       ``u_control.row_begin``)
+       ``u_control.enable_seen``)
      - hold
-     - +80.3
-     - +19.9
-     - an early cfg_clk, -19.9
+     - +93.7
+     - +24.4
+     - an early cfg_clk, -24.4
 
 Each rx_clk_N only has to keep its own lane's timing. The block crosses every
 lane into core_clk through its own FIFO, so no relation between the lane
@@ -270,9 +271,9 @@ from the register nearest the mean, at its late arrival on a setup check and
 its early arrival on a hold check. Each ``-max`` input delay there is
 therefore the budget plus the late arrival, each ``-min`` input delay the
 budget plus the early arrival, and output delays take the same arrivals off
-their budgets. The SS file of run 015 reads
-``set_input_delay -clock core_clk -max 752.4`` for the AXI4 read inputs,
-450 ps after a late arrival of 302.4 ps. Use the SS file with the SS model
+their budgets. The SS file of run 023 reads
+``set_input_delay -clock core_clk -max 722.7`` for the AXI4 read inputs,
+450 ps after a late arrival of 272.7 ps. Use the SS file with the SS model
 and parasitics, and the FF file with the FF ones. The arrivals behind them
 are in the clock figures.
 
@@ -281,15 +282,15 @@ It times the views' netlist with the views' parasitics in OpenSTA twice for
 each mode and corner, once with the committed constraints and once with the
 standalone file, and compares every port's worst setup and hold slack. It
 fails on a difference over 5 ps or a port that only one of them times. On
-run 015 the largest difference was 0.7 ps (functional mode at SS, hold at
-m_axi_araddr[14]), over 966 port checks a session in the functional mode
+run 023 the largest difference was 1.3 ps (functional mode at FF, setup at
+m_axi_araddr[18]), over 966 port checks a session in the functional mode
 and 304 in shift mode. The reset paths differ by more, and the check lists
 them apart. Their ``set_max_delay -ignore_clock_latency`` bound leaves out the
 reference register's arrival that the committed constraints add, while the
 standalone numbers already hold it. The standalone files therefore give
-those paths up to that late arrival more slack. On run 015 cfg_rst_n gained
-314.7 ps at SS and 181.0 ps at FF, and core_rst_n and m_axi_rready, which
-the reset gates, 37.1 to 192.7 ps.
+those paths up to that late arrival more slack. On run 023 cfg_rst_n gained
+280.4 ps at SS and 162.7 ps at FF, and core_rst_n, m_axi_arvalid and
+m_axi_rready, which the reset gates, 46.7 to 176.7 ps.
 
 Note that in shift mode scan_en holds the test enable of every clock gate at
 1, and the kit's clock gate then passes no rising edge in OpenSTA, so the
@@ -327,7 +328,7 @@ the spread between a block timed alone and flat (hold inside a block read 4
 to 6 ps worse flat on ASAP7), and catches a driving cell counted into every
 arc (25 ps).
 
-.. list-table:: Worst slack of the models at a top against flat sign-off timing, ps (run 015)
+.. list-table:: Worst slack of the models at a top against flat sign-off timing, ps (run 023)
    :header-rows: 1
 
    * - Interface
@@ -338,64 +339,64 @@ arc (25 ps).
      - flat
      - difference
    * - rx lanes
-     - +1317.9
-     - +1316.4
-     - +1.5
-     - +238.5
-     - +237.9
-     - +0.6
+     - +1318.1
+     - +1315.9
+     - +2.2
+     - +243.3
+     - +242.6
+     - +0.7
    * - tx lanes
-     - +50.4
-     - +78.8
-     - -28.4
-     - +204.8
-     - +211.0
-     - -6.2
+     - +54.5
+     - +82.7
+     - -28.2
+     - +204.5
+     - +210.8
+     - -6.3
    * - AXI4 read
-     - +280.3
-     - +280.1
-     - +0.3
-     - +15.9
-     - +15.1
-     - +0.8
+     - +315.0
+     - +313.0
+     - +2.0
+     - +11.7
+     - +8.9
+     - +2.8
    * - AXI4-Lite
-     - +409.9
-     - +426.4
-     - -16.5
-     - +9.3
-     - +8.0
-     - +1.2
+     - +416.5
+     - +423.8
+     - -7.3
+     - +5.6
+     - +4.1
+     - +1.5
 
-The models give at most 1.5 ps more slack than flat timing. They give the
-output lanes 28.4 ps less setup slack at SS, because the lane data and its
-forwarded clock share the path through the divider, whose derate flat timing
-removes as common path pessimism and the model cannot. They are pessimistic
-on AXI4-Lite setup too (16.5 ps at SS), which costs you margin but hides no
+The models give at most 2.8 ps more slack than flat timing (AXI4 read hold
+at FF). They give the output lanes 28.2 ps less setup slack at SS, because
+the lane data and its forwarded clock share the path through the divider,
+whose derate flat timing removes as common path pessimism and the model
+cannot. They are pessimistic
+on AXI4-Lite setup too (7.3 ps at SS), which costs you margin but hides no
 miss.
 
 Two cases are left out of the comparison. The paths from the resets through
 the AXI4 valid and ready gates have no budget, and the top's standalone
 numbers give them the reference register's late arrival more slack (core_rst_n
-to m_axi_rready +593.3 ps at the top against +281.7 ps flat, cfg_rst_n to
-s_axil_bvalid +1,216.0 against +896.5). The models hold the functional mode
+to m_axi_rready +564.2 ps at the top against +282.3 ps flat, cfg_rst_n to
+s_axil_awready +1,205.2 against +922.9). The models hold the functional mode
 alone, so the scan ports in shift mode have only their flat figures (setup
-+5,582.6 ps at SS, hold +14.0 ps at FF).
++5,623.8 ps at SS, hold +15.1 ps at FF).
 
 Run all four checks of the views with ``make views-checks``: the pins
 against release 1.x, the top, the clock window and the constraints. They read
 ``build/views`` and the sign-off run in ``build/signoff/mctnr`` unless you
 name others (``VIEWS_CHECK_VIEWS``, ``VIEWS_CHECK_SIGNOFF``), and write only
-to ``build/views_checks``. On run 015 the top took under a second, the clock
-window about 2 minutes and the constraints about 3 with four sessions at a
-time, 5 minutes in all. On release 1.1's views they took 5.5 minutes, the
-pins under a second. ``make views-checks-fails`` (about 2 minutes) shows
-each check rejecting a bad input: an abstract with one lane pin moved by one
-M4 track, one without m_axi_rlast, one with cfg_clk on M7 and one cut short,
-a DEF without its top row of sites, a fast model with the AXI4 read hold arcs
-20 ps short, a slow model without the input lanes' setup arcs, cfg_clk 40 ps
-late at its pin (no skew of zero left), cfg_clk 20 ps late (a window narrower
-than the one above), and a standalone file with the AXI4-Lite input hold
-budget 10 ps longer.
+to ``build/views_checks``. On run 023 the pins and the top took under a
+second each, the clock window about 2 minutes and the constraints about 4
+with four sessions at a time. ``make views-checks-fails`` (about 2 minutes)
+shows each check rejecting a bad input: an abstract with one lane pin moved
+by one M4 track, one without m_axi_rlast, one with cfg_clk on M7 and one cut
+short, a DEF without its top row of sites, a fast model with the AXI4 read
+hold arcs 20 ps short, a slow model without the input lanes' setup arcs,
+cfg_clk 40 ps late at its pin (no skew of zero left), cfg_clk 20 ps late (a
+window narrower than the one above), and a standalone file with the
+AXI4-Lite input hold budget 10 ps longer.
 
 Resets
 ------
@@ -490,21 +491,22 @@ the registers behind the gates.
 
 In shift mode each lane's clock multiplexer passes scan_clk from its scan
 input, which the layout delays on extracted wires to the mean arrival of all
-registers. In run 015 scan_clk reaches its registers within 34.4 ps at SS
-(299.9 to 334.3 ps) and 27.7 ps at FF (179.5 to 207.2 ps), in sign-off's
-table of clock arrivals, against 80 ps a domain.
+registers. In run 023 scan_clk reaches its registers within 48.8 ps at SS
+(271.9 to 320.7 ps) and 30.2 ps at FF (162.3 to 192.5 ps), in sign-off's
+table of clock arrivals, against 80 ps a domain. The latest of them at SS is
+the lockup latch ``scan_lockup_5_4``, and the flops alone span 31.3 ps there.
 
 The 22,050 scan flops are balanced over the 16 chains, which hold 1,378 or
 1,379 flops each. A pattern therefore takes 1,379 shifts to load, and the
 load of the next pattern unloads the last one. Six chains pass from one clock
 tree to another, each once and through a lockup latch (``scan_lockup_*``),
-which the netlist contains as the only latches. The synchronizers and the
-lane FIFOs' asynchronously reset flops are left off the chains. The chains
-are stitched by location after the first global placement, and the ports are
-paired with the chains by location, so take the order of each chain from the
-netlist of the layout that you receive. ``scripts/scan_chains.py`` traces it,
-and ``make -f tools/scan.mk scan-shift`` runs that trace before the shift
-simulation.
+which the netlist contains as the only latches. The synchronizers, the
+lane FIFOs' asynchronously reset flops and the 138 spare flops are left off
+the chains. The chains are stitched by location after the first global
+placement, and the ports are paired with the chains by location, so take the
+order of each chain from the netlist of the layout that you receive.
+``scripts/scan_chains.py`` traces it, and ``make -f tools/scan.mk
+scan-shift`` runs that trace before the shift simulation.
 
 Figures
 -------
@@ -518,48 +520,53 @@ Figures
      - Source
    * - core_clk mean arrival at its registers (early and late arrival of the
        register nearest it)
-     - 279.0 (255.7, 302.4)
-     - 178.8 (164.9, 192.7)
-     - run 015, views
+     - 252.0 (231.3, 272.7)
+     - 164.1 (151.5, 176.7)
+     - run 023, views
    * - cfg_clk mean arrival at its registers (early and late arrival of the
        register nearest it)
-     - 293.5 (272.3, 314.7)
-     - 169.7 (158.3, 181.0)
-     - run 015, views
+     - 261.3 (242.3, 280.4)
+     - 152.4 (142.2, 162.7)
+     - run 023, views
    * - scan_clk mean arrival at its registers, shift mode (early and late
        arrival of the register nearest it)
-     - 311.2 (286.3, 336.0)
-     - 194.4 (179.0, 209.7)
-     - run 015, views
+     - 283.5 (259.9, 307.2)
+     - 179.3 (165.2, 193.5)
+     - run 023, views
    * - forwarded clocks tx_clk_0 to tx_clk_3 at their pins after core_clk,
        rising edge, earliest to latest
-     - 265.1 to 310.0
-     - 161.1 to 189.7
-     - run 015, views
+     - 248.8 to 292.6
+     - 153.7 to 181.5
+     - run 023, views
    * - core_clk insertion to flops and SRAMs, earliest to latest
-     - 261.5 to 320.1
-     - 170.5 to 206.7
-     - run 015, sign-off parasitics
+     - 253.0 to 289.3
+     - 157.6 to 190.2
+     - run 023, sign-off parasitics
+   * - SRAM clock pins ahead of the core_clk registers' mean, least to most
+       (mean of early and late arrival)
+     - 10.6 to 15.8
+     - 4.0 to 8.2
+     - run 023, sign-off parasitics
    * - core_clk insertion to the divider's toggle register (early branch)
-     - 80.2
-     - 50.0
-     - run 015, sign-off parasitics
+     - 77.7
+     - 47.9
+     - run 023, sign-off parasitics
    * - tx_clk insertion through the divider, earliest to latest
-     - 296.4 to 309.4
-     - 179.0 to 193.0
-     - run 015, sign-off parasitics
+     - 274.6 to 287.3
+     - 169.3 to 177.6
+     - run 023, sign-off parasitics
    * - cfg_clk insertion, earliest to latest
-     - 311.5 to 313.8
-     - 178.6 to 181.5
-     - run 015, sign-off parasitics
+     - 275.2 to 280.9
+     - 160.4 to 164.0
+     - run 023, sign-off parasitics
    * - rx_clk_N insertion, mean of each lane
-     - 97.5 to 111.7
-     - 58.2 to 67.4
-     - run 015, sign-off parasitics
+     - 97.7 to 102.5
+     - 57.3 to 61.8
+     - run 023, sign-off parasitics
    * - scan_clk insertion to flops and SRAMs, shift mode, earliest to latest
-     - 295.0 to 358.9
-     - 188.9 to 224.0
-     - run 015, sign-off parasitics
+     - 286.8 to 325.8
+     - 173.3 to 207.9
+     - run 023, sign-off parasitics
 
 .. list-table:: Lane figures, ps
    :header-rows: 1
@@ -571,19 +578,19 @@ Figures
      - Source
    * - clock spread at a lane's registers
      - 1.0 at most
-     - 1.1 at most
+     - 1.2 at most
      - 15
-     - run 015, sign-off parasitics
+     - run 023, sign-off parasitics
    * - bit spread at the pins
-     - 3.8 at most
-     - 2.4 at most
+     - 2.5 at most
+     - 1.2 at most
      - 40
-     - run 015, sign-off parasitics
+     - run 023, sign-off parasitics
    * - output clock to data
-     - +44.8 to +54.2
-     - +25.0 to +30.7
+     - +42.8 to +50.4
+     - +24.9 to +29.4
      - +-200
-     - run 015, sign-off parasitics
+     - run 023, sign-off parasitics
 
 .. list-table:: Timing and power figures
    :header-rows: 1
@@ -592,50 +599,53 @@ Figures
      - Value
      - Source
    * - worst setup slack, func, SS / FF
-     - +78.8 / +105.3 ps
-     - run 015, sign-off
+     - +82.7 / +106.7 ps
+     - run 023, sign-off
    * - worst hold slack, func, SS / FF
-     - +20.2 / +6.7 ps
-     - run 015, sign-off
+     - +19.6 / +4.1 ps
+     - run 023, sign-off
    * - worst setup slack, shift, SS / FF
-     - +5,582.6 / +5,736.7 ps
-     - run 015, sign-off
+     - +4,645.9 / +4,781.8 ps
+     - run 023, sign-off
    * - worst hold slack, shift, SS / FF
-     - +24.1 / +6.7 ps
-     - run 015, sign-off
+     - +25.4 / +5.5 ps
+     - run 023, sign-off
    * - worst setup slack, func, SS / FF, views read back
-     - +77.8 / +104.9 ps
-     - run 015, views
+     - +81.7 / +106.2 ps
+     - run 023, views
    * - worst hold slack, func, SS / FF, views read back
-     - +20.6 / +6.7 ps
-     - run 015, views
+     - +17.9 / +4.6 ps
+     - run 023, views
    * - worst hold slack, shift, SS / FF, views read back
-     - +22.9 / +7.4 ps
-     - run 015, views
+     - +28.0 / +5.6 ps
+     - run 023, views
    * - power on the workload, of it SRAMs, of it clock (estimate)
-     - 81.8 mW, 56.3 mW, 9.4 mW
-     - run 015, sign-off
+     - 81.3 mW, 56.2 mW, 8.9 mW
+     - run 023, sign-off
    * - static IR drop, against the block's share of 2.5%
      - 0.77% (5.4 mV, estimate)
-     - run 015, sign-off
+     - run 023, sign-off
    * - cells after synthesis, of them registers
-     - 68,073, 22,117
-     - run 015, sign-off
-   * - placed cells
-     - 86,380
-     - run 015, sign-off
+     - 69,995, 22,151
+     - run 023, sign-off
+   * - placed cells, standard cell area
+     - 86,545, 14,425.6 um2
+     - run 023, sign-off
    * - cells in the simulation netlist, with taps and fill
-     - 86,390, 215,597
-     - run 015, views
+     - 86,555, 215,897
+     - run 023, views
    * - clock gates, their copies in layout
-     - 54, 1,047
-     - run 015
-   * - scan chains, lengths, scan flops
-     - 16, 107 to 1,993 flops, 22,016
-     - run 015, own scan chain trace
+     - 54, 943
+     - run 023
+   * - spare cells, clusters
+     - 736, 46
+     - run 023, own spare cell check
+   * - scan chains, lengths, scan flops, lockup latches
+     - 16, 1,378 to 1,379 flops, 22,050, 6
+     - run 023, own scan chain trace
    * - scan shift simulation at 100 MHz with SDF delays, SS / FF
-     - pass / pass, 4,058 shifts, 0 errors on every chain
-     - run 015, sign-off parasitics
+     - pass / pass, 2,830 shifts, 0 errors on every chain
+     - run 023, sign-off parasitics
 
 What is open
 ------------
@@ -644,79 +654,93 @@ The SRAM cells of the GDS are their LEF abstracts, and their timing and power
 rest on typical-only views, derated by 10% in the constraints. The power and
 IR drop figures are therefore estimates.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 is the layout of run 019, an engineering change on run 015's
-routed database that adds DROP_COUNT and the FRAME_ROWS range check (see the
-interface specification). The pins, their order and shapes, the outline, the
-power grid, the placement of every release 1.0 cell and the clock trees are
-unchanged, apart from 34 new registers on two new leaf buffers of the core
-tree, one delay buffer, and 208 cells of the old register-read logic that the
-change removed.
-Every view of this guide keeps its form, and you can take the release 1.1
-views in place of release 1.0's without other changes at the top.
+Release 2.0 is a new layout of release 1.1's function, built from synthesis
+onwards, with release 1.1's DROP_COUNT and FRAME_ROWS range check now part of
+the RTL. Software written for release 1.1 therefore runs unchanged, and a
+FRAME_ROWS write must still strobe bytes 0 and 1 together. The die, the core,
+the pins and the routing layers are those of release 1.x (see Pins), and every
+view keeps its form, so you can take the release 2.0 views in place of release
+1.1's without other changes at the top. The following changes concern you.
 
-``make eco`` builds the change on the release 1.0 layout that ``make final``
-leaves, and ``make eco-views`` writes and reads back the views of the change
-into ``build/eco/views``, as ``make views`` does for release 1.0. ``make
-eco-views-checks`` runs the views checks on them against the change's
-sign-off. Software that relies on SLVERR for FRAME_ROWS values outside 1 to
-540, or that reads DROP_COUNT, needs release 1.1. A FRAME_ROWS write must
-strobe bytes 0 and 1 together from release 1.1.
+- The 22,050 scan flops are balanced over the 16 chains, 1,378 or 1,379 flops
+  each, and six chains pass through a lockup latch (``scan_lockup_*``). A
+  pattern takes 1,379 shifts to load, against 2,010 in release 1.1. Take the
+  chain order from the release 2.0 netlist, as Scan describes.
+- The clock pin of every SRAM receives core_clk 12 ps ahead of the mean
+  arrival at the core_clk registers, within 5 ps at SS, each arrival taken as
+  the mean of its early and late arrival. The clock figures give the leads.
+- The routing step keeps the cfg_clk window. On the extracted wires at FF it
+  puts delay buffers ahead of the endpoints of the paths between cfg_clk and
+  core_clk that would otherwise narrow it, so the window stays at least
+  -19.9 to +25.1 ps (see Clocks).
+- The layout holds 736 spare cells in 46 clusters (``spare_*``) for later
+  metal changes. Their inputs are tied, their outputs are left unconnected,
+  the clocks of the spare flops are tied low, and no spare flop is on a scan
+  chain. They appear in the netlists but drive nothing.
 
-.. list-table:: Release 1.1 figures against release 1.0
+The ``make eco`` targets no longer exist. Releases 1.0 and 1.1 build from
+commit c4d1caf, where ``make final`` builds release 1.0 and ``make eco``
+release 1.1.
+
+.. list-table:: Release 2.0 figures against release 1.1
    :header-rows: 1
 
    * - Figure
-     - Run 015 (1.0)
      - Run 019 (1.1)
+     - Run 023 (2.0)
      - Source
    * - worst setup slack, func, SS / FF
      - +78.8 / +105.3 ps
-     - +78.8 / +105.3 ps
+     - +82.7 / +106.7 ps
      - sign-off
-   * - worst hold slack, func, FF / SS
-     - +6.7 / +20.2 ps
-     - +6.7 / +20.2 ps
+   * - worst hold slack, func, SS / FF
+     - +20.2 / +6.7 ps
+     - +19.6 / +4.1 ps
      - sign-off
    * - core_clk insertion to flops and SRAMs, SS
-     - 261.5 to 320.1 ps
      - 261.6 to 320.2 ps
+     - 253.0 to 289.3 ps
+     - clock report, sign-off parasitics
+   * - SRAM clock pins ahead of the core_clk registers' mean, SS
+     - not measured
+     - 10.6 to 15.8 ps
      - clock report, sign-off parasitics
    * - cfg_clk insertion, SS
-     - 311.5 to 313.8 ps
      - 312.2 to 314.8 ps
+     - 275.2 to 280.9 ps
      - clock report, sign-off parasitics
    * - scan_clk insertion, shift mode, SS
-     - 295.0 to 358.9 ps
      - 295.1 to 359.9 ps
+     - 286.8 to 325.8 ps
      - clock report, sign-off parasitics
-   * - lane figures (clock spread, bit spread, clock to data)
-     - see the lane table
-     - each within 0.5 ps of run 015
+   * - lane clock spread, bit spread, clock to data, worst of SS and FF
+     - within 0.5 ps of release 1.0's 1.1 ps, 3.8 ps and +25.0 to +54.2 ps
+     - 1.2 ps, 2.5 ps and +24.9 to +50.4 ps
      - lane table, sign-off parasitics
+   * - AXI4-Lite setup slack, func, SS
+     - +280.7 ps
+     - +423.8 ps
+     - port budgets, sign-off
    * - cfg_clk window against core_clk at the pins
-     - -19.9 to +25.1 ps
      - -20.3 to +25.7 ps
+     - -24.4 to +30.6 ps
      - views checks, sign-off parasitics
    * - power on the workload, static IR drop (estimates)
      - 81.8 mW, 0.77%
-     - 81.8 mW, 0.77%
+     - 81.3 mW, 0.77%
      - sign-off
    * - placed cells, standard cell area
-     - 86,380, 14,438.3 um2
      - 86,701, 14,473.8 um2
+     - 86,545, 14,425.6 um2
      - sign-off
    * - scan chains, lengths
-     - 16, 107 to 1,993 flops
      - 16, 107 to 2,010 flops
+     - 16, 1,378 to 1,379 flops
      - own scan chain trace
-   * - AXI4-Lite setup slack, func, SS
-     - +426.4 ps
-     - +280.7 ps (s_axil_araddr[6] to read data bit 1, through the new read multiplexer)
-     - port budgets, sign-off
    * - largest difference of the standalone SDC
-     - 0.7 ps
      - 3.7 ps
+     - 1.3 ps
      - views checks
