@@ -313,7 +313,10 @@ Release 1.1 change review
 
 The plan of the release 1.1 change (DROP_COUNT and the FRAME_ROWS range
 check, made on the routed layout of release 1.0) was reviewed before any
-change was made. The plan was fixed as listed.
+change was made. The plan was fixed as listed. The change's targets
+(``make eco`` and the ``eco-*`` targets) and its event cases under
+``eco/cases`` stand in commit c4d1caf. From release 2.0 the change is part
+of the RTL, and its event cases are ``tests/events``.
 
 .. list-table::
    :header-rows: 1

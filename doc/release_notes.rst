@@ -15,12 +15,138 @@ DROP_COUNT register and the FRAME_ROWS range check is folded into ``rtl/``,
 ``model/`` and ``tb/``, and the patches, the change script and the change's
 sign-off configuration are retired. The layout balances the scan chains
 through lockup latches, clocks every SRAM on one target ahead of the core
-registers, and holds spare cells for later metal-only changes.
+registers, holds cfg_clk's window against core_clk in the routing step, and
+places spare cells for later metal-only changes. Die, core, ports, pin
+shapes, layers and order are release 1.x's, which ``make views-pins`` holds
+to ``doc/pins_1x.csv``. ``runs/023_release_2_0.rst`` records the runs.
 
 Releases 1.0 and 1.1 build and sign off from commit c4d1caf: ``make signoff``
 in a clone of that commit builds release 1.0's layout, signs it off, makes
 the change of release 1.1 on it and signs that off (run 022, 3 hours 0
 minutes, SIGNOFF PASS for both with every own check passing).
+
+.. list-table:: Release 2.0
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - layout
+     - run 023, built by ``make signoff`` in a fresh clone of commit dec8a6a with an empty build folder
+   * - sign-off
+     - whole ``signoff run`` with ``--record``: SIGNOFF PASS, 28 checks (run 023)
+   * - release run
+     - ``signoff run signoff/mctnr.toml --release`` on the same layout: SIGNOFF PASS, 29 checks, the figures within run 023's record, commit 51ef650 (run 024)
+   * - own checks
+     - every one passed on run 023's parasitics
+   * - pending items
+     - none
+
+.. list-table:: Release 2.0 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Run 019 (1.1)
+     - Run 023 (2.0)
+     - Source
+   * - scan chain lengths
+     - 107 to 2,010 flops
+     - 1,378 or 1,379 flops
+     - own scan chain trace
+   * - shift cycles a pattern
+     - 2,010
+     - 1,379
+     - own scan chain trace
+   * - lockup latches
+     - none
+     - 6
+     - own scan chain trace
+   * - scan wire length from each scan_in pin to its scan_out gate, global placement
+     - 79,079 um (release 1 stitch on 2.0's placement)
+     - 35,612 um
+     - stitch report
+   * - spare cells
+     - none
+     - 736 in 46 clusters, 46 ties
+     - spare check, cell mix
+   * - core_clk skew at SS, with SRAMs / registers alone
+     - 58.6 ps / 29.2 ps in run 015
+     - 36.3 / 29.4 ps
+     - clock report
+   * - SRAM clock lead over the registers' mean at SS
+     - 3 SRAMs without a delay buffer, earliest sinks of core_clk
+     - 10.6 to 15.8 ps (target 12 within 5)
+     - clock report
+   * - worst setup slack, func, SS / TT / FF
+     - +78.8 / +96.4 / +105.3 ps
+     - +82.7 / +98.6 / +106.7 ps
+     - sign-off
+   * - worst hold slack, func, FF / SS
+     - +6.7 / +20.2 ps
+     - +4.1 / +19.6 ps
+     - sign-off
+   * - cells at synthesis, placed cells
+     - 69,995, 86,701
+     - 69,995, 86,545
+     - sign-off
+   * - standard cell area, utilization
+     - 14,473.8 um2, not measured
+     - 14,425.6 um2, 56.8%
+     - sign-off
+   * - wire length
+     - 645,014 um
+     - 599,448 um
+     - sign-off
+   * - power on the workload, of it SRAMs, clock (estimate)
+     - 81.8 mW, 56.3 mW, 9.5 mW
+     - 81.3 mW, 56.2 mW, 8.9 mW
+     - sign-off
+   * - static IR drop (estimate)
+     - 0.77%, 5.4 mV
+     - 0.77%, 5.4 mV
+     - sign-off
+   * - lane clock spread, bit spread at SS
+     - 1.0, 3.8 ps at most
+     - 1.0, 2.5 ps at most
+     - lane table
+   * - output clock to data, SS / FF
+     - +44.8 to +54.2 / +25.0 to +30.7 ps
+     - +42.8 to +50.4 / +24.9 to +29.4 ps
+     - lane table
+   * - cfg_clk window against core_clk at the pins
+     - -20.3 to +25.7 ps
+     - -24.4 to +30.6 ps
+     - views checks
+
+Weaknesses of release 2.0:
+
+- A metal-only change on the spares has not been made. Release 2.0 only
+  makes one possible (finding S-R1 of ``doc/design_review.rst``): the spares
+  pass the spare check, and the change script of release 1.1, which touches
+  the base layers, is retired to commit c4d1caf. Such a change and its
+  sign-off with the base layers kept are a later release.
+- The spare flops' clock pins are tied low, so a change that uses one must
+  also connect it to a core_clk leaf. A spare can stand up to 94 um from the
+  north end of a channel (the specification's Spare cells section).
+- The SRAM clock lead is reported by the clock report and not judged there.
+  The tree and routing steps land it on their own extraction, which read
+  the leads within -0.6 to +1.6 ps of sign-off's at SS. At FF the leads
+  are 4.0 to 8.2 ps.
+- Hold at FF is +4.1 ps (an AXI4-Lite input path), against +6.7 ps in
+  release 1.1.
+- Power and IR drop rest on the SRAMs' typical-only views and are
+  estimates. The SRAM cells of the GDS are their LEF abstracts, since the
+  kit has no SRAM layout.
+- Capacity in frames that no 8K picture gives: in test frames of 8 block
+  rows whose strip stride is a multiple of 4 KB, two rows reach 64.042
+  cycles a tile with no tile dropped (run 010, the specification's Tile
+  slot section). Every 8K row gives 64.000.
+- Three mutants survive with no test that can kill them (98, 102 and 104 of
+  the default draw, explained in ``tb/README.rst``).
+- The Liberty models give the tx lanes 28.2 ps less setup slack than flat
+  timing, because the lane data and its forwarded clock share the divider's
+  path, and AXI4-Lite 7.3 ps less. Both err on the safe side, and no
+  interface is more than 2.8 ps more optimistic (``doc/integration.rst``).
+- Cells: 69,995 at synthesis against the plan's estimate of about 50,000.
 
 Release 1.1
 -----------
