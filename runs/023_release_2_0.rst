@@ -178,6 +178,8 @@ record check holding every main figure within 2% of run 023's.
 
 CI (``.ci/run`` in a fresh clone of commit dec8a6a with an empty HOME) ran
 beside the own checks of run 023 and this run, and passed in 1,396 s.
+Alone on the machine, in a fresh clone of commit d3be3af, it passed in
+1,187 s, the bench step taking 1,181 s.
 
 Not run
 ~~~~~~~

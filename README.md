@@ -153,12 +153,11 @@ in `signoff/mctnr.toml` with the locked limits in
 
 `.ci/run` installs what CI needs (make, Python 3 with NumPy, diffutils and
 coreutils, from Debian's packages or PyPI) and runs `make ci`. In a fresh
-clone of commit dec8a6a, with an empty HOME and only the system PATH, it
-passed in 23 minutes 17 seconds (1,396 s) on the 15-core machine, while a
-sign-off run went on beside it. The bench, coverage and mutants step was
-the longest (1,392 s), beside the failing-input test of the clock and lane
-checks (956 s, one thread). Later commits changed documents and records
-only.
+clone of commit d3be3af, with an empty HOME and only the system PATH, it
+passed in 19 minutes 48 seconds (1,187 s for `make ci`) on the 15-core
+machine with nothing else running. The bench, coverage and mutants step was
+the longest (1,181 s), beside the failing-input test of the clock and
+lane checks (905 s, one thread). Later commits changed documents only.
 
 ## Documents
 
