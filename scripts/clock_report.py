@@ -138,9 +138,9 @@ def main():
         print("CLOCK REPORT FAIL: the check could not run")
         return 1
 
-    # Give each SRAM clock pin's lead over the mean of the core_clk registers in func mode
+    # Judge each SRAM clock pin's lead over the mean of the core_clk registers in func mode
     # An arrival here is the mean of the early and the late one, as the specification's lead counts it. The
-    # lead is reported and not judged: the tree and routing steps land it on their own extraction.
+    # specification sets the lead at SS; the FF rows are reported only.
     lead_rows = []
     try:
         for corner in CORNERS:
@@ -157,13 +157,21 @@ def main():
                 raise CheckError(f"{corner}: no core_clk registers or macros among the sinks")
             mean = sum(time for _, time in middle["register"]) / len(middle["register"])
             for pin, time in sorted(middle["macro"]):
-                lead_rows.append([corner, pin, f"{time:.1f}", f"{mean:.1f}", f"{mean - time:.1f}"])
+                lead = mean - time
+                verdict = "reported"
+                if corner == "SS":
+                    verdict = "pass"
+                    if abs(lead - SRAM_LEAD) > SRAM_TOLERANCE:
+                        verdict = "FAIL"
+                        faults.append(f"SS func SRAM clock lead {lead:.1f} ps at {pin} is outside "
+                                      f"{SRAM_LEAD:.0f} ps within {SRAM_TOLERANCE:.0f} ps")
+                lead_rows.append([corner, pin, f"{time:.1f}", f"{mean:.1f}", f"{lead:.1f}", verdict])
     except (CheckError, OSError, ValueError, KeyError) as error:
         print(f"{TAG}: SRAM clock lead: {error}")
         print("CLOCK REPORT FAIL: the check could not run")
         return 1
     lead_table = rst_table("SRAM clock lead", ["Corner", "SRAM clock pin", "Arrival (ps)", "Register mean (ps)",
-                                                "Lead (ps)"], lead_rows)
+                                                "Lead (ps)", "Result"], lead_rows)
 
     # Write the tables
     parasitics = "estimated from the placement" if args.estimate else f"from {args.parasitics}"
@@ -186,7 +194,7 @@ def main():
             f"registers' mean by 12 ps by design. The spare flops, whose clock pins are tied low until a later "
             f"change connects them, are no sinks. The SRAM clock lead table takes each arrival as the mean of "
             f"the early and the late one, as the specification counts the lead of {SRAM_LEAD:.0f} ps within "
-            f"{SRAM_TOLERANCE:.0f} ps at SS, and reports it without judging it.")
+            f"{SRAM_TOLERANCE:.0f} ps at SS, judges it at SS and reports it at FF.")
     (out / "clock_report.rst").write_text(f"{table}\n{sink_table}\n{lead_table}\n{note}\n")
     with open(out / "clock_report.csv", "w", newline="") as handle:
         csv.writer(handle).writerows([header] + rows)

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 layout=${1:-build/final/mctnr.def}
 work=${WORK_DIR:-build/tests/timing_checks}
-case_dir=tests/cases/lane_clock_detour
+case_dir=tests/cases/clock_detour
 failed=0
 mkdir -p "$work"
 
@@ -61,6 +61,12 @@ if [ -z "$detoured" ]; then
   exit 1
 fi
 detoured_pattern=$(printf '%s' "$detoured" | sed 's/[][\\.*^$]/\\&/g')
+sram=$(sed -n 's/^detour: delaying the SRAM clock of \(.*\) ([0-9]* s)$/\1/p' "$work/detour.log")
+if [ -z "$sram" ]; then
+  echo "timing_checks_fail: FAIL, $work/detour.log names no delayed SRAM clock pin"
+  exit 1
+fi
+sram_pattern=$(printf '%s' "$sram" | sed 's/[][\\.*^$]/\\&/g')
 
 # Run both checks on it
 echo "timing_checks_fail: lane_table on the bad layout"
@@ -75,14 +81,18 @@ echo "timing_checks_fail: clock_report on the bad layout"
 ${PYTHON:-python3} scripts/clock_report.py --layout "$work/detour.def" --estimate --out "$work/clock_report" \
   > "$work/clock_report.log" 2>&1
 status=$?
-grep "rx_clk_0: skew\|CLOCK REPORT" "$work/clock_report.log"
+grep "rx_clk_0: skew\|SRAM clock lead\|CLOCK REPORT" "$work/clock_report.log"
 # Judge func mode only. Without a clock tree the estimate of the unbuffered scan_clk net spreads shift mode
-# by nanoseconds, which hides the delayed register there.
+# by nanoseconds, which hides the delayed register there. The placement estimate also puts every SRAM's lead
+# outside its tolerance, on the placed layout (no tree) and on a routed one (run 023's layout: -38 to -50 ps
+# undelayed, -263 ps at the delayed pin), so the test asks for the delayed pin's fault by name; the good
+# input is the clock report on a signed-off run's parasitics.
 expect "clock_report on the bad layout" "$work/clock_report.log" "$status" \
   "^clock_report: SS func rx_clk_0: skew [0-9.]* ps between .* and $detoured_pattern is over 80 ps" \
+  "^clock_report: SS func SRAM clock lead -*[0-9.]* ps at $sram_pattern is outside 12 ps within 5 ps" \
   "^CLOCK REPORT FAIL: "
 
 if [ "$failed" -ne 0 ]; then
   exit 1
 fi
-echo "timing_checks_fail: PASS, both checks reject the missing parasitics and constraints and the delayed clock pin"
+echo "timing_checks_fail: PASS, both checks reject the missing parasitics and constraints and the delayed clock pins"

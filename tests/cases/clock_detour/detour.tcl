@@ -1,4 +1,4 @@
-# Clock detour at one capture register of input lane 0
+# Clock detours at one capture register of input lane 0 and at one SRAM clock pin
 
 set check detour
 source scripts/timing_session.tcl
@@ -18,11 +18,37 @@ if {$clock_pin eq ""} {
 }
 progress "delaying the clock of [get_full_name $clock_pin]"
 
-# Put ten buffers in front of its clock pin
-# About 15 ps each at SS, so the lane's clock spread and the rx_clk_0 skew both leave their limits.
-for {set stage 0} {$stage < 10} {incr stage} {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $clock_pin] -buffer_name detour_$stage \
-    -net_name detour_net_$stage
+# Find the clock pin of the SRAM that comes first by name
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+  }
+}
+if {$macros eq ""} {
+  error "no macro in the layout"
+}
+set macro [lindex [lsort $macros] 0]
+set macro_clock_pins {}
+foreach pin [get_pins -quiet -of_objects [get_cells $macro] -filter "direction == input"] {
+  if {[sta::is_clock $pin]} {
+    lappend macro_clock_pins $pin
+  }
+}
+if {[llength $macro_clock_pins] != 1} {
+  error "macro $macro has [llength $macro_clock_pins] clock pins in the clock network"
+}
+set macro_clock_pin [lindex $macro_clock_pins 0]
+progress "delaying the SRAM clock of [get_full_name $macro_clock_pin]"
+
+# Put ten buffers in front of each clock pin
+# About 15 ps each at SS, so the lane's clock spread and the rx_clk_0 skew both leave their limits, and the
+# SRAM's clock lead over the core_clk registers leaves the specification's 12 ps within 5 ps.
+foreach {prefix pin} [list detour $clock_pin detour_sram $macro_clock_pin] {
+  for {set stage 0} {$stage < 10} {incr stage} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -buffer_name ${prefix}_$stage \
+      -net_name ${prefix}_net_$stage
+  }
 }
 
 # Legalize the buffers alone
