@@ -486,7 +486,10 @@ fixed as listed.
        ps at SS, padded before the routed hold repair.
      - the clock report of run 023 (core_clk skew 36.3 ps at SS against
        40 ps, SRAM leads 10.6 to 15.8 ps) and SRAM input hold at FF in
-       sign-off (+5.5 ps at least).
+       sign-off (+5.5 ps at least); the clock report judges the lead at SS
+       since commit 4237045 (run 025 on run 023's parasitics: pass), and
+       ``tests/timing_checks_fail.sh`` sees it fail on a delayed SRAM
+       clock pin.
    * - S-R6
      - About 89 clusters on a 20 um grid would hold about eight spares
        each, short of the ten kinds in the mix.

@@ -127,10 +127,13 @@ Weaknesses of release 2.0:
 - The spare flops' clock pins are tied low, so a change that uses one must
   also connect it to a core_clk leaf. A spare can stand up to 94 um from the
   north end of a channel (the specification's Spare cells section).
-- The SRAM clock lead is reported by the clock report and not judged there.
-  The tree and routing steps land it on their own extraction, which read
-  the leads within -0.6 to +1.6 ps of sign-off's at SS. At FF the leads
-  are 4.0 to 8.2 ps.
+- The SRAM clock lead was reported by run 023's clock report and not
+  judged there. Since commit 4237045 the clock report fails a lead at SS
+  outside 12 ps within 5 ps; run 025 ran it on run 023's parasitics and it
+  passed (10.6 to 15.8 ps). The tree and routing steps land the lead on
+  their own extraction, which read the leads within -0.6 to +1.6 ps of
+  sign-off's at SS. At FF the leads are 4.0 to 8.2 ps, reported only, since
+  the specification sets the lead at SS.
 - Hold at FF is +4.1 ps (an AXI4-Lite input path), against +6.7 ps in
   release 1.1.
 - Power and IR drop rest on the SRAMs' typical-only views and are

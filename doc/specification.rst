@@ -718,7 +718,9 @@ its leaf buffer. The extracted wires read the branch faster than the estimate,
 so the routing step lands every pin that is still more than 2 ps early again,
 ahead of the routed hold repair, which then sees the final clock at the SRAM
 inputs. Landing at 2 ps rather than at the tolerance keeps the pins within it
-on sign-off's extraction, which reads the leads up to 1.6 ps larger.
+on sign-off's extraction, which reads the leads up to 1.6 ps larger. The
+clock report fails a lead at SS outside 12 ps within 5 ps on sign-off's
+parasitics, and reports the leads at FF.
 
 The routing step also holds the cfg_clk window that the integration guide
 (Clocks) promises. At FF on the extracted wires, every path from cfg_clk to

@@ -33,7 +33,9 @@ the four-state bench, the scan shift through all 16 chains at SS and FF, and
 the views with their checks. The release run `signoff run signoff/mctnr.toml
 --release` on the same layout (run 024, commit 51ef650, which records run
 023's figures) ended **SIGNOFF PASS** (29 checks). The pending list is
-empty.
+empty. Since commit 4237045 the clock report also judges the SRAM clock
+lead at SS; run 025 ran that clock report on run 023's parasitics, and it
+passed with the same figures.
 
 Release 2.0 is a new layout of release 1.1's function, and drops into its
 place: die, core, ports, pin shapes, layers and order are those of release
@@ -107,10 +109,6 @@ listed with their figures (`doc/release_notes.rst` has those of 1.x):
 - The spare flops' clock pins are tied low, so a change that uses one must
   also connect it to a core_clk leaf. A spare can stand up to 94 um from the
   north end of a channel (the specification's Spare cells section).
-- The SRAM clock lead is reported by the clock report and not judged there.
-  The tree and routing steps land it on their own extraction, which read
-  the leads within -0.6 to +1.6 ps of sign-off's at SS. At FF the leads
-  are 4.0 to 8.2 ps.
 - Hold at FF is +4.1 ps (an AXI4-Lite input path), against +6.7 ps in
   release 1.1.
 - Power and IR drop rest on the SRAMs' typical-only views and are
