@@ -151,11 +151,11 @@ in `signoff/mctnr.toml` with the locked limits in
 
 `.ci/run` installs what CI needs (make, Python 3 with NumPy, diffutils and
 coreutils, from Debian's packages or PyPI) and runs `make ci`. In a fresh
-clone of commit d3be3af, with an empty HOME and only the system PATH, it
-passed in 19 minutes 48 seconds (1,187 s for `make ci`) on the 15-core
+clone of commit 8b83c8f, with an empty HOME and only the system PATH, it
+passed in 19 minutes 18 seconds (1,157 s for `make ci`) on the 15-core
 machine with nothing else running. The bench, coverage and mutants step was
-the longest (1,181 s), beside the failing-input test of the clock and
-lane checks (905 s, one thread). Later commits changed documents only.
+the longest (1,151 s), beside the failing-input test of the clock and
+lane checks (844 s, one thread). Later commits changed documents only.
 
 ## Documents
 
