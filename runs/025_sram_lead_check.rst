@@ -41,3 +41,8 @@ which puts every SRAM lead outside its tolerance, the undelayed ones too
 delayed pin's fault by name; it shows the check failing at that pin, not
 that the estimate can tell an undelayed pin from a delayed one. The passing
 input is the clock report above on sign-off's parasitics.
+
+CI (``.ci/run``) in a fresh clone of commit 8b83c8f, with an empty HOME and
+alone on the machine, passed in 19 minutes 18 seconds (``make ci`` 1,157 s);
+its step ``test-timing_checks_fail`` ran the test above on the CI's placed
+DEF and passed in 844 s.
