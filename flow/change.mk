@@ -23,6 +23,7 @@ $(ECO_DEF) $(ECO_GDS) $(ECO_ODB) &: $(BUILD)/stamps/eco.sha256
 	@mkdir -p $(ECO_LAYOUT)
 	@test -s $(FLOW_RESULTS)/6_final.odb || { echo "eco: no final database of release 2.0, run make final"; exit 1; }
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	rm -f $(ECO_DEF) $(ECO_GDS) $(ECO_ODB)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
 	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/metal_change.tcl RUN_LOG_NAME_STEM=7_change \

@@ -219,7 +219,7 @@ foreach {direction from to bound} [window_directions] {
       incr short
     }
   }
-  puts "Clock window: $direction [dict size $now] path ends under 60 ps, $short under $aim ps"
+  puts [format "Clock window: %s %d path ends under 60 ps, %d under %.1f ps" $direction [dict size $now] $short $aim]
   if {$short} {
     error "metal change: $short $direction path ends under $aim ps of hold slack at the fast corner"
   }
