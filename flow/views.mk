@@ -2,11 +2,13 @@
 
 # The views are written from the routed database, which the final stage leaves in the flow's results, and
 # from the final GDS. The target asks for the final stage first, so a clean checkout gets its layout built, and
-# an up-to-date layout is left as it is.
+# an up-to-date layout is left as it is. The views of another layout name its database and GDS, and empty
+# VIEWS_PREREQUISITES, so that no stage runs for them.
 VIEWS_DIR = $(BUILD)/views
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/mctnr.odb) $(FLOW_RESULTS)/6_final.odb)
 VIEWS_GDS ?= $(FINAL_GDS)
+VIEWS_PREREQUISITES ?= $(FINAL_DEF) $(FINAL_GDS)
 VIEWS_RUN ?=
 VIEWS_COMMIT ?= $(shell git rev-parse --short HEAD)
 VIEWS_JOBS ?= 4
@@ -27,7 +29,7 @@ VIEWS_READ_BACK = $(addprefix $(VIEWS_WORK)/,lef.pass gds.pass lvs_netlist.pass 
 .PHONY: views views-files views-read-back
 
 # Build every view, then read each one back
-views: $(FINAL_DEF) $(FINAL_GDS)
+views: $(VIEWS_PREREQUISITES)
 	@test -s "$(VIEWS_LAYOUT)" || { echo "views: no routed database $(VIEWS_LAYOUT)"; exit 1; }
 	@test -s "$(VIEWS_GDS)" || { echo "views: no final GDS $(VIEWS_GDS)"; exit 1; }
 	@echo "views: from $(VIEWS_LAYOUT) and $(VIEWS_GDS) into $(VIEWS_DIR), $(VIEWS_JOBS) sessions at a time"

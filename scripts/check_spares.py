@@ -17,7 +17,24 @@ LANE_MARGIN = 2.0
 CLUSTER_HALF_WIDTH = 2.5
 CLUSTER_ROWS = 6
 TIE_CELLS = re.compile(r"^TIE(LO|HI)x1_ASAP7_75t_L$")
+ANY_TIE = re.compile(r"^TIE(LO|HI)x\d+_ASAP7_75t_[A-Z]+$")
 SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
+
+# Logic of the spare cells, by cell name without its threshold suffix
+# A used spare's flop is judged on its next state; its clock pin must be connected apart.
+FUNCTIONS = {
+    "INVx2": lambda pins: not pins["A"],
+    "BUFx2": lambda pins: pins["A"],
+    "BUFx4f": lambda pins: pins["A"],
+    "NAND2x1": lambda pins: not (pins["A"] and pins["B"]),
+    "NOR2x1": lambda pins: not (pins["A"] or pins["B"]),
+    "AOI21x1": lambda pins: not ((pins["A1"] and pins["A2"]) or pins["B"]),
+    "OAI21x1": lambda pins: not ((pins["A1"] or pins["A2"]) and pins["B"]),
+    "XOR2x1": lambda pins: pins["A"] != pins["B"],
+    "AO22x1": lambda pins: (pins["A1"] and pins["A2"]) or (pins["B1"] and pins["B2"]),
+    "SDFHx1": lambda pins: pins["SI"] if pins["SE"] else pins["D"],
+}
+CLOCK_PINS = {"SDFHx1": "CLK"}
 
 
 class Unreadable(Exception):
@@ -96,7 +113,7 @@ def read_def(path):
     if not units:
         raise Unreadable(f"{path} has no UNITS")
     scale = float(units.group(1))
-    layout = {"components": {}, "pins": {}, "nets": {}}
+    layout = {"components": {}, "pins": {}, "directions": {}, "nets": {}}
     for entry in section(text, "COMPONENTS", path):
         match = re.match(r"^-\s+(\S+)\s+(\S+)(.*)$", entry, re.S)
         if not match:
@@ -116,6 +133,8 @@ def read_def(path):
         if not match:
             raise Unreadable(f"{path}: pin line not understood: {entry[:80]}")
         place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", match.group(3))
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", match.group(3))
+        layout["directions"][plain(match.group(1))] = direction.group(1) if direction else None
         if place:
             layout["pins"][plain(match.group(1))] = (int(place.group(1)) / scale, int(place.group(2)) / scale)
     for entry in section(text, "NETS", path):
@@ -129,6 +148,12 @@ def read_def(path):
                                                  for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))]
     progress(f"{len(layout['components'])} components, {len(layout['nets'])} nets at spare cells")
     return layout
+
+
+def place_text(component):
+    if component["x"] is None:
+        return "no place"
+    return f"({component['x']:.3f}, {component['y']:.3f}) {component['orient']}"
 
 
 def outline(component, masters):
@@ -216,6 +241,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed or final DEF")
     parser.add_argument("--config", required=True, help="flow settings (make syntax)")
+    parser.add_argument("--reference", help="DEF whose cluster cells must stand at the same places, such as the "
+                                            "layout that a metal-only change starts from")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7"))
     arguments = parser.parse_args()
@@ -230,6 +257,7 @@ def main():
             if cell not in masters:
                 raise Unreadable(f"mix entry {kind} names {cell}, which no LEF defines")
         layout = read_def(arguments.def_file)
+        reference = read_def(arguments.reference) if arguments.reference else None
         components = layout["components"]
         unknown = sorted({component["master"] for component in components.values()} - set(masters))
         if unknown:
@@ -299,41 +327,172 @@ def main():
     checker.report("grid", faults, f"every member within {farthest:.2f} um of its point (limit {RADIUS} um), "
                    f"pitch {pitch} um")
 
-    # Check that inputs are tied and outputs free
-    faults = []
-    pins_of = defaultdict(dict)
+    # Find each pin's nets and each cluster's tie net
+    pins_of = defaultdict(lambda: defaultdict(list))
     for net, connections in layout["nets"].items():
         for owner, pin in connections:
-            pins_of[owner][pin] = net
-    tied = free = 0
+            pins_of[owner][pin].append(net)
+    tie_nets = {}
+    tie_values = {}
+    faults = []
     for index, kinds in sorted(clusters.items()):
-        for kind, names in kinds.items():
+        for name in kinds.get("tie", []):
+            master = masters[components[name]["master"]]
+            outputs = [pin for pin, direction in master["pins"].items() if direction == "OUTPUT"]
+            nets = [net for pin in outputs for net in pins_of[name].get(pin, [])]
+            if len(nets) != 1:
+                faults.append(f"tie {name} drives {len(nets)} nets, not one")
+                continue
+            tie_nets[index] = nets[0]
+            tie_values[nets[0]] = components[name]["master"].startswith("TIEHI")
+    cluster_of_tie = {net: index for index, net in tie_nets.items()}
+
+    def drivers(net):
+        found = []
+        for owner, pin in layout["nets"].get(net, []):
+            if owner == "PIN":
+                if layout["directions"].get(pin) == "INPUT":
+                    found.append((owner, pin))
+            elif owner in components and masters[components[owner]["master"]]["pins"].get(pin) == "OUTPUT":
+                found.append((owner, pin))
+        return found
+
+    # Sort every spare input into tied, constant or used
+    # An input is used when it leaves its cluster's tie net, and a spare with a used input is a used spare.
+    used = {}
+    unused = []
+    for index, kinds in sorted(clusters.items()):
+        for kind, names in sorted(kinds.items()):
             if kind == "tie":
                 continue
-            for name in names:
+            for name in sorted(names):
                 directions = masters[components[name]["master"]]["pins"]
-                for pin, direction in sorted(directions.items()):
-                    net = pins_of[name].get(pin)
-                    if direction == "OUTPUT":
-                        others = [entry for entry in layout["nets"].get(net, []) if entry != (name, pin)]
-                        if others:
-                            faults.append(f"output {name}/{pin} drives {others[0][0]}/{others[0][1]}")
-                        else:
-                            free += 1
-                        continue
-                    if net is None:
-                        faults.append(f"input {name}/{pin} is not connected")
-                        continue
-                    drivers = [owner for owner, other in layout["nets"][net]
-                               if owner in components and masters[components[owner]["master"]]["pins"].get(other) == "OUTPUT"]
-                    if len(drivers) != 1 or not TIE_CELLS.match(components[drivers[0]]["master"]):
-                        faults.append(f"input {name}/{pin} is on {net}, which no single tie cell drives")
-                    elif any(owner not in components or not owner.startswith("spare_")
-                             for owner, other in layout["nets"][net]):
-                        faults.append(f"input {name}/{pin} shares {net} with a cell that is no spare")
-                    else:
-                        tied += 1
-    checker.report("ties", faults, f"{tied} inputs tied, {free} outputs free")
+                inputs = {pin: pins_of[name].get(pin, []) for pin, direction in directions.items() if direction == "INPUT"}
+                if any(nets != [tie_nets.get(index)] for nets in inputs.values() if nets):
+                    used[name] = (index, kind, inputs)
+                else:
+                    unused.append((index, name, inputs))
+
+    # Hold the unused spares to their own tie net, and their outputs free
+    tied = free = 0
+    for index, name, inputs in unused:
+        for pin, nets in sorted(inputs.items()):
+            if not nets:
+                faults.append(f"input {name}/{pin} is not connected")
+            else:
+                tied += 1
+        directions = masters[components[name]["master"]]["pins"]
+        for pin, direction in sorted(directions.items()):
+            if direction != "OUTPUT":
+                continue
+            others = [entry for net in pins_of[name].get(pin, []) for entry in layout["nets"][net] if entry != (name, pin)]
+            if others:
+                faults.append(f"output {name}/{pin} drives {others[0][0]}/{others[0][1]}")
+            else:
+                free += 1
+    for index, net in sorted(tie_nets.items()):
+        cell_drivers = drivers(net)
+        if len(cell_drivers) != 1:
+            faults.append(f"tie net {net} of cluster {index} has {len(cell_drivers)} drivers")
+        for owner, pin in layout["nets"][net]:
+            match = SPARE_NAME.match(owner)
+            if not match or int(match.group(1)) != index:
+                faults.append(f"tie net {net} of cluster {index} reaches {owner}/{pin}, which is no spare of the cluster")
+    checker.report("ties", faults, f"{len(unused)} unused spares with {tied} inputs tied to their cluster's tie net, "
+                   f"{free} outputs free")
+
+    # Check each used spare's connections
+    # An input left on the tie net is allowed only where the tie leaves the cell's other inputs in control of its
+    # output, such as the second input of a NOR2 used as an inverter.
+    faults = []
+    rows = []
+    for name, (index, kind, inputs) in sorted(used.items(), key=lambda item: (item[1][0], item[0])):
+        master = components[name]["master"]
+        base = master.rsplit("_ASAP7_", 1)[0]
+        values = {}
+        signals = []
+        described = []
+        unsettled = False
+        for pin, nets in sorted(inputs.items()):
+            if len(nets) != 1:
+                faults.append(f"input {name}/{pin} is on {len(nets)} nets{': ' if nets else ''}{', '.join(nets)}")
+                described.append(f"{pin} {'+'.join(nets) or 'open'}")
+                unsettled = True
+                continue
+            net = nets[0]
+            if net == tie_nets.get(index):
+                values[pin] = tie_values[net]
+                described.append(f"{pin} tied")
+                continue
+            if net in cluster_of_tie:
+                faults.append(f"input {name}/{pin} is on the tie net of cluster {cluster_of_tie[net]}")
+                described.append(f"{pin} {net}")
+                continue
+            net_drivers = drivers(net)
+            if len(net_drivers) != 1:
+                faults.append(f"input {name}/{pin} is on {net}, which has {len(net_drivers)} drivers")
+            elif net_drivers[0][0] != "PIN" and ANY_TIE.match(components[net_drivers[0][0]]["master"]):
+                values[pin] = components[net_drivers[0][0]]["master"].startswith("TIEHI")
+                described.append(f"{pin} {net} (constant)")
+                continue
+            signals.append(pin)
+            described.append(f"{pin} {net}")
+        for pin, direction in sorted(masters[master]["pins"].items()):
+            if direction != "OUTPUT":
+                continue
+            nets = pins_of[name].get(pin, [])
+            loads = [entry for net in nets for entry in layout["nets"][net] if entry != (name, pin)]
+            described.append(f"{pin} {'+'.join(nets) or 'open'}")
+            if not loads:
+                faults.append(f"output {name}/{pin} of a used spare drives nothing")
+            elif any(net in cluster_of_tie for net in nets):
+                faults.append(f"output {name}/{pin} drives a tie net")
+        if base not in FUNCTIONS:
+            faults.append(f"{name} is a {master}, whose logic this check does not know")
+        elif not unsettled:
+            clock = CLOCK_PINS.get(base)
+            if clock and clock not in signals:
+                faults.append(f"clock pin {name}/{clock} of a used flop is not connected to a clock")
+            data = [pin for pin in signals if pin != clock]
+            for pin in data:
+                others = [other for other in data if other != pin]
+                moves = False
+                for bits in range(2 ** len(others)):
+                    state = dict(values, **{other: bool(bits >> place & 1) for place, other in enumerate(others)})
+                    if FUNCTIONS[base](dict(state, **{pin: False})) != FUNCTIONS[base](dict(state, **{pin: True})):
+                        moves = True
+                        break
+                if not moves:
+                    held = ", ".join(sorted(values)) or "nothing"
+                    faults.append(f"input {name}/{pin} cannot change the output while {held} stays tied")
+        rows.append((name, index, kind, master, "  ".join(described)))
+    for name, index, kind, master, described in rows:
+        print(f"check_spares: used {name} in cluster {index}, {kind} ({master}): {described}", flush=True)
+    detail = "no spare used"
+    if used:
+        clusters_used = sorted({index for index, kind, inputs in used.values()})
+        detail = (f"{len(used)} used spare{'s' if len(used) > 1 else ''} in cluster"
+                  f"{'s' if len(clusters_used) > 1 else ''} {', '.join(str(index) for index in clusters_used)}, "
+                  f"every used input in control of its cell's output")
+    checker.report("used", faults, detail)
+
+    # Compare every cluster cell with the reference layout
+    if reference:
+        faults = []
+        ours = {name: component for name, component in components.items() if name.startswith("spare_")}
+        theirs = {name: component for name, component in reference["components"].items() if name.startswith("spare_")}
+        for name in sorted(set(theirs) - set(ours)):
+            faults.append(f"{name} of the reference is gone")
+        for name in sorted(set(ours) - set(theirs)):
+            faults.append(f"{name} is not in the reference")
+        for name in sorted(set(ours) & set(theirs)):
+            now, then = ours[name], theirs[name]
+            if now["master"] != then["master"]:
+                faults.append(f"{name} is a {now['master']}, the reference has a {then['master']}")
+            where = [(component["x"], component["y"], component["orient"]) for component in (now, then)]
+            if where[0] != where[1]:
+                faults.append(f"{name} stands at {place_text(now)}, the reference at {place_text(then)}")
+        checker.report("places", faults, f"{len(ours)} cluster cells at their places in {arguments.reference}")
 
     # Keep the spares out of the lane regions
     faults = []
@@ -354,11 +513,13 @@ def main():
     checker.report("lanes", faults, detail)
 
     # Tabulate the spares by kind
-    print(f"check_spares: {'kind':6} {'cell':22} {'per cluster':>11} {'expected':>8} {'found':>6}")
+    used_kinds = Counter(kind for index, kind, inputs in used.values())
+    print(f"check_spares: {'kind':6} {'cell':22} {'per cluster':>11} {'expected':>8} {'found':>6} {'used':>5}")
     for kind, (cell, count) in mix.items():
-        print(f"check_spares: {kind:6} {cell:22} {count:11d} {count * len(points):8d} {found[kind]:6d}")
+        print(f"check_spares: {kind:6} {cell:22} {count:11d} {count * len(points):8d} {found[kind]:6d} "
+              f"{used_kinds[kind]:5d}")
     print(f"check_spares: {'all':6} {'':22} {per_cluster:11d} {per_cluster * len(points):8d} "
-          f"{sum(found.values()):6d}")
+          f"{sum(found.values()):6d} {len(used):5d}")
     progress(f"{checker.count} checks, {checker.failures} failed")
     return 1 if checker.failures else 0
 
