@@ -175,8 +175,7 @@ $(PICTURE): $(BUILD)/stamps/picture.sha256
 # the copy, and its RTL is synthesized by the same script and constraints as release 2.0.
 ECO_SRC := $(ECO_DIR)/src
 ECO_NETLIST := $(ECO_DIR)/synth/mctnr.v
-# The model and bench patches are taken where present until both have landed, and the list then names all three.
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch eco/bench.patch)
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_COPIED := design.json $(sort $(shell find rtl tb model -type f ! -path '*/__pycache__/*'))
 
 .PHONY: eco-src eco-synth

@@ -42,12 +42,12 @@ top = "event_counter_tb"
 files = ["$source/tb/event_counter_tb.sv"]
 plusargs = ["+test=event_counter"]
 
-# The directed bench of the register file and core control places loss events in chosen core cycles around a
-# write to DROP_COUNT. It comes with eco/bench.patch, and its entry stays commented out until that patch lands.
-# [[extra_bench]]
-# top = "drop_count_clear_tb"
-# files = ["$source/tb/drop_count_clear_tb.sv"]
-# plusargs = ["+test=drop_count_clear"]
+# The top bench sees a drop only as a missing tile much later, so the directed bench of the register file and
+# core control places loss events in chosen core cycles around a write to DROP_COUNT.
+[[extra_bench]]
+top = "drop_count_clear_tb"
+files = ["$source/tb/drop_count_clear_tb.sv"]
+plusargs = ["+test=drop_count_clear"]
 
 # scan is added by the layout flow
 [[inserted]]
