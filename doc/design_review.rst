@@ -497,3 +497,71 @@ fixed as listed.
      - About 45 clusters of about 16 cells on a 28 um grid.
      - the spare check on run 023's layout (46 clusters of 16 on a 26 um
        grid).
+
+Release 2.1 change review
+-------------------------
+
+The plan of release 2.1 (a write to DROP_COUNT clears both loss counters,
+made on release 2.0's routed database with spare cells) was reviewed before
+the change was made, against the requirements, the interface document, the
+specification's Spare cells and Clocks sections, the register file,
+core_control and event counter RTL, the 2.0 event cases and the sign-off
+tool's notes on frozen layouts and equivalence. The review found no fault in
+scan shift, since the counters take their scan input while scan enable is
+high and the change adds no clock sink or chain member, and found that one
+cluster's mix can build the decode, the OR and the fanout buffer. It left
+the nets' polarity in the 2.0 netlist, any wiring above M5 on the nets to be
+cut and the slacks of start's other path ends to the change's first run,
+which found the polarities of the gate change table (specification, Release
+2.1 change), no wiring above M5 on any cut net, and start's other cfg_clk to
+core_clk path ends at 28.5 ps of FF hold slack at least. The plan was fixed
+as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-R1
+     - The counters hold 0x0002_0005 and a write to 0x34 commits in the
+       cfg_clk cycle from 0 to 2.0 ns. The core_clk edge at 1.0 ns clears
+       the counters, so a read whose data is taken at 2.0 ns returns 0, not
+       the value from before the write that the first plan promised.
+     - serious
+     - The specification and the interface document say that such a read
+       returns 0 in both fields, and the "Where requests meet" table has the
+       row, derived from the RTL's cycles.
+     - MR1_COVER
+   * - M-R2
+     - Both counters take start as their clear, and start also drives the
+       frame sequencing. A change that only frees spare inputs must drive
+       the OR into start itself, so that every write to 0x34 restarts the
+       frame, or short two drivers.
+     - serious
+     - The counters' eight gate inputs on start's two nets (!start, and
+       !start with the reset released) move to the change's nets, each a row
+       of the change table, and start keeps its driver and other loads. The
+       change script times start's other path ends at FF.
+     - MR2_COVER
+   * - M-R3
+     - The 2.0 event case writes 0x34 twice and then reads DROP_COUNT after
+       the register file reset, expecting the counts kept. In 2.1 the writes
+       clear the counters first, so the case would pass if cfg_rst_n wrongly
+       cleared them.
+     - minor
+     - A drop window or a lane slip stands between the clearing writes and
+       the register file reset, and the first access after cfg_rst_n is a
+       read of 0x34.
+     - MR3_COVER
+   * - M-R4
+     - The model has no cycle timing, the top bench sees a drop only as a
+       missing tile much later, the counter's own bench has no register
+       write, and no top run reaches 0xFFFF.
+     - minor
+     - The cycle-exact cases go to a directed bench of the register file and
+       core_control, and the top bench keeps its drops away from the commit.
+     - MR4_COVER

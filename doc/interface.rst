@@ -473,10 +473,11 @@ range returns SLVERR from release 1.1. Every other access returns OKAY.
      - 15:0 frames completed since enable, wrapping
    * - 0x34
      - DROP_COUNT
-     - RO
+     - RO, WC
      - 0
      - from release 1.1: 15:0 tiles dropped because the input queue was
-       full, 31:16 losses of lane alignment, each holding at 0xFFFF
+       full, 31:16 losses of lane alignment, each holding at 0xFFFF; from
+       release 2.1 a write clears both fields
 
 The default confidence table is 12, 12, 11, 10, 8, 6, 4, 2 for entries 0 to
 7, then 1, 0, 0, 0, 0, 0, 0, 0.
@@ -500,9 +501,19 @@ counts exactly one.
 Each field holds at 0xFFFF. Both clear where FRAME_COUNT clears, when
 core_rst_n is asserted and when CTRL enable is set, and an event in the cycle
 of the clear is not counted. cfg_rst_n alone leaves them. While the block is
-disabled it discards tiles without an event, so nothing is counted. A write
-to 0x34 returns OKAY and changes nothing, as writes to GRID and FRAME_COUNT
-do.
+disabled it discards tiles without an event, so nothing is counted.
+
+From release 2.1, a write to 0x34 clears both fields, whatever its data and
+strobes (no strobe at all included), and returns OKAY. It touches nothing
+else: the frame goes on, and FRAME_COUNT, running and history valid keep
+their values. The write commits in the cfg_clk cycle that ends with the edge
+at which s_axil_bvalid rises (C1 below). The counters run on core_clk and
+clear at both core_clk edges of that cycle, C1 - 1 ns and C1, so an event
+at either edge is not counted, one at C1 - 2 ns is counted and then
+cleared, and one at C1 + 1 ns is the first of the new count. A write to 0x34
+while core_rst_n is asserted clears counters that are already 0. In releases
+1.1 to 2.0 a write to 0x34 returns OKAY and changes nothing, as writes to
+GRID and FRAME_COUNT do.
 
 FRAME_ROWS range
 ~~~~~~~~~~~~~~~~
@@ -558,6 +569,12 @@ Where requests meet
        the buffer is full
    * - RRESP other than OKAY
      - AXI error set, beat used as received
+   * - read of DROP_COUNT whose address handshake is at the edge where a
+       write to 0x34 completes (C1, from release 2.1)
+     - the read returns 0 in both fields, because the core_clk counters
+       clear at C1 - 1 ns, a core_clk cycle before the cfg_clk registers
+       change; a read a cfg_clk cycle earlier returns the value from before
+       the write
 
 Resets
 ------
