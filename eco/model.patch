@@ -117,19 +117,20 @@ diff -ruN -x __pycache__ a/model/mctnr_model.py b/model/mctnr_model.py
          if address != CTRL:
              return response
          now_enabled = bool(self.registers[CTRL] & 1)
-@@ -585,6 +587,12 @@
+@@ -584,6 +586,13 @@
+         if was_enabled and self.enabled:
              self.stopping = True
  
-     # loss events, counted only while the core runs
++    # clear by a write to DROP_COUNT, from release 2.1
 +    def clear_counts(self):
-+        """A write to DROP_COUNT clears both fields, whatever its data and
-+        strobes, and leaves the frame and the alignment state as they are."""
++        """Both fields clear, whatever the data and strobes of the write. The
++        frame and the alignment state stay as they are."""
 +        self.dropped_tiles = 0
 +        self.alignment_losses = 0
 +
+     # loss events, counted only while the core runs
      def count_drop(self):
          if self.enabled:
-             self.dropped_tiles = min(self.dropped_tiles + 1, COUNT_MAX)
 diff -ruN -x __pycache__ a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py

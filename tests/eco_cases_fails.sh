@@ -3,9 +3,10 @@
 
 set -u
 cd "$(dirname "$0")/.."
-work=${WORK_DIR:-build/tests/eco_cases_fails}
-source=${ECO_SRC:-build/eco/src}
-bench=${ECO_BENCH:-build/signoff_ci_eco/bench}
+build=${BUILD:-build}
+work=${WORK_DIR:-$build/tests/eco_cases_fails}
+source=${ECO_SRC:-$build/eco/src}
+bench=${ECO_BENCH:-$build/signoff_ci_eco/bench}
 rm -rf "$work"
 mkdir -p "$work"
 failed=0
@@ -47,6 +48,21 @@ EOF
     exit 1
   fi
 }
+
+# A case that differs from the generator's output must fail the regeneration check
+mkdir -p "$work/stale"
+cp -r eco/cases/. "$work/stale/"
+sed -i '29s/000100000$/000200000/' "$work/stale/drop_count/steps.hex"
+if cmp -s eco/cases/drop_count/steps.hex "$work/stale/drop_count/steps.hex"; then
+  echo "eco_cases_fails: step 28 of drop_count has no value 00010000 to change"
+  exit 1
+fi
+if make --no-print-directory eco-cases-check BUILD="$build" ECO_CASES="$work/stale" > "$work/stale.log" 2>&1; then
+  echo "eco_cases_fails: the regeneration check passed a stale case"
+  failed=1
+else
+  echo "eco_cases_fails: stale case rejected: $(grep -m 1 '^diff ' "$work/stale.log")"
+fi
 
 run() {
   bash -c "$(cat "$command_file") +event_cases=$(realpath "$1")" > "$2" 2>&1

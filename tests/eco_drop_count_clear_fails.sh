@@ -3,8 +3,9 @@
 
 set -u
 cd "$(dirname "$0")/.."
-work=${WORK_DIR:-build/tests/eco_drop_count_clear_fails}
-source=${ECO_SRC:-build/eco/src}
+build=${BUILD:-build}
+work=${WORK_DIR:-$build/tests/eco_drop_count_clear_fails}
+source=${ECO_SRC:-$build/eco/src}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 rm -rf "$work"
 mkdir -p "$work"
