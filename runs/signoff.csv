@@ -14,3 +14,18 @@ mctnr,setup_slack_ns,0.082709
 mctnr,synth_cells,69995
 mctnr,timed_endpoints,92837
 mctnr,wire_length_um,599448
+mctnr-eco,bench_capacity_tile_cycles,64
+mctnr-eco,bench_tile_cycles,128
+mctnr-eco,cell_area_um2,14425.6
+mctnr-eco,core_area_um2,48570.6
+mctnr-eco,die_area_um2,50520.4
+mctnr-eco,excepted_endpoints,596
+mctnr-eco,exceptions,11
+mctnr-eco,hold_slack_ns,0.004142
+mctnr-eco,max_delays_ns,3
+mctnr-eco,period_ns,1
+mctnr-eco,power_mw,81.3249
+mctnr-eco,setup_slack_ns,0.082709
+mctnr-eco,synth_cells,70033
+mctnr-eco,timed_endpoints,92837
+mctnr-eco,wire_length_um,599593
