@@ -12,7 +12,7 @@ ECO_RESULTS := $(BUILD)/flow/results/asap7/mctnr/eco
 ECO_REPORTS := $(BUILD)/flow/reports/asap7/mctnr/eco
 ECO_LOGS := $(BUILD)/flow/logs/asap7/mctnr/eco
 
-.PHONY: eco
+.PHONY: eco change-picture
 
 eco: $(ECO_DEF) $(ECO_GDS) $(ECO_ODB) $(ECO_PICTURE)
 
@@ -40,3 +40,10 @@ $(ECO_PICTURE): $(ECO_DEF) scripts/layout_picture.py
 	rm -f $@
 	$(DRAW_PICTURE) --def $(ECO_DEF) --out $@ 2>&1 | tee $(@D)/picture.log
 	@test -s $@
+
+# Picture of the change for the documents
+# The cells around the change with its rerouted nets by layer, the used spares in red and the cells whose
+# pins moved in blue. make change-picture writes it into doc/images from the change's DEF.
+change-picture: $(ECO_DEF) $(FINAL_DEF) scripts/change_picture.py
+	$(PYTHON) scripts/change_picture.py --def $(ECO_DEF) --start $(FINAL_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) \
+	  --out doc/images/mctnr_change.png
