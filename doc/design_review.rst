@@ -535,7 +535,11 @@ as listed.
      - The specification and the interface document say that such a read
        returns 0 in both fields, and the "Where requests meet" table has the
        row, derived from the RTL's cycles.
-     - MR1_COVER
+     - ``drop_count_clear_tb`` (an extra bench of ``mctnr-eco``, passed in
+       runs 026 and 027): the read with its AR handshake at C1 returns 0, the
+       one at C1 - 2 the value from before the write;
+       ``tests/eco_drop_count_clear_fails.sh`` (CI) sees it fail on RTL whose
+       clear comes a cfg_clk cycle late.
    * - M-R2
      - Both counters take start as their clear, and start also drives the
        frame sequencing. A change that only frees spare inputs must drive
@@ -546,7 +550,15 @@ as listed.
        !start with the reset released) move to the change's nets, each a row
        of the change table, and start keeps its driver and other loads. The
        change script times start's other path ends at FF.
-     - MR2_COVER
+     - the equiv check of ``mctnr-eco`` (the changed layout against the
+       patched RTL's synthesis, passed in runs 026 and 027); ``drop_count_clear_tb`` and the patched
+       ``drop_count`` run (no restart, FRAME_COUNT, history valid and running
+       unchanged across the write), with ``tests/eco_drop_count_clear_fails.sh``
+       failing RTL whose write decode drives the enable edge; the change
+       script's timing of start's other path ends (28.5 ps of FF hold slack at
+       least on the flow's extraction, against an aim of 22.7 ps); and the
+       cfg_clk window in the views check of run 026 (-24.4 to +30.6 ps, as
+       in 2.0).
    * - M-R3
      - The 2.0 event case writes 0x34 twice and then reads DROP_COUNT after
        the register file reset, expecting the counts kept. In 2.1 the writes
@@ -556,7 +568,11 @@ as listed.
      - A drop window or a lane slip stands between the clearing writes and
        the register file reset, and the first access after cfg_rst_n is a
        read of 0x34.
-     - MR3_COVER
+     - the patched ``drop_count`` event case in ``eco/cases`` (a lane slip
+       after the last clearing write, and a read of 0x34 in the first cycle
+       after cfg_rst_n that expects the loss kept) and
+       ``tests/eco_cases_fails.sh`` (cases of a model whose register file reset
+       clears the counters, or whose write keeps them).
    * - M-R4
      - The model has no cycle timing, the top bench sees a drop only as a
        missing tile much later, the counter's own bench has no register
@@ -564,4 +580,6 @@ as listed.
      - minor
      - The cycle-exact cases go to a directed bench of the register file and
        core_control, and the top bench keeps its drops away from the commit.
-     - MR4_COVER
+     - ``drop_count_clear_tb`` (runs 026 and 027): an event of each field at
+       C1 - 2, C1 - 1, C1 and C1 + 1, events of both at every edge around the clear, the clear of
+       each field held at 0xFFFF, and all 16 strobe patterns.

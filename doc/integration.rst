@@ -647,6 +647,34 @@ Figures
      - pass / pass, 2,830 shifts, 0 errors on every chain
      - run 023, sign-off parasitics
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's layout with one register change made on the
+metal layers alone: a write to DROP_COUNT (0x34) clears both loss counters,
+whatever its data and strobes, and answers OKAY (see the interface
+document, Loss counters, for the cycles). Software that never writes 0x34
+sees no difference, and you no longer need to set CTRL enable, which
+restarts the frame, to clear the counters. A read of DROP_COUNT whose
+address handshake falls at the edge where the clearing write completes
+returns 0.
+
+The change uses six spare cells of cluster 3 and new wiring on M1 to M5,
+so only the masks M1, V1, M2, V2, M3, V3, M4, V4 and M5 are made again. No
+cell is added, removed, moved or resized, the clock tree and every wire
+above M5 are release 2.0's, and the die, pins and layers are those of
+release 1.x. Take the release 2.1 views in place of release 2.0's. The
+figures of this guide hold for release 2.1 (run 026) as for 2.0: setup and
+hold at every corner and the cfg_clk window (-24.4 to +30.6 ps) are equal,
+the lane table is equal entry for entry, and five clock times moved by 0.1
+ps (cfg_clk's earliest arrival at SS 275.1 ps, its skew at FF 3.5 ps), from
+the coupling of the new wires to nearby clock leaves. The AXI4-Lite setup
+slack at SS is +423.4 ps against +423.8 ps.
+
+``make eco`` builds the change's layout from release 2.0's routed database
+into ``build/eco/layout``, and ``make change-views`` writes its views into
+``build/eco/views``.
+
 What is open
 ------------
 

@@ -511,7 +511,10 @@ at which s_axil_bvalid rises (C1 below). The counters run on core_clk and
 clear at both core_clk edges of that cycle, C1 - 1 ns and C1, so an event
 at either edge is not counted, one at C1 - 2 ns is counted and then
 cleared, and one at C1 + 1 ns is the first of the new count. A write to 0x34
-while core_rst_n is asserted clears counters that are already 0. In releases
+while core_rst_n is asserted clears counters that are already 0. The clear
+follows the commit, not the response: if cfg_rst_n is asserted inside the
+commit cycle, the counters still clear, although s_axil_bvalid never rises
+for that write. In releases
 1.1 to 2.0 a write to 0x34 returns OKAY and changes nothing, as writes to
 GRID and FRAME_COUNT do.
 

@@ -7,6 +7,50 @@ top. This document lists what each release changed, the runs that signed it
 off and the weaknesses that stayed open. The README gives the current
 release.
 
+Release 2.1
+-----------
+
+Release 2.1 makes a write to DROP_COUNT (0x34) clear both loss counters,
+whatever its data and strobes, without restarting the frame (the interface
+document, Loss counters). It is made on release 2.0's routed database with
+six spare cells of cluster 3 and new wiring on M1 to M5, so only the masks
+M1, V1, M2, V2, M3, V3, M4, V4 and M5 change. ``rtl/``, ``tb/``, ``model/``
+and the flow scripts stay release 2.0's. The RTL, model and bench change
+stands as patches in ``eco/``, ``make eco`` makes the change with
+``flow/metal_change.tcl``, and ``signoff/mctnr_eco.toml`` signs it off with
+the locked limits and a [frozen] table that holds everything but the
+changed nets on M1 to M5. ``runs/026_release_2_1.rst`` records the runs.
+
+.. list-table:: Release 2.1
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - layout
+     - run 026, built by ``make signoff`` in a fresh clone of commit 82621f9 with an empty build folder, on release 2.0's layout built again in the same run
+   * - sign-off
+     - whole ``signoff run`` of ``mctnr`` and of ``mctnr-eco``, each with ``--record``: SIGNOFF PASS for both (run 026)
+   * - release run
+     - ``signoff run signoff/mctnr_eco.toml --release`` on the same layout: SIGNOFF PASS, 30 checks, the figures within run 026's record, commit acedce5 (run 027)
+   * - frozen figures
+     - cells added, removed, moved and resized 0, nets rerouted 14 (estimate 14), layers V5 to M9 unchanged
+   * - own checks
+     - every one passed on both layouts, on each one's sign-off parasitics
+   * - pending items
+     - none
+
+Weaknesses of release 2.1, besides those of release 2.0 below that it keeps
+(hold at FF +4.1 ps, power and IR estimates, capacity 64.042 in non-8K
+frames, mutants 98, 102 and 104, the Liberty models' pessimism, cells):
+
+- The clock tree is release 2.0's, but five of the clock report's 272 times
+  moved by 0.1 ps through the coupling of the new wires to nearby clock
+  nets, so the comparison holds times within 0.1 ps.
+- The change used no spare flop, so the connection of a spare flop to a
+  core_clk leaf is still unproven.
+- No mutant of the default draw lies in the changed logic. The directed
+  bench fails on four faults placed there by its failing-input test.
+
 Release 2.0
 -----------
 
@@ -119,11 +163,9 @@ minutes, SIGNOFF PASS for both with every own check passing).
 
 Weaknesses of release 2.0:
 
-- A metal-only change on the spares has not been made. Release 2.0 only
-  makes one possible (finding S-R1 of ``doc/design_review.rst``): the spares
-  pass the spare check, and the change script of release 1.1, which touches
-  the base layers, is retired to commit c4d1caf. Such a change and its
-  sign-off with the base layers kept are a later release.
+- A metal-only change on the spares had not been made. Release 2.0 only
+  made one possible (finding S-R1 of ``doc/design_review.rst``); release
+  2.1 is the first.
 - The spare flops' clock pins are tied low, so a change that uses one must
   also connect it to a core_clk leaf. A spare can stand up to 94 um from the
   north end of a channel (the specification's Spare cells section).

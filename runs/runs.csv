@@ -24,3 +24,5 @@ run,commit,stage,wns_ss_ps,tns_ss_ps,hold_worst_ps,overflow,drc,cells,std_cell_a
 023,dec8a6a,make signoff in a fresh clone: SIGNOFF PASS with --record; every own check passed,82.7,0,4.1,0,0,86545,14425.6,260.7x186.3,023_release_2_0.rst
 024,51ef650,signoff --release on run 023's layout (PASS),82.7,0,4.1,0,0,86545,14425.6,260.7x186.3,023_release_2_0.rst
 025,4237045,clock report with the SRAM lead judged on run 023's parasitics (PASS); clock and lane failing-input test on run 023's DEF and a placed DEF (PASS),82.7,0,4.1,0,0,86545,14425.6,260.7x186.3,025_sram_lead_check.rst
+026,82621f9,make signoff in a fresh clone: SIGNOFF PASS mctnr (28 checks) and mctnr-eco (29 checks) with --record; every own check passed on both layouts,82.7,0,4.1,0,0,86545,14425.6,260.7x186.3,026_release_2_1.rst
+027,acedce5,signoff --release of mctnr-eco on run 026's layout (PASS; 30 checks),82.7,0,4.1,0,0,86545,14425.6,260.7x186.3,026_release_2_1.rst

@@ -19,42 +19,65 @@ teal, tx lanes yellow, control pink), the spare clusters as grey dots on
 their grid, macros outlined, pins in white. The nine 256x128 macros stand
 in a band along the north edge, window banks west and line banks east, with
 the reference fetcher under the AXI pins between them. The input lanes
-enter on the west edge and the output lanes leave on the east edge.
+enter on the west edge and the output lanes leave on the east edge. Release
+2.1 draws the same picture, since its change moved no cell and the picture
+shows no wires.
+
+![The metal-only change of release 2.1](doc/images/mctnr_change.png)
+
+The second picture is release 2.1's change, drawn by `make change-picture`
+from the DEF of run 026 against release 2.0's: the cells around cluster 3
+in grey outline, the six spares in use in red, the eight cells whose pins
+moved in blue, and the 14 rerouted nets on M2 (green), M3 (blue), M4
+(yellow) and M5 (magenta). The spares sit between the register file's
+write decode (south-west) and core_control's counters (north and east).
 
 ## Status
 
-**Release 2.0** is declared on the layout of run 023. `make signoff` in a
-fresh clone of commit dec8a6a with an empty build folder built the layout,
-and the whole `signoff run signoff/mctnr.toml --record` ended **SIGNOFF
-PASS** (28 checks). Every own check passed on that run's parasitics: the
-clock report in func and shift mode, the lane table at SS and FF, the cell
-mix, the port budgets, the floorplan check with the chains and the spares,
-the four-state bench, the scan shift through all 16 chains at SS and FF, and
-the views with their checks. The release run `signoff run signoff/mctnr.toml
---release` on the same layout (run 024, commit 51ef650, which records run
-023's figures) ended **SIGNOFF PASS** (29 checks). The pending list is
-empty. Since commit 4237045 the clock report also judges the SRAM clock
-lead at SS; run 025 ran that clock report on run 023's parasitics, and it
-passed with the same figures.
+**Release 2.1** is declared on the layout of run 026. It is release 2.0's
+routed layout with one register change made on the metal layers alone: a
+write to DROP_COUNT (0x34) clears both loss counters (the interface
+document's Loss counters section gives the cycles). `make signoff` in a
+fresh clone of commit 82621f9 with an empty build folder built release 2.0
+again (its DEF equal to run 023's byte for byte) and signed it off, then
+made the change on it and signed that off: **SIGNOFF PASS** for `mctnr`
+(28 checks) and **SIGNOFF PASS** for `mctnr-eco` (29 checks), both with
+`--record`, and every own check passed on both layouts. The release run
+`signoff run signoff/mctnr_eco.toml --release` on the same layout (run 027,
+from commit acedce5, which records run 026's figures) ended **SIGNOFF
+PASS** (30 checks, the record within its bars). The pending list is empty.
+The commits after 82621f9 changed the bench's printed notes, failing-input
+tests, documents, the record and a picture script, and no input of either
+layout or netlist.
 
-Release 2.0 is a new layout of release 1.1's function, and drops into its
-place: die, core, ports, pin shapes, layers and order are those of release
-1.x, which `make views-pins` holds to `doc/pins_1x.csv`. Its layout balances
-the scan chains through lockup latches (16 chains of 1,378 or 1,379 flops,
-1,379 shifts a pattern against 2,010), clocks every SRAM 12 ps ahead of the
-core registers, keeps cfg_clk's window against core_clk, and holds 736
-spare cells in 46 clusters for later metal-only changes. Releases 1.0 and
-1.1 build and sign off from commit c4d1caf. `doc/release_notes.rst` gives
-each release, its runs and its weaknesses, and `runs/023_release_2_0.rst`
-compares release 2.0 with release 1.1 (run 019).
+The change uses six spare cells of cluster 3 (two NAND2, an OAI21, an
+inverter, a NOR2 and a BUFx4f), cuts their 11 inputs from the cluster's tie
+net, and moves the counters' eight gate inputs off start's two nets, so a
+write to 0x34 never restarts the frame. Sign-off's frozen check held ports,
+pins, pin order, outline, placement, base layers, clock tree and every layer
+from V5 to M9 to release 2.0's routed DEF: cells added, removed, moved and
+resized 0, nets rerouted 14 (the estimate of the specification's Release 2.1
+change section). The masks that change are M1, V1, M2, V2, M3, V3, M4, V4 and
+M5. Setup and hold are release 2.0's to the tenth of a ps, hold at FF
+included (+4.1 ps).
+
+Release 2.0 (run 023, a new layout of release 1.1's function with balanced
+scan chains, SRAM clocks on one target, cfg_clk's window held, and 736
+spare cells) stays buildable from the same commits: `make final` builds it,
+and `make eco` makes the change on it. Releases 1.0 and 1.1 build and sign
+off from commit c4d1caf. `doc/release_notes.rst` gives each release, its
+runs and its weaknesses, and `runs/026_release_2_1.rst` compares release 2.1
+with release 2.0 (run 023).
 
 ## Targets and results
 
-Figures of run 023. Timing, power, IR and layout figures are sign-off's own.
-The clock, lane and cell-mix figures come from `scripts/clock_report.py`,
-`scripts/lane_table.py` and `scripts/cell_mix.py` on the parasitics that
-sign-off extracted in that run, the port rows from `scripts/port_slack.py`
-on its timing tables, and the window from `make views-checks`.
+Figures of run 026, release 2.1's layout. Timing, power, IR and layout
+figures are sign-off's own (`mctnr-eco`). The clock, lane and cell-mix
+figures come from `scripts/clock_report.py`, `scripts/lane_table.py` and
+`scripts/cell_mix.py` on the parasitics that sign-off extracted in that run,
+the port rows from `scripts/port_slack.py` on its timing tables, and the
+window from the views checks, all run by `make change-checks`. Where a
+figure differs from release 2.0's (run 023), the row gives both.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -72,45 +95,55 @@ on its timing tables, and the window from `make views-checks`.
 | rx lane inputs (300 to 1,125 ps window) | slack >= 0 | setup +1,315.9 ps (SS), hold +215.1 ps (SS) | port budgets |
 | tx lane outputs (+-800 ps around the clock) | slack >= 0 | setup +82.7 ps (SS), hold +210.8 ps (FF) | port budgets |
 | AXI4 read, 450 ps in, 400 ps out | slack >= 0 | setup +282.3 ps (SS), hold +8.9 ps (FF) | port budgets |
-| AXI4-Lite, 1,000 ps in, 900 ps out | slack >= 0 | setup +423.8 ps (SS), hold +4.1 ps (FF) | port budgets |
+| AXI4-Lite, 1,000 ps in, 900 ps out | slack >= 0 | setup +423.4 ps (SS; 2.0 +423.8 ps), hold +4.1 ps (FF) | port budgets |
 | scan ports, shift mode | slack >= 0 | setup +5,623.8 ps (SS), hold +15.1 ps (FF) | port budgets |
 | cfg_clk window against core_clk at the pins | at least -19.9 to +25.1 ps | -24.4 to +30.6 ps | views checks |
 | pins, die and core | equal to release 1.x | equal to `doc/pins_1x.csv` (539 pins) | views checks |
 | scan chains | 16 of floor(N/16) or ceil(N/16) flops | 1,378 or 1,379 flops (N = 22,050), 6 lockup latches, 1,379 shifts a pattern | floorplan check, scan trace |
 | scan shift through 16 chains | every chain shifts | pass at SS and FF with routed delays | scan shift |
-| spare cells | about 1% in clusters of about 16 | 736 (0.85%) in 46 clusters on a 26 um grid | spare check |
+| spare cells | about 1% in clusters of about 16 | 736 (0.85%) in 46 clusters on a 26 um grid, 6 of cluster 3 used by the change, every cell at 2.0's place | spare check |
+| metal-only change on release 2.0 | cells added, removed, moved, resized 0; nets rerouted within the estimate (14); V5 to M9 held | 0, 0, 0, 0; 14; held | sign-off (frozen, goals) |
+| clock tree against release 2.0 | equal | every cell, sink and wire equal; 5 of 272 times 0.1 ps off (coupling), counts equal | clock comparison |
+| lane table against release 2.0 | within 0.5 ps | equal in every entry | lane comparison |
 | SLVT share | <= 35% of cells | 2.2% | cell mix |
 | starting utilization, aspect | 53%, about 1.4 to 1 | 53.1%, core 260.7 x 186.3 um | floorplan check |
 | signal layers | M1 to M7, M8 and M9 power only | met, no router or DRC violation | sign-off |
 | static IR drop | <= 2.5% per rail | 0.77%, 5.4 mV (estimate: typical-only SRAM views) | sign-off |
 | output tiles, sustained workload | <= 128 cycles a tile | 128.0 | bench `workload` |
 | output tiles, capacity | <= 64 cycles a tile, no drop | 64.000 in every row of the 12-row worst case | bench `capacity` |
-| two full 8K frames at capacity | <= 64 cycles a tile in every row | 64.000 in all 1,080 rows, all 259,200 tiles equal to the model | run 021 (release 1.1's RTL, unchanged since) |
+| two full 8K frames at capacity | <= 64 cycles a tile in every row | 64.000 in all 1,080 rows, all 259,200 tiles equal to the model | run 021, on release 1.1's RTL; the datapath is unchanged since, and release 2.1 was not run |
 | control outputs after reset | none unknown | none unknown | four-state bench |
 | power on the workload | none set | 81.3 mW, of it 56.2 mW SRAMs and 8.9 mW clock (estimate) | sign-off |
-| cells | about 50,000 planned | 69,995 at synthesis, 86,545 after layout | sign-off |
+| wire length | none set | 599,593 um (2.0 599,448 um) | sign-off |
+| cells | about 50,000 planned | 70,033 at synthesis of release 2.1's RTL (2.0 69,995), 86,545 after layout | sign-off |
 
 Sign-off's own `clock_skew_ns` (193.2 ps, no limit) is the span of core_clk
 with the divider's toggle flop, which alone takes core_clk from a branch at
 the port so that tx_clk leaves the divider in time. The lane and clock
-tables of the run are `doc/lane_table.rst` and `doc/clock_report.rst`,
-written by `make doc-tables`.
+tables in `doc/lane_table.rst` and `doc/clock_report.rst` are release 2.0's
+(run 023), written by `make doc-tables`. Release 2.1's lane table equals them
+entry for entry, and its clock report differs from theirs in five times by
+0.1 ps (`runs/026_release_2_1.rst` lists them).
 
 ## Open
 
-Release 2.0 is signed off with no pending item. These weaknesses stay
-listed with their figures (`doc/release_notes.rst` has those of 1.x):
+Release 2.1 is signed off with no pending item. These weaknesses stay
+listed with their figures (`doc/release_notes.rst` has those of earlier
+releases):
 
-- A metal-only change on the spares has not been made. Release 2.0 only
-  makes one possible (finding S-R1 of `doc/design_review.rst`): the spares
-  pass the spare check, and the change script of release 1.1, which touches
-  the base layers, is retired to commit c4d1caf. Such a change and its
-  sign-off with the base layers kept are a later release.
-- The spare flops' clock pins are tied low, so a change that uses one must
-  also connect it to a core_clk leaf. A spare can stand up to 94 um from the
-  north end of a channel (the specification's Spare cells section).
-- Hold at FF is +4.1 ps (an AXI4-Lite input path), against +6.7 ps in
-  release 1.1.
+- The clock tree of release 2.1 is release 2.0's, cell for cell and wire for
+  wire, but its times are not all equal to the tenth of a ps: sign-off's
+  extraction couples the change's new wires to 21 clock nets nearby, which
+  moved five of the clock report's 272 times by 0.1 ps and single sinks by up
+  to 0.2 ps. A route at twice the least spacing coupled to the same nets.
+  The clock comparison of `make change-checks` therefore holds times within
+  0.1 ps and counts and names exactly.
+- The change used no spare flop. The spare flops' clock pins are tied low,
+  so a change that uses one must also connect it to a core_clk leaf, which
+  no change has done yet. A spare can stand up to 94 um from the north end
+  of a channel (the specification's Spare cells section).
+- Hold at FF is +4.1 ps (an AXI4-Lite input path), as in release 2.0,
+  against +6.7 ps in release 1.1.
 - Power and IR drop rest on the SRAMs' typical-only views and are
   estimates. The SRAM cells of the GDS are their LEF abstracts, since the
   kit has no SRAM layout.
@@ -119,12 +152,23 @@ listed with their figures (`doc/release_notes.rst` has those of 1.x):
   cycles a tile with no tile dropped (run 010, the specification's Tile
   slot section). Every 8K row gives 64.000.
 - Three mutants survive with no test that can kill them (98, 102 and 104 of
-  the default draw, explained in `tb/README.rst`).
+  the default draw, explained in `tb/README.rst`), on release 2.1's RTL as
+  on 2.0's. No mutant of the draw lies in the changed logic. The failing-input
+  test of the directed bench puts four faults there, and the bench fails on
+  each, and the top bench's `drop_count` run failed on 2.0's RTL and on RTL
+  whose register file reset clears the counters in one run by hand, which
+  CI does not repeat (it tests the bench against faulty cases instead).
+- Sign-off builds a bench with its functions split, and a fork inside a
+  task of a long initial block then fails to compile there while the plain
+  build passes. The directed bench was written without fork for that reason.
+- `tools/bench.mk` runs neither the directed bench nor the patched
+  `drop_count` test outside sign-off.
 - The Liberty models give the tx lanes 28.2 ps less setup slack than flat
   timing, because the lane data and its forwarded clock share the divider's
   path, and AXI4-Lite 7.3 ps less. Both err on the safe side, and no
   interface is more than 2.8 ps more optimistic (`doc/integration.rst`).
-- Cells: 69,995 at synthesis against the plan's estimate of about 50,000.
+- Cells: 69,995 at synthesis against the plan's estimate of about 50,000
+  (70,033 for release 2.1's RTL, whose change the spares carry instead).
 
 ## Using the repository
 
@@ -138,9 +182,13 @@ in `signoff/mctnr.toml` with the locked limits in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: model self-checks, case and event-case reproduction, the bench, coverage and mutants through sign-off, the flow through placement with the floorplan and spare checks, equivalence and the early sign-off |
+| `make ci` | the test command, run by `.ci/run`: model self-checks, case and event-case reproduction, the bench, coverage and mutants through sign-off, release 2.1's patches with its model, event cases, bench and failing-input tests, the flow through placement with the floorplan and spare checks, equivalence and the early sign-off |
 | `make synth floorplan place cts route final` | the flow, stage by stage, each saved under `build/` and redone when its inputs' content changes |
-| `make signoff` | the whole sign-off of `build/final`, recorded in `runs/signoff.csv`, then every own check on sign-off's parasitics, the views and the views checks |
+| `make signoff` | the whole sign-off of release 2.0 (`build/final`) and of release 2.1's change (`build/eco/layout`), each recorded in `runs/signoff.csv`, with every own check of each on its sign-off's parasitics, the views and the views checks |
+| `make eco-src`, `make eco-synth` | release 2.1's sources: `rtl/`, `tb/`, `model/` and `design.json` copied to `build/eco/src` with the patches of `eco/` applied, and their synthesis into `build/eco/synth` |
+| `make eco` | the metal-only change of release 2.1 on release 2.0's routed database (`flow/metal_change.tcl`), its final report and GDS, into `build/eco/layout` |
+| `make signoff-eco`, `make change-checks` | release 2.1's whole sign-off (`signoff/mctnr_eco.toml`) and its own checks alone, the clock report and lane table compared with release 2.0's |
+| `make eco-cases`, `make eco-cases-check` | the event cases of release 2.1, written by the patched model into `eco/cases`, and made again and compared (run by CI) |
 | `make check`, `make check-test` | the floorplan check (chains, lockup latches, lane placement) and the spare check on the placed layout, and both on bad inputs |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) from the routed database into `build/views`, each read back by the tool that consumes it |
 | `make views-checks` | the views held to release 1.x and timed against sign-off: pins, die and core against `doc/pins_1x.csv`, the Liberty models at a top against flat timing, cfg_clk's window against core_clk (at least -19.9 to +25.1 ps), the standalone SDC against the committed constraints |
@@ -149,13 +197,16 @@ in `signoff/mctnr.toml` with the locked limits in
 | `make fullframe` | two full 8K frames through the bench against the model, outside CI (about 15 minutes) |
 | `make -f tools/bench.mk bench` | every bench test alone, outside sign-off |
 
-`.ci/run` installs what CI needs (make, Python 3 with NumPy, diffutils and
-coreutils, from Debian's packages or PyPI) and runs `make ci`. In a fresh
-clone of commit 8b83c8f, with an empty HOME and only the system PATH, it
-passed in 19 minutes 18 seconds (1,157 s for `make ci`) on the 15-core
-machine with nothing else running. The bench, coverage and mutants step was
-the longest (1,151 s), beside the failing-input test of the clock and
-lane checks (844 s, one thread). Later commits changed documents only.
+`.ci/run` installs what CI needs (make, patch, Python 3 with NumPy,
+diffutils and coreutils, from Debian's packages or PyPI) and runs `make ci`.
+In a fresh clone of commit 0a2f371, with an empty HOME and only the system
+PATH, it passed in 21 minutes 55 seconds (1,315 s for `make ci`) on the
+15-core machine, while release 2.1's whole sign-off (run 026) ran beside it.
+The bench, coverage and mutants step was the longest (1,310 s), beside
+release 2.1's step (824 s: patches, model, event cases, lock, design and
+bench of `mctnr-eco`, most of it one compile of the bench) and the
+failing-input test of the clock and lane checks (794 s, one thread). Later
+commits changed documents and the sign-off record only.
 
 ## Documents
 
