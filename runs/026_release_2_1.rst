@@ -213,3 +213,11 @@ Not checked
   RTL. Its datapath is release 2.0's, and the bench's capacity run passed.
 - ``tools/bench.mk`` does not run the directed bench or the patched
   ``drop_count`` test, which only sign-off runs.
+- With the kit's Verilog cell models, which only local runs use, restart
+  lasts two core_clk cycles after core_rst_n is released, and one with
+  sign-off's models, so the directed bench asks for at least one cycle of
+  restart there rather than exactly one.
+- The failing-input test of the event cases checks the top bench against
+  faulty cases. Its runs against faulty RTL (2.0's RTL fails at step 24,
+  RTL whose register file reset clears the counters at step 28) were made
+  once by hand, since each top bench build takes over 12 minutes.

@@ -211,7 +211,8 @@ commits changed documents and the sign-off record only.
 ## Documents
 
 - `doc/specification.rst`: the block specification, with the floorplan,
-  clocks, spare cells, modes and scan chains.
+  clocks, spare cells, modes and scan chains, and release 2.1's change
+  (gate change table, spares, nets, masks and the rerouting estimate).
 - `doc/interface.rst`: ports, lanes, registers, memory format, resets and
   the outcome wherever requests meet.
 - `doc/integration.rst`: the integration guide, with the views, pins, clocks,
@@ -220,6 +221,9 @@ commits changed documents and the sign-off record only.
   of the signed-off run as `doc/clock_report.rst` and `doc/lane_table.rst`.
 - `doc/release_notes.rst`: each release, its runs and its open weaknesses.
 - `doc/design_review.rst`: the review findings and what covers each.
-- `tb/README.rst`: the bench tests and the surviving mutants.
+- `tb/README.rst`: the bench tests and the surviving mutants. Release 2.1's
+  tests (the directed DROP_COUNT clear bench and the patched `drop_count`
+  run) are described in the copy that `make eco-src` patches, and
+  `eco/cases/README.rst` describes its event cases.
 - `runs/`: the run table (`runs.csv`), sign-off's recorded figures
   (`signoff.csv`) and a record of each run that decided something.
