@@ -129,6 +129,14 @@ off.
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS mctnr-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+CI
+--
+
+``.ci/run`` in a fresh clone with an empty HOME passed on commit 0a2f371 in
+1,315 s beside run 026's sign-off of ``mctnr-eco``, and on commit aa5edee in
+823 s with nothing else running (``make ci`` 822 s; bench, coverage and
+mutants 818 s, release 2.1's step 572 s).
+
 Before and after
 ----------------
 

@@ -199,14 +199,13 @@ in `signoff/mctnr.toml` with the locked limits in
 
 `.ci/run` installs what CI needs (make, patch, Python 3 with NumPy,
 diffutils and coreutils, from Debian's packages or PyPI) and runs `make ci`.
-In a fresh clone of commit 0a2f371, with an empty HOME and only the system
-PATH, it passed in 21 minutes 55 seconds (1,315 s for `make ci`) on the
-15-core machine, while release 2.1's whole sign-off (run 026) ran beside it.
-The bench, coverage and mutants step was the longest (1,310 s), beside
-release 2.1's step (824 s: patches, model, event cases, lock, design and
-bench of `mctnr-eco`, most of it one compile of the bench) and the
-failing-input test of the clock and lane checks (794 s, one thread). Later
-commits changed documents and the sign-off record only.
+In a fresh clone of commit aa5edee, with an empty HOME and only the system
+PATH, it passed in 13 minutes 43 seconds (822 s for `make ci`) on the
+15-core machine with nothing else running. The bench, coverage and mutants
+step was the longest (818 s), beside the failing-input test of the clock and
+lane checks (593 s, one thread) and release 2.1's step (572 s: patches,
+model, event cases, lock, design and bench of `mctnr-eco`, most of it one
+compile of the bench). Later commits changed documents only.
 
 ## Documents
 
