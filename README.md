@@ -58,8 +58,8 @@ pins, pin order, outline, placement, base layers, clock tree and every layer
 from V5 to M9 to release 2.0's routed DEF: cells added, removed, moved and
 resized 0, nets rerouted 14 (the estimate of the specification's Release 2.1
 change section). The masks that change are M1, V1, M2, V2, M3, V3, M4, V4 and
-M5. Setup and hold are release 2.0's to the tenth of a ps, hold at FF
-included (+4.1 ps).
+M5. Setup and hold in functional mode are release 2.0's to the tenth of a
+ps at every corner, hold at FF included (+4.1 ps).
 
 Release 2.0 (run 023, a new layout of release 1.1's function with balanced
 scan chains, SRAM clocks on one target, cfg_clk's window held, and 736
