@@ -467,7 +467,7 @@ The expected output holds only if the testbench does the following.
 # enables, lane faults and tiles as the bench, and each step records the
 # access with the response and read value that the model gives.
 
-EVENT_COMMAND = "python3 model/make_cases.py --events"
+EVENT_COMMAND = "python3 model/make_cases.py --events --output tests/events"
 
 # step kinds of steps.hex
 STEP_WRITE = 1
@@ -481,7 +481,7 @@ SYNTHETIC_VECTOR_BASE = 0x0010_0000
 # counts them itself.
 DROP_WINDOWS = {
     "overflow": [(240, 479), (680, 719), (1680 + 440, 1680 + 479)],
-    "drop_count": [(680, 719)],
+    "drop_count": [(680, 719), (1400, 1439)],
 }
 
 
@@ -641,21 +641,29 @@ def drop_count_events(run):
     run.tiles(3, 720, 959, fault=720 + 120)
     run.read_step()
 
-    # DROP_COUNT is read only
+    # a write at column 100 of a clean frame clears both fields, then drops as in frame 2
+    run.tiles(4, 960, 1059)
     run.write_step(model.DROP_COUNT, 0xFFFF_FFFF)
+    run.tiles(4, 1060, 1199)
+    run.tiles(5, 1200, 1439)
+    run.read_step()
+
+    # writes between frames, the first with no byte strobe
+    run.write_step(model.DROP_COUNT, 0xFFFF_FFFF, 0b0000)
     run.write_step(model.DROP_COUNT, 0x0000_0000)
 
-    # register file reset at column 40, core reset at column 150, each followed by a read
-    run.tiles(4, 960, 999)
+    # A lane slip at column 20 leaves a count for the register file reset at
+    # column 40 to keep. The core reset at column 150 clears it.
+    run.tiles(6, 1440, 1479, fault=1440 + 20)
     run.core.reset_config()
     run.read_step()
-    run.tiles(4, 1000, 1109)
+    run.tiles(6, 1480, 1589, fault=1440 + 20)
     run.core.reset_core()
     run.read_step()
-    run.tiles(4, 1110, 1199)
+    run.tiles(6, 1590, 1679)
 
     # a lane slip while the block is disabled
-    run.tiles(5, 1200, 1439, fault=1200 + 60)
+    run.tiles(7, 1680, 1919, fault=1680 + 60)
     run.read_step()
 
 
@@ -666,8 +674,9 @@ EVENT_CASES = {
                 "enable cleared and set again, a tile that is not a frame start after the enable."),
     "drop_run": (drop_run_events, "Tiles 33 to 239 of frame 1 dropped as one run."),
     "drop_count": (drop_count_events, "FRAME_ROWS writes with strobes, an enable in mid-frame, drops "
-                   "with the read data stalled, a lane slip, writes to DROP_COUNT, a register file "
-                   "reset and a core reset in mid-frame, a lane slip while disabled."),
+                   "with the read data stalled, a lane slip, a write to DROP_COUNT in mid-frame, drops "
+                   "again, two writes to DROP_COUNT between frames, a lane slip, a register file reset "
+                   "and a core reset in mid-frame, a lane slip while disabled."),
 }
 
 
@@ -726,18 +735,21 @@ def step_text(steps):
 
 
 EVENT_README = """\
-Event cases
-===========
+Event cases of release 2.1
+==========================
 
-These cases are made by the reference model's case generator
-(``model/make_cases.py``) and must not be edited by hand. ``make events``
-writes them from the repository root with
+These cases are generated files. They are made by the case generator of the
+reference model (``model/make_cases.py``) and must not be edited by hand.
+``make events`` writes them from the repository root with
 
 .. code-block:: sh
 
    {command}
 
 and ``make events-check`` makes them again and fails on any difference.
+In release 2.1 a write to DROP_COUNT clears both fields, so the
+``drop_count`` case differs from release 2.0's and the other three are the
+same.
 
 The bench's tests ``overflow``, ``framing``, ``drop_run`` and ``drop_count``
 check DROP_COUNT and the FRAME_ROWS responses at fixed steps. The generator
@@ -769,7 +781,7 @@ given as dropped tiles.
    * - ``overflow``
      - 0: 240 to 479, 1: 680 to 719, 2: 2120 to 2159
    * - ``drop_count``
-     - 0: 680 to 719
+     - 0: 680 to 719, 1: 1400 to 1439
 
 Cases
 -----

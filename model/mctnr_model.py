@@ -552,6 +552,8 @@ class Core:
     def write_register(self, address, data, strobe=0xF):
         was_enabled = bool(self.registers[CTRL] & 1)
         response = self.registers.write(address, data, strobe)
+        if address == DROP_COUNT:
+            self.clear_counts()
         if address != CTRL:
             return response
         now_enabled = bool(self.registers[CTRL] & 1)
@@ -583,6 +585,13 @@ class Core:
         self.registers = Registers()
         if was_enabled and self.enabled:
             self.stopping = True
+
+    # clear by a write to DROP_COUNT, from release 2.1
+    def clear_counts(self):
+        """Both fields clear, whatever the data and strobes of the write. The
+        frame and the alignment state stay as they are."""
+        self.dropped_tiles = 0
+        self.alignment_losses = 0
 
     # loss events, counted only while the core runs
     def count_drop(self):

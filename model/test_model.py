@@ -269,9 +269,9 @@ def test_drop_count_events():
     _, core = model.simulate(config, tiles, dropped=dropped, store=store)
     assert core.read_register(model.DROP_COUNT) == 3
 
-    # read only: a write answers OKAY and changes nothing
-    assert core.write_register(model.DROP_COUNT, 0) == model.OKAY
-    assert core.read_register(model.DROP_COUNT) == 3
+    # from release 2.1 a write answers OKAY and clears the count
+    assert core.write_register(model.DROP_COUNT, 3) == model.OKAY
+    assert core.read_register(model.DROP_COUNT) == 0
 
     # errors while waiting after the enable count nothing
     core = enabled_core()
@@ -334,6 +334,66 @@ def test_drop_count_clears():
     core.count_drop()
     core.aligned = True
     core.framing_error()
+    assert core.read_register(model.DROP_COUNT) == 0
+
+
+def test_drop_count_write_clears():
+    # every strobe pattern clears both fields, zero strobes included
+    core = enabled_core()
+    for strobe in range(16):
+        for _ in range(strobe + 1):
+            core.count_drop()
+        core.aligned = True
+        core.framing_error()
+        assert core.read_register(model.DROP_COUNT) == 1 << 16 | strobe + 1
+        assert core.write_register(model.DROP_COUNT, 0xFFFF_FFFF, strobe) == model.OKAY
+        assert core.read_register(model.DROP_COUNT) == 0
+
+    # saturated fields clear, and count again from 0
+    for _ in range(model.COUNT_MAX + 3):
+        core.count_drop()
+        core.aligned = True
+        core.framing_error()
+    assert core.read_register(model.DROP_COUNT) == 0xFFFF_FFFF
+    core.write_register(model.DROP_COUNT, 0)
+    core.count_drop()
+    assert core.read_register(model.DROP_COUNT) == 1
+
+    # writes elsewhere leave the count
+    for address in list(model.REGISTER_NAMES) + [0x38, 0x35]:
+        if address not in (model.DROP_COUNT, model.CTRL, model.FRAME_ROWS):
+            core.write_register(address, 0, 0)
+    assert core.read_register(model.DROP_COUNT) == 1
+
+
+def test_drop_count_write_keeps_frame():
+    # a write in mid-frame leaves the frame, the history and the alignment
+    tiles = flat_frame_tiles(3, 1)
+    core = enabled_core()
+    outputs = []
+    for index, tile in enumerate(tiles):
+        if index == 240 + 100:
+            core.count_drop()
+            state = (core.enabled, core.waiting, core.history_valid, core.aligned, core.expected,
+                     core.parameters)
+            assert core.write_register(model.DROP_COUNT, 0xFFFF_FFFF) == model.OKAY
+            assert (core.enabled, core.waiting, core.history_valid, core.aligned, core.expected,
+                    core.parameters) == state
+            assert core.read_register(model.DROP_COUNT) == 0
+        output = core.process_tile(tile.header, tile.luma, tile.chroma)
+        if output is not None:
+            outputs.append(output)
+    assert len(outputs) == 3 * model.TILE_COLUMNS
+    assert all((tile.payload >> 32) & 1 == 1 for tile in outputs[240:])
+
+    # alignment survives the write, so the next slip counts once
+    core.framing_error()
+    assert core.read_register(model.DROP_COUNT) == 1 << 16
+
+    # a register reset keeps the count, a write after it clears it
+    core.reset_config()
+    assert core.read_register(model.DROP_COUNT) == 1 << 16
+    core.write_register(model.DROP_COUNT, 0, 0)
     assert core.read_register(model.DROP_COUNT) == 0
 
 

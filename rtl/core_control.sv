@@ -25,6 +25,7 @@ module core_control
   input  logic        framing_error_event,
   input  logic        alignment_loss_event,
   input  logic        axi_error_event,
+  input  logic        drop_count_clear,
   output logic [3:0]  status_events,
   output logic [15:0] frame_count,
   output logic [31:0] drop_count
@@ -123,11 +124,16 @@ module core_control
     end
   end
 
-  // count dropped tiles and losses of alignment
+  // Count dropped tiles and losses of alignment. A start or a write to
+  // DROP_COUNT clears both counters; the write alone leaves the frame running.
+  logic counters_clear;
+
+  assign counters_clear = start || drop_count_clear;
+
   event_counter u_drop_counter (
     .clock     (clock),
     .reset_n   (reset_n),
-    .clear     (start),
+    .clear     (counters_clear),
     .increment (overflow_event),
     .count     (drop_count[15:0])
   );
@@ -135,7 +141,7 @@ module core_control
   event_counter u_loss_counter (
     .clock     (clock),
     .reset_n   (reset_n),
-    .clear     (start),
+    .clear     (counters_clear),
     .increment (alignment_loss_event),
     .count     (drop_count[31:16])
   );

@@ -179,6 +179,7 @@ module mctnr
   logic [2:0]  phase_v;
   logic [15:0] frame_count;
   logic [31:0] drop_count;
+  logic        drop_count_clear;
   logic        overflow_event;
   logic        framing_error_event;
   logic        alignment_loss_event;
@@ -220,7 +221,8 @@ module mctnr
     .grid_phase_h         (phase_h),
     .grid_phase_v         (phase_v),
     .frame_count          (frame_count),
-    .drop_count           (drop_count)
+    .drop_count           (drop_count),
+    .drop_count_clear     (drop_count_clear)
   );
 
   core_control u_control (
@@ -242,6 +244,7 @@ module mctnr
     .framing_error_event  (framing_error_event),
     .alignment_loss_event (alignment_loss_event),
     .axi_error_event      (axi_error_event),
+    .drop_count_clear     (drop_count_clear),
     .status_events        (status_events),
     .frame_count          (frame_count),
     .drop_count           (drop_count)

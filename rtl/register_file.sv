@@ -35,7 +35,8 @@ module register_file
   input  logic [2:0]  grid_phase_h,
   input  logic [2:0]  grid_phase_v,
   input  logic [15:0] frame_count,
-  input  logic [31:0] drop_count
+  input  logic [31:0] drop_count,
+  output logic        drop_count_clear
 );
 
   localparam logic [7:0] CTRL            = 8'h00;
@@ -218,6 +219,11 @@ module register_file
       status_sticky <= (status_sticky & ~status_clear) | status_events;
     end
   end
+
+  // Clear the loss counters on a write to DROP_COUNT, whatever its data and
+  // strobes. The pulse lasts the commit's cfg_clk cycle, so the core_clk
+  // counters see it at two core_clk edges.
+  assign drop_count_clear = write_commit && write_address == DROP_COUNT;
 
   // raise the interrupt
   logic irq_pending;

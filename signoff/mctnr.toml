@@ -36,6 +36,13 @@ top = "event_counter_tb"
 files = ["tb/event_counter_tb.sv"]
 plusargs = ["+test=event_counter"]
 
+# The top bench sees a drop only as a missing tile much later, so the directed bench of the register file and
+# core control places loss events in chosen core cycles around a write to DROP_COUNT.
+[[extra_bench]]
+top = "drop_count_clear_tb"
+files = ["tb/drop_count_clear_tb.sv"]
+plusargs = ["+test=drop_count_clear"]
+
 # scan is added by the layout flow
 [[inserted]]
 hold = { scan_en = 0 }

@@ -544,8 +544,8 @@ module mctnr_tb;
     expect_register(GRID, 32'hFFFF_FFFF, 32'h0, "write to read-only GRID");
     u_registers.write_offset(DROP_COUNT, 32'hFFFF_FFFF, 4'hF, 0, 0, response);
     if (response != 2'b00)
-      fail($sformatf("write to read-only DROP_COUNT gave response %b", response));
-    expect_register(DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "write to read-only DROP_COUNT");
+      fail($sformatf("write to DROP_COUNT gave response %b", response));
+    expect_register(DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "write to DROP_COUNT");
 
     // byte strobes
     u_registers.write_offset(PENALTY, 32'hAABB_CCDD, 4'b0100, 0, 0, response);
@@ -2248,19 +2248,64 @@ module mctnr_tb;
     note($sformatf("%0d FRAME_ROWS writes answered as the model", writes));
   endtask
 
+  // A frame of one block row with the read data stalled from column 200 to
+  // the end of the row, so that its last tiles are dropped.
+  task automatic stalled_frame(input int first);
+    int          dropped;
+    logic [31:0] frames_before;
+    read_register(FRAME_COUNT, frames_before);
+    optional_first = first + 200;
+    optional_last = first + 239;
+    fork
+      send_tiles(first, first + 239);
+      begin
+        int          stalled_serial;
+        logic [31:0] frames;
+        wait_sent(first + 200);
+        stalled_serial = u_memory.read_serial;
+        u_memory.stall = 1;
+        wait_sent(first + 240);
+        repeat (100) @(posedge core_clk);
+
+        // the block still reads the frame before for the dropped end of this one
+        u_memory.read_serial = stalled_serial;
+        u_memory.stall = 0;
+        frames = frames_before;
+        for (int poll = 0; poll < 40 && frames[15:0] == frames_before[15:0]; poll++) begin
+          repeat (250) @(posedge core_clk);
+          read_register(FRAME_COUNT, frames);
+        end
+        u_memory.read_serial = stalled_serial + 1;
+      end
+    join
+    drain(20000.0 * core_period);
+    optional_first = -1;
+    optional_last = -1;
+    dropped = count_missing(first, first + 239);
+    note($sformatf("%0d tiles dropped with the read channel stalled", dropped));
+    if (dropped == 0)
+      fail("no tile dropped with the read channel stalled");
+    expect_register(STATUS, 32'h0000_0005, 32'h0000_0001, "after the stalled row");
+    write_register(STATUS, 32'h0000_0001);
+  endtask
+
   // Loss counts from an enable in mid-frame, through drops and a lane slip,
-  // kept by the register file reset and cleared by the core reset in the
-  // same frame, and not counted while the block is disabled.
+  // cleared by a write in mid-frame that leaves the frame running, then by
+  // writes between frames. A lane slip after them leaves a count that the
+  // register file reset keeps and the core reset clears in the same frame,
+  // and nothing is counted while the block is disabled.
   task automatic test_drop_count();
     logic [31:0] status;
     logic [31:0] data;
     logic [1:0]  response;
-    int          dropped;
+    logic [31:0] frames;
     load_steps("drop_count");
     check_frame_rows();
-    make_synthetic(6, 1);
+    make_synthetic(8, 1);
     window_first[0] = 480 + 200;
     window_last[0] = 719;
+    window_first[1] = 1200 + 200;
+    window_last[1] = 1439;
     set_watchdog(tile_count * 80.0 + 80000.0);
     u_memory.latency = 40;
 
@@ -2286,40 +2331,8 @@ module mctnr_tb;
     write_register(STATUS, 32'h0000_0004);
     run_step("after the enable in mid-frame");
 
-    // frame 2 with the read data stalled from column 200 to the end of the row
-    optional_first = 480 + 200;
-    optional_last = 719;
-    fork
-      send_tiles(480, 719);
-      begin
-        int          stalled_serial;
-        logic [31:0] frames;
-        wait_sent(480 + 200);
-        stalled_serial = u_memory.read_serial;
-        u_memory.stall = 1;
-        wait_sent(720);
-        repeat (100) @(posedge core_clk);
-
-        // the block still reads frame 1 for the dropped end of frame 2
-        u_memory.read_serial = stalled_serial;
-        u_memory.stall = 0;
-        frames = 0;
-        for (int poll = 0; poll < 40 && frames[15:0] < 16'd2; poll++) begin
-          repeat (250) @(posedge core_clk);
-          read_register(FRAME_COUNT, frames);
-        end
-        u_memory.read_serial = stalled_serial + 1;
-      end
-    join
-    drain(20000.0 * core_period);
-    optional_first = -1;
-    optional_last = -1;
-    dropped = count_missing(480, 719);
-    note($sformatf("%0d tiles dropped with the read channel stalled", dropped));
-    if (dropped == 0)
-      fail("no tile dropped with the read channel stalled");
-    expect_register(STATUS, 32'h0000_0005, 32'h0000_0001, "after the stalled row");
-    write_register(STATUS, 32'h0000_0001);
+    // frame 2 with drops
+    stalled_frame(480);
     run_step("after the stalled row");
 
     // frame 3 with lane 2 one tile ahead from column 120
@@ -2337,15 +2350,50 @@ module mctnr_tb;
     write_register(STATUS, 32'h0000_0004);
     run_step("after the lane slip");
 
-    // writes to DROP_COUNT
-    run_step("write of all ones to DROP_COUNT");
-    run_step("write of 0 to DROP_COUNT");
-
-    // frame 4 with the register file reset at column 40 and the core reset at column 150
+    // Frame 4 with a write to DROP_COUNT at column 100, far from the drops
+    // and the slip before it and the drops after it. The frame count,
+    // history valid and running must stay, and the frame must go on.
     fork
       send_tiles(960, 1199);
       begin
-        wait_sent(960 + 40);
+        logic [31:0] status_after;
+        logic [31:0] frames_after;
+        wait_sent(960 + 100);
+        read_register(FRAME_COUNT, frames);
+        read_register(STATUS, status);
+        run_step("write to DROP_COUNT in mid-frame");
+        read_register(FRAME_COUNT, frames_after);
+        read_register(STATUS, status_after);
+        if (status[10:9] !== 2'b11)
+          fail($sformatf("STATUS %h before the write in mid-frame, not running with history", status));
+        if (frames_after !== frames || status_after[10:9] !== status[10:9])
+          fail($sformatf("FRAME_COUNT %0d and STATUS %h after the write in mid-frame, %0d and %h before",
+                         frames_after, status_after, frames, status));
+        note($sformatf("FRAME_COUNT %0d before and %0d after the write to DROP_COUNT at column 100",
+                       frames, frames_after));
+      end
+    join
+    drain(20000.0 * core_period);
+    if (count_missing(960, 1199) != 0)
+      fail("tiles lost in the frame of the write to DROP_COUNT");
+    expect_register(FRAME_COUNT, 32'h0000_FFFF, frames + 1, "frames completed after the write in mid-frame");
+    expect_register(STATUS, 32'h0000_0605, 32'h0000_0600, "after the frame of the write in mid-frame");
+
+    // frame 5 with drops again, then writes between frames
+    stalled_frame(1200);
+    run_step("after the second stalled row");
+    run_step("write of all ones with no byte strobe to DROP_COUNT");
+    run_step("write of 0 to DROP_COUNT");
+
+    // frame 6 with a lane slip at column 20, the register file reset at column 40 and the core reset at column 150
+    shift_lane = 2;
+    shift_tile = 1440 + 20;
+    absent_first = 1440 + 20;
+    absent_last = 1679;
+    fork
+      send_tiles(1440, 1679);
+      begin
+        wait_sent(1440 + 40);
         @(posedge cfg_clk);
         #(0.4 * core_period);
         cfg_rst_n = 0;
@@ -2357,10 +2405,12 @@ module mctnr_tb;
           fail($sformatf("DROP_COUNT read right after the register reset took %0d edges, response %b",
                          u_registers.address_edges, response));
         check_step(data, "DROP_COUNT right after the register reset");
+        if (data == 32'h0)
+          fail("DROP_COUNT reads 0 after the register reset, so the case cannot show that it was kept");
         reset_written();
-        note("register file reset in mid-frame kept DROP_COUNT");
+        note($sformatf("DROP_COUNT %h read in the first cycle after the register file reset", data));
 
-        wait_sent(960 + 150);
+        wait_sent(1440 + 150);
         assert_core_reset();
         memory_reset_n = 0;
         repeat (40) @(posedge core_clk);
@@ -2375,16 +2425,19 @@ module mctnr_tb;
                          u_registers.address_edges, response));
         check_step(data, "DROP_COUNT right after the core reset");
         note("core reset in mid-frame cleared DROP_COUNT");
+
+        // the waiting core flagged the tiles after the slip until its reset
+        write_register(STATUS, 32'h0000_0004);
       end
     join
     mark_lanes_idle();
 
-    // frame 5 with a lane slip, discarded by the disabled block
+    // frame 7 with a lane slip, discarded by the disabled block
     shift_lane = 2;
-    shift_tile = 1200 + 60;
-    absent_first = 1200;
-    absent_last = 1439;
-    send_tiles(1200, 1439);
+    shift_tile = 1680 + 60;
+    absent_first = 1680;
+    absent_last = 1919;
+    send_tiles(1680, 1919);
     wait_lanes_idle();
     repeat (2000) @(posedge core_clk);
     shift_lane = -1;
