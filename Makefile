@@ -44,9 +44,6 @@ cts: $(CTS_DEF)
 route: $(ROUTE_DEF)
 final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_PICTURE)
 
-# Layout of the metal-only change, made on the final database
-include flow/change.mk
-
 # Input stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage is redone
 # when the content of an input changes, whatever the files' dates. The placement stamp also hashes the
@@ -169,65 +166,6 @@ $(PICTURE): $(BUILD)/stamps/picture.sha256
 	$(DRAW_PICTURE) --def $(PLACE_DEF) --out $@ 2>&1 | tee $(@D)/picture.log
 	@test -s $@
 
-# Sources of release 2.1
-# The change stands as patches in eco/, applied in this order to a copy of the sources under the build
-# folder, so that rtl/, tb/ and model/ keep building release 2.0. The copy's design description points at
-# the copy, and its RTL is synthesized by the same script and constraints as release 2.0.
-ECO_SRC := $(ECO_DIR)/src
-ECO_NETLIST := $(ECO_DIR)/synth/mctnr.v
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
-ECO_COPIED := design.json $(sort $(shell find rtl tb model -type f ! -path '*/__pycache__/*'))
-
-.PHONY: eco-src eco-synth
-
-eco-src: $(ECO_SRC)/design.json
-eco-synth: $(ECO_NETLIST)
-
-$(BUILD)/stamps/eco_src.sha256: $(ECO_COPIED) $(ECO_PATCHES) scripts/eco_design.py FORCE
-	$(stamp)
-
-# A patch that is missing or does not apply fails the target, and make then deletes the copy's design.json.
-$(ECO_SRC)/design.json: $(BUILD)/stamps/eco_src.sha256
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r design.json rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  test -s $$patch || { echo "eco-src: $$patch is missing"; exit 1; }; \
-	  echo "eco-src: applying $$patch"; \
-	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch \
-	    || { echo "eco-src: $$patch does not apply"; exit 1; }; \
-	done
-	$(PYTHON) scripts/eco_design.py $@ --prefix $(ECO_SRC)
-
-# Synthesis of the patched RTL
-$(BUILD)/stamps/eco_synth.sha256: $(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk constraints/func.sdc FORCE
-	$(call stamp,$$($(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json --files))
-
-$(ECO_NETLIST): $(BUILD)/stamps/eco_synth.sha256
-	@mkdir -p $(@D)
-	rm -f $@
-	files=$$($(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json --files); \
-	  NUM_CORES=$(THREADS) $(SYNTHESIZE) $@ $(@D)/reports constraints/func.sdc $$files 2>&1 | tee $(@D)/synth.log
-	@test -s $@
-
-# Event cases of the change
-# The patched model writes the register steps that the bench's event tests check. eco-cases writes them into
-# eco/cases, and eco-cases-check makes them again and fails on any difference from ECO_CASES.
-ECO_CASES ?= eco/cases
-ECO_CASES_AGAIN := $(ECO_DIR)/cases
-
-.PHONY: eco-cases eco-cases-check
-
-eco-cases: $(ECO_SRC)/design.json
-	$(PYTHON) $(ECO_SRC)/model/make_cases.py --events --output eco/cases
-
-eco-cases-check: $(ECO_SRC)/design.json
-	@test -d $(ECO_CASES) || { echo "eco-cases-check: no cases in $(ECO_CASES)"; exit 1; }
-	rm -rf $(ECO_CASES_AGAIN)
-	$(PYTHON) $(ECO_SRC)/model/make_cases.py --events --output $(ECO_CASES_AGAIN)
-	diff -r $(ECO_CASES_AGAIN) $(ECO_CASES)
-	@echo "eco cases: $$(ls $(ECO_CASES_AGAIN) | wc -l) entries equal to $(ECO_CASES)"
-
 # Floorplan and scan targets
 check: $(FLOORPLAN_DEF) $(PLACE_DEF)
 	status=0; \
@@ -242,7 +180,7 @@ fullframe: ; @$(MAKE) --no-print-directory -f tools/bench.mk fullframe
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final \
-	  $(BUILD)/events $(BUILD)/eco $(BUILD)/flow $(BUILD)/stamps
+	  $(BUILD)/events $(BUILD)/flow $(BUILD)/stamps
 
 # Continuous integration
 # Each step writes a log under $(CI_LOGS) and prints a line as it starts and ends. Steps that only read the
@@ -252,7 +190,8 @@ clean:
 include tools/equivalence.mk
 
 CI_LOGS = $(BUILD)/ci
-# The change's bench build is one long compile on one core, so it runs as a fifth step beside the others.
+# The directed bench's failing-input test builds one bench after another on two cores, so it runs as a fifth
+# step beside the others.
 CI_JOBS ?= 5
 # The bench step (bench, coverage and mutants) is the longest, so it takes every core but the four that the
 # layout steps beside it mostly use.
@@ -264,7 +203,7 @@ CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 # The view checks need a routed layout, its views and a sign-off run, so make views-checks-fails runs them.
 CI_TEST_STEPS := $(patsubst tests/%.sh,ci-test-%,$(filter-out tests/check_floorplan_fails.sh tests/check_spares_fails.sh \
   tests/views_checks_fails.sh,$(wildcard tests/*.sh)))
-CI_STEPS := ci-model ci-cases ci-bench ci-eco ci-place ci-check $(CI_TEST_STEPS) ci-equivalence ci-early
+CI_STEPS := ci-model ci-cases ci-bench ci-place ci-check $(CI_TEST_STEPS) ci-equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -307,20 +246,8 @@ ci-bench:
 	$(call ci_step,bench,$(CI_SIGNOFF) --only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff_ci_bench \
 	  && $(call ci_verdict,bench))
 
-# The failing-input test of the event cases repeats a run of the bench step
+# The failing-input test of the event cases repeats runs of the bench step
 ci-test-event_cases_fails: ci-bench
-
-# The change's patches must apply to the sources of release 2.0, and its model, cases and bench must pass
-CI_ECO_CHECKS ?= lock,design,bench
-CI_ECO_SIGNOFF = signoff run signoff/mctnr_eco.toml $(ECO_SIGNOFF_VARS) -j $(CI_LAYOUT_THREADS)
-
-ci-eco:
-	$(call ci_step,eco,$(MAKE) -j1 --no-print-directory eco-src && $(PYTHON) $(ECO_SRC)/model/test_model.py \
-	  && $(MAKE) -j1 --no-print-directory eco-cases-check \
-	  && $(CI_ECO_SIGNOFF) --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff_ci_eco && $(call ci_verdict,eco))
-
-# The change's failing-input tests read that step's copy and bench runs
-$(filter ci-test-eco_%,$(CI_TEST_STEPS)): ci-eco
 
 ci-place:
 	$(call ci_step,place,$(MAKE) -j1 --no-print-directory place THREADS=$(CI_LAYOUT_THREADS))
@@ -349,17 +276,14 @@ SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
 
 .PHONY: signoff signoff-run signoff-scripts
 
-# make signoff signs off release 2.0 and then the change of release 2.1 on it, with every own check of each,
-# going on past a failure to report the rest. Release 2.0's own checks run beside the change's layout and
-# sign-off, which need only 2.0's routed database, and their output goes to build/signoff_scripts.log.
+# make signoff signs off the final layout and then runs every own check on it, going on past a failure to
+# report the rest.
 signoff:
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-run || status=1; \
-	  $(MAKE) --no-print-directory -k signoff-scripts > $(BUILD)/signoff_scripts.log 2>&1 & scripts=$$!; \
-	  $(MAKE) --no-print-directory signoff-eco || status=1; \
-	  wait $$scripts || { status=1; tail -n 25 $(BUILD)/signoff_scripts.log; echo "signoff: an own check of 2.0 failed"; }; \
-	  if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed"; exit 1; fi; \
-	  echo "signoff: both releases signed off and every own check passed"
+	  $(MAKE) --no-print-directory -k signoff-scripts || { status=1; echo "signoff: an own check failed"; }; \
+	  if [ $$status -ne 0 ]; then echo "signoff: the sign-off run or an own check failed"; exit 1; fi; \
+	  echo "signoff: signed off and every own check passed"
 
 # The whole run records its main figures in runs/signoff.csv, which is committed with the layout's figures.
 SIGNOFF_ARGS ?= --record
@@ -389,28 +313,6 @@ signoff-scripts:
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory views-checks
 
-# Sign-off of release 2.1
-# The change's whole sign-off records its figures in runs/signoff.csv under its own name, beside release 2.0's.
-# The own checks then run on the change's layout and that run's parasitics.
-ECO_SIGNOFF_OUT = $(BUILD)/signoff/mctnr-eco
-ECO_SIGNOFF_VARS = -D source=$(ECO_SRC) -D netlist=$(ECO_DIR)/synth -D layout=$(ECO_LAYOUT) -D start=$(BUILD)/final
-
-.PHONY: signoff-eco eco-signoff-run
-
-signoff-eco:
-	@status=0; \
-	  $(MAKE) --no-print-directory eco-signoff-run || status=1; \
-	  $(MAKE) --no-print-directory -k change-checks || status=1; \
-	  if [ $$status -ne 0 ]; then echo "signoff-eco: the change's sign-off run or an own check failed"; exit 1; fi; \
-	  echo "signoff-eco: the change is signed off and every own check passed"
-
-eco-signoff-run: $(ECO_SRC)/design.json $(ECO_NETLIST) eco
-	signoff run signoff/mctnr_eco.toml $(ECO_SIGNOFF_VARS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	  | tee $(BUILD)/signoff_eco.log
-	tail -n 1 $(BUILD)/signoff_eco.log | grep -Eq '^SIGNOFF (PASS|OPEN) '
-
 # Hand-off views
 include flow/views.mk
 
-# Own checks on the change's layout
-include flow/change_checks.mk

@@ -52,8 +52,63 @@ else
   grep -m 1 "^ERROR" "$work/changed.log"
 fi
 
+# Write the event cases from the model with one fault put into it
+faulty_cases() {
+  local folder=$1 fault=$2
+  python3 - model "$folder" "$fault" <<'EOF' || exit 1
+import pathlib
+import sys
+
+sys.path.insert(0, sys.argv[1])
+import make_cases
+import mctnr_model as model
+
+fault = sys.argv[3]
+if fault == "write_keeps":
+    model.Core.clear_counts = lambda core: None
+elif fault == "config_reset_clears":
+    plain_reset = model.Core.reset_config
+
+    def reset_config(core):
+        plain_reset(core)
+        core.clear_counts()
+
+    model.Core.reset_config = reset_config
+make_cases.write_event_cases(pathlib.Path(sys.argv[2]))
+EOF
+  if diff -q -r tests/events "$folder" > /dev/null; then
+    echo "event_cases_fails: the model with $fault writes the committed cases"
+    exit 1
+  fi
+}
+
+# A model fault must fail drop_count at the first step where its cases differ
+drop_count_command="$bench/run.test=drop_count.log.cmd"
+if [ ! -s "$drop_count_command" ]; then
+  echo "event_cases_fails: no drop_count run in $bench"
+  exit 1
+fi
+model_fault() {
+  local fault=$1 step=$2 what=$3
+  faulty_cases "$work/$fault" "$fault" > "$work/$fault.cases.log"
+  verdict=$(bash -c "$(cat "$drop_count_command") +event_cases=$(realpath "$work/$fault")" 2>&1 \
+    | tee "$work/$fault.log" | grep -E '^BENCH (PASS|FAIL)$' | tail -n 1)
+  echo "event_cases_fails: drop_count with cases of a model where $what: $verdict"
+  if [ "$verdict" != "BENCH FAIL" ] || ! grep -q "step $step, offset 34 reads" "$work/$fault.log"; then
+    echo "event_cases_fails: the bench did not reject step $step of these cases"
+    failed=1
+  else
+    grep -m 1 "step $step, offset 34 reads" "$work/$fault.log"
+  fi
+}
+
+# steps 24 and 28 of drop_count: the write in mid-frame and the read right after the register file reset
+model_fault write_keeps 24 "a write to DROP_COUNT keeps the counts"
+model_fault config_reset_clears 28 "the register file reset clears the counts"
+
 if [ $failed -ne 0 ]; then
   echo "event_cases_fails: FAIL"
+
   exit 1
 fi
 echo "event_cases_fails: every bad input rejected"

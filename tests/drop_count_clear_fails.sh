@@ -3,35 +3,33 @@
 
 set -u
 cd "$(dirname "$0")/.."
-build=${BUILD:-build}
-work=${WORK_DIR:-$build/tests/eco_drop_count_clear_fails}
-source=${ECO_SRC:-$build/eco/src}
+work=${WORK_DIR:-build/tests/drop_count_clear_fails}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 rm -rf "$work"
 mkdir -p "$work"
 failed=0
 
-for needed in "$source/tb/drop_count_clear_tb.sv" "$source/tb/bench.f" "$source/rtl/register_file.sv"; do
+for needed in tb/drop_count_clear_tb.sv tb/bench.f rtl/register_file.sv; do
   if [ ! -s "$needed" ]; then
-    echo "eco_drop_count_clear_fails: $needed is missing (make eco-src makes it)"
+    echo "drop_count_clear_fails: $needed is missing"
     exit 1
   fi
 done
-cells=$(sed -n 's|^\${FLOW_HOME}|'"$FLOW_HOME"'|p' "$source/tb/bench.f")
+cells=$(sed -n 's|^\${FLOW_HOME}|'"$FLOW_HOME"'|p' tb/bench.f)
 if [ -z "$cells" ]; then
-  echo "eco_drop_count_clear_fails: no cell models in $source/tb/bench.f"
+  echo "drop_count_clear_fails: no cell models in tb/bench.f"
   exit 1
 fi
 
-# Copy the patched RTL with one line changed, build the bench on it and run it
+# Copy the RTL with one line changed, build the bench on it and run it
 variant() {
   local name=$1 file=$2 old=$3 new=$4
   local folder="$work/$name"
   mkdir -p "$folder"
-  cp -r "$source/rtl" "$folder/rtl"
+  cp -r rtl "$folder/rtl"
   if [ -n "$old" ]; then
     if ! grep -qF "$old" "$folder/rtl/$file"; then
-      echo "eco_drop_count_clear_fails: $name: no line '$old' in $file"
+      echo "drop_count_clear_fails: $name: no line '$old' in $file"
       exit 1
     fi
     python3 -c 'import sys; path, old, new = sys.argv[1:]; text = open(path).read(); open(path, "w").write(text.replace(old, new, 1))' \
@@ -44,8 +42,8 @@ variant() {
   # shellcheck disable=SC2086
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
       --x-initial unique --x-assign unique --top-module drop_count_clear_tb -j 2 --Mdir "$folder/obj" \
-      -o drop_count_clear_tb $rtl $cells "$source/tb/drop_count_clear_tb.sv" > "$folder/build.log" 2>&1; then
-    echo "eco_drop_count_clear_fails: $name does not build, see $folder/build.log"
+      -o drop_count_clear_tb $rtl $cells tb/drop_count_clear_tb.sv > "$folder/build.log" 2>&1; then
+    echo "drop_count_clear_fails: $name does not build, see $folder/build.log"
     exit 1
   fi
   "$folder/obj/drop_count_clear_tb" +test=drop_count_clear +period_ns=1 +verilator+seed+1 > "$folder/run.log" 2>&1
@@ -57,9 +55,9 @@ expect_failure() {
   local name=$1 what=$2 error=$3
   shift 3
   verdict=$(variant "$name" "$@")
-  echo "eco_drop_count_clear_fails: $what: $verdict"
+  echo "drop_count_clear_fails: $what: $verdict"
   if [ "$verdict" != "BENCH FAIL" ] || ! grep -qF "$error" "$work/$name/run.log"; then
-    echo "eco_drop_count_clear_fails: $name was not rejected with '$error'"
+    echo "drop_count_clear_fails: $name was not rejected with '$error'"
     failed=1
   else
     grep -m 1 -F "$error" "$work/$name/run.log"
@@ -67,8 +65,8 @@ expect_failure() {
 }
 
 clear_line="assign drop_count_clear = write_commit && write_address == DROP_COUNT;"
-verdict=$(variant patched register_file.sv "" "")
-echo "eco_drop_count_clear_fails: the patched RTL: $verdict"
+verdict=$(variant unchanged register_file.sv "" "")
+echo "drop_count_clear_fails: the RTL as it stands: $verdict"
 [ "$verdict" = "BENCH PASS" ] || failed=1
 
 expect_failure kept "a write that changes nothing, as in release 2.0" "event at C1-1: DROP_COUNT reads" \
@@ -82,7 +80,7 @@ expect_failure config_reset "the register file reset clearing the counts" "regis
   register_file.sv "$clear_line" "assign drop_count_clear = !reset_n || (write_commit && write_address == DROP_COUNT);"
 
 if [ $failed -ne 0 ]; then
-  echo "eco_drop_count_clear_fails: FAIL"
+  echo "drop_count_clear_fails: FAIL"
   exit 1
 fi
-echo "eco_drop_count_clear_fails: every faulty RTL rejected"
+echo "drop_count_clear_fails: every faulty RTL rejected"
