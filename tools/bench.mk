@@ -1,7 +1,8 @@
 # Top-level testbench in Verilator and Poppy
 
 BENCH_TESTS := workload capacity motion axi parameters reset_core reset_cfg \
-               handshake_reset overflow framing drop_run
+               handshake_reset overflow framing drop_run drop_count
+EXTRA_BENCHES := event_counter drop_count_clear
 BENCH_DIR ?= build/bench
 BENCH_PERIOD_NS ?= 1.0
 BENCH_THREADS ?= 4
@@ -11,7 +12,8 @@ BENCH_SOURCES := $(shell sed 's|\$${FLOW_HOME}|$(FLOW_HOME)|' tb/bench.f)
 BENCH_LIST := $(BENCH_DIR)/bench.f
 BENCH_BINARY := $(BENCH_DIR)/verilator/mctnr_tb
 
-.PHONY: bench bench-build poppy $(addprefix bench-,$(BENCH_TESTS)) $(addprefix poppy-,$(BENCH_TESTS))
+.PHONY: bench bench-build poppy $(addprefix bench-,$(BENCH_TESTS)) $(addprefix poppy-,$(BENCH_TESTS)) \
+  $(addprefix extra-,$(EXTRA_BENCHES))
 
 # file list with the kit path filled in
 $(BENCH_LIST): tb/bench.f
@@ -39,11 +41,32 @@ $(addprefix bench-,$(BENCH_TESTS)): bench-%: $(BENCH_BINARY)
 	  cat $(BENCH_DIR)/$*.time; $(call BENCH_PASSED,$(BENCH_DIR)/$*.log) \
 	  || (grep -m 10 "ERROR" $(BENCH_DIR)/$*.log; $(call BENCH_OWN_LINES,$(BENCH_DIR)/$*.log) | tail -3; exit 1)
 
-# every test in turn, with the total run time
+# The unit benches take the RTL and the kit's cell models of the top bench's list, and their own file.
+EXTRA_SOURCES := $(filter-out tb/%,$(BENCH_SOURCES))
+EXTRA_LIST := $(BENCH_DIR)/extra.f
+
+$(EXTRA_LIST): $(BENCH_LIST)
+	grep -v '^tb/' $(BENCH_LIST) > $@
+
+$(addprefix extra-,$(EXTRA_BENCHES)): extra-%: $(EXTRA_LIST) $(EXTRA_SOURCES) tb/%_tb.sv
+	@mkdir -p $(BENCH_DIR)/$*_tb
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
+	  --top-module $*_tb -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/$*_tb -o $*_tb \
+	  -f $(EXTRA_LIST) tb/$*_tb.sv > $(BENCH_DIR)/$*_tb/build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/$*_tb/build.log; exit 1)
+	@/usr/bin/time -f "$*_tb %e s" -o $(BENCH_DIR)/$*_tb/run.time \
+	  $(BENCH_DIR)/$*_tb/$*_tb +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$*_tb/run.log 2>&1 || true; \
+	  cat $(BENCH_DIR)/$*_tb/run.time; $(call BENCH_PASSED,$(BENCH_DIR)/$*_tb/run.log) \
+	  || (grep -m 10 "ERROR" $(BENCH_DIR)/$*_tb/run.log; $(call BENCH_OWN_LINES,$(BENCH_DIR)/$*_tb/run.log) | tail -3; exit 1)
+
+# every test and unit bench in turn, with the total run time
 bench: $(BENCH_BINARY)
 	@failed=0; start=$$(date +%s.%N); \
 	for test in $(BENCH_TESTS); do \
 	  $(MAKE) --no-print-directory -f tools/bench.mk bench-$$test || failed=$$((failed + 1)); \
+	done; \
+	for unit in $(EXTRA_BENCHES); do \
+	  $(MAKE) --no-print-directory -f tools/bench.mk extra-$$unit || failed=$$((failed + 1)); \
 	done; \
 	echo "all runs: $$(echo "$$(date +%s.%N) - $$start" | bc) s, $$failed failed"; \
 	test $$failed -eq 0
