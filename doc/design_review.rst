@@ -535,10 +535,10 @@ as listed.
      - The specification and the interface document say that such a read
        returns 0 in both fields, and the "Where requests meet" table has the
        row, derived from the RTL's cycles.
-     - ``drop_count_clear_tb`` (an extra bench of ``mctnr-eco``, passed in
-       runs 026 and 027): the read with its AR handshake at C1 returns 0, the
-       one at C1 - 2 the value from before the write;
-       ``tests/eco_drop_count_clear_fails.sh`` (CI) sees it fail on RTL whose
+     - ``drop_count_clear_tb`` (an extra bench of ``mctnr-eco`` in runs 026
+       and 027, of ``mctnr`` since the fold): the read with its AR handshake
+       at C1 returns 0, the one at C1 - 2 the value from before the write;
+       ``tests/drop_count_clear_fails.sh`` (CI) sees it fail on RTL whose
        clear comes a cfg_clk cycle late.
    * - M-R2
      - Both counters take start as their clear, and start also drives the
@@ -553,7 +553,7 @@ as listed.
      - the equiv check of ``mctnr-eco`` (the changed layout against the
        patched RTL's synthesis, passed in runs 026 and 027); ``drop_count_clear_tb`` and the patched
        ``drop_count`` run (no restart, FRAME_COUNT, history valid and running
-       unchanged across the write), with ``tests/eco_drop_count_clear_fails.sh``
+       unchanged across the write), with ``tests/drop_count_clear_fails.sh``
        failing RTL whose write decode drives the enable edge; the change
        script's timing of start's other path ends (28.5 ps of FF hold slack at
        least on the flow's extraction, against an aim of 22.7 ps); and the
@@ -568,11 +568,11 @@ as listed.
      - A drop window or a lane slip stands between the clearing writes and
        the register file reset, and the first access after cfg_rst_n is a
        read of 0x34.
-     - the patched ``drop_count`` event case in ``eco/cases`` (a lane slip
-       after the last clearing write, and a read of 0x34 in the first cycle
-       after cfg_rst_n that expects the loss kept) and
-       ``tests/eco_cases_fails.sh`` (cases of a model whose register file reset
-       clears the counters, or whose write keeps them).
+     - the ``drop_count`` event case, in ``eco/cases`` until the fold and in
+       ``tests/events`` since (a lane slip after the last clearing write, and
+       a read of 0x34 in the first cycle after cfg_rst_n that expects the
+       loss kept), and ``tests/event_cases_fails.sh`` (cases of a model whose
+       register file reset clears the counters, or whose write keeps them).
    * - M-R4
      - The model has no cycle timing, the top bench sees a drop only as a
        missing tile much later, the counter's own bench has no register

@@ -671,9 +671,14 @@ ps (cfg_clk's earliest arrival at SS 275.1 ps, its skew at FF 3.5 ps), from
 the coupling of the new wires to nearby clock leaves. The AXI4-Lite setup
 slack at SS is +423.4 ps against +423.8 ps.
 
-``make eco`` builds the change's layout from release 2.0's routed database
-into ``build/eco/layout``, and ``make change-views`` writes its views into
-``build/eco/views``.
+Releases 2.0 and 2.1 build from commit 4ebde95, where ``make final`` builds
+release 2.0, ``make eco`` makes the change on its routed database into
+``build/eco/layout`` and ``make change-views`` writes the change's views
+into ``build/eco/views``. In a fresh clone of that commit with an empty
+build folder, ``make final`` and ``make eco`` write DEFs equal byte for
+byte to run 026's. Later commits carry release 2.1's function in the
+sources and lay it out anew, and such a layout is no release until it is
+declared one here.
 
 What is open
 ------------

@@ -467,6 +467,13 @@ updates the grid phases, and starts the window load for block row 0. The
 shadow copy is also taken when the block is enabled, and when core_rst_n is
 released while the enable bit is set, before the first tile is accepted.
 
+A write to DROP_COUNT clears both loss counters. The register file decodes a
+committed write to 0x34, whatever its data and strobes, and core_control ORs
+that pulse with start (the rising edge of the CTRL enable) into the
+counters' clear alone, so the write never restarts the frame. The pulse
+lasts the commit's cfg_clk cycle, so the core_clk counters clear at both
+core_clk edges of that cycle (see the interface document, Loss counters).
+
 Sizes
 -----
 
@@ -985,124 +992,11 @@ the change script that made 1.1 on the routed database, build from commit
 c4d1caf. A later change on release 2.0 that keeps the base layers maps its
 gates onto the spare cells and leaves dead cells in place, disconnected.
 
-Release 2.1 change
-~~~~~~~~~~~~~~~~~~
-
-Release 2.1 makes a write to DROP_COUNT clear both loss counters (see the
-interface document, Loss counters). It is made on the routed database of
-release 2.0 with six spare cells and new wiring on M1 to M5, so only metal
-and via masks are made again. rtl/, tb/, model/ and the 2.0 flow scripts
-stay as they are and still build release 2.0. The RTL, model and bench
-change stands as patches in eco/, which ``make eco-src`` applies to a copy
-under build/eco/src. The patched RTL is synthesized by the same script as
-2.0, and that netlist is what sign-off proves the changed layout equal to.
-
-In the RTL the register file decodes a committed write to 0x34, whatever its
-data and strobes, and core_control ORs that pulse with start (the rising edge
-of CTRL enable) into the counters' clear. Nothing else takes the new signal,
-so a write to DROP_COUNT never restarts the frame. The pulse lasts the
-commit's cfg_clk cycle, the cycle that ends with the cfg_clk edge at which
-s_axil_bvalid rises (C1). The core_clk counters therefore clear at the two
-core_clk edges C1 - 1 ns and C1, and an event that the counters would take
-at either edge is not counted. A read whose address handshake is at C1
-returns 0 in both fields, since the counters cleared at C1 - 1 ns.
-
-Gate change
-^^^^^^^^^^^
-
-No tool computes the gate change. It is derived from the RTL difference and
-the 2.0 netlist, where synthesis left these nets:
-
-.. list-table:: Nets of the 2.0 netlist that the change reads
-   :header-rows: 1
-
-   * - Net
-     - Function
-   * - _036674_, _036675_
-     - write_address bits 4 and 5
-   * - _045070_
-     - write commit with write_address bits 7, 6, 1 and 0 low
-   * - _036844_
-     - write_address bit 2 high and bits 3, 1 and 0 low
-   * - _036789_
-     - !start, driven by an inverter from start (_036788_)
-   * - _046025_
-     - !start with the core reset released, shared by both counters,
-       FRAME_COUNT, row_begin_row, history_valid and frame_boundary
-   * - net3556
-     - the core reset of core_control, active high (the complement of the
-       reset-released net that _046025_ takes)
-
-The counters take start only through _036789_ and _046025_. Eight gate
-inputs on these two nets feed the counters' next states and nothing else.
-They move to new nets that carry !clear and !clear with the reset released,
-where clear is start or the write decode. The other loads of both nets,
-and start itself, keep their drivers, so the frame sequencing is untouched.
-
-.. list-table:: Spare cells used
-   :header-rows: 1
-
-   * - Spare
-     - Function
-     - Pins
-   * - spare_3_nand2_0
-     - NAND2x1
-     - A _036674_, B _036675_, Y drop_clear_upper_n
-   * - spare_3_nand2_1
-     - NAND2x1
-     - A _045070_, B _036844_, Y drop_clear_lower_n
-   * - spare_3_oai21_0
-     - OAI21x1
-     - A1 drop_clear_lower_n, A2 drop_clear_upper_n, B _036789_,
-       Y counters_clear
-   * - spare_3_inv_0
-     - INVx2
-     - A counters_clear, Y counters_clear_n
-   * - spare_3_nor2_0
-     - NOR2x1
-     - A counters_clear, B net3556, Y counters_live_unbuffered
-   * - spare_3_buf4_0
-     - BUFx4f
-     - A counters_live_unbuffered, Y counters_live
-
-.. list-table:: Pins moved off start's nets
-   :header-rows: 1
-
-   * - Pin
-     - From
-     - To
-   * - _094110_/A, _094155_/A2
-     - _036789_
-     - counters_clear_n
-   * - _094108_/A, _094129_/A2, _094130_/B, _094153_/A3, _094154_/A2,
-       _100535_/B2
-     - _046025_
-     - counters_live
-
-The spares come from cluster 3, centred at (93.0, 17.3) um. Of the 46
-clusters it is the nearest to the write decode (14 to 18 um to the drivers
-of the four decode nets that it reads, 38 um and more for every other
-cluster) and to the counters' moved pins (4 to 15 um). Cluster 13 lies
-nearer the inverter that drives _036789_ (10 um against 25 um), but 38 to
-42 um from the decode. The BUFx4f drives the six pins on
-counters_live. Every input of the six cells is used, so the 11 inputs are
-cut from spare_3_tie_low, and the cluster's other ten cells stay tied.
-
-The change creates six nets and changes the pins of eight: the seven
-existing nets above that gain or lose a pin, and spare_3_tie_low. Those 14
-nets are routed again on M2 to M5, with pin access on M1, and every other
-net keeps its wiring. That is the estimate of nets_rerouted in the change's
-sign-off configuration. No cell is added, removed, moved or resized, fillers
-included. None of the nets that the change cuts had wiring above M5, so the
-masks that change are M1, V1, M2, V2, M3, V3, M4, V4 and M5 (M1 through the
-enclosures of new VIA12 cuts), and V5 to M9 are held.
-
-flow/metal_change.tcl holds the gate change as two tables and makes it on
-the routed database (``make eco``). It checks that each spare is still tied
-before it cuts it, times the change's paths at SS and FF on the flow's
-extraction, and fails when any cfg_clk to core_clk path end falls under
-22.7 ps of hold slack at FF, or core_clk to cfg_clk under 27.9 ps. These are
-the cfg_clk window's 19.9 and 25.1 ps plus 2.8 ps, by which this extraction
-read such slacks better than sign-off's. Slew or hold repair, had it been
-needed, would have used further spare buffers.
-
+Release 2.1 made a write to DROP_COUNT clear both loss counters (see the
+interface document, Loss counters) as a metal-only change on the routed
+database of release 2.0. Six spares of cluster 3 took the write decode and
+the counters' clear, eight counter gate inputs moved off start's nets, and
+14 nets were routed again on M1 to M5, so V5 to M9 were held. The RTL, model
+and testbench carry the change from commit 7a81ef1. Releases 2.0 and 2.1,
+with the change script and its gate change table, build from commit
+4ebde95.
