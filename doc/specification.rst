@@ -909,6 +909,15 @@ never reset on one side only. It is also the AXI4 read port's ARESETn.
 cfg_rst_n resets the register file alone, and the core keeps its shadow copy
 until the next frame boundary.
 
+When core_rst_n is released while CTRL enable is set, the core starts as on
+a fresh enable. Take as edge 1 the first rising edge of core_clk at which
+core_rst_n is high. The reset synchronizer takes the release at edges 1 and
+2, so the core leaves reset after edge 2. At edge 3 core control registers
+the enable edge: ``restart`` rises, the shadow copy is taken and the window
+load for block row 0 starts. ``restart`` is high for exactly one core_clk
+cycle and falls at edge 4. With CTRL enable clear nothing starts until the
+enable is set.
+
 Modes
 -----
 

@@ -36,10 +36,7 @@ rtl/tile_serializer.sv
 rtl/window_controller.sv
 tb/models/fakeram7_256x32.sv
 tb/models/fakeram_256x128.sv
-${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
-${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
-${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+tb/models/asap7_cells.sv
 tb/lane_driver.sv
 tb/lane_monitor.sv
 tb/reference_memory.sv

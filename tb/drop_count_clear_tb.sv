@@ -19,6 +19,10 @@ module drop_count_clear_tb;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam int COUNT_TOP = 65535;
 
+  // Restart follows the third core_clk edge that samples core_rst_n high:
+  // two for the reset synchronizer, one for the start register.
+  localparam int RESTART_EDGE = 3;
+
   // clocks and resets
   realtime period = 1.0;
   logic    core_clk = 0;
@@ -483,6 +487,13 @@ module drop_count_clear_tb;
     if (restart === 1'b1)
       restarts++;
 
+  // note each edge after which restart is not 0
+  int restart_edges [$];
+
+  always @(negedge core_clk)
+    if (restart !== 1'b0)
+      restart_edges.push_back(core_edge);
+
   // While quiet is set, the frame must go on untouched.
   bit          quiet = 0;
   logic [15:0] quiet_frame_count;
@@ -880,7 +891,9 @@ module drop_count_clear_tb;
   // a write while the core is in reset answers OKAY and leaves 0
   task automatic write_in_core_reset();
     logic [31:0] data;
-    int          restarts_before;
+    int          first_edge;
+    int          restart_edge;
+    string       edges;
     preload(3, 5);
     sync();
     core_rst_n = 0;
@@ -894,14 +907,22 @@ module drop_count_clear_tb;
     if (data !== 32'h0)
       fail($sformatf("DROP_COUNT reads %h with the core in reset", data));
     repeat (2) @(posedge cfg_clk);
-    restarts_before = restarts;
     sync();
+    restart_edges.delete();
     core_rst_n = 1;
+    first_edge = core_edge + 1;
 
     // with the enable set the release starts the core like a fresh enable
-    repeat (6) @(posedge core_clk);
-    if (restarts == restarts_before)
-      fail("no restart after the core reset with the enable set");
+    restart_edge = first_edge + RESTART_EDGE - 1;
+    repeat (RESTART_EDGE + 6) @(posedge core_clk);
+    #(period / 2.0);
+    edges = (restart_edges.size() == 0) ? " none" : "";
+    foreach (restart_edges[k])
+      edges = $sformatf("%s %0d", edges, restart_edges[k]);
+    if (restart_edges.size() != 1 || restart_edges[0] != restart_edge)
+      fail($sformatf("core_rst_n seen high from edge %0d: restart after edges%s, expected after edge %0d only",
+                     first_edge, edges, restart_edge));
+    note($sformatf("core_rst_n seen high from edge %0d, restart after edges%s", first_edge, edges));
     preload(2, 1);
     expect_register(DROP_COUNT, 32'hFFFF_FFFF, 32'h0001_0002, "counts after the core reset");
     note("write to DROP_COUNT under core_rst_n checked, and the counts after the reset");

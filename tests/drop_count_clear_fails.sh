@@ -4,22 +4,17 @@
 set -u
 cd "$(dirname "$0")/.."
 work=${WORK_DIR:-build/tests/drop_count_clear_fails}
-FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 rm -rf "$work"
 mkdir -p "$work"
 failed=0
 
-for needed in tb/drop_count_clear_tb.sv tb/bench.f rtl/register_file.sv; do
+cells=tb/models/asap7_cells.sv
+for needed in tb/drop_count_clear_tb.sv $cells rtl/register_file.sv; do
   if [ ! -s "$needed" ]; then
     echo "drop_count_clear_fails: $needed is missing"
     exit 1
   fi
 done
-cells=$(sed -n 's|^\${FLOW_HOME}|'"$FLOW_HOME"'|p' tb/bench.f)
-if [ -z "$cells" ]; then
-  echo "drop_count_clear_fails: no cell models in tb/bench.f"
-  exit 1
-fi
 
 # Copy the RTL with one line changed, build the bench on it and run it
 variant() {
@@ -78,6 +73,8 @@ expect_failure restart "the write decode driving start" "while the frame must ru
   "assign start = (config_enable && !enable_seen) || drop_count_clear;"
 expect_failure config_reset "the register file reset clearing the counts" "register file reset: DROP_COUNT reads" \
   register_file.sv "$clear_line" "assign drop_count_clear = !reset_n || (write_commit && write_address == DROP_COUNT);"
+expect_failure no_restart "no restart after the core reset with the enable set" "restart after edges none, expected" \
+  core_control.sv "enable_seen <= 1'b0;" "enable_seen <= 1'b1;"
 
 if [ $failed -ne 0 ]; then
   echo "drop_count_clear_fails: FAIL"
