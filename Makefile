@@ -201,8 +201,9 @@ CI_SIGNOFF = signoff run signoff/mctnr.toml -j $(CI_SIGNOFF_CORES)
 CI_EARLY = signoff run signoff/mctnr.toml -j $(CI_LAYOUT_THREADS)
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 # The view checks need a routed layout, its views and a sign-off run, so make views-checks-fails runs them.
+# The power report's test needs a whole sign-off run's power output, so it runs after make signoff, not in CI.
 CI_TEST_STEPS := $(patsubst tests/%.sh,ci-test-%,$(filter-out tests/check_floorplan_fails.sh tests/check_spares_fails.sh \
-  tests/views_checks_fails.sh,$(wildcard tests/*.sh)))
+  tests/views_checks_fails.sh tests/power_report_fails.sh,$(wildcard tests/*.sh)))
 CI_STEPS := ci-model ci-cases ci-bench ci-place ci-check $(CI_TEST_STEPS) ci-equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)
@@ -315,4 +316,7 @@ signoff-scripts:
 
 # Hand-off views
 include flow/views.mk
+
+# Power report of a sign-off run
+include scripts/power.mk
 
