@@ -41,12 +41,12 @@ $(addprefix bench-,$(BENCH_TESTS)): bench-%: $(BENCH_BINARY)
 	  cat $(BENCH_DIR)/$*.time; $(call BENCH_PASSED,$(BENCH_DIR)/$*.log) \
 	  || (grep -m 10 "ERROR" $(BENCH_DIR)/$*.log; $(call BENCH_OWN_LINES,$(BENCH_DIR)/$*.log) | tail -3; exit 1)
 
-# The unit benches take the RTL and the kit's cell models of the top bench's list, and their own file.
-EXTRA_SOURCES := $(filter-out tb/%,$(BENCH_SOURCES))
+# The unit benches take the RTL and the models of the top bench's list, and their own file.
+EXTRA_SOURCES := $(filter-out $(wildcard tb/*.sv),$(BENCH_SOURCES))
 EXTRA_LIST := $(BENCH_DIR)/extra.f
 
 $(EXTRA_LIST): $(BENCH_LIST)
-	grep -v '^tb/' $(BENCH_LIST) > $@
+	grep -v '^tb/[^/]*$$' $(BENCH_LIST) > $@
 
 $(addprefix extra-,$(EXTRA_BENCHES)): extra-%: $(EXTRA_LIST) $(EXTRA_SOURCES) tb/%_tb.sv
 	@mkdir -p $(BENCH_DIR)/$*_tb
@@ -107,3 +107,27 @@ fullframe: $(BENCH_BINARY) $(FULLFRAME_CASE)
 	  stdbuf -oL $(BENCH_BINARY) +test=fullframe +cases=$(FULLFRAME_DIR)/cases +period_ns=$(BENCH_PERIOD_NS) 2>&1 \
 	  | tee $(FULLFRAME_DIR)/fullframe.log | grep --line-buffered -v '^ROW ' || true; \
 	  cat $(FULLFRAME_DIR)/fullframe.time; $(call BENCH_PASSED,$(FULLFRAME_DIR)/fullframe.log)
+
+# The top bench with the internal state checks bound in, outside sign-off, whose design check refuses a bench
+# that reaches inside the design.
+CHECKED_SOURCES := tb/state_checks.sv
+CHECKED_BINARY := $(BENCH_DIR)/checked/mctnr_tb
+
+.PHONY: checked
+
+$(CHECKED_BINARY): $(BENCH_LIST) $(BENCH_SOURCES) $(CHECKED_SOURCES)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
+	  --top-module mctnr_tb -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/checked -o mctnr_tb \
+	  -f $(BENCH_LIST) $(CHECKED_SOURCES) > $(BENCH_DIR)/checked_build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/checked_build.log; exit 1)
+
+# every top test in turn with the checks
+checked: $(CHECKED_BINARY)
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  $(CHECKED_BINARY) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/checked/$$test.log 2>&1 || true; \
+	  if $(call BENCH_PASSED,$(BENCH_DIR)/checked/$$test.log); then echo "checked $$test: pass"; \
+	  else failed=$$((failed + 1)); echo "checked $$test: FAIL"; grep -m 3 "Fatal\|ERROR" $(BENCH_DIR)/checked/$$test.log; fi; \
+	done; \
+	echo "checked: $$failed failed"; \
+	test $$failed -eq 0
