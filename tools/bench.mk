@@ -110,7 +110,7 @@ fullframe: $(BENCH_BINARY) $(FULLFRAME_CASE)
 
 # The top bench with the internal state checks bound in, outside sign-off, whose design check refuses a bench
 # that reaches inside the design.
-CHECKED_SOURCES := tb/state_checks.sv
+CHECKED_SOURCES := tb/state_checks.sv tb/tx_crossing_checks.sv
 CHECKED_BINARY := $(BENCH_DIR)/checked/mctnr_tb
 
 .PHONY: checked
