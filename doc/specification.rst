@@ -746,6 +746,21 @@ before the routed repair, which leaves them in place. The step aims 3 ps
 higher, because its extraction reads these slacks up to 2.8 ps better than
 sign-off's does at FF.
 
+The tile serializer's tx_clk registers read the deblocker's output register
+and its valid bit directly. The paths are timed with hold met at SS and FF,
+so at a tx_clk edge the block takes the values from before the core_clk edge
+at the same time. A zero-delay simulation, of the RTL or a netlist, takes
+the values after that edge, because tx_clk is made by a register on
+core_clk. The output handshake holds the tile and its valid bit from the
+load until in_ready, two core_clk edges later, so every tile is loaded whole
+in both. When the valid bit rises at a core_clk edge that is also a rising
+tx_clk edge, while the serializer is idle or sends its last word, the
+simulation loads the tile at that edge and the block one tx_clk cycle (2 ns)
+later. Only the tile's latency differs (48 of the 1,440 tiles of the
+workload test), so do not rely on the output latency to the cycle. The
+bench's ``checked`` build notes each such load and fails on any other
+difference at this crossing.
+
 Output data is launched on the rising edge of tx_clk, and each forwarded
 clock is tx_clk inverted, so its rising edge lies in the middle of the data
 eye. Each lane's clock reaches its capture or launch flops within 15 ps, its
