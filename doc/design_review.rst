@@ -583,3 +583,39 @@ as listed.
      - ``drop_count_clear_tb`` (runs 026 and 027): an event of each field at
        C1 - 2, C1 - 1, C1 and C1 + 1, events of both at every edge around the clear, the clear of
        each field held at 0xFFFF, and all 16 strobe patterns.
+
+Release 2.1 fold review
+-----------------------
+
+The review of release 2.1's records, before its change was folded into the
+sources, found one open case in the restart after core_rst_n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-R1
+     - Restart after core_rst_n lasts two core_clk cycles with the kit's
+       Verilog cell models and one with sign-off's, and the directed bench
+       asks for at least one. Either a model is wrong for this netlist or
+       the RTL races.
+     - minor
+     - A model is wrong: Verilator builds the kit's flop primitive with a
+       blocking assignment, so both reset synchronizer flops and core
+       control take the release at one edge. The RTL gives exactly one
+       cycle, after the third core_clk edge that samples core_rst_n high,
+       as the specification's Resets section now states. Local Verilator
+       runs take the project's own cell models (``tb/models/asap7_cells.sv``),
+       whose flops change like RTL registers.
+     - ``drop_count_clear_tb`` (an extra bench of ``mctnr``, run 028) asks
+       for the restart after exactly that edge; ``tests/drop_count_clear_fails.sh``
+       (CI) sees it fail on RTL whose core does not restart; runs of the
+       bench with sign-off's models in Verilator and the four-state
+       simulator and with the kit's models in the four-state simulator give
+       the same edge, and RTL whose core control registers its reset once
+       more fails with each.

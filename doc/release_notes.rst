@@ -14,12 +14,19 @@ Release 2.1 makes a write to DROP_COUNT (0x34) clear both loss counters,
 whatever its data and strobes, without restarting the frame (the interface
 document, Loss counters). It is made on release 2.0's routed database with
 six spare cells of cluster 3 and new wiring on M1 to M5, so only the masks
-M1, V1, M2, V2, M3, V3, M4, V4 and M5 change. ``rtl/``, ``tb/``, ``model/``
-and the flow scripts stay release 2.0's. The RTL, model and bench change
-stands as patches in ``eco/``, ``make eco`` makes the change with
-``flow/metal_change.tcl``, and ``signoff/mctnr_eco.toml`` signs it off with
-the locked limits and a [frozen] table that holds everything but the
-changed nets on M1 to M5. ``runs/026_release_2_1.rst`` records the runs.
+M1, V1, M2, V2, M3, V3, M4, V4 and M5 change. ``runs/026_release_2_1.rst``
+records the runs.
+
+Releases 2.0 and 2.1 build from commit 4ebde95. There ``rtl/``, ``tb/``,
+``model/`` and the flow scripts are release 2.0's, the RTL, model and bench
+change stands as patches in ``eco/``, ``make final`` builds release 2.0,
+``make eco`` makes the change with ``flow/metal_change.tcl``, and
+``signoff/mctnr_eco.toml`` signs it off with the locked limits and a
+[frozen] table that holds everything but the changed nets on M1 to M5. In a
+fresh clone of 4ebde95 with an empty build folder, ``make final`` and
+``make eco`` (THREADS=8) wrote DEFs equal byte for byte to run 026's. From
+commit 7a81ef1 the change stands in the sources, and the patches, the
+change script, its make files and its sign-off configuration are retired.
 
 .. list-table:: Release 2.1
    :header-rows: 1
