@@ -11,7 +11,9 @@ FOURSTATE_TB ?= tb
 FOURSTATE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FOURSTATE_DESIGN)"))["files"]))')
 FOURSTATE_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
   SEQ_RVT_TT_220101.v INVBUF_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v AO_RVT_TT_201020.v)
-FOURSTATE_SOURCES := $(FOURSTATE_RTL) $(wildcard $(FOURSTATE_TB)/models/*.sv) $(FOURSTATE_CELLS) $(FOURSTATE_TB)/fourstate_tb.sv
+# The bench's own cell models stand in for the kit's in Verilator only, so they are left out here.
+FOURSTATE_MODELS := $(filter-out $(FOURSTATE_TB)/models/asap7_cells.sv,$(wildcard $(FOURSTATE_TB)/models/*.sv))
+FOURSTATE_SOURCES := $(FOURSTATE_RTL) $(FOURSTATE_MODELS) $(FOURSTATE_CELLS) $(FOURSTATE_TB)/fourstate_tb.sv
 SIMULATE ?= poppy sim
 FOURSTATE_SIM = $(SIMULATE) -f $(FOURSTATE_DIR)/fourstate.f --top fourstate_tb --seed 1 \
   --cache $(FOURSTATE_DIR)/cache --build-threads $(FOURSTATE_THREADS) --threads $(FOURSTATE_THREADS)

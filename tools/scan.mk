@@ -25,7 +25,8 @@ KIT_MODELS := $(addprefix $(PLATFORM)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_22
   asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v \
   asap7sc7p5t_OA_RVT_TT_201020.v empty.v)
 SCAN_MODELS := $(KIT_MODELS) $(foreach vt,L SL,$(addprefix $(SCAN_DIR)/cells/$(vt)_,$(notdir $(KIT_MODELS))))
-SCAN_BENCH := $(wildcard tb/models/*.sv) tb/scan_shift_tb.sv
+# The bench's own cell models stand in for the kit's in Verilator only, so they are left out here.
+SCAN_BENCH := $(filter-out tb/models/asap7_cells.sv,$(wildcard tb/models/*.sv)) tb/scan_shift_tb.sv
 
 # Timing of the run
 # Without parasitics (a SPEF file, or "placement") the netlist runs in zero delay, which the trace accepts
