@@ -294,25 +294,83 @@ signoff-run: $(FINAL_DEF) $(FINAL_GDS)
 	  | tee $(BUILD)/signoff.log
 	tail -n 1 $(BUILD)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN) '
 
+# Own checks in the order they run, one at a time, because scan shift, the four-state bench, the views and the
+# power report's duty run take four cores each. Every check runs, and the target fails at the end if any failed.
+OWN_CHECKS := clock-report lane-table cell-mix fourstate scan-ss scan-ff scan-fails timing-checks-fail \
+  cell-mix-fails port-slack spares floorplan check views views-checks power-report-fails
+OWN_LOGS = $(BUILD)/own_checks
+
+.PHONY: $(addprefix own-,$(OWN_CHECKS))
+
 signoff-scripts:
+	@rm -rf $(OWN_LOGS)
+	@mkdir -p $(OWN_LOGS)
+	@failed=; start=$$(date +%s); \
+	  for check in $(OWN_CHECKS); do \
+	    echo "own checks: $$check: started"; \
+	    begin=$$(date +%s); status=0; \
+	    $(MAKE) --no-print-directory own-$$check < /dev/null 2>&1 | tee $(OWN_LOGS)/$$check.log || status=$$?; \
+	    elapsed=$$(( $$(date +%s) - begin )); \
+	    if [ $$status -eq 0 ]; then result=passed; else result="FAILED with status $$status"; failed="$$failed $$check"; fi; \
+	    printf '%-20s %s in %s s\n' "$$check" "$$result" "$$elapsed" >> $(OWN_LOGS)/summary.txt; \
+	  done; \
+	  sed 's/^/own checks: /' $(OWN_LOGS)/summary.txt; \
+	  elapsed=$$(( $$(date +%s) - start )); \
+	  if [ -n "$$failed" ]; then echo "own checks: FAILED:$$failed, in $$elapsed s"; exit 1; fi; \
+	  echo "own checks: PASS, $(words $(OWN_CHECKS)) checks in $$elapsed s"
+
+own-clock-report:
 	$(PYTHON) scripts/clock_report.py --layout $(FINAL_DEF) --parasitics $(SIGNOFF_SPEF) --out $(BUILD)/clock_report
+
+own-lane-table:
 	$(PYTHON) scripts/lane_table.py --layout $(FINAL_DEF) --parasitics $(SIGNOFF_SPEF) --out $(BUILD)/lane_table
+
+own-cell-mix:
 	$(PYTHON) scripts/cell_mix.py --def $(FINAL_DEF)
+
+own-fourstate:
 	$(MAKE) --no-print-directory -f tools/fourstate.mk fourstate fourstate-fails
+
+own-scan-ss:
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift SCAN_DEF=$(FINAL_DEF) \
 	  SCAN_PARASITICS=$(SIGNOFF_SPEF)/SS.spef SCAN_CORNER=SS SCAN_DIR=$(BUILD)/scan_ss
+
+own-scan-ff:
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift SCAN_DEF=$(FINAL_DEF) \
 	  SCAN_PARASITICS=$(SIGNOFF_SPEF)/FF.spef SCAN_CORNER=FF SCAN_DIR=$(BUILD)/scan_ff
+
+own-scan-fails:
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-fails SCAN_DEF=$(FINAL_DEF) \
 	  SCAN_PARASITICS=$(SIGNOFF_SPEF)/SS.spef SCAN_CORNER=SS SCAN_DIR=$(BUILD)/scan_fails
+
+own-timing-checks-fail:
 	tests/timing_checks_fail.sh $(FINAL_DEF)
+
+own-cell-mix-fails:
 	tests/cell_mix_fails.sh
+
+own-port-slack:
 	$(PYTHON) scripts/port_slack.py --signoff $(SIGNOFF_OUT)
+
+own-spares:
 	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) --config flow/config.mk
+
+own-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF) --config flow/config.mk
+
+own-check:
 	$(MAKE) --no-print-directory check
+
+own-views:
 	$(MAKE) --no-print-directory views
+
+own-views-checks:
 	$(MAKE) --no-print-directory views-checks
+
+# The power report's failing-input test reads this run's power output and a duty run of its workload.
+own-power-report-fails:
+	$(MAKE) --no-print-directory power-duty
+	tests/power_report_fails.sh $(SIGNOFF_OUT)
 
 # Hand-off views
 include flow/views.mk
