@@ -18,11 +18,14 @@ SIMULATE ?= poppy sim
 FOURSTATE_SIM = $(SIMULATE) -f $(FOURSTATE_DIR)/fourstate.f --top fourstate_tb --seed 1 \
   --cache $(FOURSTATE_DIR)/cache --build-threads $(FOURSTATE_THREADS) --threads $(FOURSTATE_THREADS)
 
-.PHONY: fourstate fourstate-fails
+.PHONY: fourstate fourstate-fails FORCE
 
-$(FOURSTATE_DIR)/fourstate.f: $(FOURSTATE_SOURCES) $(FOURSTATE_DESIGN)
+FORCE:
+
+# The list is written again whenever it changes, whatever the files' dates
+$(FOURSTATE_DIR)/fourstate.f: $(FOURSTATE_SOURCES) $(FOURSTATE_DESIGN) FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(FOURSTATE_SOURCES) > $@
+	@printf '%s\n' $(FOURSTATE_SOURCES) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Run from power-up, reset and idle, passing only on the bench's own verdict
 fourstate: $(FOURSTATE_DIR)/fourstate.f

@@ -44,7 +44,10 @@ endif
 SCAN_SIM = $(SIMULATE) --top scan_shift_tb --timescale 1ns/1ps --seed 1 $(SCAN_TIMING) \
   --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS)
 
-.PHONY: scan-shift scan-shift-fails scan-trace
+.PHONY: scan-shift scan-shift-fails scan-trace FORCE
+
+# A file list is written again whenever the list changes, whatever the files' dates
+FORCE:
 
 # Write the netlist of the layout
 $(SCAN_DIR)/mctnr.v: $(SCAN_DEF) scripts/write_netlist.tcl
@@ -82,8 +85,8 @@ $(SCAN_DIR)/chains.txt: $(SCAN_DIR)/mctnr.v scripts/scan_chains.py
 
 scan-trace: $(SCAN_DIR)/chains.txt
 
-$(SCAN_DIR)/scan_shift.f: $(SCAN_MODELS) $(SCAN_BENCH) $(SCAN_DIR)/mctnr.v
-	@printf '%s\n' $^ > $@
+$(SCAN_DIR)/scan_shift.f: $(SCAN_MODELS) $(SCAN_BENCH) $(SCAN_DIR)/mctnr.v FORCE
+	@printf '%s\n' $(filter-out FORCE,$^) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The bench's verdict is its last line; the simulator's own reports, such as its summary of timing checks,
 # start with a bracket and may follow it.
@@ -124,8 +127,8 @@ $(SCAN_SPARE_ON_CHAIN)/mctnr.v: $(SCAN_DIR)/chains.txt $(SCAN_CASE)/spare_on_cha
 	@mkdir -p $(@D)
 	$(PYTHON) $(SCAN_CASE)/spare_on_chain.py --netlist $(SCAN_DIR)/mctnr.v --chains $(SCAN_DIR)/chains.json --out $@
 
-$(SCAN_SWAPPED)/scan_shift.f: $(SCAN_MODELS) $(SCAN_BENCH) $(SCAN_SWAPPED)/mctnr.v
-	@printf '%s\n' $^ > $@
+$(SCAN_SWAPPED)/scan_shift.f: $(SCAN_MODELS) $(SCAN_BENCH) $(SCAN_SWAPPED)/mctnr.v FORCE
+	@printf '%s\n' $(filter-out FORCE,$^) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 scan-shift-fails: $(SCAN_SWAPPED)/scan_shift.f $(SCAN_SWAPPED_TREES)/mctnr.v $(SCAN_SPARE_ON_CHAIN)/mctnr.v $(SCAN_SDF)
 	@echo "scan-shift-fails: tracing $(SCAN_SPARE_ON_CHAIN)/mctnr.v"
