@@ -96,8 +96,9 @@ proc window_setup_slack {pin corner} {
 # The integration guide promises that cfg_clk may reach its pin 19.9 ps before or 25.1 ps after core_clk.
 # Each path between the two clocks must therefore keep that much hold slack, and an endpoint short of it
 # gets delay buffers ahead of it. The aim is 3 ps higher, because this extraction read the worst hold
-# slack of these paths up to 2.8 ps better than sign-off's extraction at FF. Scan inputs are left out, because
-# the chains shift on scan_clk alone. The buffers are kept from the repair that follows.
+# slack of these paths up to 2.8 ps better than sign-off's extraction at FF. Scan inputs count too: the
+# functional constraints time them, and so does the window check of the views. The buffers are kept from the
+# repair that follows.
 proc hold_clock_window {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -113,7 +114,6 @@ proc hold_clock_window {} {
     foreach path [find_timing_paths -from $from -to $to -path_delay min -scene $fast -group_path_count 100000 \
         -endpoint_path_count 1 -slack_max $aim] {
       set pin [$path pin]
-      if {[string match */SI [get_full_name $pin]]} continue
       dict set endpoints $pin [sta::time_sta_ui [$path slack]]
     }
     set added 0
