@@ -465,7 +465,14 @@ block.
 The static IR drop limit of 2.5% a rail is shared out between the levels, and
 the block's drop adds to the top's. The block's own drop is given in the power
 figures against its share. The power on the workload and the drop rest on the
-SRAMs' typical-only views, so both are estimates.
+SRAMs' typical-only views, so both are estimates. Of the SRAM power, half
+is the views' own, charged at each SRAM's clock pin on every core_clk edge
+whatever its access, and half is the assumed 3 mW for each 256x128 macro
+and 1 mW for the 256x32 at full access that sign-off adds for the drop
+(28.0 mW in all). When you budget the block's power, take the SRAMs from
+the production SRAMs' own figures at the access duty that the power report gives
+(the SRAMs' chip enable is high in 2% to 25% of the workload's cycles) in
+place of both.
 
 Routing layers and keep-outs
 ----------------------------
