@@ -7,6 +7,16 @@ top. This document lists what each release changed, the runs that signed it
 off and the weaknesses that stayed open. The README gives the current
 release.
 
+Sources after release 2.1
+-------------------------
+
+From commit 7a81ef1 the sources carry release 2.1's function, and ``make
+final`` lays them out anew with release 2.0's flow. Run 030 (a fresh clone
+of commit 4531a3d) signed that layout off with every own check passing, as
+the power baseline of the next full-layer release
+(``runs/028_power_baseline.rst``, ``doc/power.rst``). It is not a release,
+and its views are not for hand-off: take release 2.1's.
+
 Release 2.1
 -----------
 

@@ -26,3 +26,6 @@ run,commit,stage,wns_ss_ps,tns_ss_ps,hold_worst_ps,overflow,drc,cells,std_cell_a
 025,4237045,clock report with the SRAM lead judged on run 023's parasitics (PASS); clock and lane failing-input test on run 023's DEF and a placed DEF (PASS),82.7,0,4.1,0,0,86545,14425.6,260.7x186.3,025_sram_lead_check.rst
 026,82621f9,make signoff in a fresh clone: SIGNOFF PASS mctnr (28 checks) and mctnr-eco (29 checks) with --record; every own check passed on both layouts,82.7,0,4.1,0,0,86545,14425.6,260.7x186.3,026_release_2_1.rst
 027,acedce5,signoff --release of mctnr-eco on run 026's layout (PASS; 30 checks),82.7,0,4.1,0,0,86545,14425.6,260.7x186.3,026_release_2_1.rst
+028,2949511,make signoff in a fresh clone: SIGNOFF PASS (28 checks) with --record; the four-state check failed on a duplicate-model warning and the other own checks did not run; run again from ed0867c all passed but the views checks (cfg_clk window -17.4 ps),80.8,0,5.7,0,0,86556,14432.6,260.7x186.3,028_power_baseline.rst
+029,ed0867c,make signoff in a fresh clone; stopped in its sign-off run when run 028's window failure was found,-,-,-,-,-,-,-,-,028_power_baseline.rst
+030,4531a3d,make signoff in a fresh clone: SIGNOFF PASS (28 checks) with --record; every own check passed (16); power baseline of the folded sources,80.8,0,5.7,0,0,86557,14432.7,260.7x186.3,028_power_baseline.rst

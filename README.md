@@ -10,165 +10,174 @@ their vectors on four output lanes. Software reaches its registers over
 AXI4-Lite. It is one flat block in ASAP7 at a 1.0 GHz core clock, with ten
 SRAM macros, 54 clock gates and about 86,500 cells after layout.
 
-![The routed block of release 2.0](doc/images/mctnr_routed.png)
+![The routed block built from the current sources](doc/images/mctnr_baseline.png)
 
-The picture is the routed block of release 2.0, drawn by `make final` from
-the DEF of run 023 without wires: cells coloured by unit (rx lanes red,
-assembler orange, fetcher blue, matcher green, blender violet, deblocker
-teal, tx lanes yellow, control pink), the spare clusters as grey dots on
-their grid, macros outlined, pins in white. The nine 256x128 macros stand
-in a band along the north edge, window banks west and line banks east, with
-the reference fetcher under the AXI pins between them. The input lanes
-enter on the west edge and the output lanes leave on the east edge. Release
-2.1 draws the same picture, since its change moved no cell and the picture
-shows no wires.
-
-![The metal-only change of release 2.1](doc/images/mctnr_change.png)
-
-The second picture is release 2.1's change, drawn by `make change-picture`
-from the DEF of run 026 against release 2.0's: the cells around cluster 3
-in grey outline, the six spares in use in red, the eight cells whose pins
-moved in blue, and the 14 rerouted nets on M2 (green), M3 (blue), M4
-(yellow) and M5 (magenta). The spares sit between the register file's
-write decode (south-west) and core_control's counters (north and east).
+The picture is the routed block that the current sources build, drawn by
+`make final` from the DEF of run 030 without wires: cells coloured by unit
+(rx lanes red, assembler orange, fetcher blue, matcher green, blender
+violet, deblocker teal, tx lanes yellow, control pink), the spare clusters
+as grey dots on their grid, macros outlined, pins in white. The nine
+256x128 macros stand in a band along the north edge, window banks west and
+line banks east, with the reference fetcher under the AXI pins between
+them. The input lanes enter on the west edge and the output lanes leave on
+the east edge.
 
 ## Status
 
-**Release 2.1** is declared on the layout of run 026. It is release 2.0's
-routed layout with one register change made on the metal layers alone: a
-write to DROP_COUNT (0x34) clears both loss counters (the interface
-document's Loss counters section gives the cycles). `make signoff` in a
-fresh clone of commit 82621f9 with an empty build folder built release 2.0
-again (its DEF equal to run 023's byte for byte) and signed it off, then
-made the change on it and signed that off: **SIGNOFF PASS** for `mctnr`
-(28 checks) and **SIGNOFF PASS** for `mctnr-eco` (29 checks), both with
-`--record`, and every own check passed on both layouts. The release run
-`signoff run signoff/mctnr_eco.toml --release` on the same layout (run 027,
-from commit acedce5, which records run 026's figures) ended **SIGNOFF
-PASS** (30 checks, the record within its bars). The pending list is empty.
-The commits after 82621f9 changed the bench's printed notes, failing-input
-tests, documents, the record and a picture script, and no input of either
-layout or netlist.
+**Release 2.1 is the hand-off release.** It is release 2.0's routed layout
+(run 023) with one register change made on the metal layers alone: a write
+to DROP_COUNT (0x34) clears both loss counters. It was signed off in run
+026 (**SIGNOFF PASS** for `mctnr` and for the change's configuration
+`mctnr-eco`, every own check passing on both layouts) and run 027 (the
+release run, **SIGNOFF PASS**, 30 checks). Releases 2.0 and 2.1 build from
+commit 4ebde95: in a fresh clone of it with an empty build folder, `make
+final` and `make eco` wrote DEFs equal byte for byte to run 026's.
+`doc/release_notes.rst` gives every release with its runs and weaknesses,
+and releases 1.0 and 1.1 build from commit c4d1caf.
 
-The change uses six spare cells of cluster 3 (two NAND2, an OAI21, an
-inverter, a NOR2 and a BUFx4f), cuts their 11 inputs from the cluster's tie
-net, and moves the counters' eight gate inputs off start's two nets, so a
-write to 0x34 never restarts the frame. Sign-off's frozen check held ports,
-pins, pin order, outline, placement, base layers, clock tree and every layer
-from V5 to M9 to release 2.0's routed DEF: cells added, removed, moved and
-resized 0, nets rerouted 14 (the estimate of the specification's Release 2.1
-change section). The masks that change are M1, V1, M2, V2, M3, V3, M4, V4 and
-M5. Setup and hold in functional mode are release 2.0's to the tenth of a
-ps at every corner, hold at FF included (+4.1 ps).
+**The sources now carry release 2.1's function** (commit 7a81ef1 folded the
+change's patches into `rtl/`, `model/`, `tb/` and `design.json`), and `make
+final` lays them out anew with release 2.0's flow. That layout is the
+**power baseline** for the next full-layer release, not a release. `make
+signoff` in a fresh clone of commit 4531a3d with an empty build folder (run
+030) gave **SIGNOFF PASS** for `mctnr` (28 checks) with `--record`, and
+every own check passed. The pending list is empty. Two runs before it
+found two faults of the project's own, now fixed: in run 028 the four-state
+check read the simulator's warning of duplicate cell models as its verdict
+and the make target then skipped the other own checks, and the routing
+step's cfg_clk window repair left scan inputs out, so the views checks
+found the window at -17.4 ps against the promised -19.9 ps
+(`runs/028_power_baseline.rst`). Commits after 4531a3d change documents
+and the run record only.
 
-Release 2.0 (run 023, a new layout of release 1.1's function with balanced
-scan chains, SRAM clocks on one target, cfg_clk's window held, and 736
-spare cells) stays buildable from the same commits: `make final` builds it,
-and `make eco` makes the change on it. Releases 1.0 and 1.1 build and sign
-off from commit c4d1caf. `doc/release_notes.rst` gives each release, its
-runs and its weaknesses, and `runs/026_release_2_1.rst` compares release 2.1
-with release 2.0 (run 023).
+Where the power goes on the workload is in `doc/power.rst`, written by
+`make power-report` from run 030: of 81.5 mW, 28.2 mW is the SRAMs' own
+views (26.9 mW of it their clock pins, charged on every edge whatever
+ce_in), 28.0 mW is the locked limits' assumed SRAM power (3 mW for each
+256x128 and 1 mW for the 256x32, which sign-off adds to every macro), 11.4
+mW the flip-flops' clock pins (a fitted estimate) and 7.2 mW the clock
+tree. By unit, the deblocker takes 33.6 mW and the motion search 31.3 mW
+(both mostly their SRAMs), and the blender 4.0 mW. Every figure that includes the SRAMs is an
+estimate.
 
 ## Targets and results
 
-Figures of run 026, release 2.1's layout. Timing, power, IR and layout
-figures are sign-off's own (`mctnr-eco`). The clock, lane and cell-mix
-figures come from `scripts/clock_report.py`, `scripts/lane_table.py` and
+Figures of run 030, the layout of the current sources. Timing, power, IR
+and layout figures are sign-off's own. The clock, lane and cell-mix figures
+come from `scripts/clock_report.py`, `scripts/lane_table.py` and
 `scripts/cell_mix.py` on the parasitics that sign-off extracted in that run,
 the port rows from `scripts/port_slack.py` on its timing tables, and the
-window from the views checks, all run by `make change-checks`. Where a
-figure differs from release 2.0's (run 023), the row gives both.
+window from the views checks, all run by `make signoff`. Release 2.1's
+figures (run 026) are in `runs/026_release_2_1.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup, every mode and corner | slack >= 0 at 1.0 GHz | +82.7 ps (func, SS), +98.6 ps at TT, +106.7 ps at FF | sign-off |
-| hold, every mode and corner | slack >= 0 | +4.1 ps (func, FF, AXI4-Lite), +19.6 ps at SS | sign-off |
-| core_clk insertion to every flop and macro | <= 350 ps | 253.0 to 289.3 ps at SS, 157.6 to 190.2 ps at FF; the divider's toggle flop 77.7 ps | clock report |
-| tx_clk insertion through the divider | <= 420 ps | 287.3 ps at SS, 177.6 ps at FF at most | clock report |
-| skew per domain, func | <= 80 ps | core 36.3, tx 12.7, cfg 5.8, rx 6.4 ps at most at SS; 32.6 ps at most at FF | clock report |
-| core_clk skew over registers and SRAMs at SS | <= 40 ps | 36.3 ps (registers alone 29.4 ps) | clock report |
-| SRAM clock lead over the registers' mean at SS | 12 ps within 5 ps | 10.6 to 15.8 ps (mean of early and late arrivals) | clock report |
-| skew of scan_clk in shift mode | <= 80 ps | 39.0 ps at SS, 34.6 ps at FF | clock report |
-| lane clock arrival spread | <= 15 ps | 1.0 ps at most at SS, 1.2 ps at FF | lane table |
-| lane bit spread at the pins | <= 40 ps | 2.5 ps at most (rx_3, SS) | lane table |
-| output clock-to-data skew | within +-200 ps | +42.8 to +50.4 ps SS, +24.9 to +29.4 ps FF | lane table |
-| rx lane inputs (300 to 1,125 ps window) | slack >= 0 | setup +1,315.9 ps (SS), hold +215.1 ps (SS) | port budgets |
-| tx lane outputs (+-800 ps around the clock) | slack >= 0 | setup +82.7 ps (SS), hold +210.8 ps (FF) | port budgets |
-| AXI4 read, 450 ps in, 400 ps out | slack >= 0 | setup +282.3 ps (SS), hold +8.9 ps (FF) | port budgets |
-| AXI4-Lite, 1,000 ps in, 900 ps out | slack >= 0 | setup +423.4 ps (SS; 2.0 +423.8 ps), hold +4.1 ps (FF) | port budgets |
-| scan ports, shift mode | slack >= 0 | setup +5,623.8 ps (SS), hold +15.1 ps (FF) | port budgets |
-| cfg_clk window against core_clk at the pins | at least -19.9 to +25.1 ps | -24.4 to +30.6 ps | views checks |
+| setup, every mode and corner | slack >= 0 at 1.0 GHz | +80.8 ps (func, SS), +97.9 ps at TT, +106.6 ps at FF | sign-off |
+| hold, every mode and corner | slack >= 0 | +5.7 ps (func and shift, FF), +10.8 ps at TT, +19.9 ps at SS | sign-off |
+| core_clk insertion to every flop and macro | <= 350 ps | 283.9 to 320.3 ps at SS, 176.7 to 205.3 ps at FF; the divider's toggle flop 79.0 ps | clock report |
+| tx_clk insertion through the divider | <= 420 ps | 307.1 ps at SS, 190.4 ps at FF at most | clock report |
+| skew per domain, func | <= 80 ps | core 36.3, tx 13.2, cfg 4.1, rx 5.5 ps at most at SS; 28.6 ps at most at FF | clock report |
+| core_clk skew over registers and SRAMs at SS | <= 40 ps | 36.3 ps (registers alone 34.3 ps) | clock report |
+| SRAM clock lead over the registers' mean at SS | 12 ps within 5 ps | 7.6 to 12.0 ps (mean of early and late arrivals) | clock report |
+| skew of scan_clk in shift mode | <= 80 ps | 41.5 ps at SS, 40.8 ps at FF | clock report |
+| lane clock arrival spread | <= 15 ps | 0.9 ps at most at SS, 1.0 ps at FF | lane table |
+| lane bit spread at the pins | <= 40 ps | 2.2 ps at most (rx_2, SS) | lane table |
+| output clock-to-data skew | within +-200 ps | +44.7 to +52.6 ps SS, +25.1 to +29.6 ps FF | lane table |
+| rx lane inputs (300 to 1,125 ps window) | slack >= 0 | setup +1,314.1 ps (FF), hold +203.0 ps (SS) | port budgets |
+| tx lane outputs (+-800 ps around the clock) | slack >= 0 | setup +80.8 ps (SS), hold +211.3 ps (FF) | port budgets |
+| AXI4 read, 450 ps in, 400 ps out | slack >= 0 | setup +271.9 ps (SS), hold +13.6 ps (FF) | port budgets |
+| AXI4-Lite, 1,000 ps in, 900 ps out | slack >= 0 | setup +407.9 ps (SS), hold +6.0 ps (FF) | port budgets |
+| scan ports, shift mode | slack >= 0 | setup +5,643.7 ps (SS), hold +14.9 ps (FF) | port budgets |
+| cfg_clk window against core_clk at the pins | at least -19.9 to +25.1 ps | -21.7 to +34.3 ps | views checks |
 | pins, die and core | equal to release 1.x | equal to `doc/pins_1x.csv` (539 pins) | views checks |
 | scan chains | 16 of floor(N/16) or ceil(N/16) flops | 1,378 or 1,379 flops (N = 22,050), 6 lockup latches, 1,379 shifts a pattern | floorplan check, scan trace |
 | scan shift through 16 chains | every chain shifts | pass at SS and FF with routed delays | scan shift |
-| spare cells | about 1% in clusters of about 16 | 736 (0.85%) in 46 clusters on a 26 um grid, 6 of cluster 3 used by the change, every cell at 2.0's place | spare check |
-| metal-only change on release 2.0 | cells added, removed, moved, resized 0; nets rerouted within the estimate (14); V5 to M9 held | 0, 0, 0, 0; 14; held | sign-off (frozen, goals) |
-| clock tree against release 2.0 | equal | every cell, sink and wire equal; 5 of 272 times 0.1 ps off (coupling), counts equal | clock comparison |
-| lane table against release 2.0 | within 0.5 ps | equal in every entry | lane comparison |
+| spare cells | about 1% in clusters of about 16 | 736 (0.85%) in 46 clusters on a 26 um grid, none used | spare check |
 | SLVT share | <= 35% of cells | 2.2% | cell mix |
 | starting utilization, aspect | 53%, about 1.4 to 1 | 53.1%, core 260.7 x 186.3 um | floorplan check |
 | signal layers | M1 to M7, M8 and M9 power only | met, no router or DRC violation | sign-off |
-| static IR drop | <= 2.5% per rail | 0.77%, 5.4 mV (estimate: typical-only SRAM views) | sign-off |
+| static IR drop | <= 2.5% per rail | 0.84%, 5.9 mV (estimate: typical-only SRAM views) | sign-off |
 | output tiles, sustained workload | <= 128 cycles a tile | 128.0 | bench `workload` |
 | output tiles, capacity | <= 64 cycles a tile, no drop | 64.000 in every row of the 12-row worst case | bench `capacity` |
-| two full 8K frames at capacity | <= 64 cycles a tile in every row | 64.000 in all 1,080 rows, all 259,200 tiles equal to the model | run 021, on release 1.1's RTL; the datapath is unchanged since, and release 2.1 was not run |
+| two full 8K frames at capacity | <= 64 cycles a tile in every row | 64.000 in all 1,080 rows, all 259,200 tiles equal to the model | run 021, on release 1.1's RTL; the datapath is unchanged since, and the current RTL was not run |
 | control outputs after reset | none unknown | none unknown | four-state bench |
-| power on the workload | none set | 81.3 mW, of it 56.2 mW SRAMs and 8.9 mW clock (estimate) | sign-off |
-| wire length | none set | 599,593 um (2.0 599,448 um) | sign-off |
-| cells | about 50,000 planned | 70,033 at synthesis of release 2.1's RTL (2.0 69,995), 86,545 after layout | sign-off |
+| power on the workload | none set | 81.5 mW, of it 56.2 mW SRAMs (28.0 mW the limits' assumption) and 9.0 mW clock (estimate) | sign-off, `doc/power.rst` |
+| wire length | none set | 615,870 um | sign-off |
+| cells | about 50,000 planned | 70,033 at synthesis, 86,556 after layout | sign-off |
 
-Sign-off's own `clock_skew_ns` (193.2 ps, no limit) is the span of core_clk
+Sign-off's own `clock_skew_ns` (222.8 ps, no limit) is the span of core_clk
 with the divider's toggle flop, which alone takes core_clk from a branch at
 the port so that tx_clk leaves the divider in time. The lane and clock
 tables in `doc/lane_table.rst` and `doc/clock_report.rst` are release 2.0's
-(run 023), written by `make doc-tables`. Release 2.1's lane table equals them
-entry for entry, and its clock report differs from theirs in five times by
-0.1 ps (`runs/026_release_2_1.rst` lists them).
+(run 023), written by `make doc-tables`, and hold for release 2.1.
+
+Against release 2.0's layout (run 026) the new layout keeps setup and hold
+within 2 ps at every corner (setup at SS +80.8 against +82.7 ps, hold at FF
++5.7 against +4.1 ps), but its clock tree is longer: core_clk reaches its
+sinks 26 to 31 ps later at SS (283.9 to 320.3 ps against 253.0 to 289.3 ps),
+its register skew is 34.3 against 29.4 ps, and the SRAM leads are 7.6 to
+12.0 ps against 10.6 to 15.8 ps. The placement of a slightly different
+netlist moved the registers and the tree with them, and the wire grew by
+2.7% (615,870 against 599,447 um).
 
 ## Open
 
-Release 2.1 is signed off with no pending item. These weaknesses stay
-listed with their figures (`doc/release_notes.rst` has those of earlier
-releases):
+The power baseline (run 030) is signed off with no pending item, and release
+2.1 stays signed off as recorded in run 026. These weaknesses stay listed
+with their figures (`doc/release_notes.rst` has those of earlier releases):
 
-- The clock tree of release 2.1 is release 2.0's, cell for cell and wire for
-  wire, but its times are not all equal to the tenth of a ps: sign-off's
-  extraction couples the change's new wires to 21 clock nets nearby, which
-  moved five of the clock report's 272 times by 0.1 ps and single sinks by up
-  to 0.2 ps. A route at twice the least spacing coupled to the same nets.
-  The clock comparison of `make change-checks` therefore holds times within
-  0.1 ps and counts and names exactly.
-- The change used no spare flop. The spare flops' clock pins are tied low,
-  so a change that uses one must also connect it to a core_clk leaf, which
-  no change has done yet. A spare can stand up to 94 um from the north end
-  of a channel (the specification's Spare cells section).
-- Hold at FF is +4.1 ps (an AXI4-Lite input path), as in release 2.0,
-  against +6.7 ps in release 1.1.
-- Power and IR drop rest on the SRAMs' typical-only views and are
-  estimates. The SRAM cells of the GDS are their LEF abstracts, since the
-  kit has no SRAM layout.
+- The SRAM power in sign-off's figure is an estimate twice over. The SRAMs'
+  typical-only views charge 1.345 pJ at the clock pin on every edge whatever
+  ce_in, so their 28.2 mW follows the clock and not the access duty (ce_in
+  is high in 2% to 25% of the workload's cycles, `doc/power.rst`), and
+  sign-off adds the locked limits' 28.0 mW of assumed SRAM power on top.
+  Power and IR drop therefore rest on estimates, and the SRAM cells of the
+  GDS are their LEF abstracts, since the kit has no SRAM layout.
+- The power tables split the flip-flops' internal power at the clock pin by
+  a least-squares fit (0.59 fJ a clock transition for the main scan flop),
+  and give 60,635 cells without a unit prefix the unit of the cells they
+  drive, so the split by kind and by unit is an estimate too. The duty
+  figures describe the bench's workload (three frames of two block rows),
+  not real video.
+- Hold at FF is +5.7 ps (func and shift) on the new layout and +4.1 ps in
+  release 2.1, against +6.7 ps in release 1.1.
+- The tile serializer's tx_clk registers read the deblocker's output at
+  core_clk edges that are also tx_clk edges. Hold is met there, so the block
+  takes the values from before the edge, while every zero-delay simulation
+  (RTL, and sign-off's gate-level runs of both netlists) takes those after
+  it. Only the latency of some tiles differs (48 of the 1,440 of the
+  workload are loaded a tx_clk cycle later on silicon than in simulation),
+  as the specification's Clocks section states. `make -f tools/bench.mk
+  checked` notes each such load and fails on any other difference there;
+  no timed gate-level run was made.
+- Three mutants of sign-off's default draw survive (98, 102 and 104,
+  explained in `tb/README.rst`): no port, register read or later tile shows
+  them. Internal checks in `tb/state_checks.sv` catch hand-made copies of
+  each in `make -f tools/bench.mk checked`, but sign-off's design check
+  refuses a bench that reaches inside the design, so they are not part of
+  the signed-off bench and CI does not run them.
+- Verilator builds the kit's Verilog flop primitive with blocking
+  assignments, which makes a two-flop synchronizer act as one. Local
+  Verilator runs therefore use the project's own models of the eight kit
+  cells that the RTL instantiates (`tb/models/asap7_cells.sv`), written from
+  the cell functions; the four-state and scan benches keep the kit's models
+  in the event-driven simulator. Earlier local Verilator results with the
+  kit's models are no evidence of synchronizer latency.
 - Capacity in frames that no 8K picture gives: in test frames of 8 block
   rows whose strip stride is a multiple of 4 KB, two rows reach 64.042
   cycles a tile with no tile dropped (run 010, the specification's Tile
   slot section). Every 8K row gives 64.000.
-- Three mutants survive with no test that can kill them (98, 102 and 104 of
-  the default draw, explained in `tb/README.rst`), on release 2.1's RTL as
-  on 2.0's. No mutant of the draw lies in the changed logic. The failing-input
-  test of the directed bench puts four faults there, and the bench fails on
-  each, and the top bench's `drop_count` run failed on 2.0's RTL and on RTL
-  whose register file reset clears the counters in one run by hand, which
-  CI does not repeat (it tests the bench against faulty cases instead).
-- Sign-off builds a bench with its functions split, and a fork inside a
-  task of a long initial block then fails to compile there while the plain
-  build passes. The directed bench was written without fork for that reason.
-- `tools/bench.mk` runs neither the directed bench nor the patched
-  `drop_count` test outside sign-off.
+- No spare cell has been used on the new layout, and no change has yet used
+  a spare flop. A spare can stand up to 94 um from the north end of a
+  channel (the specification's Spare cells section).
+- The power report's failing-input test needs a whole sign-off run's power
+  output, so it runs in `make signoff` and not in CI.
 - The Liberty models give the tx lanes 28.2 ps less setup slack than flat
-  timing, because the lane data and its forwarded clock share the divider's
-  path, and AXI4-Lite 7.3 ps less. Both err on the safe side, and no
-  interface is more than 2.8 ps more optimistic (`doc/integration.rst`).
-- Cells: 69,995 at synthesis against the plan's estimate of about 50,000
-  (70,033 for release 2.1's RTL, whose change the spares carry instead).
+  timing in release 2.0, because the lane data and its forwarded clock
+  share the divider's path, and AXI4-Lite 7.3 ps less. Both err on the
+  safe side (`doc/integration.rst`). The views checks of run 030 held the
+  models within their tolerance.
+- Cells: 70,033 at synthesis against the plan's estimate of about 50,000.
 
 ## Using the repository
 
@@ -182,47 +191,52 @@ in `signoff/mctnr.toml` with the locked limits in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: model self-checks, case and event-case reproduction, the bench, coverage and mutants through sign-off, release 2.1's patches with its model, event cases, bench and failing-input tests, the flow through placement with the floorplan and spare checks, equivalence and the early sign-off |
+| `make ci` | the test command, run by `.ci/run`: model self-checks, case and event-case reproduction, the bench with its unit benches, coverage and mutants through sign-off, the failing-input tests, the flow through placement with the floorplan and spare checks, equivalence and the early sign-off |
 | `make synth floorplan place cts route final` | the flow, stage by stage, each saved under `build/` and redone when its inputs' content changes |
-| `make signoff` | the whole sign-off of release 2.0 (`build/final`) and of release 2.1's change (`build/eco/layout`), each recorded in `runs/signoff.csv`, with every own check of each on its sign-off's parasitics, the views and the views checks |
-| `make eco-src`, `make eco-synth` | release 2.1's sources: `rtl/`, `tb/`, `model/` and `design.json` copied to `build/eco/src` with the patches of `eco/` applied, and their synthesis into `build/eco/synth` |
-| `make eco` | the metal-only change of release 2.1 on release 2.0's routed database (`flow/metal_change.tcl`), its final report and GDS, into `build/eco/layout` |
-| `make signoff-eco`, `make change-checks` | release 2.1's whole sign-off (`signoff/mctnr_eco.toml`) and its own checks alone, the clock report and lane table compared with release 2.0's |
-| `make eco-cases`, `make eco-cases-check` | the event cases of release 2.1, written by the patched model into `eco/cases`, and made again and compared (run by CI) |
+| `make signoff` | the whole sign-off of `build/final`, recorded in `runs/signoff.csv`, then every own check on its parasitics, one at a time with logs and a summary in `build/own_checks` |
+| `make power-report POWER_RUN='run N, commit C'` | the power tables of a sign-off run into `doc/power.rst`, with a run of the workload on the RTL with duty monitors bound in (`make power-duty`) |
 | `make check`, `make check-test` | the floorplan check (chains, lockup latches, lane placement) and the spare check on the placed layout, and both on bad inputs |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) from the routed database into `build/views`, each read back by the tool that consumes it |
 | `make views-checks` | the views held to release 1.x and timed against sign-off: pins, die and core against `doc/pins_1x.csv`, the Liberty models at a top against flat timing, cfg_clk's window against core_clk (at least -19.9 to +25.1 ps), the standalone SDC against the committed constraints |
 | `make doc-tables` | the pin, clock and lane tables in `doc/` from the views and sign-off's parasitics |
 | `make events`, `make events-check` | the event cases of the loss counters and the FRAME_ROWS check, written by the model into `tests/events`, and made again and compared (run by CI) |
 | `make fullframe` | two full 8K frames through the bench against the model, outside CI (about 15 minutes) |
-| `make -f tools/bench.mk bench` | every bench test alone, outside sign-off |
+| `make -f tools/bench.mk bench` | every top bench test and both unit benches alone, outside sign-off |
+| `make -f tools/bench.mk checked` | every top test with the internal state and tx crossing checks bound in, outside sign-off and CI |
 
-`.ci/run` installs what CI needs (make, patch, Python 3 with NumPy,
-diffutils and coreutils, from Debian's packages or PyPI) and runs `make ci`.
-In a fresh clone of commit aa5edee, with an empty HOME and only the system
-PATH, it passed in 13 minutes 43 seconds (822 s for `make ci`) on the
-15-core machine with nothing else running. The bench, coverage and mutants
-step was the longest (818 s), beside the failing-input test of the clock and
-lane checks (593 s, one thread) and release 2.1's step (572 s: patches,
-model, event cases, lock, design and bench of `mctnr-eco`, most of it one
-compile of the bench). Later commits changed documents only.
+The scripts that compare a layout with the one it started from, for a later
+metal-only change, stay and are tested in CI on changed copies of the
+placed layout: the clock report comparison (`scripts/compare_clock_reports.py`),
+the lane table's `--reference`, the spare check's `--reference` with its
+count of used spares, and the change picture (`scripts/change_picture.py`).
+
+`.ci/run` installs what CI needs (make, Python 3 with NumPy, diffutils and
+coreutils, from Debian's packages or PyPI) and runs `make ci`. In a fresh
+clone of commit 4531a3d, with an empty HOME and only the system PATH, it
+passed in 14 minutes 41 seconds (881 s for `make ci`) on the 15-core
+machine beside run 030's sign-off. The bench, coverage and mutants step was
+the longest (872 s), beside the failing-input test of the clock and lane
+checks (575 s, one thread) and the early sign-off (297 s). Later commits
+changed documents and the run record only.
 
 ## Documents
 
 - `doc/specification.rst`: the block specification, with the floorplan,
-  clocks, spare cells, modes and scan chains, and release 2.1's change
-  (gate change table, spares, nets, masks and the rerouting estimate).
+  clocks, spare cells, resets, modes and scan chains, and what each release
+  changed.
 - `doc/interface.rst`: ports, lanes, registers, memory format, resets and
   the outcome wherever requests meet.
 - `doc/integration.rst`: the integration guide, with the views, pins, clocks,
   budgets, resets, bring-up, power and scan. Its pin table is
   `doc/pin_table.rst`, and `make doc-tables` writes the clock and lane tables
   of the signed-off run as `doc/clock_report.rst` and `doc/lane_table.rst`.
-- `doc/release_notes.rst`: each release, its runs and its open weaknesses.
+- `doc/power.rst`: where the power goes on the workload, by figure, kind of
+  cell and unit, with the SRAMs' access duty and the registers' load duty
+  (generated by `make power-report` from run 030).
+- `doc/release_notes.rst`: each release, its runs, the commit it builds
+  from and its open weaknesses.
 - `doc/design_review.rst`: the review findings and what covers each.
-- `tb/README.rst`: the bench tests and the surviving mutants. Release 2.1's
-  tests (the directed DROP_COUNT clear bench and the patched `drop_count`
-  run) are described in the copy that `make eco-src` patches, and
-  `eco/cases/README.rst` describes its event cases.
+- `tb/README.rst`: the bench tests, the unit benches and the surviving
+  mutants. `tests/events/README.rst` describes the event cases.
 - `runs/`: the run table (`runs.csv`), sign-off's recorded figures
   (`signoff.csv`) and a record of each run that decided something.
