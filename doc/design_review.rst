@@ -612,7 +612,7 @@ sources, found one open case in the restart after core_rst_n.
        as the specification's Resets section now states. Local Verilator
        runs take the project's own cell models (``tb/models/asap7_cells.sv``),
        whose flops change like RTL registers.
-     - ``drop_count_clear_tb`` (an extra bench of ``mctnr``, run 028) asks
+     - ``drop_count_clear_tb`` (an extra bench of ``mctnr``, run 030) asks
        for the restart after exactly that edge; ``tests/drop_count_clear_fails.sh``
        (CI) sees it fail on RTL whose core does not restart; runs of the
        bench with sign-off's models in Verilator and the four-state
