@@ -212,12 +212,11 @@ count of used spares, and the change picture (`scripts/change_picture.py`).
 
 `.ci/run` installs what CI needs (make, Python 3 with NumPy, diffutils and
 coreutils, from Debian's packages or PyPI) and runs `make ci`. In a fresh
-clone of commit 4531a3d, with an empty HOME and only the system PATH, it
-passed in 14 minutes 41 seconds (881 s for `make ci`) on the 15-core
-machine beside run 030's sign-off. The bench, coverage and mutants step was
-the longest (872 s), beside the failing-input test of the clock and lane
-checks (575 s, one thread) and the early sign-off (297 s). Later commits
-changed documents and the run record only.
+clone of commit 67af3ba, with an empty HOME and only the system PATH, it
+passed in 13 minutes 18 seconds (797 s for `make ci`) on the 15-core
+machine with nothing else running. The bench, coverage and mutants step was
+the longest (787 s). On commit 4531a3d, beside run 030's sign-off, it
+passed in 881 s. Later commits changed documents only.
 
 ## Documents
 
