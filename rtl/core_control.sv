@@ -17,6 +17,12 @@ module core_control
 
   input  logic        row_done,
   input  logic [9:0]  row_done_row,
+  input  logic        row_cut,
+  input  logic        frame_accepted,
+  input  logic        frame_started,
+  input  logic        assembler_waiting,
+  input  logic        assembler_empty,
+  input  logic        window_idle,
   output logic        row_begin,
   output logic [9:0]  row_begin_row,
   output logic        frame_boundary,
@@ -75,6 +81,31 @@ module core_control
   assign in_order = ended_row == expected_row;
   assign boundary = row_ended && ended_row == final_row && !start;
 
+  // count frame start tiles that are queued but not yet begun
+  logic [4:0] frames_queued;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || start) begin
+      frames_queued <= '0;
+    end else if (frame_accepted && !frame_started) begin
+      frames_queued <= frames_queued + 5'd1;
+    end else if (frame_started && !frame_accepted) begin
+      frames_queued <= frames_queued - 5'd1;
+    end
+  end
+
+  // A frame is in progress from its frame start tile until its boundary, or,
+  // after the assembler cut it, until its queued tiles are done. Row 0 then
+  // begins again, so that the window is loaded before the next frame start.
+  // With the enable clear and nothing in progress, the core stops at once, so
+  // the queue is empty whenever it is stopped.
+  logic at_frame_start;
+  logic cut_done;
+  logic stop;
+
+  assign cut_done = !at_frame_start && assembler_waiting && assembler_empty && window_idle;
+  assign stop = running && !config_enable && frames_queued == '0 && (at_frame_start || cut_done);
+
   // sequence the rows
   logic frame_complete;
 
@@ -89,6 +120,7 @@ module core_control
       frame_count    <= 16'd0;
       expected_row   <= 10'd0;
       frame_complete <= 1'b0;
+      at_frame_start <= 1'b0;
     end else begin
       restart        <= start;
       row_begin      <= 1'b0;
@@ -101,15 +133,17 @@ module core_control
         frame_count    <= 16'd0;
         expected_row   <= 10'd0;
         frame_complete <= 1'b1;
+        at_frame_start <= 1'b1;
       end else if (boundary) begin
         frame_boundary <= 1'b1;
         frame_count    <= frame_count + 16'd1;
         expected_row   <= 10'd0;
         frame_complete <= 1'b1;
+        at_frame_start <= 1'b1;
         if (frame_complete && in_order) begin
           history_valid <= 1'b1;
         end
-        if (config_enable) begin
+        if (config_enable || frames_queued != '0) begin
           row_begin     <= 1'b1;
           row_begin_row <= 10'd0;
         end else begin
@@ -120,6 +154,19 @@ module core_control
         row_begin_row  <= next_row;
         expected_row   <= next_row;
         frame_complete <= frame_complete && in_order;
+      end else if (stop) begin
+        running <= 1'b0;
+      end else if (row_cut || (running && cut_done)) begin
+        // Row 0 begins again without a boundary. A frame start tile that comes
+        // before the cut frame's queued tiles are done is held at the queue
+        // head until then (row_cut).
+        row_begin      <= 1'b1;
+        row_begin_row  <= 10'd0;
+        expected_row   <= 10'd0;
+        frame_complete <= 1'b1;
+        at_frame_start <= 1'b1;
+      end else if (frame_started) begin
+        at_frame_start <= 1'b0;
       end
     end
   end
@@ -180,5 +227,9 @@ module core_control
   end
 
   assign status_events = events_first | events_second;
+
+  // the ring holds at most sixteen entries, so the count never wraps
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !(frame_accepted && frames_queued == 5'd31));
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !(frame_started && !frame_accepted && frames_queued == '0));
 
 endmodule

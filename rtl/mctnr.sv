@@ -186,6 +186,12 @@ module mctnr
   logic        axi_error_event;
   logic        row_done;
   logic [9:0]  row_done_row;
+  logic        row_cut;
+  logic        frame_accepted;
+  logic        frame_started;
+  logic        assembler_waiting;
+  logic        assembler_empty;
+  logic        window_idle;
   logic        row_begin;
   logic [9:0]  row_begin_row;
   logic        frame_boundary;
@@ -237,6 +243,12 @@ module mctnr
     .restart              (restart),
     .row_done             (row_done),
     .row_done_row         (row_done_row),
+    .row_cut              (row_cut),
+    .frame_accepted       (frame_accepted),
+    .frame_started        (frame_started),
+    .assembler_waiting    (assembler_waiting),
+    .assembler_empty      (assembler_empty),
+    .window_idle          (window_idle),
     .row_begin            (row_begin),
     .row_begin_row        (row_begin_row),
     .frame_boundary       (frame_boundary),
@@ -328,8 +340,12 @@ module mctnr
     .word_flag            (lane_word_flag),
     .word_first           (lane_word_first),
     .word_ready           (lane_word_ready),
+    .config_enable        (config_enable),
     .running              (running),
     .restart              (restart),
+    .waiting              (assembler_waiting),
+    .empty                (assembler_empty),
+    .frame_accepted       (frame_accepted),
     .queue_valid          (queue_valid),
     .queue_header         (queue_header),
     .queue_pixels         (queue_pixels),
@@ -406,6 +422,9 @@ module mctnr
     .row_begin_row      (row_begin_row),
     .row_done           (row_done),
     .row_done_row       (row_done_row),
+    .row_cut            (row_cut),
+    .frame_started      (frame_started),
+    .window_idle        (window_idle),
     .writable_group     (writable_group),
     .refill_valid       (refill_valid),
     .refill_ready       (refill_ready),

@@ -13,8 +13,12 @@ module tile_assembler
   input  logic [3:0]           word_first,
   output logic [3:0]           word_ready,
 
+  input  logic                 config_enable,
   input  logic                 running,
   input  logic                 restart,
+  output logic                 waiting,
+  output logic                 empty,
+  output logic                 frame_accepted,
 
   output logic                 queue_valid,
   output header_t              queue_header,
@@ -150,7 +154,6 @@ module tile_assembler
   logic [9:0] expected_next_row;
   logic       expected_parity;
   logic       row_end;
-  logic       waiting;
 
   // Lane tile a is behind lane tile b when their parities are equal and a
   // lies earlier in the frame, or when the parities differ and a lies later.
@@ -207,9 +210,14 @@ module tile_assembler
 
   // decide one joined tile
   logic       joined;
+  logic       starts_frame;
   logic       in_order;
+  logic       take;
   logic       accept;
+  logic       lost;
   logic       stored;
+  logic       dropping;
+  logic       silent;
   logic       pending_valid;
   logic [3:0] filling;
 
@@ -220,14 +228,22 @@ module tile_assembler
 
   // The frame height is not known here, so a frame start is taken after the
   // last column of any block row as well as while waiting for a frame.
-  assign in_order = (frame_start_q && (waiting || row_end)) || (!waiting && (successor_q || next_row_q));
+  assign starts_frame = frame_start_q && (waiting || row_end);
+  assign in_order     = starts_frame || (!waiting && (successor_q || next_row_q));
+
+  // While the enable is clear, no frame start is taken, and the frame in
+  // progress is the last one.
+  assign take = decide && joined && running && in_order && !(starts_frame && !config_enable);
 
   // A tile that started arriving while every slot was taken passes as an empty
-  // tile. A full header ring would lose the tile, which counts as an overflow
-  // too, but the runs of dropped tiles keep the ring from filling.
-  assign accept   = decide && joined && running && in_order;
+  // tile. A tile that finds the header ring full is lost with the rest of its
+  // frame, and each counts as an overflow.
+  assign accept   = take && header_room;
+  assign lost     = take && !header_room;
   assign stored   = &store;
-  assign allocate = accept && stored && header_room;
+  assign allocate = accept && stored;
+
+  assign frame_accepted = accept && starts_frame;
 
   // note the next position in raster order
   always_ff @(posedge clock) begin
@@ -240,16 +256,23 @@ module tile_assembler
     end
   end
 
-  // wait for a frame start after a restart or a tile out of order
+  // wait for a frame start after a restart, a tile out of order or a lost tile
   always_ff @(posedge clock) begin
     if (!reset_n || restart) begin
-      waiting <= 1'b1;
+      waiting  <= 1'b1;
+      dropping <= 1'b0;
     end else if (accept) begin
-      waiting <= 1'b0;
+      waiting  <= 1'b0;
+      dropping <= 1'b0;
     end else if (decide && joined && running) begin
-      waiting <= 1'b1;
+      waiting  <= 1'b1;
+      dropping <= dropping || lost;
     end
   end
+
+  // Tiles that wait behind a lost tile are dropped, and with the enable clear
+  // they are discarded. Neither is a framing error.
+  assign silent = waiting && (dropping || !config_enable);
 
   // queue the header once every lane has written its last word
   assign header_push = pending_valid && filling == '0;
@@ -259,7 +282,7 @@ module tile_assembler
       pending_valid <= 1'b0;
       filling       <= '0;
     end else begin
-      if (accept && header_room) begin
+      if (accept) begin
         pending_valid <= 1'b1;
       end else if (header_push) begin
         pending_valid <= 1'b0;
@@ -281,24 +304,29 @@ module tile_assembler
     end
   end
 
+  // nothing is held for the core
+  assign empty = !pending_valid && !queue_valid;
+
   // status events
+  logic framing_error;
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       overflow_event      <= 1'b0;
       framing_error_event <= 1'b0;
     end else begin
-      overflow_event      <= accept && !allocate;
-      framing_error_event <= running && ((decide && !(joined && in_order)) || |lone);
+      overflow_event      <= (accept && !stored) || lost
+                             || (decide && joined && running && waiting && dropping && config_enable && !accept);
+      framing_error_event <= framing_error;
     end
   end
 
   // Hold alignment from an accepted tile to the next framing error, so that
   // one slip counts once. The restart cycle still sees the flag of the
   // previous run and counts nothing.
-  logic framing_error;
   logic aligned;
 
-  assign framing_error = running && ((decide && !(joined && in_order)) || |lone);
+  assign framing_error = running && !silent && ((decide && !(joined && in_order)) || |lone);
 
   always_ff @(posedge clock) begin
     if (!reset_n || restart) begin
@@ -320,8 +348,5 @@ module tile_assembler
 
   // a new tile is decided only after the previous one is queued
   assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !(decide && pending_valid));
-
-  // no header is lost to a full ring
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !accept || header_room);
 
 endmodule

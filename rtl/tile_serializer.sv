@@ -19,16 +19,56 @@ module tile_serializer
 
   localparam int LANE_BITS = LANE_WORDS * SAMPLE_BITS;
 
-  // tx_clock rises with every other core_clock edge and both trees are
-  // balanced, so in_valid and in_pixels are sampled here directly. They are
-  // held until in_ready, so a tile offered at any core edge is taken whole at
-  // the next tx edge.
+  // Find the core_clock edges at which tx_clock rises. A core register
+  // samples a toggle of the tx domain, and at an edge that both clocks share
+  // it takes the old value in silicon and in any zero-delay simulation alike,
+  // because tx_clock rises only after the divider's flop has switched. The
+  // sample therefore changes only at the other edges, and the next edge is a
+  // tx edge while it differs from its previous value.
+  logic tx_toggle;
+  logic toggle_seen;
+  logic toggle_seen_before;
+  logic tx_edge_next;
+
+  always_ff @(posedge tx_clock) begin
+    if (!tx_reset_n) begin
+      tx_toggle <= 1'b0;
+    end else begin
+      tx_toggle <= !tx_toggle;
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      toggle_seen        <= 1'b0;
+      toggle_seen_before <= 1'b0;
+    end else begin
+      toggle_seen        <= tx_toggle;
+      toggle_seen_before <= toggle_seen;
+    end
+  end
+
+  assign tx_edge_next = toggle_seen != toggle_seen_before;
+
+  // Offer the tile from a register that changes only at core edges without a
+  // tx edge, so that every tx register decides on settled values. The tile
+  // itself is held from before the offer until in_ready.
+  logic offer;
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      offer <= 1'b0;
+    end else if (!tx_edge_next) begin
+      offer <= in_valid && !in_ready;
+    end
+  end
+
   logic       sending;
   logic [4:0] word;
   logic       load;
   logic       loaded;
 
-  assign load = in_valid && (!sending || word == 5'd31);
+  assign load = offer && (!sending || word == 5'd31);
 
   always_ff @(posedge tx_clock) begin
     if (!tx_reset_n) begin

@@ -18,6 +18,9 @@ module window_controller
   input  logic [9:0]          row_begin_row,
   output logic                row_done,
   output logic [9:0]          row_done_row,
+  output logic                row_cut,
+  output logic                frame_started,
+  output logic                window_idle,
 
   output logic [6:0]          writable_group,
   input  logic                refill_valid,
@@ -60,6 +63,7 @@ module window_controller
 
   logic       head_seen;
   logic       head_empty;
+  logic       head_frame_start;
   logic       head_last;
   logic [6:0] head_triple;
   logic [1:0] head_phase;
@@ -74,6 +78,7 @@ module window_controller
   logic       tile_last;
 
   logic       row_open;
+  logic       row_fresh;
   logic [9:0] open_row;
   logic [5:0] beat_count;
   logic [6:0] complete_groups;
@@ -81,6 +86,7 @@ module window_controller
   logic sequencer_free;
   logic head_reads;
   logic window_ready;
+  logic cut;
   logic start;
 
   // locate the queue head in its triple
@@ -112,6 +118,7 @@ module window_controller
 
   always_ff @(posedge clock) begin
     head_empty <= queue_header.empty;
+    head_frame_start <= queue_header.position.frame_start;
     head_last <= queue_header.position.column == 8'(TILE_COLUMNS - 1);
     head_triple <= next_triple;
     head_phase <= next_phase;
@@ -122,8 +129,12 @@ module window_controller
   assign sequencer_free = (slot_cycle >= CYCLE_NEXT_DECISION) && (slot_cycle <= CYCLE_IDLE);
   assign head_reads = !head_empty && history_valid;
   assign window_ready = complete_groups >= head_required;
+
+  // A frame start tile that meets a row already under way ends the cut frame:
+  // the row closes and core control begins row 0 again.
+  assign cut = sequencer_free && head_seen && row_open && head_frame_start && !(row_fresh && open_row == 10'd0);
   assign start = sequencer_free && head_seen && row_open && vector_valid && blend_ready
-                 && (!head_reads || window_ready);
+                 && (!head_reads || window_ready) && !cut;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -138,6 +149,7 @@ module window_controller
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       vector_advance <= 1'b0;
+      frame_started <= 1'b0;
       tile_reads <= 1'b0;
       tile_history_valid <= 1'b0;
       tile_triple <= 7'd0;
@@ -145,6 +157,7 @@ module window_controller
       tile_last <= 1'b0;
     end else begin
       vector_advance <= start;
+      frame_started <= start && head_frame_start;
       if (start) begin
         tile_reads <= head_reads;
         tile_history_valid <= history_valid;
@@ -175,16 +188,23 @@ module window_controller
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       row_open <= 1'b0;
+      row_fresh <= 1'b0;
       row_done <= 1'b0;
+      row_cut <= 1'b0;
       writable_group <= 7'd4;
     end else begin
       row_done <= history_end && tile_last;
+      row_cut <= cut;
       if (row_begin) begin
         row_open <= 1'b1;
+        row_fresh <= 1'b1;
         writable_group <= 7'd4;
       end else begin
-        if (history_end && tile_last) begin
+        if ((history_end && tile_last) || cut) begin
           row_open <= 1'b0;
+        end
+        if (start) begin
+          row_fresh <= 1'b0;
         end
         if (history_end && tile_phase == 2'd2) begin
           writable_group <= writable_group + 7'd1;
@@ -200,6 +220,9 @@ module window_controller
   end
 
   assign row_done_row = open_row;
+
+  // the last slot has finished its window reads
+  assign window_idle = slot_cycle > CYCLE_HISTORY_LAST && slot_cycle <= CYCLE_IDLE;
 
   // decode the read schedule a cycle ahead
   // A slot start never lies within two cycles of a read, so the early decode needs no correction.
