@@ -1,0 +1,32 @@
+10cf0000000020000021c0
+10cf0000021d20000021c0
+10cf000003ff20000021c0
+10cf000010e020000021c0
+10cf000000010000000010
+10cf0000021c00000021c0
+10c1000000ff20000021c0
+10c20000030020000021c0
+10c20000040020000021c0
+10c40001000020000021c0
+10c88000000020000021c0
+10c1000000100000002100
+10c3ffff01000000001000
+10cc000000000000001000
+10cf000000ff0000000ff0
+10c1000002002000000ff0
+10c2000002002000000ff0
+10c2000002002000000ff0
+10c1000002002000000ff0
+10c3000002000000002000
+10cf0000021c00000021c0
+2340000000000000000000
+2340000000000000000001
+2340000000000000100001
+134fffffffff0000000000
+2340000000000000000002
+1340ffffffff0000000000
+134f000000000000000000
+2340000000000000100000
+2340000000000000000000
+2340000000000000000000
+f000000000000000000000

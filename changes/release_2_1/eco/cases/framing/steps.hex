@@ -1,0 +1,7 @@
+2340000000000000100000
+2340000000000000200000
+2340000000000000200000
+2340000000000000000000
+2340000000000000000000
+2340000000000000000000
+f000000000000000000000
