@@ -1,0 +1,1 @@
+s/assign load = offer && /assign load = in_valid \&\& /
