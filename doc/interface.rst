@@ -343,19 +343,53 @@ The assembler joins one lane tile from each lane. When the four headers
 disagree in bits 21:1, the lane tiles that are behind are discarded, and the
 sticky framing error bit is set. A lane tile is behind another when their
 frame parities are equal and its (block row, column) is smaller, or the
-parities differ and its (block row, column) is larger. A joined tile whose
-position is not the expected next position (or, while the core waits for a
-frame, is not a frame start) is discarded and sets the framing error bit.
-After such a discard the core waits for the next frame start tile.
+parities differ and its (block row, column) is larger. When none is behind,
+because only the parity or a frame or row start bit differs, all four are
+discarded. A joined tile whose position is not the expected next position
+(or, while the core waits for a frame, is not a frame start) is discarded and
+sets the framing error bit. After such a discard the core waits for the next
+frame start tile.
+
+A discard cuts the frame in progress, and the rest of that frame is
+discarded. The tiles taken before the cut are processed and output as usual.
+Once they are done, the core begins block row 0 again and loads its window,
+as at a frame boundary, so it is ready when the next frame start tile comes.
+If that tile comes first, it waits at the head of the queue until then. The
+start of a frame after a cut is not a frame boundary:
+
+- FRAME_COUNT does not advance, and frame done is not set.
+- The history-valid bit keeps its value, so the frame is matched against the
+  reference and vectors that the last frame boundary took.
+- The shadow copy is not taken. A write to a shadowed parameter made during
+  the cut frame (FRAME_ROWS, REF_BASE, VEC_BASE or another) takes effect at
+  the next frame boundary.
+- The grid sums keep the rows of the cut frame that were processed, and the
+  phases change at the next frame boundary.
 
 Input queue
 ~~~~~~~~~~~
 
-The queue holds three tiles: one in use and two waiting. A tile that is
-joined while the queue is full is dropped and sets the sticky overflow bit.
-Its header passes on as an empty tile (see the block specification, Dropped
-tiles), so its own position stays empty on the output. While the block is
-disabled, tiles are discarded without setting any status bit.
+The queue holds three tiles with pixels: one in use and two waiting. Empty
+tiles have no pixel storage and do not count towards these three. A tile is
+joined in the core_clk cycle after word 21 of its latest lane tile has
+crossed into core_clk. That is two rx_clk cycles and then four or five
+core_clk cycles after the rx_clk edge that samples the word at the pins (8.2
+to 9.5 ns with the lanes at 400 or 500 MHz), so the tile's last ten words are
+still arriving. A tile that is joined while the queue is full is dropped, sets
+the sticky overflow bit and counts in DROP_COUNT at once. Its header passes
+on as an empty tile (see the block specification, Dropped tiles), so its own
+position stays empty on the output.
+
+The headers wait in a ring of 16 entries, where a run of dropped tiles in one
+block row takes a single entry. A long stall of the read port can fill the
+ring. A tile that finds it full is dropped together with the rest of its
+frame, and each of these tiles counts as an overflow. The frame is cut as
+after a framing error (see Receiver framing), but the framing error bit is
+not set. The headers already queued keep their order, and the core goes on
+with the next frame start tile that finds room.
+
+While the block is disabled, tiles are discarded without setting any status
+bit.
 
 Reference memory format
 -----------------------
@@ -392,7 +426,8 @@ Registers
 ---------
 
 Registers are 32 bits wide at byte offsets on the AXI4-Lite port. Writes
-honour s_axil_wstrb. A read or write of an offset that is not listed
+honour s_axil_wstrb. Bits that a register does not list read 0 and ignore
+writes. A read or write of an offset that is not listed
 returns SLVERR, reads as 0 and changes nothing. A FRAME_ROWS write out of
 range returns SLVERR from release 1.1. Every other access returns OKAY.
 
@@ -530,9 +565,11 @@ by two single-byte writes is refused in either order, since the value in
 between (767 or 0) lies outside the range.
 
 cfg_irq is high while any STATUS bit 3:0 and its IRQ_ENABLE bit are both set.
-STATUS bit 10 (running) is set while the core accepts tiles, from the
-enable until the frame boundary after the enable is cleared. Software must
-wait for it to clear before setting CTRL enable again. Fetch idle is set while no read burst is outstanding.
+STATUS bit 10 (running) is set while the core accepts tiles. It is set by
+the enable and clears when the core stops after the enable is cleared (see
+Shadowed parameters). Software must wait for it to clear before setting CTRL
+enable again. Fetch idle reads 0 from the cycle in which a burst's ARVALID
+rises until its last beat has been taken, and 1 otherwise.
 
 Shadowed parameters
 ~~~~~~~~~~~~~~~~~~~
@@ -543,8 +580,19 @@ block is enabled, or when core_rst_n is released while the enable bit is
 set. A write to one of them in mid-frame changes nothing in that frame.
 CTRL bit 0 acts at once: setting it clears the history-valid bit, takes the
 shadow copy and makes the core wait for a frame start tile. Clearing it lets
-the frame in progress finish, and the core then stops at the frame boundary
-and discards tiles.
+the frame in progress finish, and the core then stops and discards tiles.
+
+A frame is in progress from the cycle in which its frame start tile is
+joined until its frame boundary, or, when it is cut, until the tiles taken
+before the cut are processed. While the enable is clear, no frame start tile
+is taken. The core then stops at the frame boundary of the frame in
+progress, or at once when no frame is in progress, so a stop never waits for
+tiles that may not come. A frame whose start tile was joined before the
+enable was cleared is in progress, even while the frame before it is still
+being processed, and it is processed whole. The input queue is empty
+whenever the core has stopped, so nothing of an earlier frame is processed
+after the next enable. Tiles that arrive once the frame in progress has
+ended are discarded and counted nowhere.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -554,7 +602,8 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - read and write of one register complete in the same cycle
+   * - read whose address handshake is at the edge where s_axil_bvalid of a
+       write to the same register rises
      - the read returns the value from before the write
    * - AW and W arrive in different cycles
      - the write completes when both have been accepted; each ready stays
@@ -565,6 +614,9 @@ Where requests meet
      - used from the next frame boundary
    * - tile joined while the queue is full
      - dropped, overflow set, its position empty on the output
+   * - tile joined while the header ring is full
+     - dropped with the rest of its frame, each counted as an overflow, the
+       frame cut
    * - lane headers of one tile disagree
      - the lane tiles behind are discarded, framing error set
    * - refill beat and candidate read meet on a bank
@@ -592,7 +644,9 @@ once. The word sampled at that edge is not valid, and the receiver must drop
 a lane tile in progress. The output lanes keep their last word (unknown
 after power-up) and send idle words from the first forwarded clock edge
 after release. The history-valid
-bit is clear and the read port accepts no transfer. Bursts outstanding at
+bit is clear and the read port accepts no transfer. Once the core is in
+reset, STATUS reads running 0, history valid 0 and fetch idle 1, and GRID,
+FRAME_COUNT and DROP_COUNT read 0. Bursts outstanding at
 reset are lost, so the interconnect must be reset together with core_rst_n,
 because beats of old bursts cannot be told from new ones. Software can wait
 for STATUS fetch idle before asserting it. After release, the core takes the
@@ -601,9 +655,11 @@ receiver resynchronises at the next row gap.
 
 cfg_rst_n is asserted asynchronously. At once s_axil_awready, s_axil_wready,
 s_axil_bvalid, s_axil_arready and s_axil_rvalid go low, and cfg_irq goes low.
-The registers return to their reset values, so CTRL enable is cleared and the
-core stops at the next frame boundary. The core keeps its shadow copy until
-that frame boundary. A transfer may start in the first cfg_clk cycle after release. The port holds
+The register file returns to its reset values, so CTRL enable is cleared and
+the core stops as after a write that clears it (see Shadowed parameters).
+FRAME_COUNT, DROP_COUNT, GRID and STATUS bits 10:8 come from the core and
+keep their values. The core keeps its shadow copy until its next frame
+boundary. A transfer may start in the first cfg_clk cycle after release. The port holds
 its ready signals low until its logic has left reset, and accepts the
 transfer by the third rising edge of cfg_clk after release.
 

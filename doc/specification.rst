@@ -415,10 +415,16 @@ emitted tile of a frame:
   and for p = 0 with line 8r-1 taken from the line banks (emitted samples),
   when they are valid
 
-The sums are 32 bits wide. At the frame boundary ph becomes the p of the
-largest Hsum and pv the p of the largest Vsum (the smallest p among equal
-sums), and the sums are cleared. When the first frame after core reset or
-enable begins, both phases are 0 and the sums are clear.
+The sums are 32 bits wide. The frame boundary comes before the frame's last
+tile has been blended, so the phases change once that tile has been summed,
+143 core_clk cycles after the boundary when it has pixels and 21 when it is
+empty, and always before the next frame's first tile is filtered, since the
+deblocker takes no tile until then. ph then becomes the p of the largest
+Hsum and pv the p of the largest Vsum (the smallest p among equal sums), and
+the sums are cleared. The phases and sums clear when core_rst_n is asserted,
+and after an enable when the deblocker takes the first frame start tile, so
+GRID keeps the earlier phases until then. A frame that starts after a cut
+frame (see Core control) keeps both.
 
 When deblocking is disabled, both filter passes are skipped and the tile is
 emitted as blended. The detector, the left registers and the line banks
@@ -442,14 +448,27 @@ of luma as emitted, and the detector keeps column 8c-1 of the blended luma.
 Dropped tiles
 -------------
 
-A tile that arrives while the input queue is full is dropped and sets the
-sticky overflow bit. Its header still passes through the queue as an empty
-tile without pixel storage, so the window advance, the vector RAM write
-(0, 0), the row end and the frame boundary happen in order. An empty tile
-emits nothing, leaves a gap at its own position on the output, clears the
-line valid bit of its column and makes the next tile's left registers
-invalid. Its candidate vectors (as left, above or temporal source) read (0,
-0).
+A tile that arrives while the input queue's three pixel slots are taken is
+dropped and sets the sticky overflow bit. Its header still passes through the
+queue as an empty tile without pixel storage, so the window advance, the
+vector RAM write (0, 0), the row end and the frame boundary happen in order.
+An empty tile emits nothing, leaves a gap at its own position on the output,
+clears the line valid bit of its column and makes the next tile's left
+registers invalid. Its candidate vectors (as left, above or temporal source)
+read (0, 0).
+
+An empty tile takes a slot of its own, so a run of them leaves the queue at
+one every 64 core_clk cycles. After a stall of the read port the backlog
+drains by about 76 tiles in each block row that arrives at the lanes' full
+rate (240 slots of 64 cycles against 240 tiles of 80 cycles and the 1,024
+idle cycles), and until it has drained, every tile beyond the three pixel
+slots is dropped too.
+
+The header ring holds 16 entries, and a run of dropped tiles in one block
+row takes one. A stall over about twelve block rows fills it. A tile that
+then finds the ring full is lost with the rest of its frame, each counted as
+a drop, and the frame is cut (see Core control). The headers already queued
+are processed in order.
 
 Core control
 ------------
@@ -466,6 +485,26 @@ the core takes a shadow copy of the frame parameters from the register file,
 updates the grid phases, and starts the window load for block row 0. The
 shadow copy is also taken when the block is enabled, and when core_rst_n is
 released while the enable bit is set, before the first tile is accepted.
+
+A frame is cut when the assembler discards the rest of it, after a framing
+error or a tile lost to a full header ring. The assembler then waits for a
+frame start tile. Once the cut frame's queued tiles have passed their window
+reads and the queue is empty, core control begins block row 0 again: the
+window controller's row state and the fetcher restart as at a boundary, and
+the window for row 0 is loaded. A frame start tile that reaches the queue
+head while the window controller still has a row of the cut frame open
+closes that row first, and row 0 begins then. Neither is a frame boundary.
+The history-valid bit, the shadow copy, FRAME_COUNT and the grid sums and
+phases keep their values, and frame done is not raised. The frame that
+starts counts as complete if its rows then come in order, so its boundary
+sets the history-valid bit.
+
+Core control counts the frame start tiles that the assembler has taken and
+the window controller has not yet started. While CTRL enable is clear, the
+assembler takes no frame start tile. The core stops (running clears) at a
+frame boundary when that count is 0, and at once when the enable is clear,
+the count is 0 and the core stands at a frame start or its cut frame's
+tiles are done. A stop therefore leaves the input queue empty.
 
 A write to DROP_COUNT clears both loss counters. The register file decodes a
 committed write to 0x34, whatever its data and strobes, and core_control ORs
@@ -746,20 +785,19 @@ before the routed repair, which leaves them in place. The step aims 3 ps
 higher, because its extraction reads these slacks up to 2.8 ps better than
 sign-off's does at FF.
 
-The tile serializer's tx_clk registers read the deblocker's output register
-and its valid bit directly. The paths are timed with hold met at SS and FF,
-so at a tx_clk edge the block takes the values from before the core_clk edge
-at the same time. A zero-delay simulation, of the RTL or a netlist, takes
-the values after that edge, because tx_clk is made by a register on
-core_clk. The output handshake holds the tile and its valid bit from the
-load until in_ready, two core_clk edges later, so every tile is loaded whole
-in both. When the valid bit rises at a core_clk edge that is also a rising
-tx_clk edge, while the serializer is idle or sends its last word, the
-simulation loads the tile at that edge and the block one tx_clk cycle (2 ns)
-later. Only the tile's latency differs (48 of the 1,440 tiles of the
-workload test), so do not rely on the output latency to the cycle. The
-bench's ``checked`` build notes each such load and fails on any other
-difference at this crossing.
+Every rising edge of tx_clk is a core_clk edge too, and tx_clk rises only
+after the divider's flop has switched. At such an edge a core_clk register
+that reads a tx_clk register takes the value from before the edge, in
+silicon (hold is met) and in any zero-delay simulation alike. The other
+direction is not so: a zero-delay simulation may give a tx_clk register the
+old or the new value of a core_clk register that changes at that edge. The
+tile serializer therefore decides every load on an offer register that
+changes only at core_clk edges at which tx_clk does not rise. A core_clk
+register samples a toggle of the tx domain, and the next core_clk edge is a
+tx_clk edge while that sample differs from its previous value. The
+deblocker holds the tile from before the offer until in_ready, so the tx_clk
+registers always take settled values, and the RTL, a zero-delay netlist and
+silicon load every tile at the same tx_clk edge.
 
 Output data is launched on the rising edge of tx_clk, and each forwarded
 clock is tx_clk inverted, so its rising edge lies in the middle of the data
@@ -889,10 +927,7 @@ they have an enable:
   candidate reads. Gates there lengthened the window controller's read paths
   in synthesis;
 - the output tile register on tx_clk, which loads or shifts on every edge
-  and so has no hold multiplexer. Its flops sample the core registers
-  directly, and in a zero-delay simulation a tx_clk edge sees their new
-  values while a gate's latch still holds the old enable, so a gate there
-  lost whole tiles in the simulator;
+  and so has no hold multiplexer;
 - the free-running pipeline registers of the blender, the edge filter and the
   lanes.
 
@@ -1024,3 +1059,15 @@ the counters' clear, eight counter gate inputs moved off start's nets, and
 and testbench carry the change from commit 7a81ef1. Releases 2.0 and 2.1,
 with the change script and its gate change table, build from commit
 4ebde95.
+
+Release 2.2 is a new layout of the same ports, pins and registers with five
+corrections of the RTL. After a framing error, and after a tile lost to a
+full header ring, the core begins block row 0 again once the cut frame's
+queued tiles are done (see Core control and the interface document,
+Receiver framing). A tile that finds the header ring full is no longer
+taken without its header (see Dropped tiles). Clearing CTRL enable stops the
+core at once when no frame is in progress, and no frame start tile is taken
+while the enable is clear, so the queue is empty whenever the core has
+stopped (see the interface document, Shadowed parameters). The tile
+serializer offers each tile to tx_clk only at core_clk edges without a
+tx_clk edge (see Clocks).
