@@ -118,7 +118,11 @@
       "+test=overflow",
       "+test=framing",
       "+test=drop_run",
-      "+test=drop_count"
+      "+test=drop_count",
+      "+test=cut_frame",
+      "+test=stop_idle",
+      "+test=stop_late",
+      "+test=read_stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -89,6 +89,50 @@ CASES = {
         summary="PENALTY, BLEND, both CONF_TABLE words, DEBLOCK and FRAME_ROWS (3 to 2) "
                 "written during frame 1 and used from frame 2 on. Frame 2 reads the "
                 "reference with the new height, from memory that frame 1 wrote with the old one."),
+    # Cases of cut frames and stops. Each lane fault names the lane and the XOR of its
+    # header, and each CTRL write the input tile before which it is made.
+    "cut_frame": dict(
+        frame_rows=1, frames=4, seed=107, grid=(3, 5),
+        layers=[Layer((-2, 0)), Layer((4, 0), rectangle=(1000, -40, 200, 100))],
+        faults={240 + 206: (1, 0x0000_0100)},
+        summary="Four frames of one block row. Lane 1 carries column 238 in the header of "
+                "column 206 of frame 1 (tile 446), so the rest of frame 1 is discarded and "
+                "frame 2 reads the reference that frame 0 left. Global motion (-2, 0), a local "
+                "object moving (4, 0)."),
+    "cut_row": dict(
+        frame_rows=2, frames=3, seed=108, grid=(6, 2),
+        layers=[Layer((3, 0)), Layer((-5, 1), rectangle=(400, -40, 240, 100))],
+        faults={240 + 115: (2, 0x0000_0080)},
+        summary="Three frames of two block rows. Lane 2 carries column 99 in the header of "
+                "column 115 of block row 1 of frame 0 (tile 355), so frame 0 is cut in its "
+                "second row, and frame 1 is the first complete frame. Global motion (3, 0), a "
+                "local object moving (-5, 1)."),
+    "stop_idle": dict(
+        frame_rows=1, frames=8, seed=109, grid=(2, 4),
+        layers=[Layer((2, 0)), Layer((-3, 1), rectangle=(1400, -40, 200, 100))],
+        control={0: 0x6, 240: 0x7, 720: 0x6, 960: 0x7, 1200: 0x6, 1440: 0x7},
+        faults={960 + 100: (3, 0x0000_0008)},
+        summary="Eight frames of one block row. CTRL enable is cleared before frame 0, after "
+                "frame 2 and after frame 4, which lane 3 cuts at column 100 with the header "
+                "of column 101 (tile 1060), and set again before frames 1, 4 and 6. Frames "
+                "0, 3 and 5 arrive while the block is disabled. Global motion (2, 0), a local "
+                "object moving (-3, 1)."),
+    "stop_late": dict(
+        frame_rows=1, frames=4, seed=110, grid=(5, 3),
+        layers=[Layer((-1, 0)), Layer((6, 0), rectangle=(200, -40, 300, 100))],
+        control={240 + 100: 0x6, 720: 0x7},
+        summary="Four frames of one block row. CTRL enable is cleared at column 100 of frame "
+                "1 (tile 340), so frame 1 finishes and frame 2 is discarded, and set again "
+                "before frame 3. Global motion (-1, 0), a local object moving (6, 0)."),
+    # Frames 0 and 2 show the same picture, so a frame that follows a complete frame of the
+    # other picture always matches the model's frame 1 or 2, whichever frames came before.
+    "read_stall": dict(
+        frame_rows=1, frames=3, seed=111, grid=(3, 5), frame_order=[0, 1, 0],
+        registers=[(model.CTRL, 0x0)],
+        layers=[Layer((-3, 0)), Layer((5, 0), rectangle=(600, -40, 240, 100))],
+        summary="Three frames of one block row with blending and deblocking off. Frame 1 "
+                "shows frame 0 moved by (-3, 0) and a local object moving (5, 0), and frame 2 "
+                "repeats frame 0."),
 }
 
 
@@ -201,6 +245,14 @@ def render(case, rng):
     return video
 
 
+def case_video(case, rng):
+    order = case.get("frame_order")
+    if order is None:
+        return render(case, rng)
+    video = render(dict(case, frames=max(order) + 1), rng)
+    return [video[frame] for frame in order]
+
+
 def tiles_of(video):
     tiles = []
     for frame, (luma, chroma) in enumerate(video):
@@ -230,18 +282,21 @@ def input_line(tile):
 
 
 def expected_line(tile):
+    """A tile that the model discards has a line of zeros, whose start mark is clear."""
+    if tile is None:
+        return "0" * 337
     value = tile.payload << 1301 | tile.position << 1280 | model.pack_pixels(tile.luma, tile.chroma)
     return f"{value:0337x}"
 
 
 # Figures for the case list
 
-def crossings(case):
+def crossings(case, frames=None):
     """Count the reference and vector reads of one frame whose address
     range crosses a 4 KB boundary, per frame with history."""
     parameters_list = case["parameters_of_frame"]
     counts = []
-    for frame in range(1, case["frames"]):
+    for frame in frames if frames is not None else range(1, case["frames"]):
         parameters = parameters_list[frame]
         rows = parameters.frame_rows
         height = parameters.height
@@ -291,6 +346,54 @@ def statistics(case, outputs, core_phases):
     return lines
 
 
+def scheduled_statistics(case, results, core_phases):
+    lines = []
+    count = case["frame_rows"] * model.TILE_COLUMNS
+    for frame in range(case["frames"]):
+        tiles = [tile for tile in results[frame * count:(frame + 1) * count] if tile is not None]
+        if not tiles:
+            lines.append(f"  frame {frame}: discarded")
+            continue
+        vectors = [tile.vector for tile in tiles]
+        common = max(set(vectors), key=vectors.count)
+        lines.append(f"  frame {frame}: {len(tiles)} of {count} tiles out, history {(tiles[0].payload >> 32) & 1}, "
+                     f"commonest vector {common} x{vectors.count(common)}")
+    lines.append(f"  grid phases after the last frame: {core_phases}")
+    return lines
+
+
+def scheduled(case):
+    return "control" in case or "faults" in case
+
+
+def run_schedule(case, tiles):
+    """Run the tiles with the case's CTRL writes and lane faults. A tile with
+    a lane fault, and every later tile of its frame, is discarded with a
+    framing error. Returns the output of every input tile (None where
+    nothing comes out) and the phases in use in each frame."""
+    core = model.Core()
+    for address, data in case["config"]:
+        core.write_register(address, data)
+    core.write_register(model.CTRL, core.registers[model.CTRL] | 1)
+    count = case["frame_rows"] * model.TILE_COLUMNS
+    results = []
+    phases = [None] * case["frames"]
+    for index, tile in enumerate(tiles):
+        if index in case.get("control", {}):
+            core.write_register(model.CTRL, case["control"][index])
+        position = model.Position.from_header(tile.header)
+        if index in case.get("faults", {}) or (core.enabled and core.waiting and not position.frame_start):
+            core.framing_error()
+            results.append(None)
+            continue
+        in_use = core.phases
+        output = core.process_tile(tile.header, tile.luma, tile.chroma)
+        if output is not None and phases[index // count] is None:
+            phases[index // count] = in_use
+        results.append(output)
+    return results, core, phases
+
+
 def case_parameters(case):
     case.setdefault("reference_base", 0)
     case.setdefault("vector_base", VECTOR_BASE)
@@ -319,32 +422,46 @@ def make_case(name, case, output_root):
     start = time.time()
     case_parameters(case)
     rng = np.random.default_rng(case["seed"])
-    video = render(case, rng)
+    video = case_video(case, rng)
     tiles = tiles_of(video)
     print(f"{name}: {len(tiles)} input tiles in {case['frames']} frames, rows {case['rows_of_frame']}")
 
-    outputs, core = model.simulate(case["config"], tiles, case["updates"],
-                                   case["update_frame"] if case["updates"] else None)
-    if len(outputs) != len(tiles):
-        raise RuntimeError(f"{name}: {len(outputs)} output tiles for {len(tiles)} input tiles")
+    if scheduled(case):
+        results, core, phases = run_schedule(case, tiles)
+        outputs = [tile for tile in results if tile is not None]
+    else:
+        outputs, core = model.simulate(case["config"], tiles, case["updates"],
+                                       case["update_frame"] if case["updates"] else None)
+        if len(outputs) != len(tiles):
+            raise RuntimeError(f"{name}: {len(outputs)} output tiles for {len(tiles)} input tiles")
+        results = outputs
+        phases = core.phases_of_frame[:case["frames"]]
 
     folder = output_root / name
     folder.mkdir(parents=True, exist_ok=True)
-    header = [len(tiles), len(outputs), case["frames"], case["frame_rows"],
+    header = [len(tiles), len(results), case["frames"], case["frame_rows"],
               len(case["config"]), len(case["updates"]),
               case["update_frame"] if case["updates"] else 0] + [0] * 9
     write_lines(folder / "case.hex", [f"{value:08x}" for value in header])
     write_lines(folder / "config.hex", [register_line(a, d) for a, d in case["config"]])
     write_lines(folder / "update.hex", [register_line(a, d) for a, d in case["updates"]])
     write_lines(folder / "input.hex", [input_line(tile) for tile in tiles])
-    write_lines(folder / "expected.hex", [expected_line(tile) for tile in outputs])
+    write_lines(folder / "expected.hex", [expected_line(tile) for tile in results])
 
     size = sum(path.stat().st_size for path in folder.iterdir())
     case["size"] = size
-    case["crossings"] = crossings(case)
-    case["phases"] = core.phases_of_frame[:case["frames"]]
+    case["phases"] = phases
     case["range"] = range_winners(outputs)
-    for line in statistics(case, outputs, core.phases):
+    if scheduled(case):
+        count = case["frame_rows"] * model.TILE_COLUMNS
+        history = [frame for frame in range(case["frames"])
+                   if any(tile is not None and tile.payload >> 32 & 1 for tile in results[frame * count:(frame + 1) * count])]
+        case["crossings"] = crossings(case, history)
+        report = scheduled_statistics(case, results, core.phases)
+    else:
+        case["crossings"] = crossings(case)
+        report = statistics(case, outputs, core.phases)
+    for line in report:
         print(line)
     print(f"  4 KB crossings per frame (reference, vectors): {case['crossings']}")
     print(f"  {size / 1e6:.2f} MB written to {folder} in {time.time() - start:.1f} s")
@@ -363,7 +480,7 @@ def write_readme(output_root):
     table = []
     for name, case in CASES.items():
         rows = ", ".join(str(r) for r in case["rows_of_frame"])
-        phases = ", ".join(f"({x}, {y})" for x, y in case["phases"])
+        phases = ", ".join("-" if phase is None else f"({phase[0]}, {phase[1]})" for phase in case["phases"])
         crossing = ", ".join(f"{p} / {v}" for p, v in case["crossings"])
         dx_limit, dy_limit = case["range"]
         table += [f"   * - ``{name}``",
@@ -405,10 +522,11 @@ Cases
 The frames column gives the block rows of each frame in brackets. The
 register column lists the writes of ``config.hex`` and ``update.hex``. GRID
 gives the grid phases (ph, pv) in use in each frame, which the GRID register
-reads. The crossings column counts, for each frame that reads the previous
-one, the address ranges that cross a 4 KB boundary: reference reads (one
-strip, one component, the lines of one block row's window) and vector reads
-(one row of 240 words). The range column counts the output tiles whose
+reads, and a dash for a frame of which nothing comes out. The crossings
+column counts, for each frame that reads the previous one, the address
+ranges that cross a 4 KB boundary: reference reads (one strip, one
+component, the lines of one block row's window) and vector reads (one row
+of 240 words). The range column counts the output tiles whose
 winning vector has dx = +-72 and dy = +-12.
 
 .. list-table::
@@ -432,17 +550,25 @@ The files follow the contract between the model and the testbench:
 writes, ``input.hex`` with one input tile a line and ``expected.hex`` with one
 output tile a line. None of them carries a comment, because ``$readmemh``
 cannot take one safely in every simulator. A case without mid-run writes has
-an empty ``update.hex``.
+an empty ``update.hex``. A line of zeros in ``expected.hex`` stands for an
+input tile of which the model emits nothing, because a lane fault cut its
+frame or the block was disabled. Its start mark is clear, which no output
+tile has.
 
 Running a case
 --------------
 
 The expected output holds only if the testbench does the following.
 
-- After the writes of ``config.hex`` it writes CTRL = 0x0000_0007 (enable,
-  with deblocking and blending on), then sends the tiles of ``input.hex`` in
-  order, with the row gap of the input contract before every block row.
-  Frame parity starts at 0.
+- After the writes of ``config.hex`` it writes CTRL with the enable bit set,
+  to 0x0000_0007 (deblocking and blending on) unless ``config.hex`` holds
+  another CTRL value, then sends the tiles of ``input.hex`` in order, with
+  the row gap of the input contract before every block row. Frame parity
+  starts at 0.
+- Where a case names a lane fault, it sends that lane's header of the tile
+  with the given XOR. Where it names a CTRL write before a tile, it makes the
+  write between frames once the output of the frame before has come out, or,
+  in mid-frame, while that tile arrives.
 - It makes the writes of ``update.hex`` after the last output tile of frame
   ``case.hex[6] - 1`` has been received and before the last input tile of
   frame ``case.hex[6]`` is sent. The model uses them from frame

@@ -533,6 +533,8 @@ class Core:
         self.enabled = False
         self.stopping = False
         self.waiting = True
+        self.frame_in_progress = False
+        self.ring_cut = False
         self.history_valid = False
         self.parameters = None
         self.phases = (0, 0)
@@ -560,7 +562,7 @@ class Core:
         if now_enabled and not was_enabled:
             self.enable()
         elif was_enabled and not now_enabled:
-            self.stopping = True
+            self.disable()
         return response
 
     def read_register(self, address):
@@ -576,6 +578,8 @@ class Core:
         self.enabled = False
         self.stopping = False
         self.waiting = True
+        self.frame_in_progress = False
+        self.ring_cut = False
         self.history_valid = False
         if self.registers[CTRL] & 1:
             self.enable()
@@ -584,7 +588,20 @@ class Core:
         was_enabled = bool(self.registers[CTRL] & 1)
         self.registers = Registers()
         if was_enabled and self.enabled:
+            self.disable()
+
+    # stop on a cleared enable
+    def disable(self):
+        """A frame in progress finishes and the core stops at its boundary or
+        when it is cut. With no frame in progress the core stops at once."""
+        if self.frame_in_progress:
             self.stopping = True
+        else:
+            self.stop()
+
+    def stop(self):
+        self.enabled = False
+        self.stopping = False
 
     # clear by a write to DROP_COUNT, from release 2.1
     def clear_counts(self):
@@ -607,13 +624,25 @@ class Core:
         if self.aligned:
             self.alignment_losses = min(self.alignment_losses + 1, COUNT_MAX)
         self.aligned = False
+        self.ring_cut = False
+        self.cut_frame()
+
+    def cut_frame(self):
+        """The rest of the frame is lost. The next frame start begins block row
+        0 afresh, with the history, the shadow copy and the grid sums as they
+        are, and without a frame boundary."""
         self.waiting = True
+        self.frame_in_progress = False
         self.expected = (0, 0)
+        if self.stopping:
+            self.stop()
 
     def enable(self):
         self.enabled = True
         self.stopping = False
         self.waiting = True
+        self.frame_in_progress = False
+        self.ring_cut = False
         self.aligned = False
         self.dropped_tiles = 0
         self.alignment_losses = 0
@@ -634,9 +663,9 @@ class Core:
         self.history_valid = True
         self.parameters = Parameters.from_registers(self.registers)
         self.expected = (0, 0)
+        self.frame_in_progress = False
         if self.stopping:
-            self.enabled = False
-            self.stopping = False
+            self.stop()
         self.reference = self.store.read_reference(self.parameters)
         self.temporal = self.store.read_temporal_vectors(self.parameters)
 
@@ -647,22 +676,34 @@ class Core:
         self.left_emitted = None
         self.left_blended = None
 
-    def process_tile(self, header, luma=None, chroma=None, dropped=False):
+    def process_tile(self, header, luma=None, chroma=None, dropped=False, lost=False):
         """Take one tile in arrival order. A dropped tile passes as an empty
-        tile. Returns the output tile, or None where nothing is emitted."""
+        tile. A lost tile found the header ring full: it counts as a drop and
+        cuts its frame, and every later tile of that frame counts as a drop
+        until the next frame start. Returns the output tile, or None where
+        nothing is emitted."""
         if not self.enabled:
             return None
         position = Position.from_header(header)
-        if self.waiting:
-            if not position.frame_start:
-                return None
-            self.waiting = False
+        if self.waiting and not position.frame_start:
+            if self.ring_cut:
+                self.count_drop()
+            return None
         column, row = position.column, position.row
         if (column, row) != self.expected:
             raise ValueError(f"tile ({column}, {row}) arrived where ({self.expected[0]}, {self.expected[1]}) was due")
+        self.aligned = True
+        if lost:
+            self.count_drop()
+            self.ring_cut = True
+            self.cut_frame()
+            return None
+        self.waiting = False
+        if position.frame_start:
+            self.ring_cut = False
+            self.frame_in_progress = True
         if column == 0:
             self.start_row(row)
-        self.aligned = True
 
         if dropped:
             self.count_drop()
@@ -749,16 +790,18 @@ class Core:
         return OutputTile(position, payload, out_luma, out_chroma)
 
 
-def simulate(config_writes, tiles, update_writes=(), update_frame=None, dropped=(), store=None):
+def simulate(config_writes, tiles, update_writes=(), update_frame=None, dropped=(), store=None, lost=()):
     """Run a tile sequence from reset. config_writes are written before
     enable and update_writes before the first tile of frame update_frame.
-    dropped holds (frame, column, row) of tiles that pass as empty tiles."""
+    dropped holds (frame, column, row) of tiles that pass as empty tiles,
+    and lost those that find the header ring full."""
     core = Core(store)
     for address, data in config_writes:
         core.write_register(address, data)
     core.write_register(CTRL, core.registers[CTRL] | 1)
 
     dropped = set(dropped)
+    lost = set(lost)
     outputs = []
     frame = -1
     for tile in tiles:
@@ -768,8 +811,9 @@ def simulate(config_writes, tiles, update_writes=(), update_frame=None, dropped=
             if frame == update_frame:
                 for address, data in update_writes:
                     core.write_register(address, data)
-        empty = (frame, position.column, position.row) in dropped
-        output = core.process_tile(tile.header, tile.luma, tile.chroma, dropped=empty)
+        place = (frame, position.column, position.row)
+        output = core.process_tile(tile.header, tile.luma, tile.chroma, dropped=place in dropped,
+                                   lost=place in lost)
         if output is not None:
             outputs.append(output)
     return outputs, core

@@ -397,6 +397,109 @@ def test_drop_count_write_keeps_frame():
     assert core.read_register(model.DROP_COUNT) == 0
 
 
+def run_tiles(core, tiles, lost=()):
+    outputs = []
+    for index, tile in enumerate(tiles):
+        if index in lost:
+            output = core.process_tile(tile.header, tile.luma, tile.chroma, lost=True)
+        else:
+            output = core.process_tile(tile.header, tile.luma, tile.chroma)
+        if output is not None:
+            outputs.append(output)
+    return outputs
+
+
+def test_stop_with_no_frame_in_progress():
+    # cleared right after the enable, the core stops at once and discards the next frame
+    core = enabled_core()
+    core.write_register(model.CTRL, 0x6)
+    assert not core.enabled
+    assert run_tiles(core, flat_frame_tiles(1, 1)) == []
+    assert core.read_register(model.DROP_COUNT) == 0
+
+    # cleared between frames, likewise
+    core = enabled_core()
+    tiles = flat_frame_tiles(2, 1)
+    assert len(run_tiles(core, tiles[:240])) == 240
+    core.write_register(model.CTRL, 0x6)
+    assert not core.enabled
+    assert run_tiles(core, tiles[240:]) == []
+
+    # cleared in mid-frame, the frame finishes and the next is discarded
+    core = enabled_core()
+    assert len(run_tiles(core, tiles[:100])) == 100
+    core.write_register(model.CTRL, 0x6)
+    assert core.enabled
+    assert len(run_tiles(core, tiles[100:240])) == 140
+    assert not core.enabled
+    assert run_tiles(core, tiles[240:]) == []
+
+    # the register file reset clears the enable in the same way
+    core = enabled_core()
+    run_tiles(core, tiles[:240])
+    core.reset_config()
+    assert not core.enabled
+
+
+def test_stop_after_cut():
+    # a frame cut by a lane fault ends the frame in progress, so a later stop acts at once
+    core = enabled_core()
+    tiles = flat_frame_tiles(2, 1)
+    run_tiles(core, tiles[:100])
+    core.framing_error()
+    core.write_register(model.CTRL, 0x6)
+    assert not core.enabled
+    assert run_tiles(core, tiles[240:]) == []
+
+    # a cut while the core waits for the end of its frame stops it too
+    core = enabled_core()
+    run_tiles(core, tiles[:100])
+    core.write_register(model.CTRL, 0x6)
+    assert core.enabled
+    core.framing_error()
+    assert not core.enabled
+    assert run_tiles(core, tiles[240:]) == []
+    assert core.read_register(model.DROP_COUNT) == 1 << 16
+
+
+def test_lost_tile_cuts_frame():
+    tiles = flat_frame_tiles(3, 1)
+    core = enabled_core()
+    assert len(run_tiles(core, tiles[:240])) == 240
+    assert core.history_valid
+    parameters = core.parameters
+    phases = core.phases
+
+    # The lost tile and every later tile of its frame count as drops, and no
+    # boundary follows: a FRAME_ROWS write in the cut frame waits for the next one.
+    core.write_register(model.FRAME_ROWS, 2)
+    outputs = run_tiles(core, tiles[240:480], lost={100})
+    assert len(outputs) == 100
+    assert core.read_register(model.DROP_COUNT) == 140
+    assert core.waiting and not core.frame_in_progress
+    assert core.parameters == parameters and core.phases == phases and core.history_valid
+
+    # the next frame starts at row 0 with the history of the last boundary
+    outputs = run_tiles(core, tiles[480:720])
+    assert len(outputs) == 240
+    assert all((tile.payload >> 32) & 1 == 1 for tile in outputs)
+    assert core.parameters.frame_rows == 2
+    assert core.read_register(model.DROP_COUNT) == 140
+
+    # a lost frame start cuts the frame before it begins
+    core = enabled_core()
+    run_tiles(core, tiles[:240])
+    assert run_tiles(core, tiles[240:480], lost={0}) == []
+    assert core.read_register(model.DROP_COUNT) == 240
+    assert len(run_tiles(core, tiles[480:720])) == 240
+
+    # simulate takes lost tiles by frame and position
+    config = [(model.FRAME_ROWS, 1), (model.VEC_BASE, 0x4_0000)]
+    outputs, core = model.simulate(config, tiles, store=model.FrameStore(strict=False), lost={(1, 50, 0)})
+    assert len(outputs) == 240 + 50 + 240
+    assert core.read_register(model.DROP_COUNT) == 190
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     for name, function in tests:

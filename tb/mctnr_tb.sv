@@ -274,6 +274,7 @@ module mctnr_tb;
   logic [39:0]   update_writes [0:MAX_WRITES-1];
   logic [1311:0] input_tiles [0:MAX_TILES-1];
   logic [1347:0] expected_tiles [0:MAX_TILES-1];
+  bit            model_output [0:MAX_TILES-1];
 
   int  tile_count = 0;
   int  expected_count = 0;
@@ -337,6 +338,10 @@ module mctnr_tb;
       fail($sformatf("case %s: input.hex or expected.hex is short", name));
       finish_test();
     end
+
+    // a line of zeros, with its start mark clear, is a tile that the model discards
+    for (int index = 0; index < expected_count; index++)
+      model_output[index] = expected_tiles[index][1280];
     note($sformatf("case %s: %0d tiles in %0d frames of %0d rows, %0d register writes, %0d updates",
                    name, tile_count, case_frames, case_rows, config_count, update_count));
   endtask
@@ -667,7 +672,16 @@ module mctnr_tb;
   int      next_serial = 0;
   int      serial = -1;
   int      restart_serial = 0;
-  bit      compare_expected = 0;
+  int      restart_index = 0;
+  int      read_serial_limit = 32'h7FFF_FFFF;
+
+  // how an output tile is checked
+  localparam int COMPARE_INPUT = 0;
+  localparam int COMPARE_MODEL = 1;
+  localparam int COMPARE_INTACT = 2;
+  localparam int COMPARE_DISCARDED = 3;
+
+  int      compare_expected = COMPARE_INPUT;
 
   // deliberate faults in the input
   int          gapless_tile = -1;
@@ -687,7 +701,7 @@ module mctnr_tb;
   int          sent_frame [$];
   int          sent_input [$];
   int          sent_rule [$];
-  bit          sent_compare [$];
+  int          sent_compare [$];
   bit          sent_seen [$];
   int          match_index = 0;
 
@@ -763,7 +777,7 @@ module mctnr_tb;
         while (!(u_source_0.sent >= target_0 && u_source_1.sent >= target_1
                  && u_source_2.sent >= target_2 && u_source_3.sent >= target_3))
           #(4.0 * core_period);
-        if (u_memory.read_serial < next)
+        if (u_memory.read_serial < next && next <= read_serial_limit)
           u_memory.read_serial = next;
       end
     join_none
@@ -772,6 +786,7 @@ module mctnr_tb;
   // start a run of frames after enable or reset
   task automatic restart_frames();
     restart_serial = next_serial;
+    restart_index = sent_position.size();
     u_memory.restart_serial = next_serial;
     u_memory.read_serial = next_serial;
     u_memory.add_epoch(next_serial, register_written[REF_BASE[5:2]], register_written[VEC_BASE[5:2]],
@@ -788,6 +803,7 @@ module mctnr_tb;
     realtime       spacing;
     int            in_row;
     int            rule;
+    int            compare;
     spacing = (tile_spacing > 0.0) ? tile_spacing : 32.0 * lane_period_used;
     row_start = $realtime;
     in_row = 0;
@@ -838,12 +854,18 @@ module mctnr_tb;
         rule = MAY_MISS;
       if (index >= absent_first && index <= absent_last)
         rule = MUST_MISS;
+
+      compare = compare_expected;
+      if (compare_expected != COMPARE_INPUT && !model_output[index]) begin
+        rule = MUST_MISS;
+        compare = COMPARE_DISCARDED;
+      end
       sent_position.push_back(header[20:0]);
       sent_serial.push_back(serial);
       sent_frame.push_back(serial - restart_serial);
       sent_input.push_back(index);
       sent_rule.push_back(rule);
-      sent_compare.push_back(compare_expected);
+      sent_compare.push_back(compare);
       sent_seen.push_back(0);
       in_row++;
       if (index + 1 >= tile_count || input_tiles[index + 1][1281])
@@ -881,6 +903,38 @@ module mctnr_tb;
   int      compared = 0;
   int      mismatches = 0;
   bit      check_history = 1;
+  int      match_span = 2000;
+  bit      match_pixels = 0;
+  int      compared_in [int];
+
+  // The model's output holds for a tile only while every tile that it takes
+  // into account came out: those since the enable, or with intact_frames set,
+  // those of its own frame and of that many frames before.
+  int      intact_frames = 0;
+  int      last_gap = -1;
+
+  // one output tile kept for a closer look
+  int          watch_input = -1;
+  int          watch_serial = -1;
+  bit          watch_seen = 0;
+  logic [43:0] watch_payload;
+  logic [1279:0] watch_pixels;
+
+  function automatic int intact_start(input int index);
+    int start;
+    if (intact_frames == 0)
+      return restart_index;
+    start = index;
+    while (start > 0 && sent_serial[start - 1] >= sent_serial[index] - intact_frames)
+      start--;
+    return start;
+  endfunction
+
+  // a tile that went missing where the model has an output for it
+  task automatic note_gap(input int index);
+    if (sent_compare[index] != COMPARE_DISCARDED)
+      last_gap = index;
+  endtask
 
   realtime row_first [int];
   realtime row_last [int];
@@ -930,20 +984,23 @@ module mctnr_tb;
     logic [1347:0] expected;
     logic [31:0]   penalty;
     logic [12:0]   vector;
+    bit            untested;
     outputs_seen++;
     row = position[20:11];
     column = position[10:3];
 
     // find the tile in the sent order; the ones passed over are missing
+    // With match_pixels set, output samples equal input samples, which tells frames of one position apart.
     found = -1;
-    for (int k = match_index; k < sent_position.size() && k < match_index + 2000; k++)
-      if (sent_position[k] == position && sent_rule[k] != MUST_MISS) begin
+    for (int k = match_index; k < sent_position.size() && k < match_index + match_span; k++)
+      if (sent_position[k] == position && sent_rule[k] != MUST_MISS
+          && (!match_pixels || input_tiles[sent_input[k]][1279:0] === pixels)) begin
         found = k;
         break;
       end
     if (found < 0)
-      for (int k = match_index; k < sent_position.size() && k < match_index + 2000; k++)
-        if (sent_position[k] == position) begin
+      for (int k = match_index; k < sent_position.size() && k < match_index + match_span; k++)
+        if (sent_position[k] == position && (!match_pixels || input_tiles[sent_input[k]][1279:0] === pixels)) begin
           found = k;
           break;
         end
@@ -965,6 +1022,7 @@ module mctnr_tb;
     end
     for (int k = match_index; k < found; k++) begin
       missing_seen++;
+      note_gap(k);
       if (sent_rule[k] == MUST_APPEAR)
         fail($sformatf("tile at column %0d row %0d of frame %0d is missing from the output",
                        sent_position[k][10:3], sent_position[k][20:11], sent_frame[k]));
@@ -986,10 +1044,22 @@ module mctnr_tb;
       fail($sformatf("vector (%0d, %0d) of tile column %0d row %0d is out of range",
                      $signed(payload[7:0]), $signed(payload[12:8]), column, row));
 
-    // content
-    if (sent_compare[found]) begin
+    if (input_index == watch_input && serial_number == watch_serial) begin
+      watch_seen = 1;
+      watch_payload = payload;
+      watch_pixels = pixels;
+    end
+
+    // content, against the model unless it has no output for the tile or rests on one that did not come out
+    untested = sent_compare[found] == COMPARE_DISCARDED
+               || (sent_compare[found] == COMPARE_INTACT && last_gap >= intact_start(found));
+    if (sent_compare[found] != COMPARE_INPUT && !untested) begin
       expected = expected_tiles[input_index];
       compared++;
+      if (compared_in.exists(serial_number))
+        compared_in[serial_number]++;
+      else
+        compared_in[serial_number] = 1;
       if (expected[1300:1280] !== position)
         fail($sformatf("output %0d at header %h where the expected tile has %h", input_index,
                        position, expected[1300:1280]));
@@ -997,7 +1067,7 @@ module mctnr_tb;
         report_mismatch(input_index, sent_frame[found], position, payload, pixels, expected[1344:1301],
                         expected[1279:0], "expected");
     end
-    else begin
+    else if (sent_compare[found] == COMPARE_INPUT) begin
       if (pixels !== input_tiles[input_index][1279:0])
         report_mismatch(input_index, sent_frame[found], position, payload, pixels, payload,
                         input_tiles[input_index][1279:0], "input");
@@ -1375,7 +1445,7 @@ module mctnr_tb;
     load_case("workload");
     set_watchdog(tile_count * 140.0 + 60000.0);
     configure(4'b1000);
-    compare_expected = 1;
+    compare_expected = COMPARE_MODEL;
     send_tiles(0, tile_count - 1);
     drain(20000.0 * core_period);
     print_summary();
@@ -1397,7 +1467,7 @@ module mctnr_tb;
     u_memory.burst_on = 16;
     u_memory.burst_off = 8;
     configure(4'b0001);
-    compare_expected = 1;
+    compare_expected = COMPARE_MODEL;
     send_tiles(0, tile_count - 1);
     drain(20000.0 * core_period);
     print_summary();
@@ -1420,7 +1490,7 @@ module mctnr_tb;
     u_memory.latency = 40;
     u_memory.latency_spread = 20;
     configure(4'b0000);
-    compare_expected = 1;
+    compare_expected = COMPARE_MODEL;
     send_tiles(0, tile_count - 1);
     drain(20000.0 * core_period);
     print_summary();
@@ -1437,7 +1507,7 @@ module mctnr_tb;
     u_memory.gap_percent = 20;
     u_memory.error_beat = 700;
     configure(4'b0010);
-    compare_expected = 1;
+    compare_expected = COMPARE_MODEL;
     fork
       send_tiles(0, tile_count - 1);
       begin
@@ -1475,7 +1545,7 @@ module mctnr_tb;
     set_watchdog(tile_count * 80.0 + 60000.0);
     u_memory.latency = 30;
     configure(4'b0000);
-    compare_expected = 1;
+    compare_expected = COMPARE_MODEL;
     fork
       send_tiles(0, tile_count - 1);
       if (update_count > 0)
@@ -1495,7 +1565,7 @@ module mctnr_tb;
     set_watchdog(tile_count * 150.0 + 80000.0);
     u_memory.latency = 60;
     configure(4'b0000);
-    compare_expected = 1;
+    compare_expected = COMPARE_MODEL;
 
     // frame 0 and the start of frame 1, then hold the read data so that bursts wait;
     // tiles of frame 1 may be dropped while the data is held
@@ -1551,7 +1621,7 @@ module mctnr_tb;
     sent_frame.push_back(-1);
     sent_input.push_back(stop_tile + 1);
     sent_rule.push_back(MUST_MISS);
-    sent_compare.push_back(0);
+    sent_compare.push_back(COMPARE_INPUT);
     sent_seen.push_back(0);
     u_registers.read_now(STATUS, 1, status, response);
     if (response != 2'b00 || u_registers.address_edges != 1)
@@ -1586,7 +1656,7 @@ module mctnr_tb;
     set_watchdog(tile_count * 150.0 + 80000.0);
     u_memory.latency = 60;
     configure(4'b1111);
-    compare_expected = 1;
+    compare_expected = COMPARE_MODEL;
 
     // the first frame in part, then reset the register file
     stop_tile = tile_index(0, 1, 60);
@@ -2447,6 +2517,625 @@ module mctnr_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Cut frames, stops and a long read stall
+
+  // The tests below send their tiles through this one process, so that the
+  // simulator builds the sender once and not at every call.
+  int send_first = 0;
+  int send_last = -1;
+  bit send_request = 0;
+
+  initial forever begin
+    while (!send_request)
+      #(2.0 * core_period);
+    send_tiles(send_first, send_last);
+    send_request = 0;
+  end
+
+  task automatic send_frames(input int first, input int last);
+    send_first = first;
+    send_last = last;
+    send_request = 1;
+    while (send_request)
+      #(2.0 * core_period);
+  endtask
+
+  // enable again after a stop, as configure does without the case's writes
+  task automatic enable_again(input logic [31:0] control);
+    restart_frames();
+    write_register(CTRL, control);
+    note($sformatf("block enabled again, CTRL %h", control));
+  endtask
+
+  // read DROP_COUNT and compare it with what the test expects
+  task automatic expect_drop_count(input int losses, input int drops, input string what);
+    logic [31:0] data;
+    read_register(DROP_COUNT, data);
+    if (data !== {16'(losses), 16'(drops)})
+      fail($sformatf("%s: DROP_COUNT %0d losses and %0d drops, expected %0d and %0d", what, data[31:16],
+                     data[15:0], losses, drops));
+    else
+      note($sformatf("%s: DROP_COUNT %0d losses, %0d drops", what, losses, drops));
+  endtask
+
+  task automatic expect_frame_count(input int frames, input string what);
+    logic [31:0] data;
+    read_register(FRAME_COUNT, data);
+    if (data[15:0] !== 16'(frames))
+      fail($sformatf("%s: FRAME_COUNT %0d, expected %0d", what, data[15:0], frames));
+    else
+      note($sformatf("%s: FRAME_COUNT %0d", what, frames));
+  endtask
+
+  // wait until an input tile has come out or been passed over
+  task automatic wait_output(input int first_sent, input int index, input real cycles);
+    realtime limit;
+    limit = $realtime + cycles * core_period;
+    while ($realtime < limit) begin
+      for (int k = first_sent; k < match_index; k++)
+        if (sent_input[k] == index)
+          return;
+      #(50.0 * core_period);
+    end
+    fail($sformatf("input tile %0d did not come out within %0.0f core_clk cycles", index, cycles));
+  endtask
+
+  // Tiles sent before a point that the block has finished with never come
+  // out, so they are passed over, which also ends the search through them.
+  task automatic pass_over_pending();
+    for (int k = match_index; k < sent_rule.size(); k++) begin
+      missing_seen++;
+      note_gap(k);
+      if (sent_rule[k] == MUST_APPEAR)
+        fail($sformatf("tile at column %0d row %0d of frame %0d never came out",
+                       sent_position[k][10:3], sent_position[k][20:11], sent_frame[k]));
+      u_memory.store_tile(sent_serial[k], sent_position[k][20:11], sent_position[k][10:3], '0, '0, 1);
+    end
+    match_index = sent_rule.size();
+  endtask
+
+  function automatic int missing_from(input int first_sent);
+    int count;
+    count = 0;
+    for (int k = first_sent; k < match_index; k++)
+      if (!sent_seen[k])
+        count++;
+    return count;
+  endfunction
+
+  function automatic int seen_between(input int first_sent, input int last_sent);
+    int count;
+    count = 0;
+    for (int k = first_sent; k <= last_sent && k < sent_seen.size(); k++)
+      if (sent_seen[k])
+        count++;
+    return count;
+  endfunction
+
+  // Clear CTRL enable with no frame in progress and time STATUS running. The
+  // enable reaches core control in the cycle that the write commits, and
+  // with no frame in progress the queue is empty, so the core has nothing to
+  // finish. A bound of one tile slot leaves room for the register read.
+  localparam int STOP_BOUND = 64;
+  int worst_stop = 0;
+  bit stop_unmeasured = 0;
+
+  task automatic stop_between_frames(input logic [31:0] control, input string what);
+    logic [31:0] status;
+    realtime     written;
+    int          cycles;
+    read_register(STATUS, status);
+    if (status[10] !== 1'b1)
+      fail($sformatf("%s: STATUS running clear before the enable was cleared", what));
+    write_register(CTRL, control);
+    written = $realtime;
+    cycles = -1;
+    while ($realtime < written + 100000.0 * core_period) begin
+      read_register(STATUS, status);
+      if (status[10] === 1'b0) begin
+        cycles = int'(($realtime - written) / core_period);
+        break;
+      end
+    end
+    if (cycles < 0) begin
+      stop_unmeasured = 1;
+      fail($sformatf("%s: STATUS running still set 100 us after the enable was cleared with no frame in progress",
+                     what));
+    end
+    else if (cycles > STOP_BOUND)
+      fail($sformatf("%s: STATUS running cleared %0d core_clk cycles after the write, more than %0d", what,
+                     cycles, STOP_BOUND));
+    else
+      note($sformatf("%s: STATUS running clear %0d core_clk cycles after the write", what, cycles));
+    if (cycles > worst_stop)
+      worst_stop = cycles;
+  endtask
+
+  // send tiles to a stopped block; none may come out and nothing is counted
+  task automatic send_to_stopped(input int first, input int last, input int frames, input string what);
+    send_frames(first, last);
+    wait_lanes_idle();
+    repeat (3000) @(posedge core_clk);
+    expect_register(STATUS, 32'h0000_0407, 32'h0, what);
+    expect_frame_count(frames, what);
+    expect_drop_count(0, 0, what);
+  endtask
+
+  // Case A: frame 1 of one block row is cut at column 206, and frame 2 must
+  // use the window and reference of a fresh block row 0. Case B: frame 0 of
+  // two block rows is cut in block row 1, and frame 1 must run as a whole
+  // frame from block row 0.
+  task automatic test_cut_frame();
+    logic [31:0] status;
+    int          first_sent;
+    load_case("cut_frame");
+    set_watchdog(8 * tile_count * 100.0 + 200000.0);
+    u_memory.latency = 40;
+    row_gap_cycles = 1030;
+    configure(4'b0100);
+    compare_expected = COMPARE_MODEL;
+    send_frames(0, 239);
+    drain(20000.0 * core_period);
+
+    // Frame 1, lane 1 carries column 238 in the header of column 206. The
+    // memory keeps the cut frame's output out of the version that the next
+    // frame reads, as the frame writer keeps it in a buffer of its own.
+    corrupt_lane = 1;
+    corrupt_tile = 240 + 206;
+    corrupt_xor = 32'h0000_0100;
+    read_serial_limit = u_memory.read_serial;
+    send_frames(240, 479);
+    drain(20000.0 * core_period);
+    corrupt_lane = -1;
+    read_register(STATUS, status);
+    if (status[2] !== 1'b1)
+      fail("STATUS framing error clear after the header of column 206");
+    write_register(STATUS, 32'h0000_0004);
+    expect_drop_count(1, 0, "after the cut in column 206");
+    expect_frame_count(1, "after the cut frame");
+
+    // frame 2 takes the cut frame's serial, so that it reads what frame 0 left
+    next_serial = serial;
+    restart_serial--;
+    read_serial_limit = 32'h7FFF_FFFF;
+    watch_input = 480;
+    watch_serial = serial;
+    send_frames(480, 719);
+    drain(20000.0 * core_period);
+    if (!watch_seen)
+      fail("tile (0, 0) of frame 2 did not come out");
+    else begin
+      logic [1347:0] expected;
+      expected = expected_tiles[480];
+      note($sformatf("frame 2 tile (0, 0): history %b, index %0d, vector (%0d, %0d), SAD %0d, Y[0][4..6] %0d %0d %0d",
+                     watch_payload[32], watch_payload[31:29], $signed(watch_payload[7:0]),
+                     $signed(watch_payload[12:8]), watch_payload[28:13], watch_pixels[40 +: 10],
+                     watch_pixels[50 +: 10], watch_pixels[60 +: 10]));
+      if (watch_payload !== expected[1344:1301] || watch_pixels[79:40] !== expected[79:40])
+        fail($sformatf("frame 2 tile (0, 0) differs from the model: history %b, index %0d, vector (%0d, %0d), SAD %0d, Y[0][4..6] %0d %0d %0d",
+                       expected[1333], expected[1332:1330], $signed(expected[1308:1301]),
+                       $signed(expected[1313:1309]), expected[1329:1314], expected[49:40], expected[59:50],
+                       expected[69:60]));
+    end
+    expect_frame_count(2, "after frame 2");
+
+    // frame 3, and the stop at its boundary
+    fork
+      send_frames(720, 959);
+      begin
+        wait_sent(720 + 100);
+        write_register(CTRL, 32'h0000_0006);
+      end
+    join
+    drain(20000.0 * core_period);
+    wait_stopped();
+    print_summary();
+    expect_frame_count(3, "after frame 3");
+    if (compared != 3 * 240 + 206)
+      fail($sformatf("%0d tiles of case A compared with the model, not %0d", compared, 3 * 240 + 206));
+
+    // case B, with two block rows
+    compared = 0;
+    load_case("cut_row");
+    configure(4'b0100);
+    compare_expected = COMPARE_MODEL;
+    corrupt_lane = 2;
+    corrupt_tile = 240 + 115;
+    corrupt_xor = 32'h0000_0080;
+    send_frames(0, 479);
+    drain(20000.0 * core_period);
+    corrupt_lane = -1;
+    read_register(STATUS, status);
+    if (status[2] !== 1'b1)
+      fail("STATUS framing error clear after the header of column 115 of block row 1");
+    write_register(STATUS, 32'h0000_0004);
+    expect_drop_count(1, 0, "after the cut in block row 1");
+
+    // frame 1 has no history, so no burst may be issued before its boundary
+    u_memory.restart_serial = serial + 1;
+    first_sent = sent_position.size();
+    fork
+      send_frames(480, 959);
+      begin
+        wait_output(first_sent, 480 + 239, 40000.0);
+        read_register(STATUS, status);
+        expect_frame_count(0, "after block row 0 of the frame after the cut");
+        if (status[9] !== 1'b0)
+          fail("STATUS history valid set after block row 0 of the frame after the cut");
+      end
+    join
+    drain(20000.0 * core_period);
+    expect_frame_count(1, "after the frame after the cut");
+    expect_register(STATUS, 32'h0000_0200, 32'h0000_0200, "history valid after the first complete frame");
+    send_frames(960, 1439);
+    drain(20000.0 * core_period);
+    print_summary();
+    if (compared != 2 * 480 + 355)
+      fail($sformatf("%0d tiles of case B compared with the model, not %0d", compared, 2 * 480 + 355));
+    check_case_end(2, 2);
+  endtask
+
+  // CTRL enable cleared after the enable with no tile, between frames and
+  // after a cut frame: the core stops at once, discards later tiles and
+  // starts cleanly on the next enable.
+  task automatic test_stop_idle();
+    load_case("stop_idle");
+    set_watchdog(tile_count * 150.0 + 500000.0);
+    u_memory.latency = 40;
+    configure(4'b0000);
+    compare_expected = COMPARE_MODEL;
+
+    // enabled, but no tile for 2,000 cycles
+    repeat (2000) @(posedge core_clk);
+    stop_between_frames(32'h0000_0006, "enable cleared with no tile since the enable");
+    send_to_stopped(0, 239, 0, "frame 0 sent to the stopped block");
+
+    // frames 1 and 2, then a stop between frames
+    enable_again(32'h0000_0007);
+    send_frames(240, 719);
+    drain(20000.0 * core_period);
+    expect_frame_count(2, "after frames 1 and 2");
+    stop_between_frames(32'h0000_0006, "enable cleared after frame 2");
+    send_to_stopped(720, 959, 2, "frame 3 sent to the stopped block");
+
+    // frame 4 cut by lane 3, then a stop
+    enable_again(32'h0000_0007);
+    corrupt_lane = 3;
+    corrupt_tile = 960 + 100;
+    corrupt_xor = 32'h0000_0008;
+    send_frames(960, 1199);
+    drain(20000.0 * core_period);
+    corrupt_lane = -1;
+    expect_register(STATUS, 32'h0000_0004, 32'h0000_0004, "framing error after the cut in frame 4");
+    write_register(STATUS, 32'h0000_0004);
+    expect_drop_count(1, 0, "after the cut in frame 4");
+    stop_between_frames(32'h0000_0006, "enable cleared after the cut frame 4");
+    send_frames(1200, 1439);
+    wait_lanes_idle();
+    repeat (3000) @(posedge core_clk);
+    expect_register(STATUS, 32'h0000_0407, 32'h0, "frame 5 sent to the stopped block");
+    expect_frame_count(0, "frame 5 sent to the stopped block");
+    expect_drop_count(1, 0, "frame 5 sent to the stopped block");
+
+    // frames 6 and 7 after a new enable
+    enable_again(32'h0000_0007);
+    send_frames(1440, 1919);
+    drain(20000.0 * core_period);
+    print_summary();
+    if (!stop_unmeasured)
+      $display("FIGURE stop_cycles %0d", worst_stop);
+    if (compared != 4 * 240 + 100)
+      fail($sformatf("%0d tiles compared with the model, not %0d", compared, 4 * 240 + 100));
+    check_case_end(2, 2);
+  endtask
+
+  // The enable cleared in mid-frame while slow reads keep the core over
+  // 1,000 cycles behind the input. The next frame arrives before the core
+  // has stopped and must be discarded whole, and after a new enable the
+  // frame after it must come out whole.
+  task automatic test_stop_late();
+    logic [31:0] status;
+    int          frame_3;
+    int          dropped;
+    bit          late_tiles;
+    load_case("stop_late");
+    set_watchdog(tile_count * 200.0 + 200000.0);
+    u_memory.latency = 600;
+    row_gap_cycles = 1030;
+    optional_first = 240;
+    optional_last = 479;
+    configure(4'b0001);
+    compare_expected = COMPARE_INTACT;
+
+    // frame 1 still reads frame 0 long after its last tile has arrived
+    read_serial_limit = u_memory.read_serial + 1;
+    fork
+      send_frames(0, 719);
+      begin
+        wait_sent(240 + 100);
+        write_register(CTRL, 32'h0000_0006);
+        note("enable cleared while column 100 of frame 1 arrives");
+      end
+    join
+    optional_first = -1;
+    optional_last = -1;
+
+    // wait for the stop, then 500 cycles more
+    for (int poll = 0; poll < 2000; poll++) begin
+      read_register(STATUS, status);
+      if (status[10] === 1'b0)
+        break;
+      repeat (50) @(posedge core_clk);
+    end
+    if (status[10] !== 1'b0)
+      fail("STATUS running still set long after frame 1 ended");
+    note("core stopped");
+    read_serial_limit = 32'h7FFF_FFFF;
+    repeat (500) @(posedge core_clk);
+    dropped = count_missing(240, 479);
+    note($sformatf("%0d tiles of frame 1 dropped behind the slow reads", dropped));
+    expect_drop_count(0, dropped, "after the stop");
+    expect_register(STATUS, 32'h0000_0001, dropped > 0 ? 32'h1 : 32'h0, "overflow after the stop");
+    write_register(STATUS, 32'h0000_0001);
+
+    // Frame 3 after a new enable. Tiles of frame 2 that arrive after it are
+    // not frame starts, so they are discarded with a framing error.
+    late_tiles = u_source_0.sent < 720;
+    enable_again(32'h0000_0007);
+    frame_3 = sent_position.size();
+    send_frames(720, 959);
+    drain(20000.0 * core_period);
+    print_summary();
+    if (!compared_in.exists(serial) || compared_in[serial] != 240)
+      fail($sformatf("%0d tiles of frame 3 compared with the model, not 240",
+                     compared_in.exists(serial) ? compared_in[serial] : 0));
+    if (seen_between(frame_3 - 240, frame_3 - 1) != 0)
+      fail("a tile of frame 2 came out");
+    expect_drop_count(0, 0, "after frame 3");
+    expect_register(STATUS, 32'h0000_0004, late_tiles ? 32'h4 : 32'h0, "framing error after frame 3");
+    write_register(STATUS, 32'h0000_0004);
+    note($sformatf("the enable came %s the last tile of frame 2", late_tiles ? "before" : "after"));
+    check_case_end(1, 1);
+  endtask
+
+  // ARREADY and RVALID held low for 17 frames of one block row, so that the
+  // header ring of the input queue fills, while frames keep coming until the
+  // block has worked off the backlog. Then every frame comes out whole and in
+  // order, and those that follow a complete frame of the case's other picture
+  // match the model.
+  localparam int STALLED_FRAMES = 17;
+  localparam int MOST_FRAMES = 100;
+
+  longint      read_cycle = 0;
+  bit          record_reads = 0;
+  longint      read_times [$];
+  logic [31:0] read_addresses [$];
+
+  always @(posedge core_clk) begin
+    read_cycle++;
+    if (record_reads && m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1) begin
+      read_times.push_back(read_cycle);
+      read_addresses.push_back(m_axi_araddr);
+    end
+  end
+
+  // A refill of group g of a one-row frame reads strip g's luma and then its
+  // chroma, and starts with the triple three groups before. The distance
+  // between the luma reads of groups g and g+1 is therefore one triple.
+  task automatic report_empty_tiles();
+    int          distances [$];
+    int          group;
+    int          previous_group;
+    longint      previous_time;
+    logic [31:0] offset;
+    real         median;
+    previous_group = -1;
+    previous_time = 0;
+    for (int k = 0; k < read_times.size(); k++) begin
+      offset = read_addresses[k] - register_written[REF_BASE[5:2]];
+      if (offset % 512 != 0)
+        continue;
+      group = int'(offset / 512);
+      if (group == previous_group + 1 && group >= 6)
+        distances.push_back(int'(read_times[k] - previous_time));
+      previous_group = group;
+      previous_time = read_times[k];
+    end
+    if (distances.size() < 100) begin
+      fail($sformatf("only %0d refill distances recorded for the empty tiles", distances.size()));
+      return;
+    end
+    distances.sort();
+    median = distances[distances.size() / 2] / 3.0;
+    note($sformatf("%0d triples while the backlog was worked off: %0.1f to %0.1f core_clk cycles a tile, median %0.1f",
+                   distances.size(), distances[0] / 3.0, distances[distances.size() - 1] / 3.0, median));
+    $display("FIGURE empty_tile_cycles %0.1f", median);
+    if (median > 64.0)
+      fail($sformatf("an empty tile takes %0.1f core_clk cycles, more than a slot", median));
+  endtask
+
+  // frames of their own picture for the stall, so that each output tile names its frame
+  task automatic make_stall_frames(input int first, input int frames);
+    logic [31:0]   header;
+    logic [1279:0] pixels;
+    for (int frame = 0; frame < frames; frame++)
+      for (int column = 0; column < 240; column++) begin
+        header = '0;
+        header[0] = 1'b1;
+        header[1] = (column == 0);
+        header[2] = (column == 0);
+        header[10:3] = 8'(column);
+        header[21] = !frame[0];
+        for (int k = 0; k < 128; k++)
+          pixels[10 * k +: 10] = synthetic_sample(1000 + frame, 0, column, k);
+        input_tiles[first + 240 * frame + column] = {header, pixels};
+      end
+    tile_count = first + 240 * frames;
+  endtask
+
+  function automatic int seen_of_frame(input int first_sent);
+    return seen_between(first_sent, first_sent + 239);
+  endfunction
+
+  task automatic test_read_stall();
+    logic [31:0] frames;
+    logic [31:0] status;
+    int          stall_sent;
+    int          frame_sent [$];
+    int          recovered;
+    int          last_whole;
+    int          boundaries;
+    int          counted;
+    int          recovered_serial;
+    load_case("read_stall");
+    make_stall_frames(720, MOST_FRAMES);
+    set_watchdog(140.0 * 240.0 * 24.0 + 4000000.0);
+    u_memory.latency = 40;
+    row_gap_cycles = 1030;
+    match_span = 240 * MOST_FRAMES;
+    match_pixels = 1;
+    configure(4'b0001);
+
+    // frame 0 of the case, then hold the read port once the window of the next row is in
+    compare_expected = COMPARE_MODEL;
+    send_frames(0, 239);
+    drain(20000.0 * core_period);
+    expect_frame_count(1, "after frame 0");
+    for (int poll = 0; poll < 100; poll++) begin
+      read_register(STATUS, status);
+      if (status[8] === 1'b1)
+        break;
+      repeat (20) @(posedge core_clk);
+    end
+    u_memory.stall = 1;
+    u_memory.hold_arready = 1;
+    read_serial_limit = u_memory.read_serial;
+    note("ARREADY and RVALID held low");
+
+    // Every tile after the queue has filled is dropped, so nothing of frames 2
+    // on comes out while the port is held. Each frame that gets into the queue
+    // takes a ring entry at least, so frame 17 finds the ring full, and it is
+    // cut whatever comes after the release in its column 120.
+    compare_expected = COMPARE_INPUT;
+    stall_sent = sent_position.size();
+    for (int frame = 1; frame <= STALLED_FRAMES; frame++) begin
+      frame_sent.push_back(sent_position.size());
+      if (frame == 1) begin
+        optional_first = 720;
+        optional_last = 959;
+      end
+      else begin
+        absent_first = 720;
+        absent_last = 720 + 240 * MOST_FRAMES;
+      end
+      if (frame < STALLED_FRAMES)
+        send_frames(720 + 240 * (frame - 1), 720 + 240 * frame - 1);
+      else
+        fork
+          send_frames(720 + 240 * (frame - 1), 720 + 240 * frame - 1);
+          begin
+            wait_sent(240 * STALLED_FRAMES + 120);
+            read_register(FRAME_COUNT, frames);
+            if (frames[15:0] !== 16'd1)
+              fail($sformatf("FRAME_COUNT %0d while the read port was held, not 1", frames[15:0]));
+            u_memory.stall = 0;
+            u_memory.hold_arready = 0;
+            record_reads = 1;
+            note($sformatf("read port released at column 120 of frame %0d", STALLED_FRAMES));
+          end
+        join
+    end
+    absent_first = -1;
+    absent_last = -1;
+
+    // Frames keep coming until one comes out whole. The last tiles of a frame
+    // are still in the block when the next one has been sent, so the test
+    // looks two frames back.
+    optional_first = 720;
+    optional_last = 720 + 240 * MOST_FRAMES;
+    recovered = -1;
+    for (int frame = STALLED_FRAMES + 1; frame < MOST_FRAMES && recovered < 0; frame++) begin
+      frame_sent.push_back(sent_position.size());
+      send_frames(720 + 240 * (frame - 1), 720 + 240 * frame - 1);
+      if (frame > STALLED_FRAMES + 2 && seen_of_frame(frame_sent[frame - 3]) == 240)
+        recovered = frame - 2;
+    end
+    optional_first = -1;
+    optional_last = -1;
+    record_reads = 0;
+    drain(20000.0 * core_period);
+    if (recovered < 0) begin
+      fail($sformatf("no frame came out whole within %0d frames after the stall", MOST_FRAMES));
+      return;
+    end
+    pass_over_pending();
+    report_empty_tiles();
+
+    // Frames whose last tile came out had a boundary. Those of the stall from
+    // the first one that found the ring full have none.
+    last_whole = 0;
+    for (int frame = 1; frame <= frame_sent.size(); frame++)
+      if (sent_seen[frame_sent[frame - 1] + 239])
+        last_whole++;
+    read_register(FRAME_COUNT, frames);
+    boundaries = frames[15:0] - 1;
+    note($sformatf("frame %0d was the first to come out whole; %0d of the %0d frames after frame 0 ended with a boundary, %0d with their last tile out",
+                   recovered, boundaries, frame_sent.size(), last_whole));
+    if (boundaries < last_whole || boundaries > frame_sent.size() - 1)
+      fail($sformatf("FRAME_COUNT %0d after %0d frames, of which %0d came out to their last tile and frame %0d was cut",
+                     frames[15:0], frame_sent.size() + 1, last_whole, STALLED_FRAMES));
+    expect_drop_count(0, missing_from(stall_sent), "after the backlog");
+    read_register(STATUS, status);
+    if (status[0] !== 1'b1 || status[2] !== 1'b0)
+      fail($sformatf("STATUS %h after the backlog, expected overflow and no framing error", status));
+    write_register(STATUS, 32'h0000_0001);
+    counted = frames[15:0];
+
+    // The case's pictures again. The first follows a stall frame, and each
+    // later one a complete frame of the other picture, as in the model.
+    read_serial_limit = 32'h7FFF_FFFF;
+    recovered_serial = next_serial;
+    send_frames(0, 239);
+    compare_expected = COMPARE_INTACT;
+    intact_frames = 1;
+    send_frames(240, 719);
+    send_frames(240, 479);
+    drain(20000.0 * core_period);
+    print_summary();
+    for (int frame = 1; frame < 4; frame++)
+      if (!compared_in.exists(recovered_serial + frame) || compared_in[recovered_serial + frame] != 240)
+        fail($sformatf("%0d tiles of case frame %0d after the backlog compared with the model, not 240",
+                       compared_in.exists(recovered_serial + frame) ? compared_in[recovered_serial + frame] : 0,
+                       frame));
+    expect_frame_count(counted + 4, "after the case's frames");
+    expect_drop_count(0, missing_from(stall_sent), "after the case's frames");
+    expect_register(STATUS, 32'h0000_0605, 32'h0000_0600, "after the case's frames");
+  endtask
+
+  // These tests run in a process of their own, which keeps the process of
+  // the test selection small enough for the simulator to build it quickly.
+  bit cut_test_start = 0;
+  bit cut_test_done = 0;
+
+  initial begin
+    while (!cut_test_start)
+      #(10.0);
+    case (test_name)
+      "cut_frame": test_cut_frame();
+      "stop_idle": test_stop_idle();
+      "stop_late": test_stop_late();
+      default: test_read_stall();
+    endcase
+    cut_test_done = 1;
+  end
+
+  task automatic run_cut_test();
+    cut_test_start = 1;
+    while (!cut_test_done)
+      #(10.0 * core_period);
+  endtask
+
+  // ------------------------------------------------------------------
   // Test selection
 
   initial begin
@@ -2465,10 +3154,15 @@ module mctnr_tb;
     u_sink_3.core_period = core_period;
     $display("test %s, core_clk period %0.3f ns", test_name, core_period);
 
-    // lanes at 400 MHz and the active tile rate for the workload, full rate elsewhere
+    // lanes at 400 MHz for the workload, at the active tile rate, and for the tests of cut frames and stops, at
+    // full rate; 500 MHz and full rate elsewhere
     if (test_name == "workload") begin
       setup_lanes(2.5 * core_period);
       tile_spacing = 128.0 * core_period;
+    end
+    else if (test_name inside {"cut_frame", "stop_idle", "stop_late", "read_stall"}) begin
+      setup_lanes(2.5 * core_period);
+      tile_spacing = 0.0;
     end
     else begin
       setup_lanes(2.0 * core_period);
@@ -2492,6 +3186,7 @@ module mctnr_tb;
       "framing": test_framing();
       "drop_run": test_drop_run();
       "drop_count": test_drop_count();
+      "cut_frame", "stop_idle", "stop_late", "read_stall": run_cut_test();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

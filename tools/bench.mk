@@ -1,7 +1,8 @@
 # Top-level testbench in Verilator and Poppy
 
 BENCH_TESTS := workload capacity motion axi parameters reset_core reset_cfg \
-               handshake_reset overflow framing drop_run drop_count
+               handshake_reset overflow framing drop_run drop_count \
+               cut_frame stop_idle stop_late read_stall
 EXTRA_BENCHES := event_counter drop_count_clear
 BENCH_DIR ?= build/bench
 BENCH_PERIOD_NS ?= 1.0
