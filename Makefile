@@ -204,7 +204,7 @@ CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 # The power report's test needs a whole sign-off run's power output, so it runs after make signoff, not in CI.
 CI_TEST_STEPS := $(patsubst tests/%.sh,ci-test-%,$(filter-out tests/check_floorplan_fails.sh tests/check_spares_fails.sh \
   tests/views_checks_fails.sh tests/power_report_fails.sh,$(wildcard tests/*.sh)))
-CI_STEPS := ci-model ci-cases ci-bench ci-zero-delay ci-place ci-check $(CI_TEST_STEPS) ci-equivalence ci-early
+CI_STEPS := ci-model ci-cases ci-bench ci-frame-ends ci-zero-delay ci-place ci-check $(CI_TEST_STEPS) ci-equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -249,6 +249,14 @@ ci-bench:
 
 # The failing-input test of the event cases repeats runs of the bench step
 ci-test-event_cases_fails: ci-bench
+
+# Sign-off's bench takes twelve runs at most, so the four tests of cut frames, stops and the read stall run
+# here and in make signoff, from the same testbench
+FRAME_END_TESTS := cut_frame stop_idle stop_late read_stall
+
+ci-frame-ends:
+	$(call ci_step,frame-ends,$(MAKE) -j1 --no-print-directory -k -f tools/bench.mk \
+	  $(addprefix bench-,$(FRAME_END_TESTS)) BENCH_DIR=$(BUILD)/bench_frame_ends)
 
 # The bench on the zero-delay netlist in four event orders, with the motion test, and its bad case
 ci-zero-delay:
@@ -302,7 +310,7 @@ signoff-run: $(FINAL_DEF) $(FINAL_GDS)
 # Own checks in the order they run, one at a time, because scan shift, the four-state bench, the views and the
 # power report's duty run take four cores each. Every check runs, and the target fails at the end if any failed.
 OWN_CHECKS := clock-report lane-table cell-mix fourstate scan-ss scan-ff scan-fails timing-checks-fail \
-  cell-mix-fails port-slack spares floorplan check views views-checks power-report-fails zero-delay
+  cell-mix-fails port-slack spares floorplan check views views-checks power-report-fails zero-delay frame-ends
 OWN_LOGS = $(BUILD)/own_checks
 
 .PHONY: $(addprefix own-,$(OWN_CHECKS))
@@ -379,6 +387,9 @@ own-power-report-fails:
 
 # Every bench test but the scan step of reset_core on the zero-delay netlist, in four event orders
 ZERO_DELAY_ALL := motion workload capacity axi parameters reset_cfg handshake_reset overflow framing drop_run drop_count
+
+own-frame-ends:
+	$(MAKE) --no-print-directory -k -f tools/bench.mk $(addprefix bench-,$(FRAME_END_TESTS)) BENCH_DIR=$(BUILD)/bench_frame_ends
 
 own-zero-delay:
 	$(MAKE) --no-print-directory -f tools/zero_delay.mk zero-delay zero-delay-fails ZERO_DELAY_TESTS="$(ZERO_DELAY_ALL)" \

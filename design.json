@@ -118,11 +118,7 @@
       "+test=overflow",
       "+test=framing",
       "+test=drop_run",
-      "+test=drop_count",
-      "+test=cut_frame",
-      "+test=stop_idle",
-      "+test=stop_late",
-      "+test=read_stall"
+      "+test=drop_count"
     ]
   },
   "spec": "doc/specification.rst",
