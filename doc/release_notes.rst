@@ -7,15 +7,50 @@ top. This document lists what each release changed, the runs that signed it
 off and the weaknesses that stayed open. The README gives the current
 release.
 
-Sources after release 2.1
--------------------------
+Release 2.2
+-----------
 
-From commit 7a81ef1 the sources carry release 2.1's function, and ``make
-final`` lays them out anew with release 2.0's flow. Run 030 (a fresh clone
-of commit 4531a3d) signed that layout off with every own check passing, as
-the power baseline of the next full-layer release
-(``runs/028_power_baseline.rst``, ``doc/power.rst``). It is not a release,
-and its views are not for hand-off: take release 2.1's.
+Release 2.2 is a new layout of the sources with five corrections of the
+RTL (the block specification, Release changes). After a framing error or a
+tile lost to a full header ring, the core begins block row 0 again once the
+cut frame's queued tiles are done. Clearing CTRL enable stops the core at
+once when no frame is in progress, no frame start tile is taken while the
+enable is clear, and the input queue is empty whenever the core has stopped.
+A tile that finds the header ring full is lost with the rest of its frame,
+each counted as a drop. The tx serializer takes each tile from a register
+that changes only at core_clk edges without a tx_clk edge, so every
+zero-delay simulation sends the same lane words as silicon. Die, core, ports,
+pin shapes and registers are those of every earlier release.
+``runs/031_release_2_2.rst`` records the runs, and the tests that fail on the
+former RTL.
+
+.. list-table:: Release 2.2
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - layout
+     - run 031, built by ``make signoff`` in a fresh clone of commit 77f9c6a with an empty build folder
+   * - sign-off
+     - whole ``signoff run`` with ``--record``: SIGNOFF PASS, 28 checks (run 031)
+   * - release run
+     - ``signoff run signoff/mctnr.toml --release`` on the same layout built again from commit 3e3df57: SIGNOFF PASS, 29 checks, the figures within run 031's record (run 033)
+   * - own checks
+     - every one passed on run 031's parasitics, the zero-delay netlist test among them
+   * - pending items
+     - none
+
+Weaknesses of release 2.2 (the README lists them with their figures): hold
+at FF +5.2 ps; power and IR rest on typical-only SRAM views; capacity 64.042
+in non-8K frames; mutants 98, 103 and 106 of control logic survive
+sign-off's draw, as in release 2.1, and mutant 18 of the whole design
+survives it too, caught only by the zero-delay netlist test; that test
+builds its event orders and runs no kit-mapped or timed gate-level
+simulation; the full-frame run was not repeated on the current RTL; 72,200
+cells at synthesis against about 50,000 planned.
+
+The change files of releases 1.1 and 2.1 are kept in ``changes/``, as they
+stood at commits c4d1caf and 4ebde95, outside the build and CI.
 
 Release 2.1
 -----------

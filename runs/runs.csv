@@ -29,3 +29,6 @@ run,commit,stage,wns_ss_ps,tns_ss_ps,hold_worst_ps,overflow,drc,cells,std_cell_a
 028,2949511,make signoff in a fresh clone: SIGNOFF PASS (28 checks) with --record; the four-state check failed on a duplicate-model warning and the other own checks did not run; run again from ed0867c all passed but the views checks (cfg_clk window -17.4 ps),80.8,0,5.7,0,0,86556,14432.6,260.7x186.3,028_power_baseline.rst
 029,ed0867c,make signoff in a fresh clone; stopped in its sign-off run when run 028's window failure was found,-,-,-,-,-,-,-,-,028_power_baseline.rst
 030,4531a3d,make signoff in a fresh clone: SIGNOFF PASS (28 checks) with --record; every own check passed (16); power baseline of the folded sources,80.8,0,5.7,0,0,86557,14432.7,260.7x186.3,028_power_baseline.rst
+031,77f9c6a,make signoff in a fresh clone: SIGNOFF PASS (28 checks) with --record; every own check passed (17); release 2.2's layout,81.3,0,5.2,0,0,88208,14460.8,260.7x186.3,031_release_2_2.rst
+032,8248138,signoff run --release on run 031's layout built again (DEF equal): SIGNOFF FAIL on the design check (16 bench runs where 12 is the most) and two new bench figures,81.3,0,5.2,0,0,88208,14460.8,260.7x186.3,031_release_2_2.rst
+033,3e3df57,signoff run --release on run 031's layout built again from a fresh clone: SIGNOFF PASS (29 checks) with the figures within run 031's record; the release run of release 2.2,81.3,0,5.2,0,0,88208,14460.8,260.7x186.3,031_release_2_2.rst
