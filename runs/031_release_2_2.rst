@@ -188,6 +188,10 @@ Not checked or weak
   stalled frames are cut depends on the queue's internals. Frames whose
   reads returned unwritten data during the backlog are not compared with
   the model.
+- ``make signoff`` gained its ``frame-ends`` own check (the four new bench
+  tests) in commit 3e3df57, after run 031, so no whole ``make signoff`` has
+  run it yet. The four tests passed in the CI run of 3e3df57 (867 s with
+  their own build of the bench).
 - The zero-delay test builds its event orders into copies of the netlist
   (tx_clk registers that take their inputs from before the edge). It varies
   only a tx_clk register reading a core_clk register, not the reverse
