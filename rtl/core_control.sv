@@ -82,15 +82,15 @@ module core_control
   assign boundary = row_ended && ended_row == final_row && !start;
 
   // count frame start tiles that are queued but not yet begun
-  logic [4:0] frames_queued;
+  logic [RUN_BITS-1:0] frames_queued;
 
   always_ff @(posedge clock) begin
     if (!reset_n || start) begin
       frames_queued <= '0;
     end else if (frame_accepted && !frame_started) begin
-      frames_queued <= frames_queued + 5'd1;
+      frames_queued <= frames_queued + 1'b1;
     end else if (frame_started && !frame_accepted) begin
-      frames_queued <= frames_queued - 5'd1;
+      frames_queued <= frames_queued - 1'b1;
     end
   end
 
@@ -228,8 +228,9 @@ module core_control
 
   assign status_events = events_first | events_second;
 
-  // the ring holds at most sixteen entries, so the count never wraps
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !(frame_accepted && frames_queued == 5'd31));
+  // Frame starts inside one run of the queue lie a block row apart at least,
+  // so the count stays far below its wrap.
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !(frame_accepted && frames_queued == '1));
   assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !(frame_started && !frame_accepted && frames_queued == '0));
 
 endmodule

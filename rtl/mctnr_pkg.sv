@@ -27,6 +27,35 @@ package mctnr_pkg;
     logic       frame_start;
   } position_t;
 
+  // next positions in raster order
+  function automatic position_t column_after(input position_t position);
+    column_after             = position;
+    column_after.column      = position.column + 8'd1;
+    column_after.row_start   = 1'b0;
+    column_after.frame_start = 1'b0;
+  endfunction
+
+  function automatic position_t row_start_after(input position_t position);
+    row_start_after             = position;
+    row_start_after.row         = position.row + 10'd1;
+    row_start_after.column      = 8'd0;
+    row_start_after.row_start   = 1'b1;
+    row_start_after.frame_start = 1'b0;
+  endfunction
+
+  function automatic position_t frame_start_after(input position_t position);
+    frame_start_after             = position;
+    frame_start_after.parity      = !position.parity;
+    frame_start_after.row         = 10'd0;
+    frame_start_after.column      = 8'd0;
+    frame_start_after.row_start   = 1'b1;
+    frame_start_after.frame_start = 1'b1;
+  endfunction
+
+  // A run of dropped tiles in the input queue holds up to 2^40 - 1 tiles,
+  // over 19 hours of input at the lanes' full rate.
+  localparam int RUN_BITS = 40;
+
   // queue entry; an empty tile has no pixels
   typedef struct packed {
     position_t position;

@@ -62,25 +62,29 @@ module tile_assembler
   logic            allocate;
   logic            header_room;
   logic            header_push;
+  logic            room_empty;
+  position_t       room_position;
   header_t         pending_header;
 
   tile_queue u_queue (
-    .clock        (clock),
-    .reset_n      (reset_n),
-    .scan_enable  (scan_enable),
-    .write_enable (write_enable),
-    .write_slot   (write_slot),
-    .write_data   (in_data),
-    .tail_slot    (tail_slot),
-    .tail_free    (tail_free),
-    .allocate     (allocate),
-    .header_room  (header_room),
-    .header_push  (header_push),
-    .header_in    (pending_header),
-    .queue_valid  (queue_valid),
-    .queue_header (queue_header),
-    .queue_pixels (queue_pixels),
-    .queue_pop    (queue_pop)
+    .clock         (clock),
+    .reset_n       (reset_n),
+    .scan_enable   (scan_enable),
+    .write_enable  (write_enable),
+    .write_slot    (write_slot),
+    .write_data    (in_data),
+    .tail_slot     (tail_slot),
+    .tail_free     (tail_free),
+    .allocate      (allocate),
+    .header_room   (header_room),
+    .room_empty    (room_empty),
+    .room_position (room_position),
+    .header_push   (header_push),
+    .header_in     (pending_header),
+    .queue_valid   (queue_valid),
+    .queue_header  (queue_header),
+    .queue_pixels  (queue_pixels),
+    .queue_pop     (queue_pop)
   );
 
   // lane state
@@ -236,11 +240,16 @@ module tile_assembler
   assign take = decide && joined && running && in_order && !(starts_frame && !config_enable);
 
   // A tile that started arriving while every slot was taken passes as an empty
-  // tile. A tile that finds the header ring full is lost with the rest of its
-  // frame, and each counts as an overflow.
+  // tile. The header ring fills only when cut frames keep adding entries while
+  // a backlog waits. A tile that then finds it full is lost with the rest of
+  // its frame, and each counts as an overflow.
   assign accept   = take && header_room;
   assign lost     = take && !header_room;
   assign stored   = &store;
+
+  // ask the queue for room for the tile being decided
+  assign room_empty    = !stored;
+  assign room_position = position[0];
   assign allocate = accept && stored;
 
   assign frame_accepted = accept && starts_frame;

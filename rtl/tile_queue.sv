@@ -16,6 +16,8 @@ module tile_queue
   input  logic                 allocate,
 
   output logic                 header_room,
+  input  logic                 room_empty,
+  input  position_t            room_position,
   input  logic                 header_push,
   input  header_t              header_in,
 
@@ -25,8 +27,8 @@ module tile_queue
   input  logic                 queue_pop
 );
 
-  // A run of dropped tiles in one block row takes a single entry, so sixteen
-  // entries hold the backlog of several block rows.
+  // A run of dropped tiles takes a single entry, so sixteen entries hold the
+  // backlog of any read stall.
   localparam int HEADERS      = 16;
   localparam int POINTER_BITS = 4;
 
@@ -96,65 +98,102 @@ module tile_queue
   end
 
   // header ring, each entry with the number of tiles it still holds
-  header_t [HEADERS-1:0]   headers;
-  logic [HEADERS-1:0][7:0] runs;
-  logic [POINTER_BITS-1:0] header_read;
-  logic [POINTER_BITS-1:0] header_write;
-  logic [POINTER_BITS-1:0] header_tail;
-  logic [POINTER_BITS:0]   header_count;
-  logic [7:0]              head_run;
-  logic                    head_done;
-  logic                    advance;
-  logic                    join_run;
-  logic                    new_entry;
-  header_t                 next_header;
+  header_t [HEADERS-1:0]           headers;
+  logic [HEADERS-1:0][RUN_BITS-1:0] runs;
+  logic [HEADERS-1:0]              wraps;
+  logic [HEADERS-1:0][9:0]         wrap_rows;
+  logic [POINTER_BITS-1:0]         header_read;
+  logic [POINTER_BITS-1:0]         header_write;
+  logic [POINTER_BITS-1:0]         header_tail;
+  logic [POINTER_BITS:0]           header_count;
+  logic [RUN_BITS-1:0]             head_run;
+  logic                            head_wrap;
+  logic [9:0]                      head_wrap_row;
+  logic                            head_done;
+  logic                            advance;
+  logic                            join_run;
+  logic                            join_frame;
+  logic                            new_entry;
+  header_t                         next_header;
 
-  // open run at the tail
-  logic       tail_open;
-  logic [9:0] tail_row;
-  logic       tail_parity;
-  logic [7:0] tail_next_column;
-  logic [7:0] tail_run;
+  // open run at the tail, with the two positions that may continue it
+  logic                tail_open;
+  logic                tail_full;
+  logic [RUN_BITS-1:0] tail_run;
+  logic [9:0]          tail_row;
+  logic                tail_wrap;
+  logic [9:0]          tail_wrap_row;
+  position_t           tail_next;
+  logic                tail_next_ok;
+  logic                tail_frame_ok;
+  position_t           tail_frame_start;
 
   assign header_tail  = header_write - 1'b1;
-  assign header_room  = header_count != (POINTER_BITS + 1)'(HEADERS);
   assign queue_valid  = header_count != '0;
   assign queue_header = headers[header_read];
-  assign head_run     = runs[header_read];
+  assign head_run      = runs[header_read];
+  assign head_wrap     = wraps[header_read];
+  assign head_wrap_row = wrap_rows[header_read];
 
-  // A dropped tile joins the run at the tail only while another entry is
-  // ahead of it, so the tail is never the head that is being advanced.
-  assign join_run = header_push
-                    && header_in.empty
-                    && tail_open
-                    && header_count > (POINTER_BITS + 1)'(1)
-                    && header_in.position.parity == tail_parity
-                    && header_in.position.row == tail_row
-                    && header_in.position.column == tail_next_column;
-  assign new_entry = header_push && !join_run;
+  // A dropped tile joins the run at the tail when it is the run's next tile
+  // in raster order, across row ends and frame boundaries. A run that has
+  // crossed a boundary takes the next one only after the same last row, so
+  // the head can find every boundary from the entry alone. The tail must not
+  // be the head that is being advanced.
+  logic tail_joinable;
+  logic push_next;
+  logic push_frame;
+  logic room_next;
+  logic room_frame;
+
+  always_comb begin
+    tail_joinable = tail_open && !tail_full && header_count > (POINTER_BITS + 1)'(1);
+    push_next     = tail_next_ok && header_in.position == tail_next;
+    push_frame    = tail_frame_ok && header_in.position == tail_frame_start;
+    room_next     = tail_next_ok && room_position == tail_next;
+    room_frame    = tail_frame_ok && room_position == tail_frame_start;
+  end
+
+  assign join_run   = header_push && header_in.empty && tail_joinable && (push_next || push_frame);
+  assign join_frame = join_run && push_frame;
+  assign new_entry  = header_push && !join_run;
+
+  // A tile that will join the tail run needs no entry of its own.
+  assign header_room = header_count != (POINTER_BITS + 1)'(HEADERS)
+                       || (room_empty && tail_joinable && (room_next || room_frame));
 
   // pop one tile of the head run, or the whole entry on its last tile
-  assign head_done = queue_pop && head_run == 8'd1;
-  assign advance   = queue_pop && head_run != 8'd1;
+  assign head_done = queue_pop && head_run == RUN_BITS'(1);
+  assign advance   = queue_pop && head_run != RUN_BITS'(1);
 
-  // the next tile of a run is never at column 0, so its marks are clear
+  // step the head run to its next position
   always_comb begin
-    next_header                      = queue_header;
-    next_header.position.column      = queue_header.position.column + 8'd1;
-    next_header.position.row_start   = 1'b0;
-    next_header.position.frame_start = 1'b0;
+    next_header = queue_header;
+    if (queue_header.position.column != 8'(TILE_COLUMNS - 1)) begin
+      next_header.position = column_after(queue_header.position);
+    end else if (head_wrap && queue_header.position.row == head_wrap_row) begin
+      next_header.position = frame_start_after(queue_header.position);
+    end else begin
+      next_header.position = row_start_after(queue_header.position);
+    end
   end
 
   always_ff @(posedge clock) begin
     for (int entry = 0; entry < HEADERS; entry++) begin
       if (new_entry && header_write == POINTER_BITS'(entry)) begin
-        headers[entry] <= header_in;
-        runs[entry]    <= 8'd1;
+        headers[entry]   <= header_in;
+        runs[entry]      <= RUN_BITS'(1);
+        wraps[entry]     <= 1'b0;
+        wrap_rows[entry] <= 10'd0;
       end else if (join_run && header_tail == POINTER_BITS'(entry)) begin
-        runs[entry] <= tail_run + 8'd1;
+        runs[entry] <= tail_run + RUN_BITS'(1);
+        if (join_frame) begin
+          wraps[entry]     <= 1'b1;
+          wrap_rows[entry] <= tail_row;
+        end
       end else if (advance && header_read == POINTER_BITS'(entry)) begin
         headers[entry] <= next_header;
-        runs[entry]    <= head_run - 8'd1;
+        runs[entry]    <= head_run - RUN_BITS'(1);
       end
     end
   end
@@ -184,22 +223,42 @@ module tile_queue
   end
 
   // note where the tail run continues
+  logic                next_wrap;
+  logic [9:0]          next_wrap_row;
+  logic                next_last_column;
+  logic                next_at_wrap;
+  logic [RUN_BITS-1:0] next_tail_run;
+
+  always_comb begin
+    next_tail_run    = join_run ? tail_run + RUN_BITS'(1) : RUN_BITS'(1);
+    next_wrap        = join_run && (tail_wrap || join_frame);
+    next_wrap_row    = join_frame ? tail_row : tail_wrap_row;
+    next_last_column = header_in.position.column == 8'(TILE_COLUMNS - 1);
+    next_at_wrap     = next_wrap && header_in.position.row == next_wrap_row;
+  end
+
   always_ff @(posedge clock) begin
     if (header_push) begin
+      tail_run         <= next_tail_run;
+      tail_full        <= next_tail_run == '1;
       tail_row         <= header_in.position.row;
-      tail_parity      <= header_in.position.parity;
-      tail_next_column <= header_in.position.column + 8'd1;
-      tail_run         <= join_run ? tail_run + 8'd1 : 8'd1;
+      tail_wrap        <= next_wrap;
+      tail_wrap_row    <= next_wrap_row;
+      tail_next        <= next_last_column ? row_start_after(header_in.position)
+                                           : column_after(header_in.position);
+      tail_next_ok     <= !(next_last_column && next_at_wrap);
+      tail_frame_ok    <= next_last_column && (!next_wrap || next_at_wrap);
+      tail_frame_start <= frame_start_after(header_in.position);
     end
   end
 
   // check the handshakes
   assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !queue_pop || queue_valid);
   assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !allocate || tail_free);
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !queue_pop || head_run != 8'd0);
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !queue_pop || head_run != '0);
 
-  // the ring never overflows, and a run never outgrows its block row
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !new_entry || header_room);
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !join_run || tail_run < 8'(TILE_COLUMNS));
+  // the ring never overflows, and a run never wraps its count
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !new_entry || header_count != (POINTER_BITS + 1)'(HEADERS));
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !join_run || tail_run != '1);
 
 endmodule
