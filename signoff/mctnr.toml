@@ -43,6 +43,13 @@ top = "drop_count_clear_tb"
 files = ["tb/drop_count_clear_tb.sv"]
 plusargs = ["+test=drop_count_clear"]
 
+# A run of dropped tiles in the input queue lasts as long as a read stall, which the top bench can reach only
+# over milliseconds, so the header ring has a bench of its own that compares every popped header.
+[[extra_bench]]
+top = "tile_queue_tb"
+files = ["tb/tile_queue_tb.sv"]
+plusargs = ["+seed=1"]
+
 # scan is added by the layout flow
 [[inserted]]
 hold = { scan_en = 0 }
