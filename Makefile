@@ -250,9 +250,9 @@ ci-bench:
 # The failing-input test of the event cases repeats runs of the bench step
 ci-test-event_cases_fails: ci-bench
 
-# Sign-off's bench takes twelve runs at most, so the four tests of cut frames, stops and the read stall run
-# here and in make signoff, from the same testbench
-FRAME_END_TESTS := cut_frame stop_idle stop_late read_stall
+# Sign-off's bench takes twelve runs at most, so the tests of cut frames, stops and read stalls run here and
+# in make signoff, from the same testbench
+FRAME_END_TESTS := cut_frame stop_idle stop_late read_stall long_stall stall_frames
 
 ci-frame-ends:
 	$(call ci_step,frame-ends,$(MAKE) -j1 --no-print-directory -k -f tools/bench.mk \

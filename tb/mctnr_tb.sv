@@ -680,6 +680,7 @@ module mctnr_tb;
   localparam int COMPARE_MODEL = 1;
   localparam int COMPARE_INTACT = 2;
   localparam int COMPARE_DISCARDED = 3;
+  localparam int COMPARE_POSITION = 4;
 
   int      compare_expected = COMPARE_INPUT;
 
@@ -741,9 +742,13 @@ module mctnr_tb;
     return latest;
   endfunction
 
+  function automatic bit lanes_idle();
+    return u_source_0.sent == pushed[0] && u_source_1.sent == pushed[1]
+           && u_source_2.sent == pushed[2] && u_source_3.sent == pushed[3];
+  endfunction
+
   task automatic wait_lanes_idle();
-    while (!(u_source_0.sent == pushed[0] && u_source_1.sent == pushed[1]
-             && u_source_2.sent == pushed[2] && u_source_3.sent == pushed[3]))
+    while (!lanes_idle())
       #(4.0 * core_period);
   endtask
 
@@ -856,7 +861,7 @@ module mctnr_tb;
         rule = MUST_MISS;
 
       compare = compare_expected;
-      if (compare_expected != COMPARE_INPUT && !model_output[index]) begin
+      if (compare_expected != COMPARE_INPUT && compare_expected != COMPARE_POSITION && !model_output[index]) begin
         rule = MUST_MISS;
         compare = COMPARE_DISCARDED;
       end
@@ -905,6 +910,13 @@ module mctnr_tb;
   bit      check_history = 1;
   int      match_span = 2000;
   bit      match_pixels = 0;
+
+  // With blending and deblocking on, an output tile of a synthetic picture
+  // keeps most samples of its input: a sample blends only when its history
+  // lies within 35 codes, and an edge is filtered only across a step below
+  // BETA. Half the samples tell the frame apart.
+  localparam int KEPT_LEAST = 64;
+  int      fewest_kept = 128;
   int      compared_in [int];
 
   // The model's output holds for a tile only while every tile that it takes
@@ -970,6 +982,29 @@ module mctnr_tb;
       fail($sformatf("%s: %0d samples differ, first %s row %0d column %0d is %0d, %s %0d",
                      where, wrong, (first < 64) ? "luma" : "chroma", (first % 64) / 8, first % 8,
                      pixels[10 * first +: 10], source, expected_pixels[10 * first +: 10]));
+  endtask
+
+  // frame of a blended tile by its samples, and the payload of the first frame
+  task automatic check_kept(input int index, input logic [20:0] position, input logic [43:0] payload,
+                            input logic [1279:0] pixels);
+    logic [1279:0] sent;
+    int            kept;
+    sent = input_tiles[sent_input[index]][1279:0];
+    kept = 0;
+    for (int k = 0; k < 128; k++)
+      if (pixels[10 * k +: 10] === sent[10 * k +: 10])
+        kept++;
+    if (kept < fewest_kept)
+      fewest_kept = kept;
+    if (kept < KEPT_LEAST)
+      fail($sformatf("tile at column %0d row %0d of frame %0d keeps %0d of its 128 input samples, fewer than %0d, so it is not that frame's tile",
+                     position[10:3], position[20:11], sent_frame[index], kept, KEPT_LEAST));
+    if (check_history && payload[32] !== (sent_frame[index] > 0))
+      fail($sformatf("history bit %b for tile column %0d row %0d of frame %0d", payload[32],
+                     position[10:3], position[20:11], sent_frame[index]));
+    if (sent_frame[index] == 0 && payload[31:0] !== 0)
+      fail($sformatf("tile column %0d row %0d of the first frame has payload %h, not zero",
+                     position[10:3], position[20:11], payload));
   endtask
 
   // match one output tile to the tiles sent, check it and store it
@@ -1053,7 +1088,9 @@ module mctnr_tb;
     // content, against the model unless it has no output for the tile or rests on one that did not come out
     untested = sent_compare[found] == COMPARE_DISCARDED
                || (sent_compare[found] == COMPARE_INTACT && last_gap >= intact_start(found));
-    if (sent_compare[found] != COMPARE_INPUT && !untested) begin
+    if (sent_compare[found] == COMPARE_POSITION)
+      check_kept(found, position, payload, pixels);
+    else if (sent_compare[found] != COMPARE_INPUT && !untested) begin
       expected = expected_tiles[input_index];
       compared++;
       if (compared_in.exists(serial_number))
@@ -2898,11 +2935,11 @@ module mctnr_tb;
     check_case_end(1, 1);
   endtask
 
-  // ARREADY and RVALID held low for 17 frames of one block row, so that the
-  // header ring of the input queue fills, while frames keep coming until the
-  // block has worked off the backlog. Then every frame comes out whole and in
-  // order, and those that follow a complete frame of the case's other picture
-  // match the model.
+  // ARREADY and RVALID held low for 17 frames of one block row, while frames
+  // keep coming until the block has worked off the backlog of empty tiles.
+  // Every frame counts, every tile after the backlog comes out, and the
+  // frames that follow a complete frame of the case's other picture match the
+  // model.
   localparam int STALLED_FRAMES = 17;
   localparam int MOST_FRAMES = 100;
 
@@ -2977,14 +3014,51 @@ module mctnr_tb;
     return seen_between(first_sent, first_sent + 239);
   endfunction
 
+  function automatic int unseen_between(input int first_sent, input int last_sent);
+    return last_sent - first_sent + 1 - seen_between(first_sent, last_sent);
+  endfunction
+
+  // every tile sent from first_sent to last_sent must have come out
+  task automatic expect_whole(input int first_sent, input int last_sent, input string what);
+    int missing;
+    int first_missing;
+    missing = 0;
+    first_missing = -1;
+    for (int k = first_sent; k <= last_sent; k++)
+      if (!sent_seen[k]) begin
+        missing++;
+        if (first_missing < 0)
+          first_missing = k;
+      end
+    if (missing > 0)
+      fail($sformatf("%s: %0d of %0d tiles did not come out, the first at column %0d row %0d of frame %0d",
+                     what, missing, last_sent - first_sent + 1, sent_position[first_missing][10:3],
+                     sent_position[first_missing][20:11], sent_frame[first_missing]));
+    else
+      note($sformatf("%s: all %0d tiles came out", what, last_sent - first_sent + 1));
+  endtask
+
+  // wait until the window load after a frame has drained, then hold the read port
+  task automatic hold_read_port();
+    logic [31:0] status;
+    for (int poll = 0; poll < 100; poll++) begin
+      read_register(STATUS, status);
+      if (status[8] === 1'b1)
+        break;
+      repeat (20) @(posedge core_clk);
+    end
+    u_memory.stall = 1;
+    u_memory.hold_arready = 1;
+    read_serial_limit = u_memory.read_serial;
+    note("ARREADY and RVALID held low");
+  endtask
+
   task automatic test_read_stall();
     logic [31:0] frames;
     logic [31:0] status;
     int          stall_sent;
     int          frame_sent [$];
     int          recovered;
-    int          last_whole;
-    int          boundaries;
     int          counted;
     int          recovered_serial;
     load_case("read_stall");
@@ -3001,33 +3075,17 @@ module mctnr_tb;
     send_frames(0, 239);
     drain(20000.0 * core_period);
     expect_frame_count(1, "after frame 0");
-    for (int poll = 0; poll < 100; poll++) begin
-      read_register(STATUS, status);
-      if (status[8] === 1'b1)
-        break;
-      repeat (20) @(posedge core_clk);
-    end
-    u_memory.stall = 1;
-    u_memory.hold_arready = 1;
-    read_serial_limit = u_memory.read_serial;
-    note("ARREADY and RVALID held low");
+    hold_read_port();
 
-    // Every tile after the queue has filled is dropped, so nothing of frames 2
-    // on comes out while the port is held. Each frame that gets into the queue
-    // takes a ring entry at least, so frame 17 finds the ring full, and it is
-    // cut whatever comes after the release in its column 120.
+    // Every tile after the queue has filled is dropped while the port is
+    // held, and its header waits in the queue as an empty tile. Frame 1 cannot
+    // reach its boundary, so FRAME_COUNT stays at 1.
     compare_expected = COMPARE_INPUT;
     stall_sent = sent_position.size();
+    optional_first = 720;
+    optional_last = 720 + 240 * MOST_FRAMES;
     for (int frame = 1; frame <= STALLED_FRAMES; frame++) begin
       frame_sent.push_back(sent_position.size());
-      if (frame == 1) begin
-        optional_first = 720;
-        optional_last = 959;
-      end
-      else begin
-        absent_first = 720;
-        absent_last = 720 + 240 * MOST_FRAMES;
-      end
       if (frame < STALLED_FRAMES)
         send_frames(720 + 240 * (frame - 1), 720 + 240 * frame - 1);
       else
@@ -3045,14 +3103,10 @@ module mctnr_tb;
           end
         join
     end
-    absent_first = -1;
-    absent_last = -1;
 
     // Frames keep coming until one comes out whole. The last tiles of a frame
     // are still in the block when the next one has been sent, so the test
     // looks two frames back.
-    optional_first = 720;
-    optional_last = 720 + 240 * MOST_FRAMES;
     recovered = -1;
     for (int frame = STALLED_FRAMES + 1; frame < MOST_FRAMES && recovered < 0; frame++) begin
       frame_sent.push_back(sent_position.size());
@@ -3071,25 +3125,18 @@ module mctnr_tb;
     pass_over_pending();
     report_empty_tiles();
 
-    // Frames whose last tile came out had a boundary. Those of the stall from
-    // the first one that found the ring full have none.
-    last_whole = 0;
-    for (int frame = 1; frame <= frame_sent.size(); frame++)
-      if (sent_seen[frame_sent[frame - 1] + 239])
-        last_whole++;
-    read_register(FRAME_COUNT, frames);
-    boundaries = frames[15:0] - 1;
-    note($sformatf("frame %0d was the first to come out whole; %0d of the %0d frames after frame 0 ended with a boundary, %0d with their last tile out",
-                   recovered, boundaries, frame_sent.size(), last_whole));
-    if (boundaries < last_whole || boundaries > frame_sent.size() - 1)
-      fail($sformatf("FRAME_COUNT %0d after %0d frames, of which %0d came out to their last tile and frame %0d was cut",
-                     frames[15:0], frame_sent.size() + 1, last_whole, STALLED_FRAMES));
+    // every frame counts once, no frame is cut, and every tile from the first whole frame on comes out
+    note($sformatf("frame %0d of %0d after frame 0 was the first to come out whole", recovered,
+                   frame_sent.size()));
+    expect_frame_count(1 + frame_sent.size(), "after the backlog");
+    expect_whole(frame_sent[recovered - 1], sent_position.size() - 1,
+                 $sformatf("frames %0d to %0d after the backlog", recovered, frame_sent.size()));
     expect_drop_count(0, missing_from(stall_sent), "after the backlog");
     read_register(STATUS, status);
     if (status[0] !== 1'b1 || status[2] !== 1'b0)
       fail($sformatf("STATUS %h after the backlog, expected overflow and no framing error", status));
     write_register(STATUS, 32'h0000_0001);
-    counted = frames[15:0];
+    counted = 1 + frame_sent.size();
 
     // The case's pictures again. The first follows a stall frame, and each
     // later one a complete frame of the other picture, as in the model.
@@ -3112,6 +3159,352 @@ module mctnr_tb;
     expect_register(STATUS, 32'h0000_0605, 32'h0000_0600, "after the case's frames");
   endtask
 
+  // ------------------------------------------------------------------
+  // Read stall over 14 block rows of a frame of 90
+
+  localparam int LONG_ROWS = 90;
+  localparam int HOLD_ROW = 2;
+  localparam int RELEASE_ROW = 16;
+  localparam int WHOLE_ROW = 64;
+  localparam logic [31:0] MOVED_VECTORS = 32'h0080_0000;
+
+  // reads at the VEC_BASE that frame 1 writes for frame 2
+  bit      moved_watch = 0;
+  int      moved_bursts = 0;
+  int      moved_outside = 0;
+  int      moved_index = 0;
+  realtime moved_first = 0.0;
+  bit      moved_beats [int];
+
+  always @(posedge core_clk)
+    if (moved_watch && m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1 && m_axi_araddr >= MOVED_VECTORS) begin
+      if (moved_bursts == 0)
+        moved_first = $realtime;
+      moved_bursts++;
+      for (int beat = 0; beat <= int'(m_axi_arlen); beat++) begin
+        moved_index = int'((m_axi_araddr - MOVED_VECTORS) >> 5) + beat;
+        if (moved_index >= 30 && moved_index < 30 * LONG_ROWS)
+          moved_beats[moved_index] = 1;
+        else
+          moved_outside++;
+      end
+    end
+
+  // append a frame of its own picture to the input tiles
+  task automatic add_frame(input int picture, input int rows, input bit parity);
+    logic [31:0]   header;
+    logic [1279:0] pixels;
+    for (int row = 0; row < rows; row++)
+      for (int column = 0; column < 240; column++) begin
+        header = '0;
+        header[0] = 1'b1;
+        header[1] = (row == 0 && column == 0);
+        header[2] = (column == 0);
+        header[10:3] = 8'(column);
+        header[20:11] = 10'(row);
+        header[21] = parity;
+        for (int k = 0; k < 128; k++)
+          pixels[10 * k +: 10] = synthetic_sample(picture, row, column, k);
+        input_tiles[tile_count] = {header, pixels};
+        tile_count++;
+      end
+  endtask
+
+  task automatic clear_tiles();
+    tile_count = 0;
+    expected_count = 0;
+    case_frames = 0;
+    config_count = 0;
+    update_count = 0;
+  endtask
+
+  // wait for the start of the row that begins with an input tile, as send_tiles places it
+  task automatic wait_row_start(input int index);
+    realtime start;
+    while (!(u_source_0.sent >= index && u_source_1.sent >= index && u_source_2.sent >= index
+             && u_source_3.sent >= index))
+      #(4.0 * core_period);
+    start = lanes_end() + row_gap_cycles * core_period;
+    if (start > $realtime)
+      #(start - $realtime);
+  endtask
+
+  // Rows of frame 1 from WHOLE_ROW on must come out whole, 48 rows after the
+  // release at a drain of 70 tiles a row (see the testbench README).
+  task automatic test_long_stall();
+    logic [31:0] status;
+    int          frame_1;
+    int          frame_2;
+    int          frame_1_sent;
+    int          frame_2_sent;
+    int          whole;
+    int          lost;
+    realtime     frame_1_end;
+    realtime     asked;
+    realtime     clear_read;
+    realtime     count_time;
+    bit          boundary_seen;
+    clear_tiles();
+    add_frame(2000, 1, 0);
+    frame_1 = tile_count;
+    add_frame(2001, LONG_ROWS, 1);
+    frame_2 = tile_count;
+    add_frame(2002, LONG_ROWS, 0);
+    case_frames = 3;
+    set_watchdog(tile_count * 100.0 + 500000.0);
+    u_memory.latency = 10;
+    u_memory.latency_spread = 30;
+    row_gap_cycles = 1030;
+    match_span = 2 * 240 * LONG_ROWS + 480;
+    write_register(FRAME_ROWS, 32'd1);
+    write_register(REF_BASE, 32'h0);
+    write_register(VEC_BASE, 32'h0);
+    register_written[0] = 32'h0000_0006;
+    configure(4'b0000);
+    compare_expected = COMPARE_POSITION;
+    moved_watch = 1;
+
+    // frame 0, with FRAME_ROWS 90 written while it arrives
+    fork
+      send_frames(0, frame_1 - 1);
+      begin
+        wait_sent(100);
+        write_register(FRAME_ROWS, LONG_ROWS);
+        u_memory.add_epoch(restart_serial + 1, 32'h0, 32'h0, LONG_ROWS);
+        note("FRAME_ROWS 90 written while frame 0 arrives");
+      end
+    join
+
+    // frame 1, with the read port held from the start of tile (0, 2) to the start of tile (0, 16)
+    frame_1_sent = sent_position.size();
+    optional_first = frame_1 + 240 * HOLD_ROW;
+    optional_last = tile_count - 1;
+    fork
+      send_frames(frame_1, frame_2 - 1);
+      begin
+        wait_sent(frame_1 + 20);
+        expect_register(STATUS, 32'h0000_0008, 32'h0000_0008, "frame done after frame 0");
+        write_register(STATUS, 32'h0000_0008);
+        expect_register(STATUS, 32'h0000_0008, 32'h0, "frame done after write 1 to clear");
+
+        wait_row_start(frame_1 + 240 * HOLD_ROW);
+        u_memory.stall = 1;
+        u_memory.hold_arready = 1;
+        note("ARREADY and RVALID held low as tile (0, 2) of frame 1 starts");
+        wait_row_start(frame_1 + 240 * RELEASE_ROW);
+        u_memory.stall = 0;
+        u_memory.hold_arready = 0;
+        note("read port answers again as tile (0, 16) starts");
+        expect_frame_count(1, "as the read port answers again");
+
+        // new VEC_BASE, which frame 2 must use
+        wait_sent(frame_1 + 240 * 45);
+        expect_register(STATUS, 32'h0000_0008, 32'h0, "frame done in block row 45 of frame 1");
+        write_register(VEC_BASE, MOVED_VECTORS);
+        u_memory.add_epoch(restart_serial + 2, 32'h0, MOVED_VECTORS, LONG_ROWS);
+        note($sformatf("VEC_BASE %h written in block row 45 of frame 1", MOVED_VECTORS));
+      end
+    join
+
+    // Poll frame done from the start of the last row of frame 1. It must rise
+    // after the last tile is in, and no vector may be read at the new base
+    // before the last read that found it clear.
+    boundary_seen = 0;
+    clear_read = $realtime;
+    while (!boundary_seen && !(lanes_idle() && $realtime > lanes_end() + 99000.0 * core_period)) begin
+      asked = $realtime;
+      read_register(STATUS, status);
+      if (status[3] === 1'b1) begin
+        boundary_seen = 1;
+        if (!lanes_idle())
+          fail("STATUS frame done set before the last tile of frame 1 was in");
+      end
+      else begin
+        clear_read = asked;
+        repeat (100) @(posedge core_clk);
+      end
+    end
+    wait_lanes_idle();
+    frame_1_end = lanes_end();
+    if (boundary_seen)
+      note($sformatf("STATUS frame done set %0.2f us after the last tile of frame 1, clear at %0.2f us",
+                     ($realtime - frame_1_end) / 1000.0, (clear_read - frame_1_end) / 1000.0));
+    else
+      fail("STATUS frame done still clear 99 us after the last tile of frame 1, so its boundary never came");
+
+    // FRAME_COUNT and the drops 100 us after frame 1
+    count_time = frame_1_end + 100000.0 * core_period;
+    if (count_time > $realtime)
+      #(count_time - $realtime);
+    expect_frame_count(2, "100 us after the last tile of frame 1");
+    lost = unseen_between(frame_1_sent, frame_1_sent + 240 * LONG_ROWS - 1);
+    expect_drop_count(0, lost, "100 us after the last tile of frame 1");
+
+    // frame 2; vector reads are watched until its last tile is in, before its own boundary
+    frame_2_sent = sent_position.size();
+    send_frames(frame_2, tile_count - 1);
+    wait_lanes_idle();
+    moved_watch = 0;
+    drain(20000.0 * core_period);
+    repeat (1000) @(posedge core_clk);
+    optional_first = -1;
+    optional_last = -1;
+    print_summary();
+    note($sformatf("at least %0d of 128 input samples kept in every output tile", fewest_kept));
+
+    // frame 1 whole from the first whole row after the stall, frame 2 whole
+    whole = first_whole_row(frame_1_sent, HOLD_ROW);
+    if (whole >= 0) begin
+      note($sformatf("block row %0d of frame 1 is the first to come out whole after the stall", whole));
+      $display("FIGURE stall_whole_row %0d", whole);
+    end
+    else
+      note("no block row of frame 1 came out whole after the stall");
+    if (whole < 0 || whole > WHOLE_ROW)
+      whole = WHOLE_ROW;
+    expect_whole(frame_1_sent, frame_1_sent + 240 * HOLD_ROW - 1, "frame 1 before the stall");
+    expect_whole(frame_1_sent + 240 * whole, frame_2_sent - 1,
+                 $sformatf("block rows %0d to %0d of frame 1", whole, LONG_ROWS - 1));
+    expect_whole(frame_2_sent, sent_position.size() - 1, "frame 2");
+
+    // frames, drops and status
+    expect_frame_count(3, "after frame 2");
+    lost = unseen_between(frame_1_sent, sent_position.size() - 1);
+    $display("FIGURE stall_drop_count %0d", lost);
+    expect_drop_count(0, lost, "after frame 2");
+    read_register(STATUS, status);
+    if (status[0] !== 1'b1)
+      fail("STATUS overflow clear after the read stall");
+    if (status[2:1] !== 2'b00)
+      fail($sformatf("STATUS %h shows an AXI or framing error", status));
+    if (status[3] !== 1'b1 || status[9] !== 1'b1)
+      fail($sformatf("STATUS %h after frame 2, expected frame done and history valid", status));
+
+    // VEC_BASE from frame 1's boundary on
+    note($sformatf("%0d bursts, %0d beats of vector rows 1 to 89 at VEC_BASE %h", moved_bursts,
+                   moved_beats.num(), MOVED_VECTORS));
+    if (moved_bursts == 0)
+      fail($sformatf("frame 2 read no vector at VEC_BASE %h, so the shadow copy was not taken at frame 1's boundary",
+                     MOVED_VECTORS));
+    else if (moved_first < clear_read)
+      fail($sformatf("vector read at the new VEC_BASE at %0.1f us, while frame done still read clear at %0.1f us",
+                     moved_first / 1000.0, clear_read / 1000.0));
+    if (moved_beats.num() != 30 * (LONG_ROWS - 1))
+      fail($sformatf("frame 2 read %0d beats of vector rows 1 to %0d at the new VEC_BASE, not %0d",
+                     moved_beats.num(), LONG_ROWS - 1, 30 * (LONG_ROWS - 1)));
+    if (moved_outside > 0)
+      fail($sformatf("%0d beats read at the new VEC_BASE outside vector rows 1 to %0d", moved_outside,
+                     LONG_ROWS - 1));
+  endtask
+
+  // first block row of a frame from a row on whose tiles all came out, or -1
+  function automatic int first_whole_row(input int frame_sent, input int first_row);
+    for (int row = first_row; row < LONG_ROWS; row++)
+      if (seen_between(frame_sent + 240 * row, frame_sent + 240 * row + 239) == 240)
+        return row;
+    return -1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Read stall over seven frames of two block rows
+
+  // The first frame to come out whole after the release must be frame
+  // LAST_WHOLE_FRAME at the latest, by the drain rate of test_long_stall.
+  localparam int HELD_FRAMES = 7;
+  localparam int LAST_WHOLE_FRAME = 32;
+  localparam int MOST_SHORT_FRAMES = 40;
+
+  task automatic test_stall_frames();
+    logic [31:0] status;
+    int          frame_sent [MOST_SHORT_FRAMES];
+    int          stall_sent;
+    int          frames;
+    int          recovered;
+    int          whole;
+    clear_tiles();
+    for (int frame = 0; frame < MOST_SHORT_FRAMES; frame++)
+      add_frame(3000 + frame, 2, frame[0]);
+    case_frames = MOST_SHORT_FRAMES;
+    set_watchdog(tile_count * 100.0 + 500000.0);
+    u_memory.latency = 40;
+    row_gap_cycles = 1030;
+    match_span = tile_count;
+    match_pixels = 1;
+    write_register(FRAME_ROWS, 32'd2);
+    write_register(VEC_BASE, 32'h0010_0000);
+    register_written[0] = 32'h0;
+    configure(4'b0001);
+    compare_expected = COMPARE_INPUT;
+
+    // one clean frame, then the port held while seven frames arrive
+    frame_sent[0] = sent_position.size();
+    send_frames(0, 479);
+    drain(20000.0 * core_period);
+    expect_frame_count(1, "after frame 0");
+    hold_read_port();
+    stall_sent = sent_position.size();
+    optional_first = 480;
+    optional_last = tile_count - 1;
+    for (int frame = 1; frame <= HELD_FRAMES; frame++) begin
+      frame_sent[frame] = sent_position.size();
+      send_frames(480 * frame, 480 * frame + 479);
+    end
+    wait_lanes_idle();
+    expect_frame_count(1, "after seven frames against the held port");
+    u_memory.stall = 0;
+    u_memory.hold_arready = 0;
+    note("read port answers again");
+
+    // frames until one has come out whole, looking two frames back
+    recovered = -1;
+    frames = HELD_FRAMES + 1;
+    while (recovered < 0 && frames < MOST_SHORT_FRAMES - 2) begin
+      frame_sent[frames] = sent_position.size();
+      send_frames(480 * frames, 480 * frames + 479);
+      if (frames >= HELD_FRAMES + 3 && seen_between(frame_sent[frames - 2], frame_sent[frames - 2] + 479) == 480)
+        recovered = frames - 2;
+      frames++;
+    end
+
+    // two more, which must come out whole
+    optional_last = 480 * frames - 1;
+    for (int more = 0; more < 2; more++) begin
+      frame_sent[frames] = sent_position.size();
+      send_frames(480 * frames, 480 * frames + 479);
+      frames++;
+    end
+    drain(20000.0 * core_period);
+    optional_first = -1;
+    optional_last = -1;
+    pass_over_pending();
+    if (recovered < 0)
+      fail($sformatf("no frame came out whole within %0d frames after the stall", frames - HELD_FRAMES - 1));
+
+    // whole frames from the first after the backlog
+    whole = -1;
+    for (int frame = 1; frame < frames && whole < 0; frame++)
+      if (seen_between(frame_sent[frame], frame_sent[frame] + 479) == 480)
+        whole = frame;
+    if (whole >= 0) begin
+      note($sformatf("frame %0d is the first to come out whole after the stall", whole));
+      $display("FIGURE stall_whole_frame %0d", whole);
+    end
+    if (whole < 0 || whole > LAST_WHOLE_FRAME)
+      whole = LAST_WHOLE_FRAME;
+    if (whole < frames)
+      expect_whole(frame_sent[whole], sent_position.size() - 1,
+                   $sformatf("frames %0d to %0d", whole, frames - 1));
+
+    // every frame counts once, none is cut, and every missing tile is a drop
+    expect_frame_count(frames, "after every frame");
+    expect_drop_count(0, unseen_between(stall_sent, sent_position.size() - 1), "after every frame");
+    read_register(STATUS, status);
+    if (status[0] !== 1'b1)
+      fail("STATUS overflow clear after the read stall");
+    if (status[2:1] !== 2'b00)
+      fail($sformatf("STATUS %h shows an AXI or framing error", status));
+  endtask
+
   // These tests run in a process of their own, which keeps the process of
   // the test selection small enough for the simulator to build it quickly.
   bit cut_test_start = 0;
@@ -3124,6 +3517,8 @@ module mctnr_tb;
       "cut_frame": test_cut_frame();
       "stop_idle": test_stop_idle();
       "stop_late": test_stop_late();
+      "long_stall": test_long_stall();
+      "stall_frames": test_stall_frames();
       default: test_read_stall();
     endcase
     cut_test_done = 1;
@@ -3154,13 +3549,13 @@ module mctnr_tb;
     u_sink_3.core_period = core_period;
     $display("test %s, core_clk period %0.3f ns", test_name, core_period);
 
-    // lanes at 400 MHz for the workload, at the active tile rate, and for the tests of cut frames and stops, at
-    // full rate; 500 MHz and full rate elsewhere
+    // lanes at 400 MHz for the workload, at the active tile rate, and for the tests of cut frames, stops and read
+    // stalls, at full rate; 500 MHz and full rate elsewhere
     if (test_name == "workload") begin
       setup_lanes(2.5 * core_period);
       tile_spacing = 128.0 * core_period;
     end
-    else if (test_name inside {"cut_frame", "stop_idle", "stop_late", "read_stall"}) begin
+    else if (test_name inside {"cut_frame", "stop_idle", "stop_late", "read_stall", "long_stall", "stall_frames"}) begin
       setup_lanes(2.5 * core_period);
       tile_spacing = 0.0;
     end
@@ -3186,7 +3581,7 @@ module mctnr_tb;
       "framing": test_framing();
       "drop_run": test_drop_run();
       "drop_count": test_drop_count();
-      "cut_frame", "stop_idle", "stop_late", "read_stall": run_cut_test();
+      "cut_frame", "stop_idle", "stop_late", "read_stall", "long_stall", "stall_frames": run_cut_test();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
