@@ -348,14 +348,17 @@ because only the parity or a frame or row start bit differs, all four are
 discarded. A joined tile whose position is not the expected next position
 (or, while the core waits for a frame, is not a frame start) is discarded and
 sets the framing error bit. After such a discard the core waits for the next
-frame start tile.
+frame start tile. While CTRL enable is clear, the tiles that a cut discards
+after the one that cut the frame set no status bit.
 
 A discard cuts the frame in progress, and the rest of that frame is
-discarded. The tiles taken before the cut are processed and output as usual.
-Once they are done, the core begins block row 0 again and loads its window,
-as at a frame boundary, so it is ready when the next frame start tile comes.
-If that tile comes first, it waits at the head of the queue until then. The
-start of a frame after a cut is not a frame boundary:
+discarded. A tile that finds the header ring full cuts the frame in the same
+way, which a read stall alone never causes (see Input queue). The tiles
+taken before the cut are processed and output as usual. Once they are done,
+the core begins block row 0 again and loads its window, as at a frame
+boundary, so it is ready when the next frame start tile comes. If that tile
+comes first, it waits at the head of the queue until then. The start of a
+frame after a cut is not a frame boundary:
 
 - FRAME_COUNT does not advance, and frame done is not set.
 - The history-valid bit keeps its value, so the frame is matched against the
@@ -363,8 +366,8 @@ start of a frame after a cut is not a frame boundary:
 - The shadow copy is not taken. A write to a shadowed parameter made during
   the cut frame (FRAME_ROWS, REF_BASE, VEC_BASE or another) takes effect at
   the next frame boundary.
-- The grid sums keep the rows of the cut frame that were processed, and the
-  phases change at the next frame boundary.
+- The grid sums and phases are kept while history is valid and cleared
+  while it is not (see the block specification, Grid phase detector).
 
 Input queue
 ~~~~~~~~~~~
@@ -380,13 +383,21 @@ the sticky overflow bit and counts in DROP_COUNT at once. Its header passes
 on as an empty tile (see the block specification, Dropped tiles), so its own
 position stays empty on the output.
 
-The headers wait in a ring of 16 entries, where a run of dropped tiles in one
-block row takes a single entry. A long stall of the read port can fill the
-ring. A tile that finds it full is dropped together with the rest of its
-frame, and each of these tiles counts as an overflow. The frame is cut as
-after a framing error (see Receiver framing), but the framing error bit is
-not set. The headers already queued keep their order, and the core goes on
-with the next frame start tile that finds room.
+The headers wait in a ring of 16 entries. A run of dropped tiles in raster
+order takes a single entry, across row ends and frame boundaries, up to 2^40
+- 1 tiles (over 19 hours at the lanes' full rate), and a longer run goes on
+in the next entry, so a stall of the read port shorter than six days loses
+no header. Once the port answers, the backlog drains at the rate that the
+block specification gives (Dropped tiles), and from then on every tile comes
+out again.
+
+After a run has crossed a frame boundary, it takes the next one only at the
+end of a frame of the same height. A frame of another height, and a frame
+that is cut while a backlog waits, therefore start an entry of their own,
+and only after at least eight of these in one backlog can the ring fill. A
+tile that finds it full is dropped together with the rest of its frame, and
+each of these tiles counts as an overflow. The frame is cut as after a
+framing error (see Receiver framing), but the framing error bit is not set.
 
 While the block is disabled, tiles are discarded without setting any status
 bit.
@@ -614,7 +625,8 @@ Where requests meet
      - used from the next frame boundary
    * - tile joined while the queue is full
      - dropped, overflow set, its position empty on the output
-   * - tile joined while the header ring is full
+   * - tile joined while the header ring is full (only after at least eight
+       cut frames or changes of frame height in one backlog)
      - dropped with the rest of its frame, each counted as an overflow, the
        frame cut
    * - lane headers of one tile disagree

@@ -421,10 +421,12 @@ tile has been blended, so the phases change once that tile has been summed,
 empty, and always before the next frame's first tile is filtered, since the
 deblocker takes no tile until then. ph then becomes the p of the largest
 Hsum and pv the p of the largest Vsum (the smallest p among equal sums), and
-the sums are cleared. The phases and sums clear when core_rst_n is asserted,
-and after an enable when the deblocker takes the first frame start tile, so
-GRID keeps the earlier phases until then. A frame that starts after a cut
-frame (see Core control) keeps both.
+the sums are cleared. The phases and sums also clear when core_rst_n is
+asserted and whenever the deblocker takes a frame start tile without
+history. That happens after an enable, so GRID keeps the earlier phases
+until the first frame start tile, and after a cut frame (see Core control)
+while history is not yet valid. A frame that starts after a cut frame with
+history valid keeps both.
 
 When deblocking is disabled, both filter passes are skipped and the tile is
 emitted as blended. The detector, the left registers and the line banks
@@ -464,11 +466,23 @@ rate (240 slots of 64 cycles against 240 tiles of 80 cycles and the 1,024
 idle cycles), and until it has drained, every tile beyond the three pixel
 slots is dropped too.
 
-The header ring holds 16 entries, and a run of dropped tiles in one block
-row takes one. A stall over about twelve block rows fills it. A tile that
-then finds the ring full is lost with the rest of its frame, each counted as
-a drop, and the frame is cut (see Core control). The headers already queued
-are processed in order.
+The header ring holds 16 entries. A run of dropped tiles in raster order
+takes one entry with a 40-bit count, and goes on across row ends and frame
+boundaries. The entry keeps the first tile's header and, once the run has
+crossed a frame boundary, the last block row of the frame that ended there.
+The queue head steps through the run one position at a time from these
+alone, so every dropped tile's window advance, row end and frame boundary
+come in order. A tile joins a run only while another entry is ahead of it,
+so the run being worked off is never extended, and after its first boundary
+a run takes a frame start tile only after that same block row. A frame of
+another height, a frame cut while the backlog waits and a full count each
+start a new entry. The three tiles with pixels and the runs between them
+take at most eight entries, so a read stall shorter than six days (eight
+full counts at one tile every 64 ns) fills no ring, and the ring can fill
+only after at least eight of those events in one backlog. A tile that then
+finds it full is lost with the rest of its frame, each counted as a drop,
+and the frame is cut (see Core control). The headers already queued are
+processed in order.
 
 Core control
 ------------
@@ -487,17 +501,18 @@ shadow copy is also taken when the block is enabled, and when core_rst_n is
 released while the enable bit is set, before the first tile is accepted.
 
 A frame is cut when the assembler discards the rest of it, after a framing
-error or a tile lost to a full header ring. The assembler then waits for a
-frame start tile. Once the cut frame's queued tiles have passed their window
-reads and the queue is empty, core control begins block row 0 again: the
-window controller's row state and the fetcher restart as at a boundary, and
-the window for row 0 is loaded. A frame start tile that reaches the queue
-head while the window controller still has a row of the cut frame open
-closes that row first, and row 0 begins then. Neither is a frame boundary.
-The history-valid bit, the shadow copy, FRAME_COUNT and the grid sums and
-phases keep their values, and frame done is not raised. The frame that
-starts counts as complete if its rows then come in order, so its boundary
-sets the history-valid bit.
+error or, in the rare case that Dropped tiles describes, a tile lost to a
+full header ring. The assembler then waits for a frame start tile. Once the
+cut frame's queued tiles have passed their window reads and the queue is
+empty, core control begins block row 0 again: the window controller's row
+state and the fetcher restart as at a boundary, and the window for row 0 is
+loaded. A frame start tile that reaches the queue head while the window
+controller still has a row of the cut frame open closes that row first, and
+row 0 begins then. Neither is a frame boundary. The history-valid bit, the
+shadow copy and FRAME_COUNT keep their values, and frame done is not raised.
+The grid sums and phases are kept or cleared as Grid phase detector says.
+The frame that starts counts as complete if its rows then come in order, so
+its boundary sets the history-valid bit.
 
 Core control counts the frame start tiles that the assembler has taken and
 the window controller has not yet started. While CTRL enable is clear, the
@@ -1070,4 +1085,10 @@ core at once when no frame is in progress, and no frame start tile is taken
 while the enable is clear, so the queue is empty whenever the core has
 stopped (see the interface document, Shadowed parameters). The tile
 serializer offers each tile to tx_clk only at core_clk edges without a
-tx_clk edge (see Clocks).
+tx_clk edge (see Clocks). Release 2.2 builds from commit 3e3df57.
+
+Release 2.3 is a new layout of the same ports, pins and registers with one
+correction of the RTL. A run of dropped tiles in the header ring goes on
+across row ends and frame boundaries, so a long read stall no longer fills
+the ring and cuts the frame in progress (see Dropped tiles and the interface
+document, Input queue).
