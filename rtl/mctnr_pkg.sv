@@ -52,9 +52,10 @@ package mctnr_pkg;
     frame_start_after.frame_start = 1'b1;
   endfunction
 
-  // A run of dropped tiles in the input queue holds up to 2^40 - 1 tiles,
-  // over 19 hours of input at the lanes' full rate.
-  localparam int RUN_BITS = 40;
+  // A run of dropped tiles in the input queue holds up to 2^24 tiles, over a
+  // second of input at the lanes' full rate, and a longer one goes on in the
+  // next entry.
+  localparam int RUN_BITS = 24;
 
   // queue entry; an empty tile has no pixels
   typedef struct packed {

@@ -97,29 +97,30 @@ module tile_queue
     endcase
   end
 
-  // header ring, each entry with the number of tiles it still holds
-  header_t [HEADERS-1:0]           headers;
-  logic [HEADERS-1:0][RUN_BITS-1:0] runs;
-  logic [HEADERS-1:0]              wraps;
-  logic [HEADERS-1:0][9:0]         wrap_rows;
-  logic [POINTER_BITS-1:0]         header_read;
-  logic [POINTER_BITS-1:0]         header_write;
-  logic [POINTER_BITS-1:0]         header_tail;
-  logic [POINTER_BITS:0]           header_count;
-  logic [RUN_BITS-1:0]             head_run;
-  logic                            head_wrap;
-  logic [9:0]                      head_wrap_row;
-  logic                            head_done;
-  logic                            advance;
-  logic                            join_run;
-  logic                            join_frame;
-  logic                            new_entry;
-  header_t                         next_header;
+  // header ring, each entry with the index of its run's last tile
+  header_t [HEADERS-1:0]            headers;
+  logic [HEADERS-1:0][RUN_BITS-1:0] lasts;
+  logic [HEADERS-1:0]               wraps;
+  logic [HEADERS-1:0][9:0]          wrap_rows;
+  logic [POINTER_BITS-1:0]          header_read;
+  logic [POINTER_BITS-1:0]          header_write;
+  logic [POINTER_BITS-1:0]          header_tail;
+  logic [POINTER_BITS-1:0]          push_entry;
+  logic [POINTER_BITS:0]            header_count;
+  logic                             head_done;
+  logic                             join_run;
+  logic                             join_frame;
+  logic                             new_entry;
+  position_t                        next_position;
+
+  // the head run's tiles taken so far, and the position of its next tile
+  logic [RUN_BITS-1:0] head_taken;
+  position_t           head_position;
 
   // open run at the tail, with the two positions that may continue it
   logic                tail_open;
   logic                tail_full;
-  logic [RUN_BITS-1:0] tail_run;
+  logic [RUN_BITS-1:0] tail_last;
   logic [9:0]          tail_row;
   logic                tail_wrap;
   logic [9:0]          tail_wrap_row;
@@ -127,19 +128,27 @@ module tile_queue
   logic                tail_next_ok;
   logic                tail_frame_ok;
   position_t           tail_frame_start;
+  logic [RUN_BITS-1:0] next_tail_last;
+  logic                next_wrap;
+  logic [9:0]          next_wrap_row;
+  logic                next_last_column;
+  logic                next_at_wrap;
 
-  assign header_tail  = header_write - 1'b1;
-  assign queue_valid  = header_count != '0;
-  assign queue_header = headers[header_read];
-  assign head_run      = runs[header_read];
-  assign head_wrap     = wraps[header_read];
-  assign head_wrap_row = wrap_rows[header_read];
+  assign header_tail = header_write - 1'b1;
+  assign queue_valid = header_count != '0;
+
+  always_comb begin
+    queue_header = headers[header_read];
+    if (head_taken != '0) begin
+      queue_header.position = head_position;
+    end
+  end
 
   // A dropped tile joins the run at the tail when it is the run's next tile
   // in raster order, across row ends and frame boundaries. A run that has
   // crossed a boundary takes the next one only after the same last row, so
   // the head can find every boundary from the entry alone. The tail must not
-  // be the head that is being advanced.
+  // be the head, whose last tile may leave in the same cycle.
   logic tail_joinable;
   logic push_next;
   logic push_frame;
@@ -162,38 +171,38 @@ module tile_queue
   assign header_room = header_count != (POINTER_BITS + 1)'(HEADERS)
                        || (room_empty && tail_joinable && (room_next || room_frame));
 
-  // pop one tile of the head run, or the whole entry on its last tile
-  assign head_done = queue_pop && head_run == RUN_BITS'(1);
-  assign advance   = queue_pop && head_run != RUN_BITS'(1);
+  // pop one tile of the head run, and the whole entry with its last tile
+  assign head_done = queue_pop && head_taken == lasts[header_read];
 
   // step the head run to its next position
   always_comb begin
-    next_header = queue_header;
     if (queue_header.position.column != 8'(TILE_COLUMNS - 1)) begin
-      next_header.position = column_after(queue_header.position);
-    end else if (head_wrap && queue_header.position.row == head_wrap_row) begin
-      next_header.position = frame_start_after(queue_header.position);
+      next_position = column_after(queue_header.position);
+    end else if (wraps[header_read] && queue_header.position.row == wrap_rows[header_read]) begin
+      next_position = frame_start_after(queue_header.position);
     end else begin
-      next_header.position = row_start_after(queue_header.position);
+      next_position = row_start_after(queue_header.position);
     end
   end
 
   always_ff @(posedge clock) begin
+    if (queue_pop) begin
+      head_position <= next_position;
+    end
+  end
+
+  // write the pushed tile's entry, new or joined
+  assign push_entry = join_run ? header_tail : header_write;
+
+  always_ff @(posedge clock) begin
     for (int entry = 0; entry < HEADERS; entry++) begin
       if (new_entry && header_write == POINTER_BITS'(entry)) begin
-        headers[entry]   <= header_in;
-        runs[entry]      <= RUN_BITS'(1);
-        wraps[entry]     <= 1'b0;
-        wrap_rows[entry] <= 10'd0;
-      end else if (join_run && header_tail == POINTER_BITS'(entry)) begin
-        runs[entry] <= tail_run + RUN_BITS'(1);
-        if (join_frame) begin
-          wraps[entry]     <= 1'b1;
-          wrap_rows[entry] <= tail_row;
-        end
-      end else if (advance && header_read == POINTER_BITS'(entry)) begin
-        headers[entry] <= next_header;
-        runs[entry]    <= head_run - RUN_BITS'(1);
+        headers[entry] <= header_in;
+      end
+      if (header_push && push_entry == POINTER_BITS'(entry)) begin
+        lasts[entry]     <= next_tail_last;
+        wraps[entry]     <= next_wrap;
+        wrap_rows[entry] <= next_wrap_row;
       end
     end
   end
@@ -203,6 +212,7 @@ module tile_queue
       header_read  <= '0;
       header_write <= '0;
       header_count <= '0;
+      head_taken   <= '0;
       tail_open    <= 1'b0;
     end else begin
       if (new_entry) begin
@@ -210,6 +220,9 @@ module tile_queue
       end
       if (head_done) begin
         header_read <= header_read + 1'b1;
+        head_taken  <= '0;
+      end else if (queue_pop) begin
+        head_taken <= head_taken + 1'b1;
       end
       if (new_entry && !head_done) begin
         header_count <= header_count + 1'b1;
@@ -223,14 +236,8 @@ module tile_queue
   end
 
   // note where the tail run continues
-  logic                next_wrap;
-  logic [9:0]          next_wrap_row;
-  logic                next_last_column;
-  logic                next_at_wrap;
-  logic [RUN_BITS-1:0] next_tail_run;
-
   always_comb begin
-    next_tail_run    = join_run ? tail_run + RUN_BITS'(1) : RUN_BITS'(1);
+    next_tail_last   = join_run ? tail_last + 1'b1 : '0;
     next_wrap        = join_run && (tail_wrap || join_frame);
     next_wrap_row    = join_frame ? tail_row : tail_wrap_row;
     next_last_column = header_in.position.column == 8'(TILE_COLUMNS - 1);
@@ -239,8 +246,8 @@ module tile_queue
 
   always_ff @(posedge clock) begin
     if (header_push) begin
-      tail_run         <= next_tail_run;
-      tail_full        <= next_tail_run == '1;
+      tail_last        <= next_tail_last;
+      tail_full        <= next_tail_last == '1;
       tail_row         <= header_in.position.row;
       tail_wrap        <= next_wrap;
       tail_wrap_row    <= next_wrap_row;
@@ -255,10 +262,9 @@ module tile_queue
   // check the handshakes
   assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !queue_pop || queue_valid);
   assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !allocate || tail_free);
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !queue_pop || head_run != '0);
 
   // the ring never overflows, and a run never wraps its count
   assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !new_entry || header_count != (POINTER_BITS + 1)'(HEADERS));
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !join_run || tail_run != '1);
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !join_run || tail_last != '1);
 
 endmodule

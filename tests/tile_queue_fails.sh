@@ -62,12 +62,11 @@ expect_failure row_runs "runs kept within one block row, as in release 2.2" \
   "assign join_run   = header_push && header_in.empty && tail_joinable && (push_next || push_frame);" \
   "assign join_run   = header_push && header_in.empty && tail_joinable && push_next && !header_in.position.row_start;"
 expect_failure wrap_row "the boundary taken one row late" \
-  "wrap_rows[entry] <= tail_row;" "wrap_rows[entry] <= tail_row + 10'd1;"
+  "next_wrap_row    = join_frame ? tail_row : tail_wrap_row;" "next_wrap_row    = join_frame ? tail_row + 10'd1 : tail_wrap_row;"
 expect_failure any_height "a frame start joined after a row other than the run's last" \
   "tail_frame_ok    <= next_last_column && (!next_wrap || next_at_wrap);" "tail_frame_ok    <= next_last_column;"
-expect_failure head_join "a join into the head that is being advanced" \
-  "tail_joinable = tail_open && !tail_full && header_count > (POINTER_BITS + 1)'(1);" \
-  "tail_joinable = tail_open && !tail_full && header_count > (POINTER_BITS + 1)'(0);"
+expect_failure uncounted "a joined tile left out of its run's count" \
+  "next_tail_last   = join_run ? tail_last + 1'b1 : '0;" "next_tail_last   = join_run ? tail_last : '0;"
 
 if [ $failed -ne 0 ]; then
   echo "tile_queue_fails: FAIL"
