@@ -30,7 +30,7 @@ LOGIC_PARTS = [
     ("synthesized logic", re.compile(r"^_\d+_$")),
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("timing repair cells", re.compile(r"^(rebuffer|remap|load_slew|split|wire|max_length)\d+$|^\w+_delay_buffer\d+$")),
-    ("port buffers", re.compile(r"^(input|output)\d+$|^lane_(port|side)_buffer_\w+$")),
+    ("port buffers", re.compile(r"^(input|output)\d+$|^lane_(port|side)_(buffer|inverter)_\w+$")),
     ("scan enable tree and scan outputs", re.compile(r"^scan_enable_buffer_\d+_\d+$|^scan_out_gate_\d+$")),
 ]
 
