@@ -384,9 +384,9 @@ on as an empty tile (see the block specification, Dropped tiles), so its own
 position stays empty on the output.
 
 The headers wait in a ring of 16 entries. A run of dropped tiles in raster
-order takes a single entry, across row ends and frame boundaries, up to 2^40
-- 1 tiles (over 19 hours at the lanes' full rate), and a longer run goes on
-in the next entry, so a stall of the read port shorter than six days loses
+order takes a single entry, across row ends and frame boundaries, up to 2^24
+tiles (over a second at the lanes' full rate), and a longer run goes on in
+the next entry, so a stall of the read port shorter than 8.5 seconds loses
 no header. Once the port answers, the backlog drains at the rate that the
 block specification gives (Dropped tiles), and from then on every tile comes
 out again.

@@ -467,22 +467,23 @@ idle cycles), and until it has drained, every tile beyond the three pixel
 slots is dropped too.
 
 The header ring holds 16 entries. A run of dropped tiles in raster order
-takes one entry with a 40-bit count, and goes on across row ends and frame
-boundaries. The entry keeps the first tile's header and, once the run has
-crossed a frame boundary, the last block row of the frame that ended there.
-The queue head steps through the run one position at a time from these
-alone, so every dropped tile's window advance, row end and frame boundary
-come in order. A tile joins a run only while another entry is ahead of it,
-so the run being worked off is never extended, and after its first boundary
-a run takes a frame start tile only after that same block row. A frame of
-another height, a frame cut while the backlog waits and a full count each
-start a new entry. The three tiles with pixels and the runs between them
-take at most eight entries, so a read stall shorter than six days (eight
-full counts at one tile every 64 ns) fills no ring, and the ring can fill
-only after at least eight of those events in one backlog. A tile that then
-finds it full is lost with the rest of its frame, each counted as a drop,
-and the frame is cut (see Core control). The headers already queued are
-processed in order.
+takes one entry with a 24-bit count, and goes on across row ends and frame
+boundaries. The entry keeps the first tile's header, the count and, once the
+run has crossed a frame boundary, the last block row of the frame that ended
+there. The queue head steps through the run one position at a time from
+these alone, with the count of tiles taken and the next position in
+registers of its own, so every dropped tile's window advance, row end and
+frame boundary come in order. A tile joins a run only while another entry is
+ahead of it, so the run being worked off is never extended, and after its
+first boundary a run takes a frame start tile only after that same block
+row. A frame of another height, a frame cut while the backlog waits and a
+full count each start a new entry. The three tiles with pixels and the runs
+between them take at most eight entries, so a read stall shorter than 8.5
+seconds (eight full counts at one tile every 64 ns) fills no ring, and the
+ring can fill only after at least eight of those events in one backlog. A
+tile that then finds it full is lost with the rest of its frame, each
+counted as a drop, and the frame is cut (see Core control). The headers
+already queued are processed in order.
 
 Core control
 ------------
