@@ -182,6 +182,19 @@ module tile_queue_tb;
       end
     end
 
+    // hold the core over twenty frames of one block row, which one run must take without filling the ring
+    frame_rows = 1;
+    stalled    = 1'b0;
+    while (!position.frame_start) begin
+      offer(position);
+      position = next_position(position, frame_rows);
+    end
+    stalled = 1'b1;
+    repeat (20 * TILE_COLUMNS) begin
+      offer(position);
+      position = next_position(position, frame_rows);
+    end
+
     // drain
     stalled = 1'b0;
     repeat (1000000) begin

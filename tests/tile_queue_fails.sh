@@ -65,6 +65,8 @@ expect_failure wrap_row "the boundary taken one row late" \
   "next_wrap_row    = join_frame ? tail_row : tail_wrap_row;" "next_wrap_row    = join_frame ? tail_row + 10'd1 : tail_wrap_row;"
 expect_failure any_height "a frame start joined after a row other than the run's last" \
   "tail_frame_ok    <= next_last_column && (!next_wrap || next_at_wrap);" "tail_frame_ok    <= next_last_column;"
+expect_failure no_frame_runs "no run across a frame boundary" \
+  "tail_frame_ok    <= next_last_column && (!next_wrap || next_at_wrap);" "tail_frame_ok    <= 1'b0;"
 expect_failure uncounted "a joined tile left out of its run's count" \
   "next_tail_last   = join_run ? tail_last + 1'b1 : '0;" "next_tail_last   = join_run ? tail_last : '0;"
 
