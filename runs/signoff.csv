@@ -1,19 +1,19 @@
 name,figure,value
 mctnr,bench_capacity_tile_cycles,64
 mctnr,bench_tile_cycles,128
-mctnr,cell_area_um2,14460.8
+mctnr,cell_area_um2,14878.1
 mctnr,core_area_um2,48570.6
 mctnr,die_area_um2,50520.4
 mctnr,excepted_endpoints,596
 mctnr,exceptions,11
-mctnr,hold_slack_ns,0.005206
+mctnr,hold_slack_ns,0.006005
 mctnr,max_delays_ns,3
 mctnr,period_ns,1
-mctnr,power_mw,80.9905
-mctnr,setup_slack_ns,0.081338
-mctnr,synth_cells,72200
-mctnr,timed_endpoints,92751
-mctnr,wire_length_um,581659
+mctnr,power_mw,82.4275
+mctnr,setup_slack_ns,0.079445
+mctnr,synth_cells,74280
+mctnr,timed_endpoints,95119
+mctnr,wire_length_um,606436
 mctnr-eco,bench_capacity_tile_cycles,64
 mctnr-eco,bench_tile_cycles,128
 mctnr-eco,cell_area_um2,14425.6
