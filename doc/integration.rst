@@ -13,7 +13,7 @@ a 1.0 GHz core clock. Its function, ports and registers are specified in the
 block specification and the interface specification. This guide tells you
 what you need to place, clock, power and test it at the top.
 
-Sign-off passed on run 031, whose layout was built from commit 77f9c6a, and
+Sign-off passed on run 035, whose layout was built from commit 430e284, and
 the figures below come from that run unless they name another.
 
 Views
@@ -22,11 +22,11 @@ Views
 ``make views`` writes every hand-off view from the routed database into
 ``build/views`` and then reads each one back with the tool that consumes it.
 It asks for ``make final`` first, which builds the layout in a clean
-checkout and leaves an up-to-date one as it is, and it took 81 s with four
-sessions at a time (``VIEWS_JOBS``) on the run 031 database. It takes the
+checkout and leaves an up-to-date one as it is, and it took 75 s with four
+sessions at a time (``VIEWS_JOBS``) on the run 035 database. It takes the
 database that ``make final`` leaves and the final GDS. Give it ``VIEWS_RUN``
 and ``VIEWS_COMMIT`` so that the generated files name their source, for
-example ``make views VIEWS_RUN=031 VIEWS_COMMIT=77f9c6a``. The views are
+example ``make views VIEWS_RUN=035 VIEWS_COMMIT=430e284``. The views are
 build outputs and are never committed.
 
 .. list-table::
@@ -148,7 +148,7 @@ models carry it as the clock tree path of the core_clk pin.
 
 Part of the core_clk tree passes through the block's 54 clock gates (ICG).
 The layout copies each gate once for every cluster of at most 24 registers
-within 20 um (870 copies in run 031), and the insertion figures include the
+within 20 um (938 copies in run 035), and the insertion figures include the
 delay of the copies. The test enable of every gate is scan_en.
 
 cfg_clk and core_clk are timed as one synchronous pair, with cfg_clk declared
@@ -163,17 +163,17 @@ constraints, one corner a session, and takes the worst setup and hold slack
 of the paths each way between cfg_clk and core_clk (tx_clk counts with
 core_clk, from which the block divides it). When cfg_clk reaches its pin d ps
 after core_clk, the setup slack from cfg_clk to core_clk and the hold slack
-from core_clk to cfg_clk each lose d, and the other two gain d. On run 031
-every such path keeps positive slack at both corners for d from -24.2 ps to
-+32.0 ps. Both bounds are hold paths at FF between the register file and the
+from core_clk to cfg_clk each lose d, and the other two gain d. On run 035
+every such path keeps positive slack at both corners for d from -22.5 ps to
++32.2 ps. Both bounds are hold paths at FF between the register file and the
 frame control. You must deliver cfg_clk within -19.9 ps to +25.1 ps of
 core_clk at the block's pins, the window that release 1.0 measured. Every
 release keeps at least this window, and ``make views-clock-window`` fails on
 a narrower one (``CLOCK_WINDOW_AT_LEAST``). The same sessions read
-sign-off's worst slack of the run (setup +81.3 ps and hold +19.9 ps at SS,
-+106.4 ps and +5.2 ps at FF).
+sign-off's worst slack of the run (setup +79.4 ps and hold +19.7 ps at SS,
++105.9 ps and +6.0 ps at FF).
 
-.. list-table:: Worst slack between cfg_clk and core_clk, ps (run 031)
+.. list-table:: Worst slack between cfg_clk and core_clk, ps (run 035)
    :header-rows: 1
 
    * - Paths
@@ -183,26 +183,26 @@ sign-off's worst slack of the run (setup +81.3 ps and hold +19.9 ps at SS,
      - Bounds
    * - core_clk to cfg_clk
      - setup
-     - +567.6
-     - +725.5
-     - an early cfg_clk, -567.6
-   * - core_clk to cfg_clk (``u_control.frame_count[9]`` to
-       ``u_registers.s_axil_rdata[9]``)
+     - +576.7
+     - +727.5
+     - an early cfg_clk, -576.7
+   * - core_clk to cfg_clk (``u_control.u_loss_counter.count[13]`` to
+       ``u_registers.s_axil_rdata[29]``)
      - hold
-     - +52.7
-     - +32.0
-     - a late cfg_clk, +32.0
+     - +43.7
+     - +32.2
+     - a late cfg_clk, +32.2
    * - cfg_clk to core_clk
      - setup
-     - +322.9
-     - +639.8
-     - a late cfg_clk, +322.9
-   * - cfg_clk to core_clk (``u_registers.frame_rows[2]`` to
-       ``u_control.final_row[2]``)
+     - +307.4
+     - +633.9
+     - a late cfg_clk, +307.4
+   * - cfg_clk to core_clk (``u_registers.control[0]`` to
+       ``u_control.enable_seen``)
      - hold
-     - +85.3
-     - +24.2
-     - an early cfg_clk, -24.2
+     - +82.8
+     - +22.5
+     - an early cfg_clk, -22.5
 
 Each rx_clk_N only has to keep its own lane's timing. The block crosses every
 lane into core_clk through its own FIFO, so no relation between the lane
@@ -271,9 +271,9 @@ from the register nearest the mean, at its late arrival on a setup check and
 its early arrival on a hold check. Each ``-max`` input delay there is
 therefore the budget plus the late arrival, each ``-min`` input delay the
 budget plus the early arrival, and output delays take the same arrivals off
-their budgets. The SS file of run 031 reads
-``set_input_delay -clock core_clk -max 745.8`` for the AXI4 read inputs,
-450 ps after a late arrival of 295.8 ps. Use the SS file with the SS model
+their budgets. The SS file of run 035 reads
+``set_input_delay -clock core_clk -max 746.9`` for the AXI4 read inputs,
+450 ps after a late arrival of 296.9 ps. Use the SS file with the SS model
 and parasitics, and the FF file with the FF ones. The arrivals behind them
 are in the clock figures.
 
@@ -282,15 +282,15 @@ It times the views' netlist with the views' parasitics in OpenSTA twice for
 each mode and corner, once with the committed constraints and once with the
 standalone file, and compares every port's worst setup and hold slack. It
 fails on a difference over 5 ps or a port that only one of them times. On
-run 031 the largest difference was 0.7 ps (shift mode at FF, hold at
-cfg_irq), over 966 port checks a session in the functional mode
+run 035 the largest difference was 1.1 ps (shift mode at FF, setup at
+m_axi_araddr[14]), over 966 port checks a session in the functional mode
 and 304 in shift mode. The reset paths differ by more, and the check lists
 them apart. Their ``set_max_delay -ignore_clock_latency`` bound leaves out the
 reference register's arrival that the committed constraints add, while the
 standalone numbers already hold it. The standalone files therefore give
-those paths up to that late arrival more slack. On run 031 cfg_rst_n gained
-319.8 ps at SS and 185.3 ps at FF, and core_rst_n, m_axi_arvalid and
-m_axi_rready, which the reset gates, 19.0 to 150.6 ps.
+those paths up to that late arrival more slack. On run 035 cfg_rst_n gained
+303.2 ps at SS and 173.0 ps at FF, and core_rst_n, m_axi_arvalid and
+m_axi_rready, which the reset gates, 42.1 to 188.6 ps.
 
 Note that in shift mode scan_en holds the test enable of every clock gate at
 1, and the kit's clock gate then passes no rising edge in OpenSTA, so the
@@ -328,7 +328,7 @@ the spread between a block timed alone and flat (hold inside a block read 4
 to 6 ps worse flat on ASAP7), and catches a driving cell counted into every
 arc (25 ps).
 
-.. list-table:: Worst slack of the models at a top against flat sign-off timing, ps (run 031)
+.. list-table:: Worst slack of the models at a top against flat sign-off timing, ps (run 035)
    :header-rows: 1
 
    * - Interface
@@ -339,56 +339,56 @@ arc (25 ps).
      - flat
      - difference
    * - rx lanes
-     - +1315.7
-     - +1313.3
-     - +2.4
-     - +234.4
-     - +233.7
-     - +0.8
+     - +1321.1
+     - +1319.1
+     - +1.9
+     - +228.8
+     - +228.9
+     - -0.1
    * - tx lanes
-     - +52.8
-     - +81.3
-     - -28.5
-     - +204.9
-     - +210.9
-     - -6.0
+     - +51.3
+     - +79.4
+     - -28.1
+     - +203.5
+     - +210.2
+     - -6.7
    * - AXI4 read
-     - +272.8
-     - +270.2
-     - +2.7
-     - +24.7
-     - +23.9
-     - +0.8
+     - +282.1
+     - +280.5
+     - +1.6
+     - +16.3
+     - +14.9
+     - +1.4
    * - AXI4-Lite
-     - +394.7
-     - +406.5
-     - -11.8
-     - +9.4
-     - +8.2
-     - +1.2
+     - +345.0
+     - +350.0
+     - -4.9
+     - +9.6
+     - +7.5
+     - +2.1
 
-The models give at most 2.7 ps more slack than flat timing (AXI4 read setup
-at SS). They give the output lanes 28.5 ps less setup slack at SS, because
+The models give at most 2.1 ps more slack than flat timing (AXI4-Lite hold
+at FF). They give the output lanes 28.1 ps less setup slack at SS, because
 the lane data and its forwarded clock share the path through the divider,
 whose derate flat timing removes as common path pessimism and the model
 cannot. They are pessimistic
-on AXI4-Lite setup too (11.8 ps at SS), which costs you margin but hides no
+on AXI4-Lite setup too (4.9 ps at SS), which costs you margin but hides no
 miss.
 
 Two cases are left out of the comparison. The paths from the resets through
 the AXI4 valid and ready gates have no budget, and the top's standalone
 numbers give them the reference register's late arrival more slack (core_rst_n
-to m_axi_rready +621.1 ps at the top against +312.8 ps flat, cfg_rst_n to
-s_axil_awready +1,231.8 against +906.0). The models hold the functional mode
+to m_axi_rready +572.6 ps at the top against +262.3 ps flat, cfg_rst_n to
+s_axil_rvalid +1,228.0 against +917.0). The models hold the functional mode
 alone, so the scan ports in shift mode have only their flat figures (setup
-+5,589.0 ps at SS, hold +16.7 ps at FF).
++5,642.5 ps at SS, hold +16.6 ps at FF).
 
 Run all four checks of the views with ``make views-checks``: the pins
 against release 1.x, the top, the clock window and the constraints. They read
 ``build/views`` and the sign-off run in ``build/signoff/mctnr`` unless you
 name others (``VIEWS_CHECK_VIEWS``, ``VIEWS_CHECK_SIGNOFF``), and write only
-to ``build/views_checks``. On run 031 the pins and the top took under a
-second each, the clock window about 1.5 minutes and the constraints about 3
+to ``build/views_checks``. On run 035 the pins and the top took under a
+second each, the clock window about 1.2 minutes and the constraints about 2.5
 with four sessions at a time. ``make views-checks-fails`` shows each check
 rejecting a bad input: an abstract with one lane pin moved
 by one M4 track, one without m_axi_rlast, one with cfg_clk on M7 and one cut
@@ -397,7 +397,7 @@ hold arcs 20 ps short, a slow model without the input lanes' setup arcs,
 cfg_clk 40 ps late at its pin (no skew of zero left), cfg_clk 20 ps late (a
 window narrower than the one above), and a standalone file with the
 AXI4-Lite input hold budget 10 ps longer. It took about 2 minutes on run 023
-and was not run again on the run 031 layout.
+and was not run again on the run 035 layout.
 
 Resets
 ------
@@ -451,13 +451,13 @@ frame done: the next frame is matched against the reference of the last
 boundary, and the values that you wrote for the cut frame take effect at the
 next boundary. A full header ring cuts a frame in the same way, but only
 after at least eight cut frames or changes of frame height while one backlog
-waits (see the interface document, Input queue). A long stall of the read
-port drops tiles and counts them in DROP_COUNT, but every frame keeps its
-boundary, and once the port answers the backlog drains and every tile comes
-out again. To stop, clear CTRL enable and wait for STATUS running to clear
-before you enable the block again. Running clears at the end of the frame in
-progress, or at once when no frame is in progress, so the wait ends even
-when the source has stopped.
+waits (see the interface document, Input queue). A stall of the read port
+shorter than 8.5 seconds drops tiles and counts them in DROP_COUNT, but
+every frame keeps its boundary, and once the port answers the backlog drains
+and every tile comes out again. To stop, clear CTRL enable and wait for
+STATUS running to clear before you enable the block again. Running clears at
+the end of the frame in progress, or at once when no frame is in progress,
+so the wait ends even when the source has stopped.
 
 Power
 -----
@@ -509,13 +509,13 @@ the registers behind the gates.
 
 In shift mode each lane's clock multiplexer passes scan_clk from its scan
 input, which the layout delays on extracted wires to the mean arrival of all
-registers. In run 031 scan_clk reaches its registers within 72.0 ps at SS
-(287.9 to 359.8 ps) and 37.7 ps at FF (170.4 to 208.2 ps), in sign-off's
+registers. In run 035 scan_clk reaches its registers within 48.4 ps at SS
+(294.7 to 343.1 ps) and 29.3 ps at FF (176.3 to 205.6 ps), in sign-off's
 table of clock arrivals, against 80 ps a domain. The latest of them at SS is
-the lockup latch ``scan_lockup_5_4``, and the flops alone span 52.0 ps there.
+the lockup latch ``scan_lockup_6_4``, and the flops alone span 28.9 ps there.
 
-The 22,065 scan flops are balanced over the 16 chains, which hold 1,379 or
-1,380 flops each. A pattern therefore takes 1,380 shifts to load, and the
+The 22,623 scan flops are balanced over the 16 chains, which hold 1,413 or
+1,414 flops each. A pattern therefore takes 1,414 shifts to load, and the
 load of the next pattern unloads the last one. Six chains pass from one clock
 tree to another, each once and through a lockup latch (``scan_lockup_*``),
 which the netlist contains as the only latches. The synchronizers, the
@@ -538,53 +538,53 @@ Figures
      - Source
    * - core_clk mean arrival at its registers (early and late arrival of the
        register nearest it)
-     - 272.7 (249.5, 295.8)
-     - 176.2 (162.0, 190.3)
-     - run 031, views
+     - 273.7 (250.5, 296.9)
+     - 175.4 (162.3, 188.6)
+     - run 035, views
    * - cfg_clk mean arrival at its registers (early and late arrival of the
        register nearest it)
-     - 298.7 (277.5, 319.8)
-     - 173.8 (162.3, 185.3)
-     - run 031, views
+     - 283.2 (263.3, 303.2)
+     - 162.3 (151.7, 173.0)
+     - run 035, views
    * - scan_clk mean arrival at its registers, shift mode (early and late
        arrival of the register nearest it)
-     - 303.6 (278.3, 329.0)
-     - 191.1 (176.5, 205.6)
-     - run 031, views
+     - 305.5 (280.3, 330.6)
+     - 190.8 (176.9, 204.7)
+     - run 035, views
    * - forwarded clocks tx_clk_0 to tx_clk_3 at their pins after core_clk,
        rising edge, earliest to latest
-     - 261.3 to 303.1
-     - 160.2 to 185.9
-     - run 031, views
+     - 266.8 to 310.0
+     - 164.5 to 191.4
+     - run 035, views
    * - core_clk insertion to flops and SRAMs, earliest to latest
-     - 279.7 to 316.7
-     - 168.2 to 207.1
-     - run 031, sign-off parasitics
+     - 278.4 to 316.9
+     - 176.5 to 204.1
+     - run 035, sign-off parasitics
    * - SRAM clock pins ahead of the core_clk registers' mean, least to most
        (mean of early and late arrival)
-     - 7.5 to 12.9
-     - 3.9 to 8.9
-     - run 031, sign-off parasitics
+     - 9.5 to 14.2
+     - 4.8 to 8.4
+     - run 035, sign-off parasitics
    * - core_clk insertion to the divider's toggle register (early branch)
-     - 77.9
-     - 47.9
-     - run 031, sign-off parasitics
+     - 78.1
+     - 48.1
+     - run 035, sign-off parasitics
    * - tx_clk insertion through the divider, earliest to latest
-     - 289.7 to 303.2
-     - 178.0 to 189.9
-     - run 031, sign-off parasitics
+     - 297.0 to 308.9
+     - 183.5 to 191.5
+     - run 035, sign-off parasitics
    * - cfg_clk insertion, earliest to latest
-     - 312.1 to 319.5
-     - 181.5 to 186.2
-     - run 031, sign-off parasitics
+     - 298.2 to 301.6
+     - 170.3 to 174.0
+     - run 035, sign-off parasitics
    * - rx_clk_N insertion, mean of each lane
-     - 95.6 to 118.5
-     - 56.0 to 71.6
-     - run 031, sign-off parasitics
+     - 102.0 to 124.3
+     - 60.4 to 75.1
+     - run 035, sign-off parasitics
    * - scan_clk insertion to flops and SRAMs, shift mode, earliest to latest
-     - 307.4 to 364.4
-     - 181.6 to 224.8
-     - run 031, sign-off parasitics
+     - 312.4 to 346.9
+     - 187.8 to 221.7
+     - run 035, sign-off parasitics
 
 .. list-table:: Lane figures, ps
    :header-rows: 1
@@ -595,20 +595,20 @@ Figures
      - Limit
      - Source
    * - clock spread at a lane's registers
-     - 1.1 at most
-     - 1.2 at most
-     - 15
-     - run 031, sign-off parasitics
-   * - bit spread at the pins
-     - 2.2 at most
      - 1.3 at most
+     - 1.4 at most
+     - 15
+     - run 035, sign-off parasitics
+   * - bit spread at the pins
+     - 3.8 at most
+     - 2.5 at most
      - 40
-     - run 031, sign-off parasitics
+     - run 035, sign-off parasitics
    * - output clock to data
-     - +44.4 to +51.7
-     - +24.9 to +29.6
+     - +44.1 to +53.3
+     - +24.3 to +30.0
      - +-200
-     - run 031, sign-off parasitics
+     - run 035, sign-off parasitics
 
 .. list-table:: Timing and power figures
    :header-rows: 1
@@ -617,53 +617,53 @@ Figures
      - Value
      - Source
    * - worst setup slack, func, SS / FF
-     - +81.3 / +106.4 ps
-     - run 031, sign-off
+     - +79.4 / +105.9 ps
+     - run 035, sign-off
    * - worst hold slack, func, SS / FF
-     - +19.9 / +5.2 ps
-     - run 031, sign-off
+     - +19.7 / +6.0 ps
+     - run 035, sign-off
    * - worst setup slack, shift, SS / FF
-     - +4,633.6 / +4,778.5 ps
-     - run 031, sign-off
+     - +4,621.3 / +4,773.3 ps
+     - run 035, sign-off
    * - worst hold slack, shift, SS / FF
-     - +24.1 / +5.2 ps
-     - run 031, sign-off
+     - +23.2 / +6.0 ps
+     - run 035, sign-off
    * - worst setup slack, func, SS / FF, views read back
-     - +79.1 / +106.3 ps
-     - run 031, views
+     - +78.8 / +105.6 ps
+     - run 035, views
    * - worst hold slack, func, SS / FF, views read back
-     - +20.4 / +5.2 ps
-     - run 031, views
+     - +20.0 / +6.5 ps
+     - run 035, views
    * - worst hold slack, shift, SS / FF, views read back
-     - +24.1 / +5.2 ps
-     - run 031, views
+     - +23.3 / +6.5 ps
+     - run 035, views
    * - power on the workload, of it SRAMs, of it clock (estimate)
-     - 81.0 mW, 56.2 mW, 8.7 mW
-     - run 031, sign-off
+     - 82.4 mW, 56.2 mW, 9.4 mW
+     - run 035, sign-off
    * - static IR drop, against the block's share of 2.5%
-     - 0.83% (5.8 mV, estimate)
-     - run 031, sign-off
+     - 0.79% (5.6 mV, estimate)
+     - run 035, sign-off
    * - cells after synthesis, of them registers
-     - 72,200, 22,166
-     - run 031, sign-off
+     - 74,280, 22,724
+     - run 035, sign-off
    * - placed cells, standard cell area
-     - 88,208, 14,460.8 um2
-     - run 031, sign-off
+     - 91,888, 14,878.1 um2
+     - run 035, sign-off
    * - cells in the simulation netlist, with taps and fill
-     - 88,218, 218,359
-     - run 031, views
+     - 91,898, 223,033
+     - run 035, views
    * - clock gates, their copies in layout
-     - 54, 870
-     - run 031
+     - 54, 938
+     - run 035, clock tree log
    * - spare cells, clusters
      - 736, 46
-     - run 031, own spare cell check
+     - run 035, own spare cell check
    * - scan chains, lengths, scan flops, lockup latches
-     - 16, 1,379 to 1,380 flops, 22,065, 6
-     - run 031, own scan chain trace
+     - 16, 1,413 to 1,414 flops, 22,623, 6
+     - run 035, own scan chain trace
    * - scan shift simulation at 100 MHz with SDF delays, SS / FF
-     - pass / pass, 2,832 shifts, 0 errors on every chain
-     - run 031, sign-off parasitics
+     - pass / pass, 2,900 shifts, 0 errors on every chain
+     - run 035, sign-off parasitics
 
 Release 2.1
 -----------
@@ -688,7 +688,7 @@ lane table is equal entry for entry, and five clock times moved by 0.1 ps
 (cfg_clk's earliest arrival at SS 275.1 ps, its skew at FF 3.5 ps), from the
 coupling of the new wires to nearby clock leaves. The AXI4-Lite setup slack
 at SS is +423.4 ps against +423.8 ps. The other figures of this guide come
-from run 031 and are neither release's.
+from run 035 and are neither release's.
 
 Releases 2.0 and 2.1 build from commit 4ebde95, where ``make final`` builds
 release 2.0, ``make eco`` makes the change on its routed database into
@@ -737,76 +737,76 @@ The ``make eco`` targets no longer exist. Releases 1.0 and 1.1 build from
 commit c4d1caf, where ``make final`` builds release 1.0 and ``make eco``
 release 1.1.
 
-.. list-table:: Release 2.0 figures against release 1.1 and run 031
+.. list-table:: Release 2.0 figures against release 1.1 and run 035
    :header-rows: 1
 
    * - Figure
      - Run 019 (1.1)
      - Run 023 (2.0)
-     - Run 031
+     - Run 035
      - Source
    * - worst setup slack, func, SS / FF
      - +78.8 / +105.3 ps
      - +82.7 / +106.7 ps
-     - +81.3 / +106.4 ps
+     - +79.4 / +105.9 ps
      - sign-off
    * - worst hold slack, func, SS / FF
      - +20.2 / +6.7 ps
      - +19.6 / +4.1 ps
-     - +19.9 / +5.2 ps
+     - +19.7 / +6.0 ps
      - sign-off
    * - core_clk insertion to flops and SRAMs, SS
      - 261.6 to 320.2 ps
      - 253.0 to 289.3 ps
-     - 279.7 to 316.7 ps
+     - 278.4 to 316.9 ps
      - clock report, sign-off parasitics
    * - SRAM clock pins ahead of the core_clk registers' mean, SS
      - not measured
      - 10.6 to 15.8 ps
-     - 7.5 to 12.9 ps
+     - 9.5 to 14.2 ps
      - clock report, sign-off parasitics
    * - cfg_clk insertion, SS
      - 312.2 to 314.8 ps
      - 275.2 to 280.9 ps
-     - 312.1 to 319.5 ps
+     - 298.2 to 301.6 ps
      - clock report, sign-off parasitics
    * - scan_clk insertion, shift mode, SS
      - 295.1 to 359.9 ps
      - 286.8 to 325.8 ps
-     - 307.4 to 364.4 ps
+     - 312.4 to 346.9 ps
      - clock report, sign-off parasitics
    * - lane clock spread, bit spread, clock to data, worst of SS and FF
      - within 0.5 ps of release 1.0's 1.1 ps, 3.8 ps and +25.0 to +54.2 ps
      - 1.2 ps, 2.5 ps and +24.9 to +50.4 ps
-     - 1.2 ps, 2.2 ps and +24.9 to +51.7 ps
+     - 1.4 ps, 3.8 ps and +24.3 to +53.3 ps
      - lane table, sign-off parasitics
    * - AXI4-Lite setup slack, func, SS
      - +280.7 ps
      - +423.8 ps
-     - +406.5 ps
+     - +350.0 ps
      - port budgets, sign-off
    * - cfg_clk window against core_clk at the pins
      - -20.3 to +25.7 ps
      - -24.4 to +30.6 ps
-     - -24.2 to +32.0 ps
+     - -22.5 to +32.2 ps
      - views checks, sign-off parasitics
    * - power on the workload, static IR drop (estimates)
      - 81.8 mW, 0.77%
      - 81.3 mW, 0.77%
-     - 81.0 mW, 0.83%
+     - 82.4 mW, 0.79%
      - sign-off
    * - placed cells, standard cell area
      - 86,701, 14,473.8 um2
      - 86,545, 14,425.6 um2
-     - 88,208, 14,460.8 um2
+     - 91,888, 14,878.1 um2
      - sign-off
    * - scan chains, lengths
      - 16, 107 to 2,010 flops
      - 16, 1,378 to 1,379 flops
-     - 16, 1,379 to 1,380 flops
+     - 16, 1,413 to 1,414 flops
      - own scan chain trace
    * - largest difference of the standalone SDC
      - 3.7 ps
      - 1.3 ps
-     - 0.7 ps
+     - 1.1 ps
      - views checks

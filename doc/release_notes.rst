@@ -7,6 +7,45 @@ top. This document lists what each release changed, the runs that signed it
 off and the weaknesses that stayed open. The README gives the current
 release.
 
+Release 2.3
+-----------
+
+Release 2.3 is a new layout of the sources with one correction of the RTL
+(the block specification, Dropped tiles and Release changes). A run of
+dropped tiles in the input queue's header ring goes on across row ends and
+frame boundaries, so a read stall shorter than 8.5 seconds no longer fills
+the ring and cuts the frame in progress. Every tile that arrives while the
+three pixel slots are taken is dropped and counted, every header keeps its
+place, and every frame keeps its boundary, frame done and shadow copy. Die,
+core, ports, pin shapes and registers are those of every earlier release.
+``runs/035_release_2_3.rst`` records the runs, and the tests that fail on
+release 2.2's RTL.
+
+.. list-table:: Release 2.3
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - layout
+     - run 035, built by ``make signoff`` in a fresh clone of commit 430e284 with an empty build folder
+   * - sign-off
+     - whole ``signoff run`` with ``--record``: SIGNOFF PASS, 28 checks (run 035)
+   * - own checks
+     - every one passed on run 035's parasitics
+   * - pending items
+     - none
+
+Weaknesses of release 2.3 (the README lists them with their figures): the
+starting utilization of the frozen core is 53.9% against 53%, inside the
+floorplan check's one point; the header ring still fills after at least
+eight cut frames or changes of frame height in one backlog, or a stall of
+over 8.5 seconds; hold at FF +6.0 ps; power and IR rest on typical-only
+SRAM views; capacity 64.042 in non-8K frames; mutants 98, 103 and 106 of
+control logic and mutant 18 survive sign-off's draw; 74,280 cells at
+synthesis against about 50,000 planned.
+
+Release 2.2 builds from commit 3e3df57.
+
 Release 2.2
 -----------
 
