@@ -124,9 +124,15 @@ def main():
             while owner in after and steps < 100000:
                 chain_of[owner] = start
                 owner, steps = after[owner], steps + 1
+        # The host chain must be at least as long as the donor, or the move can leave the lengths within one
+        # flop of each other, as when a flop goes from a longer chain to the one shorter chain.
+        length = {}
+        for start in chain_of.values():
+            length[start] = length.get(start, 0) + 1
         moved = picks[len(picks) // 2]
         host = next(flop for flop in picks if chain_of.get(flop) != chain_of.get(moved) and unit(flop) == unit(moved)
-                    and flop not in (before[moved], after[moved]))
+                    and flop not in (before[moved], after[moved])
+                    and length[chain_of[flop]] >= length[chain_of[moved]])
         previous, following, host_next = before[moved], after[moved], after[host]
         move(nets, following, "SI", net_of[moved]["QN"], net_of[previous]["QN"])
         move(nets, moved, "SI", net_of[previous]["QN"], net_of[host]["QN"])
