@@ -118,6 +118,21 @@ stalls never needed more than sixteen entries. Commit 558834d adds twenty
 one-row frames against a held core to that bench, which such a ring cannot
 take.
 
+Full frames and CI
+------------------
+
+``make fullframe`` on the current RTL passed: all 259,200 tiles of two 8K
+frames equal to the model, 64.000 core_clk cycles a tile in every row (230 s
+in the simulator).
+
+``.ci/run`` in a fresh clone of a779c97 failed one step: the floorplan
+check's failing-input test. Its unbalanced-chain case moved a flop from a
+chain of 1,414 flops into the one chain of 1,413, which leaves every chain
+within one flop of the others, so the check passed it. The case now moves
+the flop into a chain at least as long as its own (ac059cf). In a fresh
+clone of ac059cf with an empty HOME, ``.ci/run`` passed in 19 minutes 47
+seconds beside run 036.
+
 Against release 2.2
 -------------------
 

@@ -105,7 +105,7 @@ figures (run 031) are in `runs/031_release_2_2.rst`.
 | static IR drop | <= 2.5% per rail | 0.79%, 5.6 mV (estimate: typical-only SRAM views) | sign-off |
 | output tiles, sustained workload | <= 128 cycles a tile | 128.0 | bench `workload` |
 | output tiles, capacity | <= 64 cycles a tile, no drop | 64.000 in every row of the 12-row worst case | bench `capacity` |
-| two full 8K frames at capacity | <= 64 cycles a tile in every row | 64.000 in all 1,080 rows, all 259,200 tiles equal to the model | `make fullframe` on the RTL of commit 0abcb92 (the datapath of the current RTL) |
+| two full 8K frames at capacity | <= 64 cycles a tile in every row | 64.000 in all 1,080 rows, all 259,200 tiles equal to the model | `make fullframe` on the current RTL, unchanged since commit 9ebb570 (230 s in the simulator) |
 | every frame counted after a read stall | no frame lost | FRAME_COUNT exact, every block row whole from row 61 after a 14-row stall | bench `long_stall`, `stall_frames`, `read_stall` |
 | control outputs after reset | none unknown | none unknown | four-state bench |
 | power on the workload | none set | 82.4 mW, of it 56.2 mW SRAMs (28.0 mW the limits' assumption) and 9.4 mW clock (estimate) | sign-off, `doc/power.rst` |
@@ -241,12 +241,12 @@ count of used spares, and the change picture (`scripts/change_picture.py`).
 
 `.ci/run` installs what CI needs (make, Python 3 with NumPy, diffutils and
 coreutils, from Debian's packages or PyPI) and runs `make ci`. In a fresh
-clone of commit 3e3df57, with an empty HOME and only the system PATH, it
-passed in 17 minutes 55 seconds (1,075 s for `make ci`) on the 15-core
-machine, beside run 033's sign-off. The bench, coverage and mutants step was
-the longest (1,064 s), and the four tests of cut frames and stops took 867
-s with their own build of the bench. Later commits changed documents and
-the run record only.
+clone of commit ac059cf, with an empty HOME and only the system PATH, it
+passed in 19 minutes 47 seconds (1,186 s for `make ci`) on the 15-core
+machine, beside run 036's sign-off. The bench, coverage and mutants step was
+the longest (1,168 s), and the six tests of cut frames, stops and read
+stalls took 1,065 s with their own build of the bench. Later commits changed
+documents and the run record only.
 
 ## Documents
 
