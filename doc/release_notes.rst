@@ -30,6 +30,8 @@ release 2.2's RTL.
      - run 035, built by ``make signoff`` in a fresh clone of commit 430e284 with an empty build folder
    * - sign-off
      - whole ``signoff run`` with ``--record``: SIGNOFF PASS, 28 checks (run 035)
+   * - release run
+     - ``signoff run signoff/mctnr.toml --release`` on the same layout built again from commit 1c9699e: SIGNOFF PASS, 29 checks, the figures within run 035's record (run 036)
    * - own checks
      - every one passed on run 035's parasitics
    * - pending items
@@ -41,7 +43,9 @@ floorplan check's one point; the header ring still fills after at least
 eight cut frames or changes of frame height in one backlog, or a stall of
 over 8.5 seconds; hold at FF +6.0 ps; power and IR rest on typical-only
 SRAM views; capacity 64.042 in non-8K frames; mutants 98, 103 and 106 of
-control logic and mutant 18 survive sign-off's draw; 74,280 cells at
+control logic, mutant 18 and mutant 10 of the header ring survive
+sign-off's draw, the last caught by ``read_stall`` and the ring's unit bench
+outside it; 74,280 cells at
 synthesis against about 50,000 planned.
 
 Release 2.2 builds from commit 3e3df57.

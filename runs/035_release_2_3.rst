@@ -116,7 +116,28 @@ Mutant 10 of its draw (``tail_frame_ok`` stuck at 0, so no run crosses a
 frame boundary) survived, with 28 of 30 caught (93.3%): the ring bench's
 stalls never needed more than sixteen entries. Commit 558834d adds twenty
 one-row frames against a held core to that bench, which such a ring cannot
-take.
+take, and its failing-input test rejects the fault; the release draw of run
+036 does not use that bench (see Run 036).
+
+Run 036
+-------
+
+A fresh clone of commit 1c9699e (run 035's record) with an empty build
+folder ran ``make final``, whose DEF and netlist equal run 035's::
+
+  final/mctnr.def  sha256 d65d7a6e1b14e2ae...  equal to run 035
+  synth/mctnr.v    sha256 321d9f17c77ef274...  equal to run 035
+
+``signoff run signoff/mctnr.toml --release`` then gave::
+
+  SIGNOFF PASS mctnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with every figure within run 035's record. Its draw had the same survivors
+as run 035's (10, 18, 98, 103 and 106). At a release only the design's own
+bench counts, and none of its twelve runs holds the read port over enough
+frames to fill a ring without runs across frame boundaries. A copy of
+mutant 10 fails ``read_stall`` (FRAME_COUNT 52 where 57 frames were sent)
+and the ring bench's failing-input test, both outside the draw.
 
 Full frames and CI
 ------------------

@@ -43,7 +43,11 @@ block specification (Grid phase detector, Dropped tiles, Core control) and
 the integration guide say what the block does now. `make signoff` in a
 fresh clone of commit 430e284 with an empty build folder (run 035) gave
 **SIGNOFF PASS** for `mctnr` (28 checks) with `--record`, and every own
-check passed. The pending list is empty. Run 034 before it, on the first
+check passed. Run 036 built the layout again in a fresh clone of commit
+1c9699e, which adds run 035's record, with the DEF and netlist equal byte
+for byte to run 035's, and `signoff run --release` gave **SIGNOFF PASS**
+(29 checks, the figures within run 035's record). The pending list is
+empty. Run 034 before it, on the first
 form of the change, passed sign-off but failed two own checks: the starting
 utilization of the frozen core rose to 54.4% (the floorplan check allows
 53% +-1), and the power report met a cell that it could not class. The
@@ -68,7 +72,8 @@ input queue 2.9 mW. Every figure that includes the SRAMs is an estimate.
 
 ## Targets and results
 
-Figures of run 035, release 2.3's layout. Timing, power, IR and layout
+Figures of run 035, release 2.3's layout (run 036's is equal to it byte
+for byte). Timing, power, IR and layout
 figures are sign-off's own. The clock, lane and cell-mix figures come from
 `scripts/clock_report.py`, `scripts/lane_table.py` and
 `scripts/cell_mix.py` on the parasitics that sign-off extracted in that run,
@@ -169,11 +174,14 @@ releases):
   one fixed way. The zero-delay netlist test catches a hand-made copy of
   it in three of its four event orders. That test is in CI and `make
   signoff`, but not in sign-off's draw.
-- Mutant 10 (no run of dropped tiles crosses a frame boundary) survived
-  run 035's draw, because the header ring testbench never needed more than
-  sixteen entries. Commit 558834d, after run 035, holds the core over
-  twenty one-row frames, which such a ring cannot take, and the ring's
-  failing-input test rejects that fault.
+- Mutant 10 (`tail_frame_ok` stuck at 0, so no run of dropped tiles
+  crosses a frame boundary) survives sign-off's draw in runs 035 and 036:
+  no test of sign-off's twelve bench runs holds the read port over enough
+  frames to fill the ring. `read_stall` fails on a copy of it (FRAME_COUNT
+  52 where 57 frames were sent), and the header ring testbench, which
+  holds the core over twenty one-row frames from commit 558834d, rejects it
+  in `tests/tile_queue_fails.sh`; both run in CI, and `read_stall` in `make
+  signoff`, but not in sign-off's draw.
 - The zero-delay netlist test builds its event orders into copies of a
   generic netlist of the RTL. It varies only a tx_clk register that reads a
   core_clk register, not the reverse, leaves out the scan step of
