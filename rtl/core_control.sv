@@ -81,7 +81,12 @@ module core_control
   assign in_order = ended_row == expected_row;
   assign boundary = row_ended && ended_row == final_row && !start;
 
-  // count frame start tiles that are queued but not yet begun
+  // Count frame start tiles that are queued but not yet begun. Inside a run
+  // of dropped tiles the queue places each frame start by the frame height in
+  // use, so a frame of another height in a backlog, which breaks the input
+  // contract, can leave the count wrong. The count is zero whenever the
+  // assembler waits with nothing queued, so it clears there and never stays
+  // wrong past that point.
   logic [RUN_BITS-1:0] frames_queued;
 
   always_ff @(posedge clock) begin
@@ -89,8 +94,10 @@ module core_control
       frames_queued <= '0;
     end else if (frame_accepted && !frame_started) begin
       frames_queued <= frames_queued + 1'b1;
-    end else if (frame_started && !frame_accepted) begin
+    end else if (frame_started && !frame_accepted && frames_queued != '0) begin
       frames_queued <= frames_queued - 1'b1;
+    end else if (assembler_waiting && assembler_empty) begin
+      frames_queued <= '0;
     end
   end
 

@@ -343,6 +343,7 @@ module mctnr
     .config_enable        (config_enable),
     .running              (running),
     .restart              (restart),
+    .core_row             (row_begin_row),
     .waiting              (assembler_waiting),
     .empty                (assembler_empty),
     .frame_accepted       (frame_accepted),

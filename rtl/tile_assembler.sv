@@ -16,6 +16,7 @@ module tile_assembler
   input  logic                 config_enable,
   input  logic                 running,
   input  logic                 restart,
+  input  logic [9:0]           core_row,
   output logic                 waiting,
   output logic                 empty,
   output logic                 frame_accepted,
@@ -81,6 +82,8 @@ module tile_assembler
     .room_position (room_position),
     .header_push   (header_push),
     .header_in     (pending_header),
+    .tail_close    (waiting),
+    .core_row_zero (core_row == 10'd0),
     .queue_valid   (queue_valid),
     .queue_header  (queue_header),
     .queue_pixels  (queue_pixels),
@@ -357,5 +360,10 @@ module tile_assembler
 
   // a new tile is decided only after the previous one is queued
   assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !(decide && pending_valid));
+
+  // the core has begun the next block row when the queue head leaves the last column
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+    !(queue_pop && running && queue_header.position.column == 8'(TILE_COLUMNS - 1))
+    || core_row == 10'd0 || core_row == queue_header.position.row + 10'd1);
 
 endmodule

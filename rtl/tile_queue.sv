@@ -20,6 +20,9 @@ module tile_queue
   input  position_t            room_position,
   input  logic                 header_push,
   input  header_t              header_in,
+  input  logic                 tail_close,
+
+  input  logic                 core_row_zero,
 
   output logic                 queue_valid,
   output header_t              queue_header,
@@ -100,8 +103,6 @@ module tile_queue
   // header ring, each entry with the index of its run's last tile
   header_t [HEADERS-1:0]            headers;
   logic [HEADERS-1:0][RUN_BITS-1:0] lasts;
-  logic [HEADERS-1:0]               wraps;
-  logic [HEADERS-1:0][9:0]          wrap_rows;
   logic [POINTER_BITS-1:0]          header_read;
   logic [POINTER_BITS-1:0]          header_write;
   logic [POINTER_BITS-1:0]          header_tail;
@@ -109,7 +110,6 @@ module tile_queue
   logic [POINTER_BITS:0]            header_count;
   logic                             head_done;
   logic                             join_run;
-  logic                             join_frame;
   logic                             new_entry;
   position_t                        next_position;
 
@@ -121,18 +121,11 @@ module tile_queue
   logic                tail_open;
   logic                tail_full;
   logic [RUN_BITS-1:0] tail_last;
-  logic [9:0]          tail_row;
-  logic                tail_wrap;
-  logic [9:0]          tail_wrap_row;
   position_t           tail_next;
-  logic                tail_next_ok;
   logic                tail_frame_ok;
   position_t           tail_frame_start;
   logic [RUN_BITS-1:0] next_tail_last;
-  logic                next_wrap;
-  logic [9:0]          next_wrap_row;
   logic                next_last_column;
-  logic                next_at_wrap;
 
   assign header_tail = header_write - 1'b1;
   assign queue_valid = header_count != '0;
@@ -145,10 +138,10 @@ module tile_queue
   end
 
   // A dropped tile joins the run at the tail when it is the run's next tile
-  // in raster order, across row ends and frame boundaries. A run that has
-  // crossed a boundary takes the next one only after the same last row, so
-  // the head can find every boundary from the entry alone. The tail must not
-  // be the head, whose last tile may leave in the same cycle.
+  // in raster order, across row ends and frame boundaries of any height. A
+  // cut closes the run, so a frame start joins only a frame that ended whole.
+  // The tail must not be the head, whose last tile may leave in the same
+  // cycle.
   logic tail_joinable;
   logic push_next;
   logic push_frame;
@@ -157,15 +150,14 @@ module tile_queue
 
   always_comb begin
     tail_joinable = tail_open && !tail_full && header_count > (POINTER_BITS + 1)'(1);
-    push_next     = tail_next_ok && header_in.position == tail_next;
+    push_next     = header_in.position == tail_next;
     push_frame    = tail_frame_ok && header_in.position == tail_frame_start;
-    room_next     = tail_next_ok && room_position == tail_next;
+    room_next     = room_position == tail_next;
     room_frame    = tail_frame_ok && room_position == tail_frame_start;
   end
 
-  assign join_run   = header_push && header_in.empty && tail_joinable && (push_next || push_frame);
-  assign join_frame = join_run && push_frame;
-  assign new_entry  = header_push && !join_run;
+  assign join_run  = header_push && header_in.empty && tail_joinable && (push_next || push_frame);
+  assign new_entry = header_push && !join_run;
 
   // A tile that will join the tail run needs no entry of its own.
   assign header_room = header_count != (POINTER_BITS + 1)'(HEADERS)
@@ -174,11 +166,14 @@ module tile_queue
   // pop one tile of the head run, and the whole entry with its last tile
   assign head_done = queue_pop && head_taken == lasts[header_read];
 
-  // step the head run to its next position
+  // Step the head run to its next position. A run keeps no frame height, so
+  // after a block row the head follows the core, which begins the next row
+  // three cycles before it takes the row's last tile and begins row 0 only
+  // at a frame boundary.
   always_comb begin
     if (queue_header.position.column != 8'(TILE_COLUMNS - 1)) begin
       next_position = column_after(queue_header.position);
-    end else if (wraps[header_read] && queue_header.position.row == wrap_rows[header_read]) begin
+    end else if (core_row_zero) begin
       next_position = frame_start_after(queue_header.position);
     end else begin
       next_position = row_start_after(queue_header.position);
@@ -200,9 +195,7 @@ module tile_queue
         headers[entry] <= header_in;
       end
       if (header_push && push_entry == POINTER_BITS'(entry)) begin
-        lasts[entry]     <= next_tail_last;
-        wraps[entry]     <= next_wrap;
-        wrap_rows[entry] <= next_wrap_row;
+        lasts[entry] <= next_tail_last;
       end
     end
   end
@@ -231,30 +224,23 @@ module tile_queue
       end
       if (header_push) begin
         tail_open <= header_in.empty;
+      end else if (tail_close) begin
+        tail_open <= 1'b0;
       end
     end
   end
 
   // note where the tail run continues
-  always_comb begin
-    next_tail_last   = join_run ? tail_last + 1'b1 : '0;
-    next_wrap        = join_run && (tail_wrap || join_frame);
-    next_wrap_row    = join_frame ? tail_row : tail_wrap_row;
-    next_last_column = header_in.position.column == 8'(TILE_COLUMNS - 1);
-    next_at_wrap     = next_wrap && header_in.position.row == next_wrap_row;
-  end
+  assign next_tail_last   = join_run ? tail_last + 1'b1 : '0;
+  assign next_last_column = header_in.position.column == 8'(TILE_COLUMNS - 1);
 
   always_ff @(posedge clock) begin
     if (header_push) begin
       tail_last        <= next_tail_last;
       tail_full        <= next_tail_last == '1;
-      tail_row         <= header_in.position.row;
-      tail_wrap        <= next_wrap;
-      tail_wrap_row    <= next_wrap_row;
       tail_next        <= next_last_column ? row_start_after(header_in.position)
                                            : column_after(header_in.position);
-      tail_next_ok     <= !(next_last_column && next_at_wrap);
-      tail_frame_ok    <= next_last_column && (!next_wrap || next_at_wrap);
+      tail_frame_ok    <= next_last_column;
       tail_frame_start <= frame_start_after(header_in.position);
     end
   end
