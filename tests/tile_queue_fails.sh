@@ -58,17 +58,19 @@ verdict=$(variant unchanged "" "")
 echo "tile_queue_fails: the RTL as it stands: $verdict"
 [ "$verdict" = "BENCH PASS" ] || failed=1
 
-expect_failure row_runs "runs kept within one block row, as in release 2.2" \
-  "assign join_run   = header_push && header_in.empty && tail_joinable && (push_next || push_frame);" \
-  "assign join_run   = header_push && header_in.empty && tail_joinable && push_next && !header_in.position.row_start;"
-expect_failure wrap_row "the boundary taken one row late" \
-  "next_wrap_row    = join_frame ? tail_row : tail_wrap_row;" "next_wrap_row    = join_frame ? tail_row + 10'd1 : tail_wrap_row;"
-expect_failure any_height "a frame start joined after a row other than the run's last" \
-  "tail_frame_ok    <= next_last_column && (!next_wrap || next_at_wrap);" "tail_frame_ok    <= next_last_column;"
+expect_failure row_runs "runs kept within one block row" \
+  "assign join_run  = header_push && header_in.empty && tail_joinable && (push_next || push_frame);" \
+  "assign join_run  = header_push && header_in.empty && tail_joinable && push_next && !header_in.position.row_start;"
 expect_failure no_frame_runs "no run across a frame boundary" \
-  "tail_frame_ok    <= next_last_column && (!next_wrap || next_at_wrap);" "tail_frame_ok    <= 1'b0;"
+  "tail_frame_ok    <= next_last_column;" "tail_frame_ok    <= 1'b0;"
+expect_failure next_row_only "core_row_zero ignored, the head always steps to the next row" \
+  "end else if (core_row_zero) begin" "end else if (1'b0) begin"
+expect_failure frame_start_only "core_row_zero ignored, the head always steps to a frame start" \
+  "end else if (core_row_zero) begin" "end else if (1'b1) begin"
+expect_failure open_after_cut "tail_close ignored, a frame start after a cut joins the run" \
+  "end else if (tail_close) begin" "end else if (1'b0) begin"
 expect_failure uncounted "a joined tile left out of its run's count" \
-  "next_tail_last   = join_run ? tail_last + 1'b1 : '0;" "next_tail_last   = join_run ? tail_last : '0;"
+  "assign next_tail_last   = join_run ? tail_last + 1'b1 : '0;" "assign next_tail_last   = join_run ? tail_last : '0;"
 
 if [ $failed -ne 0 ]; then
   echo "tile_queue_fails: FAIL"
