@@ -910,6 +910,7 @@ module mctnr_tb;
   bit      check_history = 1;
   int      match_span = 2000;
   bit      match_pixels = 0;
+  bit      match_kept = 0;
 
   // With blending and deblocking on, an output tile of a synthetic picture
   // keeps most samples of its input: a sample blends only when its history
@@ -984,9 +985,8 @@ module mctnr_tb;
                      pixels[10 * first +: 10], source, expected_pixels[10 * first +: 10]));
   endtask
 
-  // frame of a blended tile by its samples, and the payload of the first frame
-  task automatic check_kept(input int index, input logic [20:0] position, input logic [43:0] payload,
-                            input logic [1279:0] pixels);
+  // output samples equal to those of a tile sent
+  function automatic int kept_samples(input int index, input logic [1279:0] pixels);
     logic [1279:0] sent;
     int            kept;
     sent = input_tiles[sent_input[index]][1279:0];
@@ -994,6 +994,14 @@ module mctnr_tb;
     for (int k = 0; k < 128; k++)
       if (pixels[10 * k +: 10] === sent[10 * k +: 10])
         kept++;
+    return kept;
+  endfunction
+
+  // frame of a blended tile by its samples, and the payload of the first frame
+  task automatic check_kept(input int index, input logic [20:0] position, input logic [43:0] payload,
+                            input logic [1279:0] pixels);
+    int kept;
+    kept = kept_samples(index, pixels);
     if (kept < fewest_kept)
       fewest_kept = kept;
     if (kept < KEPT_LEAST)
@@ -1026,16 +1034,19 @@ module mctnr_tb;
 
     // find the tile in the sent order; the ones passed over are missing
     // With match_pixels set, output samples equal input samples, which tells frames of one position apart.
+    // With match_kept set, a blended tile tells them apart by the input samples it keeps.
     found = -1;
     for (int k = match_index; k < sent_position.size() && k < match_index + match_span; k++)
       if (sent_position[k] == position && sent_rule[k] != MUST_MISS
-          && (!match_pixels || input_tiles[sent_input[k]][1279:0] === pixels)) begin
+          && (!match_pixels || input_tiles[sent_input[k]][1279:0] === pixels)
+          && (!match_kept || kept_samples(k, pixels) >= KEPT_LEAST)) begin
         found = k;
         break;
       end
     if (found < 0)
       for (int k = match_index; k < sent_position.size() && k < match_index + match_span; k++)
-        if (sent_position[k] == position && (!match_pixels || input_tiles[sent_input[k]][1279:0] === pixels)) begin
+        if (sent_position[k] == position && (!match_pixels || input_tiles[sent_input[k]][1279:0] === pixels)
+            && (!match_kept || kept_samples(k, pixels) >= KEPT_LEAST)) begin
           found = k;
           break;
         end
@@ -3353,7 +3364,7 @@ module mctnr_tb;
     note($sformatf("at least %0d of 128 input samples kept in every output tile", fewest_kept));
 
     // frame 1 whole from the first whole row after the stall, frame 2 whole
-    whole = first_whole_row(frame_1_sent, HOLD_ROW);
+    whole = first_whole_row(frame_1_sent, HOLD_ROW, LONG_ROWS);
     if (whole >= 0) begin
       note($sformatf("block row %0d of frame 1 is the first to come out whole after the stall", whole));
       $display("FIGURE stall_whole_row %0d", whole);
@@ -3398,8 +3409,8 @@ module mctnr_tb;
   endtask
 
   // first block row of a frame from a row on whose tiles all came out, or -1
-  function automatic int first_whole_row(input int frame_sent, input int first_row);
-    for (int row = first_row; row < LONG_ROWS; row++)
+  function automatic int first_whole_row(input int frame_sent, input int first_row, input int rows);
+    for (int row = first_row; row < rows; row++)
       if (seen_between(frame_sent + 240 * row, frame_sent + 240 * row + 239) == 240)
         return row;
     return -1;
@@ -3505,6 +3516,195 @@ module mctnr_tb;
       fail($sformatf("STATUS %h shows an AXI or framing error", status));
   endtask
 
+  // ------------------------------------------------------------------
+  // Read stall over frames of two and one block rows in turn
+
+  // Frames 1 to 28 have two and one block rows in turn and frame 29 has 170.
+  // The port answers again as block row 1 of frame 29 starts, with at most
+  // the 10,320 tiles of frames 1 to 28 and row 0 of frame 29 waiting. At 70
+  // tiles a row they are gone 148 rows later, so row HEIGHT_WHOLE_ROW of
+  // frame 29 must come out whole.
+  localparam int HEIGHT_FRAMES = 29;
+  localparam int HEIGHT_LAST_ROWS = 170;
+  localparam int HEIGHT_WHOLE_ROW = 149;
+  localparam int POLL_CYCLES = 100;
+  localparam int POLL_SLACK = 200;
+
+  bit      follow_frames = 0;
+  bit      software_stop = 0;
+  int      software_count = 0;
+  realtime software_seen [int];
+
+  function automatic int height_rows(input int frame);
+    if (frame == 0)
+      return 1;
+    if (frame == HEIGHT_FRAMES)
+      return HEIGHT_LAST_ROWS;
+    return frame[0] ? 2 : 1;
+  endfunction
+
+  // Software sees a boundary one poll late, while the window load of the next
+  // frame starts at once. A burst that fits only the next frame's height
+  // therefore moves the memory on to that frame. The burst is seen a half
+  // cycle before the edge at which the memory checks it.
+  always @(negedge core_clk)
+    if (follow_frames && m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1
+        && u_memory.read_serial < restart_serial + HEIGHT_FRAMES
+        && !u_memory.burst_fits(m_axi_araddr, m_axi_arlen, u_memory.read_serial)
+        && u_memory.burst_fits(m_axi_araddr, m_axi_arlen, u_memory.read_serial + 1))
+      u_memory.read_serial++;
+
+  // Poll FRAME_COUNT as software does, and write the height of the frame
+  // after the next one each time it rises. A frame of R block rows takes at
+  // least 240 R tile slots between its boundaries.
+  task automatic follow_frame_count();
+    logic [31:0] data;
+    int          count;
+    int          slots;
+    real         cycles;
+    while (!software_stop) begin
+      read_register(FRAME_COUNT, data);
+      count = int'(data[15:0]);
+      if (count != software_count) begin
+        cycles = ($realtime - software_seen[software_count]) / core_period;
+        slots = 240 * height_rows(count - 1);
+        if (count != software_count + 1)
+          fail($sformatf("FRAME_COUNT went from %0d to %0d between two polls, expected one boundary at a time",
+                         software_count, count));
+        else if (count >= 3 && cycles < 64.0 * slots - POLL_SLACK)
+          fail($sformatf("FRAME_COUNT rose to %0d %0.0f core_clk cycles after it rose to %0d, expected at least %0d for the %0d tiles of frame %0d",
+                         count, cycles, software_count, 64 * slots - POLL_SLACK, slots, count - 1));
+        else
+          note($sformatf("FRAME_COUNT %0d, %0.0f core_clk cycles after %0d (frame %0d, %0d block rows)", count,
+                         cycles, software_count, count - 1, height_rows(count - 1)));
+        software_count = count;
+        software_seen[count] = $realtime;
+        if (u_memory.read_serial < restart_serial + count && count <= HEIGHT_FRAMES)
+          u_memory.read_serial = restart_serial + count;
+        if (count < HEIGHT_FRAMES)
+          write_register(FRAME_ROWS, height_rows(count + 1));
+      end
+      repeat (POLL_CYCLES) @(posedge core_clk);
+    end
+  endtask
+
+  task automatic test_height_stall();
+    logic [31:0] status;
+    int          frame_first [HEIGHT_FRAMES + 1];
+    int          stall_sent;
+    int          last_sent;
+    int          count_at_release;
+    int          whole;
+    int          lost;
+    realtime     frame_end;
+    realtime     count_time;
+    clear_tiles();
+    for (int frame = 0; frame <= HEIGHT_FRAMES; frame++) begin
+      frame_first[frame] = tile_count;
+      add_frame(4000 + frame, height_rows(frame), frame[0]);
+    end
+    case_frames = HEIGHT_FRAMES + 1;
+    set_watchdog(tile_count * 100.0 + 500000.0);
+    u_memory.latency = 10;
+    u_memory.latency_spread = 30;
+    row_gap_cycles = 1030;
+    match_span = tile_count;
+    match_kept = 1;
+    write_register(FRAME_ROWS, 32'd1);
+    write_register(REF_BASE, 32'h0);
+    write_register(VEC_BASE, 32'h0);
+    register_written[0] = 32'h0000_0006;
+    configure(4'b0001);
+    compare_expected = COMPARE_POSITION;
+    for (int frame = 1; frame <= HEIGHT_FRAMES; frame++)
+      u_memory.add_epoch(restart_serial + frame, 32'h0, 32'h0, height_rows(frame));
+
+    // Give every beat at once. No sample is compared with the model, and
+    // no output is seen during the drain, which would hold them back.
+    u_memory.wait_limit = 0;
+
+    // frame 0, with frame 1's height written while it arrives
+    fork
+      send_frames(0, frame_first[1] - 1);
+      begin
+        wait_sent(100);
+        write_register(FRAME_ROWS, height_rows(1));
+        note("FRAME_ROWS 2 written while frame 0 arrives");
+      end
+    join
+    drain(20000.0 * core_period);
+    expect_frame_count(1, "after frame 0");
+    software_count = 1;
+    software_seen[1] = $realtime;
+    write_register(FRAME_ROWS, height_rows(2));
+    hold_read_port();
+
+    // frames 1 to 29 against the held port, which answers again as row 1 of frame 29 starts
+    stall_sent = sent_position.size();
+    optional_first = frame_first[1];
+    optional_last = tile_count - 1;
+    follow_frames = 1;
+    count_at_release = -1;
+    software_stop = 0;
+    fork
+      begin
+        send_frames(frame_first[1], tile_count - 1);
+        wait_lanes_idle();
+        frame_end = lanes_end();
+        count_time = frame_end + 100000.0 * core_period;
+        if (count_time > $realtime)
+          #(count_time - $realtime);
+        software_stop = 1;
+      end
+      begin
+        wait_row_start(frame_first[HEIGHT_FRAMES] + 240);
+        u_memory.stall = 0;
+        u_memory.hold_arready = 0;
+        count_at_release = software_count;
+        note($sformatf("read port answers again as block row 1 of frame %0d starts", HEIGHT_FRAMES));
+      end
+      follow_frame_count();
+    join
+    last_sent = sent_position.size() - 1;
+
+    // every frame counted 100 us after the last tile
+    if (count_at_release != 1)
+      fail($sformatf("FRAME_COUNT %0d as the read port answered again, expected 1", count_at_release));
+    expect_frame_count(HEIGHT_FRAMES + 1, $sformatf("100 us after the last tile of frame %0d", HEIGHT_FRAMES));
+    follow_frames = 0;
+    drain(20000.0 * core_period);
+    repeat (1000) @(posedge core_clk);
+    optional_first = -1;
+    optional_last = -1;
+    print_summary();
+    note($sformatf("at least %0d of 128 input samples kept in every output tile", fewest_kept));
+
+    // frame 29 whole from the first whole row after the backlog
+    whole = first_whole_row(stall_sent + frame_first[HEIGHT_FRAMES] - frame_first[1], 1, HEIGHT_LAST_ROWS);
+    if (whole >= 0) begin
+      note($sformatf("block row %0d of frame %0d is the first to come out whole after the stall", whole,
+                     HEIGHT_FRAMES));
+      $display("FIGURE height_whole_row %0d", whole);
+    end
+    else
+      note($sformatf("no block row of frame %0d came out whole after the stall", HEIGHT_FRAMES));
+    if (whole < 0 || whole > HEIGHT_WHOLE_ROW)
+      whole = HEIGHT_WHOLE_ROW;
+    expect_whole(0, stall_sent - 1, "frame 0");
+    expect_whole(stall_sent + frame_first[HEIGHT_FRAMES] - frame_first[1] + 240 * whole, last_sent,
+                 $sformatf("block rows %0d to %0d of frame %0d", whole, HEIGHT_LAST_ROWS - 1, HEIGHT_FRAMES));
+
+    // drops and status
+    lost = unseen_between(stall_sent, last_sent);
+    $display("FIGURE height_drop_count %0d", lost);
+    expect_drop_count(0, lost, $sformatf("after frame %0d", HEIGHT_FRAMES));
+    read_register(STATUS, status);
+    if (status[0] !== 1'b1)
+      fail("STATUS overflow clear after the read stall");
+    if (status[2:1] !== 2'b00)
+      fail($sformatf("STATUS %h shows an AXI or framing error", status));
+  endtask
+
   // These tests run in a process of their own, which keeps the process of
   // the test selection small enough for the simulator to build it quickly.
   bit cut_test_start = 0;
@@ -3519,6 +3719,7 @@ module mctnr_tb;
       "stop_late": test_stop_late();
       "long_stall": test_long_stall();
       "stall_frames": test_stall_frames();
+      "height_stall": test_height_stall();
       default: test_read_stall();
     endcase
     cut_test_done = 1;
@@ -3555,7 +3756,8 @@ module mctnr_tb;
       setup_lanes(2.5 * core_period);
       tile_spacing = 128.0 * core_period;
     end
-    else if (test_name inside {"cut_frame", "stop_idle", "stop_late", "read_stall", "long_stall", "stall_frames"}) begin
+    else if (test_name inside {"cut_frame", "stop_idle", "stop_late", "read_stall", "long_stall", "stall_frames",
+                               "height_stall"}) begin
       setup_lanes(2.5 * core_period);
       tile_spacing = 0.0;
     end
@@ -3581,7 +3783,8 @@ module mctnr_tb;
       "framing": test_framing();
       "drop_run": test_drop_run();
       "drop_count": test_drop_count();
-      "cut_frame", "stop_idle", "stop_late", "read_stall", "long_stall", "stall_frames": run_cut_test();
+      "cut_frame", "stop_idle", "stop_late", "read_stall", "long_stall", "stall_frames", "height_stall":
+        run_cut_test();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

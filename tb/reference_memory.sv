@@ -140,6 +140,32 @@ module reference_memory (
     return 0;
   endfunction
 
+  // whether a burst lies wholly in the vector store of a frame
+  function automatic bit in_vectors(input logic [31:0] address, input logic [7:0] length, input int serial);
+    int     epoch;
+    longint offset;
+    epoch = epoch_of(serial);
+    offset = longint'(address) - longint'(epoch_vector[epoch]);
+    return offset >= 0 && offset + 32 * (longint'(length) + 1) <= 4 * 240 * epoch_rows[epoch];
+  endfunction
+
+  // whether a burst lies in one component of one strip, or in the vector store, of a frame
+  function automatic bit burst_fits(input logic [31:0] address, input logic [7:0] length, input int serial);
+    int first_strip;
+    int last_strip;
+    int first_component;
+    int last_component;
+    int line;
+    int tile;
+    if (in_vectors(address, length, serial))
+      return 1;
+    if (decode(address, serial, first_strip, first_component, line, tile) != 1)
+      return 0;
+    if (decode(address + 32 * length, serial, last_strip, last_component, line, tile) != 1)
+      return 0;
+    return first_strip == last_strip && first_component == last_component;
+  endfunction
+
   // merge part of a beat into the version of its frame
   task automatic write_beat(input int unsigned key, input int serial, input logic [255:0] value,
                             input logic [255:0] bits, input int part, input logic [7:0] full);
@@ -269,6 +295,14 @@ module reference_memory (
       fail($sformatf("fifth burst outstanding at %h", address));
     first_kind = decode(address, read_serial, first_strip, first_component, first_line, first_tile);
     last_kind = decode(finish - 32, read_serial, last_strip, last_component, last_line, last_tile);
+
+    // Where the two stores overlap, decode finds the reference first, so a
+    // vector burst that runs past a strip's line is taken as one here.
+    if (first_kind == 1 && !(last_kind == 1 && first_strip == last_strip && first_component == last_component)
+        && in_vectors(address, length, read_serial)) begin
+      first_kind = 2;
+      last_kind = 2;
+    end
     if (first_kind == 0 || last_kind == 0)
       fail($sformatf("burst at %h of %0d beats leaves the reference and vector stores",
                      address, length + 1));
