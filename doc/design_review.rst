@@ -153,12 +153,13 @@ Second review
      - A dropped tile's header passes through the queue as an empty tile,
        so the window advance, the row end and the frame boundary still
        occur. A run of dropped tiles takes one entry of the header ring
-       across row ends and frame boundaries, so a long read stall keeps
-       every header.
+       across row ends and frame boundaries of any height, so a long read
+       stall keeps every header.
      - bench ``overflow``, with a drop of a row's last tile; ``long_stall``,
-       ``stall_frames`` and ``read_stall``, with the read port held over 14
-       block rows and over 7 and 17 frames; the header ring's unit bench
-       ``tile_queue_tb``.
+       ``stall_frames``, ``read_stall`` and ``height_stall``, with the read
+       port held over 14 block rows, over 7 and 17 frames, and over 28
+       frames of two and one block rows in turn; the header ring's unit
+       bench ``tile_queue_tb``.
    * - SR-3
      - Position, marks, vector and confidence need more than the 32 bits of
        one lane's header.

@@ -445,16 +445,19 @@ The upstream reader must send idle words for at least 1,024 core_clk cycles
 before every block row, the first of a frame included. The first frame after
 the enable is cleaned without history, because the history-valid bit is set
 only once a whole frame has been emitted. Before each frame boundary, point
-REF_BASE and VEC_BASE at the buffer that the frame writer has just filled. A
-frame that a framing error cuts ends without a frame boundary and without
-frame done: the next frame is matched against the reference of the last
-boundary, and the values that you wrote for the cut frame take effect at the
-next boundary. A full header ring cuts a frame in the same way, but only
-after at least eight cut frames or changes of frame height while one backlog
-waits (see the interface document, Input queue). A stall of the read port
-shorter than 8.5 seconds drops tiles and counts them in DROP_COUNT, but
-every frame keeps its boundary, and once the port answers the backlog drains
-and every tile comes out again. To stop, clear CTRL enable and wait for
+REF_BASE and VEC_BASE at the buffer that the frame writer has just filled.
+If the frame height changes from frame to frame, write frame n+1's height
+into FRAME_ROWS once FRAME_COUNT has risen to n, because during a read stall
+the core's boundaries fall behind the input. A frame that a framing error
+cuts ends without a frame boundary and without frame done: the next frame is
+matched against the reference of the last boundary, and the values that you
+wrote for the cut frame take effect at the next boundary. A full header ring
+cuts a frame in the same way, but only after at least eight cut frames while
+one backlog waits (see the interface document, Input queue). A stall of the
+read port shorter than 8.5 seconds drops tiles and counts them in
+DROP_COUNT, but every frame keeps its boundary, whatever the frame heights,
+and once the port answers the backlog drains and every tile comes out
+again. To stop, clear CTRL enable and wait for
 STATUS running to clear before you enable the block again. Running clears at
 the end of the frame in progress, or at once when no frame is in progress,
 so the wait ends even when the source has stopped.

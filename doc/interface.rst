@@ -320,9 +320,16 @@ Input contract
 ~~~~~~~~~~~~~~
 
 - Tiles arrive in raster order, every position of a frame once, starting
-  with a frame start tile. A frame of fewer than FRAME_ROWS block rows breaks
-  the contract: the block does not stop, but its output is undefined until
-  the next frame boundary.
+  with a frame start tile.
+- Each frame has the height that FRAME_ROWS holds at the frame boundary
+  before it, where the core takes its shadow copy (see Shadowed parameters).
+  During a read stall the core's boundaries fall behind the input, so
+  software that changes the height writes frame n+1's height once
+  FRAME_COUNT has risen to n.
+- A frame of another height breaks the contract. The block does not stop,
+  but its output is undefined until the next frame boundary, and while the
+  backlog of a read stall waits, until the first frame that starts after it
+  has drained.
 - The four lane tiles of one tile start within two lane clock cycles of each
   other.
 - Before every block row, the first of a frame included, the lanes are idle
@@ -353,7 +360,7 @@ after the one that cut the frame set no status bit.
 
 A discard cuts the frame in progress, and the rest of that frame is
 discarded. A tile that finds the header ring full cuts the frame in the same
-way, which a read stall alone never causes (see Input queue). The tiles
+way, which only frames cut during a read stall can cause (see Input queue). The tiles
 taken before the cut are processed and output as usual. Once they are done,
 the core begins block row 0 again and loads its window, as at a frame
 boundary, so it is ready when the next frame start tile comes. If that tile
@@ -384,20 +391,20 @@ on as an empty tile (see the block specification, Dropped tiles), so its own
 position stays empty on the output.
 
 The headers wait in a ring of 16 entries. A run of dropped tiles in raster
-order takes a single entry, across row ends and frame boundaries, up to 2^24
-tiles (over a second at the lanes' full rate), and a longer run goes on in
-the next entry, so a stall of the read port shorter than 8.5 seconds loses
-no header. Once the port answers, the backlog drains at the rate that the
-block specification gives (Dropped tiles), and from then on every tile comes
-out again.
+order takes a single entry, across row ends and frame boundaries of any
+height, up to 2^24 tiles (over a second at the lanes' full rate), and a
+longer run goes on in the next entry, so a stall of the read port shorter
+than 8.5 seconds loses no header, whatever the frame heights in the backlog.
+Once the port answers, the backlog drains at the rate that the block
+specification gives (Dropped tiles), and from then on every tile comes out
+again.
 
-After a run has crossed a frame boundary, it takes the next one only at the
-end of a frame of the same height. A frame of another height, and a frame
-that is cut while a backlog waits, therefore start an entry of their own,
-and only after at least eight of these in one backlog can the ring fill. A
-tile that finds it full is dropped together with the rest of its frame, and
-each of these tiles counts as an overflow. The frame is cut as after a
-framing error (see Receiver framing), but the framing error bit is not set.
+A frame that is cut while a backlog waits ends its run, and the next frame
+starts an entry of its own. Only after at least eight cut frames in one
+backlog can the ring fill. A tile that finds it full is dropped together
+with the rest of its frame, and each of these tiles counts as an overflow.
+The frame is cut as after a framing error (see Receiver framing), but the
+framing error bit is not set.
 
 While the block is disabled, tiles are discarded without setting any status
 bit.
@@ -626,7 +633,7 @@ Where requests meet
    * - tile joined while the queue is full
      - dropped, overflow set, its position empty on the output
    * - tile joined while the header ring is full (only after at least eight
-       cut frames or changes of frame height in one backlog)
+       cut frames in one backlog)
      - dropped with the rest of its frame, each counted as an overflow, the
        frame cut
    * - lane headers of one tile disagree

@@ -468,22 +468,24 @@ slots is dropped too.
 
 The header ring holds 16 entries. A run of dropped tiles in raster order
 takes one entry with a 24-bit count, and goes on across row ends and frame
-boundaries. The entry keeps the first tile's header, the count and, once the
-run has crossed a frame boundary, the last block row of the frame that ended
-there. The queue head steps through the run one position at a time from
-these alone, with the count of tiles taken and the next position in
-registers of its own, so every dropped tile's window advance, row end and
-frame boundary come in order. A tile joins a run only while another entry is
-ahead of it, so the run being worked off is never extended, and after its
-first boundary a run takes a frame start tile only after that same block
-row. A frame of another height, a frame cut while the backlog waits and a
-full count each start a new entry. The three tiles with pixels and the runs
-between them take at most eight entries, so a read stall shorter than 8.5
-seconds (eight full counts at one tile every 64 ns) fills no ring, and the
-ring can fill only after at least eight of those events in one backlog. A
-tile that then finds it full is lost with the rest of its frame, each
-counted as a drop, and the frame is cut (see Core control). The headers
-already queued are processed in order.
+boundaries of any height. The entry keeps the first tile's header and the
+count. The queue head steps through the run one position at a time, with
+the count of tiles taken and the next position in registers of its own.
+After column 239 it takes the next block row from core control, which has
+begun that row three cycles before the head leaves the column: row 0 after
+row FRAME_ROWS-1 of the frame height in use, and the next row otherwise.
+Every dropped tile's window advance, row end and frame boundary therefore
+come in order, because the input contract gives each frame the height that
+the core uses for it. A tile joins a run only while another entry is ahead
+of it, so the run being worked off is never extended. A cut closes the run
+at the tail, so a frame cut while the backlog waits starts a new entry, and
+so does a full count. The three tiles with pixels and the runs between them
+take at most eight entries, so a read stall shorter than 8.5 seconds (eight
+full counts at one tile every 64 ns) fills no ring, and the ring can fill
+only after at least eight cut frames in one backlog. A tile that then finds
+it full is lost with the rest of its frame, each counted as a drop, and the
+frame is cut (see Core control). The headers already queued are processed
+in order.
 
 Core control
 ------------
@@ -520,7 +522,12 @@ the window controller has not yet started. While CTRL enable is clear, the
 assembler takes no frame start tile. The core stops (running clears) at a
 frame boundary when that count is 0, and at once when the enable is clear,
 the count is 0 and the core stands at a frame start or its cut frame's
-tiles are done. A stop therefore leaves the input queue empty.
+tiles are done. A stop therefore leaves the input queue empty. The count
+never falls below 0, and it clears whenever the assembler waits for a frame
+start with nothing queued. A frame of another height in a backlog, which
+breaks the input contract, can make the queue head place a frame start
+where none was taken, or miss one, and the count is right again from that
+point, so the core still stops.
 
 A write to DROP_COUNT clears both loss counters. The register file decodes a
 committed write to 0x34, whatever its data and strobes, and core_control ORs
@@ -1092,4 +1099,10 @@ Release 2.3 is a new layout of the same ports, pins and registers with one
 correction of the RTL. A run of dropped tiles in the header ring goes on
 across row ends and frame boundaries, so a long read stall no longer fills
 the ring and cuts the frame in progress (see Dropped tiles and the interface
-document, Input queue).
+document, Input queue). Release 2.3 builds from commit 71d8ca5.
+
+Release 2.4 is a new layout of the same ports, pins and registers with one
+correction of the RTL. A run of dropped tiles keeps no frame height, and
+the queue head takes each block row after column 239 from core control, so
+frames of changing heights during a read stall no longer fill the header
+ring (see Dropped tiles).
