@@ -1,19 +1,19 @@
 name,figure,value
 mctnr,bench_capacity_tile_cycles,64
 mctnr,bench_tile_cycles,128
-mctnr,cell_area_um2,14878.1
+mctnr,cell_area_um2,14721.8
 mctnr,core_area_um2,48570.6
 mctnr,die_area_um2,50520.4
 mctnr,excepted_endpoints,596
 mctnr,exceptions,11
-mctnr,hold_slack_ns,0.006005
+mctnr,hold_slack_ns,0.004932
 mctnr,max_delays_ns,3
 mctnr,period_ns,1
-mctnr,power_mw,82.4275
-mctnr,setup_slack_ns,0.079445
-mctnr,synth_cells,74280
-mctnr,timed_endpoints,95119
-mctnr,wire_length_um,606436
+mctnr,power_mw,81.8624
+mctnr,setup_slack_ns,0.078595
+mctnr,synth_cells,72853
+mctnr,timed_endpoints,94271
+mctnr,wire_length_um,612363
 mctnr-eco,bench_capacity_tile_cycles,64
 mctnr-eco,bench_tile_cycles,128
 mctnr-eco,cell_area_um2,14425.6
