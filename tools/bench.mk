@@ -2,7 +2,7 @@
 
 BENCH_TESTS := workload capacity motion axi parameters reset_core reset_cfg \
                handshake_reset overflow framing drop_run drop_count \
-               cut_frame stop_idle stop_late read_stall long_stall stall_frames height_stall
+               cut_frame stop_idle stop_late read_stall long_stall stall_frames stop_queued height_stall
 EXTRA_BENCHES := event_counter drop_count_clear tile_queue
 BENCH_DIR ?= build/bench
 BENCH_PERIOD_NS ?= 1.0
