@@ -252,7 +252,7 @@ ci-test-event_cases_fails: ci-bench
 
 # Sign-off's bench takes twelve runs at most, so the tests of cut frames, stops and read stalls run here and
 # in make signoff, from the same testbench
-FRAME_END_TESTS := cut_frame stop_idle stop_late read_stall long_stall stall_frames height_stall
+FRAME_END_TESTS := cut_frame stop_idle stop_late read_stall long_stall stall_frames stop_queued height_stall
 
 ci-frame-ends:
 	$(call ci_step,frame-ends,$(MAKE) -j1 --no-print-directory -k -f tools/bench.mk \

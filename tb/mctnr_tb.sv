@@ -3517,6 +3517,142 @@ module mctnr_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Stop with the next frame queued behind a read stall
+
+  localparam int QUEUED_FRAMES = 6;
+  localparam int QUEUED_TILES = 480;
+
+  // Frame 2's start tile joins the queue while the core waits in frame 1, so
+  // the stop must wait for frame 2's boundary, and frame 3 finds the enable
+  // clear and is discarded.
+  task automatic test_stop_queued();
+    logic [31:0] status;
+    logic [31:0] frames;
+    int          frame_sent [QUEUED_FRAMES];
+    int          counted;
+    int          seen_before;
+    int          outputs_before;
+    int          after_enable;
+    bit          stopped;
+    realtime     release_time;
+    realtime     counted_time;
+    clear_tiles();
+    for (int frame = 0; frame < QUEUED_FRAMES; frame++)
+      add_frame(5000 + frame, 2, frame[0]);
+    case_frames = QUEUED_FRAMES;
+    set_watchdog(tile_count * 100.0 + 500000.0);
+    u_memory.latency = 40;
+    row_gap_cycles = 1030;
+    match_span = tile_count;
+    match_pixels = 1;
+    write_register(FRAME_ROWS, 32'd2);
+    write_register(VEC_BASE, 32'h0010_0000);
+    register_written[0] = 32'h0;
+    configure(4'b0001);
+    compare_expected = COMPARE_INPUT;
+
+    // send one clean frame
+    frame_sent[0] = sent_position.size();
+    send_frames(0, QUEUED_TILES - 1);
+    drain(20000.0 * core_period);
+    expect_frame_count(1, "after frame 0");
+
+    // hold the port for frames 1 and 2, and clear the enable early in frame 2
+    hold_read_port();
+    optional_first = QUEUED_TILES;
+    optional_last = 3 * QUEUED_TILES - 1;
+    absent_first = 3 * QUEUED_TILES;
+    absent_last = 4 * QUEUED_TILES - 1;
+    frame_sent[1] = sent_position.size();
+    frame_sent[2] = frame_sent[1] + QUEUED_TILES;
+    fork
+      send_frames(QUEUED_TILES, 3 * QUEUED_TILES - 1);
+      begin
+        wait_sent(2 * QUEUED_TILES + 8);
+        expect_register(STATUS, 32'h0000_0400, 32'h0000_0400, "before the enable is cleared in frame 2");
+        write_register(CTRL, 32'h0000_0000);
+        note("enable cleared while column 8 of frame 2 arrives");
+        expect_register(STATUS, 32'h0000_0400, 32'h0000_0400,
+                        "STATUS running after the enable is cleared with frames 1 and 2 in progress");
+      end
+    join
+
+    // send frame 3 to the disabled block
+    frame_sent[3] = sent_position.size();
+    send_frames(3 * QUEUED_TILES, 4 * QUEUED_TILES - 1);
+    wait_lanes_idle();
+    optional_first = -1;
+    optional_last = -1;
+    absent_first = -1;
+    absent_last = -1;
+    expect_frame_count(1, "after frames 1 to 3 against the held port");
+    expect_register(STATUS, 32'h0000_0400, 32'h0000_0400, "STATUS running while the port is held");
+
+    // release the port and poll until the core stops
+    u_memory.stall = 0;
+    u_memory.hold_arready = 0;
+    release_time = $realtime;
+    note("read port answers again");
+    stopped = 0;
+    counted = 1;
+    counted_time = 0.0;
+    for (int poll = 0; poll < 4000 && !stopped; poll++) begin
+      read_register(STATUS, status);
+      read_register(FRAME_COUNT, frames);
+      if (frames[15:0] != counted) begin
+        counted = frames[15:0];
+        counted_time = $realtime;
+        note($sformatf("FRAME_COUNT %0d, STATUS running %b", counted, status[10]));
+      end
+      if (status[10] === 1'b0)
+        stopped = 1;
+      else
+        repeat (50) @(posedge core_clk);
+    end
+    if (!stopped)
+      fail($sformatf("STATUS running still set %0.0f core_clk cycles after the release, FRAME_COUNT %0d",
+                     ($realtime - release_time) / core_period, counted));
+    else if (counted != 3)
+      fail($sformatf("STATUS running cleared with FRAME_COUNT %0d, expected 3 (the boundary of frame 2)", counted));
+    else
+      note($sformatf("core stopped %0.0f core_clk cycles after the release and %0.0f after FRAME_COUNT read 3",
+                     ($realtime - release_time) / core_period, ($realtime - counted_time) / core_period));
+
+    // check what frames 1 to 3 left on the output
+    repeat (3000) @(posedge core_clk);
+    note($sformatf("%0d tiles of frame 1 and %0d of frame 2 came out", seen_between(frame_sent[1], frame_sent[2] - 1),
+                   seen_between(frame_sent[2], frame_sent[3] - 1)));
+    if (seen_between(frame_sent[3], frame_sent[3] + QUEUED_TILES - 1) != 0)
+      fail($sformatf("%0d tiles of frame 3 came out, sent after the enable was cleared",
+                     seen_between(frame_sent[3], frame_sent[3] + QUEUED_TILES - 1)));
+    expect_frame_count(3, "after the stop");
+    expect_drop_count(0, unseen_between(frame_sent[1], frame_sent[3] - 1), "after the stop");
+    expect_register(STATUS, 32'h0000_0407, 32'h0000_0001, "after the stop");
+    write_register(STATUS, 32'h0000_0001);
+
+    // enable again and send frames 4 and 5
+    read_serial_limit = 32'h7FFF_FFFF;
+    seen_before = seen_between(frame_sent[1], frame_sent[3] + QUEUED_TILES - 1);
+    outputs_before = outputs_seen;
+    enable_again(32'h0000_0001);
+    frame_sent[4] = sent_position.size();
+    frame_sent[5] = frame_sent[4] + QUEUED_TILES;
+    send_frames(4 * QUEUED_TILES, 6 * QUEUED_TILES - 1);
+    drain(20000.0 * core_period);
+    expect_whole(frame_sent[4], frame_sent[5] - 1, "frame 4 after the new enable");
+    expect_whole(frame_sent[5], sent_position.size() - 1, "frame 5 after the new enable");
+    if (seen_between(frame_sent[1], frame_sent[3] + QUEUED_TILES - 1) != seen_before)
+      fail($sformatf("%0d tiles of frames 1 to 3 came out after the new enable",
+                     seen_between(frame_sent[1], frame_sent[3] + QUEUED_TILES - 1) - seen_before));
+    after_enable = outputs_seen - outputs_before;
+    if (after_enable != seen_between(frame_sent[4], sent_position.size() - 1))
+      fail($sformatf("%0d tiles came out after the new enable, of which %0d belong to frames 4 and 5", after_enable,
+                     seen_between(frame_sent[4], sent_position.size() - 1)));
+    expect_drop_count(0, 0, "after frames 4 and 5");
+    check_case_end(2, 2);
+  endtask
+
+  // ------------------------------------------------------------------
   // Read stall over frames of two and one block rows in turn
 
   // Frames 1 to 28 have two and one block rows in turn and frame 29 has 170.
@@ -3719,6 +3855,7 @@ module mctnr_tb;
       "stop_late": test_stop_late();
       "long_stall": test_long_stall();
       "stall_frames": test_stall_frames();
+      "stop_queued": test_stop_queued();
       "height_stall": test_height_stall();
       default: test_read_stall();
     endcase
@@ -3757,7 +3894,7 @@ module mctnr_tb;
       tile_spacing = 128.0 * core_period;
     end
     else if (test_name inside {"cut_frame", "stop_idle", "stop_late", "read_stall", "long_stall", "stall_frames",
-                               "height_stall"}) begin
+                               "stop_queued", "height_stall"}) begin
       setup_lanes(2.5 * core_period);
       tile_spacing = 0.0;
     end
@@ -3783,7 +3920,8 @@ module mctnr_tb;
       "framing": test_framing();
       "drop_run": test_drop_run();
       "drop_count": test_drop_count();
-      "cut_frame", "stop_idle", "stop_late", "read_stall", "long_stall", "stall_frames", "height_stall":
+      "cut_frame", "stop_idle", "stop_late", "read_stall", "long_stall", "stall_frames", "stop_queued",
+      "height_stall":
         run_cut_test();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
