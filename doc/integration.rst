@@ -13,7 +13,7 @@ a 1.0 GHz core clock. Its function, ports and registers are specified in the
 block specification and the interface specification. This guide tells you
 what you need to place, clock, power and test it at the top.
 
-Sign-off passed on run 035, whose layout was built from commit 430e284, and
+Sign-off passed on run 037, whose layout was built from commit af3a260, and
 the figures below come from that run unless they name another.
 
 Views
@@ -22,11 +22,11 @@ Views
 ``make views`` writes every hand-off view from the routed database into
 ``build/views`` and then reads each one back with the tool that consumes it.
 It asks for ``make final`` first, which builds the layout in a clean
-checkout and leaves an up-to-date one as it is, and it took 75 s with four
-sessions at a time (``VIEWS_JOBS``) on the run 035 database. It takes the
+checkout and leaves an up-to-date one as it is, and it took 63 s with four
+sessions at a time (``VIEWS_JOBS``) on the run 037 database. It takes the
 database that ``make final`` leaves and the final GDS. Give it ``VIEWS_RUN``
 and ``VIEWS_COMMIT`` so that the generated files name their source, for
-example ``make views VIEWS_RUN=035 VIEWS_COMMIT=430e284``. The views are
+example ``make views VIEWS_RUN=037 VIEWS_COMMIT=af3a260``. The views are
 build outputs and are never committed.
 
 .. list-table::
@@ -148,7 +148,7 @@ models carry it as the clock tree path of the core_clk pin.
 
 Part of the core_clk tree passes through the block's 54 clock gates (ICG).
 The layout copies each gate once for every cluster of at most 24 registers
-within 20 um (938 copies in run 035), and the insertion figures include the
+within 20 um (910 copies in run 037), and the insertion figures include the
 delay of the copies. The test enable of every gate is scan_en.
 
 cfg_clk and core_clk are timed as one synchronous pair, with cfg_clk declared
@@ -163,17 +163,17 @@ constraints, one corner a session, and takes the worst setup and hold slack
 of the paths each way between cfg_clk and core_clk (tx_clk counts with
 core_clk, from which the block divides it). When cfg_clk reaches its pin d ps
 after core_clk, the setup slack from cfg_clk to core_clk and the hold slack
-from core_clk to cfg_clk each lose d, and the other two gain d. On run 035
-every such path keeps positive slack at both corners for d from -22.5 ps to
-+32.2 ps. Both bounds are hold paths at FF between the register file and the
+from core_clk to cfg_clk each lose d, and the other two gain d. On run 037
+every such path keeps positive slack at both corners for d from -21.6 ps to
++31.5 ps. Both bounds are hold paths at FF between the register file and the
 frame control. You must deliver cfg_clk within -19.9 ps to +25.1 ps of
 core_clk at the block's pins, the window that release 1.0 measured. Every
 release keeps at least this window, and ``make views-clock-window`` fails on
 a narrower one (``CLOCK_WINDOW_AT_LEAST``). The same sessions read
-sign-off's worst slack of the run (setup +79.4 ps and hold +19.7 ps at SS,
-+105.9 ps and +6.0 ps at FF).
+sign-off's worst slack of the run (setup +78.6 ps and hold +19.8 ps at SS,
++106.3 ps and +4.9 ps at FF).
 
-.. list-table:: Worst slack between cfg_clk and core_clk, ps (run 035)
+.. list-table:: Worst slack between cfg_clk and core_clk, ps (run 037)
    :header-rows: 1
 
    * - Paths
@@ -183,26 +183,29 @@ sign-off's worst slack of the run (setup +79.4 ps and hold +19.7 ps at SS,
      - Bounds
    * - core_clk to cfg_clk
      - setup
-     - +576.7
-     - +727.5
-     - an early cfg_clk, -576.7
-   * - core_clk to cfg_clk (``u_control.u_loss_counter.count[13]`` to
-       ``u_registers.s_axil_rdata[29]``)
+     - +581.0
+     - +729.6
+     - an early cfg_clk, -581.0
+   * - core_clk to cfg_clk (``u_control.u_drop_counter.count[14]`` to
+       ``u_registers.s_axil_rdata[14]`` at FF)
      - hold
-     - +43.7
-     - +32.2
-     - a late cfg_clk, +32.2
+     - +49.4
+     - +31.5
+     - a late cfg_clk, +31.5
    * - cfg_clk to core_clk
      - setup
-     - +307.4
-     - +633.9
-     - a late cfg_clk, +307.4
-   * - cfg_clk to core_clk (``u_registers.control[0]`` to
-       ``u_control.enable_seen``)
+     - +266.5
+     - +617.6
+     - a late cfg_clk, +266.5
+   * - cfg_clk to core_clk (``u_registers.gamma[9]`` to
+       ``u_control.parameters[9]``)
      - hold
-     - +82.8
-     - +22.5
-     - an early cfg_clk, -22.5
+     - +87.0
+     - +21.6
+     - an early cfg_clk, -21.6
+
+At SS the worst hold path from core_clk to cfg_clk runs from
+``u_control.frame_count[4]`` to ``u_registers.s_axil_rdata[4]``.
 
 Each rx_clk_N only has to keep its own lane's timing. The block crosses every
 lane into core_clk through its own FIFO, so no relation between the lane
@@ -271,9 +274,9 @@ from the register nearest the mean, at its late arrival on a setup check and
 its early arrival on a hold check. Each ``-max`` input delay there is
 therefore the budget plus the late arrival, each ``-min`` input delay the
 budget plus the early arrival, and output delays take the same arrivals off
-their budgets. The SS file of run 035 reads
-``set_input_delay -clock core_clk -max 746.9`` for the AXI4 read inputs,
-450 ps after a late arrival of 296.9 ps. Use the SS file with the SS model
+their budgets. The SS file of run 037 reads
+``set_input_delay -clock core_clk -max 741.4`` for the AXI4 read inputs,
+450 ps after a late arrival of 291.4 ps. Use the SS file with the SS model
 and parasitics, and the FF file with the FF ones. The arrivals behind them
 are in the clock figures.
 
@@ -282,15 +285,15 @@ It times the views' netlist with the views' parasitics in OpenSTA twice for
 each mode and corner, once with the committed constraints and once with the
 standalone file, and compares every port's worst setup and hold slack. It
 fails on a difference over 5 ps or a port that only one of them times. On
-run 035 the largest difference was 1.1 ps (shift mode at FF, setup at
-m_axi_araddr[14]), over 966 port checks a session in the functional mode
+run 037 the largest difference was 0.8 ps (shift mode at SS, setup at
+cfg_irq), over 966 port checks a session in the functional mode
 and 304 in shift mode. The reset paths differ by more, and the check lists
 them apart. Their ``set_max_delay -ignore_clock_latency`` bound leaves out the
 reference register's arrival that the committed constraints add, while the
 standalone numbers already hold it. The standalone files therefore give
-those paths up to that late arrival more slack. On run 035 cfg_rst_n gained
-303.2 ps at SS and 173.0 ps at FF, and core_rst_n, m_axi_arvalid and
-m_axi_rready, which the reset gates, 42.1 to 188.6 ps.
+those paths up to that late arrival more slack. On run 037 cfg_rst_n gained
+315.3 ps at SS and 180.8 ps at FF, and core_rst_n, m_axi_arvalid and
+m_axi_rready, which the reset gates, 31.1 to 185.7 ps.
 
 Note that in shift mode scan_en holds the test enable of every clock gate at
 1, and the kit's clock gate then passes no rising edge in OpenSTA, so the
@@ -328,7 +331,7 @@ the spread between a block timed alone and flat (hold inside a block read 4
 to 6 ps worse flat on ASAP7), and catches a driving cell counted into every
 arc (25 ps).
 
-.. list-table:: Worst slack of the models at a top against flat sign-off timing, ps (run 035)
+.. list-table:: Worst slack of the models at a top against flat sign-off timing, ps (run 037)
    :header-rows: 1
 
    * - Interface
@@ -339,56 +342,56 @@ arc (25 ps).
      - flat
      - difference
    * - rx lanes
-     - +1321.1
-     - +1319.1
-     - +1.9
-     - +228.8
-     - +228.9
-     - -0.1
+     - +1316.6
+     - +1314.0
+     - +2.6
+     - +245.7
+     - +245.0
+     - +0.8
    * - tx lanes
-     - +51.3
-     - +79.4
-     - -28.1
-     - +203.5
-     - +210.2
-     - -6.7
+     - +51.9
+     - +81.0
+     - -29.2
+     - +205.1
+     - +211.2
+     - -6.0
    * - AXI4 read
-     - +282.1
-     - +280.5
-     - +1.6
-     - +16.3
-     - +14.9
-     - +1.4
+     - +276.5
+     - +274.6
+     - +1.9
+     - +15.5
+     - +10.9
+     - +4.6
    * - AXI4-Lite
-     - +345.0
-     - +350.0
-     - -4.9
-     - +9.6
-     - +7.5
-     - +2.1
+     - +443.5
+     - +449.1
+     - -5.5
+     - +7.9
+     - +5.7
+     - +2.2
 
-The models give at most 2.1 ps more slack than flat timing (AXI4-Lite hold
-at FF). They give the output lanes 28.1 ps less setup slack at SS, because
+The models give at most 4.6 ps more slack than flat timing (AXI4 read hold
+at FF). They give the output lanes 29.2 ps less setup slack at SS, because
 the lane data and its forwarded clock share the path through the divider,
 whose derate flat timing removes as common path pessimism and the model
 cannot. They are pessimistic
-on AXI4-Lite setup too (4.9 ps at SS), which costs you margin but hides no
+on AXI4-Lite setup too (5.5 ps at SS), which costs you margin but hides no
 miss.
 
 Two cases are left out of the comparison. The paths from the resets through
 the AXI4 valid and ready gates have no budget, and the top's standalone
 numbers give them the reference register's late arrival more slack (core_rst_n
-to m_axi_rready +572.6 ps at the top against +262.3 ps flat, cfg_rst_n to
-s_axil_rvalid +1,228.0 against +917.0). The models hold the functional mode
+to m_axi_rready +585.8 ps at the top against +283.1 ps flat, cfg_rst_n to
+s_axil_awready +1,233.0 against +917.0). The models hold the functional mode
 alone, so the scan ports in shift mode have only their flat figures (setup
-+5,642.5 ps at SS, hold +16.6 ps at FF).
++5,585.0 ps at SS, hold +16.5 ps at FF).
 
 Run all four checks of the views with ``make views-checks``: the pins
 against release 1.x, the top, the clock window and the constraints. They read
 ``build/views`` and the sign-off run in ``build/signoff/mctnr`` unless you
 name others (``VIEWS_CHECK_VIEWS``, ``VIEWS_CHECK_SIGNOFF``), and write only
-to ``build/views_checks``. On run 035 the pins and the top took under a
-second each, the clock window about 1.2 minutes and the constraints about 2.5
+to ``build/views_checks``. On run 037 the pins and the top took about a
+second each, the clock window about 1.1 minutes and the constraints about 2
 with four sessions at a time. ``make views-checks-fails`` shows each check
 rejecting a bad input: an abstract with one lane pin moved
 by one M4 track, one without m_axi_rlast, one with cfg_clk on M7 and one cut
@@ -397,7 +400,7 @@ hold arcs 20 ps short, a slow model without the input lanes' setup arcs,
 cfg_clk 40 ps late at its pin (no skew of zero left), cfg_clk 20 ps late (a
 window narrower than the one above), and a standalone file with the
 AXI4-Lite input hold budget 10 ps longer. It took about 2 minutes on run 023
-and was not run again on the run 035 layout.
+and was not run again on the run 037 layout.
 
 Resets
 ------
@@ -512,13 +515,13 @@ the registers behind the gates.
 
 In shift mode each lane's clock multiplexer passes scan_clk from its scan
 input, which the layout delays on extracted wires to the mean arrival of all
-registers. In run 035 scan_clk reaches its registers within 48.4 ps at SS
-(294.7 to 343.1 ps) and 29.3 ps at FF (176.3 to 205.6 ps), in sign-off's
+registers. In run 037 scan_clk reaches its registers within 72.1 ps at SS
+(287.2 to 359.3 ps) and 30.6 ps at FF (169.9 to 200.5 ps), in sign-off's
 table of clock arrivals, against 80 ps a domain. The latest of them at SS is
-the lockup latch ``scan_lockup_6_4``, and the flops alone span 28.9 ps there.
+the lockup latch ``scan_lockup_6_4``, and the flops alone span 50.2 ps there.
 
-The 22,623 scan flops are balanced over the 16 chains, which hold 1,413 or
-1,414 flops each. A pattern therefore takes 1,414 shifts to load, and the
+The 22,425 scan flops are balanced over the 16 chains, which hold 1,401 or
+1,402 flops each. A pattern therefore takes 1,402 shifts to load, and the
 load of the next pattern unloads the last one. Six chains pass from one clock
 tree to another, each once and through a lockup latch (``scan_lockup_*``),
 which the netlist contains as the only latches. The synchronizers, the
@@ -541,53 +544,53 @@ Figures
      - Source
    * - core_clk mean arrival at its registers (early and late arrival of the
        register nearest it)
-     - 273.7 (250.5, 296.9)
-     - 175.4 (162.3, 188.6)
-     - run 035, views
+     - 268.2 (245.0, 291.4)
+     - 172.1 (158.5, 185.7)
+     - run 037, views
    * - cfg_clk mean arrival at its registers (early and late arrival of the
        register nearest it)
-     - 283.2 (263.3, 303.2)
-     - 162.3 (151.7, 173.0)
-     - run 035, views
+     - 293.9 (272.6, 315.3)
+     - 169.5 (158.2, 180.8)
+     - run 037, views
    * - scan_clk mean arrival at its registers, shift mode (early and late
        arrival of the register nearest it)
-     - 305.5 (280.3, 330.6)
-     - 190.8 (176.9, 204.7)
-     - run 035, views
+     - 299.7 (274.9, 324.6)
+     - 187.5 (172.6, 202.3)
+     - run 037, views
    * - forwarded clocks tx_clk_0 to tx_clk_3 at their pins after core_clk,
        rising edge, earliest to latest
-     - 266.8 to 310.0
-     - 164.5 to 191.4
-     - run 035, views
+     - 258.8 to 300.0
+     - 158.2 to 183.3
+     - run 037, views
    * - core_clk insertion to flops and SRAMs, earliest to latest
-     - 278.4 to 316.9
-     - 176.5 to 204.1
-     - run 035, sign-off parasitics
+     - 272.2 to 305.1
+     - 167.8 to 199.0
+     - run 037, sign-off parasitics
    * - SRAM clock pins ahead of the core_clk registers' mean, least to most
        (mean of early and late arrival)
-     - 9.5 to 14.2
-     - 4.8 to 8.4
-     - run 035, sign-off parasitics
+     - 11.5 to 15.1
+     - 3.1 to 8.4
+     - run 037, sign-off parasitics
    * - core_clk insertion to the divider's toggle register (early branch)
-     - 78.1
-     - 48.1
-     - run 035, sign-off parasitics
+     - 78.8
+     - 48.5
+     - run 037, sign-off parasitics
    * - tx_clk insertion through the divider, earliest to latest
-     - 297.0 to 308.9
-     - 183.5 to 191.5
-     - run 035, sign-off parasitics
+     - 289.0 to 303.0
+     - 176.9 to 188.0
+     - run 037, sign-off parasitics
    * - cfg_clk insertion, earliest to latest
-     - 298.2 to 301.6
-     - 170.3 to 174.0
-     - run 035, sign-off parasitics
+     - 311.4 to 315.4
+     - 179.1 to 181.4
+     - run 037, sign-off parasitics
    * - rx_clk_N insertion, mean of each lane
-     - 102.0 to 124.3
-     - 60.4 to 75.1
-     - run 035, sign-off parasitics
+     - 96.2 to 100.9
+     - 56.3 to 59.4
+     - run 037, sign-off parasitics
    * - scan_clk insertion to flops and SRAMs, shift mode, earliest to latest
-     - 312.4 to 346.9
-     - 187.8 to 221.7
-     - run 035, sign-off parasitics
+     - 305.9 to 362.4
+     - 180.9 to 216.6
+     - run 037, sign-off parasitics
 
 .. list-table:: Lane figures, ps
    :header-rows: 1
@@ -598,20 +601,20 @@ Figures
      - Limit
      - Source
    * - clock spread at a lane's registers
-     - 1.3 at most
-     - 1.4 at most
+     - 0.9 at most
+     - 1.0 at most
      - 15
-     - run 035, sign-off parasitics
+     - run 037, sign-off parasitics
    * - bit spread at the pins
-     - 3.8 at most
-     - 2.5 at most
+     - 2.4 at most
+     - 1.2 at most
      - 40
-     - run 035, sign-off parasitics
+     - run 037, sign-off parasitics
    * - output clock to data
-     - +44.1 to +53.3
-     - +24.3 to +30.0
+     - +44.4 to +52.3
+     - +25.2 to +29.8
      - +-200
-     - run 035, sign-off parasitics
+     - run 037, sign-off parasitics
 
 .. list-table:: Timing and power figures
    :header-rows: 1
@@ -620,53 +623,53 @@ Figures
      - Value
      - Source
    * - worst setup slack, func, SS / FF
-     - +79.4 / +105.9 ps
-     - run 035, sign-off
+     - +78.6 / +106.3 ps
+     - run 037, sign-off
    * - worst hold slack, func, SS / FF
-     - +19.7 / +6.0 ps
-     - run 035, sign-off
+     - +19.8 / +4.9 ps
+     - run 037, sign-off
    * - worst setup slack, shift, SS / FF
-     - +4,621.3 / +4,773.3 ps
-     - run 035, sign-off
+     - +4,641.2 / +4,780.6 ps
+     - run 037, sign-off
    * - worst hold slack, shift, SS / FF
-     - +23.2 / +6.0 ps
-     - run 035, sign-off
+     - +25.8 / +4.9 ps
+     - run 037, sign-off
    * - worst setup slack, func, SS / FF, views read back
-     - +78.8 / +105.6 ps
-     - run 035, views
+     - +73.2 / +105.6 ps
+     - run 037, views
    * - worst hold slack, func, SS / FF, views read back
-     - +20.0 / +6.5 ps
-     - run 035, views
+     - +20.3 / +3.7 ps
+     - run 037, views
    * - worst hold slack, shift, SS / FF, views read back
-     - +23.3 / +6.5 ps
-     - run 035, views
+     - +28.6 / +3.7 ps
+     - run 037, views
    * - power on the workload, of it SRAMs, of it clock (estimate)
-     - 82.4 mW, 56.2 mW, 9.4 mW
-     - run 035, sign-off
+     - 81.9 mW, 56.2 mW, 9.0 mW
+     - run 037, sign-off
    * - static IR drop, against the block's share of 2.5%
-     - 0.79% (5.6 mV, estimate)
-     - run 035, sign-off
+     - 0.77% (5.4 mV, estimate)
+     - run 037, sign-off
    * - cells after synthesis, of them registers
-     - 74,280, 22,724
-     - run 035, sign-off
+     - 72,853, 22,526
+     - run 037, sign-off
    * - placed cells, standard cell area
-     - 91,888, 14,878.1 um2
-     - run 035, sign-off
+     - 89,940, 14,721.8 um2
+     - run 037, sign-off
    * - cells in the simulation netlist, with taps and fill
-     - 91,898, 223,033
-     - run 035, views
+     - 89,950, 220,721
+     - run 037, views
    * - clock gates, their copies in layout
-     - 54, 938
-     - run 035, clock tree log
+     - 54, 910
+     - run 037, clock tree log
    * - spare cells, clusters
      - 736, 46
-     - run 035, own spare cell check
+     - run 037, own spare cell check
    * - scan chains, lengths, scan flops, lockup latches
-     - 16, 1,413 to 1,414 flops, 22,623, 6
-     - run 035, own scan chain trace
+     - 16, 1,401 to 1,402 flops, 22,425, 6
+     - run 037, own scan chain trace
    * - scan shift simulation at 100 MHz with SDF delays, SS / FF
-     - pass / pass, 2,900 shifts, 0 errors on every chain
-     - run 035, sign-off parasitics
+     - pass / pass, 2,876 shifts, 0 errors on every chain
+     - run 037, sign-off parasitics
 
 Release 2.1
 -----------
@@ -691,7 +694,7 @@ lane table is equal entry for entry, and five clock times moved by 0.1 ps
 (cfg_clk's earliest arrival at SS 275.1 ps, its skew at FF 3.5 ps), from the
 coupling of the new wires to nearby clock leaves. The AXI4-Lite setup slack
 at SS is +423.4 ps against +423.8 ps. The other figures of this guide come
-from run 035 and are neither release's.
+from run 037 and are neither release's.
 
 Releases 2.0 and 2.1 build from commit 4ebde95, where ``make final`` builds
 release 2.0, ``make eco`` makes the change on its routed database into
@@ -740,76 +743,76 @@ The ``make eco`` targets no longer exist. Releases 1.0 and 1.1 build from
 commit c4d1caf, where ``make final`` builds release 1.0 and ``make eco``
 release 1.1.
 
-.. list-table:: Release 2.0 figures against release 1.1 and run 035
+.. list-table:: Release 2.0 figures against release 1.1 and run 037
    :header-rows: 1
 
    * - Figure
      - Run 019 (1.1)
      - Run 023 (2.0)
-     - Run 035
+     - Run 037
      - Source
    * - worst setup slack, func, SS / FF
      - +78.8 / +105.3 ps
      - +82.7 / +106.7 ps
-     - +79.4 / +105.9 ps
+     - +78.6 / +106.3 ps
      - sign-off
    * - worst hold slack, func, SS / FF
      - +20.2 / +6.7 ps
      - +19.6 / +4.1 ps
-     - +19.7 / +6.0 ps
+     - +19.8 / +4.9 ps
      - sign-off
    * - core_clk insertion to flops and SRAMs, SS
      - 261.6 to 320.2 ps
      - 253.0 to 289.3 ps
-     - 278.4 to 316.9 ps
+     - 272.2 to 305.1 ps
      - clock report, sign-off parasitics
    * - SRAM clock pins ahead of the core_clk registers' mean, SS
      - not measured
      - 10.6 to 15.8 ps
-     - 9.5 to 14.2 ps
+     - 11.5 to 15.1 ps
      - clock report, sign-off parasitics
    * - cfg_clk insertion, SS
      - 312.2 to 314.8 ps
      - 275.2 to 280.9 ps
-     - 298.2 to 301.6 ps
+     - 311.4 to 315.4 ps
      - clock report, sign-off parasitics
    * - scan_clk insertion, shift mode, SS
      - 295.1 to 359.9 ps
      - 286.8 to 325.8 ps
-     - 312.4 to 346.9 ps
+     - 305.9 to 362.4 ps
      - clock report, sign-off parasitics
    * - lane clock spread, bit spread, clock to data, worst of SS and FF
      - within 0.5 ps of release 1.0's 1.1 ps, 3.8 ps and +25.0 to +54.2 ps
      - 1.2 ps, 2.5 ps and +24.9 to +50.4 ps
-     - 1.4 ps, 3.8 ps and +24.3 to +53.3 ps
+     - 1.0 ps, 2.4 ps and +25.2 to +52.3 ps
      - lane table, sign-off parasitics
    * - AXI4-Lite setup slack, func, SS
      - +280.7 ps
      - +423.8 ps
-     - +350.0 ps
+     - +449.1 ps
      - port budgets, sign-off
    * - cfg_clk window against core_clk at the pins
      - -20.3 to +25.7 ps
      - -24.4 to +30.6 ps
-     - -22.5 to +32.2 ps
+     - -21.6 to +31.5 ps
      - views checks, sign-off parasitics
    * - power on the workload, static IR drop (estimates)
      - 81.8 mW, 0.77%
      - 81.3 mW, 0.77%
-     - 82.4 mW, 0.79%
+     - 81.9 mW, 0.77%
      - sign-off
    * - placed cells, standard cell area
      - 86,701, 14,473.8 um2
      - 86,545, 14,425.6 um2
-     - 91,888, 14,878.1 um2
+     - 89,940, 14,721.8 um2
      - sign-off
    * - scan chains, lengths
      - 16, 107 to 2,010 flops
      - 16, 1,378 to 1,379 flops
-     - 16, 1,413 to 1,414 flops
+     - 16, 1,401 to 1,402 flops
      - own scan chain trace
    * - largest difference of the standalone SDC
      - 3.7 ps
      - 1.3 ps
-     - 1.1 ps
+     - 0.8 ps
      - views checks
