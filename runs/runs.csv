@@ -35,4 +35,5 @@ run,commit,stage,wns_ss_ps,tns_ss_ps,hold_worst_ps,overflow,drc,cells,std_cell_a
 034,cdae30d,make final and make signoff-run in a fresh clone: SIGNOFF PASS (28 checks) with --record; own checks at 5aff856 failed the floorplan outline (starting utilization 54.4%) and the power report (an unclassed lane side inverter),68.4,0,4.2,0,0,92039,14995,260.7x186.3,035_release_2_3.rst
 035,430e284,make signoff in a fresh clone: SIGNOFF PASS (28 checks) with --record; every own check passed (17); release 2.3's layout,79.4,0,6.0,0,0,91888,14878.1,260.7x186.3,035_release_2_3.rst
 036,1c9699e,signoff run --release on run 035's layout built again from a fresh clone (DEF and netlist equal): SIGNOFF PASS (29 checks) with the figures within run 035's record; the release run of release 2.3,79.4,0,6.0,0,0,91888,14878.1,260.7x186.3,035_release_2_3.rst
-037,af3a260,make signoff in a fresh clone: SIGNOFF PASS (28 checks) with --record; own checks in progress; release 2.4's layout,78.6,0,4.9,0,0,89940,14721.8,260.7x186.3,037_release_2_4.rst
+037,af3a260,make signoff in a fresh clone: SIGNOFF PASS (28 checks) with --record; own checks passed 15 of 18 before the session stopped and the build folder was lost; release 2.4's layout,78.6,0,4.9,0,0,89940,14721.8,260.7x186.3,037_release_2_4.rst
+038,876ed70,make signoff SIGNOFF_ARGS=--release on run 037's layout built again from a fresh clone (DEF and netlist equal): SIGNOFF PASS (29 checks) with the record's 17 figures met; every own check passed (18); the release run of release 2.4,78.6,0,4.9,0,0,89940,14721.8,260.7x186.3,037_release_2_4.rst
