@@ -7,6 +7,52 @@ top. This document lists what each release changed, the runs that signed it
 off and the weaknesses that stayed open. The README gives the current
 release.
 
+Release 2.4
+-----------
+
+Release 2.4 is a new layout of the sources with one correction of the RTL
+(the block specification, Dropped tiles and Release changes). A run of
+dropped tiles in the input queue's header ring no longer keeps a frame
+height. It goes on across every row end and frame boundary, and the queue
+head takes each block row after column 239 from core control, which holds
+the frame height in use. Frames whose height changes during a read stall
+therefore keep every header, every boundary and every tile that arrives
+after the backlog has drained. The ring can fill only after at least eight
+frames cut during one backlog, or a stall of over 8.5 seconds. Die, core,
+ports, pin shapes and registers are those of every earlier release.
+``runs/037_release_2_4.rst`` records the runs, and the test that fails on
+release 2.3's RTL.
+
+.. list-table:: Release 2.4
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - layout
+     - run 037, built by ``make signoff`` in a fresh clone of commit af3a260 with an empty build folder
+   * - sign-off
+     - whole ``signoff run`` with ``--record``: SIGNOFF PASS, 28 checks (run 037)
+   * - release run
+     - ``signoff run signoff/mctnr.toml --release`` on the same layout built again from commit 876ed70 (DEF and netlist equal to run 037's byte for byte): SIGNOFF PASS, 29 checks, record 17 of 17 (run 038)
+   * - own checks
+     - every one passed on run 038's layout and parasitics (18 checks); run 037's own checks had passed 15 of 18 when the session that ran them stopped
+   * - pending items
+     - none
+
+Weaknesses of release 2.4 (the README lists them with their figures): the
+starting utilization of the frozen core is 53.7% against 53%, inside the
+floorplan check's one point; hold at FF +4.9 ps; power and IR rest on
+typical-only SRAM views; a frame of another height than the FRAME_ROWS value
+in use for it, which breaks the input contract, leaves the output undefined
+until the first frame after the backlog; capacity 64.042 in non-8K frames;
+mutants 98, 103 and 105 of control logic, mutant 18, mutant 4 of the header
+ring and mutant 109 of core control's frame count survive sign-off's draw,
+though copies of 4 and 109 fail frame-end tests outside it; 72,853 cells at
+synthesis against about 50,000 planned.
+
+Release 2.4 builds from commit af3a260. Release 2.3 builds from commit
+71d8ca5.
+
 Release 2.3
 -----------
 
@@ -40,12 +86,12 @@ release 2.2's RTL.
 Weaknesses of release 2.3 (the README lists them with their figures): the
 starting utilization of the frozen core is 53.9% against 53%, inside the
 floorplan check's one point; the header ring still fills after at least
-eight cut frames or changes of frame height in one backlog, or a stall of
-over 8.5 seconds; hold at FF +6.0 ps; power and IR rest on typical-only
-SRAM views; capacity 64.042 in non-8K frames; mutants 98, 103 and 106 of
-control logic, mutant 18 and mutant 10 of the header ring survive
-sign-off's draw, the last caught by ``read_stall`` and the ring's unit bench
-outside it; 74,280 cells at
+eight cut frames or changes of frame height in one backlog (changes of
+height no longer count from release 2.4), or a stall of over 8.5 seconds;
+hold at FF +6.0 ps; power and IR rest on typical-only SRAM views; capacity
+64.042 in non-8K frames; mutants 98, 103 and 106 of control logic, mutant 18
+and mutant 10 of the header ring survive sign-off's draw, the last caught by
+``read_stall`` and the ring's unit bench outside it; 74,280 cells at
 synthesis against about 50,000 planned.
 
 Release 2.2 builds from commit 3e3df57.
