@@ -8,7 +8,7 @@ a 256-bit AXI4 port), blends the motion-aligned history into every sample,
 filters across the detected coding grid, and sends the cleaned tiles with
 their vectors on four output lanes. Software reaches its registers over
 AXI4-Lite. It is one flat block in ASAP7 at a 1.0 GHz core clock, with ten
-SRAM macros, 54 clock gates and about 91,900 cells after layout.
+SRAM macros, 54 clock gates and about 89,900 cells after layout.
 
 ![The routed block of release 2.4](doc/images/mctnr_release_2_4.png)
 
@@ -80,15 +80,14 @@ that includes the SRAMs is an estimate.
 
 ## Targets and results
 
-Figures of run 037, release 2.4's layout (run 038 built it again byte for byte and
-measured the same figures). Timing, power,
-IR and layout figures are sign-off's own. The clock, lane and cell-mix
-figures come from `scripts/clock_report.py`, `scripts/lane_table.py` and
-`scripts/cell_mix.py` on the parasitics that sign-off extracted in that run,
-the port rows from `scripts/port_slack.py` on its timing tables, and the
-window from the views checks, all run by `make signoff` in run 038 on the
-same layout. Release 2.3's
-figures (run 035) are in `runs/035_release_2_3.rst`.
+Figures of run 037, release 2.4's layout (run 038 built it again byte for
+byte and measured the same figures). Timing, power, IR and layout figures
+are sign-off's own. The clock, lane and cell-mix figures come from
+`scripts/clock_report.py`, `scripts/lane_table.py` and `scripts/cell_mix.py`
+on the parasitics that sign-off extracted in run 038, the port rows from
+`scripts/port_slack.py` on its timing tables, and the window from the views
+checks, all run by `make signoff` there. Release 2.3's figures (run 035) are
+in `runs/035_release_2_3.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
