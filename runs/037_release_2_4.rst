@@ -146,6 +146,9 @@ s on the 15-core machine, beside run 038's sign-off. Its frame-end step
 Verilator: ``stop_queued`` 1.8 s, ``height_stall`` 28.9 s, and the same
 recovery figures as run 038.
 
+In a fresh clone of commit 328509d, alone on the machine and otherwise the
+same way, ``.ci/run`` passed in 876 s.
+
 Against release 2.3
 -------------------
 

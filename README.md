@@ -277,8 +277,8 @@ coreutils, from Debian's packages or PyPI) and runs `make ci`. In a fresh
 clone of commit 5c473a3, with an empty HOME and only the system PATH, it
 passed in 728 s on the 15-core machine, beside run 038's sign-off. The
 eight tests of cut frames, stops and read stalls took 620 s with their own
-build of the bench. Later commits changed documents and the run record
-only.
+build of the bench. In a fresh clone of commit 328509d, alone on the
+machine, it passed in 876 s. Later commits changed documents only.
 
 ## Documents
 
